@@ -1,0 +1,175 @@
+Lijiang-NTC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and reviewed again later for reset,
+configuration and ordering cases. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or
+run that covers it. Bench runs are named as in the testbench
+(``test=NAME``); a run that does not pass yet is listed in tb/pending
+or signoff/pending.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Snapshots every 64 samples give one update per branch every 351.6
+       core cycles, over the limit at LAGS = 2, and an update dropped at a
+       set switch doubles the gap.
+     - high
+     - The engine paces the snapshots, one outstanding per branch, taken
+       from the first sample after the previous update. An update of a set
+       that is no longer active is applied to that set where it lives.
+     - test=workload (rls_update_interval_cycles with set switches and a
+       reference gap), test=sets
+   * - R2
+     - Computing g on all MACs and then alpha, k, w and the matrix update
+       with two products per entry needs 424 cycles a round.
+     - high
+     - lambda = 1 - 2^-s applied by shift and add, alpha, k and w in 7
+       MAC cycles, a divider without multiplier that overlaps the next g.
+     - test=lockstep (bit for bit at s = 5 and s = 12), test=workload
+   * - R3
+     - A sample packet accepted 1,000 samples ahead at a large delay
+       overwrites 254 entries still to be read.
+     - high
+     - The parser stalls beat by beat against the window, and every entry
+       has a valid bit, so a stale or missing entry reads as zero.
+     - test=reference
+   * - R4
+     - Narrow matrix words lose range and symmetry, and in the neighbor's
+       uplink P grows by 1 / lambda per update until alpha fails.
+     - high
+     - Upper triangle in 34-bit words, hold updates below an energy
+       floor, reload on alpha <= lambda or a diagonal at its cap.
+     - test=reload, model/check_convergence.py
+   * - R5
+     - A cvt reset between issue and the receive FIFO read leaves a stale
+       residual and shifts the branches against each other.
+     - high
+     - A crossing reset flushes the scheduler and the lane, and the
+       residual FIFOs open only with the lane empty.
+     - test=reset_cvt
+   * - R6
+     - An fh reset inside a configuration packet turns the next packet
+       into configuration writes; a garbage header stalls the stream.
+     - high
+     - Sync pattern and checked header fields with hunting, commit only
+       of whole packets, abort on fh reset, drop beyond the maximum lead.
+     - test=reset_fh
+   * - R7
+     - A one-deep untagged shadow swaps an adapted set for an older copy.
+     - medium
+     - Power-state entries carry their slot and queue; nothing swaps when
+       the set is already active.
+     - test=sets
+   * - R8
+     - A 600 ps stage is 13 to 18% optimistic once flop, skew and derate
+       are counted.
+     - medium
+     - 495 ps of logic per stage; longer stages are cut in the RTL.
+     - placed timing at SS, runs/
+   * - R9
+     - A late offset on a 300 ps tree exceeds 380 ps, and a macro clock
+       pin added after balancing moves its leaf.
+     - medium
+     - Nominal insertion at most 280 ps, macro clock pins on their own
+       leaf buffers before balancing.
+     - clock tree report and offset table (flow)
+   * - R10
+     - The sign-off utilization figure counts the whole core and cannot
+       show 63%.
+     - medium
+     - Utilization as the floorplan check defines it.
+     - flow/check_floorplan.py in CI
+   * - R11
+     - At LAGS = 4 a snapshot needs 360 bits.
+     - low
+     - ceil((84 x LAGS + 24) / 46) snapshot banks.
+     - elaboration and synthesis at LAGS = 2 and 4 (runs/)
+   * - R12
+     - fh_ready can stay high for up to three fh_clk edges after fh_rst_n
+       falls.
+     - low
+     - The interface states the edge from which each domain is in reset.
+     - assertion in the testbench, test=reset_fh
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Separate reset handshakes can open the four receive FIFOs one
+       cvt_clk edge apart, so one branch runs a sample ahead until the next
+       reset.
+     - high
+     - One cvt-side enable opens all four receive FIFOs after all four
+       handshakes have finished.
+     - test=reset_core, test=reset_all (random clock phases)
+   * - S2
+     - A cvt reset in the middle of a sample packet restarts sample time,
+       so the next payload beat lies far ahead and stalls the fronthaul.
+     - high
+     - A cvt reset also aborts the packet, invalidates the alignment
+       buffer, removes queued power-state entries and cancels snapshots.
+     - test=reset_cvt
+   * - S3
+     - A COEF packet for the active set goes to the store and is later
+       overwritten by the write-back of the active registers.
+     - medium
+     - A COEF packet is written into the current copy of its set.
+     - test=sets
+   * - S4
+     - The sender cannot know the core's sample time and slot count after
+       a reset, because initialization takes a varying time.
+     - high
+     - The first accepted word with rx_slot after a reset is the time
+       origin, earlier words pass uncancelled, and the first res_slot
+       shows the origin.
+     - test=reset_core, test=reset_cvt
+   * - S5
+     - A power-state entry that arrives after its marker blocks every later
+       set change, and a full queue stalls the parser.
+     - medium
+     - A late entry takes effect at the next marker unless a newer one is
+       due; a full queue drops the new entry.
+     - test=sets
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - case
+     - severity
+     - change
+     - covered by
+   * - A1
+     - The update interval and the snapshot samples cannot be observed at
+       the ports, so neither the interval limit nor a bit-exact check of
+       adaptation can be made from outside the block.
+     - medium
+     - Output res_update (4 bits, cvt_clk) flags the first residual of a
+       branch after each of its updates, which is also its snapshot
+       sample. Four pins are added on the west edge.
+     - test=workload, test=lockstep

@@ -1,0 +1,401 @@
+Lijiang-NTC interface
+=====================
+
+Lijiang-NTC takes four receive branches on the converter link, the
+neighbor's transmit baseband on the fronthaul stream, and returns the four
+residuals on the converter link. This page gives everything that is seen
+at the ports: signals, the fronthaul packet formats, the configuration
+fields, the rules that decide an outcome where two requests meet, and what
+each reset does. The internal structure is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - rx_data
+     - in
+     - 128
+     - cvt_clk
+     - receive sample of branch b in bits [32b+31:32b], I in the upper half,
+       two's complement
+   * - rx_valid
+     - in
+     - 1
+     - cvt_clk
+     - rx_data and rx_slot hold a receive word
+   * - rx_slot
+     - in
+     - 1
+     - cvt_clk
+     - this word is the first sample of a slot (slot marker)
+   * - res_data
+     - out
+     - 128
+     - cvt_clk
+     - residual of branch b in bits [32b+31:32b], same format as rx_data
+   * - res_valid
+     - out
+     - 1
+     - cvt_clk
+     - res_data, res_slot and res_update hold a residual word
+   * - res_slot
+     - out
+     - 1
+     - cvt_clk
+     - rx_slot of the receive word that this residual belongs to
+   * - res_update
+     - out
+     - 4
+     - cvt_clk
+     - bit b: this branch-b residual is the first one computed after an
+       adaptation update of branch b completed
+   * - cvt_clk, cvt_rst_n
+     - in
+     - 1 each
+     -
+     - converter link clock (245.76 MHz) and its reset, low active
+   * - fh_data
+     - in
+     - 64
+     - fh_clk
+     - fronthaul beat
+   * - fh_valid
+     - in
+     - 1
+     - fh_clk
+     - fh_data holds a beat
+   * - fh_ready
+     - out
+     - 1
+     - fh_clk
+     - the beat is taken in a cycle with fh_valid and fh_ready high
+   * - fh_clk, fh_rst_n
+     - in
+     - 1 each
+     -
+     - fronthaul clock (390.625 MHz) and its reset, low active
+   * - core_clk, core_rst_n
+     - in
+     - 1 each
+     -
+     - core clock (1.35 GHz) and its reset, low active
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock (100 MHz)
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk for every register
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - 1 shifts the scan chains
+   * - scan_in, scan_out
+     - in, out
+     - 16 each
+     - scan_clk
+     - chain inputs and outputs; chain 0 to 13 core_clk registers, 14
+       cvt_clk, 15 fh_clk
+
+Every output is driven by a register in the clock domain named in the
+table. In functional use scan_mode and scan_en are 0.
+
+Converter link
+--------------
+
+One receive word arrives in each cvt_clk cycle in which rx_valid is 1.
+There is no back pressure on the receive side. A receive word that is
+accepted is written into all four receive FIFOs together. A word is
+accepted when rx_valid is 1, the cvt domain is out of reset, the
+receive FIFOs are open (see Resets) and none of the four is full. A word
+that is not accepted is dropped for all four branches and produces no
+residual, so the four branches never get out of step.
+
+Every accepted word produces exactly one residual word, in the order of
+arrival. A residual word is presented when all four residual FIFOs hold
+a word; res_valid is then 1 for one cvt_clk cycle and the four words are
+removed together. res_valid can be 1 in consecutive cycles.
+
+The residual of branch b for receive sample r is
+
+    res = sat16(r - round(estimate))
+
+per component, where the estimate is defined in the specification
+(canceller lane). Branches that are disabled (configuration field
+BRANCH_EN) and every receive word before the time origin pass
+uncancelled: res equals r bit for bit.
+
+The latency from an accepted receive word to its residual is not fixed,
+because both crossings go through two-clock FIFOs. It is at most
+40 cvt_clk cycles while the core keeps up with the input.
+
+Sample time and slot count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample time n and slot count k are counted inside the core. Both restart
+after a core reset and after a cvt reset. After such a reset the first
+accepted receive word with rx_slot = 1 is the time origin: it has
+sample time 0 and slot count 0. Each later accepted word adds 1 to the
+sample time, and each later accepted word with rx_slot = 1 adds 1 to the
+slot count. The origin word and every word before it pass uncancelled,
+and cancellation starts with sample time 1. The first residual word with
+res_slot = 1 after a reset therefore marks the origin for the fronthaul
+sender. Sample time is 32 bits and slot count 16 bits; both wrap, and
+every comparison between two times is made on their difference taken
+as a two's complement number of the same width.
+
+Slots must be at least 64 samples long.
+
+Adaptation flag
+~~~~~~~~~~~~~~~
+
+While ADAPT_EN[b] is 1, branch b adapts from snapshots of single
+samples. A branch is armed after a core or cvt reset, when its ADAPT_EN
+bit rises, and when an adaptation update of that branch completes (an
+ordinary update, a hold update or a reload of the inverse correlation
+matrix). The next branch-b sample after the origin that enters the
+canceller lane while the branch is armed carries res_update[b] = 1,
+disarms the branch, and its basis terms and residual form the next
+snapshot of branch b. Words at or before the origin never carry the flag.
+
+The time between two flagged samples of one branch is the update
+interval. Measured in core_clk cycles at the lane, it is at most
+90 x LAGS + 100 while adaptation of that branch is enabled and receive
+words keep the lane busy.
+
+Fronthaul stream
+----------------
+
+Beats are 64 bits, taken when fh_valid and fh_ready are both 1. The
+stream carries packets: a header beat followed by LENGTH payload beats.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - [63:48]
+     - SYNC
+     - 0xA5C3
+   * - [47:44]
+     - TYPE
+     - 1 sample packet, 2 configuration packet
+   * - [43:40]
+     - reserved
+     - 0
+   * - [39:32]
+     - LENGTH
+     - payload beats: 1 to 128 for TYPE 1, 1 to 16 for TYPE 2
+   * - [31:0]
+     - TIME
+     - TYPE 1: sample time of the first payload sample. TYPE 2: 0
+
+A header is valid when SYNC, TYPE, the reserved bits and LENGTH hold
+values from this table, and for TYPE 2 when TIME is 0. For TYPE 1 the
+header is also checked against the newest receive sample time n that the
+core has issued: a packet whose last sample time TIME + 2 x LENGTH - 1
+lies more than MAX_LEAD = 4,096 samples ahead of n is dropped whole. The
+parser takes the beat after a dropped packet's header as a header again.
+
+While it looks for a header, the parser takes one beat at a time and
+discards each beat that is not a valid header (hunting). A packet that
+is cut short is therefore lost together with the packet that follows
+it, and the parser is back in step at the next valid header after that.
+
+Sample packet
+~~~~~~~~~~~~~
+
+Payload beat p (counting from 0) holds the samples with time
+t = TIME + 2p in bits [31:0] and t + 1 in bits [63:32], each with I in
+the upper half. A sample is written into the alignment buffer at
+address t mod 1,024.
+
+The buffer holds the samples from the oldest one still needed,
+
+    oldest = n - COARSE - max(INT_DELAY of the enabled branches) - 3,
+
+up to oldest + 1,023. A payload beat is taken only when t + 1 lies
+inside that window; while t + 1 lies beyond it the parser waits, and
+fh_ready goes low once the fronthaul FIFO is full. A sample whose time
+lies before oldest is discarded; the other sample of the beat is still
+written. A sample that is needed by the lane and has not been written
+reads as zero, so that receive sample is passed uncancelled. To be
+cancelled, a reference sample must be in the buffer 16 samples ahead of
+the receive sample that needs it.
+
+Before the origin, n counts as 0, so the sender may start with the
+samples from time 0 on.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+Each payload beat holds one command. A configuration packet takes effect
+only once all its beats have been taken, and only if every command in it
+is well formed (a known OPCODE and zero in every reserved bit); otherwise
+the whole packet is discarded. All fields that a packet sets take effect
+together, between two samples of the lane, within 64 core_clk cycles of
+the last beat leaving the fronthaul FIFO. A later command in the same
+packet overrides an earlier one that sets the same field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - OPCODE [63:56]
+     - name
+     - fields
+     - reset value
+   * - 0x01
+     - COARSE
+     - [9:0] COARSE, coarse delay in samples, 0 to 767
+     - 0
+   * - 0x02
+     - DELAY
+     - [17:16] branch, [9:4] INT_DELAY 0 to 63, [3:0] FRAC_DELAY in
+       sixteenths of a sample
+     - 0, 0
+   * - 0x03
+     - LAMBDA
+     - [3:0] LAMBDA_SHIFT s, forgetting factor 1 - 2^-s, 5 to 12
+     - 8
+   * - 0x04
+     - ENABLE
+     - [3:0] BRANCH_EN, [7:4] ADAPT_EN, one bit per branch
+     - 0, 0
+   * - 0x05
+     - FLOOR
+     - [15:0] ENERGY_FLOOR
+     - 0
+   * - 0x06
+     - STATE
+     - [15:0] SLOT, [19:16] SET
+     - none queued
+   * - 0x07
+     - COEF
+     - [57:56] branch, [55:52] SET, [51:48] TERM, [31:16] I, [15:0] Q
+     - every coefficient 0
+
+Bits not named in a command are reserved and must be 0. COARSE above 767
+and LAMBDA_SHIFT outside 5 to 12 are not well formed. A TERM of 3 x LAGS
+or more is not well formed.
+
+COEF commands in one packet must name one branch and one set; a packet
+with COEF commands for two different branch and set pairs is not well
+formed. The packet replaces all 3 x LAGS coefficients of that set, and
+a TERM that no COEF command of the packet names becomes 0. Coefficients
+are two's complement with 13 fraction bits (value range -4 to 4).
+
+A STATE command queues a power-state entry: the set SET becomes active on
+every branch at the slot marker whose slot count is SLOT. The queue holds
+four entries; an entry that arrives while it is full is dropped, and the
+parser does not stall for it.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - A receive word and a full receive FIFO
+     - the word is dropped for all four branches
+   * - A lane read of the alignment buffer and a payload write to the same
+       bank in one cycle
+     - the read goes first; the write waits for a cycle in which neither of
+       its two banks is read
+   * - A payload sample and a lane read of the same address
+     - the read returns the entry as it was before the write; the reference
+       must be 16 samples ahead to be used
+   * - Two STATE entries due at one marker (SLOT at or before the marker's
+       slot count)
+     - the entry with the later SLOT takes effect (of equal SLOTs, the one
+       that arrived later); every entry due at that marker is removed
+   * - A STATE entry whose SLOT has passed when it arrives (late entry)
+     - it takes effect at the next marker, unless an entry with a later
+       SLOT is due there
+   * - A STATE entry for the set that is already active
+     - nothing switches
+   * - A marker whose set has not finished loading into the shadow
+       registers
+     - the switch happens at the first sample of that branch after the
+       load has finished; the entry was late for that marker
+   * - A COEF packet and the set's current place (active registers, shadow
+       registers or coefficient store)
+     - the packet is written where the set is at that moment, all words in
+       one cycle between two samples
+   * - A COEF packet and an adaptation update of the same set
+     - they take effect in the order in which they reach the coefficient
+       unit; an update adds its change to the coefficients that are there
+       when it arrives, including freshly loaded ones
+   * - An adaptation update for a set that is no longer active
+     - it is applied to that set wherever it is (shadow registers or store)
+   * - A configuration packet and a reset of the core or fh domain while
+       it arrives
+     - the packet is discarded
+   * - A STATE entry and a cvt reset
+     - every queued entry is removed
+
+Resets
+------
+
+Each reset port is low active and asynchronous to every clock. It is
+taken into its domain by a two-stage synchronizer, and the domain's
+registers are reset synchronously. A domain counts as in reset from the
+third rising edge of its clock after the falling edge of its reset port
+(the edge at which its registers take their reset values), and leaves
+reset at the third rising edge after the rising edge of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does
+   * - core_rst_n
+     - 16 core_clk cycles
+     - resets every core register, and through the FIFO handshakes the far
+       side of all nine FIFOs. When it ends, the core clears the
+       coefficient store, writes the initial matrices and invalidates the
+       alignment buffer (about 300 core_clk cycles). The FIFOs stay closed
+       until that has finished. Sample time, slot count, configuration
+       and coefficients restart from their reset values.
+   * - cvt_rst_n
+     - 4 cvt_clk cycles
+     - resets the cvt domain and the core side of the eight converter
+       FIFOs. In the core it flushes the scheduler and the lane, aborts the
+       packet that the parser is reading, invalidates the alignment buffer,
+       removes the queued power-state entries and cancels every snapshot
+       in flight. Sample time and slot count restart. Configuration,
+       coefficients and matrices are kept.
+   * - fh_rst_n
+     - 4 fh_clk cycles
+     - resets the fh domain and the core side of the fronthaul FIFO. The
+       parser drops the packet that it is reading and starts hunting.
+       Everything else is kept.
+
+While a domain is in reset, while a FIFO handshake is running and while
+the core initializes, fh_ready is 0, res_valid is 0 and receive words are
+not accepted. The four receive FIFOs open together, with one enable in
+the cvt domain that is set only once all four handshakes have finished,
+and the residual FIFOs are opened only when the lane is empty. The
+first receive word can be accepted in the first cvt_clk cycle after that
+enable is set, and the first fronthaul beat in the first fh_clk cycle in
+which fh_ready is 1.
+
+Two or three resets may be applied together or overlap in any order;
+the result is that of each of them.
