@@ -286,7 +286,7 @@ packet overrides an earlier one that sets the same field.
      - none queued
    * - 0x07
      - COEF
-     - [57:56] branch, [55:52] SET, [51:48] TERM, [31:16] I, [15:0] Q
+     - [55:52] SET, [51:48] TERM, [33:32] branch, [31:16] I, [15:0] Q
      - every coefficient 0
 
 Bits not named in a command are reserved and must be 0. COARSE above 767
