@@ -1,0 +1,106 @@
+include flow/config.mk
+include tools/tools.mk
+
+BUILD = build/$(DESIGN)
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+RTL_SOURCES = rtl/ntc_pkg.sv $(filter-out rtl/ntc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SOURCES ?= $(RTL_SOURCES)
+
+# A trial build at another memory depth takes LAGS on the command line and
+# synthesizes a copy of the package with that value.
+ifneq ($(LAGS),)
+LAGS_PACKAGE = $(BUILD)/synth/ntc_pkg.sv
+SYNTH_INPUTS = $(LAGS_PACKAGE) $(filter-out rtl/ntc_pkg.sv,$(SYNTH_SOURCES))
+else
+SYNTH_INPUTS = $(SYNTH_SOURCES)
+endif
+
+export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS SITE
+export SDC_FUNC SDC_SHIFT SDC_INCLUDE_DIR
+export SYNTH_THREADS SYNTH_EFFORT DONT_USE
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO_X MACRO_HALO_Y PAIR_CHANNEL TAP_DISTANCE
+export PIN_HOR_LAYERS PIN_VER_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_LAYER
+export PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
+export PNR_THREADS PLACE_DENSITY SCAN_CHAINS SCAN_CORE_CHAINS
+
+.PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+all: place
+
+# A stage's stamp holds the hash of its inputs and settings and is rewritten
+# only when that changes, so make redoes a stage on content, not on time.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_SETTINGS = flow/config.mk tools/tools.mk
+
+# synthesis
+$(BUILD)/synth/ntc_pkg.sv: FORCE
+	@mkdir -p $(@D)
+	@sed -E 's/(parameter int LAGS = )[0-9]+;/\1$(LAGS);/' rtl/ntc_pkg.sv > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) $(SDC_FUNC) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SDC_FUNC) tools/synth.tcl $(FLOW_SETTINGS),$(SYNTH_INPUTS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	SYNTH_SOURCES="$(SYNTH_INPUTS)" SYNTH_OUT=$(@D) $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+	cp $(SDC_FUNC) $(@D)/$(DESIGN).sdc
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# place and route stages, each from the database of the one before
+PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place
+floorplan_INPUT = $(BUILD)/synth/$(DESIGN).v
+scan_swap_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
+pdn_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
+global_place_INPUT = $(BUILD)/pdn/$(DESIGN).odb
+scan_stitch_INPUT = $(BUILD)/global_place/$(DESIGN).odb
+place_INPUT = $(BUILD)/scan_stitch/$(DESIGN).odb
+PNR_SCRIPTS = flow/load.tcl
+
+define pnr_stage
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) flow/$(1).tcl $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
+	$$(call stamp,$$($(1)_INPUT) flow/$(1).tcl $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	STAGE_INPUT=$$($(1)_INPUT) STAGE_DIR=$$(@D) $(PNR_RUN) -log $$(@D)/$(1).log flow/$(1).tcl
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# picture of the placed block
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+place: $(BUILD)/place/$(DESIGN).png
+
+# floorplan and scan check on the placed design
+check: place
+	python3 flow/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+	  --netlist $(BUILD)/synth/$(DESIGN).v --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# full-size flow as far as it goes, failing on a broken constraint or layout
+# A constraint that matches nothing is only a warning of the timer, so its
+# log is searched for one.
+ci-flow: check
+	@mkdir -p $(BUILD)/ci
+	STAGE_INPUT=$(BUILD)/place/$(DESIGN).odb STAGE_DIR=$(BUILD)/ci \
+	  $(PNR_RUN) -log $(BUILD)/ci/ci_checks.log flow/ci_checks.tcl
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/ci/ci_checks.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+
+# a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl
+pnr-script:
+	STAGE_INPUT=$(BUILD)/$(STAGE)/$(DESIGN).odb STAGE_DIR=$(BUILD)/$(STAGE) $(PNR_RUN) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,216 @@
+Floorplan
+=========
+
+Lijiang-NTC is placed as one flat level, ``ntc``, with 29 SRAM macros around
+a central area of standard cells. The macros sit where their data enters or
+leaves the block: the converter-link FIFOs on the west edge beside the
+receive and residual pins, the fronthaul FIFO and the alignment buffer on the
+south edge beside the fronthaul pins, the matrix banks in the south-east under
+the RLS engine, and the coefficient and snapshot banks on the north edge.
+The canceller lane, basis generator, fine delay and lag window fill the
+centre, between the memories that they read.
+
+.. image:: images/placed.png
+   :width: 600
+
+Outline
+-------
+
+Utilization is the standard-cell area after synthesis plus the macro area,
+over the core area less the keep-out. The core is sized for 63% by that
+measure and drawn at 3:2, long side east-west:
+
+    core area = (cell area + macro area) / 0.63 + 40 x 40 um
+
+    height = sqrt(core area / 1.5), width = core area / height
+
+The height is rounded to a multiple of 2.16 um (eight rows of 0.27 um), so
+that rows, sites and the 0.048 um M4 pin tracks of the macros all line up on
+both core edges. The width is rounded to a multiple of 0.108 um. The core sits
+2.16 um inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis
+     - 11,986 um\ :sup:`2` (see note)
+   * - macros
+     - 7,507 um\ :sup:`2` (28 macros, see note)
+   * - core
+     - 221.508 x 146.880 um
+   * - keep-out
+     - 1,600 um\ :sup:`2`
+   * - utilization as defined above
+     - 63.01%
+
+Note that the figures come from a netlist in which ``ntc_rls`` was a model
+with its ports and its six matrix banks only, and in which ``ntc_snapshot``
+held five banks. The outline is derived again from every new synthesis.
+
+Every placement decision below is made by the floorplan script from the
+synthesized netlist. Macros are found by master name and instance path
+(``u_rx_fifo*``, ``u_align*`` and so on), never by a fixed list.
+
+Macro placement
+---------------
+
+A fakeram or fakeregfile macro has all its signal pins on its left edge, on
+M4. In R0 the pins face west, in MY they face east. Two macros whose pin
+edges face each other across one channel form a facing pair. The channel is
+14.04 um wide (260 sites) so that its rows are long enough to take taps, and
+rows run right up to the pin edges. Pairs meet back to back, where no row is
+left between two macros. Every macro is flush with a core edge or with the
+back of another macro, so that no short row lies between a macro and the
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - instances
+     - arrangement
+   * - west edge
+     - ``u_res_fifo0`` to ``3``, ``u_rx_fifo0`` to ``3``
+     - two columns of four, centred on the edge; residual FIFOs against the
+       edge in MY, receive FIFOs inside in R0, pins facing the channel that
+       holds the converter-side logic
+   * - south, west of middle
+     - ``u_align`` banks
+     - two facing pairs, against the receive FIFO column
+   * - south, middle
+     - ``u_fh_fifo``
+     - R0, back to back with the matrix banks, pins facing the parser
+   * - south-east
+     - ``u_rls`` banks
+     - three facing pairs, flush with the east edge
+   * - north, west of the keep-out
+     - ``u_coef`` banks, then ``u_snapshot`` banks
+     - two facing pairs against the receive FIFO column, then the snapshot
+       banks as two facing columns
+
+The south edge holds 14 macro widths and seven channels, 211.2 um in all, so
+the core must be at least that wide. The script stops with an error where a
+gap between two groups would be under one channel. At 63% this arrangement
+needs at least about 10,150 um\ :sup:`2` of standard cells.
+
+Macros are placed with a y on the 0.048 um M4 track grid and then marked
+firm. Each has a placement halo of 1.08 um above and below it and none at its
+sides.
+
+Keep-out
+--------
+
+The 40 x 40 um north-east corner of the core holds the die's process and
+thermal monitor. It is a placement blockage, and a routing obstruction on
+every layer from M1 to M9 that reaches out to the die corner. Rows under it
+are cut back to its west edge, and no pin is placed above it.
+
+Rows and taps
+-------------
+
+Rows are cut around the macros with the halo above. Taps
+(``TAPCELL_ASAP7_75t_L``) stand at both ends of every row piece and every
+20 um along it, inside the kit's 30 um rule on both wells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+   * - ``rx_*``, ``res_*``, ``cvt_clk``, ``cvt_rst_n``
+     - west
+     - M4, M6
+   * - ``fh_*``, ``fh_clk``, ``fh_rst_n``
+     - south
+     - M5
+   * - ``core_clk``
+     - north, at the middle of the core width
+     - M5
+   * - ``core_rst_n``, ``scan_*``
+     - north, west of the keep-out
+     - M5
+
+West pins may take M6 as well as M4, because the FIFO columns block M1 to M4
+along most of that edge. Within its edge each pin is placed for the shortest wire. Signals
+route on M2 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps over core and macros
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps over core and macros
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - links from M6 to M8, under the M9 straps
+     - 0.544 um
+     - 21.6 um
+   * - M8, M9
+     - top mesh, block pins on M9
+     - 1.6 um
+     - 21.6 um
+
+M6 and M8 both run east-west, so short M7 straps join them. The M6 to M7 vias
+are spaced at 0.078 um and the M8 to M9 vias at 0.114 um, because the default
+via arrays break the V6 spacing rule and the M8 and M9 wire rules. The macros'
+M4 supply bars join the M5 straps that cross them. M8 and M9 get a resistance
+of 8.4 and 8.9 mOhm per square before any drop analysis, since the kit's RC
+table has none for them.
+
+Scan
+----
+
+Flip-flops are replaced by scan flops (DFFHQN to SDFH of the same drive and
+threshold) right after the floorplan, and every scan enable pin is tied to
+``scan_en``. After the first global placement the flops are stitched into
+16 chains by location. Each flop's clock domain comes from tracing its clock
+pin back through the clock mux to the clock port. The core_clk flops are cut
+into 14 strips of equal count from west to east, and each strip becomes one
+chain that runs down its west half and up its east half, so that both ends
+lie near the scan ports on the north edge. Chain 14 holds the cvt_clk flops
+and chain 15 the fh_clk flops. A flop whose data comes straight from another
+domain or from a reset port is the first stage of a synchronizer, and is
+moved off the end of its chain.
+
+Checking the floorplan
+----------------------
+
+``make check`` reads the placed DEF, the synthesized netlist and the flow
+settings, and fails on any of these:
+
+* utilization as defined above outside 63% +- 1, or an outline that is not 3:2
+* no placement blockage over the keep-out, or a missing routing obstruction on
+  any layer from M1 to M9, or any cell or macro inside it
+* a pin on another edge than the table above gives, or a north pin over the
+  keep-out
+* a macro in any orientation but R0 (N) or MY (FN)
+* a chain count other than 16, a chain that mixes clocks or does not hold the
+  clock planned for it, a scan flop on no chain, or a chain ending on a
+  synchronizer's first stage
+* a top routing layer above M7 in the settings
+
+The check was seen to fail on a hand-edited copy of a placed DEF in which one
+matrix bank was turned to S, ``fh_valid`` was moved to the west edge and one
+flop was moved into the keep-out. It reported exactly those three misses and
+exited with 1.

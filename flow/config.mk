@@ -1,0 +1,65 @@
+DESIGN = ntc
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+CORNER = SS
+SITE = asap7sc7p5t
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS = fakeram7_256x32 fakeram7_256x34 fakeram_32x46 fakeregfile_64x64
+MACRO_LEFS = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# flops come only from the LVT library, so flops and clock buffers are LVT
+CELL_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(CORNER)_nldm_220123.lib \
+            $(foreach vt,LVT RVT SLVT, \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(CORNER)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(CORNER)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(CORNER)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(CORNER)_nldm_211120.lib.gz)
+
+# constraints
+SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
+SDC_INCLUDE_DIR ?= /opt/signoff
+
+# synthesis
+# Scan flops are swapped in after the floorplan, so synthesis must only use
+# flops that have a scan twin: DFFHQx4, DFFLQx4 and the set/reset flop have none.
+SYNTH_THREADS = 8
+SYNTH_EFFORT = medium
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# floorplan
+CORE_UTILIZATION = 63
+CORE_ASPECT = 1.5
+CORE_MARGIN = 2.16
+KEEPOUT_SIZE = 40
+# Rows run right up to a macro's pin edge: a channel of 14.04 um then holds
+# rows of 260 sites, which still get taps, and the south edge fits its 14
+# macros with seven channels.
+MACRO_HALO_X = 0
+MACRO_HALO_Y = 1.08
+PAIR_CHANNEL = 14.04
+TAP_DISTANCE = 20
+PIN_HOR_LAYERS = M4 M6
+PIN_VER_LAYERS = M5
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+TOP_LAYER = M9
+
+# power grid
+PDN_RAIL_PITCH = 0.54
+PDN_STRAP_PITCH = 5.4
+PDN_MESH_WIDTH = 1.6
+PDN_MESH_PITCH = 21.6
+
+# placement
+PNR_THREADS = 8
+PLACE_DENSITY = 0.65
+SCAN_CHAINS = 16
+SCAN_CORE_CHAINS = 14
