@@ -1,0 +1,222 @@
+module ntc_lane
+  import ntc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   flush,
+  input  logic [3:0]             cfg_branch_en,
+  input  logic [3:0]             cfg_adapt_en,
+  input  logic                   ln_valid,
+  input  logic [1:0]             ln_branch,
+  input  logic [31:0]            ln_sample,
+  input  logic                   ln_marker,
+  input  logic                   ln_cancel,
+  input  logic                   phi_valid,
+  input  logic [TERMS-1:0][31:0] phi,
+  input  logic [TERMS-1:0][31:0] coef,
+  input  logic [3:0]             coef_set,
+  input  logic                   done_valid,
+  input  logic [1:0]             done_branch,
+  output logic                   res_valid,
+  output logic [1:0]             res_branch,
+  output logic [33:0]            res_word,
+  output logic                   snap_valid,
+  output logic [1:0]             snap_branch,
+  output logic [3:0]             snap_set,
+  output logic [TERMS-1:0][27:0] snap_u,
+  output logic [23:0]            snap_e,
+  output logic                   busy
+);
+
+  function automatic logic [15:0] sat16(input logic signed [25:0] value);
+    if (value > 26'sd32767) begin
+      sat16 = 16'h7fff;
+    end else if (value < -26'sd32768) begin
+      sat16 = 16'h8000;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  // sample tags along the lane, index = lane cycle
+  logic [8:2]       valid;
+  logic [1:0]       branch [8:2];
+  logic [31:0]      sample [8:2];
+  logic [8:2]       slot;
+  logic [8:2]       cancel;
+  logic [8:2]       take;
+  logic [3:0]       set [8:3];
+  logic [TERMS-1:0][27:0] term_u [8:4];
+
+  // adaptation flags
+  logic [3:0]       armed;
+  logic [3:0]       adapt_last;
+  logic [3:0]       armed_now;
+  logic             take_now;
+
+  // multiplier operands, cycle 3
+  logic signed [15:0] op_c [TERMS];
+  logic signed [15:0] op_a [TERMS];
+  logic signed [15:0] op_b [TERMS];
+  logic signed [16:0] op_sum [3][TERMS];
+
+  // product halves, cycle 4, and products, cycle 5
+  logic signed [24:0] half_high [3][TERMS];
+  logic signed [24:0] half_low  [3][TERMS];
+  logic signed [32:0] product [3][TERMS];
+
+  // lag sums, cycle 6, and total, cycle 7
+  logic signed [35:0] lag_sum [2][LAGS];
+  logic signed [37:0] total [2];
+
+  // arming
+  always_comb begin
+    armed_now = armed | (cfg_adapt_en & ~adapt_last);
+    if (done_valid) begin
+      armed_now[done_branch] = 1'b1;
+    end
+    take_now = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adapt_last <= '0;
+    end else begin
+      adapt_last <= cfg_adapt_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      armed <= '1;
+    end else begin
+      armed <= armed_now;
+      if (take_now) begin
+        armed[ln_branch] <= 1'b0;
+      end
+    end
+  end
+
+  // tags
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      valid <= '0;
+      take <= '0;
+    end else begin
+      valid <= {valid[7:2], ln_valid};
+      take <= {take[7:2], take_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    branch[2] <= ln_branch;
+    sample[2] <= ln_sample;
+    slot[2] <= ln_marker;
+    cancel[2] <= ln_cancel && cfg_branch_en[ln_branch];
+    for (int s = 3; s <= 8; s++) begin
+      branch[s] <= branch[s-1];
+      sample[s] <= sample[s-1];
+      slot[s] <= slot[s-1];
+      cancel[s] <= cancel[s-1];
+    end
+    set[3] <= coef_set;
+    for (int s = 4; s <= 8; s++) begin
+      set[s] <= set[s-1];
+    end
+    for (int j = 0; j < TERMS; j++) begin
+      term_u[4][j] <= {op_a[j][15:2], op_b[j][15:2]};
+    end
+    for (int s = 5; s <= 8; s++) begin
+      term_u[s] <= term_u[s-1];
+    end
+  end
+
+  // pre-adders
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < TERMS; j++) begin
+      op_c[j] <= coef[j][31:16];
+      op_a[j] <= phi[j][31:16];
+      op_b[j] <= phi[j][15:0];
+      op_sum[0][j] <= $signed(phi[j][31:16]) + $signed(phi[j][15:0]);
+      op_sum[1][j] <= $signed(coef[j][15:0]) - $signed(coef[j][31:16]);
+      op_sum[2][j] <= $signed(coef[j][31:16]) + $signed(coef[j][15:0]);
+    end
+  end
+
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), sum operand split into bytes
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < TERMS; j++) begin
+      half_high[0][j] <= op_c[j] * $signed(op_sum[0][j][16:8]);
+      half_low[0][j] <= op_c[j] * $signed({1'b0, op_sum[0][j][7:0]});
+      half_high[1][j] <= op_a[j] * $signed(op_sum[1][j][16:8]);
+      half_low[1][j] <= op_a[j] * $signed({1'b0, op_sum[1][j][7:0]});
+      half_high[2][j] <= op_b[j] * $signed(op_sum[2][j][16:8]);
+      half_low[2][j] <= op_b[j] * $signed({1'b0, op_sum[2][j][7:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < TERMS; j++) begin
+        product[k][j] <= (33'(half_high[k][j]) <<< 8) + 33'(half_low[k][j]);
+      end
+    end
+  end
+
+  // recombination and lag sums
+  always_ff @(posedge clk) begin
+    logic signed [35:0] sum_i;
+    logic signed [35:0] sum_q;
+    for (int l = 0; l < LAGS; l++) begin
+      sum_i = '0;
+      sum_q = '0;
+      for (int o = 0; o < 3; o++) begin
+        sum_i = sum_i + 36'(product[0][3*l+o]) - 36'(product[2][3*l+o]);
+        sum_q = sum_q + 36'(product[0][3*l+o]) + 36'(product[1][3*l+o]);
+      end
+      lag_sum[0][l] <= sum_i;
+      lag_sum[1][l] <= sum_q;
+    end
+  end
+
+  // estimate with the rounding constant of rnd(S, 13)
+  always_ff @(posedge clk) begin
+    logic signed [37:0] sum;
+    for (int c = 0; c < 2; c++) begin
+      sum = 38'sd4096;
+      for (int l = 0; l < LAGS; l++) begin
+        sum = sum + 38'(lag_sum[c][l]);
+      end
+      total[c] <= sum;
+    end
+  end
+
+  // residual
+  always_ff @(posedge clk) begin
+    logic [31:0] residual;
+    for (int c = 0; c < 2; c++) begin
+      residual[16*(1-c) +: 16] = sat16(26'($signed(sample[7][16*(1-c) +: 16])) - 26'(total[c] >>> 13));
+    end
+    if (!cancel[7]) begin
+      residual = sample[7];
+    end
+    res_word <= {take[7], slot[7], residual};
+    snap_e <= {residual[31:20], residual[15:4]};
+  end
+
+  // reference terms without a receive sample mean the scheduler is out of step
+  always_ff @(posedge clk) begin
+    if (!rst && !flush) begin
+      assert (!phi_valid || valid[2]);
+    end
+  end
+
+  assign res_valid = valid[8];
+  assign res_branch = branch[8];
+  assign snap_valid = take[8];
+  assign snap_branch = branch[8];
+  assign snap_set = set[8];
+  assign snap_u = term_u[8];
+  assign busy = ln_valid || (valid != '0);
+
+endmodule
