@@ -1,0 +1,236 @@
+module ntc_align (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            flush,
+  input  logic [31:0]     newest_time,
+  input  logic [9:0]      cfg_coarse,
+  input  logic [3:0][5:0] cfg_int_delay,
+  input  logic [3:0]      cfg_branch_en,
+  input  logic            wr_valid,
+  input  logic [31:0]     wr_time,
+  input  logic [63:0]     wr_data,
+  output logic            wr_ready,
+  input  logic            rd_valid,
+  input  logic [1:0]      rd_branch,
+  input  logic [31:0]     rd_time,
+  output logic            out_valid,
+  output logic [1:0]      out_branch,
+  output logic [31:0]     out_sample
+);
+
+  // oldest sample still needed
+  logic [5:0]  max_delay, max_delay_q;
+  logic [10:0] reach;
+  logic [31:0] oldest;
+
+  always_comb begin
+    max_delay = '0;
+    for (int b = 0; b < 4; b++)
+      if (cfg_branch_en[b] && cfg_int_delay[b] > max_delay) max_delay = cfg_int_delay[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      max_delay_q <= '0;
+      reach <= 11'd3;
+      oldest <= '0;
+    end else begin
+      max_delay_q <= max_delay;
+      reach <= 11'(cfg_coarse) + 11'(max_delay_q) + 11'd3;
+      oldest <= newest_time - 32'(reach);
+    end
+  end
+
+  // window base: entries are valid only for times in [base, base + 1023]. the base follows
+  // oldest by one step every other cycle, and each step invalidates the address that leaves.
+  logic [31:0]   base, base_distance;
+  logic          step_up, step_down, jump;
+  logic [9:0]    step_addr;
+  logic [31:0]   jump_base;
+  logic          moving;
+  logic          clear_all;
+  logic [1023:0] valid;
+
+  assign base_distance = oldest - base;
+  assign moving = step_up || step_down || jump;
+  assign clear_all = flush || jump;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base <= '0;
+      step_up <= 1'b0;
+      step_down <= 1'b0;
+      jump <= 1'b0;
+    end else if (flush) begin
+      base <= oldest;
+      step_up <= 1'b0;
+      step_down <= 1'b0;
+      jump <= 1'b0;
+    end else if (moving) begin
+      if (step_up) base <= base + 32'd1;
+      if (step_down) base <= base - 32'd1;
+      if (jump) base <= jump_base;
+      step_up <= 1'b0;
+      step_down <= 1'b0;
+      jump <= 1'b0;
+    end else if (base_distance != '0) begin
+      step_up <= base_distance[31:10] == '0;
+      step_down <= &base_distance[31:10];
+      jump <= base_distance[31:10] != '0 && !(&base_distance[31:10]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!moving) begin
+      step_addr <= (base_distance[31] ? base[9:0] - 10'd1 : base[9:0]);
+      jump_base <= oldest;
+    end
+  end
+
+  // two-beat write queue
+  logic [1:0][31:0] queue_time;
+  logic [1:0][63:0] queue_data;
+  logic [1:0]       queue_count;
+  logic             push, pop;
+
+  assign wr_ready = queue_count != 2'd2;
+  assign push = wr_valid && wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) queue_count <= '0;
+    else queue_count <= queue_count + 2'(push) - 2'(pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_time[0] <= queue_time[1];
+      queue_data[0] <= queue_data[1];
+    end
+    if (push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
+        queue_time[0] <= wr_time;
+        queue_data[0] <= wr_data;
+      end else begin
+        queue_time[1] <= wr_time;
+        queue_data[1] <= wr_data;
+      end
+    end
+  end
+
+  // write decision for the two samples of the head beat
+  logic [1:0][31:0] sample_time;
+  logic [1:0]       sample_write, sample_wait;
+  logic [1:0]       read_bank;
+  logic             conflict;
+
+  assign read_bank = rd_time[1:0];
+
+  always_comb begin
+    conflict = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      logic        early;
+      logic [21:0] from_base;
+      sample_time[s] = queue_time[0] + 32'(s);
+      early = 1'((sample_time[s] - oldest) >> 31);
+      from_base = 22'((sample_time[s] - base) >> 10);
+      sample_write[s] = !early && from_base == '0;
+      sample_wait[s] = !early && from_base != '0;
+      if (rd_valid && sample_write[s] && sample_time[s][1:0] == read_bank) conflict = 1'b1;
+    end
+  end
+
+  // a downward step or a jump changes which time an address stands for, so writes wait
+  assign pop = queue_count != 2'd0 && !flush && !step_down && !jump && !(|sample_wait) && !conflict;
+
+  // bank ports, driven from registers
+  logic [3:0]       bank_ce, bank_we;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][31:0] bank_wdata, bank_rdata;
+  logic [1:0]       mark;
+  logic [1:0][9:0]  mark_addr;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      bank_ce[k] <= 1'b0;
+      bank_we[k] <= 1'b0;
+      if (rd_valid && read_bank == 2'(k)) begin
+        bank_ce[k] <= 1'b1;
+        bank_addr[k] <= rd_time[9:2];
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (pop && sample_write[s] && sample_time[s][1:0] == 2'(k)) begin
+          bank_ce[k] <= 1'b1;
+          bank_we[k] <= 1'b1;
+          bank_addr[k] <= sample_time[s][9:2];
+          bank_wdata[k] <= queue_data[0][32 * s +: 32];
+        end
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      mark[s] <= pop && sample_write[s];
+      mark_addr[s] <= sample_time[s][9:0];
+    end
+  end
+
+  ntc_sram_256x32 u_bank0 (
+    .clk (clk), .ce (bank_ce[0]), .we (bank_we[0]), .addr (bank_addr[0]),
+    .wdata (bank_wdata[0]), .rdata (bank_rdata[0])
+  );
+
+  ntc_sram_256x32 u_bank1 (
+    .clk (clk), .ce (bank_ce[1]), .we (bank_we[1]), .addr (bank_addr[1]),
+    .wdata (bank_wdata[1]), .rdata (bank_rdata[1])
+  );
+
+  ntc_sram_256x32 u_bank2 (
+    .clk (clk), .ce (bank_ce[2]), .we (bank_we[2]), .addr (bank_addr[2]),
+    .wdata (bank_wdata[2]), .rdata (bank_rdata[2])
+  );
+
+  ntc_sram_256x32 u_bank3 (
+    .clk (clk), .ce (bank_ce[3]), .we (bank_we[3]), .addr (bank_addr[3]),
+    .wdata (bank_wdata[3]), .rdata (bank_rdata[3])
+  );
+
+  // valid bits: a written entry is marked one cycle after the write decision and a clear in
+  // that cycle wins, so an entry that left the window meanwhile stays invalid
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 1024; a++) begin
+      if (rst || clear_all) valid[a] <= 1'b0;
+      else if ((step_up || step_down) && step_addr == 10'(a)) valid[a] <= 1'b0;
+      else if ((mark[0] && mark_addr[0] == 10'(a)) || (mark[1] && mark_addr[1] == 10'(a))) valid[a] <= 1'b1;
+    end
+  end
+
+  // read: lookup in the issue cycle, data from the bank two cycles later
+  logic [21:0] read_offset;
+  logic        hit;
+  logic        read_valid_q, out_valid_q;
+  logic [1:0]  read_branch_q;
+  logic [3:0]  read_select_q, out_select;
+
+  assign read_offset = 22'((rd_time - base) >> 10);
+  assign hit = valid[rd_time[9:0]] && read_offset == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      read_valid_q <= 1'b0;
+      out_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= rd_valid;
+      out_valid_q <= read_valid_q;
+    end
+    read_branch_q <= rd_branch;
+    out_branch <= read_branch_q;
+    for (int k = 0; k < 4; k++) read_select_q[k] <= rd_valid && hit && read_bank == 2'(k);
+    out_select <= read_select_q;
+  end
+
+  assign out_valid = out_valid_q;
+
+  always_comb begin
+    out_sample = '0;
+    for (int k = 0; k < 4; k++) out_sample |= bank_rdata[k] & {32{out_select[k]}};
+  end
+
+endmodule

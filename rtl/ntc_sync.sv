@@ -1,0 +1,17 @@
+module ntc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  // no reset, so the first stage never sees a reset path
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q <= stage;
+  end
+
+endmodule
