@@ -1,0 +1,587 @@
+import re
+from pathlib import Path
+
+import fine_delay_table
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "ntc_pkg.sv"
+
+SYNC = 0xA5C3
+TYPE_SAMPLE = 1
+TYPE_CONFIG = 2
+SAMPLE_LENGTH_MAX = 128
+CONFIG_LENGTH_MAX = 16
+MAX_LEAD = 4096
+BUFFER_SIZE = 1024
+COARSE_MAX = 767
+LAMBDA_RESET = 8
+STATE_QUEUE_DEPTH = 4
+SETS = 16
+
+COEF_BRANCH_LSB = 32
+
+OP_COARSE = 0x01
+OP_DELAY = 0x02
+OP_LAMBDA = 0x03
+OP_ENABLE = 0x04
+OP_FLOOR = 0x05
+OP_STATE = 0x06
+OP_COEF = 0x07
+
+P_BITS = 34
+ACC_BITS = 40
+P_FRAC = 20
+P_INIT = 1 << 26
+P_CAP = 1 << 32
+
+DIAGONAL = 0
+REAL = 1
+IMAGINARY = 2
+
+
+def package_lags():
+    text = PACKAGE.read_text()
+    match = re.search(r"parameter\s+int\s+LAGS\s*=\s*(\d+)\s*;", text)
+    return int(match.group(1))
+
+
+def sat(value, width):
+    high = (1 << (width - 1)) - 1
+    low = -(1 << (width - 1))
+    return max(low, min(high, value))
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def unpack(word):
+    return signed(word >> 16, 16), signed(word, 16)
+
+
+def pack(i, q):
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+
+
+def split_word(data):
+    return [unpack(data >> (32 * b)) for b in range(4)]
+
+
+def join_word(samples):
+    data = 0
+    for b, (i, q) in enumerate(samples):
+        data |= pack(i, q) << (32 * b)
+    return data
+
+
+# fine delay
+
+FINE_DELAY_TABLE = tuple(tuple(fine_delay_table.coefficients(f)) for f in range(16))
+
+
+def fine_delay(history, frac):
+    coefficients = FINE_DELAY_TABLE[frac]
+    total_i = sum(c * h[0] for c, h in zip(coefficients, history))
+    total_q = sum(c * h[1] for c, h in zip(coefficients, history))
+    return sat(rnd(total_i, 14), 16), sat(rnd(total_q, 14), 16)
+
+
+# basis
+
+def basis(sample):
+    i, q = sample
+    p2 = min(rnd(i * i + q * q, 15), 65535)
+    p4 = rnd(p2 * p2, 16)
+    third = (sat(rnd(i * p2, 16), 16), sat(rnd(q * p2, 16), 16))
+    fifth = (sat(rnd(i * p4, 16), 16), sat(rnd(q * p4, 16), 16))
+    return (i, q), third, fifth
+
+
+# canceller lane
+
+def lane_product(term, coefficient):
+    a, b = term
+    c, d = coefficient
+    k1 = c * (a + b)
+    k2 = a * (d - c)
+    k3 = b * (c + d)
+    return k1 - k3, k1 + k2
+
+
+def lane_residual(received, phi, coefficients):
+    sum_i = 0
+    sum_q = 0
+    for term, coefficient in zip(phi, coefficients):
+        product_i, product_q = lane_product(term, coefficient)
+        sum_i += product_i
+        sum_q += product_q
+    return sat(received[0] - rnd(sum_i, 13), 16), sat(received[1] - rnd(sum_q, 13), 16)
+
+
+# matrix storage
+
+def matrix_layout(terms):
+    layout = []
+    for i in range(terms):
+        layout.append((DIAGONAL, i, i))
+        for j in range(i + 1, terms):
+            layout.append((REAL, i, j))
+            layout.append((IMAGINARY, i, j))
+    return tuple(layout)
+
+
+def initial_matrix(terms):
+    return [P_INIT if kind == DIAGONAL else 0 for kind, _, _ in matrix_layout(terms)]
+
+
+def word_location(q, branch, lags):
+    return q % lags, 64 * branch + q // lags
+
+
+def matrix_to_complex(words, terms):
+    matrix = [[0j] * terms for _ in range(terms)]
+    for w, (kind, i, j) in zip(words, matrix_layout(terms)):
+        value = w / (1 << P_FRAC)
+        if kind == DIAGONAL:
+            matrix[i][i] = complex(value, 0)
+        elif kind == REAL:
+            matrix[i][j] += value
+            matrix[j][i] += value
+        else:
+            matrix[i][j] += 1j * value
+            matrix[j][i] -= 1j * value
+    return matrix
+
+
+# rls update
+
+def shifted_product(x, y):
+    return (x * y) >> 13
+
+
+class UpdateResult:
+    def __init__(self, kind, words, dw=None, pending=False, trace=None):
+        self.kind = kind
+        self.words = words
+        self.dw = dw
+        self.pending = pending
+        self.trace = trace or {}
+
+
+def rls_update(words, u, e, shift, floor, pending):
+    terms = len(u)
+    layout = matrix_layout(terms)
+
+    # hold
+    energy = sum(abs(i) + abs(q) for i, q in u)
+    if energy <= floor:
+        return UpdateResult("hold", words, pending=pending)
+
+    # reload
+    if pending:
+        return UpdateResult("reload", initial_matrix(terms))
+
+    # g
+    g_i = [0] * terms
+    g_q = [0] * terms
+
+    def accumulate(vector, index, value):
+        vector[index] = sat(vector[index] + value, ACC_BITS)
+
+    for word, (kind, i, j) in zip(words, layout):
+        if kind == DIAGONAL:
+            accumulate(g_i, i, shifted_product(word, u[i][0]))
+            accumulate(g_q, i, shifted_product(word, u[i][1]))
+        elif kind == REAL:
+            accumulate(g_i, i, shifted_product(word, u[j][0]))
+            accumulate(g_q, i, shifted_product(word, u[j][1]))
+            accumulate(g_i, j, shifted_product(word, u[i][0]))
+            accumulate(g_q, j, shifted_product(word, u[i][1]))
+        else:
+            accumulate(g_i, i, shifted_product(-word, u[j][1]))
+            accumulate(g_q, i, shifted_product(word, u[j][0]))
+            accumulate(g_i, j, shifted_product(word, u[i][1]))
+            accumulate(g_q, j, shifted_product(-word, u[i][0]))
+    g = [(sat(a, P_BITS), sat(b, P_BITS)) for a, b in zip(g_i, g_q)]
+
+    # alpha
+    lam = (1 << P_FRAC) - (1 << (P_FRAC - shift))
+    alpha = lam + sum(shifted_product(gi, ui) + shifted_product(gq, uq)
+                      for (gi, gq), (ui, uq) in zip(g, u))
+    if alpha <= lam:
+        return UpdateResult("reload", initial_matrix(terms), trace={"alpha": alpha, "g": g})
+
+    # reciprocal
+    zeros = ACC_BITS - alpha.bit_length()
+    divisor = (alpha << zeros) >> 22
+    reciprocal = ((1 << 35) - 1) // divisor
+
+    # gain
+    k = [(sat((gi * reciprocal) >> (37 - zeros), P_BITS),
+          sat((gq * reciprocal) >> (37 - zeros), P_BITS)) for gi, gq in g]
+
+    # coefficient change
+    c, d = e
+    dw = [(rnd(a * c + b * d, 18), rnd(a * d - b * c, 18)) for a, b in k]
+
+    # block shift
+    largest = max(max(abs(gi), abs(gq)) for gi, gq in g)
+    block = max(0, largest.bit_length() - 18)
+    gs = [(gi >> block, gq >> block) for gi, gq in g]
+
+    # matrix
+    new_words = []
+    pending = False
+    for word, (kind, i, j) in zip(words, layout):
+        if kind == IMAGINARY:
+            change = (k[i][1] * gs[j][0] - k[i][0] * gs[j][1]) >> (20 - block)
+        else:
+            change = (k[i][0] * gs[j][0] + k[i][1] * gs[j][1]) >> (20 - block)
+        difference = word - change
+        value = sat(difference + (difference >> shift), P_BITS)
+        if kind == DIAGONAL and (value >= P_CAP or value <= 0):
+            pending = True
+        new_words.append(value)
+
+    trace = {"alpha": alpha, "zeros": zeros, "reciprocal": reciprocal, "g": g, "k": k,
+             "block": block, "energy": energy}
+    return UpdateResult("update", new_words, dw, pending, trace)
+
+
+# fronthaul commands
+
+def command_well_formed(beat, lags):
+    opcode = beat >> 56
+    if opcode == OP_COARSE:
+        return beat & ~((0xFF << 56) | 0x3FF) == 0 and (beat & 0x3FF) <= COARSE_MAX
+    if opcode == OP_DELAY:
+        return beat & ~((0xFF << 56) | (0x3 << 16) | 0x3FF) == 0
+    if opcode == OP_LAMBDA:
+        return beat & ~((0xFF << 56) | 0xF) == 0 and 5 <= (beat & 0xF) <= 12
+    if opcode == OP_ENABLE:
+        return beat & ~((0xFF << 56) | 0xFF) == 0
+    if opcode == OP_FLOOR:
+        return beat & ~((0xFF << 56) | 0xFFFF) == 0
+    if opcode == OP_STATE:
+        return beat & ~((0xFF << 56) | 0xFFFFF) == 0
+    if opcode == OP_COEF:
+        fields = (0xFF << 56) | (0xFF << 48) | (0x3 << COEF_BRANCH_LSB) | 0xFFFFFFFF
+        return beat & ~fields == 0 and ((beat >> 48) & 0xF) < 3 * lags
+    return False
+
+
+def parse_header(beat):
+    sync = beat >> 48
+    kind = (beat >> 44) & 0xF
+    reserved = (beat >> 40) & 0xF
+    length = (beat >> 32) & 0xFF
+    time = beat & 0xFFFFFFFF
+    if sync != SYNC or reserved != 0:
+        return None
+    if kind == TYPE_SAMPLE and 1 <= length <= SAMPLE_LENGTH_MAX:
+        return kind, length, time
+    if kind == TYPE_CONFIG and 1 <= length <= CONFIG_LENGTH_MAX and time == 0:
+        return kind, length, time
+    return None
+
+
+class ConfigPacket:
+    def __init__(self, commands):
+        self.commands = commands
+
+
+class Snapshot:
+    def __init__(self, branch, coefficient_set, u, e, time):
+        self.branch = branch
+        self.coefficient_set = coefficient_set
+        self.u = u
+        self.e = e
+        self.time = time
+
+
+class Canceller:
+    def __init__(self, lags=None, update_cycles=85, reload_cycles=None, hold_cycles=4):
+        self.lags = lags if lags is not None else package_lags()
+        self.terms = 3 * self.lags
+        self.layout = matrix_layout(self.terms)
+        self.update_cycles = update_cycles
+        self.reload_cycles = reload_cycles if reload_cycles is not None else 3 * self.terms + 4
+        self.hold_cycles = hold_cycles
+        self.reset_core()
+
+    # resets
+
+    def reset_core(self):
+        self.coarse = 0
+        self.int_delay = [0] * 4
+        self.frac_delay = [0] * 4
+        self.lambda_shift = LAMBDA_RESET
+        self.branch_enable = 0
+        self.adapt_enable = 0
+        self.energy_floor = 0
+        self.coefficients = [[[(0, 0)] * self.terms for _ in range(SETS)] for _ in range(4)]
+        self.active_set = [0] * 4
+        self.matrix = [initial_matrix(self.terms) for _ in range(4)]
+        self.reload_pending = [False] * 4
+        self.history = [[(0, 0)] * 4 for _ in range(4)]
+        self.buffer = [None] * BUFFER_SIZE
+        self.oldest = None
+        self.update_log = []
+        self.reset_cvt()
+        self.reset_fh()
+
+    def reset_cvt(self):
+        self.origin_seen = False
+        self.sample_time = 0
+        self.slot_count = 0
+        self.state_queue = []
+        self.state_arrivals = 0
+        self.lag_window = [[((0, 0), (0, 0), (0, 0))] * self.lags for _ in range(4)]
+        self.armed = [True] * 4
+        self.engine_queue = []
+        self.engine_busy_until = 0.0
+        self.issued = None
+        self.buffer = [None] * BUFFER_SIZE
+        self.oldest = None
+        self.move_window()
+        # fine delay history is kept on purpose, see the specification's alignment buffer section
+
+    def reset_fh(self):
+        self.packet = None
+
+    # alignment buffer window
+
+    def newest(self):
+        return self.sample_time if self.origin_seen else 0
+
+    def window_oldest(self):
+        delays = [self.int_delay[b] for b in range(4) if self.branch_enable >> b & 1]
+        return self.newest() - self.coarse - max(delays, default=0) - 3
+
+    def move_window(self):
+        new = self.window_oldest()
+        old = self.oldest
+        self.oldest = new
+        if old is None or new == old:
+            return
+        if abs(new - old) >= BUFFER_SIZE:
+            leaving = range(old, old + BUFFER_SIZE)
+        elif new > old:
+            leaving = range(old, new)
+        else:
+            leaving = range(new + BUFFER_SIZE, old + BUFFER_SIZE)
+        for time in leaving:
+            entry = self.buffer[time % BUFFER_SIZE]
+            if entry is not None and entry[0] == time:
+                self.buffer[time % BUFFER_SIZE] = None
+
+    def in_window(self, time):
+        return self.oldest <= time <= self.oldest + BUFFER_SIZE - 1
+
+    def read_reference(self, time):
+        entry = self.buffer[time % BUFFER_SIZE]
+        if entry is not None and entry[0] == time and self.in_window(time):
+            return entry[1]
+        return (0, 0)
+
+    def write_reference(self, time, sample):
+        if time >= self.oldest:
+            self.buffer[time % BUFFER_SIZE] = (time, sample)
+
+    # parser
+
+    def unwrap(self, time32):
+        reference = self.newest()
+        return reference + signed(time32 - reference, 32)
+
+    def offer_beat(self, beat):
+        """Returns (taken, config) where config is a ConfigPacket completed by this beat."""
+        if self.packet is None:
+            header = parse_header(beat)
+            if header is None:
+                return True, None
+            kind, length, time32 = header
+            if kind == TYPE_SAMPLE:
+                start = self.unwrap(time32)
+                if start + 2 * length - 1 - self.newest() > MAX_LEAD:
+                    return True, None
+                self.packet = {"kind": kind, "length": length, "time": start, "beat": 0}
+            else:
+                self.packet = {"kind": kind, "length": length, "commands": []}
+            return True, None
+
+        packet = self.packet
+        if packet["kind"] == TYPE_SAMPLE:
+            time = packet["time"] + 2 * packet["beat"]
+            if time + 1 > self.oldest + BUFFER_SIZE - 1:
+                return False, None
+            self.write_reference(time, unpack(beat))
+            self.write_reference(time + 1, unpack(beat >> 32))
+            packet["beat"] += 1
+            if packet["beat"] == packet["length"]:
+                self.packet = None
+            return True, None
+
+        packet["commands"].append(beat)
+        if len(packet["commands"]) < packet["length"]:
+            return True, None
+        self.packet = None
+        commands = packet["commands"]
+        if not all(command_well_formed(c, self.lags) for c in commands):
+            return True, None
+        targets = {(c >> COEF_BRANCH_LSB & 0x3, c >> 52 & 0xF) for c in commands if c >> 56 == OP_COEF}
+        if len(targets) > 1:
+            return True, None
+        return True, ConfigPacket(commands)
+
+    def apply_config(self, packet):
+        coef_target = None
+        coef_words = [(0, 0)] * self.terms
+        for command in packet.commands:
+            opcode = command >> 56
+            if opcode == OP_COARSE:
+                self.coarse = command & 0x3FF
+            elif opcode == OP_DELAY:
+                branch = command >> 16 & 0x3
+                self.int_delay[branch] = command >> 4 & 0x3F
+                self.frac_delay[branch] = command & 0xF
+            elif opcode == OP_LAMBDA:
+                self.lambda_shift = command & 0xF
+            elif opcode == OP_ENABLE:
+                rising = (command >> 4 & 0xF) & ~self.adapt_enable
+                self.branch_enable = command & 0xF
+                self.adapt_enable = command >> 4 & 0xF
+                for b in range(4):
+                    if rising >> b & 1:
+                        self.armed[b] = True
+            elif opcode == OP_FLOOR:
+                self.energy_floor = command & 0xFFFF
+            elif opcode == OP_STATE:
+                if len(self.state_queue) < STATE_QUEUE_DEPTH:
+                    self.state_queue.append((command & 0xFFFF, command >> 16 & 0xF, self.state_arrivals))
+                self.state_arrivals += 1
+            elif opcode == OP_COEF:
+                coef_target = (command >> COEF_BRANCH_LSB & 0x3, command >> 52 & 0xF)
+                coef_words[command >> 48 & 0xF] = unpack(command)
+        if coef_target is not None:
+            branch, coefficient_set = coef_target
+            self.coefficients[branch][coefficient_set] = list(coef_words)
+        self.move_window()
+
+    # power states
+
+    def marker(self):
+        due = [entry for entry in self.state_queue if signed(entry[0] - self.slot_count, 16) <= 0]
+        if not due:
+            return
+        self.state_queue = [entry for entry in self.state_queue if entry not in due]
+        winner = max(due, key=lambda entry: (signed(entry[0] - self.slot_count, 16), entry[2]))
+        for b in range(4):
+            self.active_set[b] = winner[1]
+
+    # rls engine
+
+    def apply_update(self, snapshot):
+        b = snapshot.branch
+        result = rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift,
+                            self.energy_floor, self.reload_pending[b])
+        self.matrix[b] = result.words
+        self.reload_pending[b] = result.pending
+        if result.dw is not None:
+            target = self.coefficients[b][snapshot.coefficient_set]
+            self.coefficients[b][snapshot.coefficient_set] = [
+                (sat(w[0] + dw[0], 16), sat(w[1] + dw[1], 16)) for w, dw in zip(target, result.dw)]
+        self.armed[b] = True
+        self.update_log.append((snapshot.time, b, result.kind, result.trace))
+        return result
+
+    def update_duration(self, snapshot):
+        energy = sum(abs(i) + abs(q) for i, q in snapshot.u)
+        if energy <= self.energy_floor:
+            return self.hold_cycles
+        if self.reload_pending[snapshot.branch]:
+            return self.reload_cycles
+        return self.update_cycles
+
+    def run_engine(self, until):
+        """Completes every queued update that ends at or before core cycle `until` (None: all)."""
+        while self.engine_queue:
+            snapshot, start = self.engine_queue[0]
+            begin = max(start, self.engine_busy_until)
+            end = begin + self.update_duration(snapshot)
+            if until is not None and end > until:
+                return
+            self.engine_queue.pop(0)
+            self.engine_busy_until = end
+            self.apply_update(snapshot)
+
+    # receive word
+
+    def issue(self, slot):
+        """Starts the reference pipeline for every branch of the next accepted word."""
+        if not self.origin_seen:
+            if slot:
+                self.origin_seen = True
+                self.sample_time = 0
+                self.slot_count = 0
+                self.move_window()
+            self.issued = None
+            return
+
+        self.sample_time += 1
+        self.move_window()
+        terms = []
+        for b in range(4):
+            m = self.sample_time - self.coarse - self.int_delay[b]
+            self.history[b] = [self.read_reference(m)] + self.history[b][:3]
+            y = fine_delay(self.history[b], self.frac_delay[b])
+            self.lag_window[b] = [basis(y)] + self.lag_window[b][:-1]
+            terms.append([self.lag_window[b][j // 3][j % 3] for j in range(self.terms)])
+        self.issued = terms
+
+    def lane(self, data, slot, time=None):
+        """Computes the residual word of the word last issued.
+
+        time is the core cycle at which branch 0 reaches the lane. With time None every
+        queued update completes at once (lockstep)."""
+        if self.issued is None:
+            return data, slot, 0
+        if slot:
+            self.slot_count = (self.slot_count + 1) & 0xFFFF
+            self.marker()
+
+        samples = split_word(data)
+        residuals = []
+        flags = 0
+        for b in range(4):
+            if time is not None:
+                self.run_engine(time + b)
+            phi = self.issued[b]
+            received = samples[b]
+            coefficient_set = self.active_set[b]
+            if self.branch_enable >> b & 1:
+                residual = lane_residual(received, phi, self.coefficients[b][coefficient_set])
+            else:
+                residual = received
+            residuals.append(residual)
+
+            if self.adapt_enable >> b & 1 and self.armed[b]:
+                self.armed[b] = False
+                flags |= 1 << b
+                u = [(i >> 2, q >> 2) for i, q in phi]
+                e = (residual[0] >> 4, residual[1] >> 4)
+                snapshot = Snapshot(b, coefficient_set, u, e, self.sample_time)
+                if time is None:
+                    self.apply_update(snapshot)
+                else:
+                    self.engine_queue.append((snapshot, time + b + 8))
+        self.issued = None
+        return join_word(residuals), slot, flags
+
+    def receive(self, data, slot, time=None):
+        self.issue(slot)
+        return self.lane(data, slot, time)

@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+import sys
+import traceback
+
+import numpy as np
+
+import packets
+from ntc_model import (Canceller, ConfigPacket, P_FRAC, basis, fine_delay, initial_matrix, join_word,
+                       lane_product, lane_residual, matrix_layout, parse_header, rls_update, rnd,
+                       DIAGONAL, REAL)
+
+
+# fine delay
+
+def test_fine_delay_zero_fraction():
+    history = [(1200, -7), (-345, 678), (9000, 31), (-1, -32768)]
+    assert fine_delay(history, 0) == (-345, 678)
+
+
+def test_fine_delay_half_sample():
+    # f = 8 gives taps (-1024, 9216, 9216, -1024) / 16384
+    history = [(1600, 0), (3200, 0), (3200, 0), (1600, 0)]
+    assert fine_delay(history, 8) == (3400, 0)
+
+
+# basis
+
+def test_basis_known_sample():
+    assert basis((16384, 0)) == ((16384, 0), (2048, 0), (256, 0))
+    assert basis((1000, -3000)) == ((1000, -3000), (5, -14), (0, 0))
+
+
+def test_basis_full_scale():
+    # p2 = 65536 is held at 65535 and p4 = 65534
+    assert basis((-32768, -32768)) == ((-32768, -32768), (-32767, -32767), (-32767, -32767))
+
+
+# canceller lane
+
+def test_lane_product():
+    assert lane_product((1, 2), (3, 4)) == (-5, 10)
+    assert lane_product((-32768, 0), (-32768, 0)) == (1 << 30, 0)
+
+
+def test_lane_residual():
+    phi = [(8192, 0), (0, 4096)] + [(0, 0)] * 7
+    weights = [(8192, 0), (4096, 0)] + [(0, 0)] * 7
+    # estimate 8192 + 2048j
+    assert lane_residual((10000, 3000), phi, weights) == (1808, 952)
+    assert lane_residual((-32000, 0), [(16384, 0)] + [(0, 0)] * 8, [(32767, 0)] + [(0, 0)] * 8) == (-32768, 0)
+    # 1.5 LSB rounds to 2
+    assert lane_residual((0, 0), [(3, 0)] + [(0, 0)] * 8, [(4096, 0)] + [(0, 0)] * 8) == (-2, 0)
+
+
+# fronthaul headers and commands
+
+def test_header_checks():
+    assert parse_header(packets.header(1, 128, 77)) == (1, 128, 77)
+    assert parse_header(packets.header(2, 16)) == (2, 16, 0)
+    assert parse_header(packets.header(1, 129, 0)) is None
+    assert parse_header(packets.header(1, 0, 0)) is None
+    assert parse_header(packets.header(2, 17)) is None
+    assert parse_header(packets.header(2, 1, 5)) is None
+    assert parse_header(packets.header(3, 1)) is None
+    assert parse_header(packets.header(1, 4, 0) | (1 << 40)) is None
+    assert parse_header(packets.header(1, 4, 0) ^ (1 << 63)) is None
+
+
+def test_hunting():
+    model = Canceller(lags=3)
+    beats = [0x1234, packets.header(2, 1, 9)] + packets.config([packets.coarse(5)])
+    results = [model.offer_beat(beat) for beat in beats]
+    assert all(taken for taken, _ in results)
+    assert [packet is not None for _, packet in results] == [False, False, False, True]
+    assert results[-1][1].commands == [packets.coarse(5)]
+    model = Canceller(lags=3)
+    results = [model.offer_beat(beat) for beat in [0] + packets.config([packets.coarse(6)])]
+    assert results[-1][1] is not None and results[-1][1].commands == [packets.coarse(6)]
+
+
+def test_cut_packet_loses_next():
+    model = Canceller(lags=3)
+    cut = packets.config([packets.coarse(5), packets.coarse(6)])[:2]
+    beats = cut + packets.config([packets.coarse(7)]) + packets.config([packets.coarse(8)])
+    done = [packet for _, packet in (model.offer_beat(beat) for beat in beats) if packet is not None]
+    assert len(done) == 1 and done[0].commands == [packets.coarse(8)]
+
+
+def test_coef_branch_field():
+    beat = packets.coef(2, 5, 1, (100, -200))
+    assert beat >> 32 & 0x3 == 2 and beat >> 56 == 0x07
+    model = Canceller(lags=3)
+    taken = [model.offer_beat(b) for b in packets.config([beat])]
+    packet = taken[-1][1]
+    assert packet is not None
+    model.apply_config(packet)
+    assert model.coefficients[2][5] == [(0, 0), (100, -200)] + [(0, 0)] * 7
+    assert model.coefficients[0][5] == [(0, 0)] * 9
+    bad = beat | (1 << 40)
+    assert [model.offer_beat(b) for b in packets.config([bad])][-1][1] is None
+
+
+def test_coef_into_current_copy():
+    model = Canceller(lags=3)
+    model.active_set = [4] * 4
+    model.apply_config(ConfigPacket(packets.coef_set(1, 4, [(8192, 0)] * 9)))
+    phi = [(800, 0)] + [(0, 0)] * 8
+    model.issued = [phi] * 4
+    model.origin_seen = True
+    model.branch_enable = 0xF
+    data, _, _ = model.lane(join_word([(1000, 0)] * 4), 0)
+    assert data == join_word([(1000, 0), (200, 0), (1000, 0), (1000, 0)])
+
+
+def test_coef_two_targets_discarded():
+    model = Canceller(lags=3)
+    beats = packets.config([packets.coef(0, 1, 0, (1, 1)), packets.coef(1, 1, 0, (2, 2))])
+    assert [model.offer_beat(b) for b in beats][-1][1] is None
+
+
+# power states
+
+def run_markers(model, count):
+    sets = []
+    for _ in range(count):
+        model.receive(join_word([(0, 0)] * 4), 1)
+        sets.append(model.active_set[0])
+    return sets
+
+
+def test_origin_switches_nothing():
+    model = Canceller(lags=3)
+    model.apply_config(ConfigPacket([packets.state(0, 3)]))
+    # origin, then markers 1 and 2
+    assert run_markers(model, 3) == [0, 3, 3]
+
+
+def test_late_state_entry():
+    model = Canceller(lags=3)
+    run_markers(model, 3)
+    assert model.slot_count == 2
+    model.apply_config(ConfigPacket([packets.state(1, 6)]))
+    assert run_markers(model, 1) == [6]
+
+
+def test_later_slot_wins():
+    model = Canceller(lags=3)
+    run_markers(model, 2)
+    model.apply_config(ConfigPacket([packets.state(3, 9)]))
+    model.apply_config(ConfigPacket([packets.state(2, 8)]))
+    model.apply_config(ConfigPacket([packets.state(1, 7)]))
+    assert run_markers(model, 1) == [8]
+    assert run_markers(model, 1) == [9]
+    assert model.state_queue == []
+
+
+def test_full_state_queue():
+    model = Canceller(lags=3)
+    run_markers(model, 1)
+    for slot in range(1, 6):
+        model.apply_config(ConfigPacket([packets.state(slot, slot)]))
+    assert len(model.state_queue) == 4
+    assert run_markers(model, 5) == [1, 2, 3, 4, 4]
+
+
+# snapshot
+
+def test_snapshot_of_disabled_branch():
+    model = Canceller(lags=3)
+    model.apply_config(ConfigPacket([packets.enable(0x0, 0x2)]))
+    model.receive(join_word([(0, 0)] * 4), 1)
+    received = [(0, 0), (-1000, 999), (0, 0), (0, 0)]
+    data, _, flags = model.receive(join_word(received), 0, time=0)
+    assert flags == 0x2 and data == join_word(received)
+    snapshot = model.engine_queue[0][0]
+    assert snapshot.branch == 1 and snapshot.e == (-63, 62)
+
+
+# rls update
+
+def float_matrix(words, terms):
+    matrix = np.zeros((terms, terms), dtype=complex)
+    for word, (kind, i, j) in zip(words, matrix_layout(terms)):
+        if kind == DIAGONAL:
+            matrix[i, i] = word
+        elif kind == REAL:
+            matrix[i, j] += word
+            matrix[j, i] += word
+        else:
+            matrix[i, j] += 1j * word
+            matrix[j, i] -= 1j * word
+    return matrix / 2.0 ** 46
+
+
+def test_rls_against_float():
+    terms = 3
+    shift = 6
+    lam = 1 - 2.0 ** -shift
+    random = np.random.default_rng(3)
+    words = initial_matrix(terms)
+    for _ in range(3):
+        u = [tuple(int(v) for v in random.integers(-4000, 4000, 2)) for _ in range(terms)]
+        e = tuple(int(v) for v in random.integers(-500, 500, 2))
+        uc = np.array([complex(*v) for v in u])
+        ec = complex(*e)
+        matrix = float_matrix(words, terms)
+        g = matrix @ uc
+        alpha = lam + np.vdot(uc, g).real
+        k = g / alpha
+        dw = np.conj(k) * ec * 2.0 ** 15
+        expected = (matrix - np.outer(k, np.conj(g))) / lam
+
+        result = rls_update(words, u, e, shift, 0, False)
+        assert result.kind == "update"
+        for (i, q), value in zip(result.dw, dw):
+            assert abs(i - value.real) <= 1 + 1e-3 * abs(value) and abs(q - value.imag) <= 1 + 1e-3 * abs(value)
+        got = float_matrix(result.words, terms)
+        assert np.max(np.abs(got - expected)) <= 2e-3 * np.max(np.abs(expected))
+        words = result.words
+
+
+def test_step7_rounds():
+    assert rnd(3 << 17, 18) == 2 and (3 << 17) >> 18 == 1
+    assert rnd(-(3 << 17), 18) == -1
+    random = np.random.default_rng(5)
+    differs = 0
+    for _ in range(20):
+        u = [tuple(int(v) for v in random.integers(-3000, 3000, 2)) for _ in range(9)]
+        e = tuple(int(v) for v in random.integers(-200, 200, 2))
+        result = rls_update(initial_matrix(9), u, e, 8, 0, False)
+        c, d = e
+        for (a, b), (i, q) in zip(result.trace["k"], result.dw):
+            assert (i, q) == (rnd(a * c + b * d, 18), rnd(a * d - b * c, 18))
+            differs += (i, q) != ((a * c + b * d) >> 18, (a * d - b * c) >> 18)
+    assert differs > 0
+
+
+def test_hold_and_reload():
+    words = initial_matrix(9)
+    u = [(1, 0)] + [(0, 0)] * 8
+    assert rls_update(words, u, (5, 5), 8, 1, False).kind == "hold"
+    result = rls_update(words, u, (5, 5), 8, 0, True)
+    assert result.kind == "reload" and result.dw is None
+    capped = [(1 << 32) - 1 if kind == DIAGONAL else 0 for kind, _, _ in matrix_layout(9)]
+    assert rls_update(capped, [(0, 0)] * 8 + [(1, 0)], (0, 0), 5, 0, False).pending
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+            passed += 1
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,148 @@
+import math
+
+from ntc_model import Canceller
+
+CORE_PERIOD = 0.7407
+FH_PERIOD = 2.56
+CVT_PERIOD = 4.069
+FIFO_DEPTH = 64
+IDLE_RX_MAX = 127
+IDLE_FH_MAX = 255
+
+# lane cycle of the reference read ahead of branch 0 in the lane
+ISSUE_LEAD = 12
+
+
+class Timing:
+    """Delays (ns) and engine cycles of one timing corner."""
+
+    def __init__(self, name, lane, beat, config, update):
+        self.name = name
+        self.lane = lane
+        self.beat = beat
+        self.config = config
+        self.update = update
+
+
+CORNERS = (
+    Timing("nominal", lane=20.0, beat=8.0, config=30.0, update=85),
+    Timing("early", lane=8.0, beat=3.0, config=2.0, update=60),
+    Timing("late", lane=70.0, beat=25.0, config=110.0, update=110),
+    Timing("words early", lane=8.0, beat=25.0, config=110.0, update=100),
+    Timing("words late", lane=70.0, beat=3.0, config=2.0, update=70),
+)
+
+
+class Word:
+    def __init__(self, idle, slot, data):
+        self.idle = idle
+        self.slot = slot
+        self.data = data
+
+
+class Beat:
+    def __init__(self, idle, data):
+        self.idle = idle
+        self.data = data
+
+
+def offer_times(words, cvt_period):
+    times = []
+    cycle = 0
+    for word in words:
+        cycle += word.idle + 1
+        times.append(cycle * cvt_period)
+    return times
+
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.residuals = []
+        self.lane_times = []
+        self.config_times = []
+        self.beat_times = []
+        self.update_log = []
+        self.active_sets = []
+        self.model = None
+
+
+def simulate(words, beats, cvt_period, timing, lags=None):
+    """Runs the model against the bench's stimulus with one set of delays."""
+    model = Canceller(lags=lags, update_cycles=timing.update)
+    result = Result(timing.name)
+    result.model = model
+    offered = offer_times(words, cvt_period)
+
+    taken = []
+    parsed = []
+    configs = []
+    word_index = 0
+    beat_index = 0
+    lane_time = -math.inf
+    beat_ready = None
+    blocked = False
+
+    def head_beat_time():
+        j = beat_index
+        previous = taken[j - 1] if j else 0.0
+        accept = previous + (beats[j].idle + 1) * FH_PERIOD
+        if j >= FIFO_DEPTH:
+            accept = max(accept, parsed[j - FIFO_DEPTH] + 2 * FH_PERIOD)
+        ready = accept + timing.beat
+        if parsed:
+            ready = max(ready, parsed[-1] + CORE_PERIOD)
+        return accept, ready
+
+    while word_index < len(words) or beat_index < len(beats) or configs:
+        next_word = math.inf
+        if word_index < len(words):
+            next_word = max(offered[word_index] + timing.lane, lane_time + 4 * CORE_PERIOD)
+        next_beat = math.inf
+        if beat_index < len(beats):
+            if beat_ready is None:
+                beat_ready = head_beat_time()
+            if not blocked:
+                next_beat = beat_ready[1]
+        next_config = configs[0][0] if configs else math.inf
+        if word_index >= len(words) and next_config == math.inf and (blocked or next_beat == math.inf):
+            break
+
+        if next_config <= next_beat and next_config <= next_word:
+            time, packet = configs.pop(0)
+            model.run_engine(time / CORE_PERIOD)
+            model.apply_config(packet)
+            result.config_times.append(time)
+            if blocked:
+                blocked = False
+                beat_ready = (beat_ready[0], time + CORE_PERIOD)
+        elif next_beat <= next_word:
+            ok, packet = model.offer_beat(beats[beat_index].data)
+            if not ok:
+                blocked = True
+                continue
+            accept, ready = beat_ready
+            taken.append(accept)
+            parsed.append(ready)
+            result.beat_times.append(ready)
+            if packet is not None:
+                configs.append((ready + timing.config, packet))
+                configs.sort(key=lambda item: item[0])
+            beat_index += 1
+            beat_ready = None
+        else:
+            lane_time = next_word
+            word = words[word_index]
+            logged = len(model.update_log)
+            residual = model.receive(word.data, word.slot, lane_time / CORE_PERIOD)
+            result.residuals.append(residual)
+            result.lane_times.append(lane_time)
+            result.update_log.append(model.update_log[logged:])
+            result.active_sets.append(tuple(model.active_set))
+            word_index += 1
+            if blocked:
+                blocked = False
+                beat_ready = (beat_ready[0], lane_time + CORE_PERIOD)
+    model.run_engine(None)
+    result.taken = taken
+    return result
