@@ -1,0 +1,68 @@
+include = "signoff/ntc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ntc/synth/ntc.v"
+def = "build/ntc/final/ntc.def"
+gds = "build/ntc/final/ntc.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# port budgets in shift, where the tester drives and strobes every pin against scan_clk
+[[timing.port]]
+name = ["rx_*", "res_*", "fh_data", "fh_valid", "fh_ready", "core_rst_n", "cvt_rst_n", "fh_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan ports in functional mode, against the clock of their chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# macros
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, so the RTL has the scan ports with scan_out tied low"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cvt_rst_n", "fh_rst_n"]
+modes = ["func"]
+reason = "each reset port is asynchronous to every clock and enters its domain through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_fifo*.wr_gray", "u_*_fifo*.rd_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit per step, each into a two-stage synchronizer of the far clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_fifo*.wr_req", "u_*_fifo*.wr_ack", "u_*_fifo*.rd_req", "u_*_fifo*.rd_ack"]
+reason = "FIFO reset handshake levels, each held until the far side answers, into a two-stage synchronizer of the far clock"
