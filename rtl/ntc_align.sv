@@ -202,15 +202,18 @@ module ntc_align (
     end
   end
 
-  // read: lookup in the issue cycle, data from the bank two cycles later
+  // read: the valid lookup is split over the issue cycle and the next, data from the bank two
+  // cycles after the issue
   logic [21:0] read_offset;
-  logic        hit;
   logic        read_valid_q, out_valid_q;
   logic [1:0]  read_branch_q;
-  logic [3:0]  read_select_q, out_select;
+  logic [31:0] read_word_q;
+  logic [4:0]  read_bit_q;
+  logic        read_hit_q;
+  logic [1:0]  read_bank_q;
+  logic [3:0]  out_select;
 
   assign read_offset = 22'((rd_time - base) >> 10);
-  assign hit = valid[rd_time[9:0]] && read_offset == '0;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -222,8 +225,11 @@ module ntc_align (
     end
     read_branch_q <= rd_branch;
     out_branch <= read_branch_q;
-    for (int k = 0; k < 4; k++) read_select_q[k] <= rd_valid && hit && read_bank == 2'(k);
-    out_select <= read_select_q;
+    read_word_q <= valid[32 * rd_time[9:5] +: 32];
+    read_bit_q <= rd_time[4:0];
+    read_hit_q <= rd_valid && read_offset == '0;
+    read_bank_q <= read_bank;
+    for (int k = 0; k < 4; k++) out_select[k] <= read_hit_q && read_word_q[read_bit_q] && read_bank_q == 2'(k);
   end
 
   assign out_valid = out_valid_q;

@@ -41,32 +41,6 @@ module ntc_coef
 
   localparam int TERM_BITS = 4;
 
-  function automatic logic [3:0] due(input logic [3:0] valid, input logic [3:0][15:0] slots,
-                                     input logic [15:0] slot_count);
-    for (int i = 0; i < 4; i++) begin
-      due[i] = valid[i] && $signed(slots[i] - slot_count) <= 0;
-    end
-  endfunction
-
-  // the latest due entry, of equal slots the later arrival
-  function automatic choice_t choose(input logic [3:0] valid, input logic [3:0][15:0] slots,
-                                     input logic [3:0][3:0] sets, input logic [15:0] slot_count);
-    logic signed [15:0] lead;
-    logic signed [15:0] best;
-    choose = '0;
-    best = '0;
-    for (int i = 0; i < 4; i++) begin
-      lead = $signed(slots[i] - slot_count);
-      if (valid[i] && lead <= 0) begin
-        if (!choose.has || lead >= best) begin
-          choose.has = 1'b1;
-          choose.set = sets[i];
-          best = lead;
-        end
-      end
-    end
-  endfunction
-
   function automatic logic [15:0] sat16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
       sat16 = 16'h7fff;
@@ -89,12 +63,16 @@ module ntc_coef
   logic [3:0]             active;
   logic [3:0]             shadow_valid;
 
-  // power-state queue, index 0 oldest
+  // power-state queue in fixed places, each slot held as it is and as its lead over the slot
+  // that follows the last marker, and for every pair of entries which one a choice would prefer
   logic [3:0]             entry_valid;
   logic [3:0][15:0]       entry_slot;
+  logic [3:0][15:0]       entry_lead;
   logic [3:0][3:0]        entry_set;
+  logic [3:0][3:0]        entry_beats;
   logic                   commit_valid;
   logic [15:0]            commit_slot;
+  logic [15:0]            expect_slot;
   logic                   plan_has;
   logic [3:0]             plan_set;
 
@@ -123,15 +101,15 @@ module ntc_coef
   logic [3:0]             read_data;
   logic [3:0]             read_back;
   logic [TERM_BITS-1:0]   read_term [4][3];
+  logic [TERMS-1:0]       read_pick [4];
 
   // lane read and switch
   logic                   new_marker;
-  choice_t                marker;
-  logic                   switch_want;
-  logic [3:0]             switch_target;
+  logic                   seen_slot;
   logic                   swap_now;
-  logic                   switch_done;
   logic [3:0]             rd_active_set;
+  logic [TERMS-1:0][31:0] rd_current;
+  logic [TERMS-1:0][31:0] rd_other;
 
   // placement of a COEF packet and of an update
   logic                   pend_bank_hit;
@@ -141,9 +119,10 @@ module ntc_coef
   logic                   pend_clear;
   logic                   upd_open;
   logic                   upd_bank_hit;
-  logic                   upd_bank;
   logic                   upd_apply;
   logic                   upd_store;
+  logic [1:0]             upd_pick [4];
+  logic [TERMS-1:0][31:0] upd_word;
   logic [TERMS-1:0][31:0] upd_result;
   logic                   upd_store_done;
 
@@ -156,78 +135,195 @@ module ntc_coef
   logic [31:0]            op_data [4];
   logic [3:0]             job_last;
 
-  choice_t                plan;
-  logic [3:0]             next_valid;
-  logic [3:0][15:0]       next_slot;
-  logic [3:0][3:0]        next_set;
+  // the marker arrives late in the cycle from the receive FIFO, so every decision that
+  // depends on it is made for all three cases (new marker, repeated marker, no marker) from
+  // registers, and the marker only selects. At a new marker the slot count is the one that
+  // follows the last marker (asserted below), so the queue moves on by exactly one slot.
+  choice_t                case_plan [2];
+  logic [3:0]             case_valid [2];
+  logic [3:0][15:0]       case_slot [2];
+  logic [3:0][15:0]       case_lead [2];
+  logic [3:0][3:0]        case_set [2];
+  logic [3:0][3:0]        case_beats [2];
+  logic [2:0]             case_swap;
+  logic [2:0][3:0]        case_rd_set;
+  logic [2:0][3:0]        case_active;
+  logic [2:0][3:0]        case_req;
+  logic [2:0][3:0]        case_armed;
+  logic [3:0]             case_switch_set [3][4];
+  logic [1:0]             rd_case;
+
+  localparam int NEW = 0;
+  localparam int REPEAT = 1;
+  localparam int PLAIN = 2;
 
   always_comb begin
+    logic       want;
+    logic [3:0] target;
+    logic       done;
+    logic       ready;
     rd_active_set = bank_set[rd_branch][active[rd_branch]];
-    marker = '{has: plan_has, set: plan_set};
-    new_marker = rd_valid && rd_marker && !(commit_valid && rd_slot_count == commit_slot);
-    if (new_marker && marker.has) begin
-      switch_want = 1'b1;
-      switch_target = marker.set;
-    end else begin
-      switch_want = switch_req[rd_branch];
-      switch_target = switch_set[rd_branch];
-    end
-    switch_want = switch_want && rd_valid && (rd_marker || switch_armed[rd_branch]);
-    swap_now = switch_want && switch_target != rd_active_set
-             && job[rd_branch] == IDLE && shadow_valid[rd_branch]
-             && bank_set[rd_branch][!active[rd_branch]] == switch_target
-             && !(pend_valid && pend_branch == rd_branch);
-    switch_done = switch_want && (switch_target == rd_active_set || swap_now);
-  end
-
-  // queue after this cycle's marker and entry
-  always_comb begin
-    logic [3:0] keep;
-    int count;
-    keep = entry_valid & ~(new_marker ? due(entry_valid, entry_slot, rd_slot_count) : 4'd0);
-    next_valid = '0;
-    next_slot = entry_slot;
-    next_set = entry_set;
-    count = 0;
-    for (int i = 0; i < 4; i++) begin
-      if (keep[i]) begin
-        next_valid[count] = 1'b1;
-        next_slot[count] = entry_slot[i];
-        next_set[count] = entry_set[i];
-        count = count + 1;
+    rd_current = '0;
+    rd_other = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (rd_branch == 2'(b) && active[b] == 1'(k)) begin
+          rd_current = rd_current | bank[b][k];
+        end
+        if (rd_branch == 2'(b) && active[b] != 1'(k)) begin
+          rd_other = rd_other | bank[b][k];
+        end
       end
     end
-    if (state_valid && count < 4) begin
-      next_valid[count] = 1'b1;
-      next_slot[count] = state_slot;
-      next_set[count] = state_set;
+    ready = job[rd_branch] == IDLE && shadow_valid[rd_branch] && !(pend_valid && pend_branch == rd_branch);
+    for (int c = 0; c < 3; c++) begin
+      if (c == NEW && plan_has) begin
+        want = rd_valid;
+        target = plan_set;
+      end else begin
+        want = rd_valid && switch_req[rd_branch] && (c != PLAIN || switch_armed[rd_branch]);
+        target = switch_set[rd_branch];
+      end
+      case_swap[c] = want && target != rd_active_set && ready && bank_set[rd_branch][!active[rd_branch]] == target;
+      done = want && (target == rd_active_set || case_swap[c]);
+      case_rd_set[c] = case_swap[c] ? target : rd_active_set;
+      case_active[c] = active;
+      case_active[c][rd_branch] = active[rd_branch] ^ case_swap[c];
+
+      case_req[c] = switch_req;
+      case_armed[c] = switch_armed;
+      for (int b = 0; b < 4; b++) begin
+        case_switch_set[c][b] = switch_set[b];
+      end
+      if (c == NEW && plan_has) begin
+        case_req[c] = '1;
+        case_armed[c] = '0;
+        for (int b = 0; b < 4; b++) begin
+          case_switch_set[c][b] = plan_set;
+        end
+      end
+      if (rd_valid) begin
+        if (done) begin
+          case_req[c][rd_branch] = 1'b0;
+        end else if (c != PLAIN) begin
+          case_armed[c][rd_branch] = 1'b1;
+        end
+      end
     end
   end
 
-  // entry for the next marker, from the queue as it will be in the next cycle
-  assign plan = choose(next_valid, next_slot, next_set,
-                       new_marker ? rd_slot_count + 16'd1 : commit_valid ? commit_slot + 16'd1 : 16'd0);
+  // queue after this cycle's marker and entry, and the entry for the next marker
+  always_comb begin
+    logic [15:0] state_lead;
+    logic [3:0]  state_ahead;
+    logic [3:0]  due_now;
+    logic [3:0]  due_next;
+    logic [3:0]  keep;
+    logic [3:0]  candidate;
+    logic [3:0]  ahead;
+    logic [3:0]  win;
+    logic        state_due;
+    logic        state_win;
+    logic        add;
+    logic [3:0]  place;
+    // the difference of the slots gives the comparison of the leads without a second carry chain
+    state_lead = state_slot - expect_slot;
+    for (int i = 0; i < 4; i++) begin
+      state_ahead[i] = state_lead[15] != entry_lead[i][15] ? entry_lead[i][15]
+                     : !1'((state_slot - entry_slot[i]) >> 15);
+      due_now[i] = entry_lead[i][15] || entry_lead[i] == 16'd0;
+      due_next[i] = entry_lead[i] == 16'd1;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (c == NEW) begin
+        keep = entry_valid & ~due_now;
+        candidate = keep & due_next;
+        ahead = state_ahead | {4{state_lead == 16'h8000}};
+        state_due = ($signed(state_lead) <= 16'sd1) && state_lead != 16'h8000;
+      end else begin
+        keep = entry_valid;
+        candidate = keep & due_now;
+        ahead = state_ahead;
+        state_due = $signed(state_lead) <= 16'sd0;
+      end
+      add = state_valid && keep != 4'hf;
+      place = '0;
+      for (int i = 3; i >= 0; i--) begin
+        if (!keep[i]) begin
+          place = '0;
+          place[i] = add;
+        end
+      end
+
+      state_win = add && state_due && (candidate & ~ahead) == '0;
+      for (int i = 0; i < 4; i++) begin
+        win[i] = candidate[i] && !state_win && (candidate & ~entry_beats[i] & ~(4'd1 << i)) == '0;
+      end
+      case_plan[c].has = state_win || candidate != '0;
+      case_plan[c].set = state_win ? state_set : '0;
+      for (int i = 0; i < 4; i++) begin
+        if (win[i]) begin
+          case_plan[c].set = case_plan[c].set | entry_set[i];
+        end
+      end
+
+      case_valid[c] = keep | place;
+      case_beats[c] = entry_beats;
+      for (int i = 0; i < 4; i++) begin
+        case_lead[c][i] = c == NEW ? entry_lead[i] - 16'd1 : entry_lead[i];
+        case_slot[c][i] = entry_slot[i];
+        case_set[c][i] = entry_set[i];
+        if (place[i]) begin
+          case_slot[c][i] = state_slot;
+          case_lead[c][i] = c == NEW ? state_lead - 16'd1 : state_lead;
+          case_set[c][i] = state_set;
+          for (int j = 0; j < 4; j++) begin
+            case_beats[c][i][j] = ahead[j];
+            case_beats[c][j][i] = !ahead[j];
+          end
+        end
+      end
+    end
+  end
+
+  // late part: the marker and the slot count select. a marker carries either the slot of the
+  // last marker or the one after it, so the lowest bit tells them apart.
+  assign seen_slot = commit_valid && rd_slot_count[0] == commit_slot[0];
+  assign new_marker = rd_valid && rd_marker && !seen_slot;
+  assign rd_case = !(rd_valid && rd_marker) ? 2'(PLAIN) : seen_slot ? 2'(REPEAT) : 2'(NEW);
+  assign swap_now = case_swap[rd_case];
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       entry_valid <= '0;
       commit_valid <= 1'b0;
+      expect_slot <= '0;
       plan_has <= 1'b0;
+    end else if (new_marker) begin
+      entry_valid <= case_valid[NEW];
+      commit_valid <= 1'b1;
+      expect_slot <= expect_slot + 16'd1;
+      plan_has <= case_plan[NEW].has;
     end else begin
-      entry_valid <= next_valid;
-      if (new_marker) begin
-        commit_valid <= 1'b1;
-      end
-      plan_has <= plan.has;
+      entry_valid <= case_valid[REPEAT];
+      plan_has <= case_plan[REPEAT].has;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_slot <= next_slot;
-    entry_set <= next_set;
-    plan_set <= plan.set;
     if (new_marker) begin
+      entry_lead <= case_lead[NEW];
+      entry_slot <= case_slot[NEW];
+      entry_set <= case_set[NEW];
+      entry_beats <= case_beats[NEW];
+      plan_set <= case_plan[NEW].set;
       commit_slot <= rd_slot_count;
+    end else begin
+      entry_lead <= case_lead[REPEAT];
+      entry_slot <= case_slot[REPEAT];
+      entry_set <= case_set[REPEAT];
+      entry_beats <= case_beats[REPEAT];
+      plan_set <= case_plan[REPEAT].set;
     end
   end
 
@@ -239,27 +335,18 @@ module ntc_coef
         switch_set[b] <= '0;
       end
     end else begin
-      if (new_marker && marker.has) begin
-        switch_req <= '1;
-        switch_armed <= '0;
-        for (int b = 0; b < 4; b++) begin
-          switch_set[b] <= marker.set;
-        end
-      end
-      if (rd_valid) begin
-        if (switch_done) begin
-          switch_req[rd_branch] <= 1'b0;
-        end else if (rd_marker) begin
-          switch_armed[rd_branch] <= 1'b1;
-        end
+      switch_req <= case_req[rd_case];
+      switch_armed <= case_armed[rd_case];
+      for (int b = 0; b < 4; b++) begin
+        switch_set[b] <= case_switch_set[rd_case][b];
       end
     end
   end
 
   // lane read
   always_ff @(posedge clk) begin
-    rd_coef <= bank[rd_branch][active[rd_branch] ^ swap_now];
-    rd_set <= swap_now ? switch_target : rd_active_set;
+    rd_coef <= swap_now ? rd_other : rd_current;
+    rd_set <= case_rd_set[rd_case];
   end
 
   // COEF packet placement
@@ -299,22 +386,36 @@ module ntc_coef
   // update placement, after any COEF packet that came first
   always_comb begin
     upd_open = upd_valid && !upd_ready && !pend_valid && init_done && job[upd_branch] != STORE_UPDATE;
-    upd_bank_hit = 1'b0;
-    upd_bank = active[upd_branch];
-    if (bank_set[upd_branch][active[upd_branch]] == upd_set) begin
-      upd_bank_hit = 1'b1;
-    end else if (job[upd_branch] == IDLE && shadow_valid[upd_branch]
-                 && bank_set[upd_branch][!active[upd_branch]] == upd_set) begin
-      upd_bank_hit = 1'b1;
-      upd_bank = !active[upd_branch];
-    end
+    upd_bank_hit = bank_set[upd_branch][active[upd_branch]] == upd_set
+                || (job[upd_branch] == IDLE && shadow_valid[upd_branch]
+                    && bank_set[upd_branch][!active[upd_branch]] == upd_set);
     upd_apply = upd_open && upd_bank_hit;
     upd_store = upd_open && !upd_bank_hit && job[upd_branch] == IDLE;
-    for (int j = 0; j < TERMS; j++) begin
-      upd_result[j] = add_change(bank[upd_branch][upd_bank][j], upd_dw[j]);
-    end
-    upd_store_done = job[upd_branch] == STORE_UPDATE && job_last[upd_branch];
   end
+
+  // the word under an update is picked by comparing every bank's set on its own, which keeps
+  // the set lookup of the branch out of the path through the adders. When the update is
+  // applied, the pick is the active bank if it holds the set and the shadow bank if not.
+  always_comb begin
+    logic [1:0] match;
+    upd_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      match[0] = bank_set[b][0] == upd_set;
+      match[1] = bank_set[b][1] == upd_set;
+      upd_pick[b][0] = upd_branch == 2'(b) && (match[active[b]] ? !active[b] : active[b]);
+      upd_pick[b][1] = upd_branch == 2'(b) && (match[active[b]] ? active[b] : !active[b]);
+      for (int k = 0; k < 2; k++) begin
+        if (upd_pick[b][k]) begin
+          upd_word = upd_word | bank[b][k];
+        end
+      end
+    end
+    for (int j = 0; j < TERMS; j++) begin
+      upd_result[j] = add_change(upd_word[j], upd_dw[j]);
+    end
+  end
+
+  assign upd_store_done = job[upd_branch] == STORE_UPDATE && job_last[upd_branch];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,7 +452,14 @@ module ntc_coef
   // next macro operation
   always_comb begin
     logic [TERM_BITS-1:0] term;
+    logic [35:0]          change;
     for (int b = 0; b < 4; b++) begin
+      change = '0;
+      for (int j = 0; j < TERMS; j++) begin
+        if (read_pick[b][j]) begin
+          change = change | upd_dw[j];
+        end
+      end
       term = TERM_BITS'(job_count[b]);
       op_valid[b] = 1'b0;
       op_write[b] = 1'b1;
@@ -383,7 +491,7 @@ module ntc_coef
           if (read_back[b]) begin
             op_valid[b] = 1'b1;
             op_addr[b] = {job_set[b], read_term[b][2]};
-            op_data[b] = add_change(ram_q[b], upd_dw[read_term[b][2]]);
+            op_data[b] = add_change(ram_q[b], change);
             job_last[b] = read_term[b][2] == TERM_BITS'(TERMS - 1);
           end else begin
             op_valid[b] = job_count[b] < 8'(TERMS);
@@ -451,6 +559,7 @@ module ntc_coef
       read_term[b][0] <= TERM_BITS'(job_count[b]);
       read_term[b][1] <= read_term[b][0];
       read_term[b][2] <= read_term[b][1];
+      read_pick[b] <= TERMS'(1) << read_term[b][1];
       if (read_data[b]) begin
         ram_q[b] <= ram_rdata[b];
       end
@@ -470,16 +579,18 @@ module ntc_coef
         bank_dirty[b] <= '0;
       end
     end else begin
-      if (swap_now) begin
-        active[rd_branch] <= !active[rd_branch];
-      end
+      active <= case_active[rd_case];
       if (pend_apply) begin
         bank[pend_branch][pend_bank] <= pend_words;
         bank_dirty[pend_branch][pend_bank] <= 1'b1;
       end
-      if (upd_apply) begin
-        bank[upd_branch][upd_bank] <= upd_result;
-        bank_dirty[upd_branch][upd_bank] <= 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (upd_apply && upd_pick[b][k]) begin
+            bank[b][k] <= upd_result;
+            bank_dirty[b][k] <= 1'b1;
+          end
+        end
       end
       for (int b = 0; b < 4; b++) begin
         if (job[b] == WRITEBACK && job_last[b]) begin
@@ -489,8 +600,10 @@ module ntc_coef
           shadow_valid[b] <= 1'b0;
           bank_set[b][!active[b]] <= switch_req[b] ? switch_set[b] : plan_set;
         end
-        if (job[b] == LOAD && read_back[b]) begin
-          bank[b][!active[b]][read_term[b][2]] <= ram_q[b];
+        for (int j = 0; j < TERMS; j++) begin
+          if (job[b] == LOAD && read_back[b] && read_pick[b][j]) begin
+            bank[b][!active[b]][j] <= ram_q[b];
+          end
         end
         if (job[b] == LOAD && job_last[b]) begin
           shadow_valid[b] <= 1'b1;
@@ -515,7 +628,7 @@ module ntc_coef
   // marker, and a second COEF packet must not arrive while an earlier one is still held
   always_ff @(posedge clk) begin
     if (!rst && !flush) begin
-      assert (!new_marker || rd_slot_count == (commit_valid ? commit_slot + 16'd1 : 16'd0));
+      assert (!(rd_valid && rd_marker) || rd_slot_count == (seen_slot ? commit_slot : expect_slot));
       assert (!(coef_valid && pend_valid && !pend_clear));
     end
   end

@@ -54,16 +54,17 @@ module ntc_lane
   logic [3:0]       armed_now;
   logic             take_now;
 
-  // multiplier operands, cycle 3
-  logic signed [15:0] op_c [TERMS];
-  logic signed [15:0] op_a [TERMS];
-  logic signed [15:0] op_b [TERMS];
-  logic signed [16:0] op_sum [3][TERMS];
+  // multiplier operands, cycle 3, one copy for each half of a product
+  logic signed [15:0] op_c [2][TERMS];
+  logic signed [15:0] op_a [2][TERMS];
+  logic signed [15:0] op_b [2][TERMS];
+  logic signed [8:0]  sum_high [3][TERMS];
+  logic signed [9:0]  sum_low [3][TERMS];
 
-  // product halves, cycle 4, and products, cycle 5
+  // product halves, cycle 4, and complex products P_j = (k1 - k3, k1 + k2), cycle 5
   logic signed [24:0] half_high [3][TERMS];
-  logic signed [24:0] half_low  [3][TERMS];
-  logic signed [32:0] product [3][TERMS];
+  logic signed [25:0] half_low  [3][TERMS];
+  logic signed [33:0] product [2][TERMS];
 
   // lag sums, cycle 6, and total, cycle 7
   logic signed [35:0] lag_sum [2][LAGS];
@@ -124,7 +125,7 @@ module ntc_lane
       set[s] <= set[s-1];
     end
     for (int j = 0; j < TERMS; j++) begin
-      term_u[4][j] <= {op_a[j][15:2], op_b[j][15:2]};
+      term_u[4][j] <= {op_a[0][j][15:2], op_b[0][j][15:2]};
     end
     for (int s = 5; s <= 8; s++) begin
       term_u[s] <= term_u[s-1];
@@ -134,36 +135,44 @@ module ntc_lane
   // pre-adders
   always_ff @(posedge clk) begin
     for (int j = 0; j < TERMS; j++) begin
-      op_c[j] <= coef[j][31:16];
-      op_a[j] <= phi[j][31:16];
-      op_b[j] <= phi[j][15:0];
-      op_sum[0][j] <= $signed(phi[j][31:16]) + $signed(phi[j][15:0]);
-      op_sum[1][j] <= $signed(coef[j][15:0]) - $signed(coef[j][31:16]);
-      op_sum[2][j] <= $signed(coef[j][31:16]) + $signed(coef[j][15:0]);
+      for (int h = 0; h < 2; h++) begin
+        op_c[h][j] <= coef[j][31:16];
+        op_a[h][j] <= phi[j][31:16];
+        op_b[h][j] <= phi[j][15:0];
+      end
+      sum_high[0][j] <= 9'($signed(phi[j][31:24])) + 9'($signed(phi[j][15:8]));
+      sum_low[0][j] <= 10'(phi[j][23:16]) + 10'(phi[j][7:0]);
+      sum_high[1][j] <= 9'($signed(coef[j][15:8])) - 9'($signed(coef[j][31:24]));
+      sum_low[1][j] <= 10'(coef[j][7:0]) - 10'(coef[j][23:16]);
+      sum_high[2][j] <= 9'($signed(coef[j][31:24])) + 9'($signed(coef[j][15:8]));
+      sum_low[2][j] <= 10'(coef[j][23:16]) + 10'(coef[j][7:0]);
     end
   end
 
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), sum operand split into bytes
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), with each sum kept as the sums of its high
+  // and its low bytes, so that the pre-adders carry over no more than nine bits
   always_ff @(posedge clk) begin
     for (int j = 0; j < TERMS; j++) begin
-      half_high[0][j] <= op_c[j] * $signed(op_sum[0][j][16:8]);
-      half_low[0][j] <= op_c[j] * $signed({1'b0, op_sum[0][j][7:0]});
-      half_high[1][j] <= op_a[j] * $signed(op_sum[1][j][16:8]);
-      half_low[1][j] <= op_a[j] * $signed({1'b0, op_sum[1][j][7:0]});
-      half_high[2][j] <= op_b[j] * $signed(op_sum[2][j][16:8]);
-      half_low[2][j] <= op_b[j] * $signed({1'b0, op_sum[2][j][7:0]});
+      half_high[0][j] <= op_c[1][j] * sum_high[0][j];
+      half_low[0][j] <= op_c[0][j] * sum_low[0][j];
+      half_high[1][j] <= op_a[1][j] * sum_high[1][j];
+      half_low[1][j] <= op_a[0][j] * sum_low[1][j];
+      half_high[2][j] <= op_b[1][j] * sum_high[2][j];
+      half_low[2][j] <= op_b[0][j] * sum_low[2][j];
     end
   end
 
+  // recombination straight from the halves
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      for (int j = 0; j < TERMS; j++) begin
-        product[k][j] <= (33'(half_high[k][j]) <<< 8) + 33'(half_low[k][j]);
-      end
+    for (int j = 0; j < TERMS; j++) begin
+      product[0][j] <= ((34'(half_high[0][j]) - 34'(half_high[2][j])) <<< 8)
+                     + 34'(half_low[0][j]) - 34'(half_low[2][j]);
+      product[1][j] <= ((34'(half_high[0][j]) + 34'(half_high[1][j])) <<< 8)
+                     + 34'(half_low[0][j]) + 34'(half_low[1][j]);
     end
   end
 
-  // recombination and lag sums
+  // lag sums
   always_ff @(posedge clk) begin
     logic signed [35:0] sum_i;
     logic signed [35:0] sum_q;
@@ -171,8 +180,8 @@ module ntc_lane
       sum_i = '0;
       sum_q = '0;
       for (int o = 0; o < 3; o++) begin
-        sum_i = sum_i + 36'(product[0][3*l+o]) - 36'(product[2][3*l+o]);
-        sum_q = sum_q + 36'(product[0][3*l+o]) + 36'(product[1][3*l+o]);
+        sum_i = sum_i + 36'(product[0][3*l+o]);
+        sum_q = sum_q + 36'(product[1][3*l+o]);
       end
       lag_sum[0][l] <= sum_i;
       lag_sum[1][l] <= sum_q;

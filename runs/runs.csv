@@ -1,2 +1,5 @@
 run,commit,stage reached,WNS (ps),TNS (ns),hold (ps),overflow,DRC count,cell area (um2),cells
 place-01,uncommitted,detailed placement,-449.1,-884.2,-5.0,0.0987 (global placement),not routed,13913.5,96524
+place-02,uncommitted,detailed placement,-629.6,-1301.5,-6.3,n/a,n/a,n/a,n/a
+place-03,uncommitted,detailed placement,-142.8,-293.2,-5.8,n/a,n/a,n/a,n/a
+place-04,uncommitted,detailed placement,-121.2,-1.7,-6.4,n/a,n/a,14998.1,105607
