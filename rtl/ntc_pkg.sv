@@ -1,7 +1,7 @@
 package ntc_pkg;
 
   // sizing
-  parameter int LAGS = 3;
+  parameter int LAGS = 2;
   parameter int TERMS = 3 * LAGS;
   parameter int WORDS = TERMS * TERMS;
   parameter int BANK_WORDS = WORDS / LAGS;

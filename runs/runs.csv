@@ -3,3 +3,4 @@ place-01,uncommitted,detailed placement,-449.1,-884.2,-5.0,0.0987 (global placem
 place-02,uncommitted,detailed placement,-629.6,-1301.5,-6.3,n/a,n/a,n/a,n/a
 place-03,uncommitted,detailed placement,-142.8,-293.2,-5.8,n/a,n/a,n/a,n/a
 place-04,uncommitted,detailed placement,-121.2,-1.7,-6.4,n/a,n/a,14998.1,105607
+sizing-01,9cb24c0,synthesis (LAGS 2 and 3),-151.8,n/a,n/a,n/a,n/a,22185.7,111161
