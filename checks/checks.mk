@@ -1,0 +1,117 @@
+include tools/sim.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 1800
+
+# inputs
+CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+PARASITICS_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_OFFSETS ?= $(BUILD)/cts/offsets.tsv
+SCAN_CHAIN_LIST ?= $(BUILD)/scan_stitch/scan_chains.tsv
+OFFSET_TABLE ?= $(BUILD)/signoff/offsets.rst
+MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+XCHECK_SOURCES ?= $(RTL_SOURCES)
+# Set CHECK_PARASITICS = estimate to time a placed layout without
+# extraction. The summaries then say that the figures are estimates.
+CHECK_PARASITICS ?= extracted
+
+# limits from the specification's targets
+CLOCK_INSERTION_PS = 380
+CLOCK_SKEW_PS = 60
+OFFSET_TOLERANCE_PS = 15
+OFFSET_WINDOW_PS = 100
+HOLD_BUFFER_PCT = 7
+SLVT_PCT = 28
+
+# hold repair names its buffers hold1, hold2 and so on
+HOLD_PREFIX = hold
+
+XCHECK_CYCLES ?= 4000
+XCHECK_SEED ?= 1
+SCAN_SEED ?= 1
+
+CHECK_CORNERS = SS FF
+SLOW_CORNER = SS
+check_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+check_spef = $(if $(filter estimate,$(CHECK_PARASITICS)),estimate,$(PARASITICS_DIR)/$(1).spef)
+ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
+
+.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan
+
+checks: check-clock check-hold-buffers check-slvt check-xcheck check-scan
+
+# clock arrivals at every core_clk sink, one timer session a corner
+# A corner whose session fails leaves no arrivals, so both clock checks
+# below fail on it with their own summary lines.
+define clock_arrivals
+	@rm -f $(CHECKS_DIR)/clock/$(1).tsv
+	@CHECK_LIBS="$(call check_libs,$(1))" CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=$(call check_spef,$(1)) \
+	  CHECK_CLOCK=core_clk CHECK_OUT=$(CHECKS_DIR)/clock/$(1).tsv TECH_LEF="$(TECH_LEF)" \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SDC_FUNC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  checks/clock_arrivals.tcl > $(CHECKS_DIR)/clock/$(1).log 2>&1 \
+	  || { grep -v STA-1212 $(CHECKS_DIR)/clock/$(1).log | tail -3; echo "clock arrivals at $(1): the timer stopped"; }
+endef
+
+check-clock:
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(call clock_arrivals,SS)
+	$(call clock_arrivals,FF)
+	@status=0; \
+	  $(CHECK_PYTHON) checks/clock_tree.py $(ESTIMATE_FLAG) --offsets $(CLOCK_OFFSETS) \
+	    --arrivals $(foreach corner,$(CHECK_CORNERS),$(corner)=$(CHECKS_DIR)/clock/$(corner).tsv) \
+	    --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) || status=1; \
+	  $(CHECK_PYTHON) checks/offset_table.py $(ESTIMATE_FLAG) --offsets $(CLOCK_OFFSETS) \
+	    --arrivals $(foreach corner,$(CHECK_CORNERS),$(corner)=$(CHECKS_DIR)/clock/$(corner).tsv) \
+	    --slow $(SLOW_CORNER) --tolerance-ps $(OFFSET_TOLERANCE_PS) --window-ps $(OFFSET_WINDOW_PS) \
+	    --table $(OFFSET_TABLE) || status=1; \
+	  exit $$status
+
+# cell mix of the layout
+check-hold-buffers:
+	@$(CHECK_PYTHON) checks/hold_buffers.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --prefix $(HOLD_PREFIX) --limit-pct $(HOLD_BUFFER_PCT)
+
+check-slvt:
+	@$(CHECK_PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --limit-pct $(SLVT_PCT)
+
+# four-state simulation of the RTL from power-up through reset
+check-xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@$(XCHECK_RUN) > $(CHECKS_DIR)/xcheck/sim.log 2>&1 && status=0 || status=$$?; \
+	  { grep -E '^ERROR' $(CHECKS_DIR)/xcheck/sim.log || true; } | head -5; \
+	  summary=$$(grep -E '^xcheck: (PASS|FAIL)' $(CHECKS_DIR)/xcheck/sim.log || true); \
+	  if [ -z "$$summary" ]; then \
+	    echo "xcheck: FAIL the simulator stopped (exit $$status) before the summary, log $(CHECKS_DIR)/xcheck/sim.log"; exit 1; \
+	  elif [ $$status -ne 0 ] && [ "$${summary#xcheck: PASS}" != "$$summary" ]; then \
+	    echo "xcheck: FAIL the simulator exited with $$status after a passing summary"; exit 1; fi; \
+	  echo "$$summary"; [ $$status -eq 0 ] && [ "$${summary#xcheck: PASS}" != "$$summary" ]
+
+# scan shift through every chain of the netlist
+SCAN_CELL_MODELS = $(CHECKS_DIR)/scan/cells.v
+
+$(SCAN_CELL_MODELS): checks/cell_models.py checks/layout.py
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) checks/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --lef $(CELL_LEFS) \
+	  --out $@ > $(@D)/cells.log
+
+check-scan: $(SCAN_CELL_MODELS)
+	@test -s $(SCAN_NETLIST) || { echo "scan_shift: FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	@rm -f $(CHECKS_DIR)/scan/trace.txt $(CHECKS_DIR)/scan/cycles
+	@$(CHECK_PYTHON) checks/scan_shift.py pattern --chains $(SCAN_CHAIN_LIST) --seed $(SCAN_SEED) \
+	  --pattern $(CHECKS_DIR)/scan/pattern.hex --cycles-file $(CHECKS_DIR)/scan/cycles
+	@$(SCAN_RUN) +pattern=$(CHECKS_DIR)/scan/pattern.hex +trace=$(CHECKS_DIR)/scan/trace.txt \
+	  +cycles=$$(cat $(CHECKS_DIR)/scan/cycles) > $(CHECKS_DIR)/scan/sim.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/scan/sim.log; echo "scan_shift: FAIL the simulator stopped"; exit 1; }
+	@$(CHECK_PYTHON) checks/scan_shift.py judge --chains $(SCAN_CHAIN_LIST) \
+	  --pattern $(CHECKS_DIR)/scan/pattern.hex --trace $(CHECKS_DIR)/scan/trace.txt

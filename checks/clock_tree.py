@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+import argparse
+
+from clock_data import read_arrivals, read_offsets, unscheduled_mean
+from layout import CheckError, fail
+
+NAME = "clock_tree"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--arrivals", nargs="+", required=True, metavar="CORNER=FILE")
+parser.add_argument("--offsets", required=True)
+parser.add_argument("--insertion-ps", type=float, required=True)
+parser.add_argument("--skew-ps", type=float, required=True)
+parser.add_argument("--estimated", action="store_true", help="parasitics are placement estimates")
+args = parser.parse_args()
+
+results = []
+missed = False
+try:
+    offsets = read_offsets(args.offsets)
+    for item in args.arrivals:
+        corner, path = item.split("=", 1)
+        arrivals = read_arrivals(path)
+        times, _ = unscheduled_mean(arrivals, offsets)
+        latest_sink, (_, latest, late) = max(arrivals.items(), key=lambda entry: entry[1][1])
+        skew = max(times) - min(times)
+        missed |= latest > args.insertion_ps or skew > args.skew_ps
+        results.append(f"{corner} insertion {latest:.1f} ps (late {late:.1f}) at {latest_sink}, "
+                       f"skew {skew:.1f} ps over {len(times)} sinks")
+except (CheckError, ValueError) as error:
+    fail(NAME, str(error))
+
+verdict = "FAIL" if missed else "PASS"
+source = "estimated parasitics, not a sign-off figure" if args.estimated else "extracted parasitics"
+print(f"{NAME}: {verdict} " + "; ".join(results)
+      + f" ({len(offsets)} scheduled sinks left out of the skew; limits {args.insertion_ps:g} and "
+      f"{args.skew_ps:g} ps; {source})")
+if missed:
+    raise SystemExit(1)

@@ -1,0 +1,212 @@
+Lijiang-NTC own checks
+======================
+
+Sign-off judges timing, layout and function of the routed block, but a few
+of the block's targets lie outside it. Each of these is measured by a short
+script in ``checks/``, which prints one summary line and exits with a
+nonzero status on a miss. A missing input file, a line that cannot be
+parsed, a tool error or a time-out is a failure as well. ``make signoff``
+runs them after the sign-off command, and ``make -k checks`` runs all of
+them on their own. Simulator command lines are kept in ``tools/sim.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - target
+     - limit
+     - input
+   * - clock_tree
+     - check-clock
+     - core_clk insertion delay and skew, at SS and FF
+     - 380 ps and 60 ps
+     - routed DEF, sign-off SPEF, offset list
+   * - offset_table
+     - check-clock
+     - scheduled offsets against extracted arrivals
+     - 15 ps of schedule at SS, 100 ps of nominal at SS and FF
+     - routed DEF, sign-off SPEF, offset list
+   * - hold_buffers
+     - check-hold-buffers
+     - area of hold buffers and delay cells
+     - under 7% of standard-cell area
+     - routed DEF and LEF
+   * - slvt_share
+     - check-slvt
+     - SLVT cells
+     - at most 28% of standard cells
+     - routed DEF and LEF
+   * - xcheck
+     - check-xcheck
+     - control outputs known after reset, in four states
+     - no X or Z
+     - RTL
+   * - scan_shift
+     - check-scan
+     - every scan chain shifts
+     - all 16 chains return the pattern
+     - routed netlist, chain list
+
+Clock tree
+----------
+
+Arrivals are read by ``checks/clock_arrivals.tcl``, in one timer session
+for each corner. It reads the SS or FF Liberty of all three threshold
+flavors and the macro views, the routed DEF, the SPEF that sign-off
+extracted for that corner (``build/signoff/ntc/parasitics/CORNER.spef``)
+and ``constraints/func.sdc``, and propagates the clocks. A loaded net
+without parasitics stops the session, because it means a SPEF of another
+layout (dangling outputs are never annotated, so they are not counted).
+
+The sinks are the clock pins of every register and macro that the rising
+edge of core_clk reaches. The arrival of a sink is taken midway between
+its early and late arrival, as sign-off does for clock latency, so the 5%
+derates cancel.
+
+The insertion delay is the latest arrival of any sink, scheduled ones
+included. The skew is the spread of arrivals over the sinks without a
+scheduled offset. Both are judged at each corner.
+
+The clock-tree stage lists its scheduled offsets in
+``build/ntc/cts/offsets.tsv``, a tab-separated file with the header line
+``instance pin offset_ps reason``. A sink listed twice, a listed sink that
+the clock does not reach, or an entry without a reason fails both clock
+checks.
+
+Scheduled offsets
+-----------------
+
+The offset of a scheduled sink is its arrival minus the mean arrival of
+the sinks without an offset, at the same corner. At SS it must lie within
+15 ps of the scheduled value, and at both corners within 100 ps of zero.
+The scheduled value itself must also be within 100 ps. The check writes the
+hand-off table ``build/ntc/signoff/offsets.rst`` with every entry, its
+arrival and offset at each corner, its error at SS and its reason. A
+missing offset list fails. A list with only the header line passes, and
+the table then says that nothing is scheduled.
+
+Before a routed layout exists, ``CHECK_PARASITICS=estimate`` times a placed
+DEF from placement estimates. The summary lines and the table then say
+that the figures are estimates.
+
+Hold buffers
+------------
+
+Hold repair names its buffers ``hold`` followed by a number, and the check
+counts every instance whose name starts with ``hold``. Cell areas come
+from the LEF sizes of the masters in the routed DEF. The standard-cell area
+excludes macros, taps, fill and decap. An instance with the prefix whose
+master is not a buffer, inverter or delay cell fails the check, and so
+does a layout with no hold buffer at all, because hold repair always
+inserts some on this block and none means a wrong prefix or an unrepaired
+layout.
+
+SLVT share
+----------
+
+SLVT cells are those whose master name ends in ``_SL``. The share is a
+count over the standard cells of the routed DEF, taps, fill and decap
+left out. A master without a threshold suffix fails the check.
+
+Four-state simulation
+---------------------
+
+``tb/xcheck_tb.sv`` instantiates the RTL with the macro models of
+``tb/models``. Every input is driven with a known value from time zero.
+Three cvt_clk cycles after power-up, all three resets are asserted
+together, and each is released after its minimum length (16 core_clk,
+4 cvt_clk and 4 fh_clk cycles). Receive words arrive in three cycles out
+of four, with a slot marker every 128 words. The fronthaul stream carries
+one configuration packet that enables every branch and its adaptation,
+followed by sample packets in time order. From the first edge after its
+reset is released, each control output is sampled at every rising edge of
+its clock for 4,000 cycles (``XCHECK_CYCLES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - sampled on
+   * - res_valid, res_slot, res_update
+     - cvt_clk
+   * - fh_ready
+     - fh_clk
+   * - scan_out
+     - scan_clk
+
+The check passes only when the bench prints its passing summary and the
+simulator exits with 0.
+
+Scan shift
+----------
+
+``tb/scan_tb.sv`` runs the routed netlist with scan_mode and scan_en at 1
+and the functional clocks held low. The kit supplies behavioural models for
+its RVT cells only, so ``checks/cell_models.py`` writes a copy of each model
+for the L, R and SL flavors, and an empty module for each tap, fill and
+decap cell. Specify blocks are off and the clock tree runs in zero time.
+Every flip-flop and latch output is given a 10 ps delay, so that a register
+behind a deeper branch of the tree does not take its neighbour's new value
+on the same edge.
+
+The chain lengths come from the stitch stage's list
+``build/ntc/scan_stitch/scan_chains.tsv``, with the header line
+``chain length first last``. A random pattern of the longest length plus
+64 cycles is shifted into all 16 chains at once. Each chain must return
+every bit after exactly its listed length. The SDFH scan flops have only an
+inverting output, so a chain returns the pattern inverted when its length is
+odd. The polarity is measured, and the summary gives the number of
+inverting chains. A chain that returns unknown bits, returns the pattern
+after another length, or does not return it fails the check.
+
+Failures seen
+-------------
+
+Each check was run on a bad input and failed. The clock and cell checks ran
+on a placed layout with a scratch clock tree and hold repair, timed with
+placement estimates. The scan shift ran on the placed netlist, and the
+four-state simulation on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - clock_tree
+     - scratch clock tree built with the kit's default clock wire
+     - FAIL, SS insertion 491.7 ps
+   * - clock_tree
+     - one unscheduled sink made 70 ps late
+     - FAIL, SS skew 94.2 ps
+   * - clock_tree
+     - SPEF of another layout
+     - FAIL, 134,030 loaded nets without parasitics
+   * - offset_table
+     - one entry scheduled 20 ps from its arrival
+     - FAIL, -20.0 ps off schedule at SS
+   * - offset_table
+     - no offset list
+     - FAIL, cannot read the list
+   * - hold_buffers
+     - every buffer and inverter renamed with the hold prefix
+     - FAIL, 13.14% of standard-cell area
+   * - hold_buffers
+     - placed layout before hold repair
+     - FAIL, no instance named hold*
+   * - slvt_share
+     - every RVT cell changed to its SLVT twin
+     - FAIL, 62.56% SLVT
+   * - slvt_share
+     - DEF cut short
+     - FAIL, fewer components read than declared
+   * - xcheck
+     - copy of ntc_cvt_port with the reset of res_valid removed
+     - FAIL, res_valid unknown until the first residual
+   * - scan_shift
+     - netlist with one scan input tied low in chain 13
+     - FAIL, chain 13 does not return the pattern
+   * - scan_shift
+     - chain list with chain 3 one flop short
+     - FAIL, chain 3 returns the pattern after 1,078 cycles
