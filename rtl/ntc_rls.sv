@@ -26,7 +26,8 @@ module ntc_rls
   localparam int COMPONENTS = 2 * TERMS;
   localparam int LANES = 4 * LAGS;
   localparam int DW_LENGTH = TERMS / LAGS;
-  localparam int DEPTH = 7;
+  localparam int WRITE = 7;
+  localparam int DEPTH = 8;
 
   localparam logic [1:0] WORD_DIAG = 2'd0;
   localparam logic [1:0] WORD_REAL = 2'd1;
@@ -136,6 +137,28 @@ module ntc_rls
     return int'(address) < BANK_WORDS && entry[9:6] == entry[5:2] && entry[1:0] == WORD_DIAG;
   endfunction
 
+  // the least D with D + (D >>> s) >= target, for each s
+  typedef logic signed [15:0][63:0] limit_t;
+
+  function automatic limit_t first_reaching(input logic signed [63:0] target);
+    limit_t             limits;
+    logic signed [63:0] value;
+    for (int shift = 0; shift < 16; shift++) begin
+      value = (target <<< shift) / ((64'sd1 <<< shift) + 64'sd1) - 64'sd2;
+      for (int step = 0; step < 4; step++) begin
+        if (value + (value >>> shift) < target) begin
+          value = value + 64'sd1;
+        end
+      end
+      limits[shift] = value;
+    end
+    return limits;
+  endfunction
+
+  localparam limit_t WORD_HIGH = first_reaching(64'sd8589934592);
+  localparam limit_t WORD_LOW = first_reaching(-64'sd8589934592);
+  localparam limit_t DIAGONAL_HIGH = first_reaching(64'sd4294967296);
+
   function automatic logic signed [41:0] lambda_units(input logic [3:0] shift);
     return 42'sd1048576 - (42'sd1048576 >>> shift);
   endfunction
@@ -179,13 +202,13 @@ module ntc_rls
   // token pipeline, stage n is n cycles after issue
   logic [DEPTH:1]                 token_valid;
   logic [DEPTH:1][2:0]            token_job;
-  logic [DEPTH:1][5:0]            token_count;
+  logic [WRITE:1][5:0]            token_count;
   logic [DEPTH:1][1:0]            token_branch;
   logic [DEPTH:1]                 token_last;
-  logic [DEPTH:1]                 token_copy;
-  logic [DEPTH:1][3:0]            token_shift;
-  logic [DEPTH:1][4:0]            token_block;
-  logic [DEPTH:2][LAGS-1:0][9:0]  token_word;
+  logic [WRITE:1]                 token_copy;
+  logic [WRITE:1][3:0]            token_shift;
+  logic [5:1][4:0]                token_block;
+  logic [WRITE:2][LAGS-1:0][9:0]  token_word;
   logic                           memory_pending;
   logic                           p_operands_pending;
 
@@ -481,24 +504,28 @@ module ntc_rls
     token_block[1] <= job_block;
     for (int n = 2; n <= DEPTH; n++) begin
       token_job[n] <= token_job[n-1];
-      token_count[n] <= token_count[n-1];
       token_branch[n] <= token_branch[n-1];
       token_last[n] <= token_last[n-1];
+    end
+    for (int n = 2; n <= WRITE; n++) begin
+      token_count[n] <= token_count[n-1];
       token_copy[n] <= token_copy[n-1];
       token_shift[n] <= token_shift[n-1];
+    end
+    for (int n = 2; n <= 5; n++) begin
       token_block[n] <= token_block[n-1];
     end
     for (int m = 0; m < LAGS; m++) begin
       token_word[2][m] <= word_at(m, token_count[1]);
     end
-    for (int n = 3; n <= DEPTH; n++) begin
+    for (int n = 3; n <= WRITE; n++) begin
       token_word[n] <= token_word[n-1];
     end
   end
 
   always_comb begin
     memory_pending = 1'b0;
-    for (int n = 1; n <= DEPTH; n++) begin
+    for (int n = 1; n <= WRITE; n++) begin
       if (token_valid[n] && (token_job[n] == JOB_P || token_job[n] == JOB_RELOAD)) begin
         memory_pending = 1'b1;
       end
@@ -624,7 +651,7 @@ module ntc_rls
   logic alpha_done;
   logic fill_start;
 
-  assign alpha_done = token_valid[7] && token_job[7] == JOB_ALPHA && token_last[7] && keep[token_branch[7]];
+  assign alpha_done = token_valid[8] && token_job[8] == JOB_ALPHA && token_last[8] && keep[token_branch[8]];
   assign alpha_zeros = leading_zeros(alpha_total[39:0]);
 
   always_comb begin
@@ -635,8 +662,8 @@ module ntc_rls
   end
 
   always_ff @(posedge clk) begin
-    if (token_valid[6] && token_job[6] == JOB_ALPHA) begin
-      alpha_total <= (token_count[6] == '0 ? lambda_units(token_shift[6]) : alpha_total) + alpha_sum;
+    if (token_valid[7] && token_job[7] == JOB_ALPHA) begin
+      alpha_total <= (token_count[7] == '0 ? lambda_units(token_shift[7]) : alpha_total) + alpha_sum;
     end
   end
 
@@ -938,10 +965,16 @@ module ntc_rls
     logic [39:0]            column_real;
     logic [39:0]            column_imag;
 
+    logic [1:0][40:0]   alpha_pair;
+
     logic signed [53:0] correction_sum;
+    logic [4:0]         correction_shift;
+    logic [3:0]         lambda_shift;
     logic signed [33:0] old_word;
     logic signed [54:0] difference;
-    logic signed [55:0] scaled;
+    logic [33:0]        scaled;
+    logic               word_high;
+    logic               word_low;
     logic [33:0]        new_word;
 
     // memory ports, driven from registers
@@ -956,8 +989,8 @@ module ntc_rls
           logic write_here;
           logic read_here;
           write_here = !init_done ? (c == 0) :
-                       (token_valid[DEPTH] && (token_job[DEPTH] == JOB_P || token_job[DEPTH] == JOB_RELOAD) &&
-                        token_copy[DEPTH] != 1'(c));
+                       (token_valid[WRITE] && (token_job[WRITE] == JOB_P || token_job[WRITE] == JOB_RELOAD) &&
+                        token_copy[WRITE] != 1'(c));
           read_here = (issue_valid && job == JOB_G && job_copy == 1'(c)) ||
                       (token_valid[3] && token_job[3] == JOB_P && token_copy[3] == 1'(c));
           ram_ce[c] <= write_here || read_here;
@@ -970,9 +1003,9 @@ module ntc_rls
       for (int c = 0; c < 2; c++) begin
         if (!init_done) begin
           ram_address[c] <= init_count[7:0];
-        end else if (token_valid[DEPTH] && (token_job[DEPTH] == JOB_P || token_job[DEPTH] == JOB_RELOAD) &&
-                     token_copy[DEPTH] != 1'(c)) begin
-          ram_address[c] <= {token_branch[DEPTH], token_count[DEPTH]};
+        end else if (token_valid[WRITE] && (token_job[WRITE] == JOB_P || token_job[WRITE] == JOB_RELOAD) &&
+                     token_copy[WRITE] != 1'(c)) begin
+          ram_address[c] <= {token_branch[WRITE], token_count[WRITE]};
         end else if (issue_valid && job == JOB_G) begin
           ram_address[c] <= {job_branch, job_count};
         end else begin
@@ -1142,36 +1175,40 @@ module ntc_rls
       end
     end
 
-    // alpha partial sum and coefficient change, stage 5
+    // alpha partial sums, stages 5 and 6
     always_ff @(posedge clk) begin
-      logic signed [41:0] sum;
-      sum = '0;
-      for (int k = 0; k < 4; k++) begin
-        sum = sum + 42'(signed'(product[k]) >>> 13);
+      for (int h = 0; h < 2; h++) begin
+        alpha_pair[h] <= 41'(signed'(product[2*h]) >>> 13) + 41'(signed'(product[2*h+1]) >>> 13);
       end
-      alpha_part[m] <= sum;
+      alpha_part[m] <= 42'(signed'(alpha_pair[0])) + 42'(signed'(alpha_pair[1]));
     end
+
+    // coefficient change, stage 5
 
     assign dw_value[m] = {sat18((64'(signed'(product[0])) + 64'(signed'(product[1])) + 64'sd131072) >>> 18),
                           sat18((64'(signed'(product[2])) - 64'(signed'(product[3])) + 64'sd131072) >>> 18)};
 
-    // matrix update, stages 5 to 7
+    // matrix update, stages 5 to 7; each bank keeps its own copy of the shift amounts, which fan out widely
     always_ff @(posedge clk) begin
       if (token_valid[5] && token_job[5] == JOB_P) begin
         correction_sum <= part5 == WORD_IMAG ? 54'(signed'(product[0])) - 54'(signed'(product[1])) :
                                                54'(signed'(product[0])) + 54'(signed'(product[1]));
       end
+      correction_shift <= 5'd20 - token_block[5];
+      lambda_shift <= token_shift[6];
       old_word <= token_copy[5] ? read_data1 : read_data0;
-      difference <= 55'(old_word) - 55'(correction_sum >>> (5'd20 - token_block[6]));
+      difference <= 55'(old_word) - 55'(correction_sum >>> correction_shift);
     end
 
-    assign part7 = token_word[DEPTH][m][1:0];
-    assign scaled = 56'(difference) + 56'(difference >>> token_shift[DEPTH]);
-    assign new_word = sat34(64'(scaled));
-    assign write_word[m] = token_job[DEPTH] == JOB_RELOAD ? (part7 == WORD_DIAG ? P_INIT : '0) : new_word;
-    // the cap test is made before saturation, which keeps it out of the write data path
-    assign diagonal_bad[m] = token_valid[DEPTH] && token_job[DEPTH] == JOB_P && part7 == WORD_DIAG &&
-                             (scaled >= 56'(signed'({1'b0, P_CAP})) || scaled <= 56'sd0);
+    // D + (D >>> s) rises with D, so the saturation and cap tests compare D itself with limits per shift
+    assign part7 = token_word[WRITE][m][1:0];
+    assign scaled = 34'(difference) + 34'(difference >>> lambda_shift);
+    assign word_high = 64'(difference) >= signed'(WORD_HIGH[lambda_shift]);
+    assign word_low = 64'(difference) < signed'(WORD_LOW[lambda_shift]);
+    assign new_word = word_high ? 34'h1_ffff_ffff : (word_low ? 34'h2_0000_0000 : scaled);
+    assign write_word[m] = token_job[WRITE] == JOB_RELOAD ? (part7 == WORD_DIAG ? P_INIT : '0) : new_word;
+    assign diagonal_bad[m] = token_valid[WRITE] && token_job[WRITE] == JOB_P && part7 == WORD_DIAG &&
+                             (64'(difference) >= signed'(DIAGONAL_HIGH[lambda_shift]) || difference <= 55'sd0);
   end
 
 endmodule
