@@ -345,7 +345,7 @@ module ntc
   logic [TERMS-1:0][35:0] upd_dw;
   logic                   done_valid;
   logic [1:0]             done_branch;
-  logic                   snap_valid;
+  logic                   snap_coming, snap_valid;
   logic [1:0]             snap_branch;
   logic [3:0]             snap_set;
   logic [TERMS-1:0][27:0] snap_u;
@@ -363,7 +363,7 @@ module ntc
     .init_done     (coef_init_done),
     .rd_valid      (ln_valid),
     .rd_branch     (ln_branch),
-    .rd_marker     (ln_marker),
+    .rd_marker     (ln_marker && ln_cancel),
     .rd_slot_count (ln_slot_count),
     .rd_coef       (lane_coef),
     .rd_set        (lane_coef_set),
@@ -401,6 +401,7 @@ module ntc
     .res_valid     (lane_res_valid),
     .res_branch    (lane_res_branch),
     .res_word      (lane_res_word),
+    .snap_coming   (snap_coming),
     .snap_valid    (snap_valid),
     .snap_branch   (snap_branch),
     .snap_set      (snap_set),
@@ -413,6 +414,7 @@ module ntc
     .clk          (core_clock),
     .rst          (core_rst),
     .flush        (cvt_flush),
+    .snap_coming  (snap_coming),
     .snap_valid   (snap_valid),
     .snap_branch  (snap_branch),
     .snap_set     (snap_set),

@@ -117,7 +117,9 @@ module ntc_align (
     end
   end
 
-  // write decision for the two samples of the head beat
+  // write decision for the two samples of the head beat. a sample must lie in the window of
+  // oldest as well as in that of the base: while the base steps down, the top of its window
+  // still reaches above oldest + 1023, and those addresses are cleared by the coming steps.
   logic [1:0][31:0] sample_time;
   logic [1:0]       sample_write, sample_wait;
   logic [1:0]       read_bank;
@@ -129,12 +131,13 @@ module ntc_align (
     conflict = 1'b0;
     for (int s = 0; s < 2; s++) begin
       logic        early;
-      logic [21:0] from_base;
+      logic [21:0] from_oldest, from_base;
       sample_time[s] = queue_time[0] + 32'(s);
       early = 1'((sample_time[s] - oldest) >> 31);
+      from_oldest = 22'((sample_time[s] - oldest) >> 10);
       from_base = 22'((sample_time[s] - base) >> 10);
-      sample_write[s] = !early && from_base == '0;
-      sample_wait[s] = !early && from_base != '0;
+      sample_write[s] = from_oldest == '0 && from_base == '0;
+      sample_wait[s] = !early && !sample_write[s];
       if (rd_valid && sample_write[s] && sample_time[s][1:0] == read_bank) conflict = 1'b1;
     end
   end

@@ -287,7 +287,9 @@ module ntc_coef
   end
 
   // late part: the marker and the slot count select. a marker carries either the slot of the
-  // last marker or the one after it, so the lowest bit tells them apart.
+  // last marker or the one after it, so the lowest bit tells them apart. the origin switches
+  // nothing and its marker is not passed to this unit, so the first marker here has slot
+  // count 1 and an entry for slot 0 is already late at it.
   assign seen_slot = commit_valid && rd_slot_count[0] == commit_slot[0];
   assign new_marker = rd_valid && rd_marker && !seen_slot;
   assign rd_case = !(rd_valid && rd_marker) ? 2'(PLAIN) : seen_slot ? 2'(REPEAT) : 2'(NEW);
@@ -297,7 +299,7 @@ module ntc_coef
     if (rst || flush) begin
       entry_valid <= '0;
       commit_valid <= 1'b0;
-      expect_slot <= '0;
+      expect_slot <= 16'd1;
       plan_has <= 1'b0;
     end else if (new_marker) begin
       entry_valid <= case_valid[NEW];

@@ -59,10 +59,16 @@ module ntc_cvt_port (
 
   always_ff @(posedge clk) begin
     if (res_read_q) begin
-      for (int b = 0; b < 4; b++) begin
-        res_data[32 * b +: 32] <= res_fifo_rd_data[b][31:0];
-        res_update[b] <= res_fifo_rd_data[b][33];
-      end
+      for (int b = 0; b < 4; b++) res_data[32 * b +: 32] <= res_fifo_rd_data[b][31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_slot <= 1'b0;
+      res_update <= '0;
+    end else if (res_read_q) begin
+      for (int b = 0; b < 4; b++) res_update[b] <= res_fifo_rd_data[b][33];
       res_slot <= res_fifo_rd_data[0][32];
     end
   end

@@ -20,6 +20,7 @@ module ntc_lane
   output logic                   res_valid,
   output logic [1:0]             res_branch,
   output logic [33:0]            res_word,
+  output logic                   snap_coming,
   output logic                   snap_valid,
   output logic [1:0]             snap_branch,
   output logic [3:0]             snap_set,
@@ -222,6 +223,7 @@ module ntc_lane
 
   assign res_valid = valid[8];
   assign res_branch = branch[8];
+  assign snap_coming = take[7];
   assign snap_valid = take[8];
   assign snap_branch = branch[8];
   assign snap_set = set[8];

@@ -4,6 +4,7 @@ module ntc_snapshot
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   flush,
+  input  logic                   snap_coming,
   input  logic                   snap_valid,
   input  logic [1:0]             snap_branch,
   input  logic [3:0]             snap_set,
@@ -36,8 +37,9 @@ module ntc_snapshot
   logic             read_pending;
 
   // a snapshot is written in the cycle after it arrives, so the head is held back in that
-  // cycle to keep a pop from taking the port the write needs
-  assign q_valid = (count != '0) && !snap_valid;
+  // cycle to keep a pop from taking the port the write needs. it is also held back a cycle
+  // earlier, because the engine registers its pop and would otherwise pop with the arrival.
+  assign q_valid = (count != '0) && !snap_valid && !snap_coming;
   assign q_branch = tag_branch[head];
   assign q_set = tag_set[head];
 
@@ -110,7 +112,7 @@ module ntc_snapshot
 
   always_ff @(posedge clk) begin
     if (!rst && !flush) begin
-      assert (!(q_pop && !q_valid));
+      assert (!(q_pop && (count == '0 || snap_valid)));
       assert (!(snap_valid && count == 6'd32));
     end
   end
