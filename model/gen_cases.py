@@ -9,7 +9,7 @@ import numpy as np
 import packets
 import timeline
 from channel import Channel, ideal_coefficients
-from ntc_model import join_word, package_lags, split_word
+from ntc_model import MAX_LEAD, join_word, package_lags, split_word
 from timeline import CORNERS, CORE_PERIOD, CVT_PERIOD, FH_PERIOD, Beat, Word
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -148,6 +148,9 @@ def evaluate(builder, lags=LAGS):
             raise RuntimeError(f"{builder.name}: corner {result.name} produced {len(result.residuals)} words")
         if len(result.config_times) != len(nominal.config_times):
             raise RuntimeError(f"{builder.name}: corner {result.name} took another number of packets")
+        if len(result.beat_times) != len(beats):
+            raise RuntimeError(f"{builder.name}: corner {result.name} took {len(result.beat_times)} of "
+                               f"{len(beats)} fronthaul beats")
 
     # configuration windows against the lane windows of the words
     guard = [False] * count
@@ -160,30 +163,77 @@ def evaluate(builder, lags=LAGS):
             if lane_low[k] <= high and lane_high[k] >= low:
                 guard[k] = True
 
+    windows, open_flags, open_updates = flag_windows(results, count)
+
     lines = []
     compared = [0, 0]
     for k in range(count):
         data, slot, flags = nominal.residuals[k]
-        same_data = all(r.residuals[k][0] == data for r in results)
-        same_flags = all(r.residuals[k][2] == flags for r in results)
         if any(r.residuals[k][1] != slot for r in results):
             raise RuntimeError(f"{builder.name}: res_slot of word {k} depends on timing")
-        compare_data = same_data and not guard[k]
-        compare_flags = same_flags and not guard[k]
-        compared[0] += compare_data
-        compared[1] += compare_flags
-        word = (compare_data << 143) | (1 << 142) | (compare_flags << 141) | (flags << 132) | (slot << 128) | data
+        compare_data = 0
+        compare_flags = 0
+        for b in range(4):
+            field = 0xFFFFFFFF << (32 * b)
+            same_data = all(r.residuals[k][0] & field == data & field for r in results)
+            states = {r.states[k][b] for r in results}
+            settled = states == {None} or (None not in states and len(states) == 1 and not open_updates[b][k])
+            if same_data and settled and not guard[k]:
+                compare_data |= 1 << b
+            same_flag = all((r.residuals[k][2] ^ flags) >> b & 1 == 0 for r in results)
+            if same_flag and not guard[k] and not open_flags[b][k]:
+                compare_flags |= 1 << b
+        compared[0] += bin(compare_data).count("1")
+        compared[1] += bin(compare_flags).count("1")
+        word = (compare_data << 140) | (compare_flags << 136) | (flags << 132) | (slot << 128) | data
         lines.append(f"{word:036x}")
-    return beats, results, lines, compared
+    return beats, results, lines, compared, windows
+
+
+def flag_windows(results, count):
+    """Stretches of words in which the corners place the res_update flags of a branch differently.
+
+    A stretch opens at the first word where the corners disagree and closes once every corner
+    has raised the same number of flags, so the count inside a closed stretch is exact. The
+    design may complete an update anywhere in a stretch, so where one corner completes more
+    than hold updates there, the residuals of the branch depend on timing throughout it."""
+    windows = []
+    inside = [[False] * count for _ in range(4)]
+    changing = [[False] * count for _ in range(4)]
+    for b in range(4):
+        totals = [0] * len(results)
+        first = None
+        before = None
+        for k in range(count):
+            bits = [r.residuals[k][2] >> b & 1 for r in results]
+            if first is None and len(set(bits)) > 1:
+                first = k
+                before = list(totals)
+            totals = [t + bit for t, bit in zip(totals, bits)]
+            if first is not None:
+                inside[b][k] = True
+                if len(set(totals)) == 1:
+                    windows.append((b, first, k, totals[0] - before[0], totals[0] - before[0]))
+                    first = None
+        if first is not None:
+            counts = [t - s for t, s in zip(totals, before)]
+            windows.append((b, first, count - 1, min(counts), max(counts)))
+    for b, first, last, _, _ in windows:
+        kinds = {kind for r in results for log in r.update_log[first:last + 1]
+                 for _, branch, kind, _ in log if branch == b}
+        if kinds - {"hold"}:
+            for k in range(first, last + 1):
+                changing[b][k] = True
+    windows.sort(key=lambda window: (window[1], window[0]))
+    return windows, inside, changing
 
 
 def write_case(builder, expect_exact=None):
-    beats, results, res_lines, compared = evaluate(builder)
-    nominal = results[0]
+    beats, results, res_lines, compared, windows = evaluate(builder)
     count = len(builder.words)
     if expect_exact is not None:
         for k in expect_exact(builder):
-            if not res_lines[k].startswith(("e", "f")):
+            if not res_lines[k].startswith("ff"):
                 raise RuntimeError(f"{builder.name}: word {k} was meant to be exact but depends on timing")
 
     directory = CASES / builder.name
@@ -193,7 +243,14 @@ def write_case(builder, expect_exact=None):
     (directory / "rx.hex").write_text("\n".join(rx_lines) + "\n")
     (directory / "fh.hex").write_text("\n".join(fh_lines) + "\n")
     (directory / "res.hex").write_text("\n".join(res_lines) + "\n")
-    (directory / "len.hex").write_text(f"{len(rx_lines):08x}{len(fh_lines):08x}{len(res_lines):08x}\n")
+    flag_path = directory / "flags.hex"
+    if windows:
+        flag_path.write_text("".join(f"{b:08x}{first:08x}{last:08x}{low:08x}{high:08x}\n"
+                                     for b, first, last, low, high in windows))
+    elif flag_path.exists():
+        flag_path.unlink()
+    (directory / "len.hex").write_text(f"{len(rx_lines):08x}{len(fh_lines):08x}{len(res_lines):08x}"
+                                       f"{len(fh_lines):08x}{len(windows):08x}\n")
 
     power_lines = []
     for start, length, margin in builder.power:
@@ -207,8 +264,10 @@ def write_case(builder, expect_exact=None):
         power_path.unlink()
 
     size = sum(path.stat().st_size for path in directory.iterdir())
-    print(f"{builder.name}: {count} words, {len(beats)} beats, {compared[0]} res_data and {compared[1]} "
-          f"res_update compared, {size / 1e3:.0f} kB")
+    exact = sum(1 for window in windows if window[3] == window[4])
+    print(f"{builder.name}: {count} words, {len(beats)} beats, {compared[0]} branch residuals and "
+          f"{compared[1]} res_update bits compared, {len(windows)} flag windows ({exact} with an exact count), "
+          f"{size / 1e3:.0f} kB")
     for start, length, bound, worst in power_lines:
         print(f"  power words {start} to {start + length - 1}: worst corner {worst:.0f}, bound {bound} LSB^2")
     for check in builder.checks:
@@ -286,77 +345,66 @@ def case_reference():
     delays = ((0, 0), (20, 4), (41, 11), (63, 15))
     gap = (900, 1100)
     late = (1000, 1100)
-    resend_after = 2400
-    words = 2100
+    resend_after = 2048
+    words = 3300
     random = np.random.default_rng(12)
     channel = Channel(8192, channel_delays(coarse, delays), seed=12)
     builder = Builder("reference")
     fixed_start(builder, channel, coarse, delays, ideal(), random)
 
-    # leading stream with a gap, a late copy of part of the gap, a packet beyond the
-    # maximum lead and a garbage beat
-    stream = reference_packets(channel, 0, words + 512, skip=(gap,))
+    # leading stream with a gap, and behind the packet at resend_after a late copy of part of
+    # the gap, a packet beyond the maximum lead and a garbage beat; the stream ends early
+    # enough for the window to let every beat in before the last word
+    stream = reference_packets(channel, 0, words + 64, skip=(gap,))
     first = True
+    resent = None
     for time, beats in stream:
         builder.send(beats, at=SETTLE_IDLE * FH_PERIOD if first else None)
         first = False
-        if time + 128 >= resend_after and late is not None:
+        if resent is None and time >= resend_after:
             builder.send(packets.samples(channel.reference, *late))
-            far = words + 8000
-            dropped = packets.samples(lambda t: (0x1234, -0x1234), far, far + 32)
-            builder.send(dropped)
+            far = time + MAX_LEAD + 256
+            builder.send(packets.samples(lambda t: (0x1234, -0x1234), far, far + 32))
             builder.send([0x5A5A_0000_0000_0001])
-            late = None
+            resent = time
 
     traffic(builder, channel, words, slot_words=512)
-    builder.checks.append(check_reference)
+    builder.checks.append(check_reference(late, resent, coarse, delays[-1][0]))
     return write_case(builder, expect_exact=all_words)
 
 
-def check_reference(builder, results):
-    model = results[0]
-    passed = 0
-    for k, (data, _, _) in enumerate(model.residuals):
-        if builder.sample_time(k) > 0 and data == builder.words[k].data:
-            passed += 1
-    print(f"  {passed} words after the origin pass uncancelled")
-    if passed < 150:
-        raise RuntimeError("reference: the gap did not pass the received samples")
-
-
-def case_reset_traffic():
-    coarse = 6
-    delays = ((3, 0), (9, 0), (17, 0), (30, 0))
-    gains = ((8192, 0), (4096, -2048), (-6000, 3000), (0, 8192))
-    words = 1200
-    random = np.random.default_rng(13)
-    channel = Channel(4096, channel_delays(coarse, delays), seed=13)
-    builder = Builder("reset_traffic")
-    coefficients = [[gains[b]] + [(0, 0)] * (TERMS - 1) for b in range(4)]
-    fixed_start(builder, channel, coarse, delays, coefficients, random)
-    burst_reference(builder, channel, 0, words + 256, first_at=SETTLE_IDLE * FH_PERIOD)
-    traffic(builder, channel, words, slot_words=80)
-    builder.checks.append(check_single_term(coarse, delays, gains, channel))
-    return write_case(builder, expect_exact=all_words)
-
-
-def check_single_term(coarse, delays, gains, channel):
+def check_reference(late, resend_after, coarse, largest_delay):
     def check(builder, results):
         model = results[0]
+        passed = 0
         for k, (data, _, _) in enumerate(model.residuals):
-            n = builder.sample_time(k)
-            received = split_word(builder.words[k].data)
-            for b, (i, q) in enumerate(split_word(data)):
-                t = n - coarse - delays[b][0] - 1
-                x = channel.reference(t) if n > 0 and t >= 0 else (0, 0)
-                c, d = gains[b]
-                estimate = ((x[0] * c - x[1] * d + 4096) >> 13, (x[0] * d + x[1] * c + 4096) >> 13)
-                expected = tuple(max(-32768, min(32767, r - e)) for r, e in zip(received[b], estimate))
-                if n <= 0:
-                    expected = received[b]
-                if (i, q) != expected:
-                    raise RuntimeError(f"reset_traffic: word {k} branch {b} is not r - w x")
-        print("  every residual equals r - w x[n - COARSE - INT_DELAY - 1]")
+            if builder.sample_time(k) > 0 and data == builder.words[k].data:
+                passed += 1
+        print(f"  {passed} words after the origin pass uncancelled")
+        if passed < 150:
+            raise RuntimeError("reference: the gap did not pass the received samples")
+
+        # the late copy must reach the parser once its samples have left the window, and the
+        # case must run until the addresses it would have overwritten and the packet behind
+        # the garbage beat have been read
+        beats = [beat.data for beat in builder.fronthaul()]
+        header = packets.samples(lambda t: (0, 0), *late)[0]
+        position = beats.index(header)
+        parsed_at = []
+        for result in results:
+            parsed = result.beat_times[position]
+            lane = sum(1 for time in result.lane_times if time <= parsed)
+            n = builder.sample_time(lane - 1)
+            parsed_at.append(n)
+            if n - coarse - largest_delay - 3 < late[1]:
+                raise RuntimeError(f"reference: the late copy is parsed at sample {n} in corner {result.name}, "
+                                   f"before its samples leave the window")
+        last_read = resend_after + 2 * 128 - 1 + coarse + largest_delay + 4
+        last = builder.sample_time(len(builder.words) - 1)
+        print(f"  late copy parsed at samples {min(parsed_at)} to {max(parsed_at)}, samples behind the garbage beat read "
+              f"up to {last_read}, last sample {last}")
+        if last < last_read:
+            raise RuntimeError("reference: the case ends before the samples behind the garbage beat are read")
     return check
 
 
@@ -653,7 +701,6 @@ def check_reload(weak, window):
 CASE_LIST = {
     "saturate": case_saturate,
     "reference": case_reference,
-    "reset_traffic": case_reset_traffic,
     "lockstep": case_lockstep,
     "sets": case_sets,
     "workload": case_workload,

@@ -1,3 +1,4 @@
+import math
 import re
 from pathlib import Path
 
@@ -303,14 +304,27 @@ class Snapshot:
         self.time = time
 
 
+class EngineTiming:
+    """Core cycles of the pipelined RLS engine, counted from the snapshot write."""
+
+    def __init__(self, interval=62, latency=111, setup=8, hold=8, reload=34, reload_busy=9, early_reload=68):
+        self.interval = interval
+        self.latency = latency
+        self.setup = setup
+        self.hold = hold
+        self.reload = reload
+        self.reload_busy = reload_busy
+        self.early_reload = early_reload
+
+
 class Canceller:
-    def __init__(self, lags=None, update_cycles=85, reload_cycles=None, hold_cycles=4):
+    def __init__(self, lags=None, engine=None):
         self.lags = lags if lags is not None else package_lags()
         self.terms = 3 * self.lags
         self.layout = matrix_layout(self.terms)
-        self.update_cycles = update_cycles
-        self.reload_cycles = reload_cycles if reload_cycles is not None else 3 * self.terms + 4
-        self.hold_cycles = hold_cycles
+        self.engine = engine if engine is not None else EngineTiming()
+        self.record_state = False
+        self.lane_state = None
         self.reset_core()
 
     # resets
@@ -343,7 +357,9 @@ class Canceller:
         self.lag_window = [[((0, 0), (0, 0), (0, 0))] * self.lags for _ in range(4)]
         self.armed = [True] * 4
         self.engine_queue = []
-        self.engine_busy_until = 0.0
+        self.in_flight = []
+        self.front_free = -math.inf
+        self.issue_free = -math.inf
         self.issued = None
         self.buffer = [None] * BUFFER_SIZE
         self.oldest = None
@@ -485,10 +501,15 @@ class Canceller:
 
     # rls engine
 
-    def apply_update(self, snapshot):
+    def compute_update(self, snapshot):
         b = snapshot.branch
-        result = rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift,
-                            self.energy_floor, self.reload_pending[b])
+        return rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift,
+                          self.energy_floor, self.reload_pending[b])
+
+    def apply_update(self, snapshot, result=None):
+        b = snapshot.branch
+        if result is None:
+            result = self.compute_update(snapshot)
         self.matrix[b] = result.words
         self.reload_pending[b] = result.pending
         if result.dw is not None:
@@ -499,25 +520,47 @@ class Canceller:
         self.update_log.append((snapshot.time, b, result.kind, result.trace))
         return result
 
-    def update_duration(self, snapshot):
-        energy = sum(abs(i) + abs(q) for i, q in snapshot.u)
-        if energy <= self.energy_floor:
-            return self.hold_cycles
-        if self.reload_pending[snapshot.branch]:
-            return self.reload_cycles
-        return self.update_cycles
+    def start_update(self, snapshot, ready):
+        """Takes the snapshot into the engine and returns its completion cycle and result.
+
+        LAMBDA_SHIFT and ENERGY_FLOOR are read here, so the result is computed at once."""
+        timing = self.engine
+        enter = max(ready, self.front_free)
+        result = self.compute_update(snapshot)
+        if result.kind == "hold":
+            done = enter + timing.hold
+            self.front_free = done
+        elif result.kind == "reload" and "alpha" not in result.trace:
+            begin = max(enter + timing.setup, self.issue_free)
+            done = begin + timing.reload - timing.setup
+            self.front_free = begin
+            self.issue_free = max(self.issue_free, begin + timing.reload_busy)
+        else:
+            begin = max(enter + timing.setup, self.issue_free)
+            length = timing.latency if result.kind == "update" else timing.early_reload
+            done = begin + length - timing.setup
+            self.front_free = begin
+            self.issue_free = begin + timing.interval
+        return done, result
 
     def run_engine(self, until):
-        """Completes every queued update that ends at or before core cycle `until` (None: all)."""
-        while self.engine_queue:
-            snapshot, start = self.engine_queue[0]
-            begin = max(start, self.engine_busy_until)
-            end = begin + self.update_duration(snapshot)
-            if until is not None and end > until:
+        """Completes every update that ends at or before core cycle `until` (None: all)."""
+        while True:
+            start = None
+            if self.engine_queue:
+                snapshot, ready = self.engine_queue[0]
+                start = max(ready, self.front_free)
+            finish = min((item[0] for item in self.in_flight), default=math.inf)
+            if start is not None and start <= finish and (until is None or start <= until):
+                self.engine_queue.pop(0)
+                done, result = self.start_update(snapshot, ready)
+                self.in_flight.append((done, snapshot, result))
+                self.in_flight.sort(key=lambda item: item[0])
+            elif self.in_flight and (until is None or finish <= until):
+                _, snapshot, result = self.in_flight.pop(0)
+                self.apply_update(snapshot, result)
+            else:
                 return
-            self.engine_queue.pop(0)
-            self.engine_busy_until = end
-            self.apply_update(snapshot)
 
     # receive word
 
@@ -549,6 +592,7 @@ class Canceller:
         time is the core cycle at which branch 0 reaches the lane. With time None every
         queued update completes at once (lockstep)."""
         if self.issued is None:
+            self.lane_state = [None] * 4
             return data, slot, 0
         if slot:
             self.slot_count = (self.slot_count + 1) & 0xFFFF
@@ -556,6 +600,7 @@ class Canceller:
 
         samples = split_word(data)
         residuals = []
+        states = []
         flags = 0
         for b in range(4):
             if time is not None:
@@ -568,6 +613,8 @@ class Canceller:
             else:
                 residual = received
             residuals.append(residual)
+            if self.record_state:
+                states.append(self.adaptation_state(b, phi))
 
             if self.adapt_enable >> b & 1 and self.armed[b]:
                 self.armed[b] = False
@@ -580,7 +627,15 @@ class Canceller:
                 else:
                     self.engine_queue.append((snapshot, time + b + 8))
         self.issued = None
+        self.lane_state = states
         return join_word(residuals), slot, flags
+
+    def adaptation_state(self, b, phi):
+        """What the residual of branch b may depend on beyond its inputs, None if nothing."""
+        if not self.branch_enable >> b & 1 or not any(i or q for i, q in phi):
+            return None
+        return hash((tuple(tuple(terms) for terms in self.coefficients[b]), tuple(self.matrix[b]),
+                     self.reload_pending[b]))
 
     def receive(self, data, slot, time=None):
         self.issue(slot)

@@ -1,6 +1,6 @@
 import math
 
-from ntc_model import Canceller
+from ntc_model import Canceller, EngineTiming
 
 CORE_PERIOD = 0.7407
 FH_PERIOD = 2.56
@@ -16,20 +16,25 @@ ISSUE_LEAD = 12
 class Timing:
     """Delays (ns) and engine cycles of one timing corner."""
 
-    def __init__(self, name, lane, beat, config, update):
+    def __init__(self, name, lane, beat, config, engine):
         self.name = name
         self.lane = lane
         self.beat = beat
         self.config = config
-        self.update = update
+        self.engine = engine
 
+
+# engine corners around the update interval and latency of the RTL at LAGS = 2
+ENGINE_NOMINAL = EngineTiming(interval=62, latency=111, hold=8, reload=34, early_reload=68)
+ENGINE_FAST = EngineTiming(interval=58, latency=103, hold=5, reload=24, early_reload=55)
+ENGINE_SLOW = EngineTiming(interval=66, latency=119, hold=12, reload=44, early_reload=85)
 
 CORNERS = (
-    Timing("nominal", lane=20.0, beat=8.0, config=30.0, update=85),
-    Timing("early", lane=8.0, beat=3.0, config=2.0, update=60),
-    Timing("late", lane=70.0, beat=25.0, config=110.0, update=110),
-    Timing("words early", lane=8.0, beat=25.0, config=110.0, update=100),
-    Timing("words late", lane=70.0, beat=3.0, config=2.0, update=70),
+    Timing("nominal", lane=20.0, beat=8.0, config=30.0, engine=ENGINE_NOMINAL),
+    Timing("early", lane=8.0, beat=3.0, config=2.0, engine=ENGINE_FAST),
+    Timing("late", lane=70.0, beat=25.0, config=110.0, engine=ENGINE_SLOW),
+    Timing("words early", lane=8.0, beat=25.0, config=110.0, engine=ENGINE_SLOW),
+    Timing("words late", lane=70.0, beat=3.0, config=2.0, engine=ENGINE_FAST),
 )
 
 
@@ -64,12 +69,14 @@ class Result:
         self.beat_times = []
         self.update_log = []
         self.active_sets = []
+        self.states = []
         self.model = None
 
 
 def simulate(words, beats, cvt_period, timing, lags=None):
     """Runs the model against the bench's stimulus with one set of delays."""
-    model = Canceller(lags=lags, update_cycles=timing.update)
+    model = Canceller(lags=lags, engine=timing.engine)
+    model.record_state = True
     result = Result(timing.name)
     result.model = model
     offered = offer_times(words, cvt_period)
@@ -139,6 +146,7 @@ def simulate(words, beats, cvt_period, timing, lags=None):
             result.lane_times.append(lane_time)
             result.update_log.append(model.update_log[logged:])
             result.active_sets.append(tuple(model.active_set))
+            result.states.append(model.lane_state)
             word_index += 1
             if blocked:
                 blocked = False

@@ -15,6 +15,7 @@ package ntc_bench_pkg;
   localparam int WORDS_MAX = 65536;
   localparam int BEATS_MAX = 65536;
   localparam int POWER_LINES = 16;
+  localparam int FLAG_LINES = 4096;
 
   // saturation and rounding
   function automatic logic [15:0] sat16(longint value);

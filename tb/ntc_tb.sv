@@ -227,6 +227,7 @@ module ntc_tb;
   // received residual words, by index
   logic [127:0] got_data [WORDS_MAX];
   logic [3:0] got_update [WORDS_MAX];
+  logic [3:0] got_rise [WORDS_MAX];
   real got_time [WORDS_MAX];
   longint got_core_cycle [WORDS_MAX];
   int received = 0;
@@ -234,6 +235,8 @@ module ntc_tb;
 
   // branches whose adaptation has been switched on by an ENABLE command on the stream
   logic [3:0] adapt_seen = 4'b0;
+  logic [3:0] adapt_now = 4'b0;
+  logic [3:0] adapt_rise = 4'b0;
   int parse_left = 0;
   bit parse_config = 1'b0;
 
@@ -245,7 +248,11 @@ module ntc_tb;
       end
     end else begin
       parse_left--;
-      if (parse_config && beat[63:56] == OP_ENABLE) adapt_seen = adapt_seen | beat[7:4];
+      if (parse_config && beat[63:56] == OP_ENABLE) begin
+        adapt_seen = adapt_seen | beat[7:4];
+        adapt_rise = adapt_rise | (beat[7:4] & ~adapt_now);
+        adapt_now = beat[7:4];
+      end
     end
   endtask
 
@@ -260,11 +267,13 @@ module ntc_tb;
       if (received < WORDS_MAX) begin
         got_data[received] = res_data;
         got_update[received] = res_update;
+        got_rise[received] = res_update & adapt_rise;
         got_time[received] = $realtime - cvt_period / 2.0;
         got_core_cycle[received] = core_cycle;
       end
       if (generated) track_residual(res_data, res_slot, cvt_cycle, $realtime);
       else case_residual(res_data, res_slot, res_update, cvt_cycle);
+      adapt_rise = adapt_rise & ~res_update;
       received++;
       last_residual_time = $realtime;
     end
@@ -274,11 +283,14 @@ module ntc_tb;
   logic [135:0] rx_mem [WORDS_MAX];
   logic [71:0] fh_mem [BEATS_MAX];
   logic [143:0] res_mem [WORDS_MAX];
-  logic [95:0] len_mem [1];
+  logic [159:0] len_mem [1];
   logic [95:0] power_mem [POWER_LINES];
+  logic [159:0] flag_mem [FLAG_LINES];
   int rx_lines = 0;
   int fh_lines = 0;
   int res_lines = 0;
+  int fh_required = 0;
+  int flag_lines = 0;
   int power_lines = 0;
   bit latency_check = 1'b1;
   int data_mismatches = 0;
@@ -314,6 +326,7 @@ module ntc_tb;
 
   task automatic case_residual(logic [127:0] data, logic slot, logic [3:0] update, longint cycle);
     logic [143:0] expected;
+    logic [127:0] mask;
     int i;
     i = received;
     if (i >= res_lines) begin
@@ -323,17 +336,21 @@ module ntc_tb;
     if (i >= offered && res_lines == rx_lines)
       fail("residual count", $sformatf("residual word %0d appeared before its receive word was offered", i));
     expected = res_mem[i];
-    if (expected[143] && data !== expected[127:0]) begin
+    mask = '0;
+    for (int b = 0; b < 4; b++)
+      if (expected[140 + b]) mask[32 * b +: 32] = '1;
+    if ((data & mask) !== (expected[127:0] & mask)) begin
       data_mismatches++;
-      fail("res_data", $sformatf("word %0d res_data mismatch:%s", i, branch_diff(expected[127:0], data)));
+      fail("res_data", $sformatf("word %0d res_data mismatch:%s", i, branch_diff(expected[127:0] & mask, data & mask)));
     end
-    if (expected[142] && slot !== expected[128]) begin
+    if (slot !== expected[128]) begin
       slot_mismatches++;
       fail("res_slot", $sformatf("word %0d res_slot expected %b got %b", i, expected[128], slot));
     end
-    if (expected[141] && update !== expected[135:132]) begin
+    if ((update & expected[139:136]) !== (expected[135:132] & expected[139:136])) begin
       update_mismatches++;
-      fail("res_update", $sformatf("word %0d res_update expected %b got %b", i, expected[135:132], update));
+      fail("res_update", $sformatf("word %0d res_update expected %b got %b (compared %b)", i, expected[135:132],
+                                   update, expected[139:136]));
     end
     if (latency_check && res_lines == rx_lines && i < offered && cycle - offer_cycle[i] > LATENCY_MAX)
       fail("latency", $sformatf("word %0d latency %0d cvt_clk cycles, limit %0d", i, cycle - offer_cycle[i],
@@ -349,11 +366,15 @@ module ntc_tb;
       return;
     end
     $readmemh(path, len_mem);
-    rx_lines = int'(len_mem[0][95:64]);
-    fh_lines = int'(len_mem[0][63:32]);
-    res_lines = int'(len_mem[0][31:0]);
-    if (rx_lines > WORDS_MAX || fh_lines > BEATS_MAX || res_lines > WORDS_MAX || rx_lines == 0) begin
-      fail("case files", $sformatf("case %s: bad line counts %0d %0d %0d", case_name, rx_lines, fh_lines, res_lines));
+    rx_lines = int'(len_mem[0][159:128]);
+    fh_lines = int'(len_mem[0][127:96]);
+    res_lines = int'(len_mem[0][95:64]);
+    fh_required = int'(len_mem[0][63:32]);
+    flag_lines = int'(len_mem[0][31:0]);
+    if (rx_lines > WORDS_MAX || fh_lines > BEATS_MAX || res_lines > WORDS_MAX || rx_lines == 0
+        || fh_required > fh_lines || flag_lines > FLAG_LINES) begin
+      fail("case files", $sformatf("case %s: bad counts in len.hex %0d %0d %0d %0d %0d", case_name, rx_lines,
+                                   fh_lines, res_lines, fh_required, flag_lines));
       return;
     end
     foreach (path_list[j]) begin
@@ -366,14 +387,22 @@ module ntc_tb;
     $readmemh(case_file("rx.hex"), rx_mem, 0, rx_lines - 1);
     if (fh_lines > 0) $readmemh(case_file("fh.hex"), fh_mem, 0, fh_lines - 1);
     $readmemh(case_file("res.hex"), res_mem, 0, res_lines - 1);
+    if (flag_lines > 0) begin
+      path = case_file("flags.hex");
+      if (!file_exists(path)) begin
+        fail("case files", $sformatf("missing %s for %0d flag windows", path, flag_lines));
+        return;
+      end
+      $readmemh(path, flag_mem, 0, flag_lines - 1);
+    end
     path = case_file("power.hex");
     if (file_exists(path)) begin
       foreach (power_mem[i]) power_mem[i] = '0;
       $readmemh(path, power_mem);
       while (power_lines < POWER_LINES && power_mem[power_lines][63:32] != 0) power_lines++;
     end
-    $display("case %s: %0d receive words, %0d fronthaul beats, %0d residual words, %0d power windows",
-             case_name, rx_lines, fh_lines, res_lines, power_lines);
+    $display("case %s: %0d receive words, %0d fronthaul beats (%0d to be taken), %0d residual words, %0d flag windows, %0d power windows",
+             case_name, rx_lines, fh_lines, fh_required, res_lines, flag_lines, power_lines);
     ok = 1'b1;
   endtask
 
@@ -480,8 +509,33 @@ module ntc_tb;
     end
   endtask
 
+  // res_update flags of one branch where the timing corners of the case disagree
+  task automatic check_flag_windows();
+    for (int w = 0; w < flag_lines; w++) begin
+      int b, first, last, low, high, flags;
+      b = int'(flag_mem[w][159:128]);
+      first = int'(flag_mem[w][127:96]);
+      last = int'(flag_mem[w][95:64]);
+      low = int'(flag_mem[w][63:32]);
+      high = int'(flag_mem[w][31:0]);
+      if (b > 3 || first > last || low > high) begin
+        fail("case files", $sformatf("flag window %0d malformed", w));
+        continue;
+      end
+      if (last >= received) begin
+        fail("update count", $sformatf("flag window %0d (words %0d to %0d) not received", w, first, last));
+        continue;
+      end
+      flags = 0;
+      for (int k = first; k <= last; k++) flags += int'(got_update[k][b]);
+      if (flags < low || flags > high)
+        fail("update count", $sformatf("branch %0d: %0d res_update flags in words %0d to %0d, expected %0d to %0d",
+                                       b, flags, first, last, low, high));
+    end
+  endtask
+
   task automatic workload_figures();
-    int first, last, interval, gap;
+    int first, last, interval, first_update, gap;
     real slope;
     // the latency steps once when cancellation starts, so the stretch begins after the origin
     longest_burst(first, last);
@@ -499,18 +553,32 @@ module ntc_tb;
       $display("FIGURE residual_msps %0.2f", 4000.0 / slope);
     end
 
+    // the flag after an ADAPT_EN rise follows no update, so the gap to the next flag is the
+    // first update and the intervals start from there
     interval = -1;
+    first_update = -1;
     for (int b = 0; b < 4; b++) begin
       int previous;
       int flags;
+      bit counting;
       if (!adapt_seen[b]) continue;
       previous = -1;
+      counting = 1'b0;
       flags = 0;
       for (int k = 0; k < received && k < WORDS_MAX; k++) begin
         if (!got_update[k][b]) continue;
         flags++;
-        if (previous >= 0) begin
-          gap = int'(got_core_cycle[k] - got_core_cycle[previous]);
+        if (got_rise[k][b]) begin
+          previous = k;
+          counting = 1'b0;
+          continue;
+        end
+        if (previous < 0) continue;
+        gap = int'(got_core_cycle[k] - got_core_cycle[previous]);
+        if (!counting) begin
+          if (gap > first_update) first_update = gap;
+          counting = 1'b1;
+        end else begin
           if (gap > interval) interval = gap;
           if (gap > UPDATE_LIMIT + int'(cvt_period / core_period) + 1)
             fail("update interval", $sformatf("branch %0d: %0d core_clk cycles between the update flags of words %0d and %0d, limit %0d",
@@ -520,7 +588,9 @@ module ntc_tb;
       end
       $display("branch %0d: %0d update flags", b, flags);
     end
-    if (interval < 0) fail("figure", "no update interval measured: no branch carried two res_update flags");
+    if (first_update < 0) fail("figure", "no first update measured: no branch flagged after its ADAPT_EN rise");
+    else $display("FIGURE rls_first_update_cycles %0d", first_update);
+    if (interval < 0) fail("figure", "no update interval measured: no branch carried two flags after its first update");
     else $display("FIGURE rls_update_interval_cycles %0d", interval);
   endtask
 
@@ -571,8 +641,12 @@ module ntc_tb;
              fh_taken, fh_lines);
     if (received < res_lines)
       fail("residual count", $sformatf("missing residual words: %0d of %0d received", received, res_lines));
+    if (fh_taken < fh_required)
+      fail("stream consumed", $sformatf("%0d of %0d fronthaul beats taken, the case expects %0d", fh_taken, fh_lines,
+                                        fh_required));
     $display("mismatches: res_data %0d, res_slot %0d, res_update %0d", data_mismatches, slot_mismatches,
              update_mismatches);
+    check_flag_windows();
 
     if (test_name == "workload" || test_name == "reload") begin
       if (power_lines == 0) fail("case files", $sformatf("case %s has no power windows", case_name));
@@ -918,7 +992,9 @@ module ntc_tb;
     if (do_core) begin
       epoch_version = add_version(1'b1, 1'b1);
       adapt_seen = 4'b0;
+      adapt_now = 4'b0;
     end
+    if (new_epoch) adapt_rise = adapt_now;
     if (new_epoch) begin
       running = 1'b0;
       go_pending = 1'b0;
