@@ -6,8 +6,8 @@ working concrete cases through it, and reviewed again later for reset,
 configuration and ordering cases. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named as in the testbench
-(``test=NAME``); a run that does not pass yet is listed in tb/pending
-or signoff/pending.
+(``test=NAME``); all ten runs pass on the RTL. A row whose run does
+not pass yet is listed in signoff/pending.
 
 Plan review
 -----------
@@ -95,7 +95,8 @@ Plan review
      - At LAGS = 4 a snapshot needs 360 bits.
      - low
      - ceil((84 x LAGS + 24) / 46) snapshot banks.
-     - elaboration and synthesis at LAGS = 2 and 4 (runs/)
+     - synthesis at LAGS = 2, 3 and 4, and the RLS unit simulation at
+       all three depths (runs/sizing-01.rst)
    * - R12
      - fh_ready can stay high for up to three fh_clk edges after fh_rst_n
        falls.
@@ -151,6 +152,37 @@ Second review
      - A late entry takes effect at the next marker unless a newer one is
        due; a full queue drops the new entry.
      - test=sets
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - L1
+     - When ADAPT_EN rises on all four branches at once, their first
+       updates are made one after the other, so the last branch's first
+       update completes about 300 core cycles after its snapshot, above
+       the 280-cycle interval limit at LAGS = 2.
+     - low
+     - Not changed. The interval limit is met between updates (253 cycles
+       in the workload run); the first-update time is stated in the
+       interface and printed by the workload run.
+     - test=workload (rls_first_update_cycles)
+   * - L2
+     - The first full synthesis gave 111,161 cells at LAGS = 2 against a
+       planned 85,000, mainly from the RLS engine's 34 x 19 multipliers.
+     - medium
+     - LAGS = 2 set as the nearest depth; the sign-off run is made with
+       fewer cores to fit the machine. Narrower RLS multipliers remain
+       open.
+     - runs/sizing-01.rst
 
 Architecture changes
 --------------------

@@ -59,8 +59,10 @@ Macro placement
 A fakeram or fakeregfile macro has all its signal pins on its left edge, on
 M4. In R0 the pins face west, in MY they face east. Two macros whose pin
 edges face each other across one channel form a facing pair. The channel is
-14.04 um wide (260 sites) so that its rows are long enough to take taps, and
-rows run right up to the pin edges. Pairs meet back to back, where no row is
+14.04 um wide so that its rows are long enough to take taps. Rows stop one
+site short of a macro's side, which leaves 258 sites in a channel, because a
+supply rail that ends closer to a macro's obstruction than the M1 and M2
+spacing is a routing violation. Pairs meet back to back, where no row is
 left between two macros. Every macro is flush with a core edge or with the
 back of another macro, so that no short row lies between a macro and the
 edge.
@@ -96,8 +98,9 @@ gap between two groups would be under one channel. At 63% this arrangement
 needs at least about 10,150 um\ :sup:`2` of standard cells.
 
 Macros are placed with a y on the 0.048 um M4 track grid and then marked
-firm. Each has a placement halo of 1.08 um above and below it and none at its
-sides.
+firm. Macros stacked in a column are one track apart, because abutted M4
+obstructions break the spacing rule. Each has a placement halo of 1.08 um
+above and below it and 0.054 um at its sides.
 
 Keep-out
 --------
@@ -174,7 +177,10 @@ Power grid
 M6 and M8 both run east-west, so short M7 straps join them. The M6 to M7 vias
 are spaced at 0.078 um and the M8 to M9 vias at 0.114 um, because the default
 via arrays break the V6 spacing rule and the M8 and M9 wire rules. The macros'
-M4 supply bars join the M5 straps that cross them. M8 and M9 get a resistance
+M4 supply bars join the M5 straps that cross them. Where an M5 strap runs
+along a macro's pin edge, the via stacks from the rails that are centred
+within 0.2 um of the edge are removed, because their M4 pads shut the pins
+off from the router. M8 and M9 get a resistance
 of 8.4 and 8.9 mOhm per square before any drop analysis, since the kit's RC
 table has none for them.
 

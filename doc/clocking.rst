@@ -1,0 +1,168 @@
+Clocking
+========
+
+Lijiang-NTC has three functional clocks and one test clock. Each functional
+clock port enters a clock mux (``ntc_clock_mux``), which passes ``scan_clk``
+instead while ``scan_mode`` is high. Every register and macro clock pin of a
+domain hangs on one buffer tree that is driven by the output of its mux, so
+in shift mode ``scan_clk`` runs through the same three trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port edge
+     - period
+     - sinks (registers, macro pins)
+   * - ``core_clk``
+     - north
+     - 740.7 ps
+     - about 17,600 to 23,900 and 28 (see note)
+   * - ``cvt_clk``
+     - west
+     - 4.069 ns
+     - 612 and 8
+   * - ``fh_clk``
+     - south
+     - 2.56 ns
+     - 116 and 1
+   * - ``scan_clk``
+     - north
+     - 10 ns
+     - the three muxes
+
+Note that the register count of ``core_clk`` still follows the RLS engine's
+RTL, which is being completed. The macro pins are the clock pins of the
+matrix, coefficient, alignment and snapshot banks and the read or write
+clocks of the FIFO register files.
+
+Tree structure
+--------------
+
+The trees are built after detailed placement, from the placed database, on
+the three mux output nets only. The muxes are first moved next to their
+clock ports and given their LVT cell: placement leaves them together near the
+scan ports, and the unbuffered wire from a far port cost 120 ps of insertion
+in the first trial. ``scan_clk`` reaches the muxes through the buffers that
+electrical repair puts on its net.
+
+Every macro clock pin is taken off the clock net before the tree is built
+and driven by a leaf buffer of its own (``macro_clk_buf*``), which is placed
+1 um outside the macro's pin edge. The buffer's input is an ordinary sink of
+the register tree, so the macro is balanced against the registers. Left on
+the clock net, the macros get a tree of their own, which on ASAP7 arrives up
+to 150 ps away from the registers' and costs hold buffers on every macro
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - tree buffers
+     - ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f`` (LVT)
+     - flops and clock cells share the LVT library
+   * - root buffer
+     - ``BUFx16f`` (LVT)
+     - drives the trunk from the mux at the core edge
+   * - macro leaf buffer
+     - ``BUFx6f`` (LVT)
+     - see the derivation below
+   * - leaf cluster
+     - at most 40 sinks
+     - fewest levels at this size, see below
+   * - clock slew aim
+     - 50 ps at SS
+     - under the 60 ps clock-pin limit at TT
+   * - skew limit of the builder
+     - 40 ps
+     - leaves 20 ps of the 60 ps budget for legalization, routing and repair
+   * - longest wire between tree cells
+     - 100 um
+     - 60 um added three levels to ``core_clk``
+   * - clock wire estimate
+     - M5 (``set_wire_rc -clock -layer M5``)
+     - the trunks route on M4 to M7, and M5 has a third of the resistance
+       that the platform assumes
+   * - non-default rules
+     - none
+     - the trees route clean without them, and repair after the tree stops
+       on some of their nets
+
+The builder spends skew on timing unless ``-max_skew`` bounds it, so the
+limit above is always given.
+
+Insertion and skew budget
+-------------------------
+
+The specification limits the latest ``core_clk`` sink to 380 ps of insertion
+at SS and the spread of the unscheduled sinks to 60 ps. A late scheduled
+offset may add up to 100 ps, so the nominal tree is held to 280 ps:
+
+    nominal insertion <= 380 ps - 100 ps = 280 ps
+
+The nominal tree is made of the port, the mux and five buffer levels. At SS
+the port and its wire take about 4 ps, the LVT mux about 30 ps and each level
+35 to 55 ps, which is about 240 ps for the levels and 275 ps in all.
+
+The leaf cluster sets the number of levels. At 40 sinks a cluster,
+24,000 sinks make about 600 leaf buffers, and the upper levels then fit in
+four more levels. Clusters of 24 sinks gave one level more (300 ps), and 48
+sinks gave no level less but slower leaves.
+
+A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
+wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,
+under the 50 ps aim, where ``BUFx4`` gave 63 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity at SS, routed and extracted, no derates
+     - ``core_clk``
+     - ``cvt_clk``
+     - ``fh_clk``
+   * - earliest sink
+     - 264 ps
+     - 165 ps
+     - 173 ps
+   * - mean
+     - 276 ps
+     - 168 ps
+     - 175 ps
+   * - latest sink
+     - 303 ps
+     - 169 ps
+     - 176 ps
+
+These figures come from the layout of 23,906 ``core_clk`` sinks. The latest
+``core_clk`` sinks lie 27 ps beyond the mean. At FF the ``core_clk`` sinks
+arrive from 154 to 184 ps.
+
+Scheduled offsets
+-----------------
+
+A sink can be scheduled away from the tree's mean by up to 100 ps. An early
+offset moves the sink to the net that drives its leaf buffer, one level up
+the tree. A late offset puts buffers on the sink's own branch of the leaf
+net, one at a time, until the sink arrives within half a buffer of its
+target. Offsets are applied after the tree and before timing repair, and
+each has a written reason in the offset stage.
+
+The first candidates were the matrix bank clock pins and the registers on
+either side of the RLS accumulator. After global routing every path through
+the matrix banks met setup by 46 ps or more and hold by 20 ps or more, so no
+offset is scheduled. The table ``build/ntc/cts/offsets.tsv`` then holds only
+its header.
+
+Repair after the tree
+---------------------
+
+Port budgets count from the mean arrival at the registers, which the
+functional constraints read off the built tree. The repair stage therefore
+sets ``::clock_tree_built`` and reads the constraints again. It then repairs
+slew and capacitance, setup and hold, with the SS and FF libraries loaded
+together, and aims for 10 ps of hold slack. The macros have one typical view,
+which both corners read. Global routing repairs once more on the routes,
+and again after the rerouted nets, since a net that detours round a crowded
+place can break a slew limit that it met before.
