@@ -552,7 +552,26 @@ def case_sets():
     gap([packets.state(9, 0)])
     fill(70)
 
-    # slot 9: the stored set 0 with the updates of marker 4, adaptation off
+    # slot 9: the stored set 0 with the updates of marker 4, adaptation off; two late entries
+    # and one for slot 10, so the later SLOT in the first place wins at marker 10
+    marker()
+    burst(10)
+    gap(*[[packets.state(slot, coefficient_set)] for slot, coefficient_set in ((10, 5), (9, 3), (9, 7))])
+    fill(70)
+
+    # slot 10: set 5, the later SLOT in the second place wins at marker 11
+    marker()
+    burst(10)
+    gap(*[[packets.state(slot, coefficient_set)] for slot, coefficient_set in ((10, 0), (11, 7), (10, 3))])
+    fill(70)
+
+    # slot 11: set 7, four entries for slot 12, the last arrival wins
+    marker()
+    burst(10)
+    gap(*[[packets.state(12, coefficient_set)] for coefficient_set in (5, 7, 0, 3)])
+    fill(70)
+
+    # slot 12: set 3
     marker()
     burst(70)
 
@@ -591,7 +610,7 @@ def check_sets(builder, results):
             switched.append((model.active_sets[k][0], flags))
     sets = [s for s, _ in switched]
     print(f"  active set from each marker on {sets}, res_update of the word ahead {[f for _, f in switched]}")
-    if sets != [3, 7, 0, 5, 5, 7, 5, 5, 0]:
+    if sets != [3, 7, 0, 5, 5, 7, 5, 5, 0, 5, 7, 3]:
         raise RuntimeError("sets: unexpected set sequence")
 
 

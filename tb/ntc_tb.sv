@@ -271,7 +271,8 @@ module ntc_tb;
         got_time[received] = $realtime - cvt_period / 2.0;
         got_core_cycle[received] = core_cycle;
       end
-      if (generated) track_residual(res_data, res_slot, cvt_cycle, $realtime);
+      if (overflow_phase) overflow_residual(res_data, res_slot);
+      else if (generated) track_residual(res_data, res_slot, cvt_cycle, $realtime);
       else case_residual(res_data, res_slot, res_update, cvt_cycle);
       adapt_rise = adapt_rise & ~res_update;
       received++;
@@ -608,6 +609,90 @@ module ntc_tb;
     $display("FIGURE lane_samples_per_cycle %0.3f", 4.0 / slope);
   endtask
 
+  // receive overflow after a reset: with every branch off each accepted word comes back as it
+  // went in, so a residual must equal a later offered word in all four branches
+  localparam real OVERFLOW_CVT_PERIOD = 1.4;
+  localparam int OVERFLOW_WORDS = 600;
+  localparam int OVERFLOW_FULL_MIN = 56;
+
+  bit overflow_phase = 1'b0;
+  int overflow_first = 0;
+  int overflow_next = 0;
+  int overflow_matched = 0;
+  int overflow_match [WORDS_MAX];
+  real overflow_time [WORDS_MAX];
+
+  task automatic overflow_residual(logic [127:0] data, logic slot);
+    int j;
+    j = overflow_next;
+    while (j < offered && !(offer_data[j] == data && offer_slot[j] == slot)) j++;
+    if (j >= offered) begin
+      fail("overflow residual", $sformatf("residual word %0d of the overflow matches no offered word after word %0d",
+                                          overflow_matched, overflow_next - 1));
+      return;
+    end
+    overflow_match[overflow_matched] = j;
+    overflow_time[overflow_matched] = $realtime - cvt_period / 2.0;
+    overflow_matched++;
+    overflow_next = j + 1;
+  endtask
+
+  task automatic run_overflow();
+    int dropped, accepted, emitted, least;
+    phase = "reset before the overflow";
+    fork
+      begin core_rst_n = 1'b0; #(CORE_RESET_CYCLES * core_period); core_rst_n = 1'b1; end
+      begin cvt_rst_n = 1'b0; #(CVT_RESET_CYCLES * cvt_period); cvt_rst_n = 1'b1; end
+      begin fh_rst_n = 1'b0; #(FH_RESET_CYCLES * fh_period); fh_rst_n = 1'b1; end
+    join
+    overflow_phase = 1'b1;
+    repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+
+    phase = "overflowing the receive FIFOs";
+    overflow_first = offered;
+    overflow_next = offered;
+    cvt_period = OVERFLOW_CVT_PERIOD;
+    repeat (4) @(negedge cvt_clk);
+    for (int k = 0; k < OVERFLOW_WORDS && offered < WORDS_MAX; k++) begin
+      @(negedge cvt_clk);
+      rx_valid = 1'b1;
+      rx_slot = 1'b0;
+      rx_data = {random64(), random64()};
+      offer_data[offered] = rx_data;
+      offer_slot[offered] = 1'b0;
+      offer_time[offered] = $realtime + cvt_period / 2.0;
+      offered++;
+    end
+    @(negedge cvt_clk);
+    rx_valid = 1'b0;
+    phase = "draining the overflow";
+    last_residual_time = $realtime;
+    while ($realtime - last_residual_time < 2000.0) @(negedge cvt_clk);
+
+    // a word may be dropped only while the receive FIFOs can be full, so the accepted words
+    // that have not come out yet must nearly fill them
+    dropped = 0;
+    emitted = 0;
+    least = OVERFLOW_WORDS;
+    for (int m = 0; m < overflow_matched; m++) begin
+      int low;
+      low = m == 0 ? overflow_first : overflow_match[m - 1] + 1;
+      for (int j = low; j < overflow_match[m]; j++) begin
+        dropped++;
+        accepted = m;
+        while (emitted < overflow_matched && overflow_time[emitted] < offer_time[j]) emitted++;
+        if (accepted - emitted < least) least = accepted - emitted;
+        if (accepted - emitted < OVERFLOW_FULL_MIN)
+          fail("overflow drop", $sformatf("word %0d dropped with %0d accepted words outstanding, at least %0d expected",
+                                          j, accepted - emitted, OVERFLOW_FULL_MIN));
+      end
+    end
+    $display("overflow: %0d words offered at %0.3f ns, %0d accepted, %0d dropped before the last accepted, at least %0d outstanding at a drop",
+             offered - overflow_first, OVERFLOW_CVT_PERIOD, overflow_matched, dropped, least);
+    if (dropped == 0) fail("overflow drop", "the receive FIFOs never overflowed");
+    if (overflow_matched < 2 * 64) fail("overflow residual", $sformatf("only %0d words accepted", overflow_matched));
+  endtask
+
   task automatic run_case();
     bit ok;
     real rx_span, fh_span;
@@ -637,6 +722,16 @@ module ntc_tb;
     phase = "draining residuals";
     while (received < res_lines && $realtime - last_residual_time < 4000.0) @(negedge cvt_clk);
     repeat (100) @(negedge cvt_clk);
+
+    // the last sample packets can trail the receive words
+    begin
+      real waited;
+      waited = 0.0;
+      while (fh_taken < fh_required && waited < 4000.0) begin
+        @(negedge fh_clk);
+        waited += fh_period;
+      end
+    end
     $display("received %0d of %0d residual words, %0d of %0d fronthaul beats taken", received, res_lines,
              fh_taken, fh_lines);
     if (received < res_lines)
@@ -653,7 +748,10 @@ module ntc_tb;
     end
     check_power();
     if (test_name == "workload") workload_figures();
-    if (test_name == "saturate") saturate_figures();
+    if (test_name == "saturate") begin
+      saturate_figures();
+      run_overflow();
+    end
   endtask
 
   // generated traffic for the reset runs
@@ -841,12 +939,23 @@ module ntc_tb;
   always @(negedge cvt_clk)
     if (resync && (cvt_in_reset || core_reset_at_cvt[4])) old_closed = 1'b1;
 
+  // reference times never sent in this epoch, which read as zero
+  int missing_first [$];
+  int missing_last [$];
+
+  function automatic bit sent_time(int t);
+    if (t < 0) return 1'b0;
+    foreach (missing_first[i])
+      if (t >= missing_first[i] && t <= missing_last[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic [31:0] expected_sample(int v, int b, int n, logic [31:0] received_sample);
     int t;
     logic [31:0] reference;
     if (!ver_enable[v][b]) return received_sample;
     t = n - ver_coarse[v] - ver_delay[v][b] - 1;
-    reference = t >= 0 ? reference_sample(reference_seed, t) : 32'h0;
+    reference = sent_time(t) ? reference_sample(reference_seed, t) : 32'h0;
     return cancel(received_sample, reference, ver_coef_i[v][b], ver_coef_q[v][b]);
   endfunction
 
@@ -949,7 +1058,11 @@ module ntc_tb;
   // start or restart the generated streams after a reset
   task automatic start_stream(bit new_epoch, longint release_cycle);
     queue_full_config();
-    if (new_epoch) next_packet = 0;
+    if (new_epoch) begin
+      next_packet = 0;
+      missing_first.delete();
+      missing_last.delete();
+    end
     else if (running) next_packet = bench_time > 48 ? (bench_time - 48) / (2 * PACKET_BEATS) : 0;
     parse_left = 0;
     pacing = 1'b1;
@@ -1221,6 +1334,23 @@ module ntc_tb;
     settle_scenario();
   endtask
 
+  // reference samples that are never sent, for longer than the buffer: every address still
+  // holds a sample of 1,024 or more earlier, which must read as zero
+  task automatic scenario_missing_reference();
+    int first_time, count;
+    pacing = 1'b0;
+    wait_fh_idle();
+    first_time = next_packet * 2 * PACKET_BEATS;
+    count = 1024 / (2 * PACKET_BEATS) + 1;
+    if (first_time < 1024) fail("bench limit", "reference gap placed before the buffer has wrapped");
+    missing_first.push_back(first_time);
+    missing_last.push_back(first_time + count * 2 * PACKET_BEATS - 1);
+    next_packet += count;
+    pacing = 1'b1;
+    settle_scenario();
+    wait_words(LEAD + count * 2 * PACKET_BEATS + 64);
+  endtask
+
   task automatic run_generated();
     int rounds;
     real base;
@@ -1270,6 +1400,7 @@ module ntc_tb;
         scenario_truncated_config(5);
         for (int kind = 0; kind <= 8; kind++) scenario_garbage(kind, kind + 6);
         for (int kind = 0; kind <= 6; kind++) scenario_malformed(kind);
+        scenario_missing_reference();
         pacing = 1'b0;
         wait_fh_idle();
         pulse_fh_reset(random_real(0.0, fh_period));
