@@ -24,8 +24,14 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO_X MACRO_
 export PIN_HOR_LAYERS PIN_VER_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_LAYER
 export PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
 export PNR_THREADS PLACE_DENSITY SCAN_CHAINS SCAN_CORE_CHAINS
+export SS_CELL_LIBS FF_CELL_LIBS
+export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE
+export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
+export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE
+export CLOCK_PORTS PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
 .PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: cts offsets cts_repair global_route detailed_route final gds signoff ci-route
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -54,21 +60,33 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/$(DESIGN).v
 
 # place and route stages, each from the database of the one before
-PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place
+PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place \
+             cts offsets cts_repair global_route detailed_route final
 floorplan_INPUT = $(BUILD)/synth/$(DESIGN).v
 scan_swap_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 pdn_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
 global_place_INPUT = $(BUILD)/pdn/$(DESIGN).odb
 scan_stitch_INPUT = $(BUILD)/global_place/$(DESIGN).odb
 place_INPUT = $(BUILD)/scan_stitch/$(DESIGN).odb
+cts_INPUT = $(BUILD)/place/$(DESIGN).odb
+offsets_INPUT = $(BUILD)/cts/$(DESIGN).odb
+cts_repair_INPUT = $(BUILD)/offsets/$(DESIGN).odb
+global_route_INPUT = $(BUILD)/cts_repair/$(DESIGN).odb
+detailed_route_INPUT = $(BUILD)/global_route/$(DESIGN).odb
+final_INPUT = $(BUILD)/detailed_route/$(DESIGN).odb
+final_SCRIPT = flow/finish.tcl
 PNR_SCRIPTS = flow/load.tcl
+stage_script = $(or $($(1)_SCRIPT),flow/$(1).tcl)
+
+# the offset stage lists its offsets beside the tree
+OFFSETS_TABLE = $(BUILD)/cts/offsets.tsv
 
 define pnr_stage
-$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) flow/$(1).tcl $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
-	$$(call stamp,$$($(1)_INPUT) flow/$(1).tcl $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) $(call stage_script,$(1)) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
+	$$(call stamp,$$($(1)_INPUT) $(call stage_script,$(1)) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE_INPUT=$$($(1)_INPUT) STAGE_DIR=$$(@D) $(PNR_RUN) -log $$(@D)/$(1).log flow/$(1).tcl
+	STAGE_INPUT=$$($(1)_INPUT) STAGE_DIR=$$(@D) $(PNR_RUN) -log $$(@D)/$(1).log $(call stage_script,$(1))
 
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
@@ -79,6 +97,30 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 place: $(BUILD)/place/$(DESIGN).png
+
+# layout as GDS, from the routed DEF and the kit's cells, by KLayout's Python
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_RUN = $(PYTHON_EXE)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(GDS_RUN) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --out $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --black-box $(MACROS) > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; exit 1; }
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# sign-off, then the project's own checks
+signoff: gds
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) -k checks
+
+include checks/checks.mk
+
+# routed layout for the CI: no unrouted net, no router violation, and no
+# negative slack that signoff/pending does not list
+ci-route: $(BUILD)/detailed_route/$(DESIGN).odb
+	python3 flow/route_check.py --figures $(BUILD)/detailed_route/route.tsv \
+	  --pending signoff/pending --design $(DESIGN)
 
 # floorplan and scan check on the placed design
 check: place
@@ -95,6 +137,7 @@ ci-flow: check
 	  $(PNR_RUN) -log $(BUILD)/ci/ci_checks.log flow/ci_checks.tcl
 	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/ci/ci_checks.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	$(MAKE) --no-print-directory ci-route
 
 # a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl
 pnr-script:
@@ -104,3 +147,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include ci.mk
+include handoff.mk

@@ -17,7 +17,7 @@ in shift mode ``scan_clk`` runs through the same three trees.
    * - ``core_clk``
      - north
      - 740.7 ps
-     - about 17,600 to 23,900 and 28 (see note)
+     - 18,039 and 26 (see note)
    * - ``cvt_clk``
      - west
      - 4.069 ns
@@ -31,10 +31,10 @@ in shift mode ``scan_clk`` runs through the same three trees.
      - 10 ns
      - the three muxes
 
-Note that the register count of ``core_clk`` still follows the RLS engine's
-RTL, which is being completed. The macro pins are the clock pins of the
-matrix, coefficient, alignment and snapshot banks and the read or write
-clocks of the FIFO register files.
+Note that the register count of ``core_clk`` still follows the RTL, which is
+being completed. The macro pins are the clock pins of the matrix,
+coefficient, alignment and snapshot banks and the read or write clocks of
+the FIFO register files.
 
 Tree structure
 --------------
@@ -93,6 +93,16 @@ input.
 The builder spends skew on timing unless ``-max_skew`` bounds it, so the
 limit above is always given.
 
+In shift mode ``scan_clk`` drives all three trees at once, and every
+crossing between the domains and every port becomes a path of one clock.
+The ``cvt_clk`` and ``fh_clk`` trees are therefore delayed at their roots,
+by ``BUFx4`` buffers (LVT) after the mux, until their mean insertion is
+within 8 ps of the ``core_clk`` mean. The two clocks are asynchronous to
+``core_clk`` in functional mode, so the delay costs nothing there, and the
+port budgets follow the trees. Without it the first routed layout missed
+hold in shift by 181 ps on the FIFO synchronizers and by 77 ps at the
+residual outputs.
+
 Insertion and skew budget
 -------------------------
 
@@ -102,14 +112,15 @@ offset may add up to 100 ps, so the nominal tree is held to 280 ps:
 
     nominal insertion <= 380 ps - 100 ps = 280 ps
 
-The nominal tree is made of the port, the mux and five buffer levels. At SS
-the port and its wire take about 4 ps, the LVT mux about 30 ps and each level
-35 to 55 ps, which is about 240 ps for the levels and 275 ps in all.
+The nominal ``core_clk`` tree is made of the port, the mux and five buffer
+levels. At SS the port and its wire take about 4 ps, the LVT mux about 30 ps
+and each level 35 to 55 ps, which is about 220 ps for the levels and 255 to
+280 ps in all.
 
 The leaf cluster sets the number of levels. At 40 sinks a cluster,
-24,000 sinks make about 600 leaf buffers, and the upper levels then fit in
-four more levels. Clusters of 24 sinks gave one level more (300 ps), and 48
-sinks gave no level less but slower leaves.
+18,000 sinks make about 450 leaf buffers, and the upper levels then fit in
+four more levels. Clusters of 24 sinks gave one level more, and 48 sinks
+gave no level less but slower leaves.
 
 A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
 wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,
@@ -118,26 +129,27 @@ under the 50 ps aim, where ``BUFx4`` gave 63 ps.
 .. list-table::
    :header-rows: 1
 
-   * - quantity at SS, routed and extracted, no derates
+   * - insertion at SS, routed and extracted, no derates
      - ``core_clk``
      - ``cvt_clk``
      - ``fh_clk``
    * - earliest sink
-     - 264 ps
-     - 165 ps
-     - 173 ps
+     - 254 ps
+     - 270 ps
+     - 262 ps
    * - mean
-     - 276 ps
-     - 168 ps
-     - 175 ps
+     - 266 ps
+     - 273 ps
+     - 263 ps
    * - latest sink
-     - 303 ps
-     - 169 ps
-     - 176 ps
+     - 279 ps
+     - 280 ps
+     - 266 ps
 
-These figures come from the layout of 23,906 ``core_clk`` sinks. The latest
-``core_clk`` sinks lie 27 ps beyond the mean. At FF the ``core_clk`` sinks
-arrive from 154 to 184 ps.
+At FF the ``core_clk`` sinks arrive from 148 to 165 ps. The ``core_clk``
+sinks thus spread over 25 ps at SS, within the 60 ps budget, and the latest
+lies 1 ps under the 280 ps nominal limit. The cvt_clk and fh_clk figures
+include their root delay.
 
 Scheduled offsets
 -----------------
@@ -159,10 +171,16 @@ Repair after the tree
 ---------------------
 
 Port budgets count from the mean arrival at the registers, which the
-functional constraints read off the built tree. The repair stage therefore
-sets ``::clock_tree_built`` and reads the constraints again. It then repairs
-slew and capacitance, setup and hold, with the SS and FF libraries loaded
-together, and aims for 10 ps of hold slack. The macros have one typical view,
-which both corners read. Global routing repairs once more on the routes,
-and again after the rerouted nets, since a net that detours round a crowded
-place can break a slew limit that it met before.
+constraints read off the built tree. The repair stage therefore sets
+``::clock_tree_built`` and reads both modes' constraints again: shift mode at
+SS and FF, then functional mode in scenes of its own at the same corners, so
+that every repair sees all four. The macros have one typical view, which
+both corners read.
+
+Before repair, each port that meets combinational logic gets a buffer
+(``port_buf*``) between the two, and an output whose driver also feeds
+logic gets a second one for those loads. These buffers are kept out of
+later repair. The stage then repairs slew and capacitance with 20% in hand,
+then setup, then hold to 10 ps of slack. Global routing repairs once more on
+the routes, and again after the rerouted nets, since a net that detours
+round a crowded place can break a slew limit that it met before.

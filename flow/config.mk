@@ -39,10 +39,11 @@ CORE_UTILIZATION = 63
 CORE_ASPECT = 1.5
 CORE_MARGIN = 2.16
 KEEPOUT_SIZE = 40
-# Rows run right up to a macro's pin edge: a channel of 14.04 um then holds
-# rows of 260 sites, which still get taps, and the south edge fits its 14
-# macros with seven channels.
-MACRO_HALO_X = 0
+# Rows stop one site short of a macro's side, since a rail that ends closer
+# than the M1 and M2 spacing to its obstruction is a router violation. A
+# channel of 14.04 um then holds rows of 258 sites, which still get taps, and
+# the south edge fits its 14 macros with seven channels.
+MACRO_HALO_X = 0.054
 MACRO_HALO_Y = 1.08
 PAIR_CHANNEL = 14.04
 TAP_DISTANCE = 20
@@ -63,3 +64,42 @@ PNR_THREADS = 8
 PLACE_DENSITY = 0.65
 SCAN_CHAINS = 16
 SCAN_CORE_CHAINS = 14
+
+# timing corners: setup binds at SS, hold is repaired at SS and FF
+SS_CELL_LIBS = $(CELL_LIBS)
+FF_CELL_LIBS = $(subst _$(CORNER)_,_FF_,$(CELL_LIBS))
+
+# clock tree
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 40
+CTS_MAX_SKEW = 40
+CTS_MAX_SLEW = 50
+CTS_BUFFER_DISTANCE = 100
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_DELAY_STEP_PS = 16
+
+# scheduled clock offsets
+OFFSET_WINDOW_PS = 100
+OFFSET_BUFFER = BUFx2_ASAP7_75t_L
+OFFSET_STEP_PS = 20
+
+# timing repair after the tree
+CLOCK_PORTS = core_clk cvt_clk fh_clk scan_clk
+PORT_BUFFER = BUFx2_ASAP7_75t_R
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
+SETUP_MARGIN = 0
+HOLD_MARGIN = 10
+
+# global route
+GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.1 M5 0.2 M6 0.05 M7 0.2
+
+# detailed route
+DRT_END_ITERATION = 64
+
+# finish
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -108,12 +108,14 @@ proc place_pairs {names x y {top 0}} {
     return $x
 }
 
-# a column of macros stacked upwards from y, each on the track grid
+# A column of macros stacked upwards from y, each on the track grid. One
+# track lies between neighbours: abutted, their M4 obstructions break the
+# spacing rule.
 proc place_column {names x y orient} {
     foreach name $names {
         lassign [master_size $name] w h
         put $name $x $y $orient
-        set y [expr {$y + 0.048 * ceil($h / 0.048)}]
+        set y [expr {$y + 0.048 * (ceil($h / 0.048) + 1)}]
     }
 }
 
@@ -154,9 +156,9 @@ place_pairs $align_banks $west_x 0
 set coef_east [place_pairs [find_macros fakeram7_256x32 u_coef*] $west_x $height 1]
 set snapshot_banks [find_macros fakeram_32x46 u_snapshot*]
 lassign [master_size [lindex $snapshot_banks 0]] snap_w snap_h
-set snap_pitch [expr {0.048 * ceil($snap_h / 0.048)}]
+set snap_pitch [expr {0.048 * (ceil($snap_h / 0.048) + 1)}]
 set snap_rows [expr {([llength $snapshot_banks] + 1) / 2}]
-set snap_y [expr {$height - $snap_rows * $snap_pitch}]
+set snap_y [expr {$height - $snap_rows * $snap_pitch + 0.048}]
 place_column [lrange $snapshot_banks 0 $snap_rows-1] $coef_east $snap_y MY
 place_column [lrange $snapshot_banks $snap_rows end] [expr {$coef_east + $snap_w + $::env(PAIR_CHANNEL)}] $snap_y R0
 set snapshot_east [expr {$coef_east + 2 * $snap_w + $::env(PAIR_CHANNEL)}]

@@ -1,5 +1,16 @@
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# A stage that sets timing_corners before sourcing this file times the slow
+# and the fast corner together. The macros have one view, read for both.
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach lib [concat $::env(${corner}_CELL_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 if {[string match *.odb $::env(STAGE_INPUT)]} {
@@ -18,6 +29,33 @@ set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Functional and shift timing together once the tree is built, each mode at
+# every corner: shift takes the corners' own scenes and func gets scenes of
+# its own. Port budgets are read off the tree, so each mode's constraints are
+# read once its scenes exist.
+proc read_modes {} {
+    global timing_corners
+    set ::clock_tree_built 1
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    set_mode func
+    foreach corner $timing_corners {
+        define_scene ${corner}_func -mode func -liberty [concat $::env(${corner}_CELL_LIBS) $::env(MACRO_LIBS)]
+    }
+    read_sdc -mode func $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+}
+
+proc report_scenes {path} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set file [open $path a]
+        puts $file "scene $name"
+        close $file
+        report_checks -path_delay min_max -scenes $name -format slack_only >> $path
+    }
+}
 
 proc save_stage {} {
     write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

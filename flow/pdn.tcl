@@ -37,6 +37,45 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Where an M5 strap runs along a macro's pin edge, the via stacks from the
+# rails put M4 pads beside the pins and leave the router no way in (DRT-0073),
+# so stacks centred within 0.2 um of the edge are taken out whole. The strap
+# keeps its other vias.
+set reach [expr {round(0.2 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$inst getOrient] ne "MY"}]
+    set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} {
+                    continue
+                }
+                set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set outside [expr {$west ? $center < $edge && $center > $edge - $reach
+                                         : $center > $edge && $center < $edge + $reach}]
+                if {!$outside || [$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] ni {M3 M4}} {
+                    continue
+                }
+                if {[$wire isVia]} {
+                    set via [$wire getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$wire getBlockVia]
+                    }
+                    if {![regexp {^VIA(23|34|45)} [$via getName]]} {
+                        continue
+                    }
+                }
+                odb::dbSBox_destroy $wire
+            }
+        }
+    }
+}
+
 # M8 and M9 come without resistance in the kit's RC table
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

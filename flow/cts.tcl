@@ -1,0 +1,119 @@
+source flow/load.tcl
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# the net behind each clock mux
+proc mux_output {port} {
+    set block [ord::get_db_block]
+    set iterms [[[$block findBTerm $port] getNet] getITerms]
+    set mux [[lindex $iterms 0] getInst]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "cts: no clock mux behind $port"
+}
+
+# Every macro clock pin gets a leaf buffer of its own beside the pin, whose
+# input is a sink of the register tree. Left on the clock net, the macros
+# would get a tree of their own that arrives far from the registers'.
+set macro_buffer $::env(CTS_MACRO_BUFFER)
+set macro_leaves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![sta::is_clock $pin] && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set box [$inst getBBox]
+        set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] / double($dbu) + 1.0 : [$box xMin] / double($dbu) - 1.5}]
+        set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $pin -location [list $x $y] \
+            -buffer_name macro_clk_buf -net_name macro_clk]
+        lappend macro_leaves $buffer
+    }
+}
+set_dont_touch $macro_leaves
+puts "cts: [llength $macro_leaves] macro clock pins on leaf buffers"
+
+# Trees start behind the clock muxes. Given the ports, the builder also
+# buffers the short nets into the muxes, a level of the tree each. scan_clk
+# takes the same trees in shift mode.
+# Each mux moves next to its clock port: placement leaves all three
+# together, and the unbuffered wire from a far port cost 120 ps of insertion.
+set core [$block getCoreArea]
+set clock_nets {}
+foreach port {core_clk cvt_clk fh_clk} {
+    set net [mux_output $port]
+    set mux [[$net getFirstOutput] getInst]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setLocation $x $y
+    regsub {_75t_[A-Z]+$} [[$mux getMaster] getName] _75t_L lvt
+    $mux swapMaster [[ord::get_db] findMaster $lvt]
+    lappend clock_nets [$net getName]
+}
+detailed_placement
+clock_tree_synthesis \
+    -clk_nets $clock_nets \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -apply_ndr none
+unset_dont_touch $macro_leaves
+
+# In shift mode scan_clk drives all three trees, so the two short trees are
+# delayed at their roots to the mean insertion of core_clk. Their skew to it
+# would otherwise be hold to repair on every crossing and port in shift.
+proc mean_arrival {clock} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin [all_registers -clock_pins -clock $clock] {get_property $pin arrival_max_rise}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set target [mean_arrival core_clk]
+foreach {port net} [list cvt_clk [lindex $clock_nets 1] fh_clk [lindex $clock_nets 2]] {
+    set added 0
+    while {[mean_arrival $port] < $target - $::env(CTS_DELAY_STEP_PS) / 2.0} {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net $net \
+            -buffer_name ${port}_delay -net_name ${port}_root
+        incr added
+    }
+    puts [format "cts: %s %d root buffers, mean insertion %.1f against %.1f" $port $added [mean_arrival $port] $target]
+}
+
+# shift mode drives scan_clk into all three muxes
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net scan_clk -buffer_name scan_clk_buf -net_name scan_clock
+
+detailed_placement
+check_placement -verbose
+
+# tree reports at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $::env(STAGE_DIR)
+report_cts -out_file $reports/cts.rpt
+report_clock_latency > $reports/clock.rpt
+report_clock_skew >> $reports/clock.rpt
+report_clock_skew -hold >> $reports/clock.rpt
+report_tns > $reports/summary.rpt
+report_wns >> $reports/summary.rpt
+report_worst_slack -max >> $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+
+save_stage
