@@ -64,7 +64,11 @@ set_output_delay {*}$fh_outside -min 0 [get_ports {scan_out[15]}]
 
 # reset ports
 # each reset port is asynchronous and reaches only the first stage of its reset synchronizer, so it is bounded by
-# one period of its domain, which settles the release well before the edge from which the domain counts
+# one period of its domain, which settles the release well before the edge from which the domain counts; the
+# zero input delay only gives the port an arrival, without which the timer leaves the path unconstrained
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cvt_outside 0 [get_ports cvt_rst_n]
+set_input_delay {*}$fh_outside 0 [get_ports fh_rst_n]
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 4069 -ignore_clock_latency -from [get_ports cvt_rst_n]
 set_max_delay 2560 -ignore_clock_latency -from [get_ports fh_rst_n]

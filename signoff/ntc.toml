@@ -22,6 +22,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# reset ports in functional mode: asynchronous, bounded by a maximum delay; the zero input delay only
+# gives the timer an arrival
+[[timing.port]]
+name = ["core_rst_n", "cvt_rst_n", "fh_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 # scan ports in functional mode, against the clock of their chain
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
