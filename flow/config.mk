@@ -88,11 +88,12 @@ OFFSET_STEP_PS = 20
 
 # timing repair after the tree
 CLOCK_PORTS = core_clk cvt_clk fh_clk scan_clk
+CASE_PORTS = scan_en scan_mode
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 SETUP_MARGIN = 0
-HOLD_MARGIN = 10
+HOLD_MARGIN = 20
 
 # global route
 GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.1 M5 0.2 M6 0.05 M7 0.2

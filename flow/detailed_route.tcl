@@ -40,7 +40,7 @@ read_spef $reports/$::env(DESIGN).spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes SS_func > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes FF_func > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes SS > $reports/hold_shift.rpt
-report_clock_latency > $reports/clock.rpt
+report_clock_latency -scenes SS_func > $reports/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # figures for the routing check of the CI

@@ -24,6 +24,6 @@ report_design_area >> $final/summary.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes SS_func > $final/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes FF_func > $final/hold.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes SS > $final/hold_shift.rpt
-report_clock_latency > $final/clock.rpt
+report_clock_latency -scenes SS_func > $final/clock.rpt
 report_clock_skew >> $final/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt

@@ -23,6 +23,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_case_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -41,7 +42,7 @@ report_design_area >> $reports/summary.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes SS_func > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes FF_func > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes SS > $reports/hold_shift.rpt
-report_clock_latency > $reports/clock.rpt
+report_clock_latency -scenes SS_func > $reports/clock.rpt
 report_clock_skew >> $reports/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 

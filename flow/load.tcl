@@ -47,6 +47,22 @@ proc read_modes {} {
     set_propagated_clock [all_clocks]
 }
 
+# The ports under case analysis are constant in both modes, so repair leaves
+# their nets alone (scan_en's buffer tree among them), yet sign-off holds
+# those nets to the slew limits too. They are repaired with the values lifted.
+proc repair_case_nets {} {
+    set ports [get_ports $::env(CASE_PORTS)]
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_case_analysis $ports
+    }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value $ports
+    }
+}
+
 proc report_scenes {path} {
     foreach scene [sta::scenes] {
         set name [$scene name]

@@ -4,3 +4,6 @@ place-02,uncommitted,detailed placement,-629.6,-1301.5,-6.3,n/a,n/a,n/a,n/a
 place-03,uncommitted,detailed placement,-142.8,-293.2,-5.8,n/a,n/a,n/a,n/a
 place-04,uncommitted,detailed placement,-121.2,-1.7,-6.4,n/a,n/a,14998.1,105607
 sizing-01,9cb24c0,synthesis (LAGS 2 and 3),-151.8,n/a,n/a,n/a,n/a,22185.7,111161
+route-01,uncommitted,detailed route (stand-in RLS),-469.5,-978.5,2.6,0,3038 then 0,21838,not counted
+route-02,uncommitted,GDS,-72.8,-1.4,6.4,0,156 then 0,33555,188084
+route-03,uncommitted,GDS,4.4,0,-2.9,0,0,25807,137518
