@@ -31,7 +31,7 @@ export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
 .PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
-.PHONY: cts offsets cts_repair global_route detailed_route final gds signoff ci-route
+.PHONY: cts offsets cts_repair global_route detailed_route final gds signoff ci-route picture
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -97,6 +97,12 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 place: $(BUILD)/place/$(DESIGN).png
+
+# picture of the routed block, for the README
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
+	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+picture: $(BUILD)/final/$(DESIGN).png
 
 # layout as GDS, from the routed DEF and the kit's cells, by KLayout's Python
 PYTHON_EXE ?= /opt/eda/bin/python3

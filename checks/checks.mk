@@ -10,7 +10,7 @@ CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 PARASITICS_DIR ?= build/signoff/$(DESIGN)/parasitics
 CLOCK_OFFSETS ?= $(BUILD)/cts/offsets.tsv
-SCAN_CHAIN_LIST ?= $(BUILD)/scan_stitch/scan_chains.tsv
+SCAN_CHAIN_LIST ?= $(CHECKS_DIR)/scan/scan_chains.tsv
 OFFSET_TABLE ?= $(BUILD)/signoff/offsets.rst
 MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
 XCHECK_SOURCES ?= $(RTL_SOURCES)
@@ -104,7 +104,15 @@ $(SCAN_CELL_MODELS): checks/cell_models.py checks/layout.py
 	@$(CHECK_PYTHON) checks/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --lef $(CELL_LEFS) \
 	  --out $@ > $(@D)/cells.log
 
-check-scan: $(SCAN_CELL_MODELS)
+# chain list from the stitch stage's report: chain, length, first, last
+$(CHECKS_DIR)/scan/scan_chains.tsv: $(BUILD)/scan_stitch/chains.rpt
+	@mkdir -p $(@D)
+	@awk 'BEGIN { OFS = "\t"; print "chain", "length", "first", "last" } \
+	  NR > 1 && NF == 6 && $$5 == "/" { print $$1, $$3, $$4, $$6; next } \
+	  NR > 1 { print "scan_shift: FAIL unparsed line in chains.rpt: " $$0 > "/dev/stderr"; exit 1 }' $< > $@.new
+	@mv $@.new $@
+
+check-scan: $(SCAN_CELL_MODELS) $(SCAN_CHAIN_LIST)
 	@test -s $(SCAN_NETLIST) || { echo "scan_shift: FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan
 	@rm -f $(CHECKS_DIR)/scan/trace.txt $(CHECKS_DIR)/scan/cycles

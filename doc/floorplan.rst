@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Lijiang-NTC is placed as one flat level, ``ntc``, with 29 SRAM macros around
+Lijiang-NTC is placed as one flat level, ``ntc``, with 26 SRAM macros (at LAGS = 2) around
 a central area of standard cells. The macros sit where their data enters or
 leaves the block: the converter-link FIFOs on the west edge beside the
 receive and residual pins, the fronthaul FIFO and the alignment buffer on the
@@ -35,19 +35,19 @@ both core edges. The width is rounded to a multiple of 0.108 um. The core sits
    * - quantity
      - value
    * - standard cells after synthesis
-     - 11,986 um\ :sup:`2` (see note)
+     - 16,251 um\ :sup:`2` (116,229 cells)
    * - macros
-     - 7,507 um\ :sup:`2` (28 macros, see note)
+     - 6,756 um\ :sup:`2` (26 macros)
    * - core
-     - 221.508 x 146.880 um
+     - 238.464 x 159.840 um (38,116 um\ :sup:`2`), in a die of
+       242.784 x 164.160 um (39,855 um\ :sup:`2`)
    * - keep-out
      - 1,600 um\ :sup:`2`
    * - utilization as defined above
      - 63.01%
 
-Note that the figures come from a netlist in which ``ntc_rls`` was a model
-with its ports and its six matrix banks only, and in which ``ntc_snapshot``
-held five banks. The outline is derived again from every new synthesis.
+The figures are those of the frozen RTL at LAGS = 2, from the run route-04
+in runs/. The outline is derived again from every new synthesis.
 
 Every placement decision below is made by the floorplan script from the
 synthesized netlist. Macros are found by master name and instance path
@@ -86,16 +86,16 @@ edge.
      - R0, back to back with the matrix banks, pins facing the parser
    * - south-east
      - ``u_rls`` banks
-     - three facing pairs, flush with the east edge
+     - facing pairs (two at LAGS = 2), flush with the east edge
    * - north, west of the keep-out
      - ``u_coef`` banks, then ``u_snapshot`` banks
      - two facing pairs against the receive FIFO column, then the snapshot
        banks as two facing columns
 
-The south edge holds 14 macro widths and seven channels, 211.2 um in all, so
-the core must be at least that wide. The script stops with an error where a
-gap between two groups would be under one channel. At 63% this arrangement
-needs at least about 10,150 um\ :sup:`2` of standard cells.
+The south edge must hold the widths and channels of its macro groups
+(211.2 um at LAGS = 3, less at LAGS = 2), so the core must be at least that
+wide. The script stops with an error where a gap between two groups would
+be under one channel.
 
 Macros are placed with a y on the 0.048 um M4 track grid and then marked
 firm. Macros stacked in a column are one track apart, because abutted M4

@@ -7,3 +7,4 @@ sizing-01,9cb24c0,synthesis (LAGS 2 and 3),-151.8,n/a,n/a,n/a,n/a,22185.7,111161
 route-01,uncommitted,detailed route (stand-in RLS),-469.5,-978.5,2.6,0,3038 then 0,21838,not counted
 route-02,uncommitted,GDS,-72.8,-1.4,6.4,0,156 then 0,33555,188084
 route-03,uncommitted,GDS,4.4,0,-2.9,0,0,25807,137518
+route-04,0f51649,GDS,4.9,0,12.3 (FF),2 tracks (global),0,26543,116229
