@@ -77,14 +77,16 @@ Plan review
        are counted.
      - medium
      - 495 ps of logic per stage; longer stages are cut in the RTL.
-     - placed timing at SS, runs/
+     - routed timing at SS and FF in the whole sign-off run of route-04
+       (setup +10.9 ps, hold +10.0 ps), runs/
    * - R9
      - A late offset on a 300 ps tree exceeds 380 ps, and a macro clock
        pin added after balancing moves its leaf.
      - medium
      - Nominal insertion at most 280 ps, macro clock pins on their own
        leaf buffers before balancing.
-     - clock tree report and offset table (flow)
+     - the project's clock check on route-04 (272.5 ps insertion, 22.9 ps
+       skew at SS) and its offset table (no offset scheduled)
    * - R10
      - The sign-off utilization figure counts the whole core and cannot
        show 63%.
