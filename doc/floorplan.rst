@@ -17,23 +17,26 @@ Outline
 -------
 
 Utilization is the standard-cell area after synthesis plus the macro area,
-over the core area less the keep-out. The core is sized for 63% by that
-measure and drawn at 3:2, long side east-west:
+over the core area less the keep-out. The outline was sized once, at RTL
+freeze, for 63% by that measure and drawn at 3:2, long side east-west:
 
     core area = (cell area + macro area) / 0.63 + 40 x 40 um
 
     height = sqrt(core area / 1.5), width = core area / height
 
-The height is rounded to a multiple of 2.16 um (eight rows of 0.27 um), so
+The height was rounded to a multiple of 2.16 um (eight rows of 0.27 um), so
 that rows, sites and the 0.048 um M4 pin tracks of the macros all line up on
-both core edges. The width is rounded to a multiple of 0.108 um. The core sits
-2.16 um inside the die on every side.
+both core edges, and the width to a multiple of 0.108 um. The core sits
+2.16 um inside the die on every side. Since the freeze the outline is a pair
+of fixed numbers in the flow settings (``CORE_WIDTH``, ``CORE_HEIGHT``), so
+that clock gates and later ECOs keep it, and the floorplan check reports the
+utilization that results.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - value at the freeze
    * - standard cells after synthesis
      - 16,251 um\ :sup:`2` (116,229 cells)
    * - macros
@@ -47,7 +50,7 @@ both core edges. The width is rounded to a multiple of 0.108 um. The core sits
      - 63.01%
 
 The figures are those of the frozen RTL at LAGS = 2, from the run route-04
-in runs/. The outline is derived again from every new synthesis.
+in runs/.
 
 Every placement decision below is made by the floorplan script from the
 synthesized netlist. Macros are found by master name and instance path
@@ -205,7 +208,8 @@ Checking the floorplan
 ``make check`` reads the placed DEF, the synthesized netlist and the flow
 settings, and fails on any of these:
 
-* utilization as defined above outside 63% +- 1, or an outline that is not 3:2
+* a core other than the frozen outline of the flow settings, or one that is
+  not 3:2 (the utilization that results is printed)
 * no placement blockage over the keep-out, or a missing routing obstruction on
   any layer from M1 to M9, or any cell or macro inside it
 * a pin on another edge than the table above gives, or a north pin over the
@@ -219,4 +223,5 @@ settings, and fails on any of these:
 The check was seen to fail on a hand-edited copy of a placed DEF in which one
 matrix bank was turned to S, ``fh_valid`` was moved to the west edge and one
 flop was moved into the keep-out. It reported exactly those three misses and
-exited with 1.
+exited with 1. The outline test was seen to fail on a copy of the settings
+with the core width one 0.108 um step short of the placed one.

@@ -306,16 +306,17 @@ def main():
             if orient not in ("N", "FN"):
                 errors.append(f"macro {name}: orientation {orient}, only R0 (N) and MY (FN) allowed")
 
-    # utilization as planned: synthesized cells and macros over the core less the keep-out
+    # outline as frozen, and the utilization that results
     cell_area = synthesized_area(args.netlist, masters)
     free_area = ((core[2] - core[0]) * (core[3] - core[1]) - size * size) / scale / scale
     utilization = 100.0 * (cell_area + macro_area) / free_area
-    target = float(settings["CORE_UTILIZATION"])
-    print(f"utilization: ({cell_area:.1f} + {macro_area:.1f}) um2 / {free_area:.1f} um2 = {utilization:.2f}%")
-    if abs(utilization - target) > 1.0:
-        errors.append(f"utilization: {utilization:.2f}%, planned {target:.0f}% +- 1")
     width = (core[2] - core[0]) / scale
     height = (core[3] - core[1]) / scale
+    print(f"outline: core {width:.3f} x {height:.3f} um, die {(die[2] - die[0]) / scale:.3f} x {(die[3] - die[1]) / scale:.3f} um")
+    print(f"utilization: ({cell_area:.1f} + {macro_area:.1f}) um2 / {free_area:.1f} um2 = {utilization:.2f}%")
+    frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+    if abs(width - frozen[0]) > 0.0005 or abs(height - frozen[1]) > 0.0005:
+        errors.append(f"outline: core {width:.3f} x {height:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f}")
     if abs(width / height - 1.5) > 0.02:
         errors.append(f"outline: core {width:.3f} x {height:.3f} um is not 3:2")
 

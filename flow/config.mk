@@ -35,8 +35,12 @@ SYNTH_EFFORT = medium
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # floorplan
-CORE_UTILIZATION = 63
-CORE_ASPECT = 1.5
+# Outline frozen with the RTL at 63% starting utilization of the frozen
+# netlist (116,203 cells). The height is a whole number of 2.16 um steps
+# (eight rows), so that rows, M4 pin tracks and sites line up at both core
+# edges, and the width steps by 0.108 um.
+CORE_WIDTH = 238.464
+CORE_HEIGHT = 159.840
 CORE_MARGIN = 2.16
 KEEPOUT_SIZE = 40
 # Rows stop one site short of a macro's side, since a rail that ends closer

@@ -1,7 +1,8 @@
 source flow/load.tcl
 read_sdc $::env(SDC_FUNC)
 
-# outline from the synthesized area
+# The outline is fixed at RTL freeze, so that clock gates and later ECOs keep
+# it. The utilization that results is reported for the floorplan check.
 set std_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -14,13 +15,8 @@ foreach inst [$block getInsts] {
     }
 }
 set keepout $::env(KEEPOUT_SIZE)
-set core_area [expr {($std_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) + $keepout * $keepout}]
-
-# Height is a whole number of 2.16 um steps (eight rows), so that rows, M4 pin
-# tracks (0.048) and sites line up at both core edges; width steps by 0.108.
-set aspect $::env(CORE_ASPECT)
-set height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
-set width [expr {0.108 * round($core_area / $height / 0.108)}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_lx $margin
 set core_ly $margin

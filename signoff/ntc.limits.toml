@@ -90,3 +90,9 @@ min = 983.0
 figure = "rls_update_margin_cycles"
 value = "90 * bench_lags + 100 - bench_rls_update_interval_cycles"
 min = 0
+
+# outline at RTL freeze: 63% starting utilization of the frozen netlist, core 238.464 x 159.840 um in a die of 242.784 x 164.160 um
+[[goal]]
+figure = "die_area_um2"
+min = 39855
+max = 39856
