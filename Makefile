@@ -31,7 +31,7 @@ export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
 .PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
-.PHONY: cts offsets cts_repair global_route detailed_route final gds signoff ci-route picture
+.PHONY: hold-report cts offsets cts_repair global_route detailed_route final gds signoff ci-route picture
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -144,6 +144,13 @@ ci-flow: check
 	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/ci/ci_checks.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 	$(MAKE) --no-print-directory ci-route
+
+# hold buffers of a stage by the class of endpoint that they feed
+HOLD_STAGE ?= final
+hold-report:
+	STAGE_INPUT=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb STAGE_DIR=$(BUILD)/$(HOLD_STAGE) HOLD_PREFIX=hold \
+	  HOLD_REPORT=$(BUILD)/$(HOLD_STAGE)/hold_classes.tsv $(PNR_RUN) flow/hold_report.tcl > $(BUILD)/$(HOLD_STAGE)/hold_report.log 2>&1
+	@cat $(BUILD)/$(HOLD_STAGE)/hold_classes.tsv
 
 # a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl
 pnr-script:
