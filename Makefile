@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 
 BUILD = build/$(DESIGN)
+PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
@@ -22,16 +23,16 @@ export SDC_FUNC SDC_SHIFT SDC_INCLUDE_DIR
 export SYNTH_THREADS SYNTH_EFFORT DONT_USE
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO_X MACRO_HALO_Y PAIR_CHANNEL TAP_DISTANCE
 export PIN_HOR_LAYERS PIN_VER_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_LAYER
-export PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
+export PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_LINK_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH PDN_BAR_PITCH PDN_MACRO_PITCH PDN_MACRO_OFFSET
 export PNR_THREADS PLACE_DENSITY SCAN_CHAINS SCAN_CORE_CHAINS
 export SS_CELL_LIBS FF_CELL_LIBS
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE
 export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
-export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE
-export CLOCK_PORTS CASE_PORTS PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
+export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE OFFSETS_FILE CTS_TREE_CELLS
+export CLOCK_PORTS CASE_PORTS PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
 .PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
-.PHONY: hold-report cts offsets cts_repair global_route detailed_route final gds signoff ci-route picture
+.PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -61,7 +62,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 # place and route stages, each from the database of the one before
 PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place \
-             cts offsets cts_repair global_route detailed_route final
+             cts offsets cts_repair global_route detailed_route eco final
 floorplan_INPUT = $(BUILD)/synth/$(DESIGN).v
 scan_swap_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 pdn_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
@@ -73,17 +74,22 @@ offsets_INPUT = $(BUILD)/cts/$(DESIGN).odb
 cts_repair_INPUT = $(BUILD)/offsets/$(DESIGN).odb
 global_route_INPUT = $(BUILD)/cts_repair/$(DESIGN).odb
 detailed_route_INPUT = $(BUILD)/global_route/$(DESIGN).odb
-final_INPUT = $(BUILD)/detailed_route/$(DESIGN).odb
+eco_INPUT = $(BUILD)/detailed_route/$(DESIGN).odb
+eco_FILES = flow/route_figures.tcl
+final_INPUT = $(BUILD)/eco/$(DESIGN).odb
 final_SCRIPT = flow/finish.tcl
 PNR_SCRIPTS = flow/load.tcl
 stage_script = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 
 # the offset stage lists its offsets beside the tree
+OFFSETS_FILE = flow/clock_offsets.tcl
+offsets_FILES = $(OFFSETS_FILE)
 OFFSETS_TABLE = $(BUILD)/cts/offsets.tsv
+CTS_TREE_CELLS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_DELAY_BUFFER) $(OFFSET_BUFFER)
 
 define pnr_stage
-$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) $(call stage_script,$(1)) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
-	$$(call stamp,$$($(1)_INPUT) $(call stage_script,$(1)) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
+	$$(call stamp,$$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE_INPUT=$$($(1)_INPUT) STAGE_DIR=$$(@D) $(PNR_RUN) -log $$(@D)/$(1).log $(call stage_script,$(1))
@@ -92,20 +98,21 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-# picture of the placed block
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
-	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
+# pictures of the block: macros by group, keep-out and pin sides, no wiring
+PICTURE = $(PYTHON_EXE) flow/picture.py --lef $(CELL_LEFS) $(MACRO_LEFS) --keepout $(KEEPOUT_SIZE) \
+  --margin $(CORE_MARGIN) --def
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
+	$(PICTURE) $(@D)/$(DESIGN).def --out $@ > $(@D)/picture.log 2>&1
 
 place: $(BUILD)/place/$(DESIGN).png
 
 # picture of the routed block, for the README
-$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
-	STAGE_DIR=$(@D) $(VIEW_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.py
+	$(PICTURE) $(@D)/$(DESIGN).def --out $@ > $(@D)/picture.log 2>&1
 
 picture: $(BUILD)/final/$(DESIGN).png
 
 # layout as GDS, from the routed DEF and the kit's cells, by KLayout's Python
-PYTHON_EXE ?= /opt/eda/bin/python3
 GDS_RUN = $(PYTHON_EXE)
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	$(GDS_RUN) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --out $@ \
@@ -124,8 +131,8 @@ include checks/checks.mk
 
 # routed layout for the CI: no unrouted net, no router violation, and no
 # negative slack that signoff/pending does not list
-ci-route: $(BUILD)/detailed_route/$(DESIGN).odb
-	python3 flow/route_check.py --figures $(BUILD)/detailed_route/route.tsv \
+ci-route: $(BUILD)/eco/$(DESIGN).odb
+	python3 flow/route_check.py --figures $(BUILD)/eco/route.tsv \
 	  --pending signoff/pending --design $(DESIGN)
 
 # floorplan and scan check on the placed design
@@ -152,9 +159,11 @@ hold-report:
 	  HOLD_REPORT=$(BUILD)/$(HOLD_STAGE)/hold_classes.tsv $(PNR_RUN) flow/hold_report.tcl > $(BUILD)/$(HOLD_STAGE)/hold_report.log 2>&1
 	@cat $(BUILD)/$(HOLD_STAGE)/hold_classes.tsv
 
-# a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl
+# a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl;
+# SCRIPT_DIR=DIR keeps what it saves out of the stage's folder
 pnr-script:
-	STAGE_INPUT=$(BUILD)/$(STAGE)/$(DESIGN).odb STAGE_DIR=$(BUILD)/$(STAGE) $(PNR_RUN) $(SCRIPT)
+	@mkdir -p $(or $(SCRIPT_DIR),$(BUILD)/$(STAGE))
+	STAGE_INPUT=$(BUILD)/$(STAGE)/$(DESIGN).odb STAGE_DIR=$(or $(SCRIPT_DIR),$(BUILD)/$(STAGE)) $(PNR_RUN) $(SCRIPT)
 
 clean:
 	rm -rf $(BUILD)

@@ -149,6 +149,12 @@ route on M2 to M7.
 Power grid
 ----------
 
+The block is fed over its M9 straps, which are its supply pins, and the
+specification allows a static drop of 3% (21 mV of 0.7 V) on each rail. The
+grid is sized from the current that each region draws and from the kit's
+resistances: sheet resistance of 0.46 ohm/sq on M5, 0.38 on M6, 0.40 on M7
+to M9, and 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7, 6.3 on V8.
+
 .. list-table::
    :header-rows: 1
 
@@ -161,30 +167,92 @@ Power grid
      - 0.018 um
      - 0.54 um
    * - M5
-     - straps over core and macros
+     - straps over the standard cells
      - 0.12 um
      - 5.4 um
    * - M6
-     - straps over core and macros
+     - straps over the standard cells
      - 0.288 um
      - 5.4 um
    * - M7
-     - links from M6 to M8, under the M9 straps
+     - links from M6 to M8
      - 0.544 um
-     - 21.6 um
-   * - M8, M9
-     - top mesh, block pins on M9
+     - 10.8 um
+   * - M8
+     - bars under the mesh
      - 1.6 um
-     - 21.6 um
+     - 5.4 um
+   * - M9
+     - mesh and block pins
+     - 1.6 um
+     - 10.8 um
+   * - M5, M6 over an SRAM
+     - straps of the macro's own grid
+     - 0.216, 0.288 um
+     - 2.16 um
+   * - M7 over a macro
+     - straps of the macro's own grid, up to M8
+     - 0.544 um
+     - 4.32 um
+   * - M5, M6 over a register file
+     - straps of the macro's own grid
+     - 0.216, 0.288 um
+     - 2.16, 5.4 um
 
-M6 and M8 both run east-west, so short M7 straps join them. The M6 to M7 vias
-are spaced at 0.078 um and the M8 to M9 vias at 0.114 um, because the default
-via arrays break the V6 spacing rule and the M8 and M9 wire rules. The macros'
-M4 supply bars join the M5 straps that cross them. Where an M5 strap runs
-along a macro's pin edge, the via stacks from the rails that are centred
-within 0.2 um of the edge are removed, because their M4 pads shut the pins
-off from the router. M8 and M9 get a resistance
-of 8.4 and 8.9 mOhm per square before any drop analysis, since the kit's RC
+Pitches are for each net; VDD and VSS alternate.
+
+Standard cells draw about 8 uA/um\ :sup:`2` on average (175 mW over the
+core in the workload of the run route-04, of which 104 mW are the macros'
+Liberty power and 48 mW the specification's fixed macro share). A 5.4 um M5
+strap segment then carries about 0.25 mA, and an M6 strap between two M7
+links about 1 mA, which the 5.4 um strap pitch and 10.8 um link pitch keep
+under 2 mV each. M8 and M9 carry no signals, so they are dense: an M8 bar
+every 5.4 um on each net lies over every M6 pair, and M7 links at 10.8 um
+limit the vertical run on M7 to 5.4 um.
+
+A macro draws 4 to 7 mW through its M4 supply bars on a few tens of square
+micrometres, 15 times the density of the logic around it. In the run
+route-04 a snapshot bank (6.08 x 11.2 um) was crossed by a single M5 strap of
+each net, which handed its 7.2 mA to M6 through two V5 arrays of two cuts,
+3.4 mA each. The drop at that bank was 54.6 mV. Summed along the path of the
+largest current in the sign-off's current file, it split as follows (the
+path sum exceeds the solver's node figure by a third, since side paths
+share the current):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - drop along the largest current
+   * - M4 supply bars of the macro
+     - 6 mV
+   * - V4 and the single M5 strap
+     - 9 mV
+   * - V5, two arrays of two cuts
+     - 20 mV
+   * - M6 to the nearest M7 link (21.6 um pitch then)
+     - 22 mV
+   * - M7 link to M8
+     - 12 mV
+   * - M8 and the vias to M9
+     - 2 mV
+
+The worst standard-cell rail, beside the snapshot banks, dropped 31 mV,
+most of it on M6 and M7 for the same reason. Every macro therefore gets a
+grid of its own: M5 straps every 2.16 um on each net over its bars, so that
+a snapshot bank has three straps of each net and each bar is picked up at
+three points, M6 straps every 2.16 um across them, and M7 straps every
+4.32 um that reach the M8 bars above the macro. The core grid's M5 and M6
+stop at the macro's edge. The register files of the west edge keep M6 at
+the core's 5.4 um pitch, so that the converter-side pins' routes still cross
+them on M6.
+
+Vias from M6 to M7 and from M8 to M9 get a wider cut pitch, because the
+default arrays break the V6 spacing rule and the M8 and M9 wire rules.
+Where a core M5 strap runs along a macro's pin edge, the via stacks from the
+rails that are centred within 0.2 um of the edge are removed, because their
+M4 pads shut the pins off from the router. M8 and M9 get a resistance of
+8.4 and 8.9 mOhm per square in the flow's own timing, since the kit's RC
 table has none for them.
 
 Scan

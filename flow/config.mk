@@ -60,8 +60,12 @@ TOP_LAYER = M9
 # power grid
 PDN_RAIL_PITCH = 0.54
 PDN_STRAP_PITCH = 5.4
+PDN_LINK_PITCH = 10.8
 PDN_MESH_WIDTH = 1.6
-PDN_MESH_PITCH = 21.6
+PDN_MESH_PITCH = 10.8
+PDN_BAR_PITCH = 5.4
+PDN_MACRO_PITCH = 2.16
+PDN_MACRO_OFFSET = 0.9
 
 # placement
 PNR_THREADS = 8
@@ -97,13 +101,16 @@ PORT_BUFFER = BUFx2_ASAP7_75t_R
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 SETUP_MARGIN = 0
-HOLD_MARGIN = 20
+HOLD_MARGIN = 5
 
 # global route
 GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.1 M5 0.2 M6 0.05 M7 0.2
 
 # detailed route
 DRT_END_ITERATION = 64
+
+# hold repair on the routed block, from extracted wires
+ECO_HOLD_MARGIN = 5
 
 # finish
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -5,54 +5,95 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Scheduled offsets as instance, pin, offset in ps and reason. The matrix
-# banks of u_rls and the registers on either side of its accumulator were
-# timed first: with the present RLS engine every path through them meets
-# setup by 46 ps or more and hold by 20 ps or more after global routing, so
-# no sink is scheduled away from the tree's mean.
-set offsets {}
+# Scheduled offsets as clock pin, offset in ps from the mean arrival of the
+# unscheduled core_clk registers, and reason. The reasons quote the slacks
+# of the run named in the clocking document's offset section.
+source $::env(OFFSETS_FILE)
 
 set window $::env(OFFSET_WINDOW_PS)
-set table [open $::env(OFFSETS_TABLE) w]
-puts $table "instance\tpin\toffset_ps\treason"
+set step $::env(OFFSET_STEP_PS)
+set sinks [lmap {pin offset reason} $offsets {set pin}]
 
 proc arrival {pin} {
     estimate_parasitics -placement
     get_property [get_pins $pin] arrival_max_rise
 }
 
-foreach {instance pin offset reason} $offsets {
+proc iterm_of {pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name [get_pins $pin]]
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    $inst findITerm [string range $name [expr {$cut + 1}] end]
+}
+
+# the clock input of a cell that drives a clock net
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# mean arrival of the unscheduled core_clk registers
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    if {[get_full_name $pin] ni $sinks} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set nominal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "offsets: nominal core_clk arrival %.1f ps over %d registers" $nominal [llength $arrivals]]
+
+set table [open $::env(OFFSETS_TABLE) w]
+puts $table "instance\tpin\toffset_ps\treason"
+foreach {pin offset reason} $offsets {
     if {abs($offset) > $window} {
-        error "offsets: $instance/$pin is scheduled $offset ps from the tree, over $window"
+        error "offsets: $pin is scheduled $offset ps from the mean, over $window"
     }
-    set sink "$instance/$pin"
-    set clock [get_clocks -of_objects [get_pins $sink]]
-    set arrivals [lmap register [all_registers -clock_pins -clock $clock] {get_property $register arrival_max_rise}]
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $offset}]
-    set iterm [[$block findInst $instance] findITerm $pin]
+    set target [expr {$nominal + $offset}]
 
-    # A late sink gets buffers on its own branch of the leaf net, one at a
-    # time, until it arrives within half a buffer of its target.
-    set step $::env(OFFSET_STEP_PS)
-    while {[arrival $sink] < $target - $step / 2} {
-        insert_buffer -buffer_cell $::env(OFFSET_BUFFER) -load_pins [get_pins $sink] \
+    # The sink's clock comes through a cell of its own, a leaf buffer or a
+    # clock gate, whose clock input is the tap that moves.
+    set driver [[[iterm_of $pin] getNet] getFirstOutput]
+    set tap [clock_input [$driver getInst]]
+    if {$tap eq "" || [llength [[[iterm_of $pin] getNet] getITerms]] != 2} {
+        error "offsets: $pin has no clock cell of its own"
+    }
+
+    # An early sink moves its tap up the tree, one level at a time.
+    while {[arrival $pin] > $target + $step / 2.0} {
+        set above [[[$tap getNet] getFirstOutput] getInst]
+        set upper [clock_input $above]
+        if {$upper eq "" || [[$above getMaster] getName] ni $::env(CTS_TREE_CELLS)} {
+            error "offsets: $pin reached the root of the tree at [arrival $pin] ps, target $target"
+        }
+        set net [$upper getNet]
+        $tap disconnect
+        $tap connect $net
+    }
+
+    # A late sink gets delay buffers ahead of its tap.
+    set added 0
+    while {[arrival $pin] < $target - $step / 2.0} {
+        set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
+        insert_buffer -buffer_cell $::env(OFFSET_BUFFER) -load_pins [get_pins $tap_pin] \
             -buffer_name offset_buf -net_name offset_clk
+        incr added
+        if {$added > 8} {
+            error "offsets: $pin stays early after $added buffers"
+        }
     }
-
-    # An early sink moves up the tree, to the net that drives its leaf buffer.
-    while {[arrival $sink] > $target + $step / 2} {
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        set input [lindex [lmap term [$driver getITerms] {if {[$term isInputSignal]} {set term} else continue}] 0]
-        set upper [$input getNet]
-        $iterm disconnect
-        $iterm connect $upper
-    }
-    puts $table "$instance\t$pin\t$offset\t$reason"
-    puts [format "offsets: %s at %+.1f ps from the mean, %+.1f scheduled" $sink \
-        [expr {[arrival $sink] - $target + $offset}] $offset]
+    set reached [expr {[arrival $pin] - $nominal}]
+    set cut [string last / $pin]
+    puts $table [format "%s\t%s\t%+.0f\t%s" [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end] \
+        $offset $reason]
+    puts [format "offsets: %s at %+.1f ps from the mean, %+.0f scheduled" $pin $reached $offset]
 }
 close $table
-puts "offsets: [expr {[llength $offsets] / 4}] sinks scheduled"
+puts "offsets: [expr {[llength $offsets] / 3}] sinks scheduled"
 
 detailed_placement
 save_stage
