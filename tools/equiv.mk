@@ -32,7 +32,7 @@ EQUIV_GOLDEN_X = dont_care
 EQUIV_IGNORED_CELLS = $(FILL_CELLS) TAPCELL_ASAP7_75t_L
 
 # the last netlist that the flow wrote
-EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v $(BUILD)/place/$(DESIGN).v) \
+EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v $(BUILD)/eco/$(DESIGN).v $(BUILD)/place/$(DESIGN).v) \
                    $(BUILD)/synth/$(DESIGN).v)
 
 equiv_empty :=
