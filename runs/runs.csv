@@ -8,3 +8,5 @@ route-01,uncommitted,detailed route (stand-in RLS),-469.5,-978.5,2.6,0,3038 then
 route-02,uncommitted,GDS,-72.8,-1.4,6.4,0,156 then 0,33555,188084
 route-03,uncommitted,GDS,4.4,0,-2.9,0,0,25807,137518
 route-04,0f51649,GDS,4.9,0,12.3 (FF),2 tracks (global),0,26543,116229
+grid-01,uncommitted (grid of 2dd8278 on 0f780f4),GDS,3.1,0,17.8 (FF),9 tracks (global),0,19662 (standard cells),not counted
+hold-01,9d04057,GDS,36.9,0,8.2 (FF),5 tracks (global),0,19003 (standard cells),not counted
