@@ -170,13 +170,19 @@ Later findings
    * - L1
      - When ADAPT_EN rises on all four branches at once, their first
        updates are made one after the other, so the last branch's first
-       update completes about 300 core cycles after its snapshot, above
-       the 280-cycle interval limit at LAGS = 2.
+       update completes about 300 core cycles after its snapshot (308
+       between the flags in the workload run), above the 280-cycle
+       interval limit at LAGS = 2.
      - low
-     - Not changed. The interval limit is met between updates (253 cycles
-       in the workload run); the first-update time is stated in the
-       interface and printed by the workload run.
-     - test=workload (rls_first_update_cycles)
+     - First snapshots are paced in the lane. At full rate, while three
+       snapshots are outstanding, a first snapshot waits for the next
+       completed update and then goes ahead of that branch's next one.
+       Every first update now completes within 240 cycles of its
+       snapshot. From the ADAPT_EN change the fourth one still takes 304
+       cycles, the engine's latency plus three intervals, which only a
+       faster engine can shorten.
+     - test=workload (rls_first_update_cycles 242), model tests
+       test_first_snapshots_paced and test_first_snapshots_at_once_when_idle
    * - L2
      - The first full synthesis gave 111,161 cells at LAGS = 2 against a
        planned 85,000, mainly from the RLS engine's 34 x 19 multipliers.

@@ -168,16 +168,18 @@ matrix). The next branch-b sample after the origin that enters the
 canceller lane while the branch is armed carries res_update[b] = 1,
 disarms the branch, and its basis terms and residual form the next
 snapshot of branch b. Words at or before the origin never carry the flag.
+The exception is a first snapshot (after a reset or an ADAPT_EN rise)
+at full rate while three snapshots are outstanding: it is held back
+until an update completes, as the specification's Snapshot section
+gives.
 
 The update interval of a branch is the time between two flagged
 samples that each follow a completed update of that branch, so the
 first flag after a reset or after ADAPT_EN rises starts the count and
 is not itself an interval end. Measured in core_clk cycles at the lane,
 the interval is at most 90 x LAGS + 100 while adaptation of that branch
-is enabled and receive words keep the lane busy. When all four branches
-are enabled at once, their first updates are made one after the other,
-and the last of them completes about 300 core_clk cycles after its
-snapshot at LAGS = 2.
+is enabled and receive words keep the lane busy. The same limit holds
+for the first update, from the first flag to the next one.
 
 Fronthaul stream
 ----------------

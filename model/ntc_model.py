@@ -356,6 +356,10 @@ class Canceller:
         self.state_arrivals = 0
         self.lag_window = [[((0, 0), (0, 0), (0, 0))] * self.lags for _ in range(4)]
         self.armed = [True] * 4
+        self.first = [True] * 4
+        self.outstanding = [False] * 4
+        self.held = [False] * 4
+        self.ticket = [False] * 4
         self.engine_queue = []
         self.in_flight = []
         self.front_free = -math.inf
@@ -474,6 +478,10 @@ class Canceller:
                 for b in range(4):
                     if rising >> b & 1:
                         self.armed[b] = True
+                        self.first[b] = True
+                    if not self.adapt_enable >> b & 1:
+                        self.held[b] = False
+                        self.ticket[b] = False
             elif opcode == OP_FLOOR:
                 self.energy_floor = command & 0xFFFF
             elif opcode == OP_STATE:
@@ -517,6 +525,12 @@ class Canceller:
             self.coefficients[b][snapshot.coefficient_set] = [
                 (sat(w[0] + dw[0], 16), sat(w[1] + dw[1], 16)) for w, dw in zip(target, result.dw)]
         self.armed[b] = True
+        self.first[b] = False
+        self.outstanding[b] = False
+        if not any(self.ticket):
+            waiting = [c for c in range(4) if self.held[c]]
+            if waiting:
+                self.ticket[waiting[0]] = True
         self.update_log.append((snapshot.time, b, result.kind, result.trace))
         return result
 
@@ -586,11 +600,12 @@ class Canceller:
             terms.append([self.lag_window[b][j // 3][j % 3] for j in range(self.terms)])
         self.issued = terms
 
-    def lane(self, data, slot, time=None):
+    def lane(self, data, slot, time=None, next_coming=False):
         """Computes the residual word of the word last issued.
 
         time is the core cycle at which branch 0 reaches the lane. With time None every
-        queued update completes at once (lockstep)."""
+        queued update completes at once (lockstep). next_coming tells that the next word
+        is already issued when this one reaches the lane, which lets a first snapshot wait."""
         if self.issued is None:
             self.lane_state = [None] * 4
             return data, slot, 0
@@ -616,8 +631,12 @@ class Canceller:
             if self.record_state:
                 states.append(self.adaptation_state(b, phi))
 
-            if self.adapt_enable >> b & 1 and self.armed[b]:
+            if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b, next_coming):
                 self.armed[b] = False
+                self.first[b] = False
+                self.held[b] = False
+                self.ticket[b] = False
+                self.outstanding[b] = True
                 flags |= 1 << b
                 u = [(i >> 2, q >> 2) for i, q in phi]
                 e = (residual[0] >> 4, residual[1] >> 4)
@@ -630,6 +649,15 @@ class Canceller:
         self.lane_state = states
         return join_word(residuals), slot, flags
 
+    def snapshot_allowed(self, b, next_coming):
+        """Pacing of first snapshots, see the specification's snapshot section."""
+        if self.first[b]:
+            if not self.ticket[b] and sum(self.outstanding) >= 3 and next_coming:
+                self.held[b] = True
+                return False
+            return True
+        return not any(self.ticket[c] and self.armed[c] and self.adapt_enable >> c & 1 for c in range(4))
+
     def adaptation_state(self, b, phi):
         """What the residual of branch b may depend on beyond its inputs, None if nothing."""
         if not self.branch_enable >> b & 1 or not any(i or q for i, q in phi):
@@ -637,6 +665,6 @@ class Canceller:
         return hash((tuple(tuple(terms) for terms in self.coefficients[b]), tuple(self.matrix[b]),
                      self.reload_pending[b]))
 
-    def receive(self, data, slot, time=None):
+    def receive(self, data, slot, time=None, next_coming=False):
         self.issue(slot)
-        return self.lane(data, slot, time)
+        return self.lane(data, slot, time, next_coming)

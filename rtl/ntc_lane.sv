@@ -11,6 +11,7 @@ module ntc_lane
   input  logic [31:0]            ln_sample,
   input  logic                   ln_marker,
   input  logic                   ln_cancel,
+  input  logic                   ln_next,
   input  logic                   phi_valid,
   input  logic [TERMS-1:0][31:0] phi,
   input  logic [TERMS-1:0][31:0] coef,
@@ -55,6 +56,20 @@ module ntc_lane
   logic [3:0]       armed_now;
   logic             take_now;
 
+  // pacing of first snapshots
+  logic [3:0]       first;
+  logic [3:0]       outstanding;
+  logic [3:0]       held;
+  logic [3:0]       ticket;
+  logic [3:0]       done_mask;
+  logic [3:0]       first_now;
+  logic [3:0]       ticket_now;
+  logic [3:0]       grant;
+  logic [2:0]       outstanding_count;
+  logic             wanted;
+  logic             hold_now;
+  logic             yield_now;
+
   // multiplier operands, cycle 3, one copy for each half of a product
   logic signed [15:0] op_c [2][TERMS];
   logic signed [15:0] op_a [2][TERMS];
@@ -72,12 +87,34 @@ module ntc_lane
   logic signed [37:0] total [2];
 
   // arming
+  // a first snapshot waits while three are outstanding at full rate, because taken at once the
+  // fourth would complete about 300 cycles later. a completed update hands the lowest held
+  // branch a ticket, and branches re-armed by an update let it go first.
   always_comb begin
-    armed_now = armed | (cfg_adapt_en & ~adapt_last);
+    done_mask = '0;
     if (done_valid) begin
-      armed_now[done_branch] = 1'b1;
+      done_mask[done_branch] = 1'b1;
     end
-    take_now = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
+    armed_now = armed | (cfg_adapt_en & ~adapt_last) | done_mask;
+    first_now = (first | (cfg_adapt_en & ~adapt_last)) & ~done_mask;
+    outstanding_count = '0;
+    for (int b = 0; b < 4; b++) begin
+      outstanding_count = outstanding_count + 3'(outstanding[b] && !done_mask[b]);
+    end
+    grant = '0;
+    if (done_valid && (ticket & cfg_adapt_en) == '0) begin
+      for (int b = 3; b >= 0; b--) begin
+        if (held[b] && cfg_adapt_en[b]) begin
+          grant = '0;
+          grant[b] = 1'b1;
+        end
+      end
+    end
+    ticket_now = ticket | grant;
+    wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
+    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3 && ln_next;
+    yield_now = !first_now[ln_branch] && (ticket_now & armed_now & cfg_adapt_en) != '0;
+    take_now = wanted && !hold_now && !yield_now;
   end
 
   always_ff @(posedge clk) begin
@@ -91,10 +128,25 @@ module ntc_lane
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       armed <= '1;
+      first <= '1;
+      outstanding <= '0;
+      held <= '0;
+      ticket <= '0;
     end else begin
       armed <= armed_now;
+      first <= first_now;
+      outstanding <= outstanding & ~done_mask;
+      held <= held & cfg_adapt_en;
+      ticket <= ticket_now & cfg_adapt_en;
+      if (wanted && hold_now) begin
+        held[ln_branch] <= 1'b1;
+      end
       if (take_now) begin
         armed[ln_branch] <= 1'b0;
+        first[ln_branch] <= 1'b0;
+        outstanding[ln_branch] <= 1'b1;
+        held[ln_branch] <= 1'b0;
+        ticket[ln_branch] <= 1'b0;
       end
     end
   end
