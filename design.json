@@ -6,6 +6,7 @@
     "rtl/ntc_align.sv",
     "rtl/ntc_basis.sv",
     "rtl/ntc_cdc_fifo.sv",
+    "rtl/ntc_clock_gate.sv",
     "rtl/ntc_clock_mux.sv",
     "rtl/ntc_coef.sv",
     "rtl/ntc_cvt_port.sv",

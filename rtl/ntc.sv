@@ -19,8 +19,8 @@ module ntc
   input  logic         core_rst_n,
   input  logic         scan_clk,
   input  logic         scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
@@ -101,35 +101,40 @@ module ntc
     .res_fifo_rd_data (res_rd_data)
   );
 
-  ntc_cdc_fifo #(.WIDTH(33)) u_rx_fifo0 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo0 (
+    .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[0]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[0]), .wr_full (rx_cvt_full[0]), .wr_count (rx_wr_count[0]),
     .rd_clk (core_clock), .rd_rst (core_rst), .rd_hold (!core_ready), .rd_open (rx_core_open[0]),
     .rd_en (rx_rd_en[0]), .rd_data (rx_rd_data[0]), .rd_count (rx_rd_count[0]), .rd_empty (rx_rd_empty[0])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33)) u_rx_fifo1 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo1 (
+    .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[1]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[1]), .wr_full (rx_cvt_full[1]), .wr_count (rx_wr_count[1]),
     .rd_clk (core_clock), .rd_rst (core_rst), .rd_hold (!core_ready), .rd_open (rx_core_open[1]),
     .rd_en (rx_rd_en[1]), .rd_data (rx_rd_data[1]), .rd_count (rx_rd_count[1]), .rd_empty (rx_rd_empty[1])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33)) u_rx_fifo2 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo2 (
+    .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[2]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[2]), .wr_full (rx_cvt_full[2]), .wr_count (rx_wr_count[2]),
     .rd_clk (core_clock), .rd_rst (core_rst), .rd_hold (!core_ready), .rd_open (rx_core_open[2]),
     .rd_en (rx_rd_en[2]), .rd_data (rx_rd_data[2]), .rd_count (rx_rd_count[2]), .rd_empty (rx_rd_empty[2])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33)) u_rx_fifo3 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo3 (
+    .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[3]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[3]), .wr_full (rx_cvt_full[3]), .wr_count (rx_wr_count[3]),
     .rd_clk (core_clock), .rd_rst (core_rst), .rd_hold (!core_ready), .rd_open (rx_core_open[3]),
     .rd_en (rx_rd_en[3]), .rd_data (rx_rd_data[3]), .rd_count (rx_rd_count[3]), .rd_empty (rx_rd_empty[3])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34)) u_res_fifo0 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo0 (
+    .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[0]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd0), .wr_data (lane_res_word), .wr_full (res_wr_full[0]),
     .wr_count (res_wr_count[0]),
@@ -137,7 +142,8 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[0]), .rd_count (res_rd_count[0]), .rd_empty (res_cvt_empty[0])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34)) u_res_fifo1 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo1 (
+    .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[1]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd1), .wr_data (lane_res_word), .wr_full (res_wr_full[1]),
     .wr_count (res_wr_count[1]),
@@ -145,7 +151,8 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[1]), .rd_count (res_rd_count[1]), .rd_empty (res_cvt_empty[1])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34)) u_res_fifo2 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo2 (
+    .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[2]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd2), .wr_data (lane_res_word), .wr_full (res_wr_full[2]),
     .wr_count (res_wr_count[2]),
@@ -153,7 +160,8 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[2]), .rd_count (res_rd_count[2]), .rd_empty (res_cvt_empty[2])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34)) u_res_fifo3 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo3 (
+    .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[3]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd3), .wr_data (lane_res_word), .wr_full (res_wr_full[3]),
     .wr_count (res_wr_count[3]),
@@ -183,7 +191,8 @@ module ntc
     .fifo_wr_data  (fh_wr_data)
   );
 
-  ntc_cdc_fifo #(.WIDTH(64)) u_fh_fifo (
+  ntc_cdc_fifo #(.WIDTH(64), .GATE_READ(1'b1)) u_fh_fifo (
+    .scan_en (scan_en),
     .wr_clk (fh_clock), .wr_rst (fh_rst), .wr_hold (1'b0), .wr_open (fh_fifo_open),
     .wr_en (fh_wr_en), .wr_data (fh_wr_data), .wr_full (fh_wr_full), .wr_count (fh_wr_count),
     .rd_clk (core_clock), .rd_rst (core_rst), .rd_hold (!core_ready), .rd_open (fh_core_open),
@@ -213,6 +222,7 @@ module ntc
   ntc_parser u_parser (
     .clk              (core_clock),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .abort            (cvt_flush || fh_flush),
     .fh_count         (fh_rd_count),
     .fh_rd_en         (fh_rd_en),
@@ -255,6 +265,7 @@ module ntc
     .clk           (core_clock),
     .rst           (core_rst),
     .flush         (cvt_flush),
+    .scan_en       (scan_en),
     .newest_time   (newest_time),
     .cfg_coarse    (cfg_coarse),
     .cfg_int_delay (cfg_int_delay),
@@ -361,6 +372,7 @@ module ntc
     .clk           (core_clock),
     .rst           (core_rst),
     .flush         (cvt_flush),
+    .scan_en       (scan_en),
     .init_done     (coef_init_done),
     .rd_valid      (ln_valid),
     .rd_branch     (ln_branch),
@@ -416,6 +428,7 @@ module ntc
     .clk          (core_clock),
     .rst          (core_rst),
     .flush        (cvt_flush),
+    .scan_en      (scan_en),
     .snap_coming  (snap_coming),
     .snap_valid   (snap_valid),
     .snap_branch  (snap_branch),
@@ -435,6 +448,7 @@ module ntc
     .clk              (core_clock),
     .rst              (core_rst),
     .flush            (cvt_flush),
+    .scan_en          (scan_en),
     .init_done        (rls_init_done),
     .cfg_lambda_shift (cfg_lambda_shift),
     .cfg_energy_floor (cfg_energy_floor),

@@ -2,6 +2,7 @@ module ntc_align (
   input  logic            clk,
   input  logic            rst,
   input  logic            flush,
+  input  logic            scan_en,
   input  logic [31:0]     newest_time,
   input  logic [9:0]      cfg_coarse,
   input  logic [3:0][5:0] cfg_int_delay,
@@ -176,22 +177,22 @@ module ntc_align (
   end
 
   ntc_sram_256x32 u_bank0 (
-    .clk (clk), .ce (bank_ce[0]), .we (bank_we[0]), .addr (bank_addr[0]),
+    .clk (clk), .test_enable (scan_en), .ce (bank_ce[0]), .we (bank_we[0]), .addr (bank_addr[0]),
     .wdata (bank_wdata[0]), .rdata (bank_rdata[0])
   );
 
   ntc_sram_256x32 u_bank1 (
-    .clk (clk), .ce (bank_ce[1]), .we (bank_we[1]), .addr (bank_addr[1]),
+    .clk (clk), .test_enable (scan_en), .ce (bank_ce[1]), .we (bank_we[1]), .addr (bank_addr[1]),
     .wdata (bank_wdata[1]), .rdata (bank_rdata[1])
   );
 
   ntc_sram_256x32 u_bank2 (
-    .clk (clk), .ce (bank_ce[2]), .we (bank_we[2]), .addr (bank_addr[2]),
+    .clk (clk), .test_enable (scan_en), .ce (bank_ce[2]), .we (bank_we[2]), .addr (bank_addr[2]),
     .wdata (bank_wdata[2]), .rdata (bank_rdata[2])
   );
 
   ntc_sram_256x32 u_bank3 (
-    .clk (clk), .ce (bank_ce[3]), .we (bank_we[3]), .addr (bank_addr[3]),
+    .clk (clk), .test_enable (scan_en), .ce (bank_ce[3]), .we (bank_we[3]), .addr (bank_addr[3]),
     .wdata (bank_wdata[3]), .rdata (bank_rdata[3])
   );
 

@@ -1,6 +1,9 @@
 module ntc_cdc_fifo #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATE_WRITE = 1'b0,
+  parameter bit GATE_READ = 1'b0
 ) (
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst,
   input  logic             wr_hold,
@@ -153,15 +156,19 @@ module ntc_cdc_fifo #(
 
   assign rd_data = rd_word[WIDTH-1:0];
 
-  ntc_regfile_64x64 u_regfile (
-    .wr_clk  (wr_clk),
-    .wr_en   (wr_write),
-    .wr_addr (wr_ptr[5:0]),
-    .wr_data (wr_word),
-    .rd_clk  (rd_clk),
-    .rd_en   (rd_read),
-    .rd_addr (rd_ptr[5:0]),
-    .rd_data (rd_word)
+  ntc_regfile_64x64 #(
+    .GATE_WRITE (GATE_WRITE),
+    .GATE_READ  (GATE_READ)
+  ) u_regfile (
+    .test_enable (scan_en),
+    .wr_clk      (wr_clk),
+    .wr_en       (wr_write),
+    .wr_addr     (wr_ptr[5:0]),
+    .wr_data     (wr_word),
+    .rd_clk      (rd_clk),
+    .rd_en       (rd_read),
+    .rd_addr     (rd_ptr[5:0]),
+    .rd_data     (rd_word)
   );
 
 endmodule

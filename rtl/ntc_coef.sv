@@ -4,6 +4,7 @@ module ntc_coef
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   flush,
+  input  logic                   scan_en,
   output logic                   init_done,
   input  logic                   rd_valid,
   input  logic [1:0]             rd_branch,
@@ -377,12 +378,19 @@ module ntc_coef
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_valid) begin
-      pend_branch <= coef_branch;
-      pend_set <= coef_set;
-      pend_words <= coef_words;
-    end
+  logic pend_clk;
+
+  ntc_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (coef_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_branch <= coef_branch;
+    pend_set <= coef_set;
+    pend_words <= coef_words;
   end
 
   // update placement, after any COEF packet that came first
@@ -568,14 +576,12 @@ module ntc_coef
     end
   end
 
-  // coefficient registers
+  // coefficient state
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= '0;
       shadow_valid <= '0;
       for (int b = 0; b < 4; b++) begin
-        bank[b][0] <= '0;
-        bank[b][1] <= '0;
         bank_set[b][0] <= '0;
         bank_set[b][1] <= '0;
         bank_dirty[b] <= '0;
@@ -583,13 +589,11 @@ module ntc_coef
     end else begin
       active <= case_active[rd_case];
       if (pend_apply) begin
-        bank[pend_branch][pend_bank] <= pend_words;
         bank_dirty[pend_branch][pend_bank] <= 1'b1;
       end
       for (int b = 0; b < 4; b++) begin
         for (int k = 0; k < 2; k++) begin
           if (upd_apply && upd_pick[b][k]) begin
-            bank[b][k] <= upd_result;
             bank_dirty[b][k] <= 1'b1;
           end
         end
@@ -602,11 +606,6 @@ module ntc_coef
           shadow_valid[b] <= 1'b0;
           bank_set[b][!active[b]] <= switch_req[b] ? switch_set[b] : plan_set;
         end
-        for (int j = 0; j < TERMS; j++) begin
-          if (job[b] == LOAD && read_back[b] && read_pick[b][j]) begin
-            bank[b][!active[b]][j] <= ram_q[b];
-          end
-        end
         if (job[b] == LOAD && job_last[b]) begin
           shadow_valid[b] <= 1'b1;
           bank_dirty[b][!active[b]] <= 1'b0;
@@ -615,14 +614,57 @@ module ntc_coef
     end
   end
 
+  // coefficient registers, one clock gate per branch and copy
+  for (genvar b = 0; b < 4; b++) begin : g_branch
+    for (genvar k = 0; k < 2; k++) begin : g_copy
+      logic                   take_packet;
+      logic                   take_update;
+      logic                   take_load;
+      logic                   copy_clk;
+      logic [TERMS-1:0][31:0] words;
+
+      assign take_packet = pend_apply && pend_branch == 2'(b) && pend_bank == 1'(k);
+      assign take_update = upd_apply && upd_pick[b][k];
+      assign take_load = job[b] == LOAD && read_back[b] && active[b] != 1'(k);
+
+      ntc_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (rst || take_packet || take_update || take_load),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+      );
+
+      always_ff @(posedge copy_clk) begin
+        if (rst) begin
+          words <= '0;
+        end else begin
+          if (take_packet) begin
+            words <= pend_words;
+          end
+          if (take_update) begin
+            words <= upd_result;
+          end
+          for (int j = 0; j < TERMS; j++) begin
+            if (take_load && read_pick[b][j]) begin
+              words[j] <= ram_q[b];
+            end
+          end
+        end
+      end
+
+      assign bank[b][k] = words;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_store
     ntc_sram_256x32 u_store (
-      .clk   (clk),
-      .ce    (ram_ce[b]),
-      .we    (ram_we[b]),
-      .addr  (ram_addr[b]),
-      .wdata (ram_wdata[b]),
-      .rdata (ram_rdata[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ram_ce[b]),
+      .we          (ram_we[b]),
+      .addr        (ram_addr[b]),
+      .wdata       (ram_wdata[b]),
+      .rdata       (ram_rdata[b])
     );
   end
 

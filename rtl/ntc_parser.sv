@@ -3,6 +3,7 @@ module ntc_parser
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   /* verilator lint_off SYMRSVDWORD */
   input  logic                        abort,
   /* verilator lint_on SYMRSVDWORD */
@@ -183,8 +184,17 @@ module ntc_parser
     end
   end
 
-  // staging
-  always_ff @(posedge clk) begin
+  // staging, clocked only in CHECK, on a command beat and in EMIT
+  logic stage_clk;
+
+  ntc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (state == CHECK || (state == CONFIG && take) || state == EMIT),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (state == CHECK) begin
       stage_coarse <= cfg_coarse;
       stage_int_delay <= cfg_int_delay;
@@ -223,7 +233,7 @@ module ntc_parser
         end
         default: ;
       endcase
-    end else if (state == EMIT) begin
+    end else begin
       for (int i = 0; i < 15; i++) stage_state[i] <= stage_state[i + 1];
       stage_state_count <= stage_state_count - 5'd1;
     end
@@ -236,8 +246,20 @@ module ntc_parser
     end
   end
 
-  // live configuration, cleared only by the core reset
-  always_ff @(posedge clk) begin
+  // live configuration, cleared only by the core reset and clocked only then or at a commit
+  logic cfg_load;
+  logic cfg_clk;
+
+  assign cfg_load = state == COMMIT && !abort && !packet_bad;
+
+  ntc_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (rst || cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (rst) begin
       cfg_coarse <= '0;
       cfg_int_delay <= '0;
@@ -246,7 +268,7 @@ module ntc_parser
       cfg_branch_en <= '0;
       cfg_adapt_en <= '0;
       cfg_energy_floor <= '0;
-    end else if (state == COMMIT && !abort && !packet_bad) begin
+    end else begin
       cfg_coarse <= stage_coarse;
       cfg_int_delay <= stage_int_delay;
       cfg_frac_delay <= stage_frac_delay;

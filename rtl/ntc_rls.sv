@@ -4,6 +4,7 @@ module ntc_rls
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   flush,
+  input  logic                   scan_en,
   output logic                   init_done,
   input  logic [3:0]             cfg_lambda_shift,
   input  logic [15:0]            cfg_energy_floor,
@@ -356,16 +357,26 @@ module ntc_rls
   logic start_g;
   logic start_next_reload;
 
+  logic next_clk;
+
+  ntc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_u <= q_u;
+    next_e <= q_e;
+    next_shift <= cfg_lambda_shift;
+    next_floor <= cfg_energy_floor;
+  end
+
   always_ff @(posedge clk) begin
     if (pop_go) begin
       next_branch <= q_branch;
       next_set <= q_set;
-    end
-    if (capture) begin
-      next_u <= q_u;
-      next_e <= q_e;
-      next_shift <= cfg_lambda_shift;
-      next_floor <= cfg_energy_floor;
     end
     if (next_valid && next_age == 2'd1) begin
       next_kind <= energy <= 19'(next_floor) ? NEXT_HOLD : (pending[next_branch] ? NEXT_RELOAD : NEXT_NORMAL);
@@ -541,14 +552,26 @@ module ntc_rls
   assign accumulate_last = token_valid[5] && token_job[5] == JOB_G && token_last[5];
   assign gq_busy = (mid_valid && mid_phase != MID_RELOAD) || back_phase == BACK_K;
 
-  always_ff @(posedge clk) begin
+  logic front_load;
+  logic front_clk;
+
+  assign front_load = issue_valid && job == JOB_G && job_count == '0;
+
+  ntc_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (start_g || front_load),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
     if (start_g) begin
       front_branch <= next_branch;
       front_set <= next_set;
       front_shift <= next_shift;
       front_e <= next_e;
     end
-    if (issue_valid && job == JOB_G && job_count == '0) begin
+    if (front_load) begin
       front_u <= next_u;
     end
   end
@@ -619,7 +642,19 @@ module ntc_rls
     reduce_target <= reduce_index;
   end
 
-  always_ff @(posedge clk) begin
+  logic block_load;
+  logic gq_clk;
+
+  assign block_load = front_valid && front_phase == FRONT_REDUCE && reduce_count == 5'(TERMS + 1);
+
+  ntc_clock_gate u_gq_gate (
+    .clk         (clk),
+    .enable      (reduce_valid || block_load),
+    .test_enable (scan_en),
+    .gated_clk   (gq_clk)
+  );
+
+  always_ff @(posedge gq_clk) begin
     logic [33:0] value_real;
     logic [33:0] value_imag;
     logic [33:0] absolute_real;
@@ -637,7 +672,7 @@ module ntc_rls
       end
       magnitude <= (reduce_target == '0 ? '0 : magnitude) | absolute_real | absolute_imag;
     end
-    if (front_valid && front_phase == FRONT_REDUCE && reduce_count == 5'(TERMS + 1)) begin
+    if (block_load) begin
       front_block <= '0;
       for (int bit_index = 0; bit_index < 34; bit_index++) begin
         if (magnitude[bit_index] && bit_index >= 18) begin
@@ -749,16 +784,23 @@ module ntc_rls
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_active) begin
-      for (int t = 0; t < TERMS; t++) begin
-        if (fill_index == 4'(t)) begin
-          gs[2*t] <= 19'(signed'(gq[2*t]) >>> mid_block);
-          gs[2*t+1] <= 19'(signed'(gq[2*t+1]) >>> mid_block);
-        end
+  logic gs_clk;
+
+  ntc_clock_gate u_gs_gate (
+    .clk         (clk),
+    .enable      (fill_active),
+    .test_enable (scan_en),
+    .gated_clk   (gs_clk)
+  );
+
+  always_ff @(posedge gs_clk) begin
+    for (int t = 0; t < TERMS; t++) begin
+      if (fill_index == 4'(t)) begin
+        gs[2*t] <= 19'(signed'(gq[2*t]) >>> mid_block);
+        gs[2*t+1] <= 19'(signed'(gq[2*t+1]) >>> mid_block);
       end
-      gs_block <= mid_block;
     end
+    gs_block <= mid_block;
   end
 
   // back slot
@@ -795,7 +837,16 @@ module ntc_rls
   end
 
   // gains and coefficient changes
-  always_ff @(posedge clk) begin
+  logic gain_clk;
+
+  ntc_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (token_valid[5] && (token_job[5] == JOB_K || token_job[5] == JOB_DW)),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (token_valid[5] && token_job[5] == JOB_K) begin
       for (int p = 0; p < COMPONENTS; p++) begin
         if (token_count[5] == 6'(p / LANES)) begin
@@ -1016,21 +1067,23 @@ module ntc_rls
     end
 
     ntc_sram_256x34 u_copy0 (
-      .clk   (clk),
-      .ce    (ram_ce[0]),
-      .we    (ram_we[0]),
-      .addr  (ram_address[0]),
-      .wdata (ram_write_data),
-      .rdata (read_data0)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ram_ce[0]),
+      .we          (ram_we[0]),
+      .addr        (ram_address[0]),
+      .wdata       (ram_write_data),
+      .rdata       (read_data0)
     );
 
     ntc_sram_256x34 u_copy1 (
-      .clk   (clk),
-      .ce    (ram_ce[1]),
-      .we    (ram_we[1]),
-      .addr  (ram_address[1]),
-      .wdata (ram_write_data),
-      .rdata (read_data1)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ram_ce[1]),
+      .we          (ram_we[1]),
+      .addr        (ram_address[1]),
+      .wdata       (ram_write_data),
+      .rdata       (read_data1)
     );
 
     // operand select, stage 2
@@ -1160,7 +1213,16 @@ module ntc_rls
 
     assign reduce_word[m] = {row_word_real, row_word_imag};
 
-    always_ff @(posedge clk) begin
+    logic acc_clk;
+
+    ntc_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (acc_clear || write_row || write_column),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
       for (int t = 0; t < TERMS; t++) begin
         if (acc_clear) begin
           acc_real[t] <= '0;

@@ -4,6 +4,7 @@ module ntc_snapshot
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   flush,
+  input  logic                   scan_en,
   input  logic                   snap_coming,
   input  logic                   snap_valid,
   input  logic [1:0]             snap_branch,
@@ -59,11 +60,19 @@ module ntc_snapshot
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_valid) begin
-      tag_branch[tail] <= snap_branch;
-      tag_set[tail] <= snap_set;
-    end
+  // tags
+  logic tag_clk;
+
+  ntc_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (snap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_branch[tail] <= snap_branch;
+    tag_set[tail] <= snap_set;
   end
 
   // port schedule
@@ -94,12 +103,13 @@ module ntc_snapshot
 
   for (genvar bank = 0; bank < SNAP_BANKS; bank++) begin : g_bank
     ntc_sram_32x46 u_bank (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (ram_wdata[46*bank +: 46]),
-      .rdata (ram_rdata[46*bank +: 46])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ram_ce),
+      .we          (ram_we),
+      .addr        (ram_addr),
+      .wdata       (ram_wdata[46*bank +: 46]),
+      .rdata       (ram_rdata[46*bank +: 46])
     );
   end
 

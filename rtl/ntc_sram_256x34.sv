@@ -1,5 +1,6 @@
 module ntc_sram_256x34 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +8,18 @@ module ntc_sram_256x34 (
   output logic [33:0] rdata
 );
 
+  logic ram_clk;
+
+  // the macro charges its clock pin on every edge, enabled or not
+  ntc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x34 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
