@@ -112,8 +112,11 @@ left out. A master without a threshold suffix fails the check.
 Four-state simulation
 ---------------------
 
-``tb/xcheck_tb.sv`` instantiates the RTL with the macro models of
-``tb/models``. Every input is driven with a known value from time zero.
+``tb/xcheck_tb.sv`` instantiates the RTL with the macro and kit cell
+models of ``tb/models``. The model of the clock gate cell holds its
+enable in a latch that is transparent while the clock is low, as the
+cell's Liberty describes it. Every input is driven with a known value
+from time zero.
 Three cvt_clk cycles after power-up, all three resets are asserted
 together, and each is released after its minimum length (16 core_clk,
 4 cvt_clk and 4 fh_clk cycles). Receive words arrive in three cycles out

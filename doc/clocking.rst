@@ -103,6 +103,133 @@ port budgets follow the trees. Without it the first routed layout missed
 hold in shift by 181 ps on the FIFO synchronizers and by 77 ps at the
 residual outputs.
 
+Clock gates
+-----------
+
+Every macro clock pin on ``core_clk`` and every large register group that
+loads only now and then is clocked through an integrated clock gate. A
+fakeram or fakeregfile macro charges 1.345 pJ on each clock edge, rising
+and falling, whether it is accessed or not, which is about 3.6 mW per
+clock pin at 1.35 GHz. The gate is ``ntc_clock_gate``, a wrapper around
+the kit cell ``ICGx5_ASAP7_75t_L``. Its latch is transparent while the
+clock is low, so the enable must settle before the rising edge at the
+gate's clock pin, which the timer checks as clock-gating setup. The test
+enable of every gate is ``scan_en``, so that in shift every gated
+register and macro sees each ``scan_clk`` edge. In functional mode
+``scan_en`` is held at 0 and each gate follows its enable alone.
+
+The enable of a macro gate is the access itself: the chip enable of an
+SRAM, or the read or write enable of the register file on its
+``core_clk`` side. The ``cvt_clk`` and ``fh_clk`` sides of the FIFOs are
+not gated. The enable of a register group is its existing load condition,
+with the synchronous reset added where the group has one, and the
+group's own ``if`` stays in the code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate instance (``u_gate`` inside each)
+     - clock
+     - enable
+     - gates
+   * - ``u_coef.g_store[b].u_store.u_clock_gate``, b = 0 to 3
+     - ``core_clk``
+     - ``ram_ce[b]``
+     - coefficient store bank of branch b
+   * - ``u_align.u_bank0`` to ``u_bank3``, ``.u_clock_gate``
+     - ``core_clk``
+     - ``bank_ce[k]``
+     - alignment bank k
+   * - ``u_snapshot.g_bank[i].u_bank.u_clock_gate``, i = 0 to 4
+     - ``core_clk``
+     - ``ram_ce``
+     - snapshot bank i
+   * - ``u_rls.g_bank[m].u_copy0`` and ``u_copy1``, ``.u_clock_gate``,
+       m = 0 and 1
+     - ``core_clk``
+     - ``ram_ce[0]``, ``ram_ce[1]``
+     - copies 0 and 1 of matrix bank m
+   * - ``u_rx_fifo0`` to ``u_rx_fifo3``,
+       ``.u_regfile.g_read_gate.u_clock_gate``
+     - ``core_clk``
+     - ``rd_read``
+     - read clock of receive FIFO b
+   * - ``u_res_fifo0`` to ``u_res_fifo3``,
+       ``.u_regfile.g_write_gate.u_clock_gate``
+     - ``core_clk``
+     - ``wr_write``
+     - write clock of residual FIFO b
+   * - ``u_fh_fifo.u_regfile.g_read_gate.u_clock_gate``
+     - ``core_clk``
+     - ``rd_read``
+     - read clock of the fronthaul FIFO
+   * - ``u_coef.g_branch[b].g_copy[k].u_copy_gate``
+     - ``core_clk``
+     - reset, a COEF packet, an update or a shadow load into copy k of
+       branch b
+     - coefficient registers of that copy (192)
+   * - ``u_coef.u_pend_gate``
+     - ``core_clk``
+     - ``coef_valid``
+     - held COEF packet (198)
+   * - ``u_snapshot.u_tag_gate``
+     - ``core_clk``
+     - ``snap_valid``
+     - branch and set tags of the queue (192)
+   * - ``u_rls.u_next_gate``
+     - ``core_clk``
+     - ``capture``
+     - terms, residual, LAMBDA_SHIFT and ENERGY_FLOOR of the next
+       snapshot (212)
+   * - ``u_rls.u_front_gate``
+     - ``core_clk``
+     - start of step 3, first word issued
+     - front slot (202)
+   * - ``u_rls.u_gq_gate``
+     - ``core_clk``
+     - ``reduce_valid``, block shift decision
+     - gq, its magnitude and the block shift (429)
+   * - ``u_rls.u_gs_gate``
+     - ``core_clk``
+     - ``fill_active``
+     - block-shifted g (233)
+   * - ``u_rls.u_gain_gate``
+     - ``core_clk``
+     - a k or w token at stage 5
+     - gains k and coefficient changes dw (624)
+   * - ``u_rls.g_bank[m].u_acc_gate``
+     - ``core_clk``
+     - accumulator clear, row or column write
+     - g accumulators of MAC m (480)
+   * - ``u_parser.u_cfg_gate``
+     - ``core_clk``
+     - reset, commit of a good packet
+     - live configuration (78)
+   * - ``u_parser.u_stage_gate``
+     - ``core_clk``
+     - header check, command beat, STATE emission
+     - staged configuration, STATE entries and COEF words (603)
+
+The register counts are those of the synthesized netlist: 5,267
+registers behind 19 gates and the 26 macro pins behind 26 more. In the
+workload run, from 6 us on (full rate, every branch adapting), the gated
+macro pins see 16.1% of the core_clk edges on average: 0.2% at the
+coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,
+17.5% at the receive and residual FIFOs, 22% at the alignment banks and
+39% to 40% at the matrix banks. The edges were counted by a copy of the
+cell model with counters, which is not kept.
+
+Each gate stands beside its sinks. A macro gate is placed beside the
+macro's clock pin and takes the place of the macro's leaf buffer, so its
+input is an ordinary sink of the register tree and its output net drives
+that one pin and nothing else. ``ICGx5`` drives the 26 fF of the pin and
+its wire with a slew of 66 ps at SS and 44 ps at TT, under the 60 ps
+clock-pin limit. A register gate is a sink of the register tree as well,
+and its output net needs a subtree of its own, balanced with the rest:
+the tree builder builds below a gate only the nets that it is given.
+Gated leaves add the gate's delay to the insertion of their sinks, which
+the nominal 280 ps has to hold.
+
 Insertion and skew budget
 -------------------------
 

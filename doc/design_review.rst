@@ -213,3 +213,17 @@ Architecture changes
        branch after each of its updates, which is also its snapshot
        sample. Four pins are added on the west edge.
      - test=workload, test=lockstep
+   * - A2
+     - Static IR drop is 7.8% on VDD against the specification's 3%. Of
+       the 224 mW of the workload, 152 mW is macro power, because each
+       macro charges 1.345 pJ on every clock edge, accessed or not (about
+       3.6 mW per core_clk pin).
+     - high
+     - Each of the 26 macro clock pins on core_clk gets its own clock
+       gate, enabled by the macro's access, and 19 register groups that
+       load only now and then (5,267 registers) are clocked through gates
+       enabled by their load condition. scan_en opens every gate in shift.
+       45 gates in all (clocking page, Clock gates).
+     - all ten bench runs, the four-state X check, the equivalence check
+       of the synthesized netlist, sign-off lock, design, bench, rtl and
+       crossings

@@ -27,6 +27,19 @@ lag j / 3 and order index j mod 3 (0 for x, 1 for x|x|^2, 2 for
 x|x|^4). The lane has 9 x LAGS real multipliers, the RLS engine LAGS
 complex MACs and 2 x LAGS matrix banks.
 
+Memory access
+-------------
+
+Each macro is accessed in exactly the cycles in which its chip enable is
+1 (for a FIFO register file, its read or write enable), and the clock of
+every macro pin on ``core_clk`` is gated by that enable (the clocking
+page, Clock gates). An idle macro therefore sees no clock edge and keeps
+its read output from the last access. Every unit takes a macro's read
+data in the cycle after the access and never later, so the gating
+changes no result. A macro model may show its read output as unknown
+after a cycle without an access. The register groups that load only now
+and then are gated in the same way by their load condition.
+
 Notation
 --------
 
