@@ -170,13 +170,19 @@ Later findings
    * - L1
      - When ADAPT_EN rises on all four branches at once, their first
        updates are made one after the other, so the last branch's first
-       update completes about 300 core cycles after its snapshot, above
-       the 280-cycle interval limit at LAGS = 2.
+       update completes about 300 core cycles after its snapshot (308
+       between the flags in the workload run), above the 280-cycle
+       interval limit at LAGS = 2.
      - low
-     - Not changed. The interval limit is met between updates (253 cycles
-       in the workload run); the first-update time is stated in the
-       interface and printed by the workload run.
-     - test=workload (rls_first_update_cycles)
+     - First snapshots are paced in the lane. At full rate, while three
+       snapshots are outstanding, a first snapshot waits for the next
+       completed update and then goes ahead of that branch's next one.
+       Every first update now completes within 240 cycles of its
+       snapshot. From the ADAPT_EN change the fourth one still takes 304
+       cycles, the engine's latency plus three intervals, which only a
+       faster engine can shorten.
+     - test=workload (rls_first_update_cycles 242), model tests
+       test_first_snapshots_paced and test_first_snapshots_at_once_when_idle
    * - L2
      - The first full synthesis gave 111,161 cells at LAGS = 2 against a
        planned 85,000, mainly from the RLS engine's 34 x 19 multipliers.
@@ -207,3 +213,17 @@ Architecture changes
        branch after each of its updates, which is also its snapshot
        sample. Four pins are added on the west edge.
      - test=workload, test=lockstep
+   * - A2
+     - Static IR drop is 7.8% on VDD against the specification's 3%. Of
+       the 224 mW of the workload, 152 mW is macro power, because each
+       macro charges 1.345 pJ on every clock edge, accessed or not (about
+       3.6 mW per core_clk pin).
+     - high
+     - Each of the 26 macro clock pins on core_clk gets its own clock
+       gate, enabled by the macro's access, and 19 register groups that
+       load only now and then (5,267 registers) are clocked through gates
+       enabled by their load condition. scan_en opens every gate in shift.
+       45 gates in all (clocking page, Clock gates).
+     - all ten bench runs, the four-state X check, the equivalence check
+       of the synthesized netlist, sign-off lock, design, bench, rtl and
+       crossings

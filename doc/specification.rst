@@ -27,6 +27,19 @@ lag j / 3 and order index j mod 3 (0 for x, 1 for x|x|^2, 2 for
 x|x|^4). The lane has 9 x LAGS real multipliers, the RLS engine LAGS
 complex MACs and 2 x LAGS matrix banks.
 
+Memory access
+-------------
+
+Each macro is accessed in exactly the cycles in which its chip enable is
+1 (for a FIFO register file, its read or write enable), and the clock of
+every macro pin on ``core_clk`` is gated by that enable (the clocking
+page, Clock gates). An idle macro therefore sees no clock edge and keeps
+its read output from the last access. Every unit takes a macro's read
+data in the cycle after the access and never later, so the gating
+changes no result. A macro model may show its read output as unknown
+after a cycle without an access. The register groups that load only now
+and then are gated in the same way by their load condition.
+
 Notation
 --------
 
@@ -194,7 +207,19 @@ A snapshot is taken from the branch-b sample that carries res_update[b]
 and only while ADAPT_EN[b] is 1. It holds u_j = phi_j >>> 2 (14 bits per
 component), e = res >>> 4 (12 bits per component) and the index of the
 set that the sample used. After reset and after ADAPT_EN[b] rises, the
-next branch-b sample is taken. The six 32 x 46 banks of the queue hold
+next branch-b sample is taken (a first snapshot), with one exception at
+full rate. A first snapshot is held back while three snapshots are
+outstanding (taken, with their update not completed) and the next
+receive word has already been issued, that is, it reaches the lane
+within 11 core cycles of this one. At each completed update, when no
+ticket is pending, the lowest-numbered held branch gets a ticket. A
+branch with a ticket takes its next sample whatever the count, and a
+branch armed by a completed update takes no sample while another branch
+holds a ticket. Taken at once, the fourth of four first snapshots would
+wait for three whole updates and the fill of the engine, and its update
+would complete about 305 cycles later, over the interval limit.
+
+The six 32 x 46 banks of the queue hold
 the 276 bits of one snapshot at one address; branch and set tags are kept
 in flip-flops. At most one snapshot per branch is outstanding, so at most
 four are queued, and the engine takes them in the order in which they
@@ -284,6 +309,15 @@ the next snapshot in the queue. With the queue kept full, a round of
 four updates takes 248 cycles at LAGS = 2, 300 at LAGS = 3 and 372 at
 LAGS = 4, against limits of 280, 370 and 460 (unit simulation of the
 engine).
+
+When ADAPT_EN rises on all four branches at once, branches 0 to 2 take
+their first snapshots at once and branch 3 takes its own right after the
+first update has completed, ahead of the next snapshot of branch 0. At
+LAGS = 2 every first update then completes within 240 cycles of its
+snapshot. The engine still needs one update latency (118 cycles from
+the ADAPT_EN change) and three intervals of 62 cycles for the four
+updates, so the first update of branch 3 completes 304 cycles after the
+configuration takes effect. Only a faster engine can shorten that time.
 
 A cvt reset flushes the engine. An update whose coefficient change has
 already been offered to the coefficient unit finishes its matrix writes
