@@ -6,8 +6,9 @@ working concrete cases through it, and reviewed again later for reset,
 configuration and ordering cases. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named as in the testbench
-(``test=NAME``); all ten runs pass on the RTL. A row whose run does
-not pass yet is listed in signoff/pending.
+(``test=NAME``). All ten runs pass on the RTL but the workload run, which
+fails its first-update check (L1). A row whose run does not pass yet is
+listed in signoff/pending.
 
 Plan review
 -----------
@@ -173,10 +174,11 @@ Later findings
        update completes about 300 core cycles after its snapshot, above
        the 280-cycle interval limit at LAGS = 2.
      - low
-     - Not changed. The interval limit is met between updates (253 cycles
-       in the workload run); the first-update time is stated in the
-       interface and printed by the workload run.
-     - test=workload (rls_first_update_cycles)
+     - Open. The interval limit holds from the rise of ADAPT_EN, so the
+       workload run checks every branch's first update against it. It
+       fails on the frozen RTL with 308 cycles for branch 3, while the
+       intervals between updates reach 253.
+     - test=workload (first-update check, rls_first_update_cycles)
    * - L2
      - The first full synthesis gave 111,161 cells at LAGS = 2 against a
        planned 85,000, mainly from the RLS engine's 34 x 19 multipliers.

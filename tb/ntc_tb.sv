@@ -77,13 +77,24 @@ module ntc_tb;
 
   int errors_by_check [string];
 
+  function automatic void count_error(string check, int count);
+    errors += count;
+    if (!errors_by_check.exists(check)) errors_by_check[check] = 0;
+    errors_by_check[check] += count;
+  endfunction
+
   // the first ten failures of each check are printed, the rest only counted
   function automatic void fail(string check, string message);
-    errors++;
-    if (!errors_by_check.exists(check)) errors_by_check[check] = 0;
-    errors_by_check[check]++;
+    count_error(check, 1);
     if (errors_by_check[check] <= 10) $display("ERROR %s at %0.3f ns: %s", check, $realtime, message);
     if (errors >= 5000) finish_run();
+  endfunction
+
+  // A run in Verilator stops at the first $error, so a check that raises one does so after the
+  // run's figures have been printed.
+  function automatic void raise(string check, string message);
+    count_error(check, 1);
+    $error("%s: %s", check, message);
   endfunction
 
   function automatic void finish_run();
@@ -536,7 +547,8 @@ module ntc_tb;
   endtask
 
   task automatic workload_figures();
-    int first, last, interval, first_update, gap;
+    int first, last, interval, first_update, gap, resolution;
+    string late;
     real slope;
     // the latency steps once when cancellation starts, so the stretch begins after the origin
     longest_burst(first, last);
@@ -554,10 +566,13 @@ module ntc_tb;
       $display("FIGURE residual_msps %0.2f", 4000.0 / slope);
     end
 
-    // the flag after an ADAPT_EN rise follows no update, so the gap to the next flag is the
-    // first update and the intervals start from there
+    // The flag after an ADAPT_EN rise marks the first sample after the write took effect and
+    // follows no update, so the gap to the next flag is the first update, held to the same
+    // limit as every interval after it.
     interval = -1;
     first_update = -1;
+    late = "";
+    resolution = int'(cvt_period / core_period) + 1;
     for (int b = 0; b < 4; b++) begin
       int previous;
       int flags;
@@ -577,11 +592,15 @@ module ntc_tb;
         if (previous < 0) continue;
         gap = int'(got_core_cycle[k] - got_core_cycle[previous]);
         if (!counting) begin
+          $display("branch %0d: first update %0d core_clk cycles, flags of words %0d and %0d", b, gap, previous, k);
           if (gap > first_update) first_update = gap;
+          if (gap > UPDATE_LIMIT + resolution)
+            late = {late, late == "" ? "" : ",", $sformatf(" branch %0d %0d cycles (flags of words %0d and %0d)", b, gap,
+                                                          previous, k)};
           counting = 1'b1;
         end else begin
           if (gap > interval) interval = gap;
-          if (gap > UPDATE_LIMIT + int'(cvt_period / core_period) + 1)
+          if (gap > UPDATE_LIMIT + resolution)
             fail("update interval", $sformatf("branch %0d: %0d core_clk cycles between the update flags of words %0d and %0d, limit %0d",
                            b, gap, previous, k, UPDATE_LIMIT));
         end
@@ -593,6 +612,9 @@ module ntc_tb;
     else $display("FIGURE rls_first_update_cycles %0d", first_update);
     if (interval < 0) fail("figure", "no update interval measured: no branch carried two flags after its first update");
     else $display("FIGURE rls_update_interval_cycles %0d", interval);
+    if (late != "")
+      raise("first update", $sformatf("above the limit of %0d core_clk cycles plus %0d of resolution:%s", UPDATE_LIMIT,
+                                      resolution, late));
   endtask
 
   task automatic saturate_figures();
@@ -747,11 +769,11 @@ module ntc_tb;
       if (power_lines == 0) fail("case files", $sformatf("case %s has no power windows", case_name));
     end
     check_power();
-    if (test_name == "workload") workload_figures();
     if (test_name == "saturate") begin
       saturate_figures();
       run_overflow();
     end
+    if (test_name == "workload") workload_figures();
   endtask
 
   // generated traffic for the reset runs
