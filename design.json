@@ -39,7 +39,7 @@
   ],
   "bench": {
     "top": "ntc_tb",
-    "files": ["tb/ntc_bench_pkg.sv", "tb/ntc_tb.sv"],
+    "files": ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

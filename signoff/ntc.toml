@@ -73,3 +73,10 @@ reason = "Gray-coded FIFO pointers, which change one bit per step, each into a t
 scheme = "synchroniser"
 from = ["u_*_fifo*.wr_req", "u_*_fifo*.wr_ack", "u_*_fifo*.rd_req", "u_*_fifo*.rd_ack"]
 reason = "FIFO reset handshake levels, each held until the far side answers, into a two-stage synchronizer of the far clock"
+
+# the bench again with the receive-to-residual checker bound into the FIFO storage, which the
+# main bench may not do because it must stay at the ports
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_latency_check.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=workload +case=workload +receive_check", "+test=saturate +case=saturate +receive_check"]

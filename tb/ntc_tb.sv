@@ -65,6 +65,7 @@ module ntc_tb;
   bit limit_given = 1'b0;
   logic [63:0] rng_state = 64'h0;
   bit generated = 1'b0;
+  bit receive_check = 1'b0;
   string phase = "start";
 
   // results
@@ -100,6 +101,7 @@ module ntc_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (ntc_latency_pkg::errors > 0) count_error("receive to residual", ntc_latency_pkg::errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -631,6 +633,28 @@ module ntc_tb;
     $display("FIGURE lane_samples_per_cycle %0.3f", 4.0 / slope);
   endtask
 
+  // receive FIFO read to residual FIFO write, from the checker bound into the design
+  task automatic receive_to_residual_figure();
+    string lost;
+    if (ntc_latency_pkg::receive_fifos != 4 || ntc_latency_pkg::residual_fifos != 4) begin
+      fail("receive to residual", $sformatf("checker bound to %0d receive and %0d residual FIFOs, 4 of each expected",
+                                            ntc_latency_pkg::receive_fifos, ntc_latency_pkg::residual_fifos));
+      return;
+    end
+    if (ntc_latency_pkg::samples == 0) begin
+      fail("receive to residual", "no residual FIFO write seen");
+      return;
+    end
+    $display("receive to residual: %0d samples, at most %0d core_clk cycles, limit %0d", ntc_latency_pkg::samples,
+             ntc_latency_pkg::largest, ntc_latency_pkg::RECEIVE_TO_RESIDUAL_MAX);
+    $display("FIGURE receive_to_residual_cycles %0d", ntc_latency_pkg::largest);
+    lost = "";
+    for (int b = 0; b < 4; b++)
+      if (ntc_latency_pkg::outstanding(b) > 0)
+        lost = {lost, lost == "" ? "" : ",", $sformatf(" branch %0d %0d", b, ntc_latency_pkg::outstanding(b))};
+    if (lost != "") raise("receive to residual", {"samples read from a receive FIFO and never written to a residual FIFO:", lost});
+  endtask
+
   // receive overflow after a reset: with every branch off each accepted word comes back as it
   // went in, so a residual must equal a later offered word in all four branches
   localparam real OVERFLOW_CVT_PERIOD = 1.4;
@@ -733,6 +757,7 @@ module ntc_tb;
     if (test_name == "workload") $display("FIGURE lags %0d", LAGS);
     phase = "settling after reset";
     repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+    ntc_latency_pkg::start(core_period);
 
     phase = "driving the case";
     fork
@@ -773,6 +798,8 @@ module ntc_tb;
       saturate_figures();
       run_overflow();
     end
+    if (receive_check || ntc_latency_pkg::receive_fifos + ntc_latency_pkg::residual_fifos > 0)
+      receive_to_residual_figure();
     if (test_name == "workload") workload_figures();
   endtask
 
@@ -1492,6 +1519,7 @@ module ntc_tb;
     void'($value$plusargs("fh_ns=%f", fh_period));
     void'($value$plusargs("scan_ns=%f", scan_period));
     generated = test_name.substr(0, 5) == "reset_";
+    receive_check = $test$plusargs("receive_check");
     limit_given = $value$plusargs("limit_us=%f", limit_us);
     if (!limit_given) limit_us = 200.0;
     rng_state = mix64(64'(seed) * 64'h2545f4914f6cdd1d);
@@ -1512,6 +1540,7 @@ module ntc_tb;
       begin #(release_at[2]); fh_rst_n = 1'b1; end
     join
 
+    if (generated && receive_check) fail("receive to residual", "measured in the vector runs only, where no reset falls inside the case");
     if (generated) run_generated();
     else if (test_name inside {"workload", "saturate", "lockstep", "reference", "reload", "sets"}) run_case();
     else fail("test", $sformatf("unknown test %s", test_name));
