@@ -13,3 +13,9 @@ XCHECK_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_xcheck_tb --seed $
 # apart from the storage delay that the cell models are given.
 SCAN_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_scan_tb -nospecify \
   --threads $(SIM_THREADS) $(SCAN_CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_tb.sv
+
+# testbench with the receive-to-residual checker
+# The simulator exits 0 on a run that ends in BENCH FAIL, so the caller reads the log.
+BENCH_SOURCES = tb/ntc_bench_pkg.sv tb/ntc_latency_pkg.sv tb/ntc_latency_check.sv tb/ntc_tb.sv
+BENCH_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_tb --threads $(SIM_THREADS) \
+  $(RTL_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES)
