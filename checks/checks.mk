@@ -44,7 +44,7 @@ check_libs = $(foreach vt,LVT RVT SLVT, \
 check_spef = $(if $(filter estimate,$(CHECK_PARASITICS)),estimate,$(PARASITICS_DIR)/$(1).spef)
 ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
 
-.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan
+.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan bench
 
 checks: check-clock check-hold-buffers check-slvt check-xcheck check-scan
 
@@ -123,3 +123,14 @@ check-scan: $(SCAN_CELL_MODELS) $(SCAN_CHAIN_LIST)
 	  || { tail -5 $(CHECKS_DIR)/scan/sim.log; echo "scan_shift: FAIL the simulator stopped"; exit 1; }
 	@$(CHECK_PYTHON) checks/scan_shift.py judge --chains $(SCAN_CHAIN_LIST) \
 	  --pattern $(CHECKS_DIR)/scan/pattern.hex --trace $(CHECKS_DIR)/scan/trace.txt
+
+# one testbench run in the four-state simulator, with the receive-to-residual checker
+BENCH_ARGS ?= +test=workload +case=workload +receive_check
+
+bench:
+	@mkdir -p $(CHECKS_DIR)/bench
+	@$(BENCH_RUN) $(BENCH_ARGS) > $(CHECKS_DIR)/bench/sim.log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(ERROR|FIGURE|BENCH)' $(CHECKS_DIR)/bench/sim.log | head -30; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECKS_DIR)/bench/sim.log \
+	    || ! grep -qx 'BENCH PASS' $(CHECKS_DIR)/bench/sim.log; then \
+	    echo "bench: FAIL (exit $$status), log $(CHECKS_DIR)/bench/sim.log"; exit 1; fi
