@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Bound to the FIFOs' storage macro, whose enables are the FIFO read and write strobes, because
-// the macro and its instance name remain in a flattened design and in a netlist.
+// the macro and its instance name remain in a flattened design.
 module ntc_latency_check (
   input logic read_clock,
   input logic read_enable,
