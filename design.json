@@ -49,6 +49,7 @@
       "+test=lockstep +case=lockstep",
       "+test=reference +case=reference",
       "+test=reload +case=reload",
+      "+test=lockstep +case=reloads",
       "+test=sets +case=sets",
       "+test=reset_cvt",
       "+test=reset_fh",

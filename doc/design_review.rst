@@ -6,7 +6,7 @@ working concrete cases through it, and reviewed again later for reset,
 configuration and ordering cases. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named as in the testbench
-(``test=NAME``). All ten runs pass on the RTL but the workload run, which
+(``test=NAME``). All eleven runs pass on the RTL but the workload run, which
 fails its first-update check (L1). A row whose run does not pass yet is
 listed in signoff/pending.
 

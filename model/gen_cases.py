@@ -467,6 +467,47 @@ def check_lockstep(builder, results):
     print(f"  updates by kind {kinds}")
 
 
+def case_reloads():
+    """Spaced words on a faint reference, so that the matrices of branches 1 to 3 reach their cap.
+
+    Branches 1 and 2 share one delay and so reach it at the same update, while branch 0, which
+    starts adapting later, still makes ordinary updates. The engine then holds two reloads and an
+    update that is waiting for alpha, and must give the second reload to its own branch."""
+    coarse = 4
+    delays = ((0, 0), (2, 5), (2, 5), (9, 13))
+    words = 240
+    late = 30
+    random = np.random.default_rng(20)
+    channel = Channel(4096, channel_delays(coarse, delays), seed=20, gaps=((0, 4096),))
+    faint = np.random.default_rng(21).integers(-40, 41, size=(4096, 2))
+    builder = Builder("reloads")
+    adapt_start(builder, coarse, delays, 5, 0xE, random, extra=[packets.floor(0)])
+    for n in range(1, words + 1):
+        idle = GAP_IDLE if n == late + 1 else SPACED_IDLE
+        receive(builder, channel, idle, slot=1 if n % 64 == 0 else 0)
+
+    class Source:
+        pass
+    source = Source()
+    source.reference = lambda t: (int(faint[t][0]), int(faint[t][1]))
+    paced_reference(builder, source, 100, words + 256)
+    builder.send(packets.config([packets.enable(0xF, 0xF)]), at=gap_after(builder, builder.index(late)))
+    builder.checks.append(check_reloads)
+    return write_case(builder, expect_exact=all_words)
+
+
+def check_reloads(builder, results):
+    model = results[0]
+    shared = []
+    for k in range(builder.origin + 1, len(builder.words)):
+        kinds = {branch: kind for _, branch, kind, _ in model.update_log[k]}
+        if kinds.get(0) == "update" and [kinds.get(b) for b in (1, 2)] == ["reload", "reload"]:
+            shared.append(k)
+    print(f"  reloads of branches 1 and 2 beside an update of branch 0 in words {shared}")
+    if not shared:
+        raise RuntimeError("reloads: no word with two reloads beside an ordinary update")
+
+
 def case_sets():
     coarse = 4
     delays = ((0, 0), (2, 5), (5, 8), (9, 13))
@@ -724,6 +765,7 @@ CASE_LIST = {
     "sets": case_sets,
     "workload": case_workload,
     "reload": case_reload,
+    "reloads": case_reloads,
 }
 
 
