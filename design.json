@@ -40,7 +40,7 @@
   ],
   "bench": {
     "top": "ntc_tb",
-    "files": ["tb/ntc_bench_pkg.sv", "tb/ntc_tb.sv"],
+    "files": ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -50,6 +50,7 @@
       "+test=lockstep +case=lockstep",
       "+test=reference +case=reference",
       "+test=reload +case=reload",
+      "+test=lockstep +case=reloads",
       "+test=sets +case=sets",
       "+test=reset_cvt",
       "+test=reset_fh",

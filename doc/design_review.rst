@@ -6,8 +6,9 @@ working concrete cases through it, and reviewed again later for reset,
 configuration and ordering cases. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named as in the testbench
-(``test=NAME``); all ten runs pass on the RTL. A row whose run does
-not pass yet is listed in signoff/pending.
+(``test=NAME``). All eleven runs pass on the RTL but the workload run, which
+fails its first-update check (L1). A row whose run does not pass yet is
+listed in signoff/pending.
 
 Plan review
 -----------
@@ -174,15 +175,18 @@ Later findings
        between the flags in the workload run), above the 280-cycle
        interval limit at LAGS = 2.
      - low
-     - First snapshots are paced in the lane. At full rate, while three
-       snapshots are outstanding, a first snapshot waits for the next
-       completed update and then goes ahead of that branch's next one.
-       Every first update now completes within 240 cycles of its
-       snapshot. From the ADAPT_EN change the fourth one still takes 304
-       cycles, the engine's latency plus three intervals, which only a
-       faster engine can shorten.
-     - test=workload (rls_first_update_cycles 242), model tests
-       test_first_snapshots_paced and test_first_snapshots_at_once_when_idle
+     - Partly fixed. First snapshots are paced in the lane: at full rate,
+       while three snapshots are outstanding, a first snapshot waits for
+       the next completed update and then goes ahead of that branch's next
+       one, so every first update completes within 240 cycles of its
+       snapshot. The interval limit holds from the rise of ADAPT_EN,
+       though, and from there the fourth branch still takes about 304
+       cycles, the engine's latency plus three intervals. The workload run
+       checks every branch's first update against the limit and fails on
+       it; the miss stays listed.
+     - test=workload (first-update check, rls_first_update_cycles), model
+       tests test_first_snapshots_paced and
+       test_first_snapshots_at_once_when_idle
    * - L2
      - The first full synthesis gave 111,161 cells at LAGS = 2 against a
        planned 85,000, mainly from the RLS engine's 34 x 19 multipliers.

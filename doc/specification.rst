@@ -79,6 +79,11 @@ lag window, so that the lane itself has a fixed length.
    * - 8
      - residual written to residual FIFO b
 
+The residual of a sample is written at most 9 core cycles after its
+receive FIFO read. The lane above takes 8, and the testbench's checker
+measures 8 on every sample of the workload and saturate runs
+(receive_to_residual_cycles).
+
 Alignment buffer
 ~~~~~~~~~~~~~~~~
 

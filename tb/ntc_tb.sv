@@ -65,6 +65,7 @@ module ntc_tb;
   bit limit_given = 1'b0;
   logic [63:0] rng_state = 64'h0;
   bit generated = 1'b0;
+  bit receive_check = 1'b0;
   string phase = "start";
 
   // results
@@ -77,18 +78,30 @@ module ntc_tb;
 
   int errors_by_check [string];
 
+  function automatic void count_error(string check, int count);
+    errors += count;
+    if (!errors_by_check.exists(check)) errors_by_check[check] = 0;
+    errors_by_check[check] += count;
+  endfunction
+
   // the first ten failures of each check are printed, the rest only counted
   function automatic void fail(string check, string message);
-    errors++;
-    if (!errors_by_check.exists(check)) errors_by_check[check] = 0;
-    errors_by_check[check]++;
+    count_error(check, 1);
     if (errors_by_check[check] <= 10) $display("ERROR %s at %0.3f ns: %s", check, $realtime, message);
     if (errors >= 5000) finish_run();
+  endfunction
+
+  // A run in Verilator stops at the first $error, so a check that raises one does so after the
+  // run's figures have been printed.
+  function automatic void raise(string check, string message);
+    count_error(check, 1);
+    $error("%s: %s", check, message);
   endfunction
 
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (ntc_latency_pkg::errors > 0) count_error("receive to residual", ntc_latency_pkg::errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -536,7 +549,8 @@ module ntc_tb;
   endtask
 
   task automatic workload_figures();
-    int first, last, interval, first_update, gap;
+    int first, last, interval, first_update, gap, resolution;
+    string late;
     real slope;
     // the latency steps once when cancellation starts, so the stretch begins after the origin
     longest_burst(first, last);
@@ -554,10 +568,13 @@ module ntc_tb;
       $display("FIGURE residual_msps %0.2f", 4000.0 / slope);
     end
 
-    // the flag after an ADAPT_EN rise follows no update, so the gap to the next flag is the
-    // first update and the intervals start from there
+    // The flag after an ADAPT_EN rise marks the first sample after the write took effect and
+    // follows no update, so the gap to the next flag is the first update, held to the same
+    // limit as every interval after it.
     interval = -1;
     first_update = -1;
+    late = "";
+    resolution = int'(cvt_period / core_period) + 1;
     for (int b = 0; b < 4; b++) begin
       int previous;
       int flags;
@@ -577,11 +594,15 @@ module ntc_tb;
         if (previous < 0) continue;
         gap = int'(got_core_cycle[k] - got_core_cycle[previous]);
         if (!counting) begin
+          $display("branch %0d: first update %0d core_clk cycles, flags of words %0d and %0d", b, gap, previous, k);
           if (gap > first_update) first_update = gap;
+          if (gap > UPDATE_LIMIT + resolution)
+            late = {late, late == "" ? "" : ",", $sformatf(" branch %0d %0d cycles (flags of words %0d and %0d)", b, gap,
+                                                          previous, k)};
           counting = 1'b1;
         end else begin
           if (gap > interval) interval = gap;
-          if (gap > UPDATE_LIMIT + int'(cvt_period / core_period) + 1)
+          if (gap > UPDATE_LIMIT + resolution)
             fail("update interval", $sformatf("branch %0d: %0d core_clk cycles between the update flags of words %0d and %0d, limit %0d",
                            b, gap, previous, k, UPDATE_LIMIT));
         end
@@ -593,6 +614,9 @@ module ntc_tb;
     else $display("FIGURE rls_first_update_cycles %0d", first_update);
     if (interval < 0) fail("figure", "no update interval measured: no branch carried two flags after its first update");
     else $display("FIGURE rls_update_interval_cycles %0d", interval);
+    if (late != "")
+      raise("first update", $sformatf("above the limit of %0d core_clk cycles plus %0d of resolution:%s", UPDATE_LIMIT,
+                                      resolution, late));
   endtask
 
   task automatic saturate_figures();
@@ -607,6 +631,28 @@ module ntc_tb;
     slope = arrival_slope(first, last, 1'b1);
     $display("saturated stretch: residual words %0d to %0d, %0.4f core_clk cycles per word", first, last, slope);
     $display("FIGURE lane_samples_per_cycle %0.3f", 4.0 / slope);
+  endtask
+
+  // receive FIFO read to residual FIFO write, from the checker bound into the design
+  task automatic receive_to_residual_figure();
+    string lost;
+    if (ntc_latency_pkg::receive_fifos != 4 || ntc_latency_pkg::residual_fifos != 4) begin
+      fail("receive to residual", $sformatf("checker bound to %0d receive and %0d residual FIFOs, 4 of each expected",
+                                            ntc_latency_pkg::receive_fifos, ntc_latency_pkg::residual_fifos));
+      return;
+    end
+    if (ntc_latency_pkg::samples == 0) begin
+      fail("receive to residual", "no residual FIFO write seen");
+      return;
+    end
+    $display("receive to residual: %0d samples, at most %0d core_clk cycles, limit %0d", ntc_latency_pkg::samples,
+             ntc_latency_pkg::largest, ntc_latency_pkg::RECEIVE_TO_RESIDUAL_MAX);
+    $display("FIGURE receive_to_residual_cycles %0d", ntc_latency_pkg::largest);
+    lost = "";
+    for (int b = 0; b < 4; b++)
+      if (ntc_latency_pkg::outstanding(b) > 0)
+        lost = {lost, lost == "" ? "" : ",", $sformatf(" branch %0d %0d", b, ntc_latency_pkg::outstanding(b))};
+    if (lost != "") raise("receive to residual", {"samples read from a receive FIFO and never written to a residual FIFO:", lost});
   endtask
 
   // receive overflow after a reset: with every branch off each accepted word comes back as it
@@ -711,6 +757,7 @@ module ntc_tb;
     if (test_name == "workload") $display("FIGURE lags %0d", LAGS);
     phase = "settling after reset";
     repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+    ntc_latency_pkg::start(core_period);
 
     phase = "driving the case";
     fork
@@ -747,11 +794,13 @@ module ntc_tb;
       if (power_lines == 0) fail("case files", $sformatf("case %s has no power windows", case_name));
     end
     check_power();
-    if (test_name == "workload") workload_figures();
     if (test_name == "saturate") begin
       saturate_figures();
       run_overflow();
     end
+    if (receive_check || ntc_latency_pkg::receive_fifos + ntc_latency_pkg::residual_fifos > 0)
+      receive_to_residual_figure();
+    if (test_name == "workload") workload_figures();
   endtask
 
   // generated traffic for the reset runs
@@ -1470,6 +1519,7 @@ module ntc_tb;
     void'($value$plusargs("fh_ns=%f", fh_period));
     void'($value$plusargs("scan_ns=%f", scan_period));
     generated = test_name.substr(0, 5) == "reset_";
+    receive_check = $test$plusargs("receive_check");
     limit_given = $value$plusargs("limit_us=%f", limit_us);
     if (!limit_given) limit_us = 200.0;
     rng_state = mix64(64'(seed) * 64'h2545f4914f6cdd1d);
@@ -1490,6 +1540,7 @@ module ntc_tb;
       begin #(release_at[2]); fh_rst_n = 1'b1; end
     join
 
+    if (generated && receive_check) fail("receive to residual", "measured in the vector runs only, where no reset falls inside the case");
     if (generated) run_generated();
     else if (test_name inside {"workload", "saturate", "lockstep", "reference", "reload", "sets"}) run_case();
     else fail("test", $sformatf("unknown test %s", test_name));
