@@ -18,9 +18,10 @@ proc mux_output {port} {
     error "cts: no clock mux behind $port"
 }
 
-# Every macro clock pin gets a leaf buffer of its own beside the pin, whose
-# input is a sink of the register tree. Left on the clock net, the macros
-# would get a tree of their own that arrives far from the registers'.
+# Every macro clock pin gets a leaf cell of its own beside the pin, whose
+# input is a sink of the register tree: its clock gate where it has one,
+# else a buffer. Left on the clock net, the macros would get a tree of their
+# own that arrives far from the registers'.
 set macro_buffer $::env(CTS_MACRO_BUFFER)
 set macro_leaves {}
 foreach inst [$block getInsts] {
@@ -39,13 +40,33 @@ foreach inst [$block getInsts] {
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set box [$inst getBBox]
         set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] / double($dbu) + 1.0 : [$box xMin] / double($dbu) - 1.5}]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 2} {
+            $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            lappend macro_leaves $driver
+            continue
+        }
         set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $pin -location [list $x $y] \
             -buffer_name macro_clk_buf -net_name macro_clk]
         lappend macro_leaves $buffer
     }
 }
 set_dont_touch $macro_leaves
-puts "cts: [llength $macro_leaves] macro clock pins on leaf buffers"
+puts "cts: [llength $macro_leaves] macro clock pins on leaf cells of their own"
+
+# Registers behind a clock gate get a tree of their own below it, which the
+# builder balances against the rest.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_leaves} {
+        continue
+    }
+    set gclk [$inst findITerm GCLK]
+    if {[$gclk getNet] ne "NULL"} {
+        lappend gated_nets [[$gclk getNet] getName]
+    }
+}
+puts "cts: [llength $gated_nets] gated register groups"
 
 # Trees start behind the clock muxes. Given the ports, the builder also
 # buffers the short nets into the muxes, a level of the tree each. scan_clk
@@ -67,7 +88,7 @@ foreach port {core_clk cvt_clk fh_clk} {
 }
 detailed_placement
 clock_tree_synthesis \
-    -clk_nets $clock_nets \
+    -clk_nets [concat $clock_nets $gated_nets] \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
