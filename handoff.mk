@@ -2,31 +2,65 @@
 HANDOFF_INPUT ?= $(BUILD)/final
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_CORNERS = SS FF
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/load.tcl
+HANDOFF_THREADS ?= 4
 
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
-                $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc \
-                $(HANDOFF_DIR)/$(DESIGN).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+# run and commit of the routed block, named in the views' manifest and in
+# the documents generated from it
+LAYOUT_RUN ?= route-04
+LAYOUT_COMMIT ?= 0f51649
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
+TT_CELL_LIBS = $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
+export TT_CELL_LIBS
 
-# the final stage writes the netlist and parasitics beside its database
-$(HANDOFF_INPUT)/$(DESIGN).v $(HANDOFF_INPUT)/$(DESIGN).spef: $(HANDOFF_INPUT)/$(DESIGN).odb
+mode_sdc = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)_$(mode)))
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+                $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(DESIGN)_$(model).lib) \
+                $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv $(HANDOFF_DIR)/$(DESIGN)_scan_chains.tsv \
+                $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+
+.PHONY: handoff handoff-views handoff-block
+
+handoff: handoff-views
+
+handoff-views: $(HANDOFF_DIR)/manifest.txt
+
+# routed block
+# Where the flow has run in this build folder, the routed block is brought
+# up to date first. A block copied in without its flow, or one named by
+# HANDOFF_INPUT, is taken as it is, but only with the functional SDC that its
+# final stage recorded, so that the delivered SDC is the one it was closed
+# with.
+HANDOFF_BLOCK = $(addprefix $(HANDOFF_INPUT)/$(DESIGN).,odb v spef gds)
+HANDOFF_FROM_FLOW ?= $(if $(and $(filter $(BUILD)/final,$(HANDOFF_INPUT)),$(wildcard $(BUILD)/detailed_route/$(DESIGN).odb)),yes)
+
+ifeq ($(HANDOFF_FROM_FLOW),yes)
+handoff-block: $(BUILD)/final/$(DESIGN).gds
+else
+handoff-block:
+	@for file in $(HANDOFF_BLOCK) $(HANDOFF_INPUT)/inputs.sha; do \
+	  test -s $$file || { echo "handoff: no $$file, and no flow in $(BUILD) to make it"; exit 1; }; done
+	@grep -q "^$$(sha256sum < $(SDC_FUNC) | cut -d' ' -f1) $(notdir $(SDC_FUNC))$$" $(HANDOFF_INPUT)/inputs.sha \
+	  || { echo "handoff: $(SDC_FUNC) is not the one that $(HANDOFF_INPUT) was made with"; exit 1; }
+endif
 
 # Copies are rewritten only when their content changes, so the views made
-# from them keep their time.
+# from them keep their time. The kit has one RC set, so the SPEF of every
+# corner is the same extraction.
 define handoff_copy
-$(HANDOFF_DIR)/$(2): $(1) FORCE
+$(HANDOFF_DIR)/$(2): FORCE | handoff-block
 	@mkdir -p $$(@D)
-	@cmp -s $$< $$@ || cp $$< $$@
+	@cmp -s $(1) $$@ || cp $(1) $$@
 endef
 $(eval $(call handoff_copy,$(HANDOFF_INPUT)/$(DESIGN).gds,$(DESIGN).gds))
 $(eval $(call handoff_copy,$(HANDOFF_INPUT)/$(DESIGN).v,$(DESIGN).v))
-$(eval $(call handoff_copy,$(HANDOFF_INPUT)/$(DESIGN).spef,$(DESIGN).spef))
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_copy,$(HANDOFF_INPUT)/$(DESIGN).spef,$(DESIGN)_$(corner).spef)))
 $(eval $(call handoff_copy,$(SDC_FUNC),func.sdc))
 $(eval $(call handoff_copy,$(SDC_SHIFT),shift.sdc))
 
@@ -37,18 +71,40 @@ LEF_CHECK = grep -q '^MACRO $(DESIGN)$$$$' $$@ && grep -q 'PIN VDD$$$$' $$@ && g
 LIB_CHECK = grep -Eq '^ *cell *\( *"?$(DESIGN)"? *\)' $$@ \
   || { echo "$$@: no cell $(DESIGN)"; exit 1; }
 
+# view NAME, FILE, INPUTS, ENVIRONMENT, CHECK: one session of the router's
+# timer on the routed database
 define handoff_view
-$(HANDOFF_WORK)/$(1)/inputs.sha: $(HANDOFF_INPUT)/$(DESIGN).odb $(3) $(HANDOFF_SCRIPTS) $(FLOW_SETTINGS) FORCE
-	$$(call stamp,$$(HANDOFF_INPUT)/$(DESIGN).odb $(3) $(HANDOFF_SCRIPTS) $(FLOW_SETTINGS),$(1))
+$(HANDOFF_WORK)/$(1)/inputs.sha: FORCE | handoff-block
+	$$(call stamp,$(HANDOFF_INPUT)/$(DESIGN).odb $(3) $(HANDOFF_SCRIPTS) $(FLOW_SETTINGS),$(1) $(4))
 
+$(HANDOFF_DIR)/$(2): private PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_DIR)/$(2): $(HANDOFF_WORK)/$(1)/inputs.sha
-	@mkdir -p $$(@D)
-	rm -f $$@
-	HANDOFF_VIEW=$(1) HANDOFF_SPEF=$(HANDOFF_INPUT)/$(DESIGN).spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	  STAGE_INPUT=$(HANDOFF_INPUT)/$(DESIGN).odb STAGE_DIR=$(HANDOFF_WORK)/$(1) \
-	  $(PNR_RUN) -log $(HANDOFF_WORK)/$(1)/handoff.log flow/handoff.tcl
-	$(4)
+	@rm -f $$@
+	$(4) HANDOFF_OUT=$$@ STAGE_INPUT=$(HANDOFF_INPUT)/$(DESIGN).odb STAGE_DIR=$(HANDOFF_WORK)/$(1) \
+	  $$(PNR_RUN) -log $(HANDOFF_WORK)/$(1)/handoff.log flow/handoff.tcl > /dev/null \
+	  || { tail -3 $(HANDOFF_WORK)/$(1)/handoff.log; exit 1; }
+	$(5)
 endef
-$(eval $(call handoff_view,lef,$(DESIGN).lef,,$(LEF_CHECK)))
-$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_view,$(corner),$(DESIGN)_$(corner).lib,$(HANDOFF_INPUT)/$(DESIGN).spef $(SDC_FUNC),$(LIB_CHECK))))
+$(eval $(call handoff_view,lef,$(DESIGN).lef,,HANDOFF_VIEW=lef,$(LEF_CHECK)))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_view,$(corner)_$(mode),$(DESIGN)_$(corner)_$(mode).lib, \
+    $(HANDOFF_INPUT)/$(DESIGN).spef $(call mode_sdc,$(mode)), \
+    HANDOFF_VIEW=model HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_SDC=$(call mode_sdc,$(mode)) \
+    HANDOFF_SPEF=$(HANDOFF_INPUT)/$(DESIGN).spef,$(LIB_CHECK)))))
+
+# each model session also lists the mean clock arrivals it was written with
+$(HANDOFF_DIR)/$(DESIGN)_insertion.tsv: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(DESIGN)_$(model).lib)
+	@head -1 $(HANDOFF_WORK)/$(firstword $(HANDOFF_MODELS))/insertion.tsv > $@.new
+	@for model in $(HANDOFF_MODELS); do tail -n +2 $(HANDOFF_WORK)/$$model/insertion.tsv >> $@.new; done
+	@mv $@.new $@
+
+# scan chains as the routed netlist stitches them, for the tester
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.tsv: $(HANDOFF_DIR)/$(DESIGN).v checks/scan_chains.py
+	@$(CHECK_PYTHON) checks/scan_chains.py --netlist $< --top $(DESIGN) --out $@
+
+# what was delivered, from which run
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
+	@{ echo "run $(LAYOUT_RUN), layout commit $(LAYOUT_COMMIT), views of checkout $$(git describe --always --dirty)"; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
+	@mv $@.new $@
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
