@@ -6,6 +6,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/load.tcl
 HANDOFF_THREADS ?= 4
+HANDOFF_JOBS ?= 4
 
 # run and commit of the routed block, named in the views' manifest and in
 # the documents generated from it
@@ -24,9 +25,10 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAND
                 $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv $(HANDOFF_DIR)/$(DESIGN)_scan_chains.tsv \
                 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
-.PHONY: handoff handoff-views handoff-block
+.PHONY: handoff handoff-views handoff-block handoff-check handoff-check-layout
 
 handoff: handoff-views
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-check
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 
@@ -108,3 +110,64 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
 	@mv $@.new $@
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
+
+# read-backs
+# The abstract and the layout, by KLayout: outline, pins and their layers,
+# obstructions and the keep-out. The netlist's ports must be the pins.
+handoff-check: handoff-check-layout $(foreach model,$(HANDOFF_MODELS),handoff-check-$(model))
+
+handoff-check-layout: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v
+	@$(CHECK_PYTHON_KLAYOUT) checks/handoff_layout.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --keepout-um $(KEEPOUT_SIZE) --margin-um $(CORE_MARGIN) \
+	  --supplies VDD VSS --supply-layer $(TOP_LAYER) --markers $(HANDOFF_MARKERS)
+
+# The layout keeps the keep-out's placement blockage as a marker shape.
+HANDOFF_MARKERS = 31/0
+
+CHECK_PYTHON_KLAYOUT = PYTHONDONTWRITEBYTECODE=1 $(PYTHON_EXE)
+
+# Port timing through each model against the flat timing of the netlist and
+# SPEF, in OpenSTA. The tolerance is derived in the integration notes.
+HANDOFF_TOLERANCE_PS = 2
+HANDOFF_DRIVEN_TOLERANCE_PS = 5
+HANDOFF_CAP_TOLERANCE_FF = 0.05
+HANDOFF_TIMER = sta -no_init -no_splash -exit -threads 1
+HANDOFF_DRIVER = BUFx2_ASAP7_75t_R
+HANDOFF_PHYSICAL = ^(FILLER|TAPCELL|DECAP)
+handoff_libs = $(if $(filter SS,$(1)),$(SS_CELL_LIBS),$(if $(filter FF,$(1)),$(FF_CELL_LIBS),$(TT_CELL_LIBS)))
+handoff_driver_lib = $(filter %/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz,$(call handoff_libs,$(1)))
+
+define handoff_readback
+handoff-check-$(1)_$(2): $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN).v \
+    $(HANDOFF_DIR)/$(DESIGN)_$(1).spef $(HANDOFF_DIR)/$(2).sdc $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv
+	@mkdir -p $(HANDOFF_WORK)/check
+	@rm -f $(HANDOFF_WORK)/check/$(1)_$(2).*.tsv
+	@$(CHECK_PYTHON) checks/handoff_timing.py sdc --sdc $(HANDOFF_DIR)/$(2).sdc \
+	  --flat $(HANDOFF_WORK)/check/$(1)_$(2).flat.sdc --model $(HANDOFF_WORK)/check/$(1)_$(2).model.sdc
+	@$(CHECK_PYTHON) checks/handoff_timing.py wrapper --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) \
+	  --wrapper-top $(DESIGN)_model_top --out $(HANDOFF_WORK)/check/$(1)_$(2).wrapper.v
+	@READBACK_LIBS="$(call handoff_libs,$(1)) $(MACRO_LIBS)" READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  READBACK_TOP=$(DESIGN) READBACK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(1).spef \
+	  READBACK_SDC=$(HANDOFF_WORK)/check/$(1)_$(2).flat.sdc READBACK_DRIVER=$(HANDOFF_DRIVER) \
+	  READBACK_PHYSICAL='$(HANDOFF_PHYSICAL)' READBACK_OUT=$(HANDOFF_WORK)/check/$(1)_$(2).flat.tsv \
+	  timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_WORK)/check/$(1)_$(2).flat.log 2>&1 \
+	  || { grep -E '^Error|^readback' $(HANDOFF_WORK)/check/$(1)_$(2).flat.log | tail -3; \
+	       echo "handoff_timing: FAIL $(1) $(2), the flat timing stopped"; exit 1; }
+	@READBACK_LIBS="$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib $(call handoff_driver_lib,$(1))" \
+	  READBACK_NETLIST=$(HANDOFF_WORK)/check/$(1)_$(2).wrapper.v READBACK_TOP=$(DESIGN)_model_top READBACK_SPEF= \
+	  READBACK_SDC=$(HANDOFF_WORK)/check/$(1)_$(2).model.sdc READBACK_DRIVER=$(HANDOFF_DRIVER) \
+	  READBACK_PHYSICAL='$(HANDOFF_PHYSICAL)' READBACK_OUT=$(HANDOFF_WORK)/check/$(1)_$(2).model.tsv \
+	  timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_WORK)/check/$(1)_$(2).model.log 2>&1 \
+	  || { grep -E '^Error|^readback' $(HANDOFF_WORK)/check/$(1)_$(2).model.log | tail -3; \
+	       echo "handoff_timing: FAIL $(1) $(2), the model timing stopped"; exit 1; }
+	@$(CHECK_PYTHON) checks/handoff_timing.py compare --corner $(1) --mode $(2) \
+	  --flat $(HANDOFF_WORK)/check/$(1)_$(2).flat.tsv --model $(HANDOFF_WORK)/check/$(1)_$(2).model.tsv \
+	  --flat-clocks $(HANDOFF_WORK)/check/$(1)_$(2).flat.tsv.clocks --liberty $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib \
+	  --insertion $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --driven-tolerance-ps $(HANDOFF_DRIVEN_TOLERANCE_PS) \
+	  --cap-tolerance-ff $(HANDOFF_CAP_TOLERANCE_FF)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_readback,$(corner),$(mode)))))
+.PHONY: $(foreach model,$(HANDOFF_MODELS),handoff-check-$(model))
