@@ -25,7 +25,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAND
                 $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv $(HANDOFF_DIR)/$(DESIGN)_scan_chains.tsv \
                 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
-.PHONY: handoff handoff-views handoff-block handoff-check handoff-check-layout
+.PHONY: handoff handoff-views handoff-block handoff-check handoff-check-layout doc-offsets
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-check
@@ -171,3 +171,18 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_readback,$(corner),$(mode)))))
 .PHONY: $(foreach model,$(HANDOFF_MODELS),handoff-check-$(model))
+
+# offset table of the documents
+# The clock check writes the table from the routed and extracted layout. It
+# is copied into the documents only when the check passes, without its own
+# title, with a line that names its generator and the run.
+OFFSET_DOC = doc/offsets.rst
+
+doc-offsets: check-clock
+	@head -1 $(OFFSET_TABLE) | grep -qx 'Scheduled clock offsets' \
+	  || { echo "doc-offsets: $(OFFSET_TABLE) is not the offset table"; exit 1; }
+	@{ echo "This part is written by \`\`checks/offset_table.py\`\` through \`\`make doc-offsets\`\` from the routed"; \
+	  echo "and extracted layout of run $(LAYOUT_RUN), commit $(LAYOUT_COMMIT)."; echo; \
+	  tail -n +4 $(OFFSET_TABLE); } > $(OFFSET_DOC).new
+	@mv $(OFFSET_DOC).new $(OFFSET_DOC)
+	@echo "doc-offsets: $(OFFSET_DOC) written from $(OFFSET_TABLE)"

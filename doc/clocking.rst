@@ -167,6 +167,11 @@ the matrix banks met setup by 46 ps or more and hold by 20 ps or more, so no
 offset is scheduled. The table ``build/ntc/cts/offsets.tsv`` then holds only
 its header.
 
+The hand-off table below compares every scheduled offset with its extracted
+arrival at SS and FF.
+
+.. include:: offsets.rst
+
 Repair after the tree
 ---------------------
 
