@@ -2,257 +2,210 @@ Lijiang-NTC integration
 =======================
 
 Lijiang-NTC is delivered to chip integration as one flat hard block,
-``ntc``, in ASAP7. The chip carries two copies of it. Each copy has its own
-clocks, resets, scan chains and supply connection, and both are built from
-the same views. Positions and counts below are read from the routed layout.
-Where a rebuild moves a pin, the LEF abstract is the reference.
+``ntc``, in ASAP7. The die carries two copies of it, one for each co-sited
+operator. Both are made from the same views, and each has its own clocks,
+resets, scan chains and supply connection. No view depends on where a copy
+sits or which operator it serves.
 
-Delivered views
----------------
+Every number that a layout run produces is kept in the table of section
+Figures, which names the run. The other sections give the rules and refer
+to it.
 
-``make handoff`` builds the views from the routed block in
-``build/ntc/final/`` and writes them to ``build/ntc/handoff/``. A view is
-written again only when its inputs change. ``HANDOFF_INPUT`` and
-``HANDOFF_DIR`` on the make command line take another copy of the routed
-block and write the views elsewhere.
+Placement
+---------
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - made from
-   * - layout
-     - ``ntc.gds``
-     - copy of the routed GDS
-   * - abstract
-     - ``ntc.lef``
-     - routed database, by ``write_abstract_lef``
-   * - timing model, SS corner
-     - ``ntc_SS.lib``
-     - routed database and SPEF, SS libraries only, functional SDC
-   * - timing model, FF corner
-     - ``ntc_FF.lib``
-     - routed database and SPEF, FF libraries only, functional SDC
-   * - netlist
-     - ``ntc.v``
-     - routed Verilog
-   * - parasitics
-     - ``ntc.spef``
-     - copy of the routed SPEF
-   * - constraints, functional mode
-     - ``func.sdc``
-     - copy of ``constraints/func.sdc``
-   * - constraints, scan shift
-     - ``shift.sdc``
-     - copy of ``constraints/shift.sdc``
-
-The flow extracts one SPEF, with the kit's extraction rules at their single
-process corner. It serves both timing corners, and no SPEF per corner is
-delivered.
-
-Each timing model is written in a session that loads only its own corner,
-because with two corners loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the chip. The models are written
-from a copy of the functional SDC without its ``set_driving_cell`` line,
-because the driver of a clock port would otherwise be counted into every
-arc. The chip applies its own drivers. The models
-hold the functional mode only. ``scan_clk``, ``scan_mode`` and ``scan_en``
-are pins without arcs, and shift timing at the chip needs the netlist, the
-SPEF and ``shift.sdc``.
+Each copy is placed in orientation R0 (N) only. Its converter-link ports
+(``rx_*``, ``res_*``, ``cvt_clk``, ``cvt_rst_n``) lie on the west edge and
+must face the converter link layer on the west of the die, and its
+fronthaul ports (``fh_*``, ``fh_clk``, ``fh_rst_n``) lie on the south edge
+and must face the fronthaul on the south. MY would turn the converter-link
+pins east, MX the fronthaul pins north and R180 both, so none of them is
+allowed. The core clock, the core reset and the scan ports lie on the north
+edge. The east edge has no pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - model
-     - library
-     - voltage
-     - temperature
-   * - ``ntc_SS.lib``
-     - ``ntc_SS``
-     - 0.63 V
-     - 100 C
-   * - ``ntc_FF.lib``
-     - ``ntc_FF``
-     - 0.77 V
-     - 0 C
-
-Outline and pins
-----------------
-
-The die of the block is 242.892 x 164.160 um, with the core 2.16 um inside
-it on every side. The derivation of the outline is given in Floorplan,
-section Outline.
-
-The north-east corner of the block, from (200.732, 122.000) to the die
-corner at (242.892, 164.160), is kept free for the die's process and
-thermal monitor. Inside the block it is a placement blockage over the 40 x
-40 um of core, and a routing obstruction on M1 to M9 and Pad out to the die
-corner. The LEF abstract closes every layer that the block uses over the
-whole die except this corner, which is left open on every layer, so that
-the monitor can be placed and wired there. The chip's placement check will
-see the monitor inside the block's outline, and that overlap must be
-allowed. Every copy reserves the corner.
-
-All 371 signal pins lie on three edges. None is placed above the keep-out.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - layer
-     - position along the edge (um)
-   * - ``rx_data``, ``rx_valid``, ``rx_slot``, ``res_data``, ``res_valid``,
-       ``res_slot``, ``res_update``
-     - west
+   * - edge
+     - ports
+     - signals
+     - layers
+   * - west
+     - ``rx_data``, ``rx_valid``, ``rx_slot``, ``res_data``, ``res_valid``,
+       ``res_slot``, ``res_update``, ``cvt_clk``, ``cvt_rst_n``
+     - 266
      - M4, M6
-     - y 23.8 to 123.6
-   * - ``cvt_rst_n``
-     - west
-     - M6
-     - y 44.9
-   * - ``cvt_clk``
-     - west
-     - M6
-     - y 142.5
-   * - ``fh_clk``
-     - south
+   * - south
+     - ``fh_data``, ``fh_valid``, ``fh_ready``, ``fh_clk``, ``fh_rst_n``
+     - 68
      - M5
-     - x 27.0
-   * - ``fh_data``
-     - south
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``,
+       ``scan_mode``, ``scan_clk``
+     - 37
      - M5
-     - x 131.8 to 137.9
-   * - ``fh_rst_n``, ``fh_valid``, ``fh_ready``
-     - south
-     - M5
-     - x 159.5 to 160.4
-   * - ``scan_mode``, ``scan_clk``
-     - north
-     - M5
-     - x 26.4 to 26.5
-   * - ``core_clk``, ``core_rst_n``
-     - north
-     - M5
-     - x 121.5 and 127.9
-   * - ``scan_out``
-     - north
-     - M5
-     - x 121.8 to 126.1
-   * - ``scan_in``, ``scan_en``
-     - north
-     - M5
-     - x 2.0 to 199.7
 
-The block routes its signals on M2 to M7 and its supply mesh on M8 and M9,
-so no chip wire can cross it below the Pad layer.
+The abstract closes M1 to M9 over the whole block but the keep-out, so a
+chip wire passes a copy only around it or on the Pad layer. Neither copy
+should therefore stand in front of the other's west or south edge. Where
+one must, the channel between them carries the other copy's signals of that
+edge, which is 266 wires for the west edge and 68 for the south edge, so a
+column of two copies along the west side of the die costs less channel than
+a row along the south side.
+
+Keep-out
+--------
+
+The north-east corner of each copy is kept free for the chip's process and
+thermal monitor. The chip owns this corner and what is placed in it. The
+block has no cell, wire or pin there on any layer, and the abstract leaves
+the corner open on every layer, so the chip's placement and routing can
+use it. The block's own placement blockage over the 40 x 40 um of core
+corner stays in the layout as a marker shape on GDS layer 31/0, which is no
+mask layer of the kit. The corner reaches the die edge on its north and
+east sides, and the monitor's wires must leave it there or on Pad, since the
+block is closed on its west and south sides. The chip's placement check will
+find the monitor inside the block's outline, and that overlap must be
+allowed for both copies. The corner's coordinates are in section Figures.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Both are block
+pins on M9 only, eleven straps each, 1.6 um wide, running north to south at
+a pitch of 21.6 um. The M9 straps sit on an east-west M8 mesh, which feeds
+the grid below (Floorplan, section Power grid). The block's drop analysis
+feeds each net at every one of its straps, so the chip must connect every
+strap of both nets, from the Pad layer above, along as much of its length
+as its grid allows. An east-west Pad grid crosses every strap wherever the
+copy is placed.
+
+The specification's limit of 3% static drop applies to the block alone,
+from its M9 pins to its cells. The drop of the chip's grid, from the bumps
+to those pins, adds to it, so at each copy the chip's grid may use its own
+total budget less the block's share. At run route-04 the block does not
+keep to its share. It drops 7.8% on ``VDD`` and 7.5% on ``VSS`` (section
+Figures), an open item of sign-off, and until a new run meets 3% the chip
+must budget for the measured figure.
 
 Clocks
 ------
 
-Every clock comes from the chip to a port of its own. Each functional
-clock passes a clock mux (``ntc_clock_mux``) that selects ``scan_clk``
-while ``scan_mode`` is 1, and then one buffer tree inside the block. The
-three functional clocks are asynchronous to each other, and the block
-needs no phase relation between them.
+Every clock comes from the chip to a port of its own. Each functional clock
+passes a clock mux (``ntc_clock_mux``) that selects ``scan_clk`` while
+``scan_mode`` is 1, and then one buffer tree inside the block (Clocking,
+section Tree structure). The three functional clocks are asynchronous to
+each other, and the block needs no phase relation between them.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - source
-     - frequency
      - period
-     - insertion, SS (ps)
-     - insertion, FF (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
    * - ``core_clk``
-     - core clock of the chip
-     - 1.35 GHz
+     - core clock of the chip, 1.35 GHz
      - 740.7 ps
-     - 233 to 271
-     - 140 to 164
+     - 22.3
+     - 8
    * - ``cvt_clk``
-     - converter link
-     - 245.76 MHz
+     - converter link, 245.76 MHz
      - 4.069 ns
-     - 259 to 280
-     - 155 to 166
+     - 122.1
+     - 8
    * - ``fh_clk``
-     - fronthaul stream
-     - 390.625 MHz
+     - fronthaul stream, 390.625 MHz
      - 2.56 ns
-     - 253 to 265
-     - 153 to 160
+     - 76.8
+     - 8
    * - ``scan_clk``
-     - tester
-     - 100 MHz
+     - tester, 100 MHz
      - 10 ns
-     - through the three trees above
-     -
+     - 300
+     - 8
 
-Insertion is the earliest and latest arrival at the block's registers, as
-the timing models give it for a 20 ps transition at the clock port. The
-``cvt_clk`` and ``fh_clk`` trees are delayed at their roots so that they
-meet ``core_clk`` in shift mode (Clocking, section Tree structure).
+Each outside delay of the port budgets counts from the mean arrival of the
+port's clock at the block's registers (Lijiang-NTC timing constraints,
+section Port budgets). The chip must therefore launch into and capture from
+each interface as if its own registers were clocked at that mean insertion
+after the edge at the block's clock pin. The mean insertions at each corner
+are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
+from an undriven clock pin, as the timing models are written. Sign-off
+times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
+which makes each about 12 ps later at SS.
 
-Constraints and port budgets
-----------------------------
+Port budgets
+------------
 
-The SDCs are in ps and fF. Each outside delay counts from the mean arrival
-of the port's clock at the block's registers (``at_mean_arrival`` from the
-sign-off helper, which the SDCs source from ``/opt/signoff/sdc.tcl``). The
-chip must therefore launch into and capture from the block as if its own
-registers were clocked at that mean arrival. The SDCs are read with
-``::clock_tree_built`` set to 1 and with propagated clocks, as at the block.
+The budgets of each interface are derived in Lijiang-NTC timing
+constraints, sections Port budgets and Resets. Every minimum outside delay
+is 0. The inside budget is what the block uses, and the outside delay is
+what the chip may use, counted from the mean insertion.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - interface
+     - ports
      - mode
      - clock
-     - outside delay, max (ps)
-   * - ``rx_*`` (in), ``res_*`` (out)
+     - outside, max (ps)
+     - inside (ps)
+   * - converter link
+     - ``rx_*`` (in), ``res_*`` (out)
      - func
      - ``cvt_clk``
      - 1800
-   * - ``fh_data``, ``fh_valid`` (in), ``fh_ready`` (out)
+     - 2146.9
+   * - fronthaul
+     - ``fh_data``, ``fh_valid`` (in), ``fh_ready`` (out)
      - func
      - ``fh_clk``
      - 1000
-   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - 1483.2
+   * - scan, chains 0 to 13
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
      - func
      - ``core_clk``
      - 296.3
-   * - ``scan_in[14]``, ``scan_out[14]``
+     - 422.1
+   * - scan, chain 14
+     - ``scan_in[14]``, ``scan_out[14]``
      - func
      - ``cvt_clk``
      - 1627.6
-   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2319.3
+   * - scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
      - func
      - ``fh_clk``
      - 1024
-   * - every input and output but the clocks, ``scan_mode`` and ``scan_en``
+     - 1459.2
+   * - tester
+     - every input and output but the clocks, ``scan_mode`` and
+       ``scan_en``
      - shift
      - ``scan_clk``
      - 4000
+     - 5700
 
-Every minimum outside delay is 0. Every input is assumed to be driven by
-``BUFx2_ASAP7_75t_R`` and every output to drive 10 fF. The reset ports are
-bounded by one period of their clock, with the hold check cut. The inside
-budgets and the crossings are derived in Lijiang-NTC timing constraints,
-sections Port budgets and Crossings.
+Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every
+output to drive 10 fF. The reset ports are asynchronous. Each reaches only
+the first stage of its reset synchronizer, within one period of its clock
+(740.7, 4069 and 2560 ps), which sign-off checks inside the block, so the
+chip times no path into a reset port against the block's clocks.
 
 Resets
 ------
 
-``core_rst_n``, ``cvt_rst_n`` and ``fh_rst_n`` are low active and can be
-asserted and released at any time, in any order, and overlapping. Each is
-taken in by a two-stage synchronizer, so its clock must run while it is
-low. A domain is in reset from the third rising edge of its clock after
-the reset falls, and leaves it at the third rising edge after the reset
-rises.
+``core_rst_n``, ``cvt_rst_n`` and ``fh_rst_n`` are low active and may be
+asserted and released in any order, together or overlapping. The result is
+that of each of them. Each is taken in by a two-stage synchronizer, so its
+clock must run while it is low. A domain is in reset from the third rising
+edge of its clock after its reset falls, and leaves reset at the third
+rising edge after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -269,82 +222,20 @@ rises.
 After ``core_rst_n`` is released the core initializes its memories for
 about 300 ``core_clk`` cycles. Until that and every FIFO handshake have
 finished, ``fh_ready`` and ``res_valid`` stay 0 and receive words are not
-accepted. What each reset clears is given in Lijiang-NTC interface,
-section Resets.
-
-Power
------
-
-The block has one supply, ``VDD``, and its ground, ``VSS``. Both are
-block pins on M9 only: eleven straps each, 1.6 um wide, running
-north-south at a pitch of 21.6 um, with the ``VDD`` strap 3.2 um east of
-its ``VSS`` strap.
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - strap centres, x (um)
-     - extent, y (um)
-   * - ``VDD``
-     - 7.36 to 223.36 in steps of 21.6
-     - 2.151 to 162.009, and to 121.000 for the straps at 201.76 and
-       223.36
-   * - ``VSS``
-     - 4.16 to 220.16 in steps of 21.6
-     - 2.151 to 162.009, and to 121.000 for the strap at 220.16
-
-The M9 straps sit on an east-west M8 mesh of the same width and pitch,
-which feeds the M5 and M6 straps and the M1 and M2 rails below (Floorplan,
-section Power grid). The block's drop analysis feeds each net at every one
-of its M9 straps, so the chip must connect every strap of both nets. The
-static drop limit is 3% of the supply. Macro power in that analysis is
-taken as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro
-     - kind
-     - count
-     - power each
-   * - ``fakeram7_256x32``
-     - single port
-     - 8
-     - 1.5 mW
-   * - ``fakeram7_256x34``
-     - single port
-     - 4
-     - 1.5 mW
-   * - ``fakeram_32x46``
-     - single port
-     - 5
-     - 1.5 mW
-   * - ``fakeregfile_64x64``
-     - two clocks
-     - 9
-     - 2.5 mW
-
-That is 48 mW of macro power in each copy.
-
-Two copies
-----------
-
-No view assumes a position on the die. The LEF, the timing models, the
-netlist and the SPEF are read once for each copy (the SPEF with
-``read_spef -path`` on the copy's instance), and each copy's ports are
-constrained on their own. The supply straps lie on a 21.6 um pitch from
-the block's origin, so the chip grid must land on them at each copy's
-position and orientation.
+accepted. What each reset clears is given in Lijiang-NTC interface, section
+Resets.
 
 Scan
 ----
 
-``scan_mode`` is static. At 1 it clocks every register from ``scan_clk``,
-and ``scan_en`` at 1 then shifts the chains. Both are 0 in functional use.
 Every flip-flop is a scan flop on one of 16 chains, and each chain keeps to
-one functional clock. Every scan flop drives the chain from its inverted
-output, so a bit leaves a chain of odd length inverted.
+one functional clock. The chain list below is read from the routed netlist
+by ``checks/scan_chains.py``, which follows each ``scan_in`` through the
+scan inputs and inverted outputs of the flops to its ``scan_out``. The same
+list, with the first and last flop of each chain, is the view
+``ntc_scan_chains.tsv``. The scan shift check (Lijiang-NTC own checks,
+section Scan shift) shifted a random pattern through the routed netlist
+with this list and got every chain back after its listed length.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +244,11 @@ output, so a bit leaves a chain of odd length inverted.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 1, 3, 5, 7, 8, 10, 12
      - ``core_clk``
      - 1288
      - same
-   * - 1, 3, 5, 7, 9, 11, 13
+   * - 2, 4, 6, 9, 11, 13
      - ``core_clk``
      - 1289
      - inverted
@@ -370,13 +261,251 @@ output, so a bit leaves a chain of odd length inverted.
      - 116
      - same
 
-Estimates
----------
+The scan flops have only an inverting output, so the chains of odd length
+return their bits inverted.
 
-The four macro types have only a typical timing view, which both corners
-use. Their delays are derated by 10% early and late in the SDCs, and every
-timing figure that includes a macro, in the block or in either model, is
-an estimate. The macro power above is an assumed figure, not a
-characterized one. The macros have no layout, so ``ntc.gds`` refers to
-them by name without drawing them. The single SPEF is used at the SS and
-the FF corner alike.
+Shift runs as follows:
+
+#. ``scan_mode`` is set to 1 and held there for the whole test. It selects
+   ``scan_clk`` at all three clock muxes, so the functional clocks are not
+   used and can be held low.
+#. ``scan_en`` is set to 1 before the first shift edge.
+#. ``scan_clk`` runs at 100 MHz or slower. All 16 chains shift together on
+   its rising edge, so a full load takes 1289 cycles, 12.89 us.
+#. The tester drives every ``scan_in`` and strobes every ``scan_out``
+   against the rising edge of ``scan_clk`` with 4 ns outside each way, as
+   in section Port budgets.
+
+Only shift is constrained. Capture with ``scan_en`` at 0 under
+``scan_clk`` has no timing mode of its own, and no test patterns are
+delivered.
+
+Macro models
+------------
+
+The block holds 26 macros of four types: 8 ``fakeram7_256x32``, 4
+``fakeram7_256x34``, 5 ``fakeram_32x46`` and 9 ``fakeregfile_64x64``. Each
+type has only a typical Liberty view, which every corner uses, with its
+delays derated by 10% early and late. Every timing figure that includes a
+macro, in the block, in the timing models or at the chip, is therefore an
+estimate. The macros have no layout, so ``ntc.gds`` refers to them by name
+without drawing them, and the chip's GDS merge must add their layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed block into
+``build/ntc/handoff/`` and then reads each of them back. ``make
+handoff-views`` only writes them and ``make handoff-check`` only reads them
+back. The routed block is ``build/ntc/final/`` (database, netlist, SPEF and
+GDS). Where the flow has run in the same build folder, it is brought up to
+date first. A routed block copied in without its flow, or one named by
+``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
+is the one its final stage recorded. A view is written again only when its
+inputs change. ``manifest.txt`` lists the run, the commit and the checksum
+of every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``ntc.gds``
+     - copy of the routed GDS
+   * - abstract
+     - ``ntc.lef``
+     - routed database, with every used layer closed but the keep-out
+   * - timing models
+     - ``ntc_SS_func.lib``, ``ntc_SS_shift.lib``, ``ntc_TT_func.lib``,
+       ``ntc_TT_shift.lib``, ``ntc_FF_func.lib``, ``ntc_FF_shift.lib``
+     - routed database, SPEF and the mode's SDC without
+       ``set_driving_cell``, one corner and mode a session
+   * - mean insertions
+     - ``ntc_insertion.tsv``
+     - the model sessions
+   * - netlist
+     - ``ntc.v``
+     - routed netlist with scan
+   * - scan chains
+     - ``ntc_scan_chains.tsv``
+     - routed netlist
+   * - parasitics
+     - ``ntc_SS.spef``, ``ntc_TT.spef``, ``ntc_FF.spef``
+     - the routed layout's extraction
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of ``constraints/``
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction and differ only in name. The SDC copies source the sign-off
+helper ``/opt/signoff/sdc.tcl`` for their port budgets, which a chip session
+must find at that path.
+
+Each timing model is written in a session that loads only its own corner,
+because with two corners loaded the fast model takes the slow corner's
+clock-to-output and hides hold misses at the chip. The models are written
+from an SDC without ``set_driving_cell``, because the driver of a clock
+port would otherwise be counted into every arc. The chip applies its own
+drivers and loads. Each model holds setup and hold of every input against
+its clock, clock to output, the capacitance of every pin, and the earliest
+and latest clock tree delay of each clock as nominal figures. ``scan_mode``
+and ``scan_en`` are pins without arcs, held by case analysis. The reset
+ports carry setup arcs against their clock that include the clock tree,
+which the chip does not time (section Port budgets).
+
+The models already hold the block's derates, 5% on cells and wires and 10%
+on macros. The chip must not derate the arcs of the ``ntc`` cell again,
+for example with ``set_timing_derate -early 1 -late 1 -cell_delay`` on
+``[get_lib_cells ntc_*/ntc]`` after its global derates. The model writer
+keeps the derates in the input checks but leaves them out of the
+clock-to-output arcs, which then came out 20 to 25 ps fast late and 18 to
+23 ps slow early at SS. ``flow/handoff.tcl`` scales those arcs by the SDC's
+derates after writing, 1.05 for the late arcs and 0.95 for the early ones,
+and the read-back below confirms the result.
+
+For flat timing at the chip, the netlist, the SPEF of the corner (read with
+``read_spef -path`` on each copy's instance) and the mode's SDC serve
+instead of the models.
+
+Read-backs
+----------
+
+Each view is read back by the tool that the chip would use, and each
+read-back is a make target that exits with 1 on a mismatch, a missing
+file or a tool that stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - tool
+     - views
+     - passes when
+   * - ``handoff-check-layout``
+     - KLayout
+     - ``ntc.lef``, ``ntc.gds``, ``ntc.v``
+     - The outlines are equal, and every pin has the same shapes on the
+       same layers in both. The netlist's ports are the signal pins, and
+       both supplies are on M9 only. Every metal layer that the GDS uses is
+       obstructed over the die but the keep-out, and nothing of either lies
+       in the keep-out.
+   * - ``handoff-check-CORNER_MODE``
+     - OpenSTA
+     - ``ntc.v``, ``ntc_CORNER.spef``, ``ntc_CORNER_MODE.lib``, the SDC
+     - Every instance but fill and taps has a Liberty cell, and every
+       loaded net has parasitics. Every data port's worst setup and hold
+       slack through the model equals the flat timing's within the
+       tolerance. The clock pin capacitances agree within 0.05 fF, the mean
+       insertions of the views within 2 ps, and the model's clock tree
+       delays lie within the span of the flat register arrivals.
+
+The flat timing reads the netlist, the SPEF and the corner's cell and macro
+Liberty. The model is timed in a wrapper of the same ports. Both read the
+mode's SDC with port delays counted from the clock at the port, since the
+model has no register to refer to, without the reset ports' bounds, which
+the model turns into plain setup arcs, and, on the model's side, without
+the derates that its arcs hold. Each port is timed twice, first undriven,
+as the model was written, and then with ``BUFx2_ASAP7_75t_R`` at every
+input, which reads the model's tables away from their first point.
+
+Undriven, the tolerance is 2 ps. At the model's own characterization point
+the two differ only by interpolation in the output-load tables, whose
+points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
+rounding. The largest difference seen is 0.9 ps, and 2 ps is a quarter of
+the hold uncertainty. Driven, the tolerance is 5 ps. The model lumps each
+input's wire into its pin capacitance, so a driver sees the whole wire as
+load, where the flat timing sees part of it behind the wire's resistance.
+On the longest input wires, those of ``scan_in`` along the north edge with
+up to 13.3 fF, this makes the model's hold up to 4.8 ps optimistic. That is
+inside the 8 ps hold uncertainty that the chip adds to every such path, and
+inside the block's 10 ps of hold slack at sign-off.
+
+Each read-back was seen to fail on a damaged copy of the views (run record
+handoff-01 in runs/).
+
+Offsets
+-------
+
+No clock sink of run route-04 has a scheduled offset (Clocking, section
+Scheduled offsets). The chip sees the clock tree only through the models
+and the mean insertions.
+
+Figures
+-------
+
+Figures of run route-04 at commit 0f51649, from ``make handoff`` on its
+routed block. A new run replaces this table as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 242.784 x 164.160 um, core 2.16 um inside on every side
+   * - keep-out
+     - (200.624, 122.000) to the die corner (242.784, 164.160), with the
+       core part from (200.624, 122.000) to (240.624, 162.000)
+   * - west pins
+     - ``res_data`` y 24.2 to 114.6 and ``rx_data`` y 33.4 to 121.6 (M4,
+       M6), ``rx_slot`` 36.9, ``res_valid`` 46.7, ``res_update`` 47.4 to 60.6,
+       ``res_slot`` 47.8, ``rx_valid`` 65.7, ``cvt_rst_n`` 69.9,
+       ``cvt_clk`` 135.3
+   * - south pins (M5)
+     - ``fh_clk`` x 24.8, ``fh_data`` x 131.6 to 137.7, ``fh_valid``
+       161.6, ``fh_ready`` 161.9, ``fh_rst_n`` 162.0
+   * - north pins (M5)
+     - ``scan_in`` x 2.0 to 199.5, ``scan_mode`` 24.6, ``scan_clk`` 24.7,
+       ``core_clk`` 121.4, ``scan_out`` 126.3 to 129.4, ``core_rst_n``
+       132.7, ``scan_en`` 199.6
+   * - ``VDD`` straps (M9)
+     - centres x 7.36 to 223.36 in steps of 21.6, y 2.151 to 162.009, but
+       the straps at 201.76 and 223.36 end at y 121.000
+   * - ``VSS`` straps (M9)
+     - centres x 4.16 to 220.16 in steps of 21.6, y 2.151 to 162.009, but
+       the strap at 220.16 ends at y 121.000
+   * - static drop (sign-off)
+     - 7.8% ``VDD``, 7.5% ``VSS``, at 224 mW of workload power, 152 mW of
+       it in the macros
+   * - mean insertion, ``core_clk``
+     - 245.3 ps SS, 183.3 ps TT, 148.7 ps FF
+   * - mean insertion, ``cvt_clk``
+     - 256.5 ps SS, 189.3 ps TT, 150.4 ps FF
+   * - mean insertion, ``fh_clk``
+     - 246.1 ps SS, 183.2 ps TT, 146.8 ps FF
+   * - mean insertion, ``scan_clk``
+     - 292.6 ps SS, 219.3 ps TT, 178.4 ps FF
+   * - register arrivals at SS, early to late
+     - ``core_clk`` 214.3 to 279.9 ps, ``cvt_clk`` 236.1 to 277.0 ps,
+       ``fh_clk`` 227.6 to 265.5 ps, ``scan_clk`` 257.7 to 337.5 ps
+   * - clock pin capacitance, SS
+     - ``core_clk`` 1.91 fF, ``cvt_clk`` 1.26 fF, ``fh_clk`` 0.83 fF,
+       ``scan_clk`` 2.64 fF
+   * - scan chains
+     - 18,766 scan flops: 14 chains of ``core_clk`` with 1288 or 1289, 612
+       of ``cvt_clk``, 116 of ``fh_clk``
+   * - model against flat timing, worst
+     - 0.9 ps undriven, 4.8 ps driven (``scan_in[4]`` hold, SS)
+   * - ``make handoff``
+     - 7.2 minutes at 4 threads, 1.3 of them for the views
+
+Not checked
+-----------
+
+* The layout of the two copies together, and flat timing across both.
+* The chip's GDS merge, and DRC and LVS of the block inside it. The block's
+  own GDS passed both at sign-off.
+* Antenna rules at the block's pins: the abstract carries no antenna
+  figures.
+* Cut layers: the abstract obstructs no via layer. The metal layers on both
+  sides of each are closed, so no chip via can land over the block.
+* The delivered SPEF is the router's extraction. Sign-off extracts its own.
+  With the SDC's driver at the clock port, the mean ``core_clk`` arrival at
+  SS is 259.8 ps from sign-off's extraction (project clock check) and
+  256.9 ps from the router's.
+* The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
+  10 fF, which rest on the tables' interpolation.
+* Capture under ``scan_clk``, and any test pattern.
+* Every macro timing figure, which is an estimate (section Macro models).
