@@ -68,13 +68,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gated_nets] gated register groups"
 
-# Trees start behind the clock muxes. Given the ports, the builder also
-# buffers the short nets into the muxes, a level of the tree each. scan_clk
-# takes the same trees in shift mode.
-# Each mux moves next to its clock port: placement leaves all three
+# Trees start at the clock ports and run through the muxes and the register
+# groups' gates, which the builder balances against the ungated registers
+# and copies where a group is spread (-clone_clock_gates). Given only the
+# nets behind the muxes, it left each gated group 40 to 200 ps late, even
+# with its gate moved to the root. scan_clk takes the same trees in shift
+# mode. Each mux moves next to its clock port: placement leaves all three
 # together, and the unbuffered wire from a far port cost 120 ps of insertion.
 set core [$block getCoreArea]
 set clock_nets {}
+set clock_muxes {}
 foreach port {core_clk cvt_clk fh_clk} {
     set net [mux_output $port]
     set mux [[$net getFirstOutput] getInst]
@@ -85,18 +88,97 @@ foreach port {core_clk cvt_clk fh_clk} {
     regsub {_75t_[A-Z]+$} [[$mux getMaster] getName] _75t_L lvt
     $mux swapMaster [[ord::get_db] findMaster $lvt]
     lappend clock_nets [$net getName]
+    lappend clock_muxes $mux
 }
+# The muxes are kept whole: copies of them split each tree behind its own
+# root, which the delay of the short trees below cannot follow.
+set_dont_touch $clock_muxes
 detailed_placement
 clock_tree_synthesis \
-    -clk_nets [concat $clock_nets $gated_nets] \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -apply_ndr none
+    -apply_ndr none \
+    -clone_clock_gates
 unset_dont_touch $macro_leaves
+unset_dont_touch $clock_muxes
+
+# Each gate's clock input then climbs the tree, a level at a time, until
+# the mean arrival of its registers comes within half a delay step of the
+# ungated mean, and takes delay buffers where a level overshoots.
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[registers_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc mean_of {pins} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set_propagated_clock [all_clocks]
+set gated {}
+set gated_pins {}
+foreach name $gated_nets {
+    set net [$block findNet $name]
+    set gate [[$net getFirstOutput] getInst]
+    set pins [registers_below $net]
+    lappend gated $gate $pins
+    lappend gated_pins {*}[lmap pin $pins {get_full_name $pin}]
+}
+set ungated {}
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    if {[get_full_name $pin] ni $gated_pins} {
+        lappend ungated $pin
+    }
+}
+set nominal [mean_of $ungated]
+set step $::env(CTS_DELAY_STEP_PS)
+foreach {gate pins} $gated {
+    set tap [$gate findITerm CLK]
+    set moves 0
+    set delayed 0
+    while {[incr moves] < 16} {
+        set mean [mean_of $pins]
+        if {$mean > $nominal + $step / 2.0 && !$delayed} {
+            set above [[[$tap getNet] getFirstOutput] getInst]
+            set input [$above findITerm A]
+            if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[$above getMaster] getName]]} {
+                break
+            }
+            set upper [$input getNet]
+            $tap disconnect
+            $tap connect $upper
+        } elseif {$mean < $nominal - $step / 2.0} {
+            insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+                -buffer_name gate_delay -net_name gate_clk
+            set delayed 1
+        } else {
+            break
+        }
+    }
+    puts [format "cts: %s, %d registers at %+.1f ps from the ungated mean of %.1f" [$gate getName] \
+        [llength $pins] [expr {[mean_of $pins] - $nominal}] $nominal]
+}
 
 # In shift mode scan_clk drives all three trees, so the two short trees are
 # delayed at their roots to the mean insertion of core_clk. Their skew to it

@@ -55,25 +55,55 @@ foreach {pin offset reason} $offsets {
     }
     set target [expr {$nominal + $offset}]
 
-    # The sink's clock comes through a cell of its own, a leaf buffer or a
-    # clock gate, whose clock input is the tap that moves.
-    set driver [[[iterm_of $pin] getNet] getFirstOutput]
-    set tap [clock_input [$driver getInst]]
-    if {$tap eq "" || [llength [[[iterm_of $pin] getNet] getITerms]] != 2} {
+    # The sink's clock comes through cells of its own, its clock gate and
+    # any buffer of the tree after it. The clock input of the first of them
+    # is the tap that moves.
+    set tap ""
+    set net [[iterm_of $pin] getNet]
+    while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+        set input [clock_input [[$net getFirstOutput] getInst]]
+        if {$input eq ""} {
+            break
+        }
+        set tap $input
+        set net [$tap getNet]
+    }
+    if {$tap eq ""} {
         error "offsets: $pin has no clock cell of its own"
     }
 
-    # An early sink moves its tap up the tree, one level at a time.
-    while {[arrival $pin] > $target + $step / 2.0} {
-        set above [[[$tap getNet] getFirstOutput] getInst]
+    # An early sink moves its tap to the net of the tree, at its own level or
+    # above, that brings it closest to its target without being late; wire
+    # from an upper buffer can cost more than the levels save.
+    set nets [list [$tap getNet]]
+    set net [$tap getNet]
+    while {1} {
+        set above [[$net getFirstOutput] getInst]
         set upper [clock_input $above]
         if {$upper eq "" || [[$above getMaster] getName] ni $::env(CTS_TREE_CELLS)} {
-            error "offsets: $pin reached the root of the tree at [arrival $pin] ps, target $target"
+            break
         }
         set net [$upper getNet]
+        lappend nets $net
+    }
+    set best ""
+    set earliest ""
+    foreach net $nets {
         $tap disconnect
         $tap connect $net
+        set reached [arrival $pin]
+        if {$earliest eq "" || $reached < [lindex $earliest 1]} {
+            set earliest [list $net $reached]
+        }
+        if {$reached <= $target + $step / 2.0 && ($best eq "" || $reached > [lindex $best 1])} {
+            set best [list $net $reached]
+        }
     }
+    if {$best eq ""} {
+        error [format "offsets: %s reaches %.1f ps at the earliest, target %.1f" $pin [lindex $earliest 1] $target]
+    }
+    $tap disconnect
+    $tap connect [lindex $best 0]
 
     # A late sink gets delay buffers ahead of its tap.
     set added 0
