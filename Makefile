@@ -122,9 +122,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off, then the project's own checks
+# sign-off, then the project's own checks; SIGNOFF_ARGS takes options such as --record -j 4
 signoff: gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 	$(MAKE) -k checks
 
 include checks/checks.mk
