@@ -39,20 +39,23 @@ the FIFO register files.
 Tree structure
 --------------
 
-The trees are built after detailed placement, from the placed database, on
-the three mux output nets only. The muxes are first moved next to their
-clock ports and given their LVT cell: placement leaves them together near the
-scan ports, and the unbuffered wire from a far port cost 120 ps of insertion
-in the first trial. ``scan_clk`` reaches the muxes through the buffers that
-electrical repair puts on its net.
+The trees are built after detailed placement, from the placed database,
+from the three functional clock ports through the muxes and through the
+register groups' clock gates. The muxes are first moved next to their
+clock ports, given their LVT cell and kept whole: copies of a mux split its
+tree behind several roots, which the root delay of the short trees below
+cannot follow (run cts-01). The builder balances the branches behind the
+gates against the rest and may copy a gate whose registers are spread.
+``scan_clk`` reaches the muxes through a root buffer of its own.
 
-Every macro clock pin is taken off the clock net before the tree is built
-and driven by a leaf buffer of its own (``macro_clk_buf*``), which is placed
-1 um outside the macro's pin edge. The buffer's input is an ordinary sink of
-the register tree, so the macro is balanced against the registers. Left on
-the clock net, the macros get a tree of their own, which on ASAP7 arrives up
-to 150 ps away from the registers' and costs hold buffers on every macro
-input.
+Every macro clock pin is driven by a leaf cell of its own beside the pin:
+its clock gate where it has one (every ``core_clk`` pin), else a buffer
+(``macro_clk_buf*``, the ``cvt_clk`` and ``fh_clk`` sides of the FIFOs),
+placed 1 um outside the macro's pin edge. The cell's input is an ordinary
+sink of the register tree, so the macro is balanced against the registers.
+Left on the clock net, the macros get a tree of their own, which on ASAP7
+arrives up to 150 ps away from the registers' and costs hold buffers on
+every macro input.
 
 .. list-table::
    :header-rows: 1
@@ -221,14 +224,15 @@ cell model with counters, which is not kept.
 
 Each gate stands beside its sinks. A macro gate is placed beside the
 macro's clock pin and takes the place of the macro's leaf buffer, so its
-input is an ordinary sink of the register tree and its output net drives
-that one pin and nothing else. ``ICGx5`` drives the 26 fF of the pin and
-its wire with a slew of 66 ps at SS and 44 ps at TT, under the 60 ps
-clock-pin limit. A register gate is a sink of the register tree as well,
-and its output net needs a subtree of its own, balanced with the rest:
-the tree builder builds below a gate only the nets that it is given.
-Gated leaves add the gate's delay to the insertion of their sinks, which
-the nominal 280 ps has to hold.
+input is an ordinary sink of the register tree and its output net serves
+that one pin. The tree builder puts one root buffer (``BUFx16f``) on that
+net, between the gate and the pin, which the offset stage treats as part
+of the sink's own clock cells. A register
+gate's output gets a subtree of its own. The builder leaves a gated group
+up to 25 ps after the ungated registers, so after the tree each gate's
+clock input climbs the tree, a level at a time, until the mean arrival of
+its registers is within 8 ps of the ungated mean, and takes a delay buffer
+where a level overshoots.
 
 Insertion and skew budget
 -------------------------
@@ -281,18 +285,34 @@ include their root delay.
 Scheduled offsets
 -----------------
 
-A sink can be scheduled away from the tree's mean by up to 100 ps. An early
-offset moves the sink to the net that drives its leaf buffer, one level up
-the tree. A late offset puts buffers on the sink's own branch of the leaf
-net, one at a time, until the sink arrives within half a buffer of its
-target. Offsets are applied after the tree and before timing repair, and
-each has a written reason in the offset stage.
+A sink can be scheduled away from the tree's mean by up to 100 ps, each
+offset with a written reason in ``flow/clock_offsets.tcl``. The offset
+stage follows the sink's own clock cells (its gate and any buffer after
+it) to the first net of the tree, then hooks that cell onto the net, at
+its own level or above, that brings the sink closest to its target without
+arriving late, and adds delay buffers where that net is early. Offsets are
+applied after the tree and before timing repair. ``flow/offset_slacks.tcl``
+lists the setup and hold slack on both sides of every macro and of named
+register groups, which gives each offset its reason.
 
-The first candidates were the matrix bank clock pins and the registers on
-either side of the RLS accumulator. After global routing every path through
-the matrix banks met setup by 46 ps or more and hold by 20 ps or more, so no
-offset is scheduled. The table ``build/ntc/cts/offsets.tsv`` then holds only
-its header.
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - offset
+     - reason (slacks at the tree, before repair)
+   * - read clocks of ``u_rx_fifo0`` to ``u_rx_fifo3``
+     - -40 ps
+     - read paths into the lane 62 to 99 ps short; inputs 312 ps or more
+       of setup slack and -20 to -33 ps of hold
+
+No other sink is scheduled. Moving the other macros' gates up the tree
+slowed the whole tree, since every long wire hung on an upper net delays
+everything below it, and the builder's own latency-as-skew built the
+offsets but raised the mean insertion from 287 to 389 ps. The RLS
+accumulator and matrix write-back registers have no clock cell of their
+own to move, and repair closed the paths on both sides of them. Run
+cts-01 gives the figures.
 
 The hand-off table below compares every scheduled offset with its extracted
 arrival at SS and FF.
@@ -313,6 +333,9 @@ Before repair, each port that meets combinational logic gets a buffer
 (``port_buf*``) between the two, and an output whose driver also feeds
 logic gets a second one for those loads. These buffers are kept out of
 later repair. The stage then repairs slew and capacitance with 20% in hand,
-then setup, then hold to 10 ps of slack. Global routing repairs once more on
+then setup, then hold to 5 ps of slack. Global routing repairs once more on
 the routes, and again after the rerouted nets, since a net that detours
-round a crowded place can break a slew limit that it met before.
+round a crowded place can break a slew limit that it met before. After
+detailed routing the eco stage extracts the block, repairs hold once more
+at each corner with 5 ps in hand, and routes the touched nets again (run
+hold-01 gives the reason for both margins).

@@ -100,7 +100,7 @@ CASE_PORTS = scan_en scan_mode
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
-SETUP_MARGIN = 0
+SETUP_MARGIN = 20
 HOLD_MARGIN = 5
 
 # global route
@@ -109,8 +109,9 @@ GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.1 M5 0.2 M6 0.05 M7 0.2
 # detailed route
 DRT_END_ITERATION = 64
 
-# hold repair on the routed block, from extracted wires
+# repair on the routed block, from extracted wires
 ECO_HOLD_MARGIN = 5
+ECO_SETUP_MARGIN = 5
 
 # finish
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

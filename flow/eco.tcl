@@ -2,16 +2,17 @@ set timing_corners {SS FF}
 source flow/load.tcl
 read_modes
 
-# Hold is repaired once more on the routed block, from extracted wires at
-# each corner, since the margin that repair keeps before routing only
-# covers part of the change that routing brings.
+# Hold is repaired once more on the routed block, from extracted wires,
+# since the margin that repair keeps before routing only covers part of
+# the change that routing brings.
+# The SPEF is read once for all scenes. Read per corner, the functional
+# setup slack of a routed layout came out 29.7 ps against -14.7 ps for the
+# same layout read once, and sign-off's -6.5 ps.
 set reports $::env(STAGE_DIR)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/extracted.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $reports/extracted.spef
-}
+read_spef $reports/extracted.spef
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -20,6 +21,10 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Setup paths that routing left short are sized or buffered in place; no
+# other cell moves.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 
 # Only new and resized cells move; the rest keep their places and wires.
 set changed {}

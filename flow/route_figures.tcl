@@ -21,9 +21,7 @@ foreach net [lrange $unrouted 0 19] {
 # routed timing of both modes at both corners, from extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/$::env(DESIGN).spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $reports/$::env(DESIGN).spef
-}
+read_spef $reports/$::env(DESIGN).spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes SS_func > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes FF_func > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes SS > $reports/hold_shift.rpt
