@@ -52,6 +52,7 @@
       "+test=reload +case=reload",
       "+test=lockstep +case=reloads",
       "+test=sets +case=sets",
+      "+test=workload +case=toggle",
       "+test=reset_cvt",
       "+test=reset_fh",
       "+test=reset_core",

@@ -6,9 +6,9 @@ working concrete cases through it, and reviewed again later for reset,
 configuration and ordering cases. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named as in the testbench
-(``test=NAME``). All eleven runs pass on the RTL but the workload run, which
-fails its first-update check (L1). A row whose run does not pass yet is
-listed in signoff/pending.
+(``test=NAME``), with the case where it is not the test name. Every run
+of the sign-off list passes on the RTL. A row whose run does not pass
+yet is listed in signoff/pending.
 
 Plan review
 -----------
@@ -195,6 +195,22 @@ Later findings
        fewer cores to fit the machine. Narrower RLS multipliers remain
        open.
      - runs/sizing-01.rst
+   * - L3
+     - ADAPT_EN of a branch switched off and on while its own update is
+       outstanding (review finding F1). The rise armed the branch at once,
+       so it took a second snapshot while the first was in the engine and
+       branches 1 to 3 ran at 307 to 314 cycles per interval for good. If
+       the branch was held as well, its hold outlived the update, it got
+       the ticket although no longer first, and every branch then yielded
+       to it, so adaptation stopped.
+     - high
+     - Fixed. A rise arms the branch only when none of its snapshots is
+       outstanding, and otherwise its update does. A branch's hold is
+       cleared when its update completes, and a ticket goes only to a
+       branch whose first snapshot is still to be taken. The model carries
+       the same rule.
+     - test=workload case=toggle (fails on the earlier RTL, see the
+       testbench's Toggle case), model test test_toggle_while_outstanding
 
 Architecture changes
 --------------------

@@ -164,14 +164,21 @@ While ADAPT_EN[b] is 1, branch b adapts from snapshots of single
 samples. A branch is armed after a core or cvt reset, when its ADAPT_EN
 bit rises, and when an adaptation update of that branch completes (an
 ordinary update, a hold update or a reload of the inverse correlation
-matrix). The next branch-b sample after the origin that enters the
-canceller lane while the branch is armed carries res_update[b] = 1,
-disarms the branch, and its basis terms and residual form the next
-snapshot of branch b. Words at or before the origin never carry the flag.
-The exception is a first snapshot (after a reset or an ADAPT_EN rise)
-at full rate while three snapshots are outstanding: it is held back
-until an update completes, as the specification's Snapshot section
-gives.
+matrix). A rise while an update of the branch is still outstanding does
+not arm it, because that update will, so at most one snapshot per
+branch is outstanding. The next branch-b sample after the origin that
+enters the canceller lane while the branch is armed carries
+res_update[b] = 1, disarms the branch, and its basis terms and residual
+form the next snapshot of branch b. Words at or before the origin never
+carry the flag.
+
+A first snapshot (after a reset or an ADAPT_EN rise) is held back while
+three snapshots are outstanding and the next receive word has already
+been issued. A held branch waits for a ticket, which a completed update
+gives to the lowest-numbered held branch when no ticket is pending, and
+then takes its next sample. While a ticket is pending, branches armed by
+a completed update let the holder go first. The specification's Snapshot
+section gives the rule in full.
 
 The update interval of a branch is the time between two flagged
 samples that each follow a completed update of that branch, so the

@@ -224,6 +224,13 @@ holds a ticket. Taken at once, the fourth of four first snapshots would
 wait for three whole updates and the fill of the engine, and its update
 would complete about 305 cycles later, over the interval limit.
 
+An ADAPT_EN rise while a snapshot of the branch is outstanding neither
+arms the branch nor makes it first. The branch is armed when that update
+completes, as after any other update, so it never has two snapshots
+outstanding. The hold and the ticket of a branch are cleared when its
+ADAPT_EN bit falls or its own update completes, and a ticket is given
+only to a branch whose first snapshot is still to be taken.
+
 The six 32 x 46 banks of the queue hold
 the 276 bits of one snapshot at one address; branch and set tags are kept
 in flip-flops. At most one snapshot per branch is outstanding, so at most

@@ -705,6 +705,39 @@ def check_workload(adapt_from):
     return check
 
 
+def case_toggle():
+    """Workload traffic, with ADAPT_EN of branch 0 and later of branch 3 switched off and on
+    again while an update of that branch is outstanding."""
+    words = 2400
+    adapt_from = 700
+    toggles = ((1200, 0xE), (1800, 0x7))
+    random = np.random.default_rng(16)
+    channel = Channel(8192, channel_delays(WORKLOAD_COARSE, WORKLOAD_DELAYS), seed=16)
+    builder = Builder("toggle")
+    adapt_start(builder, WORKLOAD_COARSE, WORKLOAD_DELAYS, 5, 0, random, extra=[packets.floor(64)])
+    for packet in coef_packets(0, ideal(1.0)):
+        builder.send(packet)
+    for n in range(1, words + 1):
+        receive(builder, channel, 0, slot=1 if n % 256 == 0 else 0)
+    paced_reference(builder, channel, LEAD, words + 512)
+    builder.send(packets.config([packets.enable(0xF, 0xF)]), at=builder.times[builder.index(adapt_from)])
+    for word, adapt in toggles:
+        builder.send(packets.config([packets.enable(0xF, adapt)]), at=builder.times[builder.index(word)])
+        builder.send(packets.config([packets.enable(0xF, 0xF)]))
+    builder.power.append((builder.index(2000), 256, 2.0))
+    builder.checks.append(check_workload(adapt_from))
+    builder.checks.append(check_toggle)
+    return write_case(builder)
+
+
+def check_toggle(builder, results):
+    for result in results:
+        deferred = sorted(set(result.model.deferred_rises))
+        if deferred != [0, 3]:
+            raise RuntimeError(f"toggle: corner {result.name} raised ADAPT_EN with an update outstanding "
+                               f"on branches {deferred}, expected 0 and 3")
+
+
 def case_reload():
     words = 4000
     weak = (500, 3100)
@@ -766,6 +799,7 @@ CASE_LIST = {
     "workload": case_workload,
     "reload": case_reload,
     "reloads": case_reloads,
+    "toggle": case_toggle,
 }
 
 

@@ -345,6 +345,7 @@ class Canceller:
         self.buffer = [None] * BUFFER_SIZE
         self.oldest = None
         self.update_log = []
+        self.deferred_rises = []
         self.reset_cvt()
         self.reset_fh()
 
@@ -476,7 +477,10 @@ class Canceller:
                 self.branch_enable = command & 0xF
                 self.adapt_enable = command >> 4 & 0xF
                 for b in range(4):
-                    if rising >> b & 1:
+                    # a branch with its update still outstanding is armed by that update
+                    if rising >> b & 1 and self.outstanding[b]:
+                        self.deferred_rises.append(b)
+                    elif rising >> b & 1:
                         self.armed[b] = True
                         self.first[b] = True
                     if not self.adapt_enable >> b & 1:
@@ -527,8 +531,9 @@ class Canceller:
         self.armed[b] = True
         self.first[b] = False
         self.outstanding[b] = False
+        self.held[b] = False
         if not any(self.ticket):
-            waiting = [c for c in range(4) if self.held[c]]
+            waiting = [c for c in range(4) if self.held[c] and self.first[c]]
             if waiting:
                 self.ticket[waiting[0]] = True
         self.update_log.append((snapshot.time, b, result.kind, result.trace))

@@ -206,6 +206,37 @@ def test_first_snapshots_at_once_when_idle():
     assert paced_flags(False)[0] == 0b1111
 
 
+def toggled_flags(branch):
+    model = Canceller(lags=2)
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
+    for beat in packets.samples(lambda t: (3000 + 37 * t, -2000), 0, 128):
+        model.offer_beat(beat)
+    word = join_word([(3000, -2000)] * 4)
+    model.receive(word, 1)
+    flags = []
+    toggled = False
+    for n in range(400):
+        flags.append(model.receive(word, 0, time=5.5 * n, next_coming=True)[2])
+        if n > 100 and not toggled and model.outstanding[branch]:
+            model.apply_config(ConfigPacket([packets.enable(0xF, 0xF & ~(1 << branch))]))
+            model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
+            toggled = True
+        waiting = [snapshot.branch for snapshot, _ in model.engine_queue]
+        waiting += [snapshot.branch for _, snapshot, _ in model.in_flight]
+        assert all(waiting.count(b) <= 1 for b in range(4))
+    assert toggled and model.deferred_rises == [branch]
+    return flags
+
+
+def test_toggle_while_outstanding():
+    # switching ADAPT_EN off and on while the branch's own update is outstanding neither
+    # stops adaptation nor gives the branch a second snapshot in flight
+    for branch in range(4):
+        flags = toggled_flags(branch)
+        for b in range(4):
+            assert sum(f >> b & 1 for f in flags[300:]) >= 3
+
+
 # rls update
 
 def float_matrix(words, terms):

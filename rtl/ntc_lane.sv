@@ -62,6 +62,7 @@ module ntc_lane
   logic [3:0]       held;
   logic [3:0]       ticket;
   logic [3:0]       done_mask;
+  logic [3:0]       rise;
   logic [3:0]       first_now;
   logic [3:0]       ticket_now;
   logic [3:0]       grant;
@@ -89,14 +90,17 @@ module ntc_lane
   // arming
   // a first snapshot waits while three are outstanding at full rate, because taken at once the
   // fourth would complete about 300 cycles later. a completed update hands the lowest held
-  // branch a ticket, and branches re-armed by an update let it go first.
+  // branch a ticket, and branches re-armed by an update let it go first. an ADAPT_EN rise
+  // while the branch's own update is outstanding is left to that update to arm, so that one
+  // branch never has two snapshots in flight.
   always_comb begin
     done_mask = '0;
     if (done_valid) begin
       done_mask[done_branch] = 1'b1;
     end
-    armed_now = armed | (cfg_adapt_en & ~adapt_last) | done_mask;
-    first_now = (first | (cfg_adapt_en & ~adapt_last)) & ~done_mask;
+    rise = cfg_adapt_en & ~adapt_last & ~outstanding;
+    armed_now = armed | rise | done_mask;
+    first_now = (first | rise) & ~done_mask;
     outstanding_count = '0;
     for (int b = 0; b < 4; b++) begin
       outstanding_count = outstanding_count + 3'(outstanding[b] && !done_mask[b]);
@@ -104,7 +108,7 @@ module ntc_lane
     grant = '0;
     if (done_valid && (ticket & cfg_adapt_en) == '0) begin
       for (int b = 3; b >= 0; b--) begin
-        if (held[b] && cfg_adapt_en[b]) begin
+        if (held[b] && first_now[b] && cfg_adapt_en[b]) begin
           grant = '0;
           grant[b] = 1'b1;
         end
@@ -136,7 +140,7 @@ module ntc_lane
       armed <= armed_now;
       first <= first_now;
       outstanding <= outstanding & ~done_mask;
-      held <= held & cfg_adapt_en;
+      held <= held & cfg_adapt_en & ~done_mask;
       ticket <= ticket_now & cfg_adapt_en;
       if (wanted && hold_now) begin
         held[ln_branch] <= 1'b1;
