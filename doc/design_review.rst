@@ -211,6 +211,22 @@ Later findings
        the same rule.
      - test=workload case=toggle (fails on the earlier RTL, see the
        testbench's Toggle case), model test test_toggle_while_outstanding
+   * - L4
+     - ADAPT_EN raised on all four branches at once at reduced input rates
+       (review finding F2). The hold of a first snapshot needed the next
+       receive word to be issued already, which never happens below about
+       half rate, so the four first snapshots were taken together and
+       branch 3's first update took 313 cycles at one word in three
+       cvt_clk cycles and 307 at one in four.
+     - high
+     - Fixed. The hold no longer looks at the next word, so a first
+       snapshot waits while three are outstanding at any rate. In the
+       lockstep case branch 3 now takes its first snapshot one word after
+       the others, and the lockstep and sets cases are regenerated from the
+       model.
+     - test=workload case=toggle, its reduced-rate part (fails on the
+       earlier RTL, see the testbench's Toggle case), model test
+       test_first_snapshots_paced_at_reduced_rate
 
 Architecture changes
 --------------------

@@ -212,11 +212,10 @@ A snapshot is taken from the branch-b sample that carries res_update[b]
 and only while ADAPT_EN[b] is 1. It holds u_j = phi_j >>> 2 (14 bits per
 component), e = res >>> 4 (12 bits per component) and the index of the
 set that the sample used. After reset and after ADAPT_EN[b] rises, the
-next branch-b sample is taken (a first snapshot), with one exception at
-full rate. A first snapshot is held back while three snapshots are
-outstanding (taken, with their update not completed) and the next
-receive word has already been issued, that is, it reaches the lane
-within 11 core cycles of this one. At each completed update, when no
+next branch-b sample is taken (a first snapshot), with one exception. A
+first snapshot is held back while three snapshots are outstanding
+(taken, with their update not completed), whatever the input rate. At
+each completed update, when no
 ticket is pending, the lowest-numbered held branch gets a ticket. A
 branch with a ticket takes its next sample whatever the count, and a
 branch armed by a completed update takes no sample while another branch
@@ -322,8 +321,8 @@ four updates takes 248 cycles at LAGS = 2, 300 at LAGS = 3 and 372 at
 LAGS = 4, against limits of 280, 370 and 460 (unit simulation of the
 engine).
 
-When ADAPT_EN rises on all four branches at once, branches 0 to 2 take
-their first snapshots at once and branch 3 takes its own right after the
+When ADAPT_EN rises on all four branches at once, at any input rate,
+branches 0 to 2 take their first snapshots at once and branch 3 takes its own right after the
 first update has completed, ahead of the next snapshot of branch 0. At
 LAGS = 2 every first update then completes within 240 cycles of its
 snapshot. The engine still needs one update latency (118 cycles from

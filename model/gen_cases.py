@@ -459,9 +459,12 @@ def case_lockstep():
 def check_lockstep(builder, results):
     model = results[0]
     kinds = {}
+    # branch 3 is held behind the three other first snapshots and takes the first ticket
+    expected = {builder.origin + 1: 0x7, builder.origin + 2: 0x8}
     for k in range(builder.origin + 1, len(builder.words)):
-        if model.residuals[k][2] != 0xF:
-            raise RuntimeError(f"lockstep: word {k} does not carry res_update on every branch")
+        if model.residuals[k][2] != expected.get(k, 0xF):
+            raise RuntimeError(f"lockstep: word {k} carries res_update {model.residuals[k][2]:x}, "
+                               f"expected {expected.get(k, 0xF):x}")
         for _, _, kind, _ in model.update_log[k]:
             kinds[kind] = kinds.get(kind, 0) + 1
     print(f"  updates by kind {kinds}")
@@ -707,10 +710,14 @@ def check_workload(adapt_from):
 
 def case_toggle():
     """Workload traffic, with ADAPT_EN of branch 0 and later of branch 3 switched off and on
-    again while an update of that branch is outstanding."""
-    words = 2400
+    again while an update of that branch is outstanding. Then adaptation stops, the input
+    drops to one word in three cvt_clk cycles and ADAPT_EN rises on every branch at once."""
+    words = 3300
     adapt_from = 700
     toggles = ((1200, 0xE), (1800, 0x7))
+    adapt_off = 2300
+    reduced_from = 2500
+    adapt_again = 2700
     random = np.random.default_rng(16)
     channel = Channel(8192, channel_delays(WORKLOAD_COARSE, WORKLOAD_DELAYS), seed=16)
     builder = Builder("toggle")
@@ -718,13 +725,16 @@ def case_toggle():
     for packet in coef_packets(0, ideal(1.0)):
         builder.send(packet)
     for n in range(1, words + 1):
-        receive(builder, channel, 0, slot=1 if n % 256 == 0 else 0)
+        receive(builder, channel, 2 if n > reduced_from else 0, slot=1 if n % 256 == 0 else 0)
     paced_reference(builder, channel, LEAD, words + 512)
     builder.send(packets.config([packets.enable(0xF, 0xF)]), at=builder.times[builder.index(adapt_from)])
     for word, adapt in toggles:
         builder.send(packets.config([packets.enable(0xF, adapt)]), at=builder.times[builder.index(word)])
         builder.send(packets.config([packets.enable(0xF, 0xF)]))
+    builder.send(packets.config([packets.enable(0xF, 0x0)]), at=builder.times[builder.index(adapt_off)])
+    builder.send(packets.config([packets.enable(0xF, 0xF)]), at=builder.times[builder.index(adapt_again)])
     builder.power.append((builder.index(2000), 256, 2.0))
+    builder.power.append((builder.index(3000), 256, 2.0))
     builder.checks.append(check_workload(adapt_from))
     builder.checks.append(check_toggle)
     return write_case(builder)

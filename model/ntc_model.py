@@ -605,12 +605,11 @@ class Canceller:
             terms.append([self.lag_window[b][j // 3][j % 3] for j in range(self.terms)])
         self.issued = terms
 
-    def lane(self, data, slot, time=None, next_coming=False):
+    def lane(self, data, slot, time=None):
         """Computes the residual word of the word last issued.
 
         time is the core cycle at which branch 0 reaches the lane. With time None every
-        queued update completes at once (lockstep). next_coming tells that the next word
-        is already issued when this one reaches the lane, which lets a first snapshot wait."""
+        queued update completes at once (lockstep)."""
         if self.issued is None:
             self.lane_state = [None] * 4
             return data, slot, 0
@@ -636,7 +635,7 @@ class Canceller:
             if self.record_state:
                 states.append(self.adaptation_state(b, phi))
 
-            if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b, next_coming):
+            if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b):
                 self.armed[b] = False
                 self.first[b] = False
                 self.held[b] = False
@@ -654,10 +653,10 @@ class Canceller:
         self.lane_state = states
         return join_word(residuals), slot, flags
 
-    def snapshot_allowed(self, b, next_coming):
+    def snapshot_allowed(self, b):
         """Pacing of first snapshots, see the specification's snapshot section."""
         if self.first[b]:
-            if not self.ticket[b] and sum(self.outstanding) >= 3 and next_coming:
+            if not self.ticket[b] and sum(self.outstanding) >= 3:
                 self.held[b] = True
                 return False
             return True
@@ -670,6 +669,6 @@ class Canceller:
         return hash((tuple(tuple(terms) for terms in self.coefficients[b]), tuple(self.matrix[b]),
                      self.reload_pending[b]))
 
-    def receive(self, data, slot, time=None, next_coming=False):
+    def receive(self, data, slot, time=None):
         self.issue(slot)
-        return self.lane(data, slot, time, next_coming)
+        return self.lane(data, slot, time)

@@ -176,7 +176,7 @@ def test_snapshot_of_disabled_branch():
     assert snapshot.branch == 1 and snapshot.e == (-63, 62)
 
 
-def paced_flags(next_coming):
+def paced_flags(spacing):
     model = Canceller(lags=2)
     model.apply_config(ConfigPacket([packets.enable(0xF, 0x0)]))
     for beat in packets.samples(lambda t: (3000 + 37 * t, -2000), 0, 128):
@@ -184,26 +184,31 @@ def paced_flags(next_coming):
     word = join_word([(3000, -2000)] * 4)
     model.receive(word, 1)
     for n in range(4):
-        model.receive(word, 0, time=5.5 * n, next_coming=next_coming)
+        model.receive(word, 0, time=spacing * n)
     model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
-    flags = [model.receive(word, 0, time=5.5 * n, next_coming=next_coming)[2] for n in range(4, 64)]
+    flags = [model.receive(word, 0, time=spacing * n)[2] for n in range(4, 4 + int(350 / spacing))]
     assert all(kind == "update" for log in model.update_log for _, _, kind, _ in [log])
     return flags
 
 
-def test_first_snapshots_paced():
-    # at full rate the fourth first snapshot waits for the first completed update and goes
-    # ahead of that branch's next snapshot
-    flags = paced_flags(True)
+def check_paced(spacing):
+    # the fourth first snapshot waits for the first completed update and goes ahead of that
+    # branch's next snapshot
+    flags = paced_flags(spacing)
     assert flags[0] == 0b0111
     third = next(n for n, f in enumerate(flags) if f & 0b1000)
     assert flags[third] == 0b1000
-    assert 100 / 5.5 < third < 125 / 5.5
+    assert 100 / spacing < third < 125 / spacing + 1
     assert next(n for n, f in enumerate(flags) if n > 0 and f & 0b0001) == third + 1
 
 
-def test_first_snapshots_at_once_when_idle():
-    assert paced_flags(False)[0] == 0b1111
+def test_first_snapshots_paced():
+    check_paced(5.5)
+
+
+def test_first_snapshots_paced_at_reduced_rate():
+    check_paced(3 * 5.5)
+    check_paced(4 * 5.5)
 
 
 def toggled_flags(branch):
@@ -216,7 +221,7 @@ def toggled_flags(branch):
     flags = []
     toggled = False
     for n in range(400):
-        flags.append(model.receive(word, 0, time=5.5 * n, next_coming=True)[2])
+        flags.append(model.receive(word, 0, time=5.5 * n)[2])
         if n > 100 and not toggled and model.outstanding[branch]:
             model.apply_config(ConfigPacket([packets.enable(0xF, 0xF & ~(1 << branch))]))
             model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))

@@ -12,10 +12,6 @@ IDLE_FH_MAX = 255
 # lane cycle of the reference read ahead of branch 0 in the lane
 ISSUE_LEAD = 12
 
-# a word that reaches the lane this many cycles after the one before has been issued
-# by the time that one reaches the lane
-NEXT_ISSUED = ISSUE_LEAD - 1
-
 
 class Timing:
     """Delays (ns) and engine cycles of one timing corner."""
@@ -144,12 +140,8 @@ def simulate(words, beats, cvt_period, timing, lags=None):
         else:
             lane_time = next_word
             word = words[word_index]
-            following = math.inf
-            if word_index + 1 < len(words):
-                following = max(offered[word_index + 1] + timing.lane, lane_time + 4 * CORE_PERIOD)
-            next_coming = following - lane_time <= NEXT_ISSUED * CORE_PERIOD
             logged = len(model.update_log)
-            residual = model.receive(word.data, word.slot, lane_time / CORE_PERIOD, next_coming)
+            residual = model.receive(word.data, word.slot, lane_time / CORE_PERIOD)
             result.residuals.append(residual)
             result.lane_times.append(lane_time)
             result.update_log.append(model.update_log[logged:])

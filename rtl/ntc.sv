@@ -319,7 +319,7 @@ module ntc
   );
 
   // scheduler and lane
-  logic        ln_valid, ln_marker, ln_cancel, ln_next;
+  logic        ln_valid, ln_marker, ln_cancel;
   logic [1:0]  ln_branch;
   logic [31:0] ln_sample;
   logic [15:0] ln_slot_count;
@@ -346,7 +346,6 @@ module ntc
     .ln_marker     (ln_marker),
     .ln_cancel     (ln_cancel),
     .ln_slot_count (ln_slot_count),
-    .ln_next       (ln_next),
     .busy          (scheduler_busy)
   );
 
@@ -405,7 +404,6 @@ module ntc
     .ln_sample     (ln_sample),
     .ln_marker     (ln_marker),
     .ln_cancel     (ln_cancel),
-    .ln_next       (ln_next),
     .phi_valid     (phi_valid),
     .phi           (phi),
     .coef          (lane_coef),

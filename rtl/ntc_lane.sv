@@ -11,7 +11,6 @@ module ntc_lane
   input  logic [31:0]            ln_sample,
   input  logic                   ln_marker,
   input  logic                   ln_cancel,
-  input  logic                   ln_next,
   input  logic                   phi_valid,
   input  logic [TERMS-1:0][31:0] phi,
   input  logic [TERMS-1:0][31:0] coef,
@@ -88,7 +87,7 @@ module ntc_lane
   logic signed [37:0] total [2];
 
   // arming
-  // a first snapshot waits while three are outstanding at full rate, because taken at once the
+  // a first snapshot waits while three are outstanding, because taken at once the
   // fourth would complete about 300 cycles later. a completed update hands the lowest held
   // branch a ticket, and branches re-armed by an update let it go first. an ADAPT_EN rise
   // while the branch's own update is outstanding is left to that update to arm, so that one
@@ -116,7 +115,7 @@ module ntc_lane
     end
     ticket_now = ticket | grant;
     wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
-    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3 && ln_next;
+    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3;
     yield_now = !first_now[ln_branch] && (ticket_now & armed_now & cfg_adapt_en) != '0;
     take_now = wanted && !hold_now && !yield_now;
   end

@@ -20,7 +20,6 @@ module ntc_scheduler
   output logic             ln_marker,
   output logic             ln_cancel,
   output logic [15:0]      ln_slot_count,
-  output logic             ln_next,
   output logic             busy
 );
 
@@ -118,7 +117,6 @@ module ntc_scheduler
   end
 
   assign ln_sample = rx_rd_data[ln_branch][31:0];
-  assign ln_next = pending[ln_branch] != '0;
   assign ln_marker = ln_valid && rx_rd_data[ln_branch][32];
   assign ln_slot_count = (ln_marker && ln_cancel) ? slot_count_next : slot_count;
 
