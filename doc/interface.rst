@@ -173,9 +173,9 @@ form the next snapshot of branch b. Words at or before the origin never
 carry the flag.
 
 A first snapshot (after a reset or an ADAPT_EN rise) is held back while
-three snapshots are outstanding, at any input rate. A held branch waits for a ticket, which a completed update
-gives to the lowest-numbered held branch when no ticket is pending, and
-then takes its next sample. While a ticket is pending, branches armed by
+three snapshots are outstanding, at any input rate. A held branch waits
+for a ticket, which a completed update gives to the lowest-numbered held
+branch when no ticket is pending, and then takes its next sample. While a ticket is pending, branches armed by
 a completed update let the holder go first. The specification's Snapshot
 section gives the rule in full.
 

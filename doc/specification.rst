@@ -215,8 +215,8 @@ set that the sample used. After reset and after ADAPT_EN[b] rises, the
 next branch-b sample is taken (a first snapshot), with one exception. A
 first snapshot is held back while three snapshots are outstanding
 (taken, with their update not completed), whatever the input rate. At
-each completed update, when no
-ticket is pending, the lowest-numbered held branch gets a ticket. A
+each completed update, when no ticket is pending, the lowest-numbered
+held branch gets a ticket. A
 branch with a ticket takes its next sample whatever the count, and a
 branch armed by a completed update takes no sample while another branch
 holds a ticket. Taken at once, the fourth of four first snapshots would
@@ -322,8 +322,9 @@ LAGS = 4, against limits of 280, 370 and 460 (unit simulation of the
 engine).
 
 When ADAPT_EN rises on all four branches at once, at any input rate,
-branches 0 to 2 take their first snapshots at once and branch 3 takes its own right after the
-first update has completed, ahead of the next snapshot of branch 0. At
+branches 0 to 2 take their first snapshots at once and branch 3 takes
+its own right after the first update has completed, ahead of the next
+snapshot of branch 0. At
 LAGS = 2 every first update then completes within 240 cycles of its
 snapshot. The engine still needs one update latency (118 cycles from
 the ADAPT_EN change) and three intervals of 62 cycles for the four
