@@ -11,7 +11,6 @@ module ntc_lane
   input  logic [31:0]            ln_sample,
   input  logic                   ln_marker,
   input  logic                   ln_cancel,
-  input  logic                   ln_next,
   input  logic                   phi_valid,
   input  logic [TERMS-1:0][31:0] phi,
   input  logic [TERMS-1:0][31:0] coef,
@@ -62,6 +61,7 @@ module ntc_lane
   logic [3:0]       held;
   logic [3:0]       ticket;
   logic [3:0]       done_mask;
+  logic [3:0]       rise;
   logic [3:0]       first_now;
   logic [3:0]       ticket_now;
   logic [3:0]       grant;
@@ -87,16 +87,19 @@ module ntc_lane
   logic signed [37:0] total [2];
 
   // arming
-  // a first snapshot waits while three are outstanding at full rate, because taken at once the
+  // a first snapshot waits while three are outstanding, because taken at once the
   // fourth would complete about 300 cycles later. a completed update hands the lowest held
-  // branch a ticket, and branches re-armed by an update let it go first.
+  // branch a ticket, and branches re-armed by an update let it go first. an ADAPT_EN rise
+  // while the branch's own update is outstanding is left to that update to arm, so that one
+  // branch never has two snapshots in flight.
   always_comb begin
     done_mask = '0;
     if (done_valid) begin
       done_mask[done_branch] = 1'b1;
     end
-    armed_now = armed | (cfg_adapt_en & ~adapt_last) | done_mask;
-    first_now = (first | (cfg_adapt_en & ~adapt_last)) & ~done_mask;
+    rise = cfg_adapt_en & ~adapt_last & ~outstanding;
+    armed_now = armed | rise | done_mask;
+    first_now = (first | rise) & ~done_mask;
     outstanding_count = '0;
     for (int b = 0; b < 4; b++) begin
       outstanding_count = outstanding_count + 3'(outstanding[b] && !done_mask[b]);
@@ -104,7 +107,7 @@ module ntc_lane
     grant = '0;
     if (done_valid && (ticket & cfg_adapt_en) == '0) begin
       for (int b = 3; b >= 0; b--) begin
-        if (held[b] && cfg_adapt_en[b]) begin
+        if (held[b] && first_now[b] && cfg_adapt_en[b]) begin
           grant = '0;
           grant[b] = 1'b1;
         end
@@ -112,7 +115,7 @@ module ntc_lane
     end
     ticket_now = ticket | grant;
     wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
-    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3 && ln_next;
+    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3;
     yield_now = !first_now[ln_branch] && (ticket_now & armed_now & cfg_adapt_en) != '0;
     take_now = wanted && !hold_now && !yield_now;
   end
@@ -136,7 +139,7 @@ module ntc_lane
       armed <= armed_now;
       first <= first_now;
       outstanding <= outstanding & ~done_mask;
-      held <= held & cfg_adapt_en;
+      held <= held & cfg_adapt_en & ~done_mask;
       ticket <= ticket_now & cfg_adapt_en;
       if (wanted && hold_now) begin
         held[ln_branch] <= 1'b1;
