@@ -53,7 +53,7 @@ try:
         for pin, net in pins.items():
             if pin in ("A", "SI"):
                 loads[net].append((instance, pin))
-            elif pin == "Y":
+            elif pin in ("Y", "GCLK"):
                 drivers[net] = instance
     # a port may take its net by an assign
     ports = {}
@@ -89,7 +89,9 @@ try:
             match = re.match(r"u_(\w+)_clk_mux\.", driver)
             if match:
                 return f"{match.group(1)}_clk"
-            net = cells[driver][1].get("A")
+            # through buffers on A and clock gates on CLK
+            pins = cells[driver][1]
+            net = pins.get("A", pins.get("CLK"))
         raise CheckError(f"clock of {instance} passes over 64 buffers")
 
     widths = {name: width for _, width, name in netlist_ports(args.netlist, args.top)}

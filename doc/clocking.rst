@@ -125,8 +125,10 @@ The enable of a macro gate is the access itself: the chip enable of an
 SRAM, or the read or write enable of the register file on its
 ``core_clk`` side. The ``cvt_clk`` and ``fh_clk`` sides of the FIFOs are
 not gated. The enable of a register group is its existing load condition,
-with the synchronous reset added where the group has one, and the
-group's own ``if`` stays in the code.
+with the synchronous reset added where the group has one. Thirteen groups
+keep their own ``if`` in the code; in the other six the gate alone decides
+when they load, which is the same in functional mode, where ``scan_en`` is
+0.
 
 .. list-table::
    :header-rows: 1

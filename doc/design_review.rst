@@ -263,3 +263,57 @@ Architecture changes
      - all ten bench runs, the four-state X check, the equivalence check
        of the synthesized netlist, sign-off lock, design, bench, rtl and
        crossings
+
+Review of the changed architecture
+----------------------------------
+
+The clock gates (A2) and the pacing of first snapshots (L1) were reviewed
+by working concrete cases through the RTL, the model and the documents,
+with the bench and a monitor of snapshots and updates in a scratch copy.
+Findings F1 and F2 are rows L3 and L4 above. The others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - F3
+     - The README, row L1 and the testbench's notes said the first-update
+       check failed, while the bench passed with 242 cycles and the
+       interface counts from a branch's first flag.
+     - low
+     - Fixed: all three now give the paced result and the 304 cycles
+       from the ADAPT_EN change as a weakness.
+     - documents
+   * - F4
+     - The interface said a first snapshot is held at full rate until an
+       update completes; the RTL held it at half rate too and waited for
+       a ticket given to the lowest-numbered held branch.
+     - low
+     - Fixed with L3 and L4: the interface gives the rule at any rate and
+       the ticket.
+     - test=workload case=toggle
+   * - F5
+     - Four register groups behind gates (``u_pend_gate``, ``u_tag_gate``,
+       ``u_next_gate``, ``u_gs_gate``) and the else branches of the
+       parser's two groups load on every edge of their gated clock. With
+       scan_en at 1 they then load on every shift edge from their data
+       inputs rather than keep their value; the clocking page said each
+       group keeps its own condition.
+     - low
+     - Not changed in the RTL: in function mode scan_en is 0 and the
+       gate alone decides, which the equivalence check proves; in shift
+       every flop takes its scan input, not its data input. The clocking
+       page is corrected.
+     - equivalence (scan_en held at 0), scan shift check
+   * - F6
+     - The clocking page said a macro gate's output drives only the
+       macro pin; the routed netlist has a BUFx16f of the tree between
+       each macro gate and its pin.
+     - low
+     - Text corrected (clocking page, Clock gates).
+     - routed netlist

@@ -11,3 +11,5 @@ route-04,0f51649,GDS,4.9,0,12.3 (FF),2 tracks (global),0,26543,116229
 grid-01,uncommitted (grid of 2dd8278 on 0f780f4),GDS,3.1,0,17.8 (FF),9 tracks (global),0,19662 (standard cells),not counted
 hold-01,9d04057,GDS,36.9,0,8.2 (FF),5 tracks (global),0,19003 (standard cells),not counted
 gated-01,uncommitted (port-rooted tree with copied muxes),GDS,0.1,0,-357.1 (shift SS),not read,0,not counted,115796
+gated-02,648213a,GDS,-14.7 (sign-off -6.5),0,6.7 (FF),not read,0,19526 (standard cells),115796
+setup-01,c7ea25a,GDS,13.1,0,9.9 (FF),not read,0,not counted,115796
