@@ -247,6 +247,9 @@ stop at the macro's edge. The register files of the west edge keep M6 at
 the core's 5.4 um pitch, so that the converter-side pins' routes still cross
 them on M6.
 
+With this grid the sign-off drop was 1.11% at 224 mW before the clock
+gates (run ir-01) and 0.88% at 131 mW in the closing run final-01.
+
 Vias from M6 to M7 and from M8 to M9 get a wider cut pitch, because the
 default arrays break the V6 spacing rule and the M8 and M9 wire rules.
 Where a core M5 strap runs along a macro's pin edge, the via stacks from the

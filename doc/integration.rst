@@ -83,10 +83,10 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run route-04 the block does not
-keep to its share. It drops 7.8% on ``VDD`` and 7.5% on ``VSS`` (section
-Figures), an open item of sign-off, and until a new run meets 3% the chip
-must budget for the measured figure.
+total budget less the block's share. At run final-01 the block drops
+0.88% (6.2 mV) of 0.7 V at 131 mW of workload power, with the macros at
+the specification's fixed power added, so 2.1% of the 3% share is left
+unused by the block.
 
 Clocks
 ------
@@ -428,15 +428,18 @@ handoff-01 in runs/).
 Offsets
 -------
 
-No clock sink of run route-04 has a scheduled offset (Clocking, section
-Scheduled offsets). The chip sees the clock tree only through the models
-and the mean insertions.
+Four sinks are scheduled in run final-01: the read clocks of the receive
+FIFOs, 40 ps early (Clocking, section Scheduled offsets, with the table of
+their extracted arrivals). They are internal to the block; the chip sees
+the clock tree only through the models and the mean insertions.
 
 Figures
 -------
 
 Figures of run route-04 at commit 0f51649, from ``make handoff`` on its
-routed block. A new run replaces this table as a whole.
+routed block, except the rows marked final-01, which come from the
+closing run at commit bda70ea. The outline, keep-out and pins are the same
+in both; the supply straps, drop and clock figures are not.
 
 .. list-table::
    :header-rows: 1
@@ -460,15 +463,14 @@ routed block. A new run replaces this table as a whole.
      - ``scan_in`` x 2.0 to 199.5, ``scan_mode`` 24.6, ``scan_clk`` 24.7,
        ``core_clk`` 121.4, ``scan_out`` 126.3 to 129.4, ``core_rst_n``
        132.7, ``scan_en`` 199.6
-   * - ``VDD`` straps (M9)
-     - centres x 7.36 to 223.36 in steps of 21.6, y 2.151 to 162.009, but
-       the straps at 201.76 and 223.36 end at y 121.000
-   * - ``VSS`` straps (M9)
-     - centres x 4.16 to 220.16 in steps of 21.6, y 2.151 to 162.009, but
-       the strap at 220.16 ends at y 121.000
-   * - static drop (sign-off)
-     - 7.8% ``VDD``, 7.5% ``VSS``, at 224 mW of workload power, 152 mW of
-       it in the macros
+   * - ``VDD`` and ``VSS`` straps (M9), final-01
+     - 1.6 um wide, each net every 10.8 um, from the core's south edge to
+       its north edge, the straps over the keep-out ending below it
+   * - static drop (sign-off), final-01
+     - 0.88% at 131 mW of workload power, 71 mW of it in the macros
+   * - mean ``core_clk`` arrival at the registers (sign-off), final-01
+     - 308 ps SS, 227 ps TT, 182 ps FF; ``cvt_clk`` 304, 226, 180 ps;
+       ``fh_clk`` 313, 233, 187 ps
    * - mean insertion, ``core_clk``
      - 245.3 ps SS, 183.3 ps TT, 148.7 ps FF
    * - mean insertion, ``cvt_clk``

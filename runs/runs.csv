@@ -13,3 +13,4 @@ hold-01,9d04057,GDS,36.9,0,8.2 (FF),5 tracks (global),0,19003 (standard cells),n
 gated-01,uncommitted (port-rooted tree with copied muxes),GDS,0.1,0,-357.1 (shift SS),not read,0,not counted,115796
 gated-02,648213a,GDS,-14.7 (sign-off -6.5),0,6.7 (FF),not read,0,19526 (standard cells),115796
 setup-01,c7ea25a,GDS,13.1,0,9.9 (FF),not read,0,not counted,115796
+final-01,bda70ea,GDS and whole sign-off,18.2 (sign-off),0,8.7 (FF sign-off),not read,0,19568,115933

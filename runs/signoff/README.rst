@@ -1,7 +1,8 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off run on run route-04 (commit 0f51649,
+Short excerpts of the whole sign-off runs final-01 (commit bda70ea, see
+final-01.rst) and route-04 (commit 0f51649,
 made from a clean checkout with ``make gds`` and then ``signoff run
 signoff/ntc.toml -j 4``, 54 minutes), and of the project's own checks run
 by ``make -k checks`` on the same layout.
@@ -11,6 +12,10 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - final-01-verdict.txt
+     - the command's check lines and verdict of run final-01
+   * - final-01-checks.txt
+     - summary lines of the project's checks on run final-01
    * - route-04-verdict.txt
      - the command's check lines and verdict
    * - route-04-excerpt.txt
