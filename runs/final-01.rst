@@ -64,3 +64,12 @@ missed on driven scan_in hold (5.2 to 6.7 ps from flat timing at SS and
 TT, tolerance 5 ps, FF passed) and stopped in shift mode, where the
 timer passes no edge through the gates that case analysis holds open.
 That stays listed in signoff/pending.
+
+Release run. After runs/signoff.csv was committed and the record row
+removed (commit 46e6518), the same checkout, pulled to that commit with
+the layout unchanged, ran ``signoff run signoff/ntc.toml --release -j 4``
+in 60 minutes: ``SIGNOFF PASS ntc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, the record check passing 21 of 21
+figures against runs/signoff.csv (signoff/release-1.0-verdict.txt).
+A clean clone of the same commit passed CI (``.ci/run``, 5 of 5 steps,
+11.5 minutes, empty HOME).

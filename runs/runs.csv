@@ -14,3 +14,4 @@ gated-01,uncommitted (port-rooted tree with copied muxes),GDS,0.1,0,-357.1 (shif
 gated-02,648213a,GDS,-14.7 (sign-off -6.5),0,6.7 (FF),not read,0,19526 (standard cells),115796
 setup-01,c7ea25a,GDS,13.1,0,9.9 (FF),not read,0,not counted,115796
 final-01,bda70ea,GDS and whole sign-off,18.2 (sign-off),0,8.7 (FF sign-off),not read,0,19568,115933
+release-1.0,46e6518,whole sign-off --release on the final-01 layout,18.2 (sign-off),0,8.7 (FF sign-off),not read,0,19568,115933

@@ -12,6 +12,9 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - release-1.0-verdict.txt
+     - check lines and verdict of the release run (``--release``) on commit
+       46e6518, same layout as final-01
    * - final-01-verdict.txt
      - the command's check lines and verdict of run final-01
    * - final-01-checks.txt
