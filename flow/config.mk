@@ -98,6 +98,7 @@ OFFSET_STEP_PS = 20
 CLOCK_PORTS = core_clk cvt_clk fh_clk scan_clk
 CASE_PORTS = scan_en scan_mode
 PORT_BUFFER = BUFx2_ASAP7_75t_R
+PORT_REACH_UM = 10
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 SETUP_MARGIN = 20

@@ -37,7 +37,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc read_modes {} {
     global timing_corners
     set ::clock_tree_built 1
-    read_sdc -mode shift $::env(SDC_SHIFT)
+    read_sdc -mode shift [timed_shift_sdc $::env(SDC_SHIFT) $::env(STAGE_DIR)/shift_timed.sdc]
     set_propagated_clock [all_clocks]
     set_mode func
     foreach corner $timing_corners {
@@ -47,20 +47,56 @@ proc read_modes {} {
     set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1 by case analysis, so shift mode, read as written, leaves every
+# register behind a gate untimed. The gate's state table opens it whenever
+# SE is high, so the timer's copy of the shift constraints holds the scan
+# enable of the scan flops instead of the port, and the gates' SE pins stay
+# free. Their clock passes, and ENA, which SE overrides, is timed as a gating
+# check: more checks than the silicon needs, none fewer.
+set ::scan_enable_port scan_en
+set ::scan_enable_pins {[get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]}
+
+proc timed_shift_sdc {path copy} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set pattern "^(\\s*set_case_analysis\\s+1\\s+)\\\[get_ports\\s+$::scan_enable_port\\\]\\s*\$"
+    set found 0
+    set result [lmap line $lines {
+        if {[regexp $pattern $line -> head]} {
+            incr found
+            set line "$head$::scan_enable_pins"
+        }
+        set line
+    }]
+    if {$found != 1} {
+        error "timed_shift_sdc: $path holds $found case analyses of $::scan_enable_port at 1, not one"
+    }
+    set file [open $copy w]
+    puts -nonewline $file [join $result \n]
+    close $file
+    return $copy
+}
+
 # The ports under case analysis are constant in both modes, so repair leaves
 # their nets alone (scan_en's buffer tree among them), yet sign-off holds
 # those nets to the slew limits too. They are repaired with the values lifted.
 proc repair_case_nets {} {
     set ports [get_ports $::env(CASE_PORTS)]
-    foreach mode {shift func} {
-        set_mode $mode
-        unset_case_analysis $ports
-    }
+    set pins [subst $::scan_enable_pins]
+    set shift_ports [get_ports [lsearch -all -inline -not $::env(CASE_PORTS) $::scan_enable_port]]
+    set_mode shift
+    unset_case_analysis $shift_ports
+    unset_case_analysis $pins
+    set_mode func
+    unset_case_analysis $ports
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    foreach {mode value} {shift 1 func 0} {
-        set_mode $mode
-        set_case_analysis $value $ports
-    }
+    set_mode shift
+    set_case_analysis 1 $shift_ports
+    set_case_analysis 1 [subst $::scan_enable_pins]
+    set_mode func
+    set_case_analysis 0 $ports
 }
 
 proc report_scenes {path} {
