@@ -161,7 +161,7 @@ handoff-check-$(1)_$(2): $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/$
 	  timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_WORK)/check/$(1)_$(2).model.log 2>&1 \
 	  || { grep -E '^Error|^readback' $(HANDOFF_WORK)/check/$(1)_$(2).model.log | tail -3; \
 	       echo "handoff_timing: FAIL $(1) $(2), the model timing stopped"; exit 1; }
-	@$(CHECK_PYTHON) checks/handoff_timing.py compare --corner $(1) --mode $(2) \
+	@$(CHECK_PYTHON) checks/handoff_timing.py compare --corner $(1) --mode $(2) --sdc $(HANDOFF_DIR)/$(2).sdc \
 	  --flat $(HANDOFF_WORK)/check/$(1)_$(2).flat.tsv --model $(HANDOFF_WORK)/check/$(1)_$(2).model.tsv \
 	  --flat-clocks $(HANDOFF_WORK)/check/$(1)_$(2).flat.tsv.clocks --liberty $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib \
 	  --insertion $(HANDOFF_DIR)/$(DESIGN)_insertion.tsv \

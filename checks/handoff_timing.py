@@ -41,13 +41,31 @@ def derive_sdc(source, drops):
     return "".join(lines)
 
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1 by case analysis, so the flat timing of shift mode holds the
+# scan flops' enables instead of the port, as the model was written. The
+# model's wrapper keeps the port's case analysis: the model has no gate.
+SCAN_ENABLE_HELD = re.compile(r"^(\s*set_case_analysis\s+1\s+)\[get_ports\s+scan_en\]\s*$")
+SCAN_ENABLE_PINS = '[get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]'
+
+
+def hold_scan_flops(text):
+    lines = text.splitlines(keepends=True)
+    held = [index for index, line in enumerate(lines) if SCAN_ENABLE_HELD.match(line)]
+    if len(held) > 1:
+        raise CheckError(f"{len(held)} case analyses hold scan_en at 1")
+    for index in held:
+        lines[index] = SCAN_ENABLE_HELD.sub(lambda match: match.group(1) + SCAN_ENABLE_PINS, lines[index]) + "\n"
+    return "".join(lines)
+
+
 def write_sdc(args):
     with open_text(args.sdc) as sdc:
         source = sdc.readlines()
     if not any("at_mean_arrival" in line for line in source):
         raise CheckError(f"{args.sdc}: no port delay from at_mean_arrival")
     with open(args.flat, "w") as out:
-        out.write(derive_sdc(source, FLAT_DROPS))
+        out.write(hold_scan_flops(derive_sdc(source, FLAT_DROPS)))
     with open(args.model, "w") as out:
         out.write(derive_sdc(source, MODEL_DROPS))
 
@@ -125,9 +143,23 @@ def read_insertion(path, corner, mode):
     return means
 
 
+# Ports that the mode's SDC holds by case analysis have no timing: the timer
+# gives them a slack of 0 undriven and none driven. They are named, not
+# compared. In shift mode the flat timing holds the scan flops' enables in
+# place of scan_en (hold_scan_flops), so scan_en is held on the model's side
+# only.
+HELD_PORT = re.compile(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$")
+
+
+def held_ports(path):
+    with open_text(path) as sdc:
+        return sorted({match.group(1) for match in map(HELD_PORT.match, sdc) if match})
+
+
 def compare(args):
     flat = read_slacks(args.flat)
     model = read_slacks(args.model)
+    held = held_ports(args.sdc)
     tolerance = {"bare": args.tolerance_ps, "driven": args.driven_tolerance_ps}
     misses = []
     worst = {}
@@ -136,6 +168,8 @@ def compare(args):
         case, port = key
         if key not in flat or key not in model:
             misses.append(f"{port} ({case}) timed on one side only")
+            continue
+        if port in held:
             continue
         for index, check in ((1, "setup"), (2, "hold")):
             reference, modelled = flat[key][index], model[key][index]
@@ -177,6 +211,8 @@ def compare(args):
     detail = ", ".join(f"{case} worst {value:+.1f} ps at {where}" for case, (value, where) in sorted(worst.items()))
     verdict = "FAIL" if misses else "PASS"
     summary = f"{NAME}: {verdict} {args.corner} {args.mode}, {compared} port checks, {detail}"
+    if held:
+        summary += f", held by case analysis and not compared: {' '.join(held)}"
     if misses:
         summary += f"; {len(misses)} misses, first: {misses[0]}"
     print(summary + f" (tolerance {args.tolerance_ps:g} ps undriven, {args.driven_tolerance_ps:g} ps driven, "
@@ -201,6 +237,7 @@ sdc.add_argument("--model", required=True)
 judge = commands.add_parser("compare", help="port slacks of the model against the flat timing")
 judge.add_argument("--corner", required=True)
 judge.add_argument("--mode", required=True)
+judge.add_argument("--sdc", required=True, help="the mode's SDC as delivered")
 judge.add_argument("--flat", required=True)
 judge.add_argument("--model", required=True)
 judge.add_argument("--flat-clocks", required=True)

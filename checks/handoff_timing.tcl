@@ -68,6 +68,7 @@ foreach clock [all_clocks] {
         set times {}
         set earlies {}
         set lates {}
+        set unclocked {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             if {[get_property $cell is_macro]} {
@@ -78,9 +79,22 @@ foreach clock [all_clocks] {
             }
             set early [get_property $pin arrival_min_rise]
             set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]
+                || abs($early) > 1e20 || abs($late) > 1e20} {
+                lappend unclocked [get_full_name $pin]
+                continue
+            }
             lappend times [expr {($early + $late) / 2}]
             lappend earlies $early
             lappend lates $late
+        }
+        # A register that the clock reaches in the layout but no edge reaches
+        # in the timer is untimed: the read-back cannot stand for it.
+        if {[llength $unclocked]} {
+            error "readback: [llength $unclocked] registers of [get_name $clock] get no clock edge, first [lindex $unclocked 0]"
+        }
+        if {![llength $times]} {
+            error "readback: no register of [get_name $clock] has a clock arrival"
         }
         set mean [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
         set earliest [format %.3f [tcl::mathfunc::min {*}$earlies]]

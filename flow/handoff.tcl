@@ -77,6 +77,12 @@ if {$view eq "model"} {
     set sdc [open $model_sdc w]
     puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
     close $sdc
+    # In shift mode the scan enable is held at the scan flops, not at the
+    # port, so that the registers behind the clock gates are timed
+    # (timed_shift_sdc in flow/load.tcl).
+    if {$mode eq "shift"} {
+        set model_sdc [timed_shift_sdc $model_sdc $::env(STAGE_DIR)/model_timed.sdc]
+    }
 
     set ::clock_tree_built 1
     read_sdc $model_sdc
