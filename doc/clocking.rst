@@ -329,12 +329,20 @@ constraints read off the built tree. The repair stage therefore sets
 ``::clock_tree_built`` and reads both modes' constraints again: shift mode at
 SS and FF, then functional mode in scenes of its own at the same corners, so
 that every repair sees all four. The macros have one typical view, which
-both corners read.
+both corners read. Shift mode is read from a copy of its constraints that
+holds the scan flops' ``SE`` pins at 1 in place of the ``scan_en`` port,
+since the timer passes no edge through a clock gate whose ``SE`` is held
+by case analysis; so every register behind a gate is timed and repaired in
+shift mode too (Lijiang-NTC integration, section Shift timing at the chip).
 
 Before repair, each port that meets combinational logic gets a buffer
 (``port_buf*``) between the two, and an output whose driver also feeds
-logic gets a second one for those loads. These buffers are kept out of
-later repair. The stage then repairs slew and capacitance with 20% in hand,
+logic gets a second one for those loads. An input whose loads lie more
+than 10 um from its pin (``PORT_REACH_UM``) gets its buffer too, placed at
+the pin, so that the pin's own wire stays short: a timing model lumps that
+wire into the pin's capacitance, and timing repair would otherwise put its
+first buffer beside the far register. 181 inputs have such a buffer at
+the pin. These buffers are kept out of later repair. The stage then repairs slew and capacitance with 20% in hand,
 then setup, then hold to 5 ps of slack. Global routing repairs once more on
 the routes, and again after the rerouted nets, since a net that detours
 round a crowded place can break a slew limit that it met before. After

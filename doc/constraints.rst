@@ -230,6 +230,12 @@ Exceptions
        set_false_path -hold
      - Gray pointer or handshake level between asynchronous clocks
 
+Sign-off reads ``shift.sdc`` as written. The flow and the hand-off views
+read it from a copy that holds the scan flops' ``SE`` pins at 1 in place of
+the ``scan_en`` port, because the router's timer passes no clock edge
+through a clock gate whose ``SE`` is held by case analysis (Lijiang-NTC
+integration, section Shift timing at the chip).
+
 Sign-off lists the same crossings under ``[[crossing]]`` in
 ``signoff/ntc.toml``. The reset ports have the scheme reset in functional
 mode, and the pointers (``u_*_fifo*.wr_gray`` and ``u_*_fifo*.rd_gray``)

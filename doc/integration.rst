@@ -72,8 +72,9 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. Both are block
-pins on M9 only, eleven straps each, 1.6 um wide, running north to south at
-a pitch of 21.6 um. The M9 straps sit on an east-west M8 mesh, which feeds
+pins on M9 only, 22 straps each, 1.6 um wide, running north to south,
+the two nets alternating every 10.8 um, so each net's straps stand 21.6 um
+apart. The M9 straps sit on an east-west M8 mesh, which feeds
 the grid below (Floorplan, section Power grid). The block's drop analysis
 feeds each net at every one of its straps, so the chip must connect every
 strap of both nets, from the Pad layer above, along as much of its length
@@ -83,8 +84,8 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-01 the block drops
-0.88% (6.2 mV) of 0.7 V at 131 mW of workload power, with the macros at
+total budget less the block's share. At run final-02 the block drops
+0.88% (6.1 mV) of 0.7 V at 131 mW of workload power, with the macros at
 the specification's fixed power added, so 2.1% of the 3% share is left
 unused by the block.
 
@@ -134,7 +135,10 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each about 12 ps later at SS.
+which makes each about 15 ps later at SS: with that driver and the
+router's extraction, the mean ``core_clk`` arrival at SS is 310.1 ps,
+against 295.6 ps undriven and 309.1 ps in sign-off's own extraction (run
+final-02).
 
 Port budgets
 ------------
@@ -244,11 +248,11 @@ with this list and got every chain back after its listed length.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 7, 8, 10, 12
+   * - 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``core_clk``
-     - 1288
+     - 1290
      - same
-   * - 2, 4, 6, 9, 11, 13
+   * - 0, 2, 5, 8, 11
      - ``core_clk``
      - 1289
      - inverted
@@ -271,7 +275,7 @@ Shift runs as follows:
    used and can be held low.
 #. ``scan_en`` is set to 1 before the first shift edge.
 #. ``scan_clk`` runs at 100 MHz or slower. All 16 chains shift together on
-   its rising edge, so a full load takes 1289 cycles, 12.89 us.
+   its rising edge, so a full load takes 1290 cycles, 12.90 us.
 #. The tester drives every ``scan_in`` and strobes every ``scan_out``
    against the rising edge of ``scan_clk`` with 4 ns outside each way, as
    in section Port budgets.
@@ -351,7 +355,9 @@ port would otherwise be counted into every arc. The chip applies its own
 drivers and loads. Each model holds setup and hold of every input against
 its clock, clock to output, the capacitance of every pin, and the earliest
 and latest clock tree delay of each clock as nominal figures. ``scan_mode``
-and ``scan_en`` are pins without arcs, held by case analysis. The reset
+is a pin without arcs, held by case analysis, and so is ``scan_en`` in the
+functional models; in the shift models ``scan_en`` has the clock gates'
+enable checks against ``scan_clk`` (section Shift timing at the chip). The reset
 ports carry setup arcs against their clock that include the clock tree,
 which the chip does not time (section Port budgets).
 
@@ -368,6 +374,24 @@ and the read-back below confirms the result.
 For flat timing at the chip, the netlist, the SPEF of the corner (read with
 ``read_spef -path`` on each copy's instance) and the mode's SDC serve
 instead of the models.
+
+Shift timing at the chip
+------------------------
+
+``shift.sdc`` holds ``scan_en`` at 1 on the port, as sign-off reads it.
+OpenSTA, and the router's timer built on it, then passes no clock edge
+through the 45 clock gates (``ICGx5_ASAP7_75t_R``), whose ``SE`` is driven
+by ``scan_en``, and leaves the 5,289 registers behind them untimed. The
+gate's state table opens it whenever ``SE`` is 1, so the flow, the shift
+models and the read-back time shift from a copy of ``shift.sdc`` that
+holds the ``SE`` pins of the scan flops (``SDFH*``) at 1 instead of the
+port; the gates' ``SE`` pins stay free, and every register of
+``scan_clk`` is timed (``timed_shift_sdc`` in ``flow/load.tcl``). A chip
+that times a copy flat in OpenSTA in shift mode must do the same for that
+copy's scan flops. With the models no change is needed: in the shift
+models ``scan_en`` carries setup and hold arcs against ``scan_clk``, the
+gates' checks of their test enable, which the chip's case analysis on
+``scan_en`` leaves untimed, as it should while ``scan_en`` is static.
 
 Read-backs
 ----------
@@ -408,27 +432,40 @@ model has no register to refer to, without the reset ports' bounds, which
 the model turns into plain setup arcs, and, on the model's side, without
 the derates that its arcs hold. Each port is timed twice, first undriven,
 as the model was written, and then with ``BUFx2_ASAP7_75t_R`` at every
-input, which reads the model's tables away from their first point.
+input, which reads the model's tables away from their first point. The
+ports that the mode's SDC holds by case analysis (``scan_mode`` and
+``scan_en``) have no timing, so they are named in the result and not
+compared.
+
+In shift mode both sides hold the scan flops' ``SE`` pins at 1 in place of
+the ``scan_en`` port (section Shift timing at the chip). With the port held
+instead, the flat timing stops with ``readback: 5289 registers of scan_clk
+get no clock edge``, which was seen once on final-02's views.
 
 Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
-rounding. The largest difference seen is 0.9 ps, and 2 ps is a quarter of
+rounding. The largest difference seen is 1.3 ps, and 2 ps is a quarter of
 the hold uncertainty. Driven, the tolerance is 5 ps. The model lumps each
 input's wire into its pin capacitance, so a driver sees the whole wire as
 load, where the flat timing sees part of it behind the wire's resistance.
-On the longest input wires, those of ``scan_in`` along the north edge with
-up to 13.3 fF, this makes the model's hold up to 4.8 ps optimistic. That is
-inside the 8 ps hold uncertainty that the chip adds to every such path, and
-inside the block's 10 ps of hold slack at sign-off.
+Every input whose loads lie more than 10 um from its pin therefore has a
+buffer at the pin (Clocking, section Repair after the tree), which keeps the
+longest input wire to about 3 fF, on ``rx_data`` across the residual FIFOs
+at the west edge. The largest driven difference is then 2.1 ps, with the
+model's hold optimistic; 5 ps is inside the 8 ps hold uncertainty that the
+chip adds to every such path and inside the block's hold slack at
+sign-off. Before those buffers, timing repair had left up to 11 fF of wire
+on ``scan_in`` pins, and the driven difference reached 6.7 ps (run
+final-01).
 
-Each read-back was seen to fail on a damaged copy of the views (run record
-handoff-01 in runs/).
+Each read-back was seen to fail on a damaged copy of the views (run records
+handoff-01 and handoff-02 in runs/).
 
 Offsets
 -------
 
-Four sinks are scheduled in run final-01: the read clocks of the receive
+Four sinks are scheduled in run final-02: the read clocks of the receive
 FIFOs, 40 ps early (Clocking, section Scheduled offsets, with the table of
 their extracted arrivals). They are internal to the block; the chip sees
 the clock tree only through the models and the mean insertions.
@@ -436,10 +473,8 @@ the clock tree only through the models and the mean insertions.
 Figures
 -------
 
-Figures of run route-04 at commit 0f51649, from ``make handoff`` on its
-routed block, except the rows marked final-01, which come from the
-closing run at commit bda70ea. The outline, keep-out and pins are the same
-in both; the supply straps, drop and clock figures are not.
+Figures of run final-02 at commit 7bbcc61, from ``make handoff`` on its
+routed block and from the whole sign-off run of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -452,46 +487,52 @@ in both; the supply straps, drop and clock figures are not.
      - (200.624, 122.000) to the die corner (242.784, 164.160), with the
        core part from (200.624, 122.000) to (240.624, 162.000)
    * - west pins
-     - ``res_data`` y 24.2 to 114.6 and ``rx_data`` y 33.4 to 121.6 (M4,
-       M6), ``rx_slot`` 36.9, ``res_valid`` 46.7, ``res_update`` 47.4 to 60.6,
-       ``res_slot`` 47.8, ``rx_valid`` 65.7, ``cvt_rst_n`` 69.9,
-       ``cvt_clk`` 135.3
+     - ``res_data`` y 24.2 to 114.7 and ``rx_data`` y 33.3 to 120.7 (M4,
+       M6), ``rx_slot`` 36.5, ``res_valid`` 39.1, ``res_slot`` 41.4,
+       ``res_update`` 41.8 to 50.4, ``rx_valid`` 58.9, ``cvt_rst_n`` 61.1,
+       ``cvt_clk`` 161.9
    * - south pins (M5)
-     - ``fh_clk`` x 24.8, ``fh_data`` x 131.6 to 137.7, ``fh_valid``
-       161.6, ``fh_ready`` 161.9, ``fh_rst_n`` 162.0
+     - ``fh_clk`` x 51.8, ``fh_data`` x 131.6 to 137.7, ``fh_rst_n``
+       159.4, ``fh_valid`` 159.6, ``fh_ready`` 159.8
    * - north pins (M5)
-     - ``scan_in`` x 2.0 to 199.5, ``scan_mode`` 24.6, ``scan_clk`` 24.7,
-       ``core_clk`` 121.4, ``scan_out`` 126.3 to 129.4, ``core_rst_n``
-       132.7, ``scan_en`` 199.6
-   * - ``VDD`` and ``VSS`` straps (M9), final-01
-     - 1.6 um wide, each net every 10.8 um, from the core's south edge to
-       its north edge, the straps over the keep-out ending below it
-   * - static drop (sign-off), final-01
-     - 0.88% at 131 mW of workload power, 71 mW of it in the macros
-   * - mean ``core_clk`` arrival at the registers (sign-off), final-01
-     - 308 ps SS, 227 ps TT, 182 ps FF; ``cvt_clk`` 304, 226, 180 ps;
-       ``fh_clk`` 313, 233, 187 ps
+     - ``scan_in`` x 2.0 to 2.9 (chains 1 to 9 and 15) and 199.1 to 199.6
+       (chains 0 and 10 to 14), ``scan_mode`` 50.4, ``scan_clk`` 50.5,
+       ``scan_en`` 107.6, ``core_rst_n`` 111.0, ``core_clk`` 121.4,
+       ``scan_out`` 126.3 to 131.1
+   * - ``VDD`` and ``VSS`` straps (M9)
+     - 22 of each net, 1.6 um wide, the nets alternating every 10.8 um, from
+       the core's south edge to its north edge; the four straps under the
+       keep-out end at y 121.0
+   * - static drop (sign-off)
+     - 0.88% (6.1 mV) at 131 mW of workload power, 71 mW of it in the
+       macros
+   * - mean arrival at the registers (sign-off, with the port driver)
+     - ``core_clk`` 309 ps SS, 228 ps TT, 182 ps FF; ``cvt_clk`` 304, 225,
+       180 ps; ``fh_clk`` 314, 234, 187 ps; ``scan_clk`` 340, 250, 200 ps
    * - mean insertion, ``core_clk``
-     - 245.3 ps SS, 183.3 ps TT, 148.7 ps FF
+     - 295.2 ps SS, 218.1 ps TT, 174.7 ps FF
    * - mean insertion, ``cvt_clk``
-     - 256.5 ps SS, 189.3 ps TT, 150.4 ps FF
+     - 288.8 ps SS, 215.0 ps TT, 172.2 ps FF
    * - mean insertion, ``fh_clk``
-     - 246.1 ps SS, 183.2 ps TT, 146.8 ps FF
+     - 295.4 ps SS, 220.6 ps TT, 176.7 ps FF
    * - mean insertion, ``scan_clk``
-     - 292.6 ps SS, 219.3 ps TT, 178.4 ps FF
-   * - register arrivals at SS, early to late
-     - ``core_clk`` 214.3 to 279.9 ps, ``cvt_clk`` 236.1 to 277.0 ps,
-       ``fh_clk`` 227.6 to 265.5 ps, ``scan_clk`` 257.7 to 337.5 ps
+     - 320.1 ps SS, 236.1 ps TT, 189.1 ps FF
+   * - register arrivals at SS, early to late (undriven, router's extraction)
+     - ``core_clk`` 235.6 to 357.0 ps, ``cvt_clk`` 266.6 to 322.1 ps,
+       ``fh_clk`` 274.1 to 317.5 ps, ``scan_clk`` 258.4 to 383.8 ps
    * - clock pin capacitance, SS
-     - ``core_clk`` 1.91 fF, ``cvt_clk`` 1.26 fF, ``fh_clk`` 0.83 fF,
-       ``scan_clk`` 2.64 fF
+     - ``core_clk`` 2.52 fF, ``cvt_clk`` 2.50 fF, ``fh_clk`` 2.50 fF,
+       ``scan_clk`` 2.78 fF
    * - scan chains
-     - 18,766 scan flops: 14 chains of ``core_clk`` with 1288 or 1289, 612
+     - 18,783 scan flops: 14 chains of ``core_clk`` with 1289 or 1290, 612
        of ``cvt_clk``, 116 of ``fh_clk``
+   * - longest input wire (router's extraction)
+     - 3.1 fF (``rx_data[12]``); ``scan_in`` at most 3.0 fF
    * - model against flat timing, worst
-     - 0.9 ps undriven, 4.8 ps driven (``scan_in[4]`` hold, SS)
+     - 1.3 ps undriven (``scan_out[13]`` setup, SS func), 2.1 ps driven
+       (``scan_in[6]`` hold, SS func)
    * - ``make handoff``
-     - 7.2 minutes at 4 threads, 1.3 of them for the views
+     - 7.8 minutes at 4 threads
 
 Not checked
 -----------
@@ -505,8 +546,8 @@ Not checked
   sides of each are closed, so no chip via can land over the block.
 * The delivered SPEF is the router's extraction. Sign-off extracts its own.
   With the SDC's driver at the clock port, the mean ``core_clk`` arrival at
-  SS is 259.8 ps from sign-off's extraction (project clock check) and
-  256.9 ps from the router's.
+  SS is 309.1 ps from sign-off's extraction (project clock check) and
+  310.1 ps from the router's (run final-02).
 * The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
   10 fF, which rest on the tables' interpolation.
 * Capture under ``scan_clk``, and any test pattern.

@@ -1,7 +1,7 @@
 This part is written by ``checks/offset_table.py`` through ``make doc-offsets`` from the routed
-and extracted layout of run final-01, commit bda70ea.
+and extracted layout of run final-02, commit 7bbcc61.
 
-Offsets are measured from the mean arrival of the core_clk sinks without an offset (308.4 ps at SS, 181.6 ps at FF).
+Offsets are measured from the mean arrival of the core_clk sinks without an offset (309.1 ps at SS, 182.1 ps at FF).
 Every offset must lie within 100 ps of that mean at each corner, and within 15 ps of its scheduled value at SS.
 
 .. list-table::
@@ -17,33 +17,33 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - reason
    * - u_rx_fifo0.u_regfile.u_ram/rclk
      - -40.0
-     - 279.1
-     - -29.3
-     - +10.7
-     - 166.3
-     - -15.3
+     - 278.0
+     - -31.2
+     - +8.8
+     - 165.7
+     - -16.4
      - read path to the lane 62 to 99 ps short at the tree; inputs 312 ps of setup, -20 to -33 ps of hold
    * - u_rx_fifo1.u_regfile.u_ram/rclk
      - -40.0
-     - 279.9
-     - -28.5
-     - +11.5
-     - 164.7
-     - -16.9
+     - 279.8
+     - -29.3
+     - +10.7
+     - 164.5
+     - -17.5
      - read path to the lane 62 to 99 ps short at the tree; inputs 312 ps of setup, -20 to -33 ps of hold
    * - u_rx_fifo2.u_regfile.u_ram/rclk
      - -40.0
-     - 268.7
-     - -39.7
-     - +0.3
-     - 160.6
-     - -21.0
+     - 269.6
+     - -39.6
+     - +0.4
+     - 161.2
+     - -20.8
      - read path to the lane 62 to 99 ps short at the tree; inputs 312 ps of setup, -20 to -33 ps of hold
    * - u_rx_fifo3.u_regfile.u_ram/rclk
      - -40.0
-     - 268.2
-     - -40.2
-     - -0.2
-     - 160.4
-     - -21.3
+     - 269.1
+     - -40.0
+     - -0.0
+     - 161.0
+     - -21.1
      - read path to the lane 62 to 99 ps short at the tree; inputs 312 ps of setup, -20 to -33 ps of hold
