@@ -67,3 +67,12 @@ scan hop (``u_snapshot.ram_wdata[140]`` to ``u_coef.ram_wdata[0][21]``,
 pin SI), the same path in both modes. Shift mode at FF lost 0.7 ps against
 final-01; the flow now also times and repairs the 5,289 registers behind
 the clock gates in shift mode, which sign-off had timed before as well.
+
+Release run. After commit bf204af (records and documents of this run,
+layout inputs unchanged), the same checkout, pulled to that commit, ran
+``signoff run signoff/ntc.toml --release -j 6`` in 41 minutes:
+``SIGNOFF PASS ntc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, the record check passing 21 of 21 figures against
+runs/signoff.csv (signoff/release-1.1-verdict.txt). A clean clone of the
+same commit passed CI with an empty HOME (``.ci/run``, 5 of 5 steps, 11.9
+minutes).

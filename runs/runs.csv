@@ -17,3 +17,4 @@ final-01,bda70ea,GDS and whole sign-off,18.2 (sign-off),0,8.7 (FF sign-off),not 
 release-1.0,46e6518,whole sign-off --release on the final-01 layout,18.2 (sign-off),0,8.7 (FF sign-off),not read,0,19568,115933
 port-01,uncommitted (tree of d882e96),GDS and hand-off views,23.8 (flow),0,5.1 (FF shift flow),not read,0,not counted,115933
 final-02,7bbcc61,GDS and whole sign-off,25.1 (sign-off),0,8.5 (FF sign-off),not read,0,19524,115933
+release-1.1,bf204af,whole sign-off --release on the final-02 layout,25.1 (sign-off),0,8.5 (FF sign-off),not read,0,19524,115933
