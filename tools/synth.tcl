@@ -20,6 +20,12 @@ foreach lef $::env(CELL_LEFS) {
 # sources
 read_rtl -top $::env(DESIGN) {*}$::env(SYNTH_SOURCES)
 
+# area runs keep the modules named, so that cells can be counted by unit
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] ? $::env(SYNTH_KEEP_HIERARCHY) : ""}]
+if {[llength $keep_modules] > 0} {
+    set_keep_hierarchy {*}$keep_modules
+}
+
 # registers pair one to one with the source, for the equivalence check and sign-off
 set_register_policy keep
 set_keep_registers
@@ -34,3 +40,9 @@ report_cell_usage -flat > $out_dir/cells.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 10 > $out_dir/checks.rpt
 write_netlist $out_dir/$::env(DESIGN).v
+
+# cells by module, and a flat copy whose cell names begin with their module's path
+if {[llength $keep_modules] > 0} {
+    report_cell_usage > $out_dir/modules.rpt
+    write_netlist -flat -paths $out_dir/$::env(DESIGN).flat.v
+}
