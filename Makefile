@@ -31,7 +31,7 @@ export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE OFFSETS_FILE CTS_TREE_CELLS
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: pnr-script all synth floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
 .PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
@@ -59,6 +59,22 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	cp $(SDC_FUNC) $(@D)/$(DESIGN).sdc
 
 synth: $(BUILD)/synth/$(DESIGN).v
+
+# area by unit and by function, from a synthesis that keeps the units apart
+AREA_DIR = $(BUILD)/area
+AREA_GROUPS = flow/area_groups.tsv
+
+$(AREA_DIR)/inputs.sha: $(SYNTH_INPUTS) $(SDC_FUNC) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SDC_FUNC) tools/synth.tcl $(FLOW_SETTINGS),$(SYNTH_INPUTS))
+
+$(AREA_DIR)/$(DESIGN).v: $(AREA_DIR)/inputs.sha
+	SYNTH_KEEP_HIERARCHY="$(AREA_KEEP_MODULES)" SYNTH_SOURCES="$(SYNTH_INPUTS)" SYNTH_OUT=$(@D) $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+
+$(AREA_DIR)/area.txt: $(AREA_DIR)/$(DESIGN).v flow/area_breakdown.py $(AREA_GROUPS)
+	python3 flow/area_breakdown.py --netlist $(AREA_DIR)/$(DESIGN).flat.v --hierarchy $(AREA_DIR)/$(DESIGN).v \
+	  --liberty $(CELL_LIBS) $(MACRO_LIBS) --groups $(AREA_GROUPS) --out $@
+
+area: $(AREA_DIR)/area.txt
 
 # place and route stages, each from the database of the one before
 PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place \

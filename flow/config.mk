@@ -34,6 +34,12 @@ SYNTH_THREADS = 8
 SYNTH_EFFORT = medium
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# Area runs keep these modules apart. The crossing FIFOs stay flat, because the
+# constraints reach their synchronizer pins through flattened names.
+AREA_KEEP_MODULES = ntc_align ntc_basis ntc_clock_mux ntc_coef ntc_cvt_port ntc_divider ntc_fh_port \
+                    ntc_fine_delay ntc_lag_window ntc_lane ntc_parser ntc_reset_sync ntc_rls \
+                    ntc_rls_multiplier ntc_scheduler ntc_snapshot
+
 # floorplan
 # Outline frozen with the RTL at 63% starting utilization of the frozen
 # netlist (116,203 cells). The height is a whole number of 2.16 um steps
