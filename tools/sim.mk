@@ -19,3 +19,6 @@ SCAN_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_scan_tb -nospecify \
 BENCH_SOURCES = tb/ntc_bench_pkg.sv tb/ntc_latency_pkg.sv tb/ntc_latency_check.sv tb/ntc_tb.sv
 BENCH_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_tb --threads $(SIM_THREADS) \
   $(RTL_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES)
+
+# unit bench of the RLS engine against the released copy
+UNIT_RLS_RUN = timeout $(UNIT_TIMEOUT) $(SIM_TOOL) sim --top ntc_rls_tb --threads $(SIM_THREADS) $(UNIT_RLS_SOURCES)
