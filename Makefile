@@ -144,6 +144,7 @@ signoff: gds
 	$(MAKE) -k checks
 
 include checks/checks.mk
+include tests/unit/unit.mk
 
 # routed layout for the CI: no unrouted net, no router violation, and no
 # negative slack that signoff/pending does not list
