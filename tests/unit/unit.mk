@@ -48,7 +48,7 @@ unit-rls-verilator: unit-released $(UNIT_DIR)/ntc_pkg.sv
 
 # every depth and the seeds of UNIT_SEEDS
 unit-rls-all:
-	@failed=0; for lags in 2 3 4; do for seed in $(UNIT_SEEDS); do \
+	@mkdir -p $(BUILD)/unit; failed=0; for lags in 2 3 4; do for seed in $(UNIT_SEEDS); do \
 	  $(MAKE) --no-print-directory unit-rls LAGS=$$lags SEED=$$seed > $(BUILD)/unit/run.log 2>&1 || failed=1; \
 	  grep -E '^(FIGURE|BENCH|unit-rls)' $(BUILD)/unit/run.log | sed "s/^/LAGS $$lags seed $$seed: /" || true; \
 	done; done; test $$failed -eq 0
