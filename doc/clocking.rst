@@ -125,10 +125,12 @@ The enable of a macro gate is the access itself: the chip enable of an
 SRAM, or the read or write enable of the register file on its
 ``core_clk`` side. The ``cvt_clk`` and ``fh_clk`` sides of the FIFOs are
 not gated. The enable of a register group is its existing load condition,
-with the synchronous reset added where the group has one. Thirteen groups
-keep their own ``if`` in the code; in the other six the gate alone decides
-when they load, which is the same in functional mode, where ``scan_en`` is
-0.
+with the synchronous reset added where the group has one. Some groups
+keep their own ``if`` in the code, and in the others the gate alone
+decides when they load, which is the same in functional mode, where
+``scan_en`` is 0. Each term of a coefficient copy has a gate of its own
+and loads whenever it opens, so the copies need no path that holds a
+term.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +170,11 @@ when they load, which is the same in functional mode, where ``scan_en`` is
      - ``core_clk``
      - ``rd_read``
      - read clock of the fronthaul FIFO
-   * - ``u_coef.g_branch[b].g_copy[k].u_copy_gate``
+   * - ``u_coef.g_branch[b].g_copy[k].g_term[j].u_term_gate``
      - ``core_clk``
-     - reset, a COEF packet, an update or a shadow load into copy k of
-       branch b
-     - coefficient registers of that copy (192)
+     - reset, a COEF packet, an update or a shadow load of term j into
+       copy k of branch b
+     - term j of that copy (32)
    * - ``u_coef.u_pend_gate``
      - ``core_clk``
      - ``coef_valid``
@@ -216,7 +218,7 @@ when they load, which is the same in functional mode, where ``scan_en`` is
      - staged configuration, STATE entries and COEF words (603)
 
 The register counts are those of the synthesized netlist: 5,267
-registers behind 19 gates and the 26 macro pins behind 26 more. In the
+registers behind 59 gates and the 26 macro pins behind 26 more. In the
 workload run, from 6 us on (full rate, every branch adapting), the gated
 macro pins see 16.1% of the core_clk edges on average: 0.2% at the
 coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,

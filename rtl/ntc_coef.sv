@@ -614,41 +614,46 @@ module ntc_coef
     end
   end
 
-  // coefficient registers, one clock gate per branch and copy
+  // words for the copies, zero in reset. A COEF packet and an update never land in the same
+  // cycle, because an update waits while a packet is held, so the packet flag picks the word.
+  logic [TERMS-1:0][31:0] write_word;
+  logic [31:0]            load_word [4];
+
+  assign write_word = rst ? '0 : pend_valid ? pend_words : upd_result;
+
+  for (genvar b = 0; b < 4; b++) begin : g_load_word
+    assign load_word[b] = rst ? '0 : ram_q[b];
+  end
+
+  // coefficient registers, one clock gate per branch, copy and term, so a term that is not
+  // written needs no hold path. Each term is written from its own block into words, which
+  // keeps the register names of the copy.
   for (genvar b = 0; b < 4; b++) begin : g_branch
     for (genvar k = 0; k < 2; k++) begin : g_copy
       logic                   take_packet;
       logic                   take_update;
       logic                   take_load;
-      logic                   copy_clk;
       logic [TERMS-1:0][31:0] words;
 
       assign take_packet = pend_apply && pend_branch == 2'(b) && pend_bank == 1'(k);
       assign take_update = upd_apply && upd_pick[b][k];
       assign take_load = job[b] == LOAD && read_back[b] && active[b] != 1'(k);
 
-      ntc_clock_gate u_copy_gate (
-        .clk         (clk),
-        .enable      (rst || take_packet || take_update || take_load),
-        .test_enable (scan_en),
-        .gated_clk   (copy_clk)
-      );
+      for (genvar j = 0; j < TERMS; j++) begin : g_term
+        logic load_term;
+        logic term_clk;
 
-      always_ff @(posedge copy_clk) begin
-        if (rst) begin
-          words <= '0;
-        end else begin
-          if (take_packet) begin
-            words <= pend_words;
-          end
-          if (take_update) begin
-            words <= upd_result;
-          end
-          for (int j = 0; j < TERMS; j++) begin
-            if (take_load && read_pick[b][j]) begin
-              words[j] <= ram_q[b];
-            end
-          end
+        assign load_term = take_load && read_pick[b][j];
+
+        ntc_clock_gate u_term_gate (
+          .clk         (clk),
+          .enable      (rst || take_packet || take_update || load_term),
+          .test_enable (scan_en),
+          .gated_clk   (term_clk)
+        );
+
+        always_ff @(posedge term_clk) begin
+          words[j] <= load_term ? load_word[b] : write_word[j];
         end
       end
 
