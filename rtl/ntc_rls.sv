@@ -25,7 +25,6 @@ module ntc_rls
 );
 
   localparam int COMPONENTS = 2 * TERMS;
-  localparam int LANES = 4 * LAGS;
   localparam int DW_LENGTH = TERMS / LAGS;
   localparam int WRITE = 7;
   localparam int DEPTH = 8;
@@ -86,10 +85,14 @@ module ntc_rls
   localparam order_t ORDER = word_order();
 
   function automatic logic [9:0] word_at(input int bank, input logic [5:0] address);
-    if (int'(address) < BANK_WORDS) begin
-      return ORDER[bank][address];
+    logic [9:0] entry;
+    entry = '0;
+    for (int a = 0; a < BANK_WORDS; a++) begin
+      if (address == 6'(a)) begin
+        entry = ORDER[bank][a];
+      end
     end
-    return '0;
+    return entry;
   endfunction
 
   function automatic logic [33:0] sat34(input logic signed [63:0] value);
@@ -258,9 +261,9 @@ module ntc_rls
   logic [COMPONENTS-1:0][13:0] u_component;
 
   // per-MAC results
-  logic [LAGS-1:0][LANES/LAGS-1:0][33:0] gain_value;
+  logic [LAGS-1:0][2:0][33:0]            gain_value;
   logic [LAGS-1:0][35:0]                 dw_value;
-  logic [LAGS-1:0][41:0]                 alpha_part;
+  logic [LAGS-1:0][35:0]                 alpha_part;
   logic [LAGS-1:0][79:0]                 reduce_word;
   logic [LAGS-1:0][33:0]                 write_word;
   logic [LAGS-1:0]                       diagonal_bad;
@@ -692,13 +695,13 @@ module ntc_rls
   always_comb begin
     alpha_sum = '0;
     for (int m = 0; m < LAGS; m++) begin
-      alpha_sum = alpha_sum + signed'(alpha_part[m]);
+      alpha_sum = alpha_sum + 42'(signed'(alpha_part[m]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token_valid[7] && token_job[7] == JOB_ALPHA) begin
-      alpha_total <= (token_count[7] == '0 ? lambda_units(token_shift[7]) : alpha_total) + alpha_sum;
+    if (token_valid[6] && token_job[6] == JOB_ALPHA) begin
+      alpha_total <= (token_count[6] == '0 ? lambda_units(token_shift[6]) : alpha_total) + alpha_sum;
     end
   end
 
@@ -849,8 +852,8 @@ module ntc_rls
   always_ff @(posedge gain_clk) begin
     if (token_valid[5] && token_job[5] == JOB_K) begin
       for (int p = 0; p < COMPONENTS; p++) begin
-        if (token_count[5] == 6'(p / LANES)) begin
-          gain[p] <= gain_value[(p % LANES) / 4][p % 4];
+        if (token_count[5] == 6'(p / (3 * LAGS))) begin
+          gain[p] <= gain_value[(p % (3 * LAGS)) / 3][p % 3];
         end
       end
     end
@@ -991,13 +994,14 @@ module ntc_rls
     logic [1:0]  part5;
     logic [1:0]  part7;
 
-    logic [3:0][33:0] operand_a;
+    logic [2:0][33:0] operand_a;
     logic [3:0][18:0] operand_b;
     logic             take_copy0;
     logic             take_copy1;
     logic             take_operand;
-    logic [3:0][33:0] multiplier_a;
-    logic [3:0][18:0] multiplier_b;
+    logic [2:0][33:0] multiplier_a;
+    logic [2:0][18:0] multiplier_b;
+    logic [14:0]      narrow_b;
     logic [3:0][52:0] product;
 
     logic [TERMS-1:0][39:0] acc_real;
@@ -1016,7 +1020,6 @@ module ntc_rls
     logic [39:0]            column_real;
     logic [39:0]            column_imag;
 
-    logic [1:0][40:0]   alpha_pair;
 
     logic signed [53:0] correction_sum;
     logic [4:0]         correction_shift;
@@ -1096,11 +1099,32 @@ module ntc_rls
       logic signed [13:0] row_q;
       logic signed [13:0] column_i;
       logic signed [13:0] column_q;
+      logic [33:0]        row_gain_i;
+      logic [33:0]        row_gain_q;
+      logic [18:0]        column_gs_i;
+      logic [18:0]        column_gs_q;
       logic [1:0]         count;
-      row_i = u_component[2*row2];
-      row_q = u_component[2*row2+1];
-      column_i = u_component[2*column2];
-      column_q = u_component[2*column2+1];
+
+      // row and column operands by and-or select over the terms, so no index passes the end
+      row_i = '0;
+      row_q = '0;
+      column_i = '0;
+      column_q = '0;
+      row_gain_i = '0;
+      row_gain_q = '0;
+      column_gs_i = '0;
+      column_gs_q = '0;
+      for (int t = 0; t < TERMS; t++) begin
+        row_i = row_i | ({14{row2 == 4'(t)}} & u_component[2*t]);
+        row_q = row_q | ({14{row2 == 4'(t)}} & u_component[2*t+1]);
+        column_i = column_i | ({14{column2 == 4'(t)}} & u_component[2*t]);
+        column_q = column_q | ({14{column2 == 4'(t)}} & u_component[2*t+1]);
+        row_gain_i = row_gain_i | ({34{row2 == 4'(t)}} & gain[2*t]);
+        row_gain_q = row_gain_q | ({34{row2 == 4'(t)}} & gain[2*t+1]);
+        column_gs_i = column_gs_i | ({19{column2 == 4'(t)}} & gs[2*t]);
+        column_gs_q = column_gs_q | ({19{column2 == 4'(t)}} & gs[2*t+1]);
+      end
+
       count = token_count[2][1:0];
       operand_a = '0;
       operand_b = '0;
@@ -1112,11 +1136,13 @@ module ntc_rls
           operand_b[3] = part2 == WORD_IMAG ? -19'(row_i) : 19'(row_q);
         end
         JOB_ALPHA, JOB_K: begin
+          // three products a bank and cycle, component c * 3 * LAGS + 3 * m + k
           for (int c = 0; c < 2; c++) begin
-            for (int k = 0; k < 4; k++) begin
-              if (count == 2'(c) && c * LANES + 4 * m + k < COMPONENTS) begin
-                operand_a[k] = gq[c * LANES + 4 * m + k];
-                operand_b[k] = token_job[2] == JOB_K ? {1'b0, reciprocal} : 19'(signed'(u_component[c * LANES + 4 * m + k]));
+            for (int k = 0; k < 3; k++) begin
+              if (count == 2'(c)) begin
+                operand_a[k] = gq[c * 3 * LAGS + 3 * m + k];
+                operand_b[k] = token_job[2] == JOB_K ? {1'b0, reciprocal} :
+                                                       19'(signed'(u_component[c * 3 * LAGS + 3 * m + k]));
               end
             end
           end
@@ -1127,7 +1153,6 @@ module ntc_rls
               operand_a[0] = gain[2 * (c * LAGS + m)];
               operand_a[1] = gain[2 * (c * LAGS + m) + 1];
               operand_a[2] = gain[2 * (c * LAGS + m)];
-              operand_a[3] = gain[2 * (c * LAGS + m) + 1];
             end
           end
           operand_b[0] = 19'(signed'(back_e[23:12]));
@@ -1136,10 +1161,10 @@ module ntc_rls
           operand_b[3] = 19'(signed'(back_e[23:12]));
         end
         JOB_P: begin
-          operand_a[0] = part2 == WORD_IMAG ? gain[2*row2+1] : gain[2*row2];
-          operand_a[1] = part2 == WORD_IMAG ? gain[2*row2] : gain[2*row2+1];
-          operand_b[0] = gs[2*column2];
-          operand_b[1] = gs[2*column2+1];
+          operand_a[0] = part2 == WORD_IMAG ? row_gain_q : row_gain_i;
+          operand_a[1] = part2 == WORD_IMAG ? row_gain_i : row_gain_q;
+          operand_b[0] = column_gs_i;
+          operand_b[1] = column_gs_q;
         end
         default: begin
         end
@@ -1152,15 +1177,20 @@ module ntc_rls
     assign take_operand = !(token_valid[2] && token_job[2] == JOB_G);
 
     always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         multiplier_a[k] <= ({34{take_copy0}} & read_data0) | ({34{take_copy1}} & read_data1) |
-                     ({34{take_operand}} & operand_a[k]);
+                           ({34{take_operand}} & operand_a[k]);
         multiplier_b[k] <= operand_b[k];
       end
+      narrow_b <= 15'(operand_b[3]);
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_multiplier
-      ntc_rls_multiplier u_multiplier (
+    // the three wide multipliers serve every job, the narrow one only the word products of g and the
+    // coefficient change, whose multiplicand is always that of multiplier 1
+    for (genvar k = 0; k < 3; k++) begin : g_multiplier
+      ntc_rls_multiplier #(
+        .B_WIDTH (19)
+      ) u_multiplier (
         .clk     (clk),
         .a       (multiplier_a[k]),
         .b       (multiplier_b[k]),
@@ -1177,6 +1207,15 @@ module ntc_rls
       assign gain_value[m][k] = gain_overflow ? (product[k][52] ? 34'h2_0000_0000 : 34'h1_ffff_ffff) :
                                                 gain_shifted;
     end
+
+    ntc_rls_multiplier #(
+      .B_WIDTH (15)
+    ) u_narrow_multiplier (
+      .clk     (clk),
+      .a       (multiplier_a[1]),
+      .b       (narrow_b),
+      .product (product[3])
+    );
 
     // g accumulators, stage 5
     assign part5 = token_word[5][m][1:0];
@@ -1237,12 +1276,10 @@ module ntc_rls
       end
     end
 
-    // alpha partial sums, stages 5 and 6
+    // alpha partial sum, stage 5
     always_ff @(posedge clk) begin
-      for (int h = 0; h < 2; h++) begin
-        alpha_pair[h] <= 41'(signed'(product[2*h]) >>> 13) + 41'(signed'(product[2*h+1]) >>> 13);
-      end
-      alpha_part[m] <= 42'(signed'(alpha_pair[0])) + 42'(signed'(alpha_pair[1]));
+      alpha_part[m] <= 36'(signed'(product[0]) >>> 13) + 36'(signed'(product[1]) >>> 13) +
+                       36'(signed'(product[2]) >>> 13);
     end
 
     // coefficient change, stage 5

@@ -1,27 +1,27 @@
-module ntc_rls_multiplier (
-  input  logic               clk,
-  input  logic signed [33:0] a,
-  input  logic signed [18:0] b,
-  output logic signed [52:0] product
+module ntc_rls_multiplier #(
+  parameter int B_WIDTH = 19
+) (
+  input  logic                      clk,
+  input  logic signed [33:0]        a,
+  input  logic signed [B_WIDTH-1:0] b,
+  output logic signed [52:0]        product
 );
 
-  logic signed [7:0]  b_low;
-  logic signed [6:0]  b_middle;
-  logic signed [5:0]  b_high;
-  logic signed [41:0] low_product;
-  logic signed [40:0] middle_product;
-  logic signed [39:0] high_product;
+  localparam int LOW_WIDTH = B_WIDTH / 2;
 
-  assign b_low = {1'b0, b[6:0]};
-  assign b_middle = {1'b0, b[12:7]};
-  assign b_high = b[18:13];
+  logic signed [LOW_WIDTH:0]           b_low;
+  logic signed [B_WIDTH-LOW_WIDTH-1:0] b_high;
+  logic signed [34+LOW_WIDTH:0]        low_product;
+  logic signed [33+B_WIDTH-LOW_WIDTH:0] high_product;
 
-  // partial products, then the final sum
+  assign b_low = {1'b0, b[LOW_WIDTH-1:0]};
+  assign b_high = b[B_WIDTH-1:LOW_WIDTH];
+
+  // two partial products, then the final sum
   always_ff @(posedge clk) begin
     low_product <= a * b_low;
-    middle_product <= a * b_middle;
     high_product <= a * b_high;
-    product <= (53'(high_product) <<< 13) + (53'(middle_product) <<< 7) + 53'(low_product);
+    product <= (53'(high_product) <<< LOW_WIDTH) + 53'(low_product);
   end
 
 endmodule
