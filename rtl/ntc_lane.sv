@@ -70,16 +70,16 @@ module ntc_lane
   logic             hold_now;
   logic             yield_now;
 
-  // multiplier operands, cycle 3, one copy for each half of a product
-  logic signed [15:0] op_c [2][TERMS];
-  logic signed [15:0] op_a [2][TERMS];
-  logic signed [15:0] op_b [2][TERMS];
-  logic signed [8:0]  sum_high [3][TERMS];
-  logic signed [9:0]  sum_low [3][TERMS];
+  // multiplicands and radix-4 digits of the pre-sums, cycle 3
+  logic signed [15:0] op_c [TERMS];
+  logic signed [15:0] op_a [TERMS];
+  logic signed [15:0] op_b [TERMS];
+  logic [8:0]         digit_neg [3][TERMS];
+  logic [8:0]         digit_one [3][TERMS];
+  logic [8:0]         digit_two [3][TERMS];
 
-  // product halves, cycle 4, and complex products P_j = (k1 - k3, k1 + k2), cycle 5
-  logic signed [24:0] half_high [3][TERMS];
-  logic signed [25:0] half_low  [3][TERMS];
+  // real products k1, k2, k3, cycle 4, and complex products P_j = (k1 - k3, k1 + k2), cycle 5
+  logic signed [32:0] real_product [3][TERMS];
   logic signed [33:0] product [2][TERMS];
 
   // lag sums, cycle 6, and total, cycle 7
@@ -181,7 +181,7 @@ module ntc_lane
       set[s] <= set[s-1];
     end
     for (int j = 0; j < TERMS; j++) begin
-      term_u[4][j] <= {op_a[0][j][15:2], op_b[0][j][15:2]};
+      term_u[4][j] <= {op_a[j][15:2], op_b[j][15:2]};
     end
     for (int s = 5; s <= 8; s++) begin
       term_u[s] <= term_u[s-1];
@@ -189,42 +189,54 @@ module ntc_lane
   end
 
   // pre-adders
+  // each 17-bit pre-sum is registered as its nine radix-4 digits (negate, once, twice),
+  // because with the recoding in cycle 4 a full 16 x 17 product misses the clock
   always_ff @(posedge clk) begin
+    logic [17:0] pre_sum [3];
+    logic [2:0]  window;
     for (int j = 0; j < TERMS; j++) begin
-      for (int h = 0; h < 2; h++) begin
-        op_c[h][j] <= coef[j][31:16];
-        op_a[h][j] <= phi[j][31:16];
-        op_b[h][j] <= phi[j][15:0];
+      op_c[j] <= coef[j][31:16];
+      op_a[j] <= phi[j][31:16];
+      op_b[j] <= phi[j][15:0];
+      pre_sum[0] = {17'($signed(phi[j][31:16])) + 17'($signed(phi[j][15:0])), 1'b0};
+      pre_sum[1] = {17'($signed(coef[j][15:0])) - 17'($signed(coef[j][31:16])), 1'b0};
+      pre_sum[2] = {17'($signed(coef[j][31:16])) + 17'($signed(coef[j][15:0])), 1'b0};
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < 9; i++) begin
+          window = (i == 8) ? {pre_sum[k][17], pre_sum[k][17:16]} : pre_sum[k][2*i +: 3];
+          digit_neg[k][j][i] <= window[2] && window != 3'b111;
+          digit_one[k][j][i] <= window[1] ^ window[0];
+          digit_two[k][j][i] <= window == 3'b011 || window == 3'b100;
+        end
       end
-      sum_high[0][j] <= 9'($signed(phi[j][31:24])) + 9'($signed(phi[j][15:8]));
-      sum_low[0][j] <= 10'(phi[j][23:16]) + 10'(phi[j][7:0]);
-      sum_high[1][j] <= 9'($signed(coef[j][15:8])) - 9'($signed(coef[j][31:24]));
-      sum_low[1][j] <= 10'(coef[j][7:0]) - 10'(coef[j][23:16]);
-      sum_high[2][j] <= 9'($signed(coef[j][31:24])) + 9'($signed(coef[j][15:8]));
-      sum_low[2][j] <= 10'(coef[j][23:16]) + 10'(coef[j][7:0]);
     end
   end
 
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), with each sum kept as the sums of its high
-  // and its low bytes, so that the pre-adders carry over no more than nine bits
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), one row for each digit
   always_ff @(posedge clk) begin
+    logic [15:0]        multiplicand [3];
+    logic signed [16:0] row;
+    logic [32:0]        sum;
     for (int j = 0; j < TERMS; j++) begin
-      half_high[0][j] <= op_c[1][j] * sum_high[0][j];
-      half_low[0][j] <= op_c[0][j] * sum_low[0][j];
-      half_high[1][j] <= op_a[1][j] * sum_high[1][j];
-      half_low[1][j] <= op_a[0][j] * sum_low[1][j];
-      half_high[2][j] <= op_b[1][j] * sum_high[2][j];
-      half_low[2][j] <= op_b[0][j] * sum_low[2][j];
+      multiplicand = '{op_c[j], op_a[j], op_b[j]};
+      for (int k = 0; k < 3; k++) begin
+        sum = '0;
+        for (int i = 0; i < 9; i++) begin
+          row = digit_one[k][j][i] ? 17'($signed(multiplicand[k]))
+              : digit_two[k][j][i] ? {multiplicand[k], 1'b0} : '0;
+          sum = sum + (33'(digit_neg[k][j][i] ? ~row : row) << (2 * i))
+                    + (33'(digit_neg[k][j][i]) << (2 * i));
+        end
+        real_product[k][j] <= sum;
+      end
     end
   end
 
-  // recombination straight from the halves
+  // recombination
   always_ff @(posedge clk) begin
     for (int j = 0; j < TERMS; j++) begin
-      product[0][j] <= ((34'(half_high[0][j]) - 34'(half_high[2][j])) <<< 8)
-                     + 34'(half_low[0][j]) - 34'(half_low[2][j]);
-      product[1][j] <= ((34'(half_high[0][j]) + 34'(half_high[1][j])) <<< 8)
-                     + 34'(half_low[0][j]) + 34'(half_low[1][j]);
+      product[0][j] <= 34'(real_product[0][j]) - 34'(real_product[2][j]);
+      product[1][j] <= 34'(real_product[0][j]) + 34'(real_product[1][j]);
     end
   end
 
