@@ -658,6 +658,71 @@ def check_sets(builder, results):
         raise RuntimeError("sets: unexpected set sequence")
 
 
+def case_swaps():
+    """One branch at a time adapts on spaced words while the active set rotates through 1, 2
+    and 0 at every marker. Each marker comes a few cvt_clk cycles after a snapshot, so the
+    update of the set that the marker leaves is still in flight while that set is written back
+    to make room for the set of the next marker. The marker distances sweep the arrival of the
+    update across the write-back, and every set comes back two markers later with its update
+    checked."""
+    coarse = 4
+    delays = ((0, 0), (2, 5), (5, 8), (9, 13))
+    distances = (13, 14, 15, 16, 17, 18, 19) * 2
+    rotation = (1, 2, 0)
+    random = np.random.default_rng(22)
+    channel = Channel(4096, channel_delays(coarse, delays), seed=22)
+    builder = Builder("swaps")
+    states = [packets.state(slot, rotation[(slot - 1) % 3]) for slot in (1, 2, 3)]
+    adapt_start(builder, coarse, delays, 5, 0x1, random, extra=states)
+    for coefficient_set, scale in ((0, 0.5), (1, 0.8), (2, 1.2)):
+        for packet in coef_packets(coefficient_set, ideal(scale)):
+            builder.send(packet)
+
+    # each branch takes over in a slot of its own, whose gap also carries the ENABLE command
+    plan = [(distance, 0, None) for distance in distances]
+    for branch in range(1, 4):
+        plan.append((SPACED_IDLE + 1, None, branch))
+        plan += [(distance, branch, None) for distance in distances]
+    plan += [(SPACED_IDLE + 1, None, None)] * 2
+
+    events = []
+    attempts = []
+    for _ in range(6):
+        receive(builder, channel, SPACED_IDLE)
+    for slot, (distance, branch, takes_over) in enumerate(plan, start=1):
+        marker = receive(builder, channel, distance - 1, slot=1)
+        if branch is not None:
+            attempts.append((marker, branch))
+        receive(builder, channel, SPACED_IDLE)
+        index = receive(builder, channel, GAP_IDLE)
+        commands = [packets.state(slot + 3, rotation[(slot + 2) % 3])]
+        if takes_over is not None:
+            commands.append(packets.enable(0xF, 1 << takes_over))
+        events.append((index - 1, commands))
+        receive(builder, channel, SPACED_IDLE)
+
+    paced_reference(builder, channel, 100, len(builder.words) + 256)
+    for index, commands in events:
+        builder.send(packets.config(commands), at=gap_after(builder, index))
+    builder.checks.append(check_swaps(attempts))
+    return write_case(builder, expect_exact=after_origin)
+
+
+def check_swaps(attempts):
+    def check(builder, results):
+        for result in results:
+            for k, branch in attempts:
+                before = result.active_sets[k - 1][branch]
+                late = [kind for _, b, kind, _ in result.update_log[k + 1] if b == branch]
+                early = [b for _, b, _, _ in result.update_log[k] if b == branch]
+                if early or late != ["update"] or result.active_sets[k][branch] == before:
+                    raise RuntimeError(f"swaps: corner {result.name}, marker at word {k} does not switch "
+                                       f"sets with the update of set {before} of branch {branch} in flight")
+        print(f"  {len(attempts)} markers with an update in flight, sets "
+              f"{''.join(str(results[0].active_sets[k][0]) for k, _ in attempts)}")
+    return check
+
+
 # full-rate adapting cases
 
 WORKLOAD_COARSE = 40
@@ -810,6 +875,7 @@ CASE_LIST = {
     "reload": case_reload,
     "reloads": case_reloads,
     "toggle": case_toggle,
+    "swaps": case_swaps,
 }
 
 

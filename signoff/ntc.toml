@@ -80,3 +80,9 @@ reason = "FIFO reset handshake levels, each held until the far side answers, int
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_latency_check.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=workload +case=workload +receive_check", "+test=saturate +case=saturate +receive_check"]
+
+# the swaps case, for which the main bench has no run left
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=lockstep +case=swaps"]
