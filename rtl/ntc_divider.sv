@@ -5,6 +5,7 @@ module ntc_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
   input  logic                      start,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
@@ -49,12 +50,21 @@ module ntc_divider #(
   end
 
   // one quotient bit per cycle, the upper dividend bits must be below the divisor
-  always_ff @(posedge clk) begin
+  logic step_clk;
+
+  ntc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= DIVISOR_WIDTH'(dividend >> QUOTIENT_WIDTH);
       dividend_low <= dividend[QUOTIENT_WIDTH-1:0];
       divisor_hold <= divisor;
-    end else if (busy) begin
+    end else begin
       remainder <= fits ? difference[DIVISOR_WIDTH-1:0] : trial[DIVISOR_WIDTH-1:0];
       dividend_low <= {dividend_low[QUOTIENT_WIDTH-2:0], 1'b0};
       quotient <= {quotient[QUOTIENT_WIDTH-2:0], fits};

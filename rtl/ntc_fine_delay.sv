@@ -2,6 +2,7 @@ module ntc_fine_delay (
   input  logic             clk,
   input  logic             rst,
   input  logic             flush,
+  input  logic             scan_en,
   input  logic [3:0][3:0]  cfg_frac_delay,
   input  logic             in_valid,
   input  logic [1:0]       in_branch,
@@ -82,12 +83,26 @@ module ntc_fine_delay (
   logic signed [29:0]    inner_product [2][2];
 
   // a flush keeps the history, so the first samples after it still use older reference
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      history <= '0;
-    end else if (in_valid && !flush) begin
-      history[in_branch] <= {history[in_branch][1:0], in_sample};
+  for (genvar b = 0; b < 4; b++) begin : g_branch
+    logic             branch_clk;
+    logic [2:0][31:0] samples;
+
+    ntc_clock_gate u_branch_gate (
+      .clk         (clk),
+      .enable      (rst || (in_valid && !flush && in_branch == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (branch_clk)
+    );
+
+    always_ff @(posedge branch_clk) begin
+      if (rst) begin
+        samples <= '0;
+      end else begin
+        samples <= {samples[1:0], in_sample};
+      end
     end
+
+    assign history[b] = samples;
   end
 
   always_ff @(posedge clk) begin

@@ -212,7 +212,8 @@ module ntc_rls
   logic [WRITE:1]                 token_copy;
   logic [WRITE:1][3:0]            token_shift;
   logic [5:1][4:0]                token_block;
-  logic [WRITE:2][LAGS-1:0][9:0]  token_word;
+  logic [4:2][LAGS-1:0][9:0]      token_word;
+  logic [WRITE:5][LAGS-1:0][1:0]  token_part;
   logic                           memory_pending;
   logic                           p_operands_pending;
 
@@ -532,8 +533,14 @@ module ntc_rls
     for (int m = 0; m < LAGS; m++) begin
       token_word[2][m] <= word_at(m, token_count[1]);
     end
-    for (int n = 3; n <= WRITE; n++) begin
+    for (int n = 3; n <= 4; n++) begin
       token_word[n] <= token_word[n-1];
+    end
+    for (int m = 0; m < LAGS; m++) begin
+      token_part[5][m] <= token_word[4][m][1:0];
+    end
+    for (int n = 6; n <= WRITE; n++) begin
+      token_part[n] <= token_part[n-1];
     end
   end
 
@@ -557,26 +564,33 @@ module ntc_rls
 
   logic front_load;
   logic front_clk;
+  logic front_u_clk;
 
   assign front_load = issue_valid && job == JOB_G && job_count == '0;
 
   ntc_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (start_g || front_load),
+    .enable      (start_g),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
-    if (start_g) begin
-      front_branch <= next_branch;
-      front_set <= next_set;
-      front_shift <= next_shift;
-      front_e <= next_e;
-    end
-    if (front_load) begin
-      front_u <= next_u;
-    end
+    front_branch <= next_branch;
+    front_set <= next_set;
+    front_shift <= next_shift;
+    front_e <= next_e;
+  end
+
+  ntc_clock_gate u_front_u_gate (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (scan_en),
+    .gated_clk   (front_u_clk)
+  );
+
+  always_ff @(posedge front_u_clk) begin
+    front_u <= next_u;
   end
 
   always_ff @(posedge clk) begin
@@ -650,31 +664,50 @@ module ntc_rls
 
   assign block_load = front_valid && front_phase == FRONT_REDUCE && reduce_count == 5'(TERMS + 1);
 
+  logic [33:0] reduce_value_real;
+  logic [33:0] reduce_value_imag;
+
+  assign reduce_value_real = sat34(64'(reduce_real));
+  assign reduce_value_imag = sat34(64'(reduce_imag));
+
+  // one gate a term, so that a term register needs no path that holds it
+  for (genvar t = 0; t < TERMS; t++) begin : g_gq
+    logic        term_clk;
+    logic [33:0] real_part;
+    logic [33:0] imag_part;
+
+    ntc_clock_gate u_term_gate (
+      .clk         (clk),
+      .enable      (reduce_valid && reduce_target == 4'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
+      real_part <= reduce_value_real;
+      imag_part <= reduce_value_imag;
+    end
+
+    assign gq[2*t] = real_part;
+    assign gq[2*t+1] = imag_part;
+  end
+
   ntc_clock_gate u_gq_gate (
     .clk         (clk),
-    .enable      (reduce_valid || block_load),
+    .enable      (reduce_valid),
     .test_enable (scan_en),
     .gated_clk   (gq_clk)
   );
 
   always_ff @(posedge gq_clk) begin
-    logic [33:0] value_real;
-    logic [33:0] value_imag;
     logic [33:0] absolute_real;
     logic [33:0] absolute_imag;
-    value_real = sat34(64'(reduce_real));
-    value_imag = sat34(64'(reduce_imag));
-    absolute_real = value_real[33] ? -value_real : value_real;
-    absolute_imag = value_imag[33] ? -value_imag : value_imag;
-    if (reduce_valid) begin
-      for (int t = 0; t < TERMS; t++) begin
-        if (reduce_target == 4'(t)) begin
-          gq[2*t] <= value_real;
-          gq[2*t+1] <= value_imag;
-        end
-      end
-      magnitude <= (reduce_target == '0 ? '0 : magnitude) | absolute_real | absolute_imag;
-    end
+    absolute_real = reduce_value_real[33] ? -reduce_value_real : reduce_value_real;
+    absolute_imag = reduce_value_imag[33] ? -reduce_value_imag : reduce_value_imag;
+    magnitude <= (reduce_target == '0 ? '0 : magnitude) | absolute_real | absolute_imag;
+  end
+
+  always_ff @(posedge clk) begin
     if (block_load) begin
       front_block <= '0;
       for (int bit_index = 0; bit_index < 34; bit_index++) begin
@@ -699,18 +732,31 @@ module ntc_rls
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token_valid[6] && token_job[6] == JOB_ALPHA) begin
-      alpha_total <= (token_count[6] == '0 ? lambda_units(token_shift[6]) : alpha_total) + alpha_sum;
-    end
+  logic alpha_clk;
+  logic reciprocal_clk;
+
+  ntc_clock_gate u_alpha_gate (
+    .clk         (clk),
+    .enable      (token_valid[6] && token_job[6] == JOB_ALPHA),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    alpha_total <= (token_count[6] == '0 ? lambda_units(token_shift[6]) : alpha_total) + alpha_sum;
   end
 
-  always_ff @(posedge clk) begin
-    if (alpha_done) begin
-      gain_shift <= 5'(6'd20 - alpha_zeros);
-      gain_mask <= 53'(~72'h0 << (7'd70 - 7'(alpha_zeros)));
-      divisor <= 18'((alpha_total[39:0] << alpha_zeros) >> 22);
-    end
+  ntc_clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (alpha_done),
+    .test_enable (scan_en),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    gain_shift <= 5'(6'd20 - alpha_zeros);
+    gain_mask <= 53'(~72'h0 << (7'd70 - 7'(alpha_zeros)));
+    divisor <= 18'((alpha_total[39:0] << alpha_zeros) >> 22);
   end
 
   always_ff @(posedge clk) begin
@@ -726,23 +772,31 @@ module ntc_rls
     .DIVISOR_WIDTH  (18),
     .QUOTIENT_WIDTH (18)
   ) u_divider (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (divide_start),
-    .dividend ({35{1'b1}}),
-    .divisor  (divisor),
-    .done     (divide_done),
-    .quotient (reciprocal)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .start       (divide_start),
+    .dividend    ({35{1'b1}}),
+    .divisor     (divisor),
+    .done        (divide_done),
+    .quotient    (reciprocal)
   );
 
-  always_ff @(posedge clk) begin
-    if (start_alpha) begin
-      mid_branch <= front_branch;
-      mid_set <= front_set;
-      mid_shift <= front_shift;
-      mid_e <= front_e;
-      mid_block <= front_block;
-    end
+  logic mid_clk;
+
+  ntc_clock_gate u_mid_gate (
+    .clk         (clk),
+    .enable      (start_alpha),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk) begin
+    mid_branch <= front_branch;
+    mid_set <= front_set;
+    mid_shift <= front_shift;
+    mid_e <= front_e;
+    mid_block <= front_block;
   end
 
   always_ff @(posedge clk) begin
@@ -789,6 +843,39 @@ module ntc_rls
 
   logic gs_clk;
 
+  logic [33:0] fill_real;
+  logic [33:0] fill_imag;
+
+  always_comb begin
+    fill_real = '0;
+    fill_imag = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      fill_real = fill_real | ({34{fill_index == 4'(t)}} & gq[2*t]);
+      fill_imag = fill_imag | ({34{fill_index == 4'(t)}} & gq[2*t+1]);
+    end
+  end
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_gs
+    logic        term_clk;
+    logic [18:0] real_part;
+    logic [18:0] imag_part;
+
+    ntc_clock_gate u_term_gate (
+      .clk         (clk),
+      .enable      (fill_active && fill_index == 4'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
+      real_part <= 19'(signed'(fill_real) >>> mid_block);
+      imag_part <= 19'(signed'(fill_imag) >>> mid_block);
+    end
+
+    assign gs[2*t] = real_part;
+    assign gs[2*t+1] = imag_part;
+  end
+
   ntc_clock_gate u_gs_gate (
     .clk         (clk),
     .enable      (fill_active),
@@ -797,23 +884,24 @@ module ntc_rls
   );
 
   always_ff @(posedge gs_clk) begin
-    for (int t = 0; t < TERMS; t++) begin
-      if (fill_index == 4'(t)) begin
-        gs[2*t] <= 19'(signed'(gq[2*t]) >>> mid_block);
-        gs[2*t+1] <= 19'(signed'(gq[2*t+1]) >>> mid_block);
-      end
-    end
     gs_block <= mid_block;
   end
 
   // back slot
-  always_ff @(posedge clk) begin
-    if (start_k) begin
-      back_branch <= mid_branch;
-      back_set <= mid_set;
-      back_shift <= mid_shift;
-      back_e <= mid_e;
-    end
+  logic back_clk;
+
+  ntc_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (start_k),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_branch <= mid_branch;
+    back_set <= mid_set;
+    back_shift <= mid_shift;
+    back_e <= mid_e;
   end
 
   always_ff @(posedge clk) begin
@@ -839,31 +927,43 @@ module ntc_rls
     end
   end
 
-  // gains and coefficient changes
-  logic gain_clk;
+  // gains and coefficient changes, one gate for each cycle of their job
+  for (genvar c = 0; c < 2; c++) begin : g_gain
+    logic                            cycle_clk;
+    logic [3*LAGS-1:0][33:0] components;
 
-  ntc_clock_gate u_gain_gate (
-    .clk         (clk),
-    .enable      (token_valid[5] && (token_job[5] == JOB_K || token_job[5] == JOB_DW)),
-    .test_enable (scan_en),
-    .gated_clk   (gain_clk)
-  );
+    ntc_clock_gate u_cycle_gate (
+      .clk         (clk),
+      .enable      (token_valid[5] && token_job[5] == JOB_K && token_count[5] == 6'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (cycle_clk)
+    );
 
-  always_ff @(posedge gain_clk) begin
-    if (token_valid[5] && token_job[5] == JOB_K) begin
-      for (int p = 0; p < COMPONENTS; p++) begin
-        if (token_count[5] == 6'(p / (3 * LAGS))) begin
-          gain[p] <= gain_value[(p % (3 * LAGS)) / 3][p % 3];
-        end
+    always_ff @(posedge cycle_clk) begin
+      for (int p = 0; p < 3 * LAGS; p++) begin
+        components[p] <= gain_value[p / 3][p % 3];
       end
     end
-    if (token_valid[5] && token_job[5] == JOB_DW) begin
-      for (int t = 0; t < TERMS; t++) begin
-        if (token_count[5] == 6'(t / LAGS)) begin
-          upd_dw[t] <= dw_value[t % LAGS];
-        end
-      end
+
+    assign gain[3*LAGS*c +: 3*LAGS] = components;
+  end
+
+  for (genvar c = 0; c < DW_LENGTH; c++) begin : g_change
+    logic                  cycle_clk;
+    logic [LAGS-1:0][35:0] terms;
+
+    ntc_clock_gate u_cycle_gate (
+      .clk         (clk),
+      .enable      (token_valid[5] && token_job[5] == JOB_DW && token_count[5] == 6'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (cycle_clk)
+    );
+
+    always_ff @(posedge cycle_clk) begin
+      terms <= dw_value;
     end
+
+    assign upd_dw[LAGS*c +: LAGS] = terms;
   end
 
   logic dw_raise;
@@ -1218,7 +1318,7 @@ module ntc_rls
     );
 
     // g accumulators, stage 5
-    assign part5 = token_word[5][m][1:0];
+    assign part5 = token_part[5][m];
     assign acc_clear = token_valid[1] && token_job[1] == JOB_G && token_count[1] == '0;
 
     // the selects are decoded a stage early, because each one fans out to a whole accumulator word
@@ -1252,28 +1352,36 @@ module ntc_rls
 
     assign reduce_word[m] = {row_word_real, row_word_imag};
 
-    logic acc_clk;
+    for (genvar t = 0; t < TERMS; t++) begin : g_acc
+      logic        term_clk;
+      logic        take_row;
+      logic [39:0] real_part;
+      logic [39:0] imag_part;
 
-    ntc_clock_gate u_acc_gate (
-      .clk         (clk),
-      .enable      (acc_clear || write_row || write_column),
-      .test_enable (scan_en),
-      .gated_clk   (acc_clk)
-    );
+      assign take_row = write_row && row_select[t];
 
-    always_ff @(posedge acc_clk) begin
-      for (int t = 0; t < TERMS; t++) begin
+      ntc_clock_gate u_term_gate (
+        .clk         (clk),
+        .enable      (acc_clear || take_row || (write_column && column_select[t])),
+        .test_enable (scan_en),
+        .gated_clk   (term_clk)
+      );
+
+      always_ff @(posedge term_clk) begin
         if (acc_clear) begin
-          acc_real[t] <= '0;
-          acc_imag[t] <= '0;
-        end else if (write_row && row_select[t]) begin
-          acc_real[t] <= row_real;
-          acc_imag[t] <= row_imag;
-        end else if (write_column && column_select[t]) begin
-          acc_real[t] <= column_real;
-          acc_imag[t] <= column_imag;
+          real_part <= '0;
+          imag_part <= '0;
+        end else if (take_row) begin
+          real_part <= row_real;
+          imag_part <= row_imag;
+        end else begin
+          real_part <= column_real;
+          imag_part <= column_imag;
         end
       end
+
+      assign acc_real[t] = real_part;
+      assign acc_imag[t] = imag_part;
     end
 
     // alpha partial sum, stage 5
@@ -1288,11 +1396,21 @@ module ntc_rls
                           sat18((64'(signed'(product[2])) - 64'(signed'(product[3])) + 64'sd131072) >>> 18)};
 
     // matrix update, stages 5 to 7; each bank keeps its own copy of the shift amounts, which fan out widely
+    logic correction_clk;
+
+    ntc_clock_gate u_correction_gate (
+      .clk         (clk),
+      .enable      (token_valid[5] && token_job[5] == JOB_P),
+      .test_enable (scan_en),
+      .gated_clk   (correction_clk)
+    );
+
+    always_ff @(posedge correction_clk) begin
+      correction_sum <= part5 == WORD_IMAG ? 54'(signed'(product[0])) - 54'(signed'(product[1])) :
+                                             54'(signed'(product[0])) + 54'(signed'(product[1]));
+    end
+
     always_ff @(posedge clk) begin
-      if (token_valid[5] && token_job[5] == JOB_P) begin
-        correction_sum <= part5 == WORD_IMAG ? 54'(signed'(product[0])) - 54'(signed'(product[1])) :
-                                               54'(signed'(product[0])) + 54'(signed'(product[1]));
-      end
       correction_shift <= 5'd20 - token_block[5];
       lambda_shift <= token_shift[6];
       old_word <= token_copy[5] ? read_data1 : read_data0;
@@ -1300,7 +1418,7 @@ module ntc_rls
     end
 
     // D + (D >>> s) rises with D, so the saturation and cap tests compare D itself with limits per shift
-    assign part7 = token_word[WRITE][m][1:0];
+    assign part7 = token_part[WRITE][m];
     assign scaled = 34'(difference) + 34'(difference >>> lambda_shift);
     assign word_high = 64'(difference) >= signed'(WORD_HIGH[lambda_shift]);
     assign word_low = 64'(difference) < signed'(WORD_LOW[lambda_shift]);

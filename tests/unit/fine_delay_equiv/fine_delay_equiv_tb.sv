@@ -13,7 +13,7 @@ module fine_delay_equiv_tb;
   logic [34:0] out_ref;
 
   ntc_fine_delay u_new (
-    .clk, .rst, .flush, .cfg_frac_delay, .in_valid, .in_branch, .in_sample,
+    .clk, .rst, .flush, .scan_en (1'b0), .cfg_frac_delay, .in_valid, .in_branch, .in_sample,
     .out_valid (out_new[0]), .out_branch (out_new[2:1]), .out_sample (out_new[34:3])
   );
 

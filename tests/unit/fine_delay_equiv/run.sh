@@ -24,7 +24,7 @@ git -C "$root" show "$reference:rtl/ntc_fine_delay.sv" \
 grep -q '^module ntc_fine_delay_ref (' "$build/ntc_fine_delay_ref.sv"
 
 verilator --binary -Wno-fatal --assert --top-module fine_delay_equiv_tb -j 4 -Mdir "$build/obj" \
-  "$unit" "$build/ntc_fine_delay_ref.sv" "$root/tests/unit/fine_delay_equiv/fine_delay_equiv_tb.sv" \
+  "$unit" "$root/rtl/ntc_clock_gate.sv" "$root/tb/models/ICGx5_ASAP7_75t_L.sv" "$build/ntc_fine_delay_ref.sv" "$root/tests/unit/fine_delay_equiv/fine_delay_equiv_tb.sv" \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 "$build/obj/Vfine_delay_equiv_tb" +cycles="$cycles" +seed="$seed" | tee "$build/run.log"
 grep -q '^FINE DELAY EQUIV PASS' "$build/run.log"
