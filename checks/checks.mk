@@ -25,6 +25,7 @@ OFFSET_TOLERANCE_PS = 15
 OFFSET_WINDOW_PS = 100
 HOLD_BUFFER_PCT = 7
 SLVT_PCT = 28
+RLS_CELLS = 20000
 
 # hold repair names its buffers hold1, hold2 and so on
 HOLD_PREFIX = hold
@@ -44,9 +45,9 @@ check_libs = $(foreach vt,LVT RVT SLVT, \
 check_spef = $(if $(filter estimate,$(CHECK_PARASITICS)),estimate,$(PARASITICS_DIR)/$(1).spef)
 ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
 
-.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan bench
+.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan check-area bench
 
-checks: check-clock check-hold-buffers check-slvt check-xcheck check-scan
+checks: check-clock check-hold-buffers check-slvt check-xcheck check-scan check-area
 
 # clock arrivals at every core_clk sink, one timer session a corner
 # A corner whose session fails leaves no arrivals, so both clock checks
@@ -83,6 +84,10 @@ check-hold-buffers:
 check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --limit-pct $(SLVT_PCT)
+
+# synthesized cells of the RLS engine, from the synthesis that keeps the units apart
+check-area: $(AREA_DIR)/area.txt
+	@$(CHECK_PYTHON) checks/unit_cells.py --area $< --unit u_rls --limit $(RLS_CELLS)
 
 # four-state simulation of the RTL from power-up through reset
 check-xcheck:
