@@ -130,7 +130,9 @@ keep their own ``if`` in the code, and in the others the gate alone
 decides when they load, which is the same in functional mode, where
 ``scan_en`` is 0. Each term of a coefficient copy has a gate of its own
 and loads whenever it opens, so the copies need no path that holds a
-term.
+term. The RLS engine's terms, accumulators, gains, changes and slots, and
+the per-branch histories of the lag window and the fine delay, are gated
+in the same way, one gate for each piece that loads on its own.
 
 .. list-table::
    :header-rows: 1
@@ -190,24 +192,72 @@ term.
        snapshot (212)
    * - ``u_rls.u_front_gate``
      - ``core_clk``
-     - start of step 3, first word issued
-     - front slot (202)
+     - start of step 3
+     - branch, set, shift and residual of the front slot (34)
+   * - ``u_rls.u_front_u_gate``
+     - ``core_clk``
+     - first word of step 3 issued
+     - terms of the front slot (168)
+   * - ``u_rls.g_gq[t].u_term_gate``
+     - ``core_clk``
+     - reduce of term t
+     - gq of term t (68)
    * - ``u_rls.u_gq_gate``
      - ``core_clk``
-     - ``reduce_valid``, block shift decision
-     - gq, its magnitude and the block shift (429)
+     - ``reduce_valid``
+     - magnitude of gq (34)
+   * - ``u_rls.g_gs[t].u_term_gate``
+     - ``core_clk``
+     - fill of term t
+     - block-shifted g of term t (38)
    * - ``u_rls.u_gs_gate``
      - ``core_clk``
      - ``fill_active``
-     - block-shifted g (233)
-   * - ``u_rls.u_gain_gate``
+     - block shift of gs (5)
+   * - ``u_rls.g_gain[c].u_cycle_gate``, c = 0 and 1
      - ``core_clk``
-     - a k or w token at stage 5
-     - gains k and coefficient changes dw (624)
-   * - ``u_rls.g_bank[m].u_acc_gate``
+     - k token of cycle c at stage 5
+     - gains k formed in that cycle (3 x LAGS x 34)
+   * - ``u_rls.g_change[c].u_cycle_gate``, c = 0 to 2
      - ``core_clk``
-     - accumulator clear, row or column write
-     - g accumulators of MAC m (480)
+     - w token of cycle c at stage 5
+     - coefficient changes dw of that cycle (LAGS x 36)
+   * - ``u_rls.u_alpha_gate``
+     - ``core_clk``
+     - alpha token at stage 6
+     - alpha (42)
+   * - ``u_rls.u_reciprocal_gate``
+     - ``core_clk``
+     - alpha complete
+     - divisor, gain shift and its overflow mask (76)
+   * - ``u_rls.u_divider.u_step_gate``
+     - ``core_clk``
+     - divider start or busy
+     - remainder, dividend, divisor and quotient (72)
+   * - ``u_rls.u_mid_gate``
+     - ``core_clk``
+     - start of step 4
+     - mid slot (39)
+   * - ``u_rls.u_back_gate``
+     - ``core_clk``
+     - start of step 6
+     - back slot (34)
+   * - ``u_rls.g_bank[m].g_acc[t].u_term_gate``
+     - ``core_clk``
+     - accumulator clear, or a row or column write of term t
+     - accumulator of term t in MAC m (80)
+   * - ``u_rls.g_bank[m].u_correction_gate``
+     - ``core_clk``
+     - P token at stage 5
+     - correction sum of MAC m (54)
+   * - ``u_lag_window.g_branch[b].u_branch_gate``
+     - ``core_clk``
+     - reset, flush or a basis set of branch b
+     - lagged basis sets of branch b ((LAGS - 1) x 96)
+   * - ``u_fine_delay.g_branch[b].u_branch_gate``
+     - ``core_clk``
+     - reset or a reference sample of branch b
+     - sample history of branch b (96)
    * - ``u_parser.u_cfg_gate``
      - ``core_clk``
      - reset, commit of a good packet
@@ -217,8 +267,8 @@ term.
      - header check, command beat, STATE emission
      - staged configuration, STATE entries and COEF words (603)
 
-The register counts are those of the synthesized netlist: 5,267
-registers behind 59 gates and the 26 macro pins behind 26 more. In the
+The register counts are those of the synthesized netlist: 6,400
+registers behind 101 gates and the 26 macro pins behind 26 more. In the
 workload run, from 6 us on (full rate, every branch adapting), the gated
 macro pins see 16.1% of the core_clk edges on average: 0.2% at the
 coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,

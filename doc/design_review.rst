@@ -317,3 +317,79 @@ Findings F1 and F2 are rows L3 and L4 above. The others:
      - low
      - Text corrected (clocking page, Clock gates).
      - routed netlist
+
+Review of the RLS area recovery
+-------------------------------
+
+The change that sizes the engine's products to their jobs (specification,
+Schedule) was reviewed on the specification and the change plan alone, with
+cases worked by hand at LAGS = 2, 3 and 4. The component mapping of the alpha
+and k steps, the coefficient-change and P products, the operand ranges
+against the 34 x 19 and 34 x 15 products, the bound on the g sums (at most
+(2N - 1) x 2^33, below 2^38 at LAGS = 4), the alpha timing, reloads, the cvt
+reset rule and the round of four were found to hold. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan made the g accumulate a plain 40-bit add, since it can
+       never saturate. The requirements fix it as a 40-bit add with
+       saturation.
+     - high
+     - The saturating add stays.
+     - RTL (``sat40`` in the accumulators), unit bench
+   * - S2
+     - A whole 34 x 19 product in one stage, registered again in the
+       next, had no timing figure. Synthesis of the whole design then
+       missed the clock by 86 ps in that stage.
+     - medium
+     - Each product is formed as two partial products over the halves
+       of the second operand in stage 3 and added in stage 4.
+     - synthesis estimate (met), run area-02 and the layout runs
+   * - S3
+     - The new mapping moves some k components from the first to the
+       second k cycle (term 3 at LAGS = 2). A reader of k in the cycle
+       after the first k token would see the old value.
+     - medium
+     - No reader starts before the last k token's write: the coefficient
+       change waits for the k write of the last token, and P follows it.
+     - unit bench (compare with the released engine every cycle)
+   * - S4
+     - The plan had no verification at LAGS = 3 and 4, where a term's
+       I and Q fall into different k cycles.
+     - medium
+     - Unit bench at LAGS = 2, 3 and 4 against the released engine and
+       a scoreboard of the update arithmetic.
+     - ``make unit-rls-all``
+   * - S5
+     - The mapping's formula read with the usual precedence forms one
+       product twice and another never.
+     - low
+     - Written as (p mod 3 LAGS) / 3 with the parentheses.
+     - specification, Schedule
+   * - S6
+     - Accumulating L with each alpha token would add it twice.
+     - low
+     - The first alpha token loads L plus its sum, the second adds its
+       sum.
+     - unit bench
+   * - S7
+     - The Schedule section still named four 34 x 19 multipliers, and
+       gave the step lengths at LAGS = 3 only although they hold at
+       every depth.
+     - low
+     - Schedule rewritten.
+     - specification
+   * - S8
+     - Each MAC's three alpha products total less than 2^35, so the
+       42-bit three-input add is wider than needed.
+     - low
+     - The MAC's alpha sum is 36 bits.
+     - unit bench

@@ -380,7 +380,7 @@ Shift timing at the chip
 
 ``shift.sdc`` holds ``scan_en`` at 1 on the port, as sign-off reads it.
 OpenSTA, and the router's timer built on it, then passes no clock edge
-through the 85 clock gates (``ICGx5_ASAP7_75t_R``), whose ``SE`` is driven
+through the 127 clock gates (``ICGx5_ASAP7_75t_R``), whose ``SE`` is driven
 by ``scan_en``, and leaves the 5,289 registers behind them untimed. The
 gate's state table opens it whenever ``SE`` is 1, so the flow, the shift
 models and the read-back time shift from a copy of ``shift.sdc`` that

@@ -312,14 +312,48 @@ change has been applied; res_update then flags the next branch-b sample.
 Schedule
 ~~~~~~~~
 
-Each of the LAGS MACs has four real multipliers of 34 x 19 bits and
-reads one word per cycle from its bank. Steps 3 and 9 take N^2 / LAGS
-(= 9 x LAGS) cycles each, steps 4, 6 and 7 take 2, 2 and 3 cycles at
-LAGS = 3. The divider of step 5 runs while the MACs compute step 3 of
-the next snapshot in the queue. With the queue kept full, a round of
-four updates takes 248 cycles at LAGS = 2, 300 at LAGS = 3 and 372 at
-LAGS = 4, against limits of 280, 370 and 460 (unit simulation of the
-engine).
+Each of the LAGS MACs reads one word per cycle from its bank and has
+four real multipliers, each sized to the products that it forms:
+multipliers 0 to 2 take 34 x 19 bits and multiplier 3 takes 34 x 15
+bits. Every product is exact. It is formed in two stages as two partial
+products over the low and high half of the second operand, and is read
+in the stage after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - products a MAC and cycle
+     - multipliers
+   * - 3 (g)
+     - W u for the two terms of the word, with the sign of step 3
+       (at most 2^13 in magnitude)
+     - 0 to 3
+   * - 4 (alpha) and 6 (k)
+     - gq_p u_p and gq_p r for three components p
+     - 0 to 2
+   * - 7 (w)
+     - a c, b d, a d and b c of one term
+     - 0 to 3
+   * - 9 (P)
+     - the two products of the word
+     - 0 and 1
+
+In steps 4 and 6 the components p = 0 to 2N - 1 (I then Q of term 0,
+then term 1, and so on) are formed in cycle p / (3 LAGS) of the step, by
+MAC (p mod 3 LAGS) / 3 and its multiplier p mod 3, so that the 2N
+components fill both cycles at every depth. Multiplier 3 takes the
+multiplicand of multiplier 1, which is the same word in step 3 and the
+same k_j.Q in step 7. Each MAC adds its three alpha products in one
+stage. In step 3 each MAC keeps its own N complex accumulators, and the
+front slot adds them over the MACs into gq.
+
+Steps 3 and 9 take N^2 / LAGS (= 9 x LAGS) cycles each, steps 4, 6 and
+7 take 2, 2 and 3 cycles at every depth. The divider of step 5 runs
+while the MACs compute step 3 of the next snapshot in the queue. With
+the queue kept full, a round of four updates takes 248 cycles at
+LAGS = 2, 300 at LAGS = 3 and 372 at LAGS = 4, against limits of 280,
+370 and 460 (unit simulation of the engine, ``make unit-rls``).
 
 When ADAPT_EN rises on all four branches at once, at any input rate,
 branches 0 to 2 take their first snapshots at once and branch 3 takes

@@ -86,3 +86,10 @@ plusargs = ["+test=workload +case=workload +receive_check", "+test=saturate +cas
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=lockstep +case=swaps"]
+
+# size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
+# LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of
+# this command counts one unit)
+[[goal]]
+figure = "synth_cells"
+max = 100000
