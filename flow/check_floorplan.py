@@ -313,7 +313,9 @@ def main():
     width = (core[2] - core[0]) / scale
     height = (core[3] - core[1]) / scale
     print(f"outline: core {width:.3f} x {height:.3f} um, die {(die[2] - die[0]) / scale:.3f} x {(die[3] - die[1]) / scale:.3f} um")
-    print(f"utilization: ({cell_area:.1f} + {macro_area:.1f}) um2 / {free_area:.1f} um2 = {utilization:.2f}%")
+    derived = float(settings["OUTLINE_UTILIZATION"])
+    print(f"utilization: ({cell_area:.1f} + {macro_area:.1f}) um2 / {free_area:.1f} um2 = {utilization:.2f}%,"
+          f" against the {derived:g}% at which the outline was derived")
     frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
     if abs(width - frozen[0]) > 0.0005 or abs(height - frozen[1]) > 0.0005:
         errors.append(f"outline: core {width:.3f} x {height:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f}")

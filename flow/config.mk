@@ -45,6 +45,7 @@ AREA_KEEP_MODULES = ntc_align ntc_basis ntc_clock_mux ntc_coef ntc_cvt_port ntc_
 # netlist (116,203 cells). The height is a whole number of 2.16 um steps
 # (eight rows), so that rows, M4 pin tracks and sites line up at both core
 # edges, and the width steps by 0.108 um.
+OUTLINE_UTILIZATION = 63
 CORE_WIDTH = 238.464
 CORE_HEIGHT = 159.840
 CORE_MARGIN = 2.16
