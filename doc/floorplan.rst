@@ -52,6 +52,16 @@ utilization that results.
 The figures are those of the frozen RTL at LAGS = 2, from the run route-04
 in runs/.
 
+Release 1.2 keeps this outline, since the chip places two copies in its
+slot. Its netlist has 14,446 um\ :sup:`2` of standard cells (99,680 cells,
+run area-02), so the utilization falls to 58.06% against the 63% at which
+the outline was derived. The macro places, the power grid and the channels
+were kept: the engine shrank by a sixth in place, beside its banks in the
+south-east, and the placement density of 0.65 spreads the freed area over
+the core rather than leaving one empty region. The run that signs off the
+release reports the static drop and the congestion of that layout
+(runs/final-03.rst).
+
 Every placement decision below is made by the floorplan script from the
 synthesized netlist. Macros are found by master name and instance path
 (``u_rx_fifo*``, ``u_align*`` and so on), never by a fixed list.

@@ -19,8 +19,9 @@ Sizing parameter
 
 ``LAGS`` in ``ntc_pkg`` is the memory depth, 2 to 4. It is set to 2,
 the depth whose synthesized cell count lay nearest the planned 85,000
-(111,161 cells at LAGS = 2 and 152,005 at LAGS = 3, recorded in runs/),
-so the block has 6 terms, 18 lane multipliers, two MACs, four matrix
+(111,161 cells at LAGS = 2 and 152,005 at LAGS = 3 in the first
+synthesis; 99,680 and 134,783 after the area recovery of release 1.2,
+recorded in runs/), so the block has 6 terms, 18 lane multipliers, two MACs, four matrix
 banks and five snapshot banks: 26 macros in all. There are
 N = 3 x LAGS terms: orders 1, 3 and 5 at lags 0 to LAGS - 1. Term j has
 lag j / 3 and order index j mod 3 (0 for x, 1 for x|x|^2, 2 for

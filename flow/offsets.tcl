@@ -105,12 +105,44 @@ foreach {pin offset reason} $offsets {
     $tap disconnect
     $tap connect [lindex $best 0]
 
-    # A late sink gets delay buffers ahead of its tap.
-    set added 0
-    while {[arrival $pin] < $target - $step / 2.0} {
+    # The clock mux above the root buffer cannot drive the long wires to early
+    # taps within the clock slew limit (0.322 ns at the receive FIFO gates in
+    # run final-03), so the taps that climb to its net share a root buffer of
+    # their own, beside the mux. It makes them earlier, and the delay buffers
+    # below take that back.
+    set driver [[[lindex $best 0] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $::env(CTS_TREE_CELLS)} {
         set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
+        if {[info exists offset_branch]} {
+            $tap disconnect
+            $tap connect $offset_branch
+        } else {
+            insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $tap_pin] \
+                -buffer_name offset_root -net_name offset_root_clk
+            set offset_branch [$tap getNet]
+            set root [[$offset_branch getFirstOutput] getInst]
+            $root setLocation {*}[$driver getLocation]
+        }
+    }
+
+    # A late sink, or an early one that the root buffer brought too far, gets
+    # delay buffers ahead of its tap. One that would leave it later than it
+    # was early is taken back.
+    set added 0
+    while {[set early [arrival $pin]] < $target - $step / 2.0} {
+        set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
+        set above [$tap getNet]
         insert_buffer -buffer_cell $::env(OFFSET_BUFFER) -load_pins [get_pins $tap_pin] \
             -buffer_name offset_buf -net_name offset_clk
+        if {[arrival $pin] - $target > $target - $early} {
+            set branch [$tap getNet]
+            set buffer [[$branch getFirstOutput] getInst]
+            $tap disconnect
+            $tap connect $above
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch
+            break
+        }
         incr added
         if {$added > 8} {
             error "offsets: $pin stays early after $added buffers"
