@@ -99,6 +99,9 @@ CTS_DELAY_STEP_PS = 16
 # scheduled clock offsets
 OFFSET_WINDOW_PS = 100
 OFFSET_BUFFER = BUFx2_ASAP7_75t_L
+# the root buffer of early taps on the mux's net, weaker than the tree's, so
+# that fewer delay buffers take back how early it brings them
+OFFSET_ROOT_BUFFER = BUFx8_ASAP7_75t_L
 OFFSET_STEP_PS = 20
 
 # timing repair after the tree

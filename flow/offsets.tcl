@@ -117,7 +117,7 @@ foreach {pin offset reason} $offsets {
             $tap disconnect
             $tap connect $offset_branch
         } else {
-            insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $tap_pin] \
+            insert_buffer -buffer_cell $::env(OFFSET_ROOT_BUFFER) -load_pins [get_pins $tap_pin] \
                 -buffer_name offset_root -net_name offset_root_clk
             set offset_branch [$tap getNet]
             set root [[$offset_branch getFirstOutput] getInst]
