@@ -123,6 +123,8 @@ DRT_END_ITERATION = 64
 # repair on the routed block, from extracted wires
 ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 5
+# SLVT cells with more setup slack than this may go to RVT
+VT_RECOVERY_SLACK_PS = 100
 
 # finish
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

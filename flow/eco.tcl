@@ -22,9 +22,51 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The specification allows at most SLVT_PCT of the cells in SLVT, and repair
+# ran over it once the netlist shrank (28.19% in run final-04). SLVT cells go
+# to their RVT twin of the same footprint, the most slack first, until the
+# share is two points under the limit. The pin slacks read here are not the
+# functional mode's alone, so the setup repair below takes back the cells of
+# paths that the swap made short.
+set cells {}
+set slvt {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+        continue
+    }
+    lappend cells $inst
+    if {[string match *_SL $master]} {
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+        }
+        if {$slack > $::env(VT_RECOVERY_SLACK_PS)} {
+            lappend slvt [list $inst $slack]
+        }
+    }
+}
+set allowed [expr {int(floor(($::env(SLVT_PCT) - 2.0) / 100.0 * [llength $cells]))}]
+set excess [expr {[llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] *_SL]] - $allowed}]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 1 $slvt] {
+    if {$swapped >= $excess} {
+        break
+    }
+    set inst [lindex $entry 0]
+    set twin [regsub {_SL$} [[$inst getMaster] getName] _R]
+    replace_cell [$inst getName] $twin
+    incr swapped
+}
+puts "eco: $swapped SLVT cells with over $::env(VT_RECOVERY_SLACK_PS) ps of setup slack now RVT, $excess over the share"
+
 # Setup paths that routing left short are sized or buffered in place; no
 # other cell moves.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+
 
 # Only new and resized cells move; the rest keep their places and wires.
 set changed {}
