@@ -345,7 +345,20 @@ stage follows the sink's own clock cells (its gate and any buffer after
 it) to the first net of the tree, then hooks that cell onto the net, at
 its own level or above, that brings the sink closest to its target without
 arriving late, and adds delay buffers where that net is early. Offsets are
-applied after the tree and before timing repair. ``flow/offset_slacks.tcl``
+applied after the tree and before timing repair. Their delays are set
+from estimated wires, and once extracted the longest branch, that of
+``u_rx_fifo0`` with two delay buffers, came out 16 ps earlier than its
+offset (run final-05). The eco stage on the routed block therefore reads
+every scheduled sink again from extracted wires, as the offset table reads
+it (functional mode at SS, midway between the early and the late arrival,
+against the mean of the sinks without an offset), and swaps the sink's own
+clock cells, from its pin up to the first net that it shares, to another
+threshold voltage of the same footprint, one cell at a time, while that
+brings it nearer its offset and until it lies within 5 ps
+(``OFFSET_TUNE_PS``). Nothing moves and no wire changes; a twin that passes
+no clock edge in the timer (the clock gate's RVT and SLVT cells) is not
+taken, and the swapped cells are kept out of the threshold voltage
+recovery that follows. ``flow/offset_slacks.tcl``
 lists the setup and hold slack on both sides of every macro and of named
 register groups, which gives each offset its reason.
 

@@ -125,6 +125,9 @@ ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 5
 # SLVT cells with more setup slack than this may go to RVT
 VT_RECOVERY_SLACK_PS = 100
+# a scheduled sink further than this from its offset once extracted gets
+# its own clock cells swapped to another threshold voltage
+OFFSET_TUNE_PS = 5
 
 # finish
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -14,6 +14,127 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/extracted.spef
 read_spef $reports/extracted.spef
 
+# The scheduled offsets were set from estimated wires, and the extracted
+# ones moved a receive FIFO read clock 16 ps earlier than its offset (run
+# final-05). Each scheduled sink's own clock cells, from its clock pin up
+# to the first net that it shares, are swapped to another threshold voltage
+# of the same footprint, one at a time, while that brings the sink nearer
+# its offset. Nothing moves and no wire changes. Arrivals are read as the
+# offset table reads them: in functional mode at SS, midway between the
+# early and the late arrival of the rising edge, against the mean of the
+# core_clk sinks without an offset. The cells swapped here are held out of
+# the threshold voltage recovery below.
+proc mid_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS_func -digits 3 [get_pins $pin]]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+source $::env(OFFSETS_FILE)
+set scheduled [lmap {pin offset reason} $offsets {set pin}]
+set sinks [all_registers -clock_pins -clock [get_clocks core_clk]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[sta::is_clock $pin]} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+}
+set arrivals {}
+foreach pin [lsort -unique $sinks] {
+    if {[get_full_name $pin] ni $scheduled} {
+        with_output_to_variable text [list report_arrival -scene SS_func -digits 3 $pin]
+        if {[string first "(core_clk ^) r " $text] >= 0} {
+            lappend arrivals [mid_arrival $pin]
+        }
+    }
+}
+set nominal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "eco: mean core_clk arrival %.1f ps at SS over %d unscheduled sinks" $nominal [llength $arrivals]]
+
+proc own_clock_cells {pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name [get_pins $pin]]
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    set cells {}
+    while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        lappend cells $driver
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+set held {}
+set db [ord::get_db]
+foreach {pin offset reason} $offsets {
+    set arrival [mid_arrival $pin]
+    if {$arrival eq ""} {
+        error "eco: no rising core_clk arrival at $pin"
+    }
+    set error [expr {$arrival - $nominal - $offset}]
+    set before $error
+    set cells [own_clock_cells $pin]
+    if {![llength $cells]} {
+        error "eco: $pin has no clock cell of its own"
+    }
+    set swaps 0
+    while {abs($error) > $::env(OFFSET_TUNE_PS)} {
+        set best ""
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_(L|R|SL)$} $master -> base vt]} {
+                continue
+            }
+            foreach other {L R SL} {
+                if {$other eq $vt || [$db findMaster ${base}_$other] eq "NULL"} {
+                    continue
+                }
+                # a twin without the clock arc passes no edge, and is not taken
+                replace_cell [$inst getName] ${base}_$other
+                set trial [mid_arrival $pin]
+                replace_cell [$inst getName] $master
+                if {$trial eq ""} {
+                    puts "eco: $pin gets no clock edge with [$inst getName] as ${base}_$other"
+                    continue
+                }
+                set trial [expr {$trial - $nominal - $offset}]
+                if {$best eq "" || abs($trial) < abs([lindex $best 2])} {
+                    set best [list $inst ${base}_$other $trial]
+                }
+            }
+        }
+        if {$best eq "" || abs([lindex $best 2]) >= abs($error)} {
+            break
+        }
+        lassign $best inst master error
+        replace_cell [$inst getName] $master
+        lappend held [$inst getName]
+        incr swaps
+    }
+    puts [format "eco: %s %+.1f ps off its offset, %+.1f ps after %d swaps of %d own clock cells" \
+        $pin $before $error $swaps [llength $cells]]
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -36,7 +157,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend cells $inst
-    if {[string match *_SL $master]} {
+    if {[string match *_SL $master] && [$inst getName] ni $held} {
         set slack 1e9
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
