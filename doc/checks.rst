@@ -47,6 +47,11 @@ them on their own. Simulator command lines are kept in ``tools/sim.mk``.
      - every scan chain shifts
      - all 16 chains return the pattern
      - routed netlist, chain list
+   * - unit_cells
+     - check-area
+     - synthesized cells of the RLS engine
+     - at most 20,000 at LAGS = 2
+     - unit table of the synthesis that keeps the units apart
 
 Clock tree
 ----------
@@ -108,6 +113,15 @@ SLVT share
 SLVT cells are those whose master name ends in ``_SL``. The share is a
 count over the standard cells of the routed DEF, taps, fill and decap
 left out. A master without a threshold suffix fails the check.
+
+RLS engine size
+---------------
+
+``make area`` synthesizes the design with the flow's settings but keeps
+the units apart, and ``flow/area_breakdown.py`` writes the table of cells by
+unit and by function (run records area-01 and area-02). The check reads the
+row of ``u_rls`` in that table. A table without that row, a row that stands
+twice and a line that cannot be parsed fail it.
 
 Four-state simulation
 ---------------------
@@ -213,3 +227,6 @@ four-state simulation on the RTL.
    * - scan_shift
      - chain list with chain 3 one flop short
      - FAIL, chain 3 returns the pattern after 1,078 cycles
+   * - unit_cells
+     - a unit table without the row of ``u_rls``
+     - FAIL, no row for u_rls

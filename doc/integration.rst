@@ -84,9 +84,9 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-02 the block drops
-0.88% (6.1 mV) of 0.7 V at 131 mW of workload power, with the macros at
-the specification's fixed power added, so 2.1% of the 3% share is left
+total budget less the block's share. At run final-06 the block drops
+1.00% (7.0 mV) of 0.7 V at 125 mW of workload power, with the macros at
+the specification's fixed power added, so 2.0% of the 3% share is left
 unused by the block.
 
 Clocks
@@ -135,10 +135,11 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each about 15 ps later at SS: with that driver and the
-router's extraction, the mean ``core_clk`` arrival at SS is 310.1 ps,
-against 295.6 ps undriven and 309.1 ps in sign-off's own extraction (run
-final-02).
+which makes each later at SS: the mean ``core_clk`` arrival at the
+registers at SS is 298.0 ps in sign-off (its own extraction, with that
+driver), against 282.1 ps undriven in the delivered SPEF (run final-06).
+The driver and the extraction were not separated on this run; on run
+final-02 the driver alone made 14.5 ps of the difference.
 
 Port budgets
 ------------
@@ -445,14 +446,14 @@ get no clock edge``, which was seen once on final-02's views.
 Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
-rounding. The largest difference seen is 1.3 ps, and 2 ps is a quarter of
-the hold uncertainty. Driven, the tolerance is 5 ps. The model lumps each
+rounding. The largest difference seen is 1.3 ps (1.0 ps on run final-06), and
+2 ps is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The model lumps each
 input's wire into its pin capacitance, so a driver sees the whole wire as
 load, where the flat timing sees part of it behind the wire's resistance.
 Every input whose loads lie more than 10 um from its pin therefore has a
 buffer at the pin (Clocking, section Repair after the tree), which keeps the
 longest input wire to about 3 fF, on ``rx_data`` across the residual FIFOs
-at the west edge. The largest driven difference is then 2.1 ps, with the
+at the west edge. The largest driven difference is then 2.1 ps (run final-06 too), with the
 model's hold optimistic; 5 ps is inside the 8 ps hold uncertainty that the
 chip adds to every such path and inside the block's hold slack at
 sign-off. Before those buffers, timing repair had left up to 11 fF of wire
@@ -465,7 +466,7 @@ handoff-01 and handoff-02 in runs/).
 Offsets
 -------
 
-Four sinks are scheduled in run final-02: the read clocks of the receive
+Four sinks are scheduled in run final-06: the read clocks of the receive
 FIFOs, 40 ps early (Clocking, section Scheduled offsets, with the table of
 their extracted arrivals). They are internal to the block; the chip sees
 the clock tree only through the models and the mean insertions.
@@ -473,7 +474,7 @@ the clock tree only through the models and the mean insertions.
 Figures
 -------
 
-Figures of run final-02 at commit 7bbcc61, from ``make handoff`` on its
+Figures of run final-06 at commit cb2bedf, from ``make handoff`` on its
 routed block and from the whole sign-off run of the same layout.
 
 .. list-table::
@@ -486,53 +487,54 @@ routed block and from the whole sign-off run of the same layout.
    * - keep-out
      - (200.624, 122.000) to the die corner (242.784, 164.160), with the
        core part from (200.624, 122.000) to (240.624, 162.000)
-   * - west pins
-     - ``res_data`` y 24.2 to 114.7 and ``rx_data`` y 33.3 to 120.7 (M4,
-       M6), ``rx_slot`` 36.5, ``res_valid`` 39.1, ``res_slot`` 41.4,
-       ``res_update`` 41.8 to 50.4, ``rx_valid`` 58.9, ``cvt_rst_n`` 61.1,
-       ``cvt_clk`` 161.9
+   * - west pins (centres)
+     - ``res_data`` y 24.2 to 114.4 and ``rx_data`` y 31.6 to 124.0 (M4,
+       M6), ``res_slot`` 44.8, ``res_update`` 45.0 to 60.9,
+       ``rx_slot`` 51.7, ``cvt_rst_n`` 62.4, ``res_valid`` 63.2,
+       ``rx_valid`` 74.4, ``cvt_clk`` 140.3
    * - south pins (M5)
-     - ``fh_clk`` x 51.8, ``fh_data`` x 131.6 to 137.7, ``fh_rst_n``
-       159.4, ``fh_valid`` 159.6, ``fh_ready`` 159.8
+     - ``fh_clk`` x 27.0, ``fh_data`` x 131.6 to 137.7, ``fh_rst_n``
+       165.7, ``fh_valid`` 165.8, ``fh_ready`` 166.0
    * - north pins (M5)
      - ``scan_in`` x 2.0 to 2.9 (chains 1 to 9 and 15) and 199.1 to 199.6
-       (chains 0 and 10 to 14), ``scan_mode`` 50.4, ``scan_clk`` 50.5,
-       ``scan_en`` 107.6, ``core_rst_n`` 111.0, ``core_clk`` 121.4,
-       ``scan_out`` 126.3 to 131.1
+       (chains 0 and 10 to 14), ``scan_clk`` 26.4, ``scan_mode`` 26.5,
+       ``core_clk`` 121.4, ``scan_out`` 123.5 to 126.0,
+       ``core_rst_n`` 126.9, ``scan_en`` 131.1
    * - ``VDD`` and ``VSS`` straps (M9)
      - 22 of each net, 1.6 um wide, the nets alternating every 10.8 um, from
        the core's south edge to its north edge; the four straps under the
        keep-out end at y 121.0
    * - static drop (sign-off)
-     - 0.88% (6.1 mV) at 131 mW of workload power, 71 mW of it in the
+     - 1.00% (7.0 mV) at 125 mW of workload power, 71 mW of it in the
        macros
    * - mean arrival at the registers (sign-off, with the port driver)
-     - ``core_clk`` 309 ps SS, 228 ps TT, 182 ps FF; ``cvt_clk`` 304, 225,
-       180 ps; ``fh_clk`` 314, 234, 187 ps; ``scan_clk`` 340, 250, 200 ps
+     - ``core_clk`` 298 ps SS, 221 ps TT, 178 ps FF; ``cvt_clk`` 302, 224,
+       179 ps; ``fh_clk`` 308, 229, 183 ps; ``scan_clk`` 329, 245, 198 ps
    * - mean insertion, ``core_clk``
-     - 295.2 ps SS, 218.1 ps TT, 174.7 ps FF
+     - 281.7 ps SS, 209.9 ps TT, 169.5 ps FF
    * - mean insertion, ``cvt_clk``
-     - 288.8 ps SS, 215.0 ps TT, 172.2 ps FF
+     - 287.2 ps SS, 213.8 ps TT, 171.1 ps FF
    * - mean insertion, ``fh_clk``
-     - 295.4 ps SS, 220.6 ps TT, 176.7 ps FF
+     - 293.1 ps SS, 219.0 ps TT, 175.7 ps FF
    * - mean insertion, ``scan_clk``
-     - 320.1 ps SS, 236.1 ps TT, 189.1 ps FF
+     - 309.7 ps SS, 231.2 ps TT, 187.3 ps FF
    * - register arrivals at SS, early to late (undriven, router's extraction)
-     - ``core_clk`` 235.6 to 357.0 ps, ``cvt_clk`` 266.6 to 322.1 ps,
-       ``fh_clk`` 274.1 to 317.5 ps, ``scan_clk`` 258.4 to 383.8 ps
+     - ``core_clk`` 218.1 to 323.7 ps, ``cvt_clk`` 264.7 to 320.4 ps,
+       ``fh_clk`` 272.2 to 315.2 ps, ``scan_clk`` 243.2 to 364.5 ps
    * - clock pin capacitance, SS
-     - ``core_clk`` 2.52 fF, ``cvt_clk`` 2.50 fF, ``fh_clk`` 2.50 fF,
-       ``scan_clk`` 2.78 fF
+     - ``core_clk`` 2.58 fF, ``cvt_clk`` 2.44 fF, ``fh_clk`` 2.49 fF,
+       ``scan_clk`` 2.54 fF
    * - scan chains
-     - 18,783 scan flops: 14 chains of ``core_clk`` with 1289 or 1290, 612
+     - 17,702 scan flops: 14 chains of ``core_clk`` with 1212 or 1213, 612
        of ``cvt_clk``, 116 of ``fh_clk``
    * - longest input wire (router's extraction)
-     - 3.1 fF (``rx_data[12]``); ``scan_in`` at most 3.0 fF
+     - 3.1 fF (``rx_data[43]``; ``cvt_rst_n`` 3.1 fF); ``scan_in`` at most
+       2.6 fF
    * - model against flat timing, worst
-     - 1.3 ps undriven (``scan_out[13]`` setup, SS func), 2.1 ps driven
-       (``scan_in[6]`` hold, SS func)
+     - 1.0 ps undriven (``scan_out[5]`` setup, SS func), 2.1 ps driven
+       (``scan_in[7]`` hold, SS func)
    * - ``make handoff``
-     - 7.8 minutes at 4 threads
+     - about 6 minutes at 4 threads
 
 Not checked
 -----------
@@ -545,9 +547,10 @@ Not checked
 * Cut layers: the abstract obstructs no via layer. The metal layers on both
   sides of each are closed, so no chip via can land over the block.
 * The delivered SPEF is the router's extraction. Sign-off extracts its own.
-  With the SDC's driver at the clock port, the mean ``core_clk`` arrival at
-  SS is 309.1 ps from sign-off's extraction (project clock check) and
-  310.1 ps from the router's (run final-02).
+  Sign-off's mean ``core_clk`` arrival at SS, with the SDC's driver at the
+  clock port, is 298.0 ps, and the delivered SPEF gives 282.1 ps undriven
+  (run final-06); on run final-02 the two extractions agreed within 1 ps
+  with the same driver.
 * The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
   10 fF, which rest on the tables' interpolation.
 * Capture under ``scan_clk``, and any test pattern.

@@ -18,3 +18,8 @@ release-1.0,46e6518,whole sign-off --release on the final-01 layout,18.2 (sign-o
 port-01,uncommitted (tree of d882e96),GDS and hand-off views,23.8 (flow),0,5.1 (FF shift flow),not read,0,not counted,115933
 final-02,7bbcc61,GDS and whole sign-off,25.1 (sign-off),0,8.5 (FF sign-off),not read,0,19524,115933
 release-1.1,bf204af,whole sign-off --release on the final-02 layout,25.1 (sign-off),0,8.5 (FF sign-off),not read,0,19524,115933
+area-02,17eb27d,synthesis (flat and units kept),met in synthesis estimate,n/a,n/a,n/a,n/a,21033 (synthesis with macros),99680 (with macros)
+final-03,0882edc,GDS and whole sign-off (failed electrical),15.9 (sign-off),0,8.5 (FF sign-off),not read,0,17525,99654
+final-04,ec364fd,GDS and whole sign-off,16.9 (sign-off),0,9.5 (FF sign-off),not read,0,17528,99654
+final-05,546f026,GDS and whole sign-off --release (project offset check missed),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17579,99654
+final-06,cb2bedf,GDS and whole sign-off --release (release 1.2),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654

@@ -1,8 +1,9 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs final-01 (commit bda70ea, see
-final-01.rst) and route-04 (commit 0f51649,
+Short excerpts of the whole sign-off runs final-06 (release 1.2),
+final-05, final-02 and final-01 (commit bda70ea, see final-01.rst), each
+described in its run record, and route-04 (commit 0f51649,
 made from a clean checkout with ``make gds`` and then ``signoff run
 signoff/ntc.toml -j 4``, 54 minutes), and of the project's own checks run
 by ``make -k checks`` on the same layout.
@@ -12,6 +13,20 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - release-1.2-verdict.txt
+     - check lines and verdict of run final-06, the release run
+       (``make signoff SIGNOFF_ARGS="--release -j 8"``) of commit cb2bedf
+   * - release-1.2-checks.txt
+     - summary lines of the project's checks of run final-06
+   * - final-05-verdict.txt
+     - check lines and verdict of run final-05 (commit 546f026, the same
+       command)
+   * - final-05-checks.txt
+     - summary lines of the project's checks of run final-05
+   * - release-1.1-verdict.txt
+     - check lines and verdict of the release run on commit bf204af
+   * - final-02-verdict.txt, final-02-checks.txt
+     - the same for run final-02
    * - release-1.0-verdict.txt
      - check lines and verdict of the release run (``--release``) on commit
        46e6518, same layout as final-01
