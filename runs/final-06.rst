@@ -88,3 +88,11 @@ In the same checkout, ``make picture`` drew doc/images/layout.png, ``make
 doc-offsets LAYOUT_RUN=final-06 LAYOUT_COMMIT=cb2bedf -o check-clock``
 wrote doc/offsets.rst, and ``make handoff`` built the views (run
 handoff-03).
+
+Run record-1.2 then ran ``signoff run signoff/ntc.toml --record -j 8
+--out`` (a folder of its own) in the same checkout on the same layout,
+about 30 minutes: "SIGNOFF PASS ntc: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record", with 19 figures written to
+runs/signoff.csv (runs/signoff/record-1.2-verdict.txt). The record changed
+from final-04's in cell area (17,579.8 um2), hold slack (9.54 ps), power
+(124.68 mW), setup slack (10.9 ps) and wire length (729,660 um).

@@ -23,3 +23,4 @@ final-03,0882edc,GDS and whole sign-off (failed electrical),15.9 (sign-off),0,8.
 final-04,ec364fd,GDS and whole sign-off,16.9 (sign-off),0,9.5 (FF sign-off),not read,0,17528,99654
 final-05,546f026,GDS and whole sign-off --release (project offset check missed),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17579,99654
 final-06,cb2bedf,GDS and whole sign-off --release (release 1.2),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654
+record-1.2,cb2bedf,whole sign-off --record on the final-06 layout,10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654

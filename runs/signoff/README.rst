@@ -18,6 +18,10 @@ by ``make -k checks`` on the same layout.
        (``make signoff SIGNOFF_ARGS="--release -j 8"``) of commit cb2bedf
    * - release-1.2-checks.txt
      - summary lines of the project's checks of run final-06
+   * - record-1.2-verdict.txt
+     - check lines and verdict of run record-1.2, ``signoff run
+       signoff/ntc.toml --record -j 8`` on the layout of final-06 in the
+       same checkout, which wrote runs/signoff.csv
    * - final-05-verdict.txt
      - check lines and verdict of run final-05 (commit 546f026, the same
        command)
