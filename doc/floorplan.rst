@@ -58,9 +58,16 @@ run area-02), so the utilization falls to 58.06% against the 63% at which
 the outline was derived. The macro places, the power grid and the channels
 were kept: the engine shrank by a sixth in place, beside its banks in the
 south-east, and the placement density of 0.65 spreads the freed area over
-the core rather than leaving one empty region. The run that signs off the
-release reports the static drop and the congestion of that layout
-(runs/final-03.rst).
+the core rather than leaving one empty region. On the release layout (run
+final-06) the static drop is 1.00% (7.0 mV) on VDD and 0.78% (5.5 mV) on
+VSS at 124.7 mW of workload power. The worst points are single 4 um tiles
+beside macro pin edges: (94.7, 4.6) um beside the alignment bank column at
+the south edge, then (100.7, 145.0) um (6.2 mV) beside the snapshot banks in the north
+row, while the median 10 um tile drops 1.8 mV (map in
+runs/images/final-06-vdd-drop.png, drawn by ``flow/drop_map.py`` from
+sign-off's voltage file). Release 1.1 dropped 0.88%; its voltage files were
+not kept, so where its worst point lay was not compared. The grid was left
+as it is, with two thirds of the 3% limit in hand.
 
 Every placement decision below is made by the floorplan script from the
 synthesized netlist. Macros are found by master name and instance path
