@@ -463,7 +463,14 @@ module ntc_coef
   always_comb begin
     logic [TERM_BITS-1:0] term;
     logic [35:0]          change;
+    logic [31:0]          shadow_word [2**TERM_BITS];
+    logic [31:0]          packet_word [2**TERM_BITS];
     for (int b = 0; b < 4; b++) begin
+      // the term index reads arrays padded with zero words to its full range
+      for (int t = 0; t < 2**TERM_BITS; t++) begin
+        shadow_word[t] = t < TERMS ? bank[b][!active[b]][t % TERMS] : '0;
+        packet_word[t] = t < TERMS ? pend_words[t % TERMS] : '0;
+      end
       change = '0;
       for (int j = 0; j < TERMS; j++) begin
         if (read_pick[b][j]) begin
@@ -484,12 +491,12 @@ module ntc_coef
         end
         WRITEBACK: begin
           op_valid[b] = 1'b1;
-          op_data[b] = bank[b][!active[b]][term];
+          op_data[b] = shadow_word[term];
           job_last[b] = job_count[b] == 8'(TERMS - 1);
         end
         STORE_COEF: begin
           op_valid[b] = 1'b1;
-          op_data[b] = pend_words[term];
+          op_data[b] = packet_word[term];
           job_last[b] = job_count[b] == 8'(TERMS - 1);
         end
         LOAD: begin
