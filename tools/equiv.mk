@@ -22,11 +22,9 @@ EQUIV_ROOT := $(shell realpath -m $(BUILD))/equiv
 EQUIV_RESET_CYCLES = 4
 EQUIV_CONSTANTS = scan_mode=0
 
-# The reference holds x where the source reads past the end of an array
-# (u_coef, u_rls) and the netlist takes any value there. With golden_x free
-# the check ran out of time instead of passing, so an x of the reference may
-# stand for any value.
-EQUIV_GOLDEN_X = dont_care
+# No read of the source passes an array's end, so the reference holds no x
+# that the netlist may fill with any value.
+EQUIV_GOLDEN_X = free
 
 # fill and tap cells have no function
 EQUIV_IGNORED_CELLS = $(FILL_CELLS) TAPCELL_ASAP7_75t_L
