@@ -31,7 +31,7 @@ export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_ROOT_BUFFER OFFSET_STEP_PS OFFSETS_TABLE OFFSETS_FILE CTS_TREE_CELLS
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN SLVT_PCT VT_RECOVERY_SLACK_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: offset-slacks vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
 .PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
@@ -175,6 +175,36 @@ hold-report:
 	STAGE_INPUT=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb STAGE_DIR=$(BUILD)/$(HOLD_STAGE) HOLD_PREFIX=hold \
 	  HOLD_REPORT=$(BUILD)/$(HOLD_STAGE)/hold_classes.tsv $(PNR_RUN) flow/hold_report.tcl > $(BUILD)/$(HOLD_STAGE)/hold_report.log 2>&1
 	@cat $(BUILD)/$(HOLD_STAGE)/hold_classes.tsv
+
+# setup and hold slack on both sides of every macro and register group, one
+# timer session a corner and mode, such as make -j 3 offset-slacks SLACK_STAGE=eco
+# SLACK_PARASITICS=build/ntc/eco/extracted.spef
+SLACK_STAGE ?= offsets
+SLACK_PARASITICS ?= estimate
+SLACK_DIR = $(BUILD)/$(SLACK_STAGE)/slacks
+SLACK_SESSIONS = SS_func FF_func FF_shift
+OFFSET_SLACK_SEARCH_PS = 100
+OFFSET_UNITS = u_rls u_lane u_fine_delay
+
+$(SLACK_DIR)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	SLACK_CORNER=$(word 1,$(subst _, ,$*)) SLACK_MODE=$(word 2,$(subst _, ,$*)) SLACK_PARASITICS=$(SLACK_PARASITICS) \
+	  OFFSET_UNITS="$(OFFSET_UNITS)" OFFSET_SLACK_SEARCH_PS=$(OFFSET_SLACK_SEARCH_PS) OFFSET_SLACKS=$@ STAGE_INPUT=$(BUILD)/$(SLACK_STAGE)/$(DESIGN).odb \
+	  STAGE_DIR=$(@D) $(PNR_RUN) -log $(@D)/$*.log flow/offset_slacks.tcl > /dev/null
+
+offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
+	python3 flow/offset_slacks.py --sessions $(foreach session,$(SLACK_SESSIONS),$(session)=$(SLACK_DIR)/$(session).tsv) \
+	  --out $(SLACK_DIR)/slacks.tsv
+
+# cells of a stage by unit and threshold voltage, and for a routed stage the
+# SLVT cells by setup slack, such as make vt-mix VT_STAGE=eco VT_PARASITICS=build/ntc/eco/extracted.spef
+VT_STAGE ?= final
+VT_PARASITICS ?=
+VT_INPUT = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(VT_STAGE)/$(DESIGN).odb)
+vt-mix:
+	VT_MIX=$(BUILD)/$(VT_STAGE)/vt_mix.tsv VT_PARASITICS=$(VT_PARASITICS) STAGE_INPUT=$(VT_INPUT) \
+	  STAGE_DIR=$(BUILD)/$(VT_STAGE) $(PNR_RUN) flow/vt_mix.tcl > $(BUILD)/$(VT_STAGE)/vt_mix.log
+	@cat $(BUILD)/$(VT_STAGE)/vt_mix.tsv
 
 # a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl;
 # SCRIPT_DIR=DIR keeps what it saves out of the stage's folder

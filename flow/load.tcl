@@ -109,6 +109,27 @@ proc report_scenes {path} {
     }
 }
 
+# the registers and macros that a clock net reaches through buffers
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
 proc save_stage {} {
     write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 }
