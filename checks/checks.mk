@@ -25,6 +25,7 @@ OFFSET_TOLERANCE_PS = 15
 OFFSET_WINDOW_PS = 100
 HOLD_BUFFER_PCT = 7
 SLVT_PCT = 28
+SLVT_PLAN_PCT = 22
 RLS_CELLS = 20000
 
 # hold repair names its buffers hold1, hold2 and so on
@@ -83,7 +84,7 @@ check-hold-buffers:
 
 check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --limit-pct $(SLVT_PCT)
+	  --limit-pct $(SLVT_PCT) --plan-pct $(SLVT_PLAN_PCT)
 
 # synthesized cells of the RLS engine, from the synthesis that keeps the units apart
 check-area: $(AREA_DIR)/area.txt

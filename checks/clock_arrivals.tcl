@@ -76,13 +76,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the clock gate, if any, that each register hangs behind
+proc below_gate {net gate} {
+    upvar gates gates
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    below_gate [$output getNet] $gate
+                }
+            }
+        } else {
+            dict set gates [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]] $gate
+        }
+    }
+}
+set gates [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        below_gate [[$inst findITerm GCLK] getNet] [get_full_name [get_cells [$inst getName]]]
+    }
+}
+
 # Each sink's arrival is read off the timer's report for the rising edge of
 # the clock. A macro pin that only another clock reaches is skipped, any
 # other sink without that line stops the check.
 set head "($clock_name ^) r "
 set out [open $::env(CHECK_OUT).new w]
-puts $out "instance\tpin\tkind\tearly_ps\tlate_ps"
+puts $out "instance\tpin\tkind\tearly_ps\tlate_ps\tgate"
 set written 0
+set group_early [dict create]
+set group_late [dict create]
 foreach {name sink} $sinks {
     lassign $sink pin kind
     with_output_to_variable text [list report_arrival -digits 3 $pin]
@@ -95,8 +123,21 @@ foreach {name sink} $sinks {
     }
     set instance [get_full_name [$pin instance]]
     set port [get_property $pin lib_pin_name]
-    puts $out [format "%s\t%s\t%s\t%.3f\t%.3f" $instance $port $kind $early $late]
+    set gate [expr {[dict exists $gates $name] ? [dict get $gates $name] : "-"}]
+    puts $out [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $instance $port $kind $early $late $gate]
+    if {$gate ne "-" && $kind eq "register"} {
+        dict lappend group_early $gate $early
+        dict lappend group_late $gate $late
+    }
     incr written
+}
+
+# a register group, as its gate's output, at the mean arrival of its registers
+foreach gate [dict keys $group_early] {
+    set early [dict get $group_early $gate]
+    set late [dict get $group_late $gate]
+    puts $out [format "%s\tGCLK\tgroup\t%.3f\t%.3f\t-" $gate \
+        [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
 }
 close $out
 if {$written == 0} {

@@ -26,9 +26,11 @@ def read_table(path, columns):
 
 
 def read_arrivals(path):
-    """{instance/pin: (kind, arrival, late arrival)} in ps, the arrival midway between early and late."""
+    """{instance/pin: (kind, arrival, late arrival, gate)} in ps, the arrival midway between early and late.
+
+    A register group appears as its gate's GCLK pin, of kind group, at the mean of its registers."""
     arrivals = {}
-    for row in read_table(path, ["instance", "pin", "kind", "early_ps", "late_ps"]):
+    for row in read_table(path, ["instance", "pin", "kind", "early_ps", "late_ps", "gate"]):
         try:
             early = float(row[3])
             late = float(row[4])
@@ -37,8 +39,10 @@ def read_arrivals(path):
         sink = plain(row[0]) + "/" + row[1]
         if sink in arrivals:
             raise CheckError(f"{path}: {sink} is listed twice")
-        arrivals[sink] = (row[2], (early + late) / 2, late)
-    if not arrivals:
+        if row[2] not in ("register", "macro", "group"):
+            raise CheckError(f"{path}: unknown kind of sink: {row}")
+        arrivals[sink] = (row[2], (early + late) / 2, late, plain(row[5]))
+    if not any(entry[0] != "group" for entry in arrivals.values()):
         raise CheckError(f"{path}: no sink")
     return arrivals
 
@@ -63,12 +67,20 @@ def read_offsets(path):
     return offsets
 
 
-def unscheduled_mean(arrivals, offsets):
+def scheduled_sinks(arrivals, offsets):
+    """Sinks with an offset of their own or behind a scheduled gate."""
     scheduled = {sink for sink, _, _ in offsets}
     missing = [sink for sink in scheduled if sink not in arrivals]
     if missing:
         raise CheckError(f"scheduled sink {missing[0]} is no sink of the clock ({len(missing)} such)")
-    times = [entry[1] for sink, entry in arrivals.items() if sink not in scheduled]
+    gates = {sink[:-len("/GCLK")] for sink in scheduled if arrivals[sink][0] == "group"}
+    return {sink for sink, entry in arrivals.items()
+            if entry[0] != "group" and (sink in scheduled or entry[3] in gates)}
+
+
+def unscheduled_mean(arrivals, offsets):
+    scheduled = scheduled_sinks(arrivals, offsets)
+    times = [entry[1] for sink, entry in arrivals.items() if entry[0] != "group" and sink not in scheduled]
     if not times:
         raise CheckError("every sink has a scheduled offset")
     return times, sum(times) / len(times)

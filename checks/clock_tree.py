@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 
-from clock_data import read_arrivals, read_offsets, unscheduled_mean
+from clock_data import read_arrivals, read_offsets, scheduled_sinks, unscheduled_mean
 from layout import CheckError, fail
 
 NAME = "clock_tree"
@@ -16,13 +16,16 @@ args = parser.parse_args()
 
 results = []
 missed = False
+left_out = 0
 try:
     offsets = read_offsets(args.offsets)
     for item in args.arrivals:
         corner, path = item.split("=", 1)
         arrivals = read_arrivals(path)
         times, _ = unscheduled_mean(arrivals, offsets)
-        latest_sink, (_, latest, late) = max(arrivals.items(), key=lambda entry: entry[1][1])
+        left_out = len(scheduled_sinks(arrivals, offsets))
+        sinks = {sink: entry for sink, entry in arrivals.items() if entry[0] != "group"}
+        latest_sink, (_, latest, late, _) = max(sinks.items(), key=lambda entry: entry[1][1])
         skew = max(times) - min(times)
         missed |= latest > args.insertion_ps or skew > args.skew_ps
         results.append(f"{corner} insertion {latest:.1f} ps (late {late:.1f}) at {latest_sink}, "
@@ -33,7 +36,7 @@ except (CheckError, ValueError) as error:
 verdict = "FAIL" if missed else "PASS"
 source = "estimated parasitics, not a sign-off figure" if args.estimated else "extracted parasitics"
 print(f"{NAME}: {verdict} " + "; ".join(results)
-      + f" ({len(offsets)} scheduled sinks left out of the skew; limits {args.insertion_ps:g} and "
+      + f" ({len(offsets)} scheduled offsets, {left_out} sinks left out of the skew; limits {args.insertion_ps:g} and "
       f"{args.skew_ps:g} ps; {source})")
 if missed:
     raise SystemExit(1)

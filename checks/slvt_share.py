@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--limit-pct", type=float, required=True)
+parser.add_argument("--plan-pct", type=float, required=True, help="share that the threshold voltage plan aims under")
 args = parser.parse_args()
 
 try:
@@ -29,7 +30,10 @@ for instance, master, data in cells:
 total = sum(flavors.values())
 share = 100.0 * flavors["SL"] / total
 verdict = "PASS" if share <= args.limit_pct else "FAIL"
+plan = "within" if share <= args.plan_pct else "over"
 print(f"{NAME}: {verdict} {flavors['SL']} SLVT of {total} standard cells = {share:.2f}% "
-      f"(limit {args.limit_pct:g}%; LVT {flavors['L']}, RVT {flavors['R']}; taps, fill and decap left out)")
+      f"(limit {args.limit_pct:g}%; {plan} the plan's {args.plan_pct:g}%; LVT {flavors['L']} = "
+      f"{100.0 * flavors['L'] / total:.2f}%, RVT {flavors['R']} = {100.0 * flavors['R'] / total:.2f}%; "
+      "taps, fill and decap left out)")
 if verdict == "FAIL":
     raise SystemExit(1)

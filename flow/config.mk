@@ -99,9 +99,6 @@ CTS_DELAY_STEP_PS = 16
 # scheduled clock offsets
 OFFSET_WINDOW_PS = 100
 OFFSET_BUFFER = BUFx2_ASAP7_75t_L
-# the root buffer of early taps on the mux's net, weaker than the tree's, so
-# that fewer delay buffers take back how early it brings them
-OFFSET_ROOT_BUFFER = BUFx8_ASAP7_75t_L
 OFFSET_STEP_PS = 20
 
 # timing repair after the tree
@@ -123,8 +120,8 @@ DRT_END_ITERATION = 64
 # repair on the routed block, from extracted wires
 ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 5
-# SLVT cells with more setup slack than this may go to RVT
-VT_RECOVERY_SLACK_PS = 100
+# an SLVT cell goes to RVT, or else LVT, where its setup slack stays at least this
+VT_RECOVERY_MARGIN_PS = 20
 # a scheduled sink further than this from its offset once extracted gets
 # its own clock cells swapped to another threshold voltage
 OFFSET_TUNE_PS = 5

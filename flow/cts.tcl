@@ -108,25 +108,14 @@ unset_dont_touch $clock_muxes
 
 # Each gate's clock input then climbs the tree, a level at a time, until
 # the mean arrival of its registers comes within half a delay step of the
-# ungated mean, and takes delay buffers where a level overshoots.
-proc registers_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pins {*}[registers_below [$output getNet]]
-                }
-            }
-        } else {
-            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
+# ungated mean, or of its scheduled offset from that mean, and takes delay
+# buffers where a level overshoots or the group is scheduled late.
+source $::env(OFFSETS_FILE)
+set scheduled [dict create]
+foreach {pin offset reason} $offsets {
+    if {[string match */GCLK $pin]} {
+        dict set scheduled [string range $pin 0 end-5] $offset
     }
-    return $pins
 }
 
 proc mean_of {pins} {
@@ -141,7 +130,7 @@ set gated_pins {}
 foreach name $gated_nets {
     set net [$block findNet $name]
     set gate [[$net getFirstOutput] getInst]
-    set pins [registers_below $net]
+    set pins [lmap iterm [registers_below $net] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     lappend gated $gate $pins
     lappend gated_pins {*}[lmap pin $pins {get_full_name $pin}]
 }
@@ -153,13 +142,20 @@ foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
 }
 set nominal [mean_of $ungated]
 set step $::env(CTS_DELAY_STEP_PS)
+set placed 0
 foreach {gate pins} $gated {
+    set offset 0.0
+    if {[dict exists $scheduled [$gate getName]]} {
+        set offset [dict get $scheduled [$gate getName]]
+        incr placed
+    }
+    set target [expr {$nominal + $offset}]
     set tap [$gate findITerm CLK]
     set moves 0
     set delayed 0
     while {[incr moves] < 16} {
         set mean [mean_of $pins]
-        if {$mean > $nominal + $step / 2.0 && !$delayed} {
+        if {$mean > $target + $step / 2.0 && !$delayed} {
             set above [[[$tap getNet] getFirstOutput] getInst]
             set input [$above findITerm A]
             if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[$above getMaster] getName]]} {
@@ -168,16 +164,31 @@ foreach {gate pins} $gated {
             set upper [$input getNet]
             $tap disconnect
             $tap connect $upper
-        } elseif {$mean < $nominal - $step / 2.0} {
+        } elseif {$mean < $target - $step / 2.0} {
+            set above [$tap getNet]
             insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name gate_delay -net_name gate_clk
             set delayed 1
+
+            # a buffer that leaves the group further from its target than it was is taken back
+            if {[mean_of $pins] - $target > $target - $mean} {
+                set branch [$tap getNet]
+                set buffer [[$branch getFirstOutput] getInst]
+                $tap disconnect
+                $tap connect $above
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $branch
+                break
+            }
         } else {
             break
         }
     }
-    puts [format "cts: %s, %d registers at %+.1f ps from the ungated mean of %.1f" [$gate getName] \
-        [llength $pins] [expr {[mean_of $pins] - $nominal}] $nominal]
+    puts [format "cts: %s, %d registers at %+.1f ps from the ungated mean of %.1f, offset %+.0f" [$gate getName] \
+        [llength $pins] [expr {[mean_of $pins] - $nominal}] $nominal $offset]
+}
+if {$placed != [dict size $scheduled]} {
+    error "cts: [dict size $scheduled] register groups are scheduled, $placed of them found"
 }
 
 # In shift mode scan_clk drives all three trees, so the two short trees are

@@ -34,7 +34,7 @@ proc mid_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 source $::env(OFFSETS_FILE)
-set scheduled [lmap {pin offset reason} $offsets {set pin}]
+set scheduled [lsort [concat [lmap {pin offset reason} $offsets {set pin}] [scheduled_group_pins $offsets]]]
 set sinks [all_registers -clock_pins -clock [get_clocks core_clk]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 set arrivals {}
 foreach pin [lsort -unique $sinks] {
-    if {[get_full_name $pin] ni $scheduled} {
+    if {[lsearch -sorted -exact $scheduled [get_full_name $pin]] < 0} {
         with_output_to_variable text [list report_arrival -scene SS_func -digits 3 $pin]
         if {[string first "(core_clk ^) r " $text] >= 0} {
             lappend arrivals [mid_arrival $pin]
@@ -60,13 +60,36 @@ foreach pin [lsort -unique $sinks] {
 set nominal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "eco: mean core_clk arrival %.1f ps at SS over %d unscheduled sinks" $nominal [llength $arrivals]]
 
+# A register group is read as the mean of its registers, and its own
+# clock cells are those above its gate and the buffers that its gate drives.
+proc group_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [mid_arrival $pin]
+        if {$arrival eq ""} {
+            return ""
+        }
+        lappend arrivals $arrival
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 proc own_clock_cells {pin} {
     set block [ord::get_db_block]
     set name [get_full_name [get_pins $pin]]
     set cut [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
     set cells {}
+    if {[string match */GCLK $name]} {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend cells [$iterm getInst]
+            }
+        }
+        set net [[$inst findITerm CLK] getNet]
+    } else {
+        set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    }
     while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
         set driver [[$net getFirstOutput] getInst]
         set input ""
@@ -87,7 +110,11 @@ proc own_clock_cells {pin} {
 set held {}
 set db [ord::get_db]
 foreach {pin offset reason} $offsets {
-    set arrival [mid_arrival $pin]
+    set pins [list $pin]
+    if {[string match */GCLK $pin]} {
+        set pins [scheduled_group_pins [list $pin $offset $reason]]
+    }
+    set arrival [group_arrival $pins]
     if {$arrival eq ""} {
         error "eco: no rising core_clk arrival at $pin"
     }
@@ -111,7 +138,7 @@ foreach {pin offset reason} $offsets {
                 }
                 # a twin without the clock arc passes no edge, and is not taken
                 replace_cell [$inst getName] ${base}_$other
-                set trial [mid_arrival $pin]
+                set trial [group_arrival $pins]
                 replace_cell [$inst getName] $master
                 if {$trial eq ""} {
                     puts "eco: $pin gets no clock edge with [$inst getName] as ${base}_$other"
@@ -143,46 +170,87 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# The specification allows at most SLVT_PCT of the cells in SLVT, and repair
-# ran over it once the netlist shrank (28.19% in run final-04). SLVT cells go
-# to their RVT twin of the same footprint, the most slack first, until the
-# share is two points under the limit. The pin slacks read here are not the
-# functional mode's alone, so the setup repair below takes back the cells of
-# paths that the swap made short.
-set cells {}
-set slvt {}
+# Leakage recovery: an SLVT cell goes to its RVT twin of the same
+# footprint where its worst setup slack stays at least
+# VT_RECOVERY_MARGIN_PS, else to its LVT twin under the same rule, else
+# stays. The cells are taken in bands of falling slack. A band is swapped
+# at once and timed, and the swapped cells whose slack fell under the
+# margin go back, until none does; so cells that share a path share its
+# slack, without timing the block once a cell.
+proc setup_slack {inst} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {$value ne ""} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+    }
+    return $slack
+}
+
+proc recover {candidates vt margin} {
+    set swapped {}
+    foreach inst $candidates {
+        set master [[$inst getMaster] getName]
+        replace_cell [$inst getName] [regsub {_SL$} $master _$vt]
+        lappend swapped [list $inst $master]
+    }
+    while {[llength $swapped]} {
+        set short {}
+        set kept {}
+        foreach entry $swapped {
+            if {[setup_slack [lindex $entry 0]] < $margin} {
+                lappend short $entry
+            } else {
+                lappend kept $entry
+            }
+        }
+        if {![llength $short]} {
+            break
+        }
+        foreach entry $short {
+            lassign $entry inst master
+            replace_cell [$inst getName] $master
+        }
+        set swapped $kept
+    }
+    return [lmap entry $swapped {lindex $entry 0}]
+}
+
+set margin $::env(VT_RECOVERY_MARGIN_PS)
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
         continue
     }
-    lappend cells $inst
-    if {[string match *_SL $master] && [$inst getName] ni $held} {
-        set slack 1e9
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-                set slack [expr {min($slack, [get_property $pin slack_max])}]
-            }
-        }
-        if {$slack > $::env(VT_RECOVERY_SLACK_PS)} {
-            lappend slvt [list $inst $slack]
+    incr cells
+    incr slvt [string match *_SL $master]
+}
+set moved [dict create R 0 L 0]
+foreach floor [list 100 60 40 $margin] {
+    set band {}
+    foreach inst [$block getInsts] {
+        if {[string match *_SL [[$inst getMaster] getName]] && [$inst getName] ni $held
+            && [setup_slack $inst] >= $floor} {
+            lappend band $inst
         }
     }
-}
-set allowed [expr {int(floor(($::env(SLVT_PCT) - 2.0) / 100.0 * [llength $cells]))}]
-set excess [expr {[llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] *_SL]] - $allowed}]
-set swapped 0
-foreach entry [lsort -real -decreasing -index 1 $slvt] {
-    if {$swapped >= $excess} {
-        break
+    foreach vt {R L} {
+        set done [dict create]
+        foreach inst [recover $band $vt $margin] {
+            dict set done [$inst getName] 1
+        }
+        dict incr moved $vt [dict size $done]
+        set band [lmap inst $band {expr {[dict exists $done [$inst getName]] ? [continue] : $inst}}]
     }
-    set inst [lindex $entry 0]
-    set twin [regsub {_SL$} [[$inst getMaster] getName] _R]
-    replace_cell [$inst getName] $twin
-    incr swapped
 }
-puts "eco: $swapped SLVT cells with over $::env(VT_RECOVERY_SLACK_PS) ps of setup slack now RVT, $excess over the share"
+set left [expr {$slvt - [dict get $moved R] - [dict get $moved L]}]
+puts [format "eco: %d SLVT cells to RVT and %d to LVT with %g ps of setup slack kept, %d SLVT of %d cells left (%.2f%%)" \
+    [dict get $moved R] [dict get $moved L] $margin $left $cells [expr {100.0 * $left / $cells}]]
 
 # Setup paths that routing left short are sized or buffered in place; no
 # other cell moves.

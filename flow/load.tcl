@@ -130,6 +130,26 @@ proc registers_below {net} {
     return $found
 }
 
+# Register groups are scheduled by their gate's GCLK pin. The clock pins of
+# their registers, as the timer names them, stay out of the nominal mean.
+proc scheduled_group_pins {offsets} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach {pin offset reason} $offsets {
+        if {![string match */GCLK $pin]} {
+            continue
+        }
+        set gate [$block findInst [string range $pin 0 end-5]]
+        if {$gate eq "NULL"} {
+            error "no clock gate for the scheduled group $pin"
+        }
+        foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+            lappend pins [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    return $pins
+}
+
 proc save_stage {} {
     write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 }

@@ -12,7 +12,7 @@ source $::env(OFFSETS_FILE)
 
 set window $::env(OFFSET_WINDOW_PS)
 set step $::env(OFFSET_STEP_PS)
-set sinks [lmap {pin offset reason} $offsets {set pin}]
+set sinks [concat [lmap {pin offset reason} $offsets {set pin}] [scheduled_group_pins $offsets]]
 
 proc arrival {pin} {
     estimate_parasitics -placement
@@ -38,26 +38,32 @@ proc clock_input {inst} {
 }
 
 # mean arrival of the unscheduled core_clk registers
+set sinks [lsort $sinks]
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
-    if {[get_full_name $pin] ni $sinks} {
+    if {[lsearch -sorted -exact $sinks [get_full_name $pin]] < 0} {
         lappend arrivals [get_property $pin arrival_max_rise]
     }
 }
 set nominal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "offsets: nominal core_clk arrival %.1f ps over %d registers" $nominal [llength $arrivals]]
 
-set table [open $::env(OFFSETS_TABLE) w]
-puts $table "instance\tpin\toffset_ps\treason"
-foreach {pin offset reason} $offsets {
-    if {abs($offset) > $window} {
-        error "offsets: $pin is scheduled $offset ps from the mean, over $window"
+# the net behind the core_clk mux
+proc mux_net {} {
+    set block [ord::get_db_block]
+    set mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
     }
-    set target [expr {$nominal + $offset}]
+    error "offsets: no clock mux behind core_clk"
+}
 
-    # The sink's clock comes through cells of its own, its clock gate and
-    # any buffer of the tree after it. The clock input of the first of them
-    # is the tap that moves.
+# The sink's clock comes through cells of its own, its clock gate and any
+# buffer of the tree after it. The clock input of the first of them is the
+# tap that moves.
+proc own_tap {pin} {
     set tap ""
     set net [[iterm_of $pin] getNet]
     while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
@@ -71,63 +77,72 @@ foreach {pin offset reason} $offsets {
     if {$tap eq ""} {
         error "offsets: $pin has no clock cell of its own"
     }
+    return $tap
+}
 
-    # An early sink moves its tap to the net of the tree, at its own level or
-    # above, that brings it closest to its target without being late; wire
-    # from an upper buffer can cost more than the levels save.
-    set nets [list [$tap getNet]]
-    set net [$tap getNet]
-    while {1} {
-        set above [[$net getFirstOutput] getInst]
-        set upper [clock_input $above]
-        if {$upper eq "" || [[$above getMaster] getName] ni $::env(CTS_TREE_CELLS)} {
-            break
-        }
-        set net [$upper getNet]
-        lappend nets $net
+foreach {pin offset reason} $offsets {
+    if {abs($offset) > $window} {
+        error "offsets: $pin is scheduled $offset ps from the mean, over $window"
     }
-    set best ""
-    set earliest ""
-    foreach net $nets {
+}
+
+# Early macro sinks leave the register tree for a branch of their own from
+# the mux, which the tree builder buffers like the rest. Hung on the upper
+# nets of the register tree instead, their long wires slowed every register
+# below those nets: the mean arrival rose from 296 to 340 ps once extracted.
+set early_taps {}
+foreach {pin offset reason} $offsets {
+    if {$offset < 0 && ![string match */GCLK $pin]} {
+        lappend early_taps [own_tap $pin]
+    }
+}
+if {[llength $early_taps]} {
+    set mux_net [mux_net]
+    set mux [[$mux_net getFirstOutput] getInst]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] offset_root]
+    set branch [odb::dbNet_create $block offset_root_clk]
+    $branch setSigType CLOCK
+    [$root findITerm A] connect $mux_net
+    [$root findITerm Y] connect $branch
+    $root setLocation {*}[$mux getLocation]
+    $root setPlacementStatus PLACED
+    foreach tap $early_taps {
         $tap disconnect
-        $tap connect $net
-        set reached [arrival $pin]
-        if {$earliest eq "" || $reached < [lindex $earliest 1]} {
-            set earliest [list $net $reached]
-        }
-        if {$reached <= $target + $step / 2.0 && ($best eq "" || $reached > [lindex $best 1])} {
-            set best [list $net $reached]
-        }
+        $tap connect $branch
     }
-    if {$best eq ""} {
-        error [format "offsets: %s reaches %.1f ps at the earliest, target %.1f" $pin [lindex $earliest 1] $target]
-    }
-    $tap disconnect
-    $tap connect [lindex $best 0]
+    clock_tree_synthesis \
+        -clk_nets offset_root_clk \
+        -buf_list $::env(CTS_BUFFERS) \
+        -root_buf $::env(CTS_ROOT_BUFFER) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -max_skew $::env(CTS_MAX_SKEW) \
+        -max_slew $::env(CTS_MAX_SLEW) \
+        -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+        -apply_ndr none
+    detailed_placement
+    puts "offsets: [llength $early_taps] early sinks on a branch of their own from the mux"
+}
 
-    # The clock mux above the root buffer cannot drive the long wires to early
-    # taps within the clock slew limit (0.322 ns at the receive FIFO gates in
-    # run final-03), so the taps that climb to its net share a root buffer of
-    # their own, beside the mux. It makes them earlier, and the delay buffers
-    # below take that back.
-    set driver [[[lindex $best 0] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ni $::env(CTS_TREE_CELLS)} {
-        set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
-        if {[info exists offset_branch]} {
-            $tap disconnect
-            $tap connect $offset_branch
-        } else {
-            insert_buffer -buffer_cell $::env(OFFSET_ROOT_BUFFER) -load_pins [get_pins $tap_pin] \
-                -buffer_name offset_root -net_name offset_root_clk
-            set offset_branch [$tap getNet]
-            set root [[$offset_branch getFirstOutput] getInst]
-            $root setLocation {*}[$driver getLocation]
-        }
+set table [open $::env(OFFSETS_TABLE) w]
+puts $table "instance\tpin\toffset_ps\treason"
+foreach {pin offset reason} $offsets {
+    set target [expr {$nominal + $offset}]
+    set cut [string last / $pin]
+    set row [format "%s\t%s\t%+.0f\t%s" [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end] \
+        $offset $reason]
+
+    # register groups were placed with the tree
+    if {[string match */GCLK $pin]} {
+        puts $table $row
+        continue
+    }
+    set tap [own_tap $pin]
+    if {[arrival $pin] > $target + $step / 2.0} {
+        error [format "offsets: %s reaches %.1f ps at the earliest, target %.1f" $pin [arrival $pin] $target]
     }
 
-    # A late sink, or an early one that the root buffer brought too far, gets
-    # delay buffers ahead of its tap. One that would leave it later than it
-    # was early is taken back.
+    # A sink gets delay buffers ahead of its tap until it lands on its
+    # target. One that would leave it later than it was early is taken back.
     set added 0
     while {[set early [arrival $pin]] < $target - $step / 2.0} {
         set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
@@ -144,15 +159,13 @@ foreach {pin offset reason} $offsets {
             break
         }
         incr added
-        if {$added > 8} {
+        if {$added > 12} {
             error "offsets: $pin stays early after $added buffers"
         }
     }
     set reached [expr {[arrival $pin] - $nominal}]
-    set cut [string last / $pin]
-    puts $table [format "%s\t%s\t%+.0f\t%s" [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end] \
-        $offset $reason]
-    puts [format "offsets: %s at %+.1f ps from the mean, %+.0f scheduled" $pin $reached $offset]
+    puts $table $row
+    puts [format "offsets: %s at %+.1f ps from the mean, %+.0f scheduled, %d delay buffers" $pin $reached $offset $added]
 }
 close $table
 puts "offsets: [expr {[llength $offsets] / 3}] sinks scheduled"

@@ -93,3 +93,8 @@ plusargs = ["+test=lockstep +case=swaps"]
 [[goal]]
 figure = "synth_cells"
 max = 100000
+
+# setup at SS with room for later changes, as release 1.3 plans it
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
