@@ -31,7 +31,7 @@ export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER OFFSET_STEP_PS OFFSETS_TABLE OFFSETS_FILE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN VT_RECOVERY_MARGIN_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: offset-slacks vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
 .PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
@@ -195,6 +195,16 @@ $(SLACK_DIR)/%.tsv: FORCE
 offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 	python3 flow/offset_slacks.py --sessions $(foreach session,$(SLACK_SESSIONS),$(session)=$(SLACK_DIR)/$(session).tsv) \
 	  --out $(SLACK_DIR)/slacks.tsv
+
+# The offset list and the schedule's table are written from the slacks at
+# the tree of run skew-01, which runs/ keeps.
+PLAN_SLACKS = runs/skew-01/tree-slacks.tsv
+offset-plan:
+	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --tcl; } \
+	  > $(OFFSETS_FILE).new
+	mv $(OFFSETS_FILE).new $(OFFSETS_FILE)
+	{ echo "This table is written by \`\`flow/offset_plan.py\`\` through \`\`make offset-plan\`\` from"; \
+	  echo "\`\`$(PLAN_SLACKS)\`\`."; echo; python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --rst; } > doc/schedule.rst
 
 # cells of a stage by unit and threshold voltage, and for a routed stage the
 # SLVT cells by setup slack, such as make vt-mix VT_STAGE=eco VT_PARASITICS=build/ntc/eco/extracted.spef

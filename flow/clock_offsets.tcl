@@ -2,10 +2,10 @@
 # unscheduled core_clk sinks, and reason. A macro is named by its core_clk
 # pin and a register group by its gate's GCLK pin.
 #
-# The entries below were written by flow/offset_plan.py from the slacks at
-# the tree of run skew-01 (make offset-slacks SLACK_STAGE=cts on commit
-# cb2bedf, before any offset or repair), by the rule of the clocking
-# document's section Scheduled offsets.
+# The entries below are written by make offset-plan (flow/offset_plan.py)
+# from runs/skew-01/tree-slacks.tsv, the slacks at the tree of run skew-01
+# before any offset or repair, by the rule of the clocking document's
+# section Scheduled offsets.
 set offsets {}
 lappend offsets {u_align.u_bank0.u_ram/clk} -40 \
     "balances input hold: input setup +424, output setup +195, input hold -13, output hold +227"

@@ -15,6 +15,7 @@ parser.add_argument("--window-ps", type=float, default=100)
 parser.add_argument("--step-ps", type=float, default=10)
 parser.add_argument("--least-ps", type=float, default=20)
 parser.add_argument("--tcl", action="store_true", help="write the offsets as entries of the offset list")
+parser.add_argument("--rst", action="store_true", help="write every macro and gated group with its offset or reason")
 args = parser.parse_args()
 
 with open(args.slacks, newline="") as table:
@@ -95,8 +96,16 @@ def slack(text, what):
     return f"{what} {float(text):+.0f}" if text != "none" else f"no {what}"
 
 
+def name(group):
+    return group.replace("\\", "")
+
+
 writer = csv.writer(sys.stdout, delimiter="\t", lineterminator="\n")
-if not args.tcl:
+if args.rst:
+    print(".. list-table::\n   :header-rows: 1\n")
+    print("   * - macro or gated group\n     - offset (ps)\n     - input setup, output setup at SS (ps)"
+          "\n     - input hold, output hold at FF (ps)\n     - reason")
+elif not args.tcl:
     writer.writerow(["group", "kind", "offset_ps", "in_setup_SS", "out_setup_SS", "in_hold_FF", "out_hold_FF", "reason"])
 scheduled = 0
 for row in rows:
@@ -104,12 +113,16 @@ for row in rows:
         continue
     offset, reason = plan(row)
     scheduled += offset != 0
-    if not args.tcl:
+    if args.rst:
+        print(f"   * - ``{name(row['group'])}``\n     - {offset:+.0f}\n     - {row['in_setup_SS']}, {row['out_setup_SS']}"
+              f"\n     - {row['in_hold_FF']}, {row['out_hold_FF']}\n     - {reason}")
+    elif args.tcl:
+        if offset:
+            sides = ", ".join([slack(row["in_setup_SS"], "input setup"), slack(row["out_setup_SS"], "output setup"),
+                               slack(row["in_hold_FF"], "input hold"), slack(row["out_hold_FF"], "output hold")])
+            print(f"lappend offsets {{{row['clock_pin']}}} {offset:+.0f} \\\n    \"{reason}: {sides}\"")
+    else:
         writer.writerow([row["group"], row["kind"], f"{offset:+.0f}", row["in_setup_SS"], row["out_setup_SS"],
                          row["in_hold_FF"], row["out_hold_FF"], reason])
-    elif offset:
-        sides = ", ".join([slack(row["in_setup_SS"], "input setup"), slack(row["out_setup_SS"], "output setup"),
-                           slack(row["in_hold_FF"], "input hold"), slack(row["out_hold_FF"], "output hold")])
-        print(f"lappend offsets {{{row['clock_pin']}}} {offset:+.0f} \\\n    \"{reason}: {sides}\"")
 print(f"offset plan: {scheduled} of {sum(row['kind'] != 'register' for row in rows)} macros and gated groups "
       "get an offset", file=sys.stderr)
