@@ -339,47 +339,104 @@ include their root delay.
 Scheduled offsets
 -----------------
 
-A sink can be scheduled away from the tree's mean by up to 100 ps, each
-offset with a written reason in ``flow/clock_offsets.tcl``. The offset
-stage follows the sink's own clock cells (its gate and any buffer after
-it) to the first net of the tree, then hooks that cell onto the net, at
-its own level or above, that brings the sink closest to its target without
-arriving late, and adds delay buffers where that net is early. Offsets are
-applied after the tree and before timing repair. Their delays are set
-from estimated wires, and once extracted the longest branch, that of
-``u_rx_fifo0`` with two delay buffers, came out 16 ps earlier than its
-offset (run final-05). The eco stage on the routed block therefore reads
-every scheduled sink again from extracted wires, as the offset table reads
-it (functional mode at SS, midway between the early and the late arrival,
-against the mean of the sinks without an offset), and swaps the sink's own
-clock cells, from its pin up to the first net that it shares, to another
-threshold voltage of the same footprint, one cell at a time, while that
-brings it nearer its offset and until it lies within 5 ps
-(``OFFSET_TUNE_PS``). Nothing moves and no wire changes; a twin that passes
-no clock edge in the timer (the clock gate's RVT and SLVT cells) is not
-taken, and the swapped cells are kept out of the threshold voltage
-recovery that follows. ``flow/offset_slacks.tcl``
-lists the setup and hold slack on both sides of every macro and of named
-register groups, which gives each offset its reason.
+A sink can be clocked away from the mean arrival of the unscheduled
+``core_clk`` sinks by up to 100 ps, which moves slack between the paths
+into it and the paths out of it. An early clock gives the paths out of the
+sink more setup time and the paths into it more hold margin, and takes the
+same from the input setup and the output hold. A late clock does the
+opposite. Only a sink with clock cells of its own can move: every macro
+clock pin, behind its own gate, and every register group behind a clock
+gate. The other registers share their leaf buffers with their neighbours
+and keep the nominal arrival.
 
-.. list-table::
-   :header-rows: 1
+The schedule is derived from the slacks at the tree, after the tree is
+built and before any repair (``make offset-slacks SLACK_STAGE=cts``, run
+skew-01): setup slack at SS on the inputs and on the outputs of each macro
+and gated group, and hold slack at FF in functional mode. Paths that start
+and end in the same group are counted apart, since a loop through one group
+gains nothing from that group's offset. Scan hops are left out, because
+hold repair mends each of them with a buffer whatever the offset. The rule
+of ``flow/offset_plan.py`` then gives each candidate its offset:
 
-   * - sinks
-     - offset
-     - reason (slacks at the tree, before repair)
-   * - read clocks of ``u_rx_fifo0`` to ``u_rx_fifo3``
-     - -40 ps
-     - read paths into the lane 62 to 99 ps short; inputs 312 ps or more
-       of setup slack and -20 to -33 ps of hold
+* A side is short when its slack is under +20 ps.
+* A short setup side takes an offset towards itself when the setup on the
+  other side has over 50 ps. The offset splits the pair's slack evenly, but
+  takes the hold on the other side no lower than zero.
+* A short hold side takes the offset that brings it to +20 ps when the hold
+  on the other side has over 50 ps, within the setup on its own side.
+* A candidate that is short on both sides of a pair, or that wants an early
+  clock for one pair and a late one for the other, gets no offset, and
+  neither does one whose offset comes out under 20 ps.
+* Offsets are whole 10 ps steps and stay within 40 ps of nominal either way.
 
-No other sink is scheduled. Moving the other macros' gates up the tree
-slowed the whole tree, since every long wire hung on an upper net delays
-everything below it, and the builder's own latency-as-skew built the
-offsets but raised the mean insertion from 287 to 389 ps. The RLS
-accumulator and matrix write-back registers have no clock cell of their
-own to move, and repair closed the paths on both sides of them. Run
-cts-01 gives the figures.
+The 40 ps limit keeps a late group's latest register under the 380 ps
+insertion limit: the unscheduled sinks spread over about 30 ps above the
+mean, and a late group's own spread comes on top of its offset. It also
+keeps every offset well inside the 100 ps window at both corners. Early
+offsets are held to the same limit. The receive FIFO read clocks would take
+more for their read paths into the lane, which repair closes.
+
+The rule gives 59 offsets. Every macro is early, by 30 to 40 ps, for the
+hold of its inputs, which was +2 to -21 ps at FF against 197 ps or more of
+input setup. The receive FIFO read clocks are early for their read paths as
+well. 26 term groups of the coefficient copies are late by 20 to 40 ps for
+their input setup (from -28 to +18 ps), while their output setup has 131
+ps or more. The six
+accumulators of MAC 0 are late by 20 to 40 ps, balancing their input setup
+from the products (-9 to +6 ps) against their output setup (54 to 76 ps),
+and the magnitude register of gq (``u_rls.u_gq_gate``) is 40 ps late for
+its input setup of -19 ps.
+
+No offset is given to these gated groups of the RLS engine's loop, each
+for the reason in the table:
+
+* The accumulators of MAC 1, both correction sums, the coefficient changes
+  and alpha are short in setup on both sides, or short on one side with
+  under 50 ps on the other. They lie on the chain of product, accumulate,
+  correction and change, whose stages are all short at the tree, so skew
+  would only move the shortage along the chain. They close by logic, and
+  so does the one-cycle 40-bit accumulate, a loop through its own registers
+  that gains nothing from skew.
+* The next, front, mid and back slots, the reciprocal, the divider and the
+  block shift of gs have a short hold side facing under 50 ps of hold on
+  the other side.
+* The gains, the gq and gs terms and the front slot's terms have no short
+  side.
+
+The multiplier stages and operand registers have no gate of their own, so
+they cannot be scheduled. At the tree they are short on both sides too.
+
+The table below gives every macro and gated group with its offset or
+reason, and ``flow/clock_offsets.tcl`` holds the same offsets with the
+slacks that give each one.
+
+.. include:: schedule.rst
+
+Early macros leave the register tree for a branch of their own. The offset
+stage takes the clock input of each early macro's gate off its leaf net,
+hangs all of them on one net behind a root buffer beside the clock mux, and
+lets the tree builder buffer that net as it does the others. Each macro
+then gets delay buffers (``BUFx2``) ahead of its gate until it lies within
+half a step of its offset. Hung on the upper nets of the register tree
+instead, the long wires to the macros slowed every register below those
+nets: the mean arrival rose from 296 to 340 ps once extracted (run
+skew-02). A late group's gate takes delay buffers (``BUFx4``) ahead of its
+clock input in the tree stage, where the gates are balanced, and a buffer
+that overshoots by more than the group was short is taken back.
+
+Offsets are set from estimated wires, so the eco stage on the routed block
+reads every scheduled sink again from extracted wires, as the offset table
+reads it (functional mode at SS, midway between the early and the late
+arrival, against the mean of the sinks without an offset), and swaps the
+sink's own clock cells to another threshold voltage of the same footprint,
+one cell at a time, while that brings it nearer its offset, until it lies
+within 5 ps (``OFFSET_TUNE_PS``). A macro's own cells run from its pin up
+to the first net that it shares. A group is read as the mean of its
+registers, and its own cells are the delay buffers above its gate and the
+buffers that its gate drives. Nothing moves and no wire changes. A clock
+gate's RVT and SLVT cells pass no clock edge in the timer and are not
+taken, and the swapped cells are kept out of the leakage recovery that
+follows.
 
 The hand-off table below compares every scheduled offset with its extracted
 arrival at SS and FF.

@@ -290,6 +290,59 @@ and chain 15 the fh_clk flops. A flop whose data comes straight from another
 domain or from a reset port is the first stage of a synchronizer, and is
 moved off the end of its chain.
 
+Threshold voltages
+------------------
+
+Every logic cell of the kit comes in three threshold voltages, LVT, RVT
+and SLVT, on one footprint, so a cell can change its voltage on a routed
+block without moving. SLVT is the fastest and leaks the most. The
+specification allows at most 28% of the cells in SLVT. The plan aims under
+22%, which leaves about 7,000 cells for later changes, and takes the share
+from rules on each stage rather than from a trim at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threshold voltages
+     - reason
+   * - synthesis
+     - all three for logic; flip-flops LVT
+     - the cell goal of 100,000: synthesis of the release 1.2 RTL from LVT
+       and RVT alone gave 105,019 cells against 99,680 (run skew-01); the
+       flops and the clock gate come from the LVT library only
+   * - electrical repair after placement
+     - all three
+     - it sizes and buffers for slew and load only; the SLVT share fell
+       from 23.1% to 17.8% there in run skew-01
+   * - clock tree and offsets
+     - LVT
+     - flops and clock cells share one library, so that their delays track
+       across corners
+   * - repair after the tree
+     - all three for setup; hold buffers RVT
+     - setup repair takes SLVT where it gains most; hold repair only adds
+       delay and picks RVT buffers
+   * - eco: offset tuning
+     - any twin of a scheduled sink's own clock cells
+     - a swap of a clock cell moves a sink by a few ps without moving a cell
+   * - eco: leakage recovery
+     - SLVT to RVT, else LVT
+     - every SLVT cell whose worst setup slack stays at least 20 ps
+       (``VT_RECOVERY_MARGIN_PS``) after the swap
+   * - eco: setup repair
+     - all three
+     - paths that routing left under 5 ps
+
+Leakage recovery takes the SLVT cells in bands of falling slack (over 100,
+60 and 40 ps, then the margin). A band is swapped to RVT at once and
+timed, and every swapped cell whose slack fell under the margin goes back.
+That repeats until no swapped cell is under the margin. The cells that went
+back then try LVT in the same way. Cells that share a path thus share its
+slack, and the block is timed a few times a band rather than once a cell.
+The rule does not look at the share: on the release RTL it left 17.1% of
+the cells in SLVT (run skew-03).
+
 Checking the floorplan
 ----------------------
 

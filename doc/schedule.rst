@@ -33,12 +33,12 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -18.9, 181.3
      - 42.0, 16.2
-     - output hold +16.2 and input hold +42.0 both short
+     - output hold +16.2 short, input hold +42.0 under 50 to spare
    * - ``u_coef.g_branch[0].g_copy[0].g_term[1].u_term_gate``
      - +0
      - -29.4, 152.0
      - 36.7, 18.8
-     - output hold +18.8 and input hold +36.7 both short
+     - output hold +18.8 short, input hold +36.7 under 50 to spare
    * - ``u_coef.g_branch[0].g_copy[0].g_term[2].u_term_gate``
      - +40
      - -7.7, 149.7
@@ -53,7 +53,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -12.8, 136.6
      - 48.0, 16.7
-     - output hold +16.7 and input hold +48.0 both short
+     - output hold +16.7 short, input hold +48.0 under 50 to spare
    * - ``u_coef.g_branch[0].g_copy[0].g_term[5].u_term_gate``
      - +40
      - -14.2, 173.8
@@ -63,12 +63,12 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -28.1, 157.4
      - 19.9, 19.5
-     - input hold +19.9 and output hold +19.5 both short; output hold +19.5 and input hold +19.9 both short
+     - input hold +19.9 and output hold +19.5 both short
    * - ``u_coef.g_branch[0].g_copy[1].g_term[1].u_term_gate``
      - +0
      - -30.2, 141.9
      - 23.8, 18.1
-     - output hold +18.1 and input hold +23.8 both short
+     - output hold +18.1 short, input hold +23.8 under 50 to spare
    * - ``u_coef.g_branch[0].g_copy[1].g_term[2].u_term_gate``
      - +40
      - -5.8, 151.8
@@ -93,17 +93,17 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -21.9, 144.4
      - 35.0, 19.2
-     - output hold +19.2 and input hold +35.0 both short
+     - output hold +19.2 short, input hold +35.0 under 50 to spare
    * - ``u_coef.g_branch[1].g_copy[0].g_term[1].u_term_gate``
      - +0
      - -32.8, 146.7
      - 16.3, 21.7
-     - input hold +16.3 and output hold +21.7 both short
+     - input hold +16.3 short, output hold +21.7 under 50 to spare
    * - ``u_coef.g_branch[1].g_copy[0].g_term[2].u_term_gate``
      - +0
      - -4.6, 184.7
      - 49.9, 14.4
-     - output hold +14.4 and input hold +49.9 both short
+     - output hold +14.4 short, input hold +49.9 under 50 to spare
    * - ``u_coef.g_branch[1].g_copy[0].g_term[3].u_term_gate``
      - +40
      - 17.9, 193.0
@@ -123,12 +123,12 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -13.9, 118.5
      - 30.0, 19.0
-     - output hold +19.0 and input hold +30.0 both short
+     - output hold +19.0 short, input hold +30.0 under 50 to spare
    * - ``u_coef.g_branch[1].g_copy[1].g_term[1].u_term_gate``
      - +0
      - -33.2, 149.6
      - 17.8, 19.2
-     - input hold +17.8 and output hold +19.2 both short; output hold +19.2 and input hold +17.8 both short
+     - input hold +17.8 and output hold +19.2 both short
    * - ``u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate``
      - +30
      - 8.5, 170.3
@@ -163,7 +163,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -5.5, 170.0
      - 43.6, 15.6
-     - output hold +15.6 and input hold +43.6 both short
+     - output hold +15.6 short, input hold +43.6 under 50 to spare
    * - ``u_coef.g_branch[2].g_copy[0].g_term[3].u_term_gate``
      - +40
      - 4.8, 188.4
@@ -193,7 +193,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -5.9, 176.1
      - 43.9, 16.4
-     - output hold +16.4 and input hold +43.9 both short
+     - output hold +16.4 short, input hold +43.9 under 50 to spare
    * - ``u_coef.g_branch[2].g_copy[1].g_term[3].u_term_gate``
      - +40
      - 15.6, 182.3
@@ -213,7 +213,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -11.3, 34.2
      - 26.7, 22.5
-     - input setup -11.3 and output setup +34.2 both short
+     - input setup -11.3 short, output setup +34.2 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[0].g_term[1].u_term_gate``
      - +20
      - -28.1, 144.3
@@ -228,32 +228,32 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 17.1, 200.2
      - 46.0, 19.3
-     - output hold +19.3 and input hold +46.0 both short
+     - output hold +19.3 short, input hold +46.0 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[0].g_term[4].u_term_gate``
      - +0
      - -12.5, 175.8
      - 42.0, 15.5
-     - output hold +15.5 and input hold +42.0 both short
+     - output hold +15.5 short, input hold +42.0 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[0].g_term[5].u_term_gate``
      - +0
      - -13.7, 175.9
      - 43.6, 14.3
-     - output hold +14.3 and input hold +43.6 both short
+     - output hold +14.3 short, input hold +43.6 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[0].u_term_gate``
      - +0
      - -35.6, 43.6
      - 27.9, 20.9
-     - input setup -35.6 and output setup +43.6 both short
+     - input setup -35.6 short, output setup +43.6 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[1].u_term_gate``
      - +0
      - -29.5, 144.9
      - 30.5, 19.2
-     - output hold +19.2 and input hold +30.5 both short
+     - output hold +19.2 short, input hold +30.5 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[2].u_term_gate``
      - +0
      - 0.1, 174.8
      - 39.8, 19.9
-     - output hold +19.9 and input hold +39.8 both short
+     - output hold +19.9 short, input hold +39.8 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[3].u_term_gate``
      - +40
      - 13.2, 194.9
@@ -263,12 +263,12 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -15.1, 182.8
      - 45.3, 12.1
-     - output hold +12.1 and input hold +45.3 both short
+     - output hold +12.1 short, input hold +45.3 under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[5].u_term_gate``
      - +0
      - -13.3, 178.8
      - 43.4, 9.8
-     - output hold +9.8 and input hold +43.4 both short
+     - output hold +9.8 short, input hold +43.4 under 50 to spare
    * - ``u_coef.g_store[0].u_store.u_ram``
      - -30
      - 342.1, 336.5
@@ -293,7 +293,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 456.4, -13.7
      - 1.4, 46.4
-     - input hold +1.4 and output hold +46.4 both short
+     - input hold +1.4 short, output hold +46.4 under 50 to spare
    * - ``u_fh_fifo.u_regfile.u_ram``
      - -30
      - 197.3, 314.2
@@ -333,22 +333,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 175.4, 449.5
      - 28.0, 16.6
-     - output hold +16.6 and input hold +28.0 both short
+     - output hold +16.6 short, input hold +28.0 under 50 to spare
    * - ``u_lag_window.g_branch[3].u_branch_gate``
      - +0
      - 179.1, 448.3
      - 24.4, 16.4
-     - output hold +16.4 and input hold +24.4 both short
+     - output hold +16.4 short, input hold +24.4 under 50 to spare
    * - ``u_parser.u_cfg_gate``
      - +0
      - 221.8, 9.5
      - 6.4, 1.6
-     - input hold +6.4 and output hold +1.6 both short; output hold +1.6 and input hold +6.4 both short
+     - input hold +6.4 and output hold +1.6 both short
    * - ``u_parser.u_stage_gate``
      - +0
      - 63.2, 214.5
      - 35.7, 1.4
-     - output hold +1.4 and input hold +35.7 both short
+     - output hold +1.4 short, input hold +35.7 under 50 to spare
    * - ``u_res_fifo0.u_regfile.u_ram``
      - -40
      - 317.1, none
@@ -413,37 +413,37 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 9.6, 28.5
      - 49.1, 46.9
-     - input setup +9.6 and output setup +28.5 both short
+     - input setup +9.6 short, output setup +28.5 under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[0].u_term_gate``
      - +0
      - -0.6, 3.6
      - 60.0, 50.6
-     - input setup -0.6 and output setup +3.6 both short; output setup +3.6 and input setup -0.6 both short
+     - input setup -0.6 and output setup +3.6 both short
    * - ``u_rls.g_bank[1].g_acc[1].u_term_gate``
      - +0
      - -3.4, 10.2
      - 60.6, 48.8
-     - input setup -3.4 and output setup +10.2 both short; output setup +10.2 and input setup -3.4 both short
+     - input setup -3.4 and output setup +10.2 both short
    * - ``u_rls.g_bank[1].g_acc[2].u_term_gate``
      - +0
      - -2.4, 15.8
      - 56.9, 43.3
-     - input setup -2.4 and output setup +15.8 both short; output setup +15.8 and input setup -2.4 both short
+     - input setup -2.4 and output setup +15.8 both short
    * - ``u_rls.g_bank[1].g_acc[3].u_term_gate``
      - +0
      - -6.0, 19.9
      - 58.1, 45.2
-     - input setup -6.0 and output setup +19.9 both short; output setup +19.9 and input setup -6.0 both short
+     - input setup -6.0 and output setup +19.9 both short
    * - ``u_rls.g_bank[1].g_acc[4].u_term_gate``
      - +0
      - -1.8, 5.1
      - 60.2, 48.4
-     - input setup -1.8 and output setup +5.1 both short; output setup +5.1 and input setup -1.8 both short
+     - input setup -1.8 and output setup +5.1 both short
    * - ``u_rls.g_bank[1].g_acc[5].u_term_gate``
      - +0
      - 3.6, 13.0
      - 59.5, 46.4
-     - input setup +3.6 and output setup +13.0 both short; output setup +13.0 and input setup +3.6 both short
+     - input setup +3.6 and output setup +13.0 both short
    * - ``u_rls.g_bank[1].u_copy0.u_ram``
      - -40
      - 475.9, 152.7
@@ -458,22 +458,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -18.5, 13.1
      - 46.1, 19.2
-     - input setup -18.5 and output setup +13.1 both short; output setup +13.1 and input setup -18.5 both short; output hold +19.2 and input hold +46.1 both short
+     - input setup -18.5 and output setup +13.1 both short; output hold +19.2 short, input hold +46.1 under 50 to spare
    * - ``u_rls.g_change[0].u_cycle_gate``
      - +0
      - -65.1, -34.2
      - 59.4, 58.6
-     - input setup -65.1 and output setup -34.2 both short; output setup -34.2 and input setup -65.1 both short
+     - input setup -65.1 and output setup -34.2 both short
    * - ``u_rls.g_change[1].u_cycle_gate``
      - +0
      - -59.9, -29.2
      - 61.4, 62.0
-     - input setup -59.9 and output setup -29.2 both short; output setup -29.2 and input setup -59.9 both short
+     - input setup -59.9 and output setup -29.2 both short
    * - ``u_rls.g_change[2].u_cycle_gate``
      - +0
      - -63.8, -31.8
      - 62.3, 60.7
-     - input setup -63.8 and output setup -31.8 both short; output setup -31.8 and input setup -63.8 both short
+     - input setup -63.8 and output setup -31.8 both short
    * - ``u_rls.g_gain[0].u_cycle_gate``
      - +0
      - 63.4, 232.5
@@ -548,22 +548,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 9.5, 2.4
      - 33.0, 43.6
-     - input setup +9.5 and output setup +2.4 both short; output setup +2.4 and input setup +9.5 both short
+     - input setup +9.5 and output setup +2.4 both short
    * - ``u_rls.u_back_gate``
      - +0
      - 522.7, 16.2
      - 17.4, 32.7
-     - input hold +17.4 and output hold +32.7 both short
+     - input hold +17.4 short, output hold +32.7 under 50 to spare
    * - ``u_rls.u_divider.u_step_gate``
      - +0
      - 280.3, 277.3
      - 13.9, 49.3
-     - input hold +13.9 and output hold +49.3 both short
+     - input hold +13.9 short, output hold +49.3 under 50 to spare
    * - ``u_rls.u_front_gate``
      - +0
      - 503.6, 58.4
      - 10.7, 16.2
-     - input hold +10.7 and output hold +16.2 both short; output hold +16.2 and input hold +10.7 both short
+     - input hold +10.7 and output hold +16.2 both short
    * - ``u_rls.u_front_u_gate``
      - +0
      - 478.5, 73.9
@@ -578,22 +578,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 387.1, 489.7
      - 15.4, 40.3
-     - input hold +15.4 and output hold +40.3 both short
+     - input hold +15.4 short, output hold +40.3 under 50 to spare
    * - ``u_rls.u_mid_gate``
      - +0
      - 520.6, 3.1
      - 16.2, 15.4
-     - input hold +16.2 and output hold +15.4 both short; output hold +15.4 and input hold +16.2 both short
+     - input hold +16.2 and output hold +15.4 both short
    * - ``u_rls.u_next_gate``
      - +0
      - 423.2, -45.7
      - 1.6, 10.7
-     - input hold +1.6 and output hold +10.7 both short; output hold +10.7 and input hold +1.6 both short
+     - input hold +1.6 and output hold +10.7 both short
    * - ``u_rls.u_reciprocal_gate``
      - +0
      - 2.4, 80.5
      - 43.6, 13.9
-     - output hold +13.9 and input hold +43.6 both short
+     - output hold +13.9 short, input hold +43.6 under 50 to spare
    * - ``u_rx_fifo0.u_regfile.u_ram``
      - -40
      - 367.4, -94.7

@@ -36,6 +36,13 @@ def up(value):
     return math.ceil(value / args.step_ps) * args.step_ps
 
 
+def blocked(short_side, short_slack, other_side, other_slack):
+    if other_slack < args.short_ps:
+        first, second = sorted([(short_side, short_slack), (other_side, other_slack)], key=lambda side: side[0])
+        return f"{first[0]} {first[1]:+.1f} and {second[0]} {second[1]:+.1f} both short"
+    return f"{short_side} {short_slack:+.1f} short, {other_side} {other_slack:+.1f} under {args.spare_ps:g} to spare"
+
+
 def plan(row):
     in_setup = number(row["in_setup_SS"])
     out_setup = number(row["out_setup_SS"])
@@ -51,14 +58,14 @@ def plan(row):
             cap = down(in_hold) if in_hold is not None else args.late_limit_ps
             wants.append(("late", down(balance), cap, "input setup"))
         else:
-            wants.append(("none", 0, 0, f"input setup {in_setup:+.1f} and output setup {out_setup:+.1f} both short"))
+            wants.append(("none", 0, 0, blocked("input setup", in_setup, "output setup", out_setup)))
     if out_setup is not None and out_setup < short:
         if in_setup is None or in_setup > args.spare_ps:
             balance = (in_setup - out_setup) / 2 if in_setup is not None else args.window_ps
             cap = down(out_hold) if out_hold is not None else args.window_ps
             wants.append(("early", down(balance), cap, "output setup"))
         else:
-            wants.append(("none", 0, 0, f"output setup {out_setup:+.1f} and input setup {in_setup:+.1f} both short"))
+            wants.append(("none", 0, 0, blocked("output setup", out_setup, "input setup", in_setup)))
 
     # hold: bring the short side to the margin, within the other side's setup
     if in_hold is not None and in_hold < short:
@@ -66,19 +73,19 @@ def plan(row):
             cap = down(in_setup - short) if in_setup is not None else args.window_ps
             wants.append(("early", up(short - in_hold), cap, "input hold"))
         else:
-            wants.append(("none", 0, 0, f"input hold {in_hold:+.1f} and output hold {out_hold:+.1f} both short"))
+            wants.append(("none", 0, 0, blocked("input hold", in_hold, "output hold", out_hold)))
     if out_hold is not None and out_hold < short:
         if in_hold is None or in_hold > args.spare_ps:
             cap = down(out_setup - short) if out_setup is not None else args.late_limit_ps
             wants.append(("late", up(short - out_hold), cap, "output hold"))
         else:
-            wants.append(("none", 0, 0, f"output hold {out_hold:+.1f} and input hold {in_hold:+.1f} both short"))
+            wants.append(("none", 0, 0, blocked("output hold", out_hold, "input hold", in_hold)))
 
     if not wants:
         return 0, "no side under the margin"
-    blocked = [reason for side, _, _, reason in wants if side == "none"]
-    if blocked:
-        return 0, "; ".join(blocked)
+    reasons = list(dict.fromkeys(reason for side, _, _, reason in wants if side == "none"))
+    if reasons:
+        return 0, "; ".join(reasons)
     sides = {side for side, _, _, _ in wants}
     if len(sides) > 1:
         return 0, "early for " + ", ".join(w[3] for w in wants if w[0] == "early") \
