@@ -74,6 +74,7 @@ check-clock:
 	  $(CHECK_PYTHON) checks/offset_table.py $(ESTIMATE_FLAG) --offsets $(CLOCK_OFFSETS) \
 	    --arrivals $(foreach corner,$(CHECK_CORNERS),$(corner)=$(CHECKS_DIR)/clock/$(corner).tsv) \
 	    --slow $(SLOW_CORNER) --tolerance-ps $(OFFSET_TOLERANCE_PS) --window-ps $(OFFSET_WINDOW_PS) \
+	    --spread-ps $(CLOCK_SKEW_PS) \
 	    --table $(OFFSET_TABLE) || status=1; \
 	  exit $$status
 

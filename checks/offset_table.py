@@ -13,6 +13,7 @@ parser.add_argument("--slow", required=True, help="corner at which the tolerance
 parser.add_argument("--offsets", required=True)
 parser.add_argument("--tolerance-ps", type=float, required=True)
 parser.add_argument("--window-ps", type=float, required=True)
+parser.add_argument("--spread-ps", type=float, required=True, help="largest spread of a scheduled group's registers")
 parser.add_argument("--table", required=True)
 parser.add_argument("--estimated", action="store_true", help="parasitics are placement estimates")
 args = parser.parse_args()
@@ -51,6 +52,21 @@ for sink, scheduled, reason in offsets:
             row.append(f"{error:+.1f}")
             if abs(error) > args.tolerance_ps:
                 misses.append(f"{sink} {error:+.1f} ps off schedule at {corner}")
+
+            # a register group is read as its mean, so its own spread is bounded too
+            if arrivals[sink][0] == "group":
+                gate = sink[:-len("/GCLK")]
+                members = [entry[1] for entry in arrivals.values() if entry[0] != "group" and entry[3] == gate]
+                if not members:
+                    misses.append(f"{sink} has no register at {corner}")
+                    row.append("none")
+                else:
+                    spread = max(members) - min(members)
+                    row.append(f"{spread:.1f}")
+                    if spread > args.spread_ps:
+                        misses.append(f"{sink} registers spread over {spread:.1f} ps at {corner}")
+            else:
+                row.append("-")
     row.append(reason)
     rows.append(row)
 
@@ -59,14 +75,16 @@ heading = ["sink", "scheduled (ps)"]
 for corner, _, _ in corners:
     heading += [f"{corner} arrival (ps)", f"{corner} offset (ps)"]
     if corner == args.slow:
-        heading.append(f"{corner} error (ps)")
+        heading += [f"{corner} error (ps)", f"{corner} group spread (ps)"]
 heading.append("reason")
 
 lines = ["Scheduled clock offsets", "=======================", ""]
 means = ", ".join(f"{nominal:.1f} ps at {corner}" for corner, _, nominal in corners)
 lines.append(f"Offsets are measured from the mean arrival of the core_clk sinks without an offset ({means}).")
+lines.append("A register group is named by its gate's GCLK pin and read as the mean arrival of its registers.")
 lines.append(f"Every offset must lie within {args.window_ps:g} ps of that mean at each corner, "
-             f"and within {args.tolerance_ps:g} ps of its scheduled value at {args.slow}.")
+             f"and within {args.tolerance_ps:g} ps of its scheduled value at {args.slow}, "
+             f"and a group's registers within {args.spread_ps:g} ps of each other at {args.slow}.")
 if args.estimated:
     lines.append("The arrivals rest on placement estimates of the parasitics, not on extraction.")
 lines.append("")
@@ -90,6 +108,6 @@ else:
 if misses:
     detail += f"; {len(misses)} misses, first: {misses[0]}"
 print(f"{NAME}: {verdict} {detail} (limits {args.tolerance_ps:g} ps at {args.slow}, "
-      f"{args.window_ps:g} ps from nominal; table {args.table})")
+      f"{args.window_ps:g} ps from nominal, {args.spread_ps:g} ps of spread in a group; table {args.table})")
 if misses:
     raise SystemExit(1)

@@ -15,7 +15,7 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - -13.2, 227.2
      - balances input hold
    * - ``u_align.u_bank1.u_ram``
-     - -30
+     - -40
      - 445.2, 197.9
      - -8.9, 223.3
      - balances input hold
@@ -30,15 +30,15 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - -10.5, 202.0
      - balances input hold
    * - ``u_coef.g_branch[0].g_copy[0].g_term[0].u_term_gate``
-     - +0
+     - +40
      - -18.9, 181.3
      - 42.0, 16.2
-     - output hold +16.2 short, input hold +42.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[0].g_copy[0].g_term[1].u_term_gate``
-     - +0
+     - +40
      - -29.4, 152.0
      - 36.7, 18.8
-     - output hold +18.8 short, input hold +36.7 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[0].g_copy[0].g_term[2].u_term_gate``
      - +40
      - -7.7, 149.7
@@ -50,25 +50,25 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 44.5, 21.1
      - balances input setup
    * - ``u_coef.g_branch[0].g_copy[0].g_term[4].u_term_gate``
-     - +0
+     - +40
      - -12.8, 136.6
      - 48.0, 16.7
-     - output hold +16.7 short, input hold +48.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[0].g_copy[0].g_term[5].u_term_gate``
      - +40
      - -14.2, 173.8
      - 53.2, 13.8
      - balances input setup and output hold
    * - ``u_coef.g_branch[0].g_copy[1].g_term[0].u_term_gate``
-     - +0
+     - +30
      - -28.1, 157.4
      - 19.9, 19.5
-     - input hold +19.9 and output hold +19.5 both short
+     - balances input setup
    * - ``u_coef.g_branch[0].g_copy[1].g_term[1].u_term_gate``
-     - +0
+     - +30
      - -30.2, 141.9
      - 23.8, 18.1
-     - output hold +18.1 short, input hold +23.8 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[0].g_copy[1].g_term[2].u_term_gate``
      - +40
      - -5.8, 151.8
@@ -90,20 +90,20 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 51.5, 14.3
      - balances input setup and output hold
    * - ``u_coef.g_branch[1].g_copy[0].g_term[0].u_term_gate``
-     - +0
+     - +40
      - -21.9, 144.4
      - 35.0, 19.2
-     - output hold +19.2 short, input hold +35.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[1].g_copy[0].g_term[1].u_term_gate``
-     - +0
+     - +20
      - -32.8, 146.7
      - 16.3, 21.7
-     - input hold +16.3 short, output hold +21.7 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[1].g_copy[0].g_term[2].u_term_gate``
-     - +0
+     - +40
      - -4.6, 184.7
      - 49.9, 14.4
-     - output hold +14.4 short, input hold +49.9 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[1].g_copy[0].g_term[3].u_term_gate``
      - +40
      - 17.9, 193.0
@@ -120,17 +120,17 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 46.4, 23.7
      - balances input setup
    * - ``u_coef.g_branch[1].g_copy[1].g_term[0].u_term_gate``
-     - +0
+     - +40
      - -13.9, 118.5
      - 30.0, 19.0
-     - output hold +19.0 short, input hold +30.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[1].g_copy[1].g_term[1].u_term_gate``
-     - +0
+     - +20
      - -33.2, 149.6
      - 17.8, 19.2
-     - input hold +17.8 and output hold +19.2 both short
+     - balances input setup
    * - ``u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate``
-     - +30
+     - +40
      - 8.5, 170.3
      - 36.7, 24.6
      - balances input setup
@@ -150,20 +150,20 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 51.5, 10.8
      - balances input setup and output hold
    * - ``u_coef.g_branch[2].g_copy[0].g_term[0].u_term_gate``
-     - +20
+     - +40
      - -10.0, 146.4
      - 26.1, 27.5
      - balances input setup
    * - ``u_coef.g_branch[2].g_copy[0].g_term[1].u_term_gate``
-     - +20
+     - +40
      - -26.7, 148.6
      - 26.5, 22.4
      - balances input setup
    * - ``u_coef.g_branch[2].g_copy[0].g_term[2].u_term_gate``
-     - +0
+     - +40
      - -5.5, 170.0
      - 43.6, 15.6
-     - output hold +15.6 short, input hold +43.6 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[2].g_copy[0].g_term[3].u_term_gate``
      - +40
      - 4.8, 188.4
@@ -180,20 +180,20 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 51.3, 13.8
      - balances input setup and output hold
    * - ``u_coef.g_branch[2].g_copy[1].g_term[0].u_term_gate``
-     - +20
+     - +40
      - -13.9, 140.7
      - 25.8, 24.4
      - balances input setup
    * - ``u_coef.g_branch[2].g_copy[1].g_term[1].u_term_gate``
-     - +20
+     - +40
      - -25.6, 147.1
      - 27.0, 22.7
      - balances input setup
    * - ``u_coef.g_branch[2].g_copy[1].g_term[2].u_term_gate``
-     - +0
+     - +40
      - -5.9, 176.1
      - 43.9, 16.4
-     - output hold +16.4 short, input hold +43.9 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[2].g_copy[1].g_term[3].u_term_gate``
      - +40
      - 15.6, 182.3
@@ -213,9 +213,9 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -11.3, 34.2
      - 26.7, 22.5
-     - input setup -11.3 short, output setup +34.2 under 50 to spare
+     - input setup -11.3 short, output setup +34.2, under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[0].g_term[1].u_term_gate``
-     - +20
+     - +40
      - -28.1, 144.3
      - 29.0, 21.4
      - balances input setup
@@ -225,57 +225,57 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 41.9, 25.2
      - balances input setup
    * - ``u_coef.g_branch[3].g_copy[0].g_term[3].u_term_gate``
-     - +0
+     - +40
      - 17.1, 200.2
      - 46.0, 19.3
-     - output hold +19.3 short, input hold +46.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[0].g_term[4].u_term_gate``
-     - +0
+     - +40
      - -12.5, 175.8
      - 42.0, 15.5
-     - output hold +15.5 short, input hold +42.0 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[0].g_term[5].u_term_gate``
-     - +0
+     - +40
      - -13.7, 175.9
      - 43.6, 14.3
-     - output hold +14.3 short, input hold +43.6 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[1].g_term[0].u_term_gate``
      - +0
      - -35.6, 43.6
      - 27.9, 20.9
-     - input setup -35.6 short, output setup +43.6 under 50 to spare
+     - input setup -35.6 short, output setup +43.6, under 50 to spare
    * - ``u_coef.g_branch[3].g_copy[1].g_term[1].u_term_gate``
-     - +0
+     - +40
      - -29.5, 144.9
      - 30.5, 19.2
-     - output hold +19.2 short, input hold +30.5 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[1].g_term[2].u_term_gate``
-     - +0
+     - +40
      - 0.1, 174.8
      - 39.8, 19.9
-     - output hold +19.9 short, input hold +39.8 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[1].g_term[3].u_term_gate``
      - +40
      - 13.2, 194.9
      - 44.5, 21.1
      - balances input setup
    * - ``u_coef.g_branch[3].g_copy[1].g_term[4].u_term_gate``
-     - +0
+     - +40
      - -15.1, 182.8
      - 45.3, 12.1
-     - output hold +12.1 short, input hold +45.3 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_branch[3].g_copy[1].g_term[5].u_term_gate``
-     - +0
+     - +40
      - -13.3, 178.8
      - 43.4, 9.8
-     - output hold +9.8 short, input hold +43.4 under 50 to spare
+     - balances input setup
    * - ``u_coef.g_store[0].u_store.u_ram``
-     - -30
+     - -40
      - 342.1, 336.5
      - -4.6, 191.3
      - balances input hold
    * - ``u_coef.g_store[1].u_store.u_ram``
-     - -30
+     - -40
      - 344.2, 357.2
      - -7.6, 182.7
      - balances input hold
@@ -290,12 +290,12 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - -16.6, 180.1
      - balances input hold
    * - ``u_coef.u_pend_gate``
-     - +0
+     - -40
      - 456.4, -13.7
      - 1.4, 46.4
-     - input hold +1.4 short, output hold +46.4 under 50 to spare
+     - balances output setup
    * - ``u_fh_fifo.u_regfile.u_ram``
-     - -30
+     - -40
      - 197.3, 314.2
      - -9.3, 191.7
      - balances input hold
@@ -333,29 +333,29 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 175.4, 449.5
      - 28.0, 16.6
-     - output hold +16.6 short, input hold +28.0 under 50 to spare
+     - output hold +16.6 short, input hold +28.0, under 50 to spare
    * - ``u_lag_window.g_branch[3].u_branch_gate``
      - +0
      - 179.1, 448.3
      - 24.4, 16.4
-     - output hold +16.4 short, input hold +24.4 under 50 to spare
+     - output hold +16.4 short, input hold +24.4, under 50 to spare
    * - ``u_parser.u_cfg_gate``
      - +0
      - 221.8, 9.5
      - 6.4, 1.6
-     - input hold +6.4 and output hold +1.6 both short
+     - output setup would take +0 ps, under 20
    * - ``u_parser.u_stage_gate``
      - +0
      - 63.2, 214.5
      - 35.7, 1.4
-     - output hold +1.4 short, input hold +35.7 under 50 to spare
+     - output hold +1.4 short, input hold +35.7, under 50 to spare
    * - ``u_res_fifo0.u_regfile.u_ram``
      - -40
      - 317.1, none
      - -10.7, none
      - balances input hold
    * - ``u_res_fifo1.u_regfile.u_ram``
-     - -30
+     - -40
      - 310.9, none
      - -6.6, none
      - balances input hold
@@ -413,37 +413,37 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 9.6, 28.5
      - 49.1, 46.9
-     - input setup +9.6 short, output setup +28.5 under 50 to spare
+     - input setup +9.6 short, output setup +28.5, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[0].u_term_gate``
      - +0
      - -0.6, 3.6
      - 60.0, 50.6
-     - input setup -0.6 and output setup +3.6 both short
+     - input setup -0.6 short, output setup +3.6; output setup +3.6 short, input setup -0.6, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[1].u_term_gate``
      - +0
      - -3.4, 10.2
      - 60.6, 48.8
-     - input setup -3.4 and output setup +10.2 both short
+     - input setup -3.4 short, output setup +10.2; output setup +10.2 short, input setup -3.4, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[2].u_term_gate``
      - +0
      - -2.4, 15.8
      - 56.9, 43.3
-     - input setup -2.4 and output setup +15.8 both short
+     - input setup -2.4 short, output setup +15.8; output setup +15.8 short, input setup -2.4, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[3].u_term_gate``
      - +0
      - -6.0, 19.9
      - 58.1, 45.2
-     - input setup -6.0 and output setup +19.9 both short
+     - input setup -6.0 short, output setup +19.9; output setup +19.9 short, input setup -6.0, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[4].u_term_gate``
      - +0
      - -1.8, 5.1
      - 60.2, 48.4
-     - input setup -1.8 and output setup +5.1 both short
+     - input setup -1.8 short, output setup +5.1; output setup +5.1 short, input setup -1.8, under 50 to spare
    * - ``u_rls.g_bank[1].g_acc[5].u_term_gate``
      - +0
      - 3.6, 13.0
      - 59.5, 46.4
-     - input setup +3.6 and output setup +13.0 both short
+     - input setup +3.6 short, output setup +13.0; output setup +13.0 short, input setup +3.6, under 50 to spare
    * - ``u_rls.g_bank[1].u_copy0.u_ram``
      - -40
      - 475.9, 152.7
@@ -458,22 +458,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - -18.5, 13.1
      - 46.1, 19.2
-     - input setup -18.5 and output setup +13.1 both short; output hold +19.2 short, input hold +46.1 under 50 to spare
+     - input setup -18.5 short, output setup +13.1; output setup +13.1 short, input setup -18.5; output hold +19.2 short, input hold +46.1, under 50 to spare
    * - ``u_rls.g_change[0].u_cycle_gate``
      - +0
      - -65.1, -34.2
      - 59.4, 58.6
-     - input setup -65.1 and output setup -34.2 both short
+     - input setup -65.1 short, output setup -34.2; output setup -34.2 short, input setup -65.1, under 50 to spare
    * - ``u_rls.g_change[1].u_cycle_gate``
      - +0
      - -59.9, -29.2
      - 61.4, 62.0
-     - input setup -59.9 and output setup -29.2 both short
+     - input setup -59.9 short, output setup -29.2; output setup -29.2 short, input setup -59.9, under 50 to spare
    * - ``u_rls.g_change[2].u_cycle_gate``
      - +0
      - -63.8, -31.8
      - 62.3, 60.7
-     - input setup -63.8 and output setup -31.8 both short
+     - input setup -63.8 short, output setup -31.8; output setup -31.8 short, input setup -63.8, under 50 to spare
    * - ``u_rls.g_gain[0].u_cycle_gate``
      - +0
      - 63.4, 232.5
@@ -548,22 +548,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 9.5, 2.4
      - 33.0, 43.6
-     - input setup +9.5 and output setup +2.4 both short
+     - input setup +9.5 short, output setup +2.4; output setup +2.4 short, input setup +9.5, under 50 to spare
    * - ``u_rls.u_back_gate``
-     - +0
+     - -40
      - 522.7, 16.2
      - 17.4, 32.7
-     - input hold +17.4 short, output hold +32.7 under 50 to spare
+     - balances output setup
    * - ``u_rls.u_divider.u_step_gate``
      - +0
      - 280.3, 277.3
      - 13.9, 49.3
-     - input hold +13.9 short, output hold +49.3 under 50 to spare
+     - input hold +13.9 short, output hold +49.3, under 50 to spare
    * - ``u_rls.u_front_gate``
      - +0
      - 503.6, 58.4
      - 10.7, 16.2
-     - input hold +10.7 and output hold +16.2 both short
+     - input hold +10.7 short, output hold +16.2; output hold +16.2 short, input hold +10.7, under 50 to spare
    * - ``u_rls.u_front_u_gate``
      - +0
      - 478.5, 73.9
@@ -578,22 +578,22 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - +0
      - 387.1, 489.7
      - 15.4, 40.3
-     - input hold +15.4 short, output hold +40.3 under 50 to spare
+     - input hold +15.4 short, output hold +40.3, under 50 to spare
    * - ``u_rls.u_mid_gate``
-     - +0
+     - -20
      - 520.6, 3.1
      - 16.2, 15.4
-     - input hold +16.2 and output hold +15.4 both short
+     - balances output setup
    * - ``u_rls.u_next_gate``
      - +0
      - 423.2, -45.7
      - 1.6, 10.7
-     - input hold +1.6 and output hold +10.7 both short
+     - output setup would take -10 ps, under 20
    * - ``u_rls.u_reciprocal_gate``
-     - +0
+     - +30
      - 2.4, 80.5
      - 43.6, 13.9
-     - output hold +13.9 short, input hold +43.6 under 50 to spare
+     - balances input setup
    * - ``u_rx_fifo0.u_regfile.u_ram``
      - -40
      - 367.4, -94.7

@@ -99,7 +99,8 @@ CTS_DELAY_STEP_PS = 16
 # scheduled clock offsets
 OFFSET_WINDOW_PS = 100
 OFFSET_BUFFER = BUFx2_ASAP7_75t_L
-OFFSET_STEP_PS = 20
+# the core_clk mux, which the early macros' branch copies
+CORE_CLOCK_MUX = u_core_clk_mux.u_mux
 
 # timing repair after the tree
 CLOCK_PORTS = core_clk cvt_clk fh_clk scan_clk
@@ -119,7 +120,9 @@ DRT_END_ITERATION = 64
 
 # repair on the routed block, from extracted wires
 ECO_HOLD_MARGIN = 5
-ECO_SETUP_MARGIN = 5
+# the flow's own extraction reads setup 5 to 7 ps under sign-off's on the
+# same layout (runs final-06 and skew-05), and the goal is +10 ps in sign-off
+ECO_SETUP_MARGIN = 10
 # an SLVT cell goes to RVT, or else LVT, where its setup slack stays at least this
 VT_RECOVERY_MARGIN_PS = 20
 # a scheduled sink further than this from its offset once extracted gets

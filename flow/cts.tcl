@@ -153,9 +153,10 @@ foreach {gate pins} $gated {
     set tap [$gate findITerm CLK]
     set moves 0
     set delayed 0
+    set late_bound [expr {$offset != 0 ? $::env(OFFSET_TUNE_PS) : $step / 2.0}]
     while {[incr moves] < 16} {
         set mean [mean_of $pins]
-        if {$mean > $target + $step / 2.0 && !$delayed} {
+        if {$mean > $target + $late_bound && !$delayed} {
             set above [[[$tap getNet] getFirstOutput] getInst]
             set input [$above findITerm A]
             if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[$above getMaster] getName]]} {
@@ -170,8 +171,14 @@ foreach {gate pins} $gated {
                 -buffer_name gate_delay -net_name gate_clk
             set delayed 1
 
-            # a buffer that leaves the group further from its target than it was is taken back
-            if {[mean_of $pins] - $target > $target - $mean} {
+            # A buffer that leaves the group further from its target than it
+            # was is taken back. A scheduled group is left at most
+            # OFFSET_TUNE_PS late, by a climb or by taking its last buffer
+            # back: once routed, gated groups came out up to 33 ps later
+            # against the mean than estimated (run skew-05), and tuning on
+            # the routed block can slow a group more than it can speed it.
+            set over [expr {[mean_of $pins] - $target}]
+            if {$over > $target - $mean || ($offset != 0 && $over > $::env(OFFSET_TUNE_PS))} {
                 set branch [$tap getNet]
                 set buffer [[$branch getFirstOutput] getInst]
                 $tap disconnect

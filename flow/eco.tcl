@@ -74,17 +74,24 @@ proc group_arrival {pins} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# A sink's own clock cells, in sets that are swapped together. A group's
+# buffers below its gate form one set, so that the whole group moves and
+# the skew inside it stays.
 proc own_clock_cells {pin} {
     set block [ord::get_db_block]
     set name [get_full_name [get_pins $pin]]
     set cut [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-    set cells {}
+    set sets {}
     if {[string match */GCLK $name]} {
+        set below {}
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                lappend cells [$iterm getInst]
+                lappend below [$iterm getInst]
             }
+        }
+        if {[llength $below]} {
+            lappend sets $below
         }
         set net [[$inst findITerm CLK] getNet]
     } else {
@@ -101,65 +108,117 @@ proc own_clock_cells {pin} {
         if {$input eq ""} {
             break
         }
-        lappend cells $driver
+        lappend sets [list $driver]
         set net [$input getNet]
     }
-    return $cells
+    return $sets
 }
 
-set held {}
-set db [ord::get_db]
-foreach {pin offset reason} $offsets {
-    set pins [list $pin]
-    if {[string match */GCLK $pin]} {
-        set pins [scheduled_group_pins [list $pin $offset $reason]]
+proc swap_set {cells vt} {
+    foreach inst $cells {
+        regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base
+        replace_cell [$inst getName] ${base}_$vt
     }
-    set arrival [group_arrival $pins]
-    if {$arrival eq ""} {
-        error "eco: no rising core_clk arrival at $pin"
-    }
-    set error [expr {$arrival - $nominal - $offset}]
-    set before $error
-    set cells [own_clock_cells $pin]
-    if {![llength $cells]} {
-        error "eco: $pin has no clock cell of its own"
-    }
+}
+
+# Swaps the sets one at a time, the best first, while that brings the sink
+# nearer its target; returns the error left, the swaps and the cells swapped.
+proc tune {pins sets target} {
+    set db [ord::get_db]
+    set error [expr {[group_arrival $pins] - $target}]
     set swaps 0
+    set swapped {}
     while {abs($error) > $::env(OFFSET_TUNE_PS)} {
         set best ""
-        foreach inst $cells {
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_(L|R|SL)$} $master -> base vt]} {
-                continue
-            }
-            foreach other {L R SL} {
-                if {$other eq $vt || [$db findMaster ${base}_$other] eq "NULL"} {
+        foreach cells $sets {
+            set masters [lmap inst $cells {[$inst getMaster] getName}]
+            foreach vt {L R SL} {
+                set twins [lmap master $masters {regsub {_(L|R|SL)$} $master _$vt}]
+                if {$twins eq $masters || [lsearch -exact [lmap twin $twins {$db findMaster $twin}] NULL] >= 0} {
                     continue
                 }
+
                 # a twin without the clock arc passes no edge, and is not taken
-                replace_cell [$inst getName] ${base}_$other
+                swap_set $cells $vt
                 set trial [group_arrival $pins]
-                replace_cell [$inst getName] $master
+                foreach inst $cells master $masters {
+                    replace_cell [$inst getName] $master
+                }
                 if {$trial eq ""} {
-                    puts "eco: $pin gets no clock edge with [$inst getName] as ${base}_$other"
+                    puts "eco: no clock edge with [[lindex $cells 0] getName] as $vt"
                     continue
                 }
-                set trial [expr {$trial - $nominal - $offset}]
+                set trial [expr {$trial - $target}]
                 if {$best eq "" || abs($trial) < abs([lindex $best 2])} {
-                    set best [list $inst ${base}_$other $trial]
+                    set best [list $cells $vt $trial]
                 }
             }
         }
         if {$best eq "" || abs([lindex $best 2]) >= abs($error)} {
             break
         }
-        lassign $best inst master error
-        replace_cell [$inst getName] $master
-        lappend held [$inst getName]
+        lassign $best cells vt error
+        swap_set $cells $vt
+        lappend swapped {*}[lmap inst $cells {$inst getName}]
         incr swaps
     }
-    puts [format "eco: %s %+.1f ps off its offset, %+.1f ps after %d swaps of %d own clock cells" \
-        $pin $before $error $swaps [llength $cells]]
+    return [list $error $swaps $swapped]
+}
+
+set held {}
+set rewired {}
+foreach {pin offset reason} $offsets {
+    set pins [list $pin]
+    if {[string match */GCLK $pin]} {
+        set pins [scheduled_group_pins [list $pin $offset $reason]]
+    }
+    set target [expr {$nominal + $offset}]
+    set arrival [group_arrival $pins]
+    if {$arrival eq ""} {
+        error "eco: no rising core_clk arrival at $pin"
+    }
+    set before [expr {$arrival - $target}]
+    set sets [own_clock_cells $pin]
+    if {![llength $sets]} {
+        error "eco: $pin has no clock cell of its own"
+    }
+    lassign [tune $pins $sets $target] error swaps swapped
+    lappend held {*}$swapped
+
+    # A sink that the swaps leave late loses the delay buffer right above
+    # its clock gate, where it has one, and is tuned again. The gate's clock
+    # pin then joins the buffer's input net, which is routed again with the
+    # touched nets.
+    set gate ""
+    if {[string match */GCLK $pin]} {
+        set gate [$block findInst [string range $pin 0 end-5]]
+    } else {
+        foreach cells $sets {
+            if {[string match ICG* [[[lindex $cells 0] getMaster] getName]]} {
+                set gate [lindex $cells 0]
+            }
+        }
+    }
+    if {$error > $::env(OFFSET_TUNE_PS) && $gate ne ""} {
+        set clock [$gate findITerm CLK]
+        set net [$clock getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {[regexp {^(gate_delay|offset_buf)} [$driver getName]] && [llength [$net getITerms]] == 2} {
+            set upper [[$driver findITerm A] getNet]
+            $clock disconnect
+            $clock connect $upper
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            lappend rewired $upper
+            puts [format "eco: %s %+.1f ps off after %d swaps, delay buffer above its gate taken out" $pin $error $swaps]
+            set sets [own_clock_cells $pin]
+            lassign [tune $pins $sets $target] error more swapped
+            incr swaps $more
+            lappend held {*}$swapped
+        }
+    }
+    puts [format "eco: %s %+.1f ps off its offset, %+.1f ps after %d swaps of %d sets of own clock cells" \
+        $pin $before $error $swaps [llength $sets]]
 }
 
 set masters [dict create]
@@ -281,6 +340,9 @@ foreach inst $changed {
             dict set nets [$net getName] $net
         }
     }
+}
+foreach net $rewired {
+    dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
     set wire [$net getWire]

@@ -11,6 +11,7 @@ parser.add_argument("--short-ps", type=float, default=20)
 parser.add_argument("--spare-ps", type=float, default=50)
 parser.add_argument("--late-limit-ps", type=float, default=40)
 parser.add_argument("--early-limit-ps", type=float, default=40)
+parser.add_argument("--ff-ratio", type=float, default=0.6, help="an offset at FF over the same offset at SS")
 parser.add_argument("--window-ps", type=float, default=100)
 parser.add_argument("--step-ps", type=float, default=10)
 parser.add_argument("--least-ps", type=float, default=20)
@@ -36,67 +37,62 @@ def up(value):
     return math.ceil(value / args.step_ps) * args.step_ps
 
 
-def blocked(short_side, short_slack, other_side, other_slack):
-    if other_slack < args.short_ps:
-        first, second = sorted([(short_side, short_slack), (other_side, other_slack)], key=lambda side: side[0])
-        return f"{first[0]} {first[1]:+.1f} and {second[0]} {second[1]:+.1f} both short"
-    return f"{short_side} {short_slack:+.1f} short, {other_side} {other_slack:+.1f} under {args.spare_ps:g} to spare"
-
-
 def plan(row):
     in_setup = number(row["in_setup_SS"])
     out_setup = number(row["out_setup_SS"])
     in_hold = number(row["in_hold_FF"])
     out_hold = number(row["out_hold_FF"])
+    gating_setup = number(row["gating_setup_SS"])
+    gating_hold = number(row["gating_hold_FF"])
     short = args.short_ps
+    ratio = args.ff_ratio
     wants = []
+    unserved = []
 
-    # setup: split the pair's slack evenly, without taking the other side's hold below zero
-    if in_setup is not None and in_setup < short:
-        if out_setup is None or out_setup > args.spare_ps:
-            balance = (out_setup - in_setup) / 2 if out_setup is not None else args.late_limit_ps
-            cap = down(in_hold) if in_hold is not None else args.late_limit_ps
-            wants.append(("late", down(balance), cap, "input setup"))
+    def pair(short_name, short_slack, other_name, other_slack, side, size):
+        if short_slack is None or short_slack >= short:
+            return
+        if other_slack is None or other_slack > args.spare_ps:
+            wants.append((side, size(other_slack), short_name))
         else:
-            wants.append(("none", 0, 0, blocked("input setup", in_setup, "output setup", out_setup)))
-    if out_setup is not None and out_setup < short:
-        if in_setup is None or in_setup > args.spare_ps:
-            balance = (in_setup - out_setup) / 2 if in_setup is not None else args.window_ps
-            cap = down(out_hold) if out_hold is not None else args.window_ps
-            wants.append(("early", down(balance), cap, "output setup"))
-        else:
-            wants.append(("none", 0, 0, blocked("output setup", out_setup, "input setup", in_setup)))
+            unserved.append(f"{short_name} {short_slack:+.1f} short, {other_name} {other_slack:+.1f}")
 
-    # hold: bring the short side to the margin, within the other side's setup
-    if in_hold is not None and in_hold < short:
-        if out_hold is None or out_hold > args.spare_ps:
-            cap = down(in_setup - short) if in_setup is not None else args.window_ps
-            wants.append(("early", up(short - in_hold), cap, "input hold"))
-        else:
-            wants.append(("none", 0, 0, blocked("input hold", in_hold, "output hold", out_hold)))
-    if out_hold is not None and out_hold < short:
-        if in_hold is None or in_hold > args.spare_ps:
-            cap = down(out_setup - short) if out_setup is not None else args.late_limit_ps
-            wants.append(("late", up(short - out_hold), cap, "output hold"))
-        else:
-            wants.append(("none", 0, 0, blocked("output hold", out_hold, "input hold", in_hold)))
+    # setup splits the pair's slack evenly; hold at FF is brought to the margin
+    pair("input setup", in_setup, "output setup", out_setup, "late",
+         lambda other: down((other - in_setup) / 2) if other is not None else args.late_limit_ps)
+    pair("output setup", out_setup, "input setup", in_setup, "early",
+         lambda other: down((other - out_setup) / 2) if other is not None else args.early_limit_ps)
+    pair("input hold", in_hold, "output hold", out_hold, "early", lambda other: up((short - in_hold) / ratio))
+    pair("output hold", out_hold, "input hold", in_hold, "late", lambda other: up((short - out_hold) / ratio))
 
     if not wants:
-        return 0, "no side under the margin"
-    reasons = list(dict.fromkeys(reason for side, _, _, reason in wants if side == "none"))
-    if reasons:
-        return 0, "; ".join(reasons)
-    sides = {side for side, _, _, _ in wants}
+        if not unserved:
+            return 0, "no side under the margin"
+        return 0, "; ".join(unserved) + f", under {args.spare_ps:g} to spare"
+    sides = {side for side, _, _ in wants}
     if len(sides) > 1:
-        return 0, "early for " + ", ".join(w[3] for w in wants if w[0] == "early") \
-            + ", late for " + ", ".join(w[3] for w in wants if w[0] == "late")
+        return 0, "early for " + ", ".join(w[2] for w in wants if w[0] == "early") \
+            + ", late for " + ", ".join(w[2] for w in wants if w[0] == "late")
     side = sides.pop()
-    limit = args.late_limit_ps if side == "late" else args.early_limit_ps
-    size = min(max(w[1] for w in wants), min(w[2] for w in wants), limit)
+
+    # what the offset takes: hold at FF on the side that it shortens, the
+    # gate's enable check, and setup on the side that a hold move shortens
+    def floor_of(value, scale=1.0, margin=0.0):
+        return args.window_ps if value is None else down((value - margin) / scale)
+    if side == "late":
+        caps = [args.late_limit_ps, floor_of(in_hold, ratio), floor_of(gating_hold, ratio)]
+        if "output hold" in [w[2] for w in wants]:
+            caps.append(floor_of(out_setup, 1.0, short))
+    else:
+        caps = [args.early_limit_ps, floor_of(out_hold, ratio), floor_of(gating_setup, 1.0, short)]
+        if "input hold" in [w[2] for w in wants]:
+            caps.append(floor_of(in_setup, 1.0, short))
+    size = min(max(w[1] for w in wants), min(caps))
     offset = size if side == "late" else -size
+    reason = " and ".join(w[2] for w in wants)
     if size < args.least_ps:
-        return 0, f"{' and '.join(w[3] for w in wants)} would take {offset:+.0f} ps, under {args.least_ps:g}"
-    return offset, "balances " + " and ".join(w[3] for w in wants)
+        return 0, f"{reason} would take {offset:+.0f} ps, under {args.least_ps:g}"
+    return offset, "balances " + reason
 
 
 def slack(text, what):

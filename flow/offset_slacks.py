@@ -13,7 +13,7 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 columns = ["clock_arrival_ps", "input_setup_ps", "input_hold_ps", "output_setup_ps", "output_hold_ps", "loop_setup_ps",
-           "loop_hold_ps"]
+           "loop_hold_ps", "gating_setup_ps", "gating_hold_ps"]
 sessions = {}
 for item in args.sessions:
     name, path = item.split("=", 1)
@@ -49,7 +49,8 @@ def text(entry):
 
 
 heading = ["group", "kind", "clock_pin", "sinks", "arrival_SS", "in_setup_SS", "out_setup_SS", "in_hold_FF", "out_hold_FF",
-           "in_hold_FF_shift", "out_hold_FF_shift", "loop_setup_SS", "loop_hold_FF", "late_room", "early_room", "side"]
+           "in_hold_FF_shift", "out_hold_FF_shift", "loop_setup_SS", "loop_hold_FF", "gating_setup_SS", "gating_hold_FF",
+           "late_room", "early_room", "side"]
 out_rows = []
 for group, row in sessions["SS_func"].items():
     in_setup = value("SS_func", group, "input_setup_ps")
@@ -60,6 +61,8 @@ for group, row in sessions["SS_func"].items():
     out_shift = value("FF_shift", group, "output_hold_ps")
     loop_setup = value("SS_func", group, "loop_setup_ps")
     loop_hold = value("FF_func", group, "loop_hold_ps")
+    gating_setup = value("SS_func", group, "gating_setup_ps")
+    gating_hold = value("FF_func", group, "gating_hold_ps")
 
     # a late clock gives input setup and output hold, and takes the rest
     late_room = least(out_setup, in_hold, in_shift)
@@ -75,7 +78,7 @@ for group, row in sessions["SS_func"].items():
     else:
         side = "-"
     out_rows.append([group, row[1], row[2], row[3], row[4], text(in_setup), text(out_setup), text(in_hold), text(out_hold),
-                     text(in_shift), text(out_shift), text(loop_setup), text(loop_hold), text(late_room), text(early_room), side])
+                     text(in_shift), text(out_shift), text(loop_setup), text(loop_hold), text(gating_setup), text(gating_hold), text(late_room), text(early_room), side])
 
 with open(args.out, "w", newline="") as table:
     writer = csv.writer(table, delimiter="\t", lineterminator="\n")

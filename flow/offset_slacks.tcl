@@ -115,8 +115,29 @@ proc side_slacks {side pins members min_max} {
     return [list $outside $inside]
 }
 
+# The clock gate above a sink checks its enable against the gate's own
+# clock pin, which moves with the sink's offset.
+proc gating_slacks {clock_pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name $clock_pin]
+    set cut [string last / $name]
+    set net [[[$block findInst [string range $name 0 [expr {$cut - 1}]]] findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set enable [get_pins "[$driver getName]/ENA"]
+            return [list [format %.1f [get_property $enable slack_max]] [format %.1f [get_property $enable slack_min]]]
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {none none}
+}
+
 set out [open $::env(OFFSET_SLACKS) w]
-puts $out [join {group kind clock_pin sinks clock_arrival_ps input_setup_ps input_hold_ps output_setup_ps output_hold_ps loop_setup_ps loop_hold_ps} \t]
+puts $out [join {group kind clock_pin sinks clock_arrival_ps input_setup_ps input_hold_ps output_setup_ps output_hold_ps loop_setup_ps loop_hold_ps gating_setup_ps gating_hold_ps} \t]
 dict for {name entry} $groups {
     lassign $entry kind insts clock_pin
     set inputs {}
@@ -168,8 +189,9 @@ dict for {name entry} $groups {
     if {$loop_hold eq "none"} {
         set loop_hold $output_loop_hold
     }
+    lassign [gating_slacks [lindex $clocks 0]] gating_setup gating_hold
     puts $out [join [list $name $kind $clock_pin [llength $insts] [format %.1f $mean] \
-        $input_setup $input_hold $output_setup $output_hold $loop_setup $loop_hold] \t]
+        $input_setup $input_hold $output_setup $output_hold $loop_setup $loop_hold $gating_setup $gating_hold] \t]
 }
 close $out
 puts "offset slacks: [dict size $groups] groups written to $::env(OFFSET_SLACKS)"

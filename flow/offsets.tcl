@@ -11,7 +11,6 @@ estimate_parasitics -placement
 source $::env(OFFSETS_FILE)
 
 set window $::env(OFFSET_WINDOW_PS)
-set step $::env(OFFSET_STEP_PS)
 set sinks [concat [lmap {pin offset reason} $offsets {set pin}] [scheduled_group_pins $offsets]]
 
 proc arrival {pin} {
@@ -48,18 +47,6 @@ foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
 set nominal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "offsets: nominal core_clk arrival %.1f ps over %d registers" $nominal [llength $arrivals]]
 
-# the net behind the core_clk mux
-proc mux_net {} {
-    set block [ord::get_db_block]
-    set mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
-    foreach iterm [$mux getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    error "offsets: no clock mux behind core_clk"
-}
-
 # The sink's clock comes through cells of its own, its clock gate and any
 # buffer of the tree after it. The clock input of the first of them is the
 # tap that moves.
@@ -86,10 +73,38 @@ foreach {pin offset reason} $offsets {
     }
 }
 
-# Early macro sinks leave the register tree for a branch of their own from
-# the mux, which the tree builder buffers like the rest. Hung on the upper
-# nets of the register tree instead, their long wires slowed every register
-# below those nets: the mean arrival rose from 296 to 340 ps once extracted.
+# The buffer that the tree builder put between an early macro's gate and
+# its pin goes, since the gate drives the pin's 25 fF within the slew aim
+# and the buffer cost about 20 ps.
+set unbuffered 0
+foreach {pin offset reason} $offsets {
+    if {$offset >= 0 || [string match */GCLK $pin]} {
+        continue
+    }
+    set sink [iterm_of $pin]
+    set net [$sink getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        set input [[$driver findITerm A] getNet]
+        set gate [[$input getFirstOutput] getInst]
+        if {[string match ICG* [[$gate getMaster] getName]] && [llength [$input getITerms]] == 2} {
+            $sink disconnect
+            $sink connect $input
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr unbuffered
+        }
+    }
+}
+puts "offsets: $unbuffered early macro gates drive their pins"
+
+# Early macros leave the register tree for a branch of their own, which the
+# tree builder buffers like the rest. The branch starts at a copy of the
+# core_clk mux with the same inputs, so that it carries scan_clk in shift
+# mode as the tree does, and it starts ahead of the tree's root buffer.
+# Hung on the upper nets of the register tree instead, the long wires to
+# the macros slowed every register below those nets: the mean arrival rose
+# from 296 to 340 ps once extracted (run skew-02).
 set early_taps {}
 foreach {pin offset reason} $offsets {
     if {$offset < 0 && ![string match */GCLK $pin]} {
@@ -97,21 +112,32 @@ foreach {pin offset reason} $offsets {
     }
 }
 if {[llength $early_taps]} {
-    set mux_net [mux_net]
-    set mux [[$mux_net getFirstOutput] getInst]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] offset_root]
-    set branch [odb::dbNet_create $block offset_root_clk]
+    set mux [$block findInst $::env(CORE_CLOCK_MUX)]
+    if {$mux eq "NULL"} {
+        error "offsets: no clock mux $::env(CORE_CLOCK_MUX)"
+    }
+    set copy [odb::dbInst_create $block [$mux getMaster] offset_mux]
+    set branch [odb::dbNet_create $block offset_clk_root]
     $branch setSigType CLOCK
-    [$root findITerm A] connect $mux_net
-    [$root findITerm Y] connect $branch
-    $root setLocation {*}[$mux getLocation]
-    $root setPlacementStatus PLACED
+    foreach iterm [$mux getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $branch
+        } else {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    $copy setLocation {*}[$mux getLocation]
+    $copy setPlacementStatus PLACED
     foreach tap $early_taps {
         $tap disconnect
         $tap connect $branch
     }
     clock_tree_synthesis \
-        -clk_nets offset_root_clk \
+        -clk_nets offset_clk_root \
         -buf_list $::env(CTS_BUFFERS) \
         -root_buf $::env(CTS_ROOT_BUFFER) \
         -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -119,8 +145,9 @@ if {[llength $early_taps]} {
         -max_slew $::env(CTS_MAX_SLEW) \
         -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
         -apply_ndr none
+    global_connect
     detailed_placement
-    puts "offsets: [llength $early_taps] early sinks on a branch of their own from the mux"
+    puts "offsets: [llength $early_taps] early sinks on a branch of their own from a copy of the clock mux"
 }
 
 set table [open $::env(OFFSETS_TABLE) w]
@@ -137,19 +164,24 @@ foreach {pin offset reason} $offsets {
         continue
     }
     set tap [own_tap $pin]
-    if {[arrival $pin] > $target + $step / 2.0} {
-        error [format "offsets: %s reaches %.1f ps at the earliest, target %.1f" $pin [arrival $pin] $target]
+
+    if {[arrival $pin] > $target + $::env(OFFSET_TUNE_PS)} {
+        puts [format "offsets: %s reaches %.1f ps at the earliest, %.1f ps after its target" $pin [arrival $pin] \
+            [expr {[arrival $pin] - $target}]]
     }
 
     # A sink gets delay buffers ahead of its tap until it lands on its
-    # target. One that would leave it later than it was early is taken back.
+    # target. One that would leave it more than OFFSET_TUNE_PS late is taken
+    # back: once routed, early macros came out up to 19 ps later than
+    # estimated (run skew-06), and tuning on the routed block can slow a sink
+    # more than it can speed it.
     set added 0
-    while {[set early [arrival $pin]] < $target - $step / 2.0} {
+    while {[set early [arrival $pin]] < $target - $::env(OFFSET_TUNE_PS)} {
         set tap_pin "[[$tap getInst] getName]/[[$tap getMTerm] getName]"
         set above [$tap getNet]
         insert_buffer -buffer_cell $::env(OFFSET_BUFFER) -load_pins [get_pins $tap_pin] \
             -buffer_name offset_buf -net_name offset_clk
-        if {[arrival $pin] - $target > $target - $early} {
+        if {[arrival $pin] - $target > $::env(OFFSET_TUNE_PS)} {
             set branch [$tap getNet]
             set buffer [[$branch getFirstOutput] getInst]
             $tap disconnect
