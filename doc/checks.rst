@@ -25,7 +25,8 @@ them on their own. Simulator command lines are kept in ``tools/sim.mk``.
    * - offset_table
      - check-clock
      - scheduled offsets against extracted arrivals
-     - 15 ps of schedule at SS, 100 ps of nominal at SS and FF
+     - 15 ps of schedule at SS, 100 ps of nominal at SS and FF, 60 ps of
+       spread in a scheduled group at SS
      - routed DEF, sign-off SPEF, offset list
    * - hold_buffers
      - check-hold-buffers
@@ -35,7 +36,7 @@ them on their own. Simulator command lines are kept in ``tools/sim.mk``.
    * - slvt_share
      - check-slvt
      - SLVT cells
-     - at most 28% of standard cells
+     - at most 28% of standard cells, printed against the plan's 22%
      - routed DEF and LEF
    * - xcheck
      - check-xcheck
@@ -69,23 +70,31 @@ edge of core_clk reaches. The arrival of a sink is taken midway between
 its early and late arrival, as sign-off does for clock latency, so the 5%
 derates cancel.
 
-The insertion delay is the latest arrival of any sink, scheduled ones
-included. The skew is the spread of arrivals over the sinks without a
-scheduled offset. Both are judged at each corner.
+Each register is written with the clock gate that it hangs behind, if
+any, and each gate's group gets a row of its own at the mean arrival of its
+registers, named by the gate's ``GCLK`` pin.
+
+The insertion delay is the latest arrival of any register or macro,
+scheduled ones included. The skew is the spread of arrivals over the sinks
+without a scheduled offset: a scheduled macro pin and every register of a
+scheduled group are left out. Both are judged at each corner.
 
 The clock-tree stage lists its scheduled offsets in
 ``build/ntc/cts/offsets.tsv``, a tab-separated file with the header line
-``instance pin offset_ps reason``. A sink listed twice, a listed sink that
-the clock does not reach, or an entry without a reason fails both clock
-checks.
+``instance pin offset_ps reason``. A macro is listed by its clock pin and a
+register group by its gate's ``GCLK`` pin. A sink listed twice, a listed
+sink that the clock does not reach, or an entry without a reason fails
+both clock checks.
 
 Scheduled offsets
 -----------------
 
 The offset of a scheduled sink is its arrival minus the mean arrival of
-the sinks without an offset, at the same corner. At SS it must lie within
-15 ps of the scheduled value, and at both corners within 100 ps of zero.
-The scheduled value itself must also be within 100 ps. The check writes the
+the sinks without an offset, at the same corner; a group's arrival is the
+mean of its registers. At SS it must lie within 15 ps of the scheduled
+value, and at both corners within 100 ps of zero. The scheduled value
+itself must also be within 100 ps, and a group's registers must lie
+within 60 ps of each other at SS. The check writes the
 hand-off table ``build/ntc/signoff/offsets.rst`` with every entry, its
 arrival and offset at each corner, its error at SS and its reason. A
 missing offset list fails. A list with only the header line passes, and
@@ -112,7 +121,10 @@ SLVT share
 
 SLVT cells are those whose master name ends in ``_SL``. The share is a
 count over the standard cells of the routed DEF, taps, fill and decap
-left out. A master without a threshold suffix fails the check.
+left out. A master without a threshold suffix fails the check. The check
+fails over the specification's 28% and prints the share against the
+threshold voltage plan's 22% as well (Floorplan, section Threshold
+voltages), with the LVT and RVT shares.
 
 RLS engine size
 ---------------
@@ -182,7 +194,8 @@ Failures seen
 
 Each check was run on a bad input and failed. The clock and cell checks ran
 on a placed layout with a scratch clock tree and hold repair, timed with
-placement estimates. The scan shift ran on the placed netlist, and the
+placement estimates; the rows for scheduled groups ran on the routed
+layout of run skew-05, with its extracted arrivals or offset list edited. The scan shift ran on the placed netlist, and the
 four-state simulation on the RTL.
 
 .. list-table::
@@ -206,6 +219,16 @@ four-state simulation on the RTL.
    * - offset_table
      - no offset list
      - FAIL, cannot read the list
+   * - clock_tree
+     - one register of a scheduled group made 70 ps late
+     - FAIL, SS insertion 413.0 ps; the skew, 42.5 ps, leaves the group
+       out
+   * - offset_table
+     - the same
+     - FAIL, the group's registers spread over 71.8 ps (3.6 ps before)
+   * - clock_tree, offset_table
+     - offset list naming a gate that the layout does not have
+     - FAIL, the scheduled sink is no sink of the clock
    * - hold_buffers
      - every buffer and inverter renamed with the hold prefix
      - FAIL, 13.14% of standard-cell area
@@ -218,6 +241,9 @@ four-state simulation on the RTL.
    * - slvt_share
      - DEF cut short
      - FAIL, fewer components read than declared
+   * - slvt_share
+     - release 1.2 layout (run final-06)
+     - PASS at 27.05%, printed as over the plan's 22%
    * - xcheck
      - copy of ntc_cvt_port with the reset of res_valid removed
      - FAIL, res_valid unknown until the first residual

@@ -311,30 +311,28 @@ A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
 wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,
 under the 50 ps aim, where ``BUFx4`` gave 63 ps.
 
+The release layout (run final-07) gives these ``core_clk`` arrivals,
+extracted by sign-off and read by the project's clock check midway between
+the early and the late arrival:
+
 .. list-table::
    :header-rows: 1
 
-   * - insertion at SS, routed and extracted, no derates
-     - ``core_clk``
-     - ``cvt_clk``
-     - ``fh_clk``
-   * - earliest sink
-     - 254 ps
-     - 270 ps
-     - 262 ps
-   * - mean
-     - 266 ps
-     - 273 ps
-     - 263 ps
-   * - latest sink
-     - 279 ps
-     - 280 ps
-     - 266 ps
+   * - ``core_clk`` sinks
+     - SS
+     - FF
+   * - unscheduled (14,693): earliest, mean, latest
+     - 284.4, 301.6, 327.4 ps
+     - 171.0, 180.8, 193.8 ps
+   * - scheduled (2,308): earliest, latest
+     - 253.1, 352.6 ps
+     - 148.6, 209.4 ps
 
-At FF the ``core_clk`` sinks arrive from 148 to 165 ps. The ``core_clk``
-sinks thus spread over 25 ps at SS, within the 60 ps budget, and the latest
-lies 1 ps under the 280 ps nominal limit. The cvt_clk and fh_clk figures
-include their root delay.
+The unscheduled sinks spread over 43 ps at SS, within the 60 ps budget. The
+nominal tree stays over the 280 ps that would leave room for a 100 ps late
+offset, so late offsets are held to 40 ps (section Scheduled offsets), and
+the latest sink, a register of a term group scheduled 40 ps late, lies
+27 ps under the 380 ps limit.
 
 Scheduled offsets
 -----------------
@@ -359,33 +357,52 @@ hold repair mends each of them with a buffer whatever the offset. The rule
 of ``flow/offset_plan.py`` then gives each candidate its offset:
 
 * A side is short when its slack is under +20 ps.
-* A short setup side takes an offset towards itself when the setup on the
-  other side has over 50 ps. The offset splits the pair's slack evenly, but
-  takes the hold on the other side no lower than zero.
-* A short hold side takes the offset that brings it to +20 ps when the hold
-  on the other side has over 50 ps, within the setup on its own side.
-* A candidate that is short on both sides of a pair, or that wants an early
-  clock for one pair and a late one for the other, gets no offset, and
-  neither does one whose offset comes out under 20 ps.
-* Offsets are whole 10 ps steps and stay within 40 ps of nominal either way.
+* A short setup side asks for an offset towards itself when the setup on
+  the other side has over 50 ps. The offset splits the pair's slack evenly.
+* A short hold side asks for the offset that brings it to +20 ps at FF when
+  the hold on the other side has over 50 ps. An offset built at SS shrinks
+  to about 0.6 of itself at FF, the ratio of the mean insertion at FF to
+  that at SS (191 to 315 ps in release 1.2), so the offset asked for is the
+  FF shortfall divided by 0.6.
+* A short side whose other side has no 50 ps to spare is left to repair.
+  It does not stop an offset that another side asks for, but a candidate
+  that is asked early by one side and late by another gets none.
+* The offset is the largest asked for, within what it takes from the
+  other checks. A late offset takes hold at FF on the input side and at
+  the gate's enable, both of which must stay at zero or more, and for a
+  hold move the output setup must keep +20 ps. An early offset takes hold
+  at FF on the output side, which must stay at zero or more, and setup at
+  the gate's enable, which must keep +20 ps, as must the input setup for a
+  hold move.
+* Offsets are whole 10 ps steps, at most 40 ps late and 40 ps early, and
+  none under 20 ps is given.
 
-The 40 ps limit keeps a late group's latest register under the 380 ps
-insertion limit: the unscheduled sinks spread over about 30 ps above the
-mean, and a late group's own spread comes on top of its offset. It also
-keeps every offset well inside the 100 ps window at both corners. Early
-offsets are held to the same limit. The receive FIFO read clocks would take
-more for their read paths into the lane, which repair closes.
+The late limit keeps a late group's latest register under the 380 ps
+insertion limit: with the mean at about 298 ps and the latest unscheduled
+sinks about 30 ps above it, a group at +40 ps with half of its own spread
+on top stays near 360 ps. The early limit is what the early macros' branch
+delivers: built from a copy of the clock mux, it reaches the macros 42 to
+51 ps ahead of the mean before routing, and routing moved early macros up
+to 19 ps later (run skew-06). The macros' input hold would ask for 50 to
+70 ps, so at 40 ps (about 24 ps at FF) part of it is left to hold repair.
 
-The rule gives 59 offsets. Every macro is early, by 30 to 40 ps, for the
-hold of its inputs, which was +2 to -21 ps at FF against 197 ps or more of
-input setup. The receive FIFO read clocks are early for their read paths as
-well. 26 term groups of the coefficient copies are late by 20 to 40 ps for
-their input setup (from -28 to +18 ps), while their output setup has 131
-ps or more. The six
-accumulators of MAC 0 are late by 20 to 40 ps, balancing their input setup
-from the products (-9 to +6 ps) against their output setup (54 to 76 ps),
-and the magnitude register of gq (``u_rls.u_gq_gate``) is 40 ps late for
-its input setup of -19 ps.
+The rule gives 82 offsets:
+
+* Every macro is 40 ps early for the hold of its inputs, which was +2 to
+  -21 ps at FF against 197 ps or more of input setup and 139 ps or more of
+  enable setup. The receive FIFO read clocks are early for their
+  read paths into the lane as well.
+* 45 term groups of the coefficient copies are late by 20 to 40 ps for
+  their input setup (from -33 to +18 ps), against 118 ps or more of output
+  setup. Their gates' enable setup, -78 to +1 ps at the tree, gains the
+  same.
+* The six accumulators of MAC 0 are late by 20 to 40 ps, balancing their
+  input setup from the products (-9 to +6 ps) against their output setup
+  (54 to 76 ps).
+* In the RLS engine, the magnitude of gq is 40 ps late and the reciprocal
+  30 ps late for their input setup, and the mid and back slots are 20 and
+  40 ps early for their output setup. The held COEF packet of the
+  coefficient unit is 40 ps early for its output setup.
 
 No offset is given to these gated groups of the RLS engine's loop, each
 for the reason in the table:
@@ -397,9 +414,9 @@ for the reason in the table:
   would only move the shortage along the chain. They close by logic, and
   so does the one-cycle 40-bit accumulate, a loop through its own registers
   that gains nothing from skew.
-* The next, front, mid and back slots, the reciprocal, the divider and the
-  block shift of gs have a short hold side facing under 50 ps of hold on
-  the other side.
+* The front slot, the divider and the block shift of gs have a short hold
+  side facing under 50 ps of hold on the other side. The next slot's short
+  output setup would take only 10 ps before its output hold runs out.
 * The gains, the gq and gs terms and the front slot's terms have no short
   side.
 
@@ -413,16 +430,19 @@ slacks that give each one.
 .. include:: schedule.rst
 
 Early macros leave the register tree for a branch of their own. The offset
-stage takes the clock input of each early macro's gate off its leaf net,
-hangs all of them on one net behind a root buffer beside the clock mux, and
-lets the tree builder buffer that net as it does the others. Each macro
-then gets delay buffers (``BUFx2``) ahead of its gate until it lies within
-half a step of its offset. Hung on the upper nets of the register tree
-instead, the long wires to the macros slowed every register below those
-nets: the mean arrival rose from 296 to 340 ps once extracted (run
-skew-02). A late group's gate takes delay buffers (``BUFx4``) ahead of its
-clock input in the tree stage, where the gates are balanced, and a buffer
-that overshoots by more than the group was short is taken back.
+stage takes out the buffer that the tree builder put between each early
+macro's gate and its pin (the gate drives the pin's 25 fF within the slew
+aim), takes the clock input of the gate off its leaf net, hangs all of
+them on one net driven by a copy of the ``core_clk`` mux with the mux's own
+inputs, and lets the tree builder buffer that net as it does the others.
+The copy carries ``scan_clk`` in shift mode as the mux does; tapped ahead
+of the mux, the branch left the early macros without a clock in shift mode
+(run skew-05). Each macro then gets delay buffers (``BUFx2``) ahead of its
+gate until it lies close to its offset. Hung on the upper nets of the register tree instead, the
+long wires to the macros slowed every register below those nets: the mean
+arrival rose from 296 to 340 ps once extracted (run skew-02). A late
+group's gate takes delay buffers (``BUFx4``) ahead of its clock input in
+the tree stage, where the gates are balanced.
 
 Offsets are set from estimated wires, so the eco stage on the routed block
 reads every scheduled sink again from extracted wires, as the offset table
@@ -433,10 +453,28 @@ one cell at a time, while that brings it nearer its offset, until it lies
 within 5 ps (``OFFSET_TUNE_PS``). A macro's own cells run from its pin up
 to the first net that it shares. A group is read as the mean of its
 registers, and its own cells are the delay buffers above its gate and the
-buffers that its gate drives. Nothing moves and no wire changes. A clock
-gate's RVT and SLVT cells pass no clock edge in the timer and are not
-taken, and the swapped cells are kept out of the leakage recovery that
-follows.
+buffers that its gate drives, which are swapped together so that the whole
+group moves and the skew inside it stays. Nothing moves and no wire
+changes. A clock gate's RVT and SLVT cells pass no clock edge in the timer
+and are not taken, and the swapped cells are kept out of the leakage
+recovery that follows. The stage's log names every sink that its swaps
+leave more than 5 ps off, and the offset table fails an SS entry over the
+specification's 15 ps. Once routed, sinks came out later against the mean
+than their estimates, gated groups by up to 33 ps (run skew-05) and early
+macros by up to 19 ps (run skew-06), and a swap slows a clock cell more (LVT
+to RVT) than it can speed it (LVT to SLVT). A sink therefore keeps its last
+delay buffer, in the tree stage for a group and in the offset stage for a
+macro, only if that leaves it at most 5 ps late, and a group climbs the
+tree while it is more than 5 ps late. A sink that the swaps still leave
+more than 5 ps late loses the delay buffer right above its clock gate, if
+it has one, and is tuned again; the gate's clock pin joins that buffer's
+input net, which is routed again with the other touched nets.
+
+The offsets are built and tuned at SS. At FF an offset is about 0.6 of
+itself, and no tolerance applies to it there; sign-off judges every path
+that an offset touches by its hold at FF in both modes, and the clock-pin
+slew of tuned sinks by its clock check. The offset table gives each offset
+at FF, and a group's spread at SS, which must stay within 60 ps.
 
 The hand-off table below compares every scheduled offset with its extracted
 arrival at SS and FF.
@@ -467,7 +505,14 @@ first buffer beside the far register. 181 inputs have such a buffer at
 the pin. These buffers are kept out of later repair. The stage then repairs slew and capacitance with 20% in hand,
 then setup, then hold to 5 ps of slack. Global routing repairs once more on
 the routes, and again after the rerouted nets, since a net that detours
-round a crowded place can break a slew limit that it met before. After
-detailed routing the eco stage extracts the block, repairs hold once more
-at each corner with 5 ps in hand, and routes the touched nets again (run
-hold-01 gives the reason for both margins).
+round a crowded place can break a slew limit that it met before.
+
+After detailed routing the eco stage extracts the block and works in this
+order: it tunes the scheduled offsets, repairs hold once more at each
+corner with 5 ps in hand (run hold-01 gives the reason for both margins),
+recovers leakage (Floorplan, section Threshold voltages), repairs setup
+paths under 10 ps by sizing in place, and routes the touched nets again.
+The flow's own extraction reads setup 5 to 7 ps under sign-off's on the
+same layout, so the 10 ps hold the block over sign-off's +10 ps goal.
+Leakage recovery only slows cells, so it takes no hold. Sign-off then times
+both modes at SS and FF with nothing repaired after it.

@@ -393,3 +393,124 @@ reset rule and the round of four were found to hold. The findings:
      - low
      - The MAC's alpha sum is 36 bits.
      - unit bench
+
+Review of the clock schedule and threshold voltage plan
+-------------------------------------------------------
+
+The schedule of release 1.3 (Clocking, section Scheduled offsets) and the
+threshold voltage plan (Floorplan, section Threshold voltages) were
+reviewed on the specification and the plan documents alone. The cases
+worked through were a write-back group scheduled late, in shift mode at
+FF; a clock gate whose clock moves early, against its enable path; an
+offset sink at FF in the offset table; a group inside a register loop;
+and the latest unscheduled sink against 380 ps. The direction of each
+offset's effect, the counts and ranges quoted from the schedule's table,
+the rounding of offsets, the 100 ps window at both corners and the choice
+of no offset for the accumulators of MAC 1, the changes, alpha and the
+correction sums were found to hold. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A late group loses hold at FF on every scan hop that enters it in
+       shift mode, and the plan gave no cost for the hold buffers that
+       repair adds there.
+     - medium
+     - The cost is measured: hold buffers by the class of endpoint that
+       they feed, against release 1.2.
+     - ``make hold-report`` on the release layout (run final-07), the
+       project's hold buffer check
+   * - K2
+     - The written rule gave an offset to 19 candidates that the table
+       left at zero: a second short side whose other side had no room
+       stopped the offset without a written reason, and the rule named the
+       hold on the wrong side as its limit.
+     - medium
+     - A short side without room is left to repair and stops nothing; only
+       sides asking for opposite offsets stop one. The limits are named
+       side by side. The schedule was derived again (82 offsets).
+     - ``make offset-plan``, doc/schedule.rst
+   * - K3
+     - Offsets are built at SS, but hold is judged at FF, where an offset is
+       about 0.6 of itself: -40 ps at SS left the worst macro input about
+       +3 ps at FF.
+     - high
+     - A hold move asks for the FF shortfall divided by 0.6. Early
+       offsets stop at 40 ps, the reach of the early macros' branch (run
+       skew-06), so part of the macros' input hold is still left to hold
+       repair: not fully fixed.
+     - doc/schedule.rst, hold at FF in sign-off (run final-07), hold
+       buffers on macro inputs (``make hold-report``)
+   * - K4
+     - The table holds SS to 15 ps but gives FF no tolerance, and a tuned
+       clock cell of another threshold voltage scales differently between
+       the corners. A swap may also raise a clock pin's slew.
+     - medium
+     - FF is judged by sign-off's hold at FF on every path rather than by a
+       tolerance on the offset; the table gives each FF offset. Clock-pin
+       slew is judged by sign-off's clock check.
+     - sign-off slack and clocks (run final-07), doc/offsets.rst
+   * - K5
+     - The 15 ps tolerance did not follow from how offsets are built, and
+       tuning had no bound where its swaps run out.
+     - medium
+     - The 15 ps is the specification's hand-over limit. Offsets are built
+       within half a delay step, tuned to 5 ps, and the eco stage's log
+       names every sink left further off; the offset table fails any SS
+       entry over 15 ps.
+     - eco log and the offset table check (run final-07)
+   * - K6
+     - The clock gate's enable check moves with its sink's offset, and
+       no gating slack entered the rule.
+     - medium
+     - The slacks at the tree include setup at SS and hold at FF of each
+       gate's enable; an early offset keeps +20 ps of enable setup and a
+       late one keeps the enable hold at FF at zero or more.
+     - runs/skew-01/tree-slacks.tsv, gating checks in sign-off's slack
+   * - K7
+     - Swapping one leaf buffer of a group moves only part of it, which
+       adds skew inside a group whose own loop may be short.
+     - medium
+     - The buffers below a group's gate are swapped together, so the whole
+       group moves. Paths inside each group are listed apart in the slacks
+       at the tree.
+     - eco log (sets of own clock cells), offset table (group spread)
+   * - K8
+     - The insertion figures in the clocking document predate the offsets,
+       and no check reported the latest register of a late group against
+       380 ps.
+     - medium
+     - The insertion check takes the latest of every sink, scheduled ones
+       included; the figures are those of the release layout.
+     - project clock check (run final-07), Clocking, Insertion and skew
+       budget
+   * - K9
+     - A scheduled group is read as its mean, so nothing bounded the spread
+       of its own registers.
+     - medium
+     - The offset table check fails a group whose registers spread over
+       more than 60 ps at SS, and the table gives each group's spread.
+     - offset table check (run final-07)
+   * - K10
+     - No stage caps the SLVT share, and the last setup repair may add SLVT
+       after the recovery's figure.
+     - medium
+     - The share is reported after every stage (``make vt-mix``); the
+       project's check fails over 28% and prints the share against the
+       plan's 22% on the routed layout, after the last repair.
+     - SLVT check (run final-07), run record skew-01
+   * - K11
+     - The plan did not give the order of the eco stage's steps, nor a
+       timing check after the last of them.
+     - medium
+     - The order is: offset tuning, hold repair, leakage recovery, setup
+       repair, routing of the touched nets. Sign-off times both modes at
+       SS and FF afterwards, with no repair after it.
+     - Clocking, Repair after the tree; sign-off slack (run final-07)

@@ -332,7 +332,7 @@ from rules on each stage rather than from a trim at the end.
        (``VT_RECOVERY_MARGIN_PS``) after the swap
    * - eco: setup repair
      - all three
-     - paths that routing left under 5 ps
+     - paths that routing left under 10 ps
 
 Leakage recovery takes the SLVT cells in bands of falling slack (over 100,
 60 and 40 ps, then the margin). A band is swapped to RVT at once and

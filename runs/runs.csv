@@ -24,3 +24,10 @@ final-04,ec364fd,GDS and whole sign-off,16.9 (sign-off),0,9.5 (FF sign-off),not 
 final-05,546f026,GDS and whole sign-off --release (project offset check missed),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17579,99654
 final-06,cb2bedf,GDS and whole sign-off --release (release 1.2),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654
 record-1.2,cb2bedf,whole sign-off --record on the final-06 layout,10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654
+skew-01,cb2bedf,slacks at the tree and routed; threshold voltages by stage (release 1.2 layout),10.9 (sign-off),0,9.5 (FF sign-off),not read,0,17580,99654
+skew-02,uncommitted,eco stage (stopped; early macros on the trunk),not read,n/a,n/a,not read,not read,n/a,99654
+skew-03,uncommitted,GDS (early macros on a branch of their own),6.6 (flow extraction),n/a,n/a,not read,0,n/a,99654
+skew-04,7711f94,GDS,7.8 (flow extraction),n/a,n/a,not read,0,n/a,99115
+skew-05,5f3d537 with uncommitted changes,GDS and whole sign-off (failed constrained and record),19.0 (sign-off),0,9.5 (FF sign-off),not read,0,17705,99115
+skew-06,uncommitted,GDS (branch from a copy of the mux; eco buffer removal),6.5 (flow extraction),n/a,9.6 (FF flow extraction),not read,0,n/a,99115
+final-07,ed7a1a2,GDS and whole sign-off --record (release 1.3),12.6 (sign-off),0,6.2 (FF shift sign-off),not read,0,17583,99115
