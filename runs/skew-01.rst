@@ -15,10 +15,11 @@ On it:
   ``runs/skew-01/tree-slacks.tsv`` and is the input of the schedule
   (``make offset-plan``).
 * the same on the routed layout with its extracted SPEF
-  (``SLACK_STAGE=final SLACK_PARASITICS=build/ntc/final/ntc.spef``).
+  (``SLACK_STAGE=final SLACK_PARASITICS=build/ntc/final/ntc.spef``),
+  kept as ``runs/skew-01/routed-slacks.tsv``.
 * ``make vt-mix`` after synthesis, placement, tree repair, detailed
   routing and the eco stage, and on the routed layout with the SLVT cells'
-  setup slack at SS.
+  setup slack at SS, kept by unit as ``runs/skew-01/vt-STAGE.tsv``.
 * synthesis of the release 1.2 RTL with the SLVT cells barred, to weigh a
   plan that keeps SLVT out of synthesis.
 
