@@ -72,10 +72,10 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. Both are block
-pins on M9 only, 22 straps each, 1.6 um wide, running north to south,
-the two nets alternating every 10.8 um, so each net's straps stand 21.6 um
-apart. The M9 straps sit on an east-west M8 mesh, which feeds
-the grid below (Floorplan, section Power grid). The block's drop analysis
+pins on M9 only, 22 straps each, 1.6 um wide, running north to south.
+Each net's straps stand 10.8 um apart, and each ``VSS`` strap lies 3.2 um
+west of a ``VDD`` strap. The M9 straps sit on an east-west M8 mesh, which
+feeds the grid below (Floorplan, section Power grid). The block's drop analysis
 feeds each net at every one of its straps, so the chip must connect every
 strap of both nets, from the Pad layer above, along as much of its length
 as its grid allows. An east-west Pad grid crosses every strap wherever the
@@ -84,9 +84,9 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-06 the block drops
-1.00% (7.0 mV) of 0.7 V at 125 mW of workload power, with the macros at
-the specification's fixed power added, so 2.0% of the 3% share is left
+total budget less the block's share. At run final-07 the block drops
+1.09% (7.6 mV) of 0.7 V at 125.1 mW of workload power, with the macros at
+the specification's fixed power added, so 1.9% of the 3% share is left
 unused by the block.
 
 Clocks
@@ -135,11 +135,11 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each later at SS: the mean ``core_clk`` arrival at the
-registers at SS is 298.0 ps in sign-off (its own extraction, with that
-driver), against 282.1 ps undriven in the delivered SPEF (run final-06).
-The driver and the extraction were not separated on this run; on run
-final-02 the driver alone made 14.5 ps of the difference.
+which makes each arrival later. On run final-07 the mean ``core_clk``
+arrival at the registers at SS is 305.2 ps in sign-off, with that driver
+and sign-off's own extraction, and 288.1 ps undriven in the delivered
+SPEF. With the same driver the delivered SPEF gives 302.9 ps, so the
+driver makes 14.8 ps of the difference and the two extractions 2.3 ps.
 
 Port budgets
 ------------
@@ -249,13 +249,13 @@ with this list and got every chain back after its listed length.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``core_clk``
-     - 1290
+     - 1212
      - same
-   * - 0, 2, 5, 8, 11
+   * - 1, 3, 5, 7, 9, 11, 13
      - ``core_clk``
-     - 1289
+     - 1213
      - inverted
    * - 14
      - ``cvt_clk``
@@ -276,7 +276,7 @@ Shift runs as follows:
    used and can be held low.
 #. ``scan_en`` is set to 1 before the first shift edge.
 #. ``scan_clk`` runs at 100 MHz or slower. All 16 chains shift together on
-   its rising edge, so a full load takes 1290 cycles, 12.90 us.
+   its rising edge, so a full load takes 1213 cycles, 12.13 us.
 #. The tester drives every ``scan_in`` and strobes every ``scan_out``
    against the rising edge of ``scan_clk`` with 4 ns outside each way, as
    in section Port budgets.
@@ -381,18 +381,19 @@ Shift timing at the chip
 
 ``shift.sdc`` holds ``scan_en`` at 1 on the port, as sign-off reads it.
 OpenSTA, and the router's timer built on it, then passes no clock edge
-through the 127 clock gates (``ICGx5_ASAP7_75t_R``), whose ``SE`` is driven
-by ``scan_en``, and leaves the 5,289 registers behind them untimed. The
-gate's state table opens it whenever ``SE`` is 1, so the flow, the shift
-models and the read-back time shift from a copy of ``shift.sdc`` that
-holds the ``SE`` pins of the scan flops (``SDFH*``) at 1 instead of the
-port; the gates' ``SE`` pins stay free, and every register of
-``scan_clk`` is timed (``timed_shift_sdc`` in ``flow/load.tcl``). A chip
-that times a copy flat in OpenSTA in shift mode must do the same for that
-copy's scan flops. With the models no change is needed: in the shift
-models ``scan_en`` carries setup and hold arcs against ``scan_clk``, the
-gates' checks of their test enable, which the chip's case analysis on
-``scan_en`` leaves untimed, as it should while ``scan_en`` is static.
+through the 127 clock gates (``ICGx5_ASAP7_75t_L``), whose ``SE`` is driven
+by ``scan_en``, and leaves the 6,400 registers and 22 macros behind them
+untimed (run final-07). The gate's state table opens it whenever ``SE`` is
+1, so the flow, the shift models and the read-back time shift from a copy
+of ``shift.sdc`` that holds the ``SE`` pins of the scan flops (``SDFH*``)
+at 1 instead of the port; the gates' ``SE`` pins stay free, and every
+register of ``scan_clk`` is timed (``timed_shift_sdc`` in
+``flow/load.tcl``). A chip that times a copy flat in OpenSTA in shift mode
+must do the same for that copy's scan flops. With the models no change is
+needed: in the shift models ``scan_en`` carries setup and hold arcs against
+``scan_clk``, the gates' checks of their test enable, which the chip's case
+analysis on ``scan_en`` leaves untimed, as it should while ``scan_en`` is
+static.
 
 Read-backs
 ----------
@@ -446,19 +447,19 @@ get no clock edge``, which was seen once on final-02's views.
 Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
-rounding. The largest difference seen is 1.3 ps (1.0 ps on run final-06), and
-2 ps is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The model lumps each
-input's wire into its pin capacitance, so a driver sees the whole wire as
-load, where the flat timing sees part of it behind the wire's resistance.
-Every input whose loads lie more than 10 um from its pin therefore has a
-buffer at the pin (Clocking, section Repair after the tree), which keeps the
-longest input wire to about 3 fF, on ``rx_data`` across the residual FIFOs
-at the west edge. The largest driven difference is then 2.1 ps (run final-06 too), with the
-model's hold optimistic; 5 ps is inside the 8 ps hold uncertainty that the
-chip adds to every such path and inside the block's hold slack at
-sign-off. Before those buffers, timing repair had left up to 11 fF of wire
-on ``scan_in`` pins, and the driven difference reached 6.7 ps (run
-final-01).
+rounding. The largest difference seen is 1.6 ps, on run final-07, and 2 ps
+is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
+model lumps each input's wire into its pin capacitance, so a driver sees
+the whole wire as load, where the flat timing sees part of it behind the
+wire's resistance. Every input whose loads lie more than 10 um from its pin
+therefore has a buffer at the pin (Clocking, section Repair after the
+tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
+across the residual FIFOs at the west edge. The largest driven difference
+is then 1.9 ps on run final-07, with the model's hold optimistic; 5 ps is
+inside the 8 ps hold uncertainty that the chip adds to every such path and
+inside the block's hold slack at sign-off. Before those buffers, timing
+repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
+difference reached 6.7 ps (run final-01).
 
 Each read-back was seen to fail on a damaged copy of the views (run records
 handoff-01 and handoff-02 in runs/).
@@ -466,16 +467,23 @@ handoff-01 and handoff-02 in runs/).
 Offsets
 -------
 
-Four sinks are scheduled in run final-06: the read clocks of the receive
-FIFOs, 40 ps early (Clocking, section Scheduled offsets, with the table of
-their extracted arrivals). They are internal to the block; the chip sees
-the clock tree only through the models and the mean insertions.
+Run final-07 has 82 scheduled offsets of ``core_clk`` (Clocking, section
+Scheduled offsets, with the table of their extracted arrivals). All 26
+macros are 40 ps early, and their clock gates hang on a branch of their own
+from a copy of the ``core_clk`` mux. The other 56 offsets are register
+groups behind clock gates, from 40 ps early to 40 ps late. They are the
+term groups of the coefficient copies, the accumulators of MAC 0, the
+magnitude of gq, the reciprocal, the mid and back slots of the RLS engine
+and the held COEF packet of the coefficient unit. The offsets are internal
+to the block. The chip sees the clock tree only through the models and the
+mean insertions.
 
 Figures
 -------
 
-Figures of run final-06 at commit cb2bedf, from ``make handoff`` on its
-routed block and from the whole sign-off run of the same layout.
+Figures of run final-07 at commit ed7a1a2, from ``make handoff`` on its
+routed block, from the whole sign-off run of the same layout, and from
+OpenROAD sessions on its routed DEF and the router's SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -488,53 +496,56 @@ routed block and from the whole sign-off run of the same layout.
      - (200.624, 122.000) to the die corner (242.784, 164.160), with the
        core part from (200.624, 122.000) to (240.624, 162.000)
    * - west pins (centres)
-     - ``res_data`` y 24.2 to 114.4 and ``rx_data`` y 31.6 to 124.0 (M4,
-       M6), ``res_slot`` 44.8, ``res_update`` 45.0 to 60.9,
-       ``rx_slot`` 51.7, ``cvt_rst_n`` 62.4, ``res_valid`` 63.2,
-       ``rx_valid`` 74.4, ``cvt_clk`` 140.3
+     - ``res_data`` y 24.0 to 116.2 and ``rx_data`` y 32.0 to 122.1 (M4,
+       M6), ``res_slot`` 41.8, ``res_update`` 42.1 to 61.3,
+       ``res_valid`` 63.4, ``rx_valid`` 75.0, ``rx_slot`` 77.3,
+       ``cvt_rst_n`` 129.9, ``cvt_clk`` 135.8
    * - south pins (M5)
-     - ``fh_clk`` x 27.0, ``fh_data`` x 131.6 to 137.7, ``fh_rst_n``
-       165.7, ``fh_valid`` 165.8, ``fh_ready`` 166.0
+     - ``fh_clk`` x 24.4, ``fh_rst_n`` 130.4, ``fh_valid`` 131.4,
+       ``fh_ready`` 131.5, ``fh_data`` 131.6 to 137.7
    * - north pins (M5)
      - ``scan_in`` x 2.0 to 2.9 (chains 1 to 9 and 15) and 199.1 to 199.6
-       (chains 0 and 10 to 14), ``scan_clk`` 26.4, ``scan_mode`` 26.5,
-       ``core_clk`` 121.4, ``scan_out`` 123.5 to 126.0,
-       ``core_rst_n`` 126.9, ``scan_en`` 131.1
+       (chains 0 and 10 to 14), ``scan_mode`` 24.2, ``scan_clk`` 24.3,
+       ``core_rst_n`` 118.7, ``scan_out`` 120.4 to 122.9 with ``core_clk``
+       at 121.4 among them, ``scan_en`` 132.9
    * - ``VDD`` and ``VSS`` straps (M9)
-     - 22 of each net, 1.6 um wide, the nets alternating every 10.8 um, from
-       the core's south edge to its north edge; the four straps under the
-       keep-out end at y 121.0
+     - 22 of each net, 1.6 um wide, each net's straps 10.8 um apart and
+       each ``VSS`` strap 3.2 um west of a ``VDD`` strap, from the core's
+       south edge to its north edge. The seven straps under the keep-out,
+       four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 1.00% (7.0 mV) at 125 mW of workload power, 71 mW of it in the
+     - 1.09% (7.6 mV) at 125.1 mW of workload power, 70.8 mW of it in the
        macros
    * - mean arrival at the registers (sign-off, with the port driver)
-     - ``core_clk`` 298 ps SS, 221 ps TT, 178 ps FF; ``cvt_clk`` 302, 224,
-       179 ps; ``fh_clk`` 308, 229, 183 ps; ``scan_clk`` 329, 245, 198 ps
+     - ``core_clk`` 305.2 ps SS, 226.6 ps TT, 182.7 ps FF; ``cvt_clk``
+       322.8, 238.3, 189.3 ps; ``fh_clk`` 306.0, 227.5, 182.0 ps;
+       ``scan_clk`` 341.2, 255.1, 206.9 ps
    * - mean insertion, ``core_clk``
-     - 281.7 ps SS, 209.9 ps TT, 169.5 ps FF
+     - 287.6 ps SS, 214.1 ps TT, 172.9 ps FF
    * - mean insertion, ``cvt_clk``
-     - 287.2 ps SS, 213.8 ps TT, 171.1 ps FF
+     - 307.2 ps SS, 228.1 ps TT, 182.0 ps FF
    * - mean insertion, ``fh_clk``
-     - 293.1 ps SS, 219.0 ps TT, 175.7 ps FF
+     - 290.1 ps SS, 216.4 ps TT, 173.4 ps FF
    * - mean insertion, ``scan_clk``
-     - 309.7 ps SS, 231.2 ps TT, 187.3 ps FF
+     - 321.3 ps SS, 240.2 ps TT, 195.0 ps FF
    * - register arrivals at SS, early to late (undriven, router's extraction)
-     - ``core_clk`` 218.1 to 323.7 ps, ``cvt_clk`` 264.7 to 320.4 ps,
-       ``fh_clk`` 272.2 to 315.2 ps, ``scan_clk`` 243.2 to 364.5 ps
+     - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,
+       ``fh_clk`` 269.3 to 312.0 ps, ``scan_clk`` 247.5 to 398.2 ps, including
+       the macros' clock pins
    * - clock pin capacitance, SS
-     - ``core_clk`` 2.58 fF, ``cvt_clk`` 2.44 fF, ``fh_clk`` 2.49 fF,
-       ``scan_clk`` 2.54 fF
+     - ``core_clk`` 2.59 fF, ``cvt_clk`` 2.69 fF, ``fh_clk`` 2.50 fF,
+       ``scan_clk`` 2.60 fF
    * - scan chains
-     - 17,702 scan flops: 14 chains of ``core_clk`` with 1212 or 1213, 612
+     - 17,703 scan flops: 14 chains of ``core_clk`` with 1212 or 1213, 612
        of ``cvt_clk``, 116 of ``fh_clk``
    * - longest input wire (router's extraction)
-     - 3.1 fF (``rx_data[43]``; ``cvt_rst_n`` 3.1 fF); ``scan_in`` at most
-       2.6 fF
+     - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
+       ports at most 1.2 fF (``cvt_rst_n``)
    * - model against flat timing, worst
-     - 1.0 ps undriven (``scan_out[5]`` setup, SS func), 2.1 ps driven
-       (``scan_in[7]`` hold, SS func)
+     - 1.6 ps undriven (``scan_out[3]`` hold, SS func), 1.9 ps driven
+       (``rx_data[50]`` hold, SS func)
    * - ``make handoff``
-     - about 6 minutes at 4 threads
+     - 5.6 minutes at 4 threads
 
 Not checked
 -----------
@@ -548,9 +559,9 @@ Not checked
   sides of each are closed, so no chip via can land over the block.
 * The delivered SPEF is the router's extraction. Sign-off extracts its own.
   Sign-off's mean ``core_clk`` arrival at SS, with the SDC's driver at the
-  clock port, is 298.0 ps, and the delivered SPEF gives 282.1 ps undriven
-  (run final-06); on run final-02 the two extractions agreed within 1 ps
-  with the same driver.
+  clock port, is 305.2 ps. The delivered SPEF gives 302.9 ps with the same
+  driver and 288.1 ps undriven (run final-07), so the two extractions
+  differ by 2.3 ps there.
 * The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
   10 fF, which rest on the tables' interpolation.
 * Capture under ``scan_clk``, and any test pattern.

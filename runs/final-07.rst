@@ -16,8 +16,10 @@ command gave::
 and wrote its 19 figures to runs/signoff.csv. Its DRC deck ran on 85 of
 the die's 425 windows, and its equivalence check left 1,705 of 55,300
 compare points on 20,000 random cycles (``u_basis.cube_high`` and others).
-The mutation check caught 28 of 30 and 16 of 20; the survivors it names
-are 12, 104, 105, 108 and 109, each explained in the README. Check lines:
+The mutation check caught 28 of 30 and 16 of 20 by the design's own bench
+alone and named survivors 12, 104, 105, 108 and 109; the release run named
+26 as well, which only the swaps case of the extra bench catches. Each is
+explained in the README. Check lines:
 runs/signoff/final-07-verdict.txt; the project's checks:
 runs/signoff/final-07-checks.txt. The release bars were then applied to the
 same layout in the same checkout (runs/signoff/release-1.3-verdict.txt).

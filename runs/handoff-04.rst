@@ -60,6 +60,13 @@ kept from writing it again with ``-o``.
        ...ntc_SS.spef, first core_clk``, then ``FAIL SS func, the flat
        timing stopped``, exit 2
 
+The copies share their files with the hand-off folder by hard links, and
+the read-back writes its logs in place, so the two SPEF tests rewrote the
+SS function logs in ``build/ntc/handoff/work/check/`` of the good views
+with their own; the views and the read-back tables of the good run were
+not touched and still match the manifest. A copy should take fresh logs,
+which these tests did not.
+
 The moved pin now lands on the pin shape of ``scan_out[2]``, so the check
 names the overlap rather than the moved pin as it did on release 1.2's
 views. The changed clock-to-output arc, the other SDC and the missing

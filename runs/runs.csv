@@ -31,3 +31,5 @@ skew-04,7711f94,GDS,7.8 (flow extraction),n/a,n/a,not read,0,n/a,99115
 skew-05,5f3d537 with uncommitted changes,GDS and whole sign-off (failed constrained and record),19.0 (sign-off),0,9.5 (FF sign-off),not read,0,17705,99115
 skew-06,uncommitted,GDS (branch from a copy of the mux; eco buffer removal),6.5 (flow extraction),n/a,9.6 (FF flow extraction),not read,0,n/a,99115
 final-07,ed7a1a2,GDS and whole sign-off --record (release 1.3),12.6 (sign-off),0,6.2 (FF shift sign-off),not read,0,17583,99115
+release-1.3,ed7a1a2,whole sign-off --release on the final-07 layout,12.6 (sign-off),0,6.2 (FF shift sign-off),not read,0,17583,99115
+handoff-04,ed7a1a2,hand-off views of final-07 and their read-backs,n/a,n/a,n/a,n/a,n/a,17583,99115

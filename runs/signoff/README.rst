@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs final-06 (release 1.2),
+Short excerpts of the whole sign-off runs final-07 (release 1.3), final-06 (release 1.2),
 final-05, final-02 and final-01 (commit bda70ea, see final-01.rst), each
 described in its run record, and route-04 (commit 0f51649,
 made from a clean checkout with ``make gds`` and then ``signoff run
@@ -13,6 +13,16 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - release-1.3-verdict.txt
+     - check lines and verdict of the release run of commit ed7a1a2,
+       ``signoff run signoff/ntc.toml --release -j 8`` on the layout of run
+       final-07 in the same checkout
+   * - final-07-verdict.txt
+     - check lines, verdict and figures of run final-07, ``make signoff
+       SIGNOFF_ARGS="--record -j 8"`` from a clean checkout of commit
+       ed7a1a2, which wrote runs/signoff.csv
+   * - final-07-checks.txt
+     - summary lines of the project's checks of run final-07
    * - release-1.2-verdict.txt
      - check lines and verdict of run final-06, the release run
        (``make signoff SIGNOFF_ARGS="--release -j 8"``) of commit cb2bedf
