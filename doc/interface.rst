@@ -6,7 +6,9 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does. The internal structure is in the specification.
+each reset does, for release 1.4. The internal structure is in the
+specification, and its section Changes from release 1.3 says where
+release 1.3 behaved differently.
 
 Ports
 -----
@@ -127,14 +129,15 @@ arrival. A residual word is presented when all four residual FIFOs hold
 a word; res_valid is then 1 for one cvt_clk cycle and the four words are
 removed together. res_valid can be 1 in consecutive cycles.
 
-The residual of branch b for receive sample r is
+The residual of branch b for receive sample r is, per component,
 
-    res = sat16(r - round(estimate))
+    res = r - round(estimate), clipped to -32,767 to 32,767
 
-per component, where the estimate is defined in the specification
-(canceller lane). Branches that are disabled (configuration field
-BRANCH_EN) and every receive word before the time origin pass
-uncancelled: res equals r bit for bit.
+where the estimate is defined in the specification (canceller lane).
+A cancelled residual is never -32,768, so that it can be negated in 16
+bits. Branches that are disabled (configuration field BRANCH_EN) and
+every receive word up to and including the time origin pass uncancelled:
+res equals r bit for bit, -32,768 included.
 
 The latency from an accepted receive word to its residual is not fixed,
 because both crossings go through two-clock FIFOs. It is at most
@@ -259,11 +262,12 @@ Configuration packet
 
 Each payload beat holds one command. A configuration packet takes effect
 only once all its beats have been taken, and only if every command in it
-is well formed (a known OPCODE and zero in every reserved bit); otherwise
-the whole packet is discarded. All fields that a packet sets take effect
-together, between two samples of the lane, within 64 core_clk cycles of
-the last beat leaving the fronthaul FIFO. A later command in the same
-packet overrides an earlier one that sets the same field.
+is well formed (a known OPCODE, 0x01 to 0x08, and zero in every reserved
+bit); otherwise the whole packet is discarded. All fields that a packet
+sets take effect together, between two samples of the lane, within 64
+core_clk cycles of the last beat leaving the fronthaul FIFO. A later
+command in the same packet overrides an earlier one that sets the same
+field.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +287,9 @@ packet overrides an earlier one that sets the same field.
      - 0, 0
    * - 0x03
      - LAMBDA
-     - [3:0] LAMBDA_SHIFT s, forgetting factor 1 - 2^-s, 5 to 12
-     - 8
+     - [3:0] LAMBDA_SHIFT s of every branch, forgetting factor 1 - 2^-s,
+       5 to 12
+     - 8 on every branch
    * - 0x04
      - ENABLE
      - [3:0] BRANCH_EN, [7:4] ADAPT_EN, one bit per branch
@@ -301,10 +306,26 @@ packet overrides an earlier one that sets the same field.
      - COEF
      - [55:52] SET, [51:48] TERM, [33:32] branch, [31:16] I, [15:0] Q
      - every coefficient 0
+   * - 0x08
+     - LAMBDA_BRANCH
+     - [17:16] branch, [3:0] LAMBDA_SHIFT s of that branch, 5 to 12
+     - 8 on every branch
 
 Bits not named in a command are reserved and must be 0. COARSE above 767
-and LAMBDA_SHIFT outside 5 to 12 are not well formed. A TERM of 3 x LAGS
-or more is not well formed.
+and LAMBDA_SHIFT outside 5 to 12, in LAMBDA or in LAMBDA_BRANCH, are not
+well formed. A TERM of 3 x LAGS or more is not well formed.
+
+LAMBDA_SHIFT is a field of each branch. LAMBDA sets it on all four
+branches and LAMBDA_BRANCH on the branch that it names, so within one
+packet each branch takes the value of the last command that sets its
+shift, and a branch that no such command names keeps its value. For
+example, LAMBDA followed by LAMBDA_BRANCH for branch b gives b the value
+of LAMBDA_BRANCH and the other branches that of LAMBDA, and
+LAMBDA_BRANCH for branch b followed by LAMBDA gives every branch the
+value of LAMBDA. An update takes the shift of its own branch when the
+engine reads its snapshot, as the specification's Update arithmetic
+section gives, so a packet that commits while the update runs changes
+only the later updates of that branch.
 
 COEF commands in one packet must name one branch and one set; a packet
 with COEF commands for two different branch and set pairs is not well

@@ -12,7 +12,9 @@ sample. An RLS engine adapts the coefficients from decimated snapshots.
 The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
-model (``model/``) and the RTL are both written.
+model (``model/``) and the RTL are both written. The page describes
+release 1.4. Where release 1.3 behaved differently, the section Changes
+from release 1.3 says how.
 
 Sizing parameter
 ----------------
@@ -46,7 +48,8 @@ Notation
 
 All arithmetic is on two's complement integers. ``a >>> k`` is an
 arithmetic shift right (rounding toward minus infinity). ``satW(a)``
-clips a to the range of a W-bit signed number. ``rnd(a, k)`` is
+clips a to the range of a W-bit signed number. ``sym16(a)`` clips a to
+-32,767 to 32,767, the 16-bit range without -32,768. ``rnd(a, k)`` is
 ``(a + 2^(k-1)) >>> k``. A complex value has a real (I) and imaginary
 (Q) part of the same width. A product is always formed exactly, at full
 width, before any shift.
@@ -161,10 +164,12 @@ bits, each complex product uses three real multipliers:
 The sums S = sum over j of P_j are exact (38 bits are enough), and the
 residual is, per component,
 
-    res = sat16(r - rnd(S, 13))
+    res = sym16(r - rnd(S, 13))
 
-where r is the receive sample. For a disabled branch, or a sample at or
-before the origin, res = r.
+where r is the receive sample. The lower bound is -32,767 so that the
+next stage can negate every cancelled residual without overflow. For a
+disabled branch, or a sample at or before the origin, res = r bit for
+bit, -32,768 included.
 
 Coefficient sets
 ----------------
@@ -202,8 +207,13 @@ basis terms and e its residual,
     w = w + conj(k) e,  P = (P - k g^H) / lambda
 
 where P is the branch's inverse correlation matrix and lambda = 1 - 2^-s
-(s = LAMBDA_SHIFT). The estimate is w^T phi, which is why the update
-uses conj(k).
+(s = LAMBDA_SHIFT of branch b). The estimate is w^T phi, which is why the
+update uses conj(k).
+
+Each branch has its own LAMBDA_SHIFT. The four branches couple to the
+neighbor's transmitter through different antenna paths, whose coupling
+changes at different rates, and a separate forgetting factor lets a
+steady branch average over a longer window while another tracks faster.
 
 Snapshot
 ~~~~~~~~
@@ -255,10 +265,13 @@ The initial matrix is delta I with the diagonal word D0 = 2^26
 Update arithmetic
 ~~~~~~~~~~~~~~~~~
 
-Let L = 2^20 - 2^(20 - s), the forgetting factor in matrix units.
+Let L = 2^20 - 2^(20 - s), the forgetting factor in matrix units, where
+s is the LAMBDA_SHIFT of the snapshot's own branch.
 
-LAMBDA_SHIFT and ENERGY_FLOOR are taken when the engine reads the
-snapshot from the queue, and hold for its whole update.
+The engine takes that branch's LAMBDA_SHIFT and the ENERGY_FLOOR when it
+reads the snapshot from the queue, and holds both for the whole update.
+A configuration packet that commits after that read changes only the
+later updates of the branch.
 
 1. Hold. If E = sum over j of (|u_j.I| + |u_j.Q|) is at most
    ENERGY_FLOOR, the update is a hold update: nothing changes, and a
@@ -370,3 +383,46 @@ A cvt reset flushes the engine. An update whose coefficient change has
 already been offered to the coefficient unit finishes its matrix writes
 and reports done; any earlier one is abandoned and its snapshot is
 taken again.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is delivered as a functional ECO on the routed block of
+release 1.3. The RTL of release 1.3 stays as it was released, and the
+two changes are kept as patches to it (``eco/``). The lane latency of 8
+cycles, the throughput and the timing of the updates are those of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - release 1.3
+     - release 1.4
+   * - forgetting factor
+     - one LAMBDA_SHIFT for all four branches, set by LAMBDA
+     - one LAMBDA_SHIFT per branch, set for every branch by LAMBDA or for
+       one by LAMBDA_BRANCH
+   * - configuration packet with a command of OPCODE 0x08
+     - discarded whole, because 0x08 is an unknown OPCODE
+     - taken when well formed, since 0x08 is LAMBDA_BRANCH
+   * - residual of an enabled branch after the origin
+     - sat16(r - rnd(S, 13)), -32,768 to 32,767
+     - sym16(r - rnd(S, 13)), -32,767 to 32,767
+
+Disabled branches and samples at or before the origin pass r in both
+releases. The registers that the changes touch are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.3
+     - release 1.4
+   * - ``u_parser.stage_lambda_shift``, ``u_parser.cfg_lambda_shift``
+     - 4 bits, one shift for every branch
+     - 16 bits, the shift of branch b in bits [4b+3:4b]
+   * - ``u_rls.next_shift``
+     - loaded from ``cfg_lambda_shift`` when the snapshot is captured
+     - loaded from the field of ``next_branch``, the snapshot's branch,
+       when the snapshot is captured
