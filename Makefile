@@ -138,10 +138,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off, then the project's own checks; SIGNOFF_ARGS takes options such as --record -j 4
-signoff: gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k checks
+# sign-off, then the project's own checks, on the layout of the ECO
+# (eco/eco.mk); SIGNOFF_ARGS takes options such as --record -j 4
 
 include checks/checks.mk
 include tests/unit/unit.mk
@@ -229,3 +227,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include eco/eco.mk
