@@ -2,11 +2,15 @@ include tools/equiv.mk
 
 CI_LOGS = build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CI_STEPS = model function flow equiv early
+CI_STEPS = model function flow equiv early eco-sources eco-model eco-function eco-flow eco-equiv
 CI_SIGNOFF_THREADS = 4
 CI_FUNCTION_GROUPS = lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION_GROUPS = design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early
+# The patched sources are made once, ahead of the steps that read them.
+CI_ECO_MAKE = $(MAKE) -f $(CI_MAKEFILE) --no-print-directory -o $(ECO_SRC)/done
+
+.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early ci-eco-function ci-eco-layout
 
 # step NAME COMMAND, with its log and result in build/ci
 define ci_step
@@ -20,7 +24,8 @@ endef
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 3 ci-model ci-function ci-layout || true
+	$(call ci_step,eco-sources,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory eco-sources)
+	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 4 ci-model ci-function ci-eco-function ci-layout || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
@@ -31,20 +36,30 @@ ci:
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
+	$(call ci_step,eco-model,$(CI_ECO_MAKE) eco-model-test)
 
 # sign-off exits 0 on OPEN and PARTIAL
 ci-function:
 	$(call ci_step,function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_GROUPS) --out build/signoff-function -j $(CI_SIGNOFF_THREADS))
 
+ci-eco-function:
+	$(call ci_step,eco-function,signoff run signoff/$(DESIGN)-$(ECO).toml --only $(CI_ECO_FUNCTION_GROUPS) --out build/signoff-eco-function -j $(CI_SIGNOFF_THREADS))
+
 # the floorplan check runs inside ci-flow, as its prerequisite
 ci-layout:
 	$(call ci_step,flow,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory ci-flow)
-	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 2 ci-equiv ci-early
+	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 3 ci-equiv ci-early ci-eco-layout
 
-# Equivalence is a make of its own, so that it finds the netlists that the
-# flow has just written.
+# the ECO on the routed block that the flow has just built, and its netlist
+# proved equal to the patched RTL
+ci-eco-layout:
+	$(call ci_step,eco-flow,$(CI_ECO_MAKE) eco-route-check)
+	$(call ci_step,eco-equiv,$(CI_ECO_MAKE) eco-equiv ECO_EQUIV_NETLIST=$(ECO_BUILD)/fix/$(DESIGN).v)
+
+# Equivalence is a make of its own, on the last netlist of the flow that CI
+# runs, while the ECO builds on the finished block beside it.
 ci-equiv:
-	$(call ci_step,equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv)
+	$(call ci_step,equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/eco/$(DESIGN).v)
 
 ci-early:
 	$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early)
