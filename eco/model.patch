@@ -310,12 +310,75 @@
  # full-rate adapting cases
  
  WORKLOAD_COARSE = 40
-@@ -876,6 +1141,8 @@
+@@ -866,6 +1131,61 @@
+     return check
+ 
+ 
++# alignment buffer window
++
++WINDOW_COARSE = 6
++WINDOW_DELAYS = ((1, 0), (4, 3), (7, 9), (11, 14))
++WINDOW_WORDS = (120, 48, 48)
++# branch 3 off and on again
++WINDOW_ENABLES = (0xF, 0x7, 0xF)
++
++
++def window_builder(zeroed=None):
++    random = np.random.default_rng(25)
++    channel = Channel(4096, channel_delays(WINDOW_COARSE, WINDOW_DELAYS), seed=25)
++    if zeroed is not None:
++        channel.reference_i[zeroed] = channel.reference_q[zeroed] = 0
++    builder = Builder("window")
++    fixed_start(builder, channel, WINDOW_COARSE, WINDOW_DELAYS, ideal(), random)
++    burst_reference(builder, channel, 0, sum(WINDOW_WORDS) + 256, first_at=SETTLE_IDLE * FH_PERIOD)
++    for part, count in enumerate(WINDOW_WORDS):
++        for position in range(count):
++            n = builder.sample_time(len(builder.words))
++            builder.word(channel.received(n), idle=GAP_IDLE if part and not position else 0)
++            if part and not position:
++                enable = packets.enable(WINDOW_ENABLES[part], 0)
++                builder.send(packets.config([enable]), at=gap_after(builder, len(builder.words) - 2))
++    return builder
++
++
++def window_bottom():
++    """Sample time n of the first word with branch 3 on again, and the window's bottom after word n - 1."""
++    n = WINDOW_WORDS[0] + WINDOW_WORDS[1] + 1
++    enabled = [WINDOW_DELAYS[b][0] for b in range(4) if WINDOW_ENABLES[1] >> b & 1]
++    return n, n - 1 - WINDOW_COARSE - max(enabled) - 3
++
++
++def case_window():
++    builder = window_builder()
++    builder.checks.append(check_window)
++    return write_case(builder, expect_exact=all_words)
++
++
++def check_window(builder, results):
++    n, bottom = window_bottom()
++    lines = (CASES / builder.name / "res.hex").read_text().split()
++    expected = [int(line, 16) for line in lines]
++    variant = window_builder(zeroed=bottom)
++    result = timeline.simulate(variant.words, variant.fronthaul(), variant.cvt_period, CORNERS[0], LAGS)
++    field = 0xFFFFFFFF << 96
++    differ = [k for k, (data, _, _) in enumerate(result.residuals)
++              if expected[k] >> 143 & 1 and (data ^ expected[k]) & field]
++    print(f"  branch 3 on again from word {builder.index(n)}: with sample {bottom} zero its compared residuals "
++          f"change in words {differ}")
++    if not differ or differ[0] != builder.index(n):
++        raise RuntimeError(f"window: branch 3 does not read sample {bottom} at sample {n}")
++
++
+ CASE_LIST = {
+     "saturate": case_saturate,
+     "reference": case_reference,
+@@ -876,6 +1196,9 @@
      "reloads": case_reloads,
      "toggle": case_toggle,
      "swaps": case_swaps,
 +    "clip": case_clip,
 +    "lambdas": case_lambdas,
++    "window": case_window,
  }
  
  
@@ -547,7 +610,7 @@
  def run_markers(model, count):
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -104,6 +104,30 @@
+@@ -104,6 +104,41 @@
         markers later. The generator stops unless every timing corner
         completes each of these 56 updates after its marker and before the
         next word
@@ -575,6 +638,17 @@
 +       LAMBDA_BRANCH winning over a later LAMBDA, each LAMBDA_BRANCH taken
 +       for the next branch, each malformed packet taken, and either update
 +       in flight taking the new shift
++   * - window
++     - fixed coefficients, no adaptation, COARSE 6 and INT_DELAY 1, 4, 7
++       and 11; branch 3 disabled from sample 121 and enabled again from
++       sample 169, which moves the alignment buffer window back by four
++       samples. Branch 3 then first reads sample 152, the oldest sample of
++       the window after sample 168. Release 1.3's RTL and the ECO both fail
++       the case: between words their window is one sample ahead of the
++       specification, so sample 152 has been invalidated and reads as
++       zero, and the residuals of branch 3 in words 297 to 301 (samples
++       169 to 173) differ. The generator stops unless sample 152 read as
++       zero changes the compared residuals of branch 3 from word 297 on
  
  Every residual that does not depend on timing inside the design is
  compared. The generator runs the model under several timing assumptions

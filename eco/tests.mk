@@ -2,7 +2,7 @@
 # make eco-model-test, eco-unit-rls [LAGS=n] [SEED=m], eco-unit-rls-all, eco-bench, or eco-tests for all
 ECO_TEST_DIR = $(ECO_BUILD)/tests
 
-.PHONY: eco-tests eco-model-test eco-unit-rls eco-unit-rls-all eco-bench
+.PHONY: eco-tests eco-model-test eco-unit-rls eco-unit-rls-all eco-bench eco-window
 
 eco-tests: eco-model-test eco-unit-rls-all eco-bench
 
@@ -58,3 +58,17 @@ eco-bench: eco-sources
 	    result=FAIL; failed=1; grep -E '^(ERROR|BENCH)' $$log | head -5; else result=PASS; fi; \
 	  printf '%-55s %s %6.1f s %s\n' "$${run//,/ }" $$result $$seconds $$log; \
 	done; test $$failed -eq 0
+
+# window case, a listed miss run by hand: make eco-window
+ECO_WINDOW_RUN = +test=reference,+case=window
+
+eco-window: RTL_SOURCES := $(ECO_RTL)
+eco-window: MACRO_MODELS := $(addprefix $(ECO_SRC)/,$(MACRO_MODELS))
+eco-window: BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
+eco-window: eco-sources
+	@mkdir -p $(ECO_TEST_DIR)/bench; run=$(ECO_WINDOW_RUN); \
+	args="$${run//,/ } $(ECO_CASES)"; log=$(ECO_TEST_DIR)/bench/$$(echo "$${run//+/}" | tr ',=' '_-').log; \
+	start=$$(date +%s.%N); $(BENCH_RUN) $$args > $$log 2>&1 && status=0 || status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); grep -E '^(ERROR|BENCH)' $$log || true; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || ! grep -qx 'BENCH PASS' $$log; then result=FAIL; else result=PASS; fi; \
+	printf '%-55s %s %6.1f s %s\n' "$${run//,/ }" $$result $$seconds $$log; test $$result = PASS
