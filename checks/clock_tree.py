@@ -28,8 +28,8 @@ try:
         latest_sink, (_, latest, late, _) = max(sinks.items(), key=lambda entry: entry[1][1])
         skew = max(times) - min(times)
         missed |= latest > args.insertion_ps or skew > args.skew_ps
-        results.append(f"{corner} insertion {latest:.1f} ps (late {late:.1f}) at {latest_sink}, "
-                       f"skew {skew:.1f} ps over {len(times)} sinks")
+        results.append(f"{corner} insertion {latest:.1f} ps mid arrival, judged (OCV-late arrival {late:.1f} ps, "
+                       f"not judged) at {latest_sink}, skew {skew:.1f} ps over {len(times)} sinks")
 except (CheckError, ValueError) as error:
     fail(NAME, str(error))
 

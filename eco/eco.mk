@@ -10,7 +10,7 @@ ECO_COPIED = rtl tb model tests
 ECO_RTL = $(ECO_SRC)/rtl/ntc_pkg.sv $(filter-out $(ECO_SRC)/rtl/ntc_pkg.sv,$(addprefix $(ECO_SRC)/,$(RTL_SOURCES:rtl/%=rtl/%)))
 ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SYNTH_SOURCES="$(ECO_RTL)"
 
-.PHONY: eco-sources eco-synth eco-area eco-equiv eco-patch eco-fix eco-final eco-gds eco-chains eco-checks eco-route-check signoff-base
+.PHONY: eco-sources eco-synth eco-area eco-equiv eco-patch eco-fix eco-final eco-gds eco-chains eco-checks eco-route-check eco-picture eco-handoff eco-doc-offsets signoff-base
 
 # patched sources, with the cases that the patched generator writes
 $(ECO_SRC)/inputs.sha: $(ECO_PATCHES) eco/eco.mk $(shell find $(ECO_COPIED) -type f -not -name '*.pyc') FORCE
@@ -123,4 +123,23 @@ eco-route-check: $(ECO_BUILD)/fix/$(DESIGN).odb
 eco-checks: eco-chains
 	$(ECO_SUBMAKE) -k CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO)/parasitics \
 	  XCHECK_SOURCES="$(ECO_RTL)" checks
+endif
+
+ifeq ($(BUILD),build/$(DESIGN))
+# picture of the ECO's layout with the patch's cells marked
+$(ECO_BUILD)/final/$(DESIGN).png: $(ECO_BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/fix/created.txt flow/picture.py
+	$(PICTURE) $(ECO_BUILD)/final/$(DESIGN).def --mark $(ECO_BUILD)/fix/created.txt --mark-label "ECO 1 cells" \
+	  --out $@ > $(@D)/picture.log 2>&1
+
+eco-picture: $(ECO_BUILD)/final/$(DESIGN).png
+
+$(ECO_BUILD)/fix/created.txt: $(ECO_BUILD)/fix/$(DESIGN).odb ;
+
+# hand-off views of the ECO's layout and their read-backs
+eco-handoff: eco-gds
+	$(MAKE) --no-print-directory HANDOFF_INPUT=$(ECO_BUILD)/final HANDOFF_DIR=$(ECO_BUILD)/handoff handoff
+
+# the offset table of the ECO's layout, for doc/offsets.rst
+eco-doc-offsets: eco-chains
+	$(ECO_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO)/parasitics doc-offsets
 endif

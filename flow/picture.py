@@ -12,7 +12,14 @@ parser.add_argument("--keepout", type=float, required=True, help="monitor keep-o
 parser.add_argument("--margin", type=float, required=True, help="core margin in um")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=960)
+parser.add_argument("--mark", help="file of instance names to draw in the colour of marked cells")
+parser.add_argument("--mark-label", default="marked cells")
 args = parser.parse_args()
+
+marked = set()
+if args.mark:
+    with open(args.mark) as names:
+        marked = {line.strip().replace("\\", "") for line in names if line.strip()}
 
 # macro groups by instance path, with the colour that the picture gives them
 GROUPS = [
@@ -115,15 +122,18 @@ for name, master, x, y, orient in components:
             raise SystemExit(f"macro {plain} belongs to no group of the picture")
         groups[group].append((x, y, x + width, y + height))
         top.shapes(layer(group)).insert(box(x, y, x + width, y + height))
+    elif plain in marked:
+        top.shapes(layer("marked")).insert(box(x, y, x + width, y + height))
     elif not re.match(r"^(FILLER|TAPCELL|DECAP)", master):
         top.shapes(layer("cells")).insert(box(x, y, x + width, y + height))
 
 # a legend east of the die, one line a group
 legend_x = die[2] + 8
 line = (die[3] - die[1]) / 14
-for row, (label, _, _) in enumerate(GROUPS + [("monitor keep-out", None, None)]):
+extra = [("monitor keep-out", None, None)] + ([(args.mark_label, None, None)] if marked else [])
+for row, (label, _, _) in enumerate(GROUPS + extra):
     y = die[3] - line * (row + 1)
-    name = label if label in groups and groups[label] else "keepout"
+    name = label if label in groups and groups[label] else ("marked" if label == args.mark_label else "keepout")
     top.shapes(layer(name)).insert(box(legend_x, y, legend_x + 6, y + 6))
     top.shapes(layer("label")).insert(db.DText(label, db.DTrans(legend_x + 9, y + 1)))
 for row, text in enumerate(["west: converter link pins", "(rx_, res_, cvt_)", "south: fronthaul pins (fh_)",
@@ -167,6 +177,8 @@ for label, _, colour in GROUPS:
     if label in layers:
         style(label, colour, "#000000", 0, 1)
 style("keepout", "#999999", "#000000", 5, 2)
+if "marked" in layers:
+    style("marked", "#ff00cc", "#ff00cc", 0, 2)
 for label, _, colour in PIN_GROUPS:
     if "pins " + label in layers:
         style("pins " + label, colour, colour, 0)
