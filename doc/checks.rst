@@ -79,6 +79,39 @@ scheduled ones included. The skew is the spread of arrivals over the sinks
 without a scheduled offset: a scheduled macro pin and every register of a
 scheduled group are left out. Both are judged at each corner.
 
+The 380 ps limit is compared with the mid arrival of the latest sink,
+the same reading as the offsets and the skew, because the limit bounds
+the nominal tree and the 5% derates are a margin on paths, not a longer
+tree. The summary line prints that figure as "mid arrival, judged" and,
+beside it, the OCV-late arrival of the same sink (its late arrival with
+the 5% derate) as "not judged". On release 1.3 the two were 352.6 ps and
+380.6 ps at a register of a group scheduled 40 ps late.
+
+Three mean ``core_clk`` arrivals appear in the documents, and they differ
+by what is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - sinks
+     - parasitics and port driver
+   * - the eco stage of the flow (``eco: mean core_clk arrival``)
+     - registers and macro pins without an offset
+     - the flow's own extraction of the eco stage's database, the SDC's
+       ``BUFx2_ASAP7_75t_R`` at the clock port
+   * - the offset table (this check)
+     - registers and macro pins without an offset
+     - sign-off's extraction of the final layout
+       (``parasitics/SS.spef``), the SDC's driver
+   * - sign-off's clock figure
+     - the clock's registers, as sign-off takes their mean for the port
+       budgets
+     - sign-off's own extraction and timer, the port driver of the
+       limits (``BUFx2_ASAP7_75t_R``)
+
+On release 1.3 (run final-07) these were 298.1 ps, 301.6 ps and 305.2 ps.
+
 The clock-tree stage lists its scheduled offsets in
 ``build/ntc/cts/offsets.tsv``, a tab-separated file with the header line
 ``instance pin offset_ps reason``. A macro is listed by its clock pin and a

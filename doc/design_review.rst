@@ -514,3 +514,72 @@ correction sums were found to hold. The findings:
        repair, routing of the touched nets. Sign-off times both modes at
        SS and FF afterwards, with no repair after it.
      - Clocking, Repair after the tree; sign-off slack (run final-07)
+
+Functional ECO 1
+----------------
+
+The plan of the functional ECO of release 1.4 (Functional ECO 1) was
+reviewed from the specification and the plan alone, on five cases: a new
+flip-flop on a leaf of a scheduled group, hold of the new flip-flops in
+shift mode at FF, a LAMBDA_BRANCH packet that arrives while that branch's
+update is in flight, a sum that lands exactly on -32,768, and equivalence
+of registers whose names the patch changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - If ``next_branch`` were loaded on the capture edge, the select of
+       ``next_shift`` would read the branch captured before, and with two
+       branches adapting in turn every update would take the other
+       branch's shift.
+     - none (high if it held)
+     - ``next_branch`` is loaded at the queue pop, three or more cycles
+       before the capture that loads ``next_shift``, so the select reads
+       the branch of the snapshot being captured. The plan now says so.
+     - bench case lambdas (four branches at different shifts, updates in
+       turn); RLS unit bench; equivalence of the ECO netlist with the
+       patched RTL
+   * - E2
+     - The plan named no mode or corner for the hold repair of the new
+       scan hops, and its buffer estimate (30) did not cover a buffer on
+       each of the 48 new hops.
+     - medium
+     - The fix stage times both modes at SS and FF, shift through the
+       flow's copy of the shift constraints, which holds the scan-enable
+       pin of every scan flop, the new ones included; hold repair runs
+       last, after the rule that swaps patch cells to SLVT. The estimate
+       allows 60 buffers.
+     - sign-off slack in shift at FF; hold of the new scan inputs in the
+       run record
+   * - E3
+     - The register list matched ``cfg_lambda_shift[3:0]``, whose function
+       does not change, so its cones were replaced and 33 parser registers
+       were patched where the plan named 29.
+     - low
+     - The list names ``cfg_lambda_shift[4]`` to ``[15]``; the cone holds
+       35 registers and 470 cells.
+     - cone report; equivalence of the ECO netlist with the patched RTL
+   * - E4
+     - Each new register took the leaf of its nearest neighbour, which put
+       all 12 of a gate on one leaf (15 to 27 and 25 to 37 sinks) and
+       changed the clock of the registers already on it.
+     - low
+     - A leaf takes new registers only up to the largest leaf of its gate
+       plus two sinks; the 24 spread over seven leaves.
+     - sign-off clocks and electrical; project clock check; patch report
+   * - E5
+     - A disabled branch or the origin word with r = -32,768 must still
+       give 16'h8000, which holds only if the pass-through picks r after
+       the saturation.
+     - none
+     - The lane selects r after ``sat16`` for those words, as release 1.3
+       did; the clamp alone changed.
+     - bench case clip (a disabled branch and the origin word at
+       -32,768)
