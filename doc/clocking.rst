@@ -17,7 +17,7 @@ in shift mode ``scan_clk`` runs through the same three trees.
    * - ``core_clk``
      - north
      - 740.7 ps
-     - 18,039 and 26 (see note)
+     - 16,999 and 26
    * - ``cvt_clk``
      - west
      - 4.069 ns
@@ -31,8 +31,9 @@ in shift mode ``scan_clk`` runs through the same three trees.
      - 10 ns
      - the three muxes
 
-Note that the register count of ``core_clk`` still follows the RTL, which is
-being completed. The macro pins are the clock pins of the matrix,
+The register counts are those of the delivered netlist of ECO 1 (16,975
+``core_clk`` registers in release 1.3). The macro pins are the clock pins
+of the matrix,
 coefficient, alignment and snapshot banks and the read or write clocks of
 the FIFO register files.
 
@@ -261,14 +262,17 @@ in the same way, one gate for each piece that loads on its own.
    * - ``u_parser.u_cfg_gate``
      - ``core_clk``
      - reset, commit of a good packet
-     - live configuration (78)
+     - live configuration (90; 78 in release 1.3)
    * - ``u_parser.u_stage_gate``
      - ``core_clk``
      - header check, command beat, STATE emission
-     - staged configuration, STATE entries and COEF words (603)
+     - staged configuration, STATE entries and COEF words (615; 603 in
+       release 1.3)
 
-The register counts are those of the synthesized netlist: 6,400
-registers behind 101 gates and the 26 macro pins behind 26 more. In the
+The register counts are those of the delivered netlist of ECO 1: 6,424
+registers behind 101 gates (6,400 in release 1.3; the ECO's 24 new
+registers hang behind the two parser gates, Functional ECO 1, section
+Clocks) and the 26 macro pins behind 26 more. In the
 workload run, from 6 us on (full rate, every branch adapting), the gated
 macro pins see 16.1% of the core_clk edges on average: 0.2% at the
 coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,

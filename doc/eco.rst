@@ -66,8 +66,12 @@ missing from the list fails it.
    * - ``u_rls.next_shift[3:0]``
      - taken from the live shift of the snapshot's branch
 
-``u_parser.cfg_lambda_shift[3:0]`` keeps its name and function: it takes
-``stage_lambda_shift[3:0]`` at a commit and resets to 8, as in release 1.3.
+``u_parser.cfg_lambda_shift[3:0]`` keeps its name, its input and its
+function: it takes ``stage_lambda_shift[3:0]`` at a commit and resets to
+8, as in release 1.3, so it is not on the list. ``u_rls.next_branch`` is
+loaded when the queue is popped, three or more cycles before the capture
+that loads ``next_shift``, so the select reads the branch of the snapshot
+being captured.
 The names of the new registers follow the synthesis of the patched RTL
 (``u_parser.stage_lambda_shift[4]`` to ``[15]``, the packed index), so the
 equivalence check matches every register by name.
@@ -75,8 +79,8 @@ equivalence check matches every register by name.
 The cone from synthesis
 -----------------------
 
-Synthesis of the patched RTL (``make eco-synth``) gives 100,996 cells
-against 99,141 for the released RTL. The difference is not the patch: the
+Synthesis of the patched RTL (``make eco-synth``) gives 100,970 cells (sign-off's count)
+against 99,115 for the released RTL. The difference is not the patch: the
 units that the patch does not touch come out some 200 cells larger or
 smaller each (``make eco-area`` against ``make area``), because synthesis
 restructures the whole netlist. The patch is therefore not a difference of
@@ -87,39 +91,51 @@ routed database with every leaf joined to the same register's output
 there. Register names match between the two syntheses; gate and net names
 do not, and the copies take the prefix ``eco1_``.
 
-.. list-table:: Cone of the patch (``build/ntc-eco1/cone/cone.tsv``)
+.. list-table:: Cone of the patch (``build/ntc-eco1/cone/cone.tsv``) and the sweep
    :header-rows: 1
 
    * - unit
      - registers
-     - cone cells
-     - new flip-flops
+     - cone cells added
+     - flip-flops added
+     - cells removed
    * - ``u_lane``
      - 2
      - 266
      - 0
+     - 4
    * - ``u_parser``
-     - 33
-     - 194
+     - 29
+     - 190
      - 24
+     - 46
    * - ``u_rls``
      - 4
      - 14
      - 0
+     - 4
    * - total
-     - 39
-     - 474
+     - 35
+     - 470
      - 24
+     - 54
+
+No flip-flop is removed.
 
 The lane's two cones are each a copy of the residual subtractor with its
 saturation, 133 cells a bit, since the new bound needs the whole
-difference. The old cones' cells that feed nothing else are swept out:
-the last gate of each residual bit, the opcode check of ``packet_bad``, the
-load logic of the four old staged shifts and their hold buffers.
+difference. The old cones' cells that feed nothing else are swept out, 54
+in all: in ``u_lane`` the last two gates of each residual bit (4), in
+``u_parser`` the opcode check of ``packet_bad`` and the load logic of the
+four old staged shifts (46), and in ``u_rls`` the four inverters that took
+``next_shift`` from the single live shift.
 
 The plan's estimate of the cells added is the cone and the new flip-flops,
-498, plus up to 30 buffers for hold and slew on the new nets: 528. The
-[frozen] goal bounds ``cells_added`` at twice that, 1,056.
+494, plus buffers for hold and slew on the new nets. The [frozen] goal
+bounds ``cells_added`` at 1,056, twice the first estimate (498 and 30
+buffers). The review (row E2) allows up to 60 buffers, one on each of
+the 48 new scan hops and some more, which would put twice the estimate
+at 1,108; the goal was kept at the tighter 1,056.
 
 Placement
 ---------
@@ -127,7 +143,8 @@ Placement
 Each new cell starts at the mean place of the cells that it connects to,
 the placed ones fixed and the new ones refined over 20 rounds, and is then
 legalized with every start cell locked, so that no start cell moves. The
-fill cells are removed first and put back at the end. The lane's cones
+fill cells are removed first and put back at the end (sign-off's [frozen]
+check leaves fill out). The lane's cones
 lie between the residual registers and the ``sample`` and ``total``
 registers of the lane's last stages (around x = 15 to 35 um, y = 100 um),
 where the lane's own logic leaves about a third of the rows free; the new
@@ -140,7 +157,23 @@ Clocks
 ------
 
 No clock cell is added, removed, resized or moved. A new register hangs on
-the leaf net of the nearest register behind the same clock gate:
+the leaf net of the nearest register behind the same clock gate whose
+leaf has room: a leaf takes new registers only up to the sink count of its
+gate's largest leaf plus two (``ECO_LEAF_EXTRA``), so that the load
+spreads and each leaf's arrival moves little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - leaves that take new registers (sinks before and after)
+   * - ``u_parser.u_stage_gate`` (23 leaves, largest 29)
+     - three leaves take 2, 6 and 4 (29 to 31, 25 to 31, 26 to 30)
+   * - ``u_parser.u_cfg_gate`` (6 leaves, largest 16)
+     - four leaves take 3, 3, 4 and 2 (15 to 18, 15 to 18, 2 to 6, 16 to
+       18)
+
+The registers and their gates:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +183,7 @@ the leaf net of the nearest register behind the same clock gate:
      - scheduled offset
    * - ``u_parser.stage_lambda_shift[15:4]``
      - ``u_parser.u_stage_gate``
-     - none (doc/schedule.rst: hold-limited)
+     - none (hold-limited, in the schedule's table)
    * - ``u_parser.cfg_lambda_shift[15:4]``
      - ``u_parser.u_cfg_gate``
      - none (setup would take no offset)
@@ -160,8 +193,10 @@ register and the offset table keeps its 82 entries. The changed registers
 keep their clocks: ``next_shift`` stays behind ``u_rls.u_next_gate``
 (unscheduled), the residual bits and ``packet_bad`` on their own leaves.
 The gates' enable logic is not part of the patch, so their enable setup
-and hold checks have the same paths; only the leaf loads change, by one
-flip-flop clock pin (about 0.6 fF) on each leaf that takes a new register.
+and hold checks have the same paths. The leaves that take new registers
+carry up to six more clock pins and arrive a little later; the skew
+outside the offsets rose from 42.9 to 47.6 ps at SS (limit 60 ps), and
+their existing registers' paths are timed by sign-off like every other.
 
 Scan
 ----
@@ -169,25 +204,34 @@ Scan
 A new register is a scan flip-flop of the same drive and threshold voltage
 (``SDFHx1``), with its scan enable on the scan-enable net of its neighbour,
 and joins the chain just ahead of that neighbour: the neighbour's scan
-input moves to the new register's output. The new staged shifts join chain
-8 and the new live shifts chain 7 (their neighbours' chains):
+input moves to the new register's output. A new register thus makes two
+scan hops, one into it and one out of it into the neighbour. They are
+timed in shift mode at SS and FF in the fix stage, through the flow's copy
+of the shift constraints, which holds the scan-enable pin of every scan
+flop (the new ones too), and hold repair runs last in that stage. The new
+registers joined the chains of their neighbours:
 
 .. list-table::
    :header-rows: 1
 
    * - chain
+     - new registers
      - release 1.3
      - ECO 1
    * - 7
+     - ``cfg_lambda_shift`` [4], [5], [10] to [15]; ``stage_lambda_shift``
+       [6] to [9], [11], [15]
      - 1,213
-     - 1,225
+     - 1,227
    * - 8
+     - ``cfg_lambda_shift`` [6] to [9]; ``stage_lambda_shift`` [4], [5],
+       [10], [12] to [14]
      - 1,212
-     - 1,224
+     - 1,222
 
 The chains are traced from port to port on the ECO's layout by
 ``eco/chains.tcl``, whose report replaces the stitch stage's in the scan
-shift check. The longest chain is now 1,225 flip-flops.
+shift check. The longest chain is now 1,227 flip-flops.
 
 Steps
 -----
@@ -204,12 +248,12 @@ database and is redone only when its inputs change.
    cells that no longer drive anything swept out, the new cells placed and
    legalized with the start cells locked, the new registers hung on their
    clock leaves and chains, and the touched nets routed again.
-#. ``fix`` (``eco/fix.tcl``): on extracted wires, every start cell and
-   every net that no patch cell touches is held; design repair, setup
-   repair to 30 ps and hold repair act on the patch alone, followed by a
-   rule that swaps the patch cells of paths short of 30 ps to SLVT and then
-   to the next drive; new and resized patch cells are legalized and their
-   nets routed again.
+#. ``fix`` (``eco/fix.tcl``): on extracted wires, with both modes at SS
+   and FF, every start cell is locked and held and so is every net that no
+   patch cell touches; design repair and setup repair to 30 ps act on the
+   patch alone, then a rule swaps the patch cells of paths short of 30 ps
+   to SLVT and then to the next drive, and hold repair runs last; new and
+   resized patch cells are legalized and their nets routed again.
 #. ``final`` (the base flow's ``flow/finish.tcl``): fill, DEF, netlist,
    SPEF and the timing reports.
 #. ``chains`` and ``gds``: the chain report and the GDS.

@@ -84,8 +84,8 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-07 the block drops
-1.09% (7.6 mV) of 0.7 V at 125.1 mW of workload power, with the macros at
+total budget less the block's share. At run final-08 the block drops
+1.09% (7.6 mV) of 0.7 V at 125.2 mW of workload power, with the macros at
 the specification's fixed power added, so 1.9% of the 3% share is left
 unused by the block.
 
@@ -135,11 +135,12 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each arrival later. On run final-07 the mean ``core_clk``
-arrival at the registers at SS is 305.2 ps in sign-off, with that driver
+which makes each arrival later. On run final-08 the mean ``core_clk``
+arrival at the registers at SS is 305.3 ps in sign-off, with that driver
 and sign-off's own extraction, and 288.1 ps undriven in the delivered
-SPEF. With the same driver the delivered SPEF gives 302.9 ps, so the
-driver makes 14.8 ps of the difference and the two extractions 2.3 ps.
+SPEF. With the same driver the delivered SPEF gives 303.0 ps, so the
+driver makes 14.8 ps of the difference and the two extractions 2.3 ps,
+both taken from the unrounded means.
 
 Port budgets
 ------------
@@ -249,13 +250,21 @@ with this list and got every chain back after its listed length.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 2, 4, 6, 10, 12
      - ``core_clk``
      - 1212
      - same
-   * - 1, 3, 5, 7, 9, 11, 13
+   * - 8
+     - ``core_clk``
+     - 1222
+     - same
+   * - 1, 3, 5, 9, 11, 13
      - ``core_clk``
      - 1213
+     - inverted
+   * - 7
+     - ``core_clk``
+     - 1227
      - inverted
    * - 14
      - ``cvt_clk``
@@ -267,7 +276,9 @@ with this list and got every chain back after its listed length.
      - same
 
 The scan flops have only an inverting output, so the chains of odd length
-return their bits inverted.
+return their bits inverted. Chains 7 and 8 are longer than the others
+because the 24 registers that ECO 1 adds joined them (Functional ECO 1,
+section Scan).
 
 Shift runs as follows:
 
@@ -276,7 +287,7 @@ Shift runs as follows:
    used and can be held low.
 #. ``scan_en`` is set to 1 before the first shift edge.
 #. ``scan_clk`` runs at 100 MHz or slower. All 16 chains shift together on
-   its rising edge, so a full load takes 1213 cycles, 12.13 us.
+   its rising edge, so a full load takes 1227 cycles, 12.27 us.
 #. The tester drives every ``scan_in`` and strobes every ``scan_out``
    against the rising edge of ``scan_clk`` with 4 ns outside each way, as
    in section Port budgets.
@@ -308,7 +319,10 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view.
+of every view. The views of release 1.4 are written from the routed block
+of ECO 1 (Functional ECO 1, section Steps) by ``make eco-handoff``, which
+runs ``make handoff`` with ``HANDOFF_INPUT=build/ntc-eco1/final`` and
+``HANDOFF_DIR=build/ntc-eco1/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +396,8 @@ Shift timing at the chip
 ``shift.sdc`` holds ``scan_en`` at 1 on the port, as sign-off reads it.
 OpenSTA, and the router's timer built on it, then passes no clock edge
 through the 127 clock gates (``ICGx5_ASAP7_75t_L``), whose ``SE`` is driven
-by ``scan_en``, and leaves the 6,400 registers and 22 macros behind them
-untimed (run final-07). The gate's state table opens it whenever ``SE`` is
+by ``scan_en``, and leaves the 6,424 registers and 22 macros behind them
+untimed (run final-08). The gate's state table opens it whenever ``SE`` is
 1, so the flow, the shift models and the read-back time shift from a copy
 of ``shift.sdc`` that holds the ``SE`` pins of the scan flops (``SDFH*``)
 at 1 instead of the port; the gates' ``SE`` pins stay free, and every
@@ -447,7 +461,7 @@ get no clock edge``, which was seen once on final-02's views.
 Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
-rounding. The largest difference seen is 1.6 ps, on run final-07, and 2 ps
+rounding. The largest difference seen is 1.6 ps, on run final-08, and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -455,19 +469,21 @@ wire's resistance. Every input whose loads lie more than 10 um from its pin
 therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
-is then 1.9 ps on run final-07, with the model's hold optimistic; 5 ps is
+is then 1.9 ps on run final-08, with the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
 difference reached 6.7 ps (run final-01).
 
 Each read-back was seen to fail on a damaged copy of the views (run records
-handoff-01 and handoff-02 in runs/).
+handoff-01 and handoff-02 in runs/). On the views of run final-08, the
+layout read-back and the SS func read-back were seen to fail again, on two
+damaged abstracts and two cut SPEF files (run record handoff-05).
 
 Offsets
 -------
 
-Run final-07 has 82 scheduled offsets of ``core_clk`` (Clocking, section
+Run final-08 has 82 scheduled offsets of ``core_clk`` (Clocking, section
 Scheduled offsets, with the table of their extracted arrivals). All 26
 macros are 40 ps early, and their clock gates hang on a branch of their own
 from a copy of the ``core_clk`` mux. The other 56 offsets are register
@@ -481,9 +497,11 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-07 at commit ed7a1a2, from ``make handoff`` on its
-routed block, from the whole sign-off run of the same layout, and from
-OpenROAD sessions on its routed DEF and the router's SPEF.
+Figures of run final-08 at commit 0661077, the layout of release 1.4,
+from ``make eco-handoff`` on its routed block, from the whole sign-off run
+of the same layout, and from OpenSTA sessions on its delivered netlist and
+SPEF. ECO 1 changed no port, pin, strap or outline, and the abstract of
+run final-08 is the same file as that of run final-07.
 
 .. list-table::
    :header-rows: 1
@@ -514,38 +532,40 @@ OpenROAD sessions on its routed DEF and the router's SPEF.
        south edge to its north edge. The seven straps under the keep-out,
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 1.09% (7.6 mV) at 125.1 mW of workload power, 70.8 mW of it in the
+     - 1.09% (7.6 mV) at 125.2 mW of workload power, 70.8 mW of it in the
        macros
    * - mean arrival at the registers (sign-off, with the port driver)
-     - ``core_clk`` 305.2 ps SS, 226.6 ps TT, 182.7 ps FF; ``cvt_clk``
+     - ``core_clk`` 305.3 ps SS, 226.7 ps TT, 182.7 ps FF; ``cvt_clk``
        322.8, 238.3, 189.3 ps; ``fh_clk`` 306.0, 227.5, 182.0 ps;
-       ``scan_clk`` 341.2, 255.1, 206.9 ps
+       ``scan_clk`` 341.3, 255.1, 206.9 ps
    * - mean insertion, ``core_clk``
-     - 287.6 ps SS, 214.1 ps TT, 172.9 ps FF
+     - 287.7 ps SS, 214.2 ps TT, 172.9 ps FF
    * - mean insertion, ``cvt_clk``
      - 307.2 ps SS, 228.1 ps TT, 182.0 ps FF
    * - mean insertion, ``fh_clk``
      - 290.1 ps SS, 216.4 ps TT, 173.4 ps FF
    * - mean insertion, ``scan_clk``
-     - 321.3 ps SS, 240.2 ps TT, 195.0 ps FF
+     - 321.4 ps SS, 240.3 ps TT, 195.0 ps FF
    * - register arrivals at SS, early to late (undriven, router's extraction)
      - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,
-       ``fh_clk`` 269.3 to 312.0 ps, ``scan_clk`` 247.5 to 398.2 ps, including
+       ``fh_clk`` 269.3 to 312.0 ps, ``scan_clk`` 247.5 to 398.3 ps, including
        the macros' clock pins
    * - clock pin capacitance, SS
      - ``core_clk`` 2.59 fF, ``cvt_clk`` 2.69 fF, ``fh_clk`` 2.50 fF,
        ``scan_clk`` 2.60 fF
    * - scan chains
-     - 17,703 scan flops: 14 chains of ``core_clk`` with 1212 or 1213, 612
-       of ``cvt_clk``, 116 of ``fh_clk``
+     - 17,727 scan flops: 14 chains of ``core_clk``, twelve with 1212 or
+       1213, chain 8 with 1222 and chain 7 with 1227, 612 of ``cvt_clk``,
+       116 of ``fh_clk``
    * - longest input wire (router's extraction)
      - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
        ports at most 1.2 fF (``cvt_rst_n``)
    * - model against flat timing, worst
      - 1.6 ps undriven (``scan_out[3]`` hold, SS func), 1.9 ps driven
        (``rx_data[50]`` hold, SS func)
-   * - ``make handoff``
-     - 5.6 minutes at 4 threads
+   * - ``make eco-handoff``
+     - 6.3 minutes at 4 threads, with the layout's sign-off running beside
+       it
 
 Not checked
 -----------
@@ -559,8 +579,8 @@ Not checked
   sides of each are closed, so no chip via can land over the block.
 * The delivered SPEF is the router's extraction. Sign-off extracts its own.
   Sign-off's mean ``core_clk`` arrival at SS, with the SDC's driver at the
-  clock port, is 305.2 ps. The delivered SPEF gives 302.9 ps with the same
-  driver and 288.1 ps undriven (run final-07), so the two extractions
+  clock port, is 305.3 ps. The delivered SPEF gives 303.0 ps with the same
+  driver and 288.1 ps undriven (run final-08), so the two extractions
   differ by 2.3 ps there.
 * The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
   10 fF, which rest on the tables' interpolation.

@@ -90,7 +90,7 @@ plusargs = ["+test=lockstep +case=swaps +cases=build/ntc-eco1/src/tests/cases", 
 
 # The size goal of release 1.2 (at most 100,000 synthesized cells) is not carried over: files.synth
 # here is a fresh synthesis of the patched RTL, the reference of the equivalence checks, which
-# synthesis draws anew (100,996 cells, units that the patch does not touch moving by some 200
+# synthesis draws anew (100,970 cells, units that the patch does not touch moving by some 200
 # cells each), while the delivered netlist is release 1.3's synthesis with the patch's cells
 # (doc/eco.rst, section The cone from synthesis).
 
