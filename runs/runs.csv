@@ -33,3 +33,8 @@ skew-06,uncommitted,GDS (branch from a copy of the mux; eco buffer removal),6.5 
 final-07,ed7a1a2,GDS and whole sign-off --record (release 1.3),12.6 (sign-off),0,6.2 (FF shift sign-off),not read,0,17583,99115
 release-1.3,ed7a1a2,whole sign-off --release on the final-07 layout,12.6 (sign-off),0,6.2 (FF shift sign-off),not read,0,17583,99115
 handoff-04,ed7a1a2,hand-off views of final-07 and their read-backs,n/a,n/a,n/a,n/a,n/a,17583,99115
+eco-01,uncommitted,ECO patch stage on the rebuilt release 1.3 block (no repair),-141.2 (flow),not read,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 498 - 62
+eco-02,uncommitted,ECO patch and fix stages (repair on the patch alone),+6.0 (flow),0,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 498 - 62
+eco-03,uncommitted,ECO fix stage with start cells locked,+0.9 to +1.8 (flow),0,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 498 - 62
+eco-04,uncommitted,ECO fix stage with the SLVT and drive rule; signoff --only slack,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,not read,99115 + 498 - 62
+eco-05,3fede6e,ECO after the plan review; sign-off of every group but the function groups,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
