@@ -88,6 +88,12 @@ checks with that run's parasitics)::
     scan_shift: PASS all 16 chains return a 1291-cycle random pattern after their listed lengths (116 to 1227 flops, 7 inverting)
     unit_cells: FAIL u_rls 35,726 synthesized cells, limit 20,000
 
+The new scan hops hold in shift mode at FF with room: in the flow's
+reading of eco-05 the worst scan input of a new register holds by
++13.7 ps (``u_parser.stage_lambda_shift[6]``), and hold repair in the fix
+stage found no violation, so the ECO added no hold buffer. Sign-off's
+worst hold in shift at FF, +6.3 ps, is a path of the release.
+
 Skew outside the offsets rose from 42.9 to 47.6 ps at SS: the seven
 leaves of ``u_parser.u_stage_gate`` and ``u_parser.u_cfg_gate`` that took
 new registers now arrive later than the rest. In eco-04, before the leaf

@@ -93,6 +93,16 @@ bench runs in the four-state simulator), and the sign-off command's
 function groups pass on the ECO's configuration (run final-08: design,
 bench 17 of 17, coverage, mutants).
 
+One mutant of the sign-off command's draw lies in the logic that the
+patch changes, and it is caught. Eleven more faults were put into that
+logic by hand, each in a scratch copy of the patched RTL (in the parser's
+handling of the command and in the select of the engine's shift), and
+each was caught: the case lambdas catches every fault of the parser and of the
+shift's select but one, a shift taken when the g step starts rather than
+when the snapshot is read, which only the RLS unit bench catches. The
+scratch copies and their logs were not kept, so this paragraph is the
+record of those runs.
+
 The case window (``make eco-window``) is a listed miss: it fails on the
 released RTL and on the patched RTL alike, with 5 residual mismatches on
 branch 3 in words 297 to 301 (row ``align-window`` of signoff/pending).

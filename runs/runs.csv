@@ -38,3 +38,6 @@ eco-02,uncommitted,ECO patch and fix stages (repair on the patch alone),+6.0 (fl
 eco-03,uncommitted,ECO fix stage with start cells locked,+0.9 to +1.8 (flow),0,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 498 - 62
 eco-04,uncommitted,ECO fix stage with the SLVT and drive rule; signoff --only slack,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,not read,99115 + 498 - 62
 eco-05,3fede6e,ECO after the plan review; sign-off of every group but the function groups,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
+final-08,0661077,make signoff --record: release 1.3 rebuilt and ECO 1 on it (release 1.4),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
+release-1.4,0661077,whole sign-off --release on the final-08 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
+handoff-05,0661077,hand-off views of final-08 and their read-backs,n/a,n/a,n/a,n/a,n/a,17631,99115 + 494 - 54

@@ -18,3 +18,22 @@ ntc,setup_slack_ns,0.012591
 ntc,synth_cells,99115
 ntc,timed_endpoints,73626
 ntc,wire_length_um,767812
+ntc-eco1,bench_lags,2
+ntc-eco1,bench_lane_samples_per_cycle,1
+ntc-eco1,bench_residual_msps,983.04
+ntc-eco1,bench_rls_first_update_cycles,242
+ntc-eco1,bench_rls_update_interval_cycles,253
+ntc-eco1,cell_area_um2,17631.3
+ntc-eco1,core_area_um2,38116.1
+ntc-eco1,die_area_um2,39855.4
+ntc-eco1,excepted_endpoints,330
+ntc-eco1,exceptions,14
+ntc-eco1,hold_slack_ns,0.006301
+ntc-eco1,max_delays_ns,7.3697
+ntc-eco1,period_ns,0.7407
+ntc-eco1,power_mw,125.236
+ntc-eco1,rls_update_margin_cycles,27
+ntc-eco1,setup_slack_ns,0.012536
+ntc-eco1,synth_cells,100970
+ntc-eco1,timed_endpoints,73722
+ntc-eco1,wire_length_um,771169
