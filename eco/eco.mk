@@ -135,11 +135,16 @@ eco-picture: $(ECO_BUILD)/final/$(DESIGN).png
 
 $(ECO_BUILD)/fix/created.txt: $(ECO_BUILD)/fix/$(DESIGN).odb ;
 
-# hand-off views of the ECO's layout and their read-backs
+# hand-off views of the ECO's layout and their read-backs, named in the
+# manifest by the run and commit of the release layout
+ECO_LAYOUT_RUN ?= final-08
+ECO_LAYOUT_COMMIT ?= 0661077
 eco-handoff: eco-gds
-	$(MAKE) --no-print-directory HANDOFF_INPUT=$(ECO_BUILD)/final HANDOFF_DIR=$(ECO_BUILD)/handoff handoff
+	$(MAKE) --no-print-directory HANDOFF_INPUT=$(ECO_BUILD)/final HANDOFF_DIR=$(ECO_BUILD)/handoff \
+	  LAYOUT_RUN=$(ECO_LAYOUT_RUN) LAYOUT_COMMIT=$(ECO_LAYOUT_COMMIT) handoff
 
 # the offset table of the ECO's layout, for doc/offsets.rst
 eco-doc-offsets: eco-chains
-	$(ECO_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO)/parasitics doc-offsets
+	$(ECO_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO)/parasitics \
+	  LAYOUT_RUN=$(ECO_LAYOUT_RUN) LAYOUT_COMMIT=$(ECO_LAYOUT_COMMIT) doc-offsets
 endif
