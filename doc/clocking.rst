@@ -315,9 +315,14 @@ A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
 wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,
 under the 50 ps aim, where ``BUFx4`` gave 63 ps.
 
-The release layout (run final-07) gives these ``core_clk`` arrivals,
+The release 1.3 layout (run final-07) gives these ``core_clk`` arrivals,
 extracted by sign-off and read by the project's clock check midway between
-the early and the late arrival:
+the early and the late arrival, with the SDC's driver at the clock port
+(the offset table's reading, Lijiang-NTC own checks, section Clock tree).
+The ECO of release 1.4 (run final-08) adds 24 unscheduled sinks, 14,717
+in all, whose latest arrival rises to 332.0 ps at SS and 195.2 ps at FF
+(the leaves of the parser's gates that took the new registers); every
+other figure of the table is the same:
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +387,8 @@ of ``flow/offset_plan.py`` then gives each candidate its offset:
   none under 20 ps is given.
 
 The late limit keeps a late group's latest register under the 380 ps
-insertion limit: with the mean at about 298 ps and the latest unscheduled
+insertion limit: with the mean at about 298 ps (the flow's own extraction
+in the eco stage) and the latest unscheduled
 sinks about 30 ps above it, a group at +40 ps with half of its own spread
 on top stays near 360 ps. The early limit is what the early macros' branch
 delivers: built from a copy of the clock mux, it reaches the macros 42 to
