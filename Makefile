@@ -228,3 +228,4 @@ FORCE:
 include ci.mk
 include handoff.mk
 include eco/eco.mk
+include eco/eco2/eco2.mk

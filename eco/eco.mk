@@ -10,7 +10,7 @@ ECO_COPIED = rtl tb model tests
 ECO_RTL = $(ECO_SRC)/rtl/ntc_pkg.sv $(filter-out $(ECO_SRC)/rtl/ntc_pkg.sv,$(addprefix $(ECO_SRC)/,$(RTL_SOURCES:rtl/%=rtl/%)))
 ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SYNTH_SOURCES="$(ECO_RTL)"
 
-.PHONY: eco-sources eco-synth eco-area eco-equiv eco-patch eco-fix eco-final eco-gds eco-chains eco-checks eco-route-check eco-picture eco-handoff eco-doc-offsets signoff-base
+.PHONY: eco-sources eco-synth eco-area eco-equiv eco-patch eco-fix eco-final eco-gds eco-chains eco-checks eco-route-check eco-picture eco-handoff eco-doc-offsets signoff-base signoff-eco1
 
 # patched sources, with the cases that the patched generator writes
 $(ECO_SRC)/inputs.sha: $(ECO_PATCHES) eco/eco.mk $(shell find $(ECO_COPIED) -type f -not -name '*.pyc') FORCE
@@ -105,9 +105,10 @@ $(ECO_BUILD)/scan_stitch/chains.rpt: $(ECO_BUILD)/final/$(DESIGN).odb eco/chains
 
 eco-chains: $(ECO_BUILD)/scan_stitch/chains.rpt
 
-# sign-off of the delivered block, then the project's checks on its layout;
-# the release 1.3 block stays under signoff-base
-signoff: eco-gds eco-chains
+# sign-off of release 1.4's block (ECO 1), then the project's checks on its
+# layout; release 1.3's block stays under signoff-base, and make signoff
+# signs off ECO 2's block (eco/eco2/eco2.mk)
+signoff-eco1: eco-gds eco-chains
 	signoff run signoff/$(DESIGN)-$(ECO).toml $(SIGNOFF_ARGS)
 	$(MAKE) -k eco-checks
 
