@@ -583,3 +583,126 @@ of registers whose names the patch changes.
        did; the clamp alone changed.
      - bench case clip (a disabled branch and the origin word at
        -32,768)
+
+The plan of release 1.5's ECO (Functional ECO 2) was reviewed from the
+specification, the interface and the plan alone, on six cases: the case
+window cycle by cycle; a branch disabled and enabled again with a smaller
+delay; COARSE lowered and raised by its full range in one packet; a cvt
+reset while the window sits at its bottom; a payload write to the address
+being invalidated in the same cycle; and equivalence where the patch reuses
+the block's nets. The review traced the case window through releases 1.4
+and 1.5 as the plan describes them and found no fault in cases 1 to 5 as
+the plan then stood, bar the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``in_window`` takes the read's INT_DELAY from the live configuration
+       and the largest from ``max_delay_q``, a cycle older: a read right
+       after a commit that raises a branch's INT_DELAY beyond the old
+       largest is judged by a mix of the two.
+     - medium
+     - Not changed in the RTL (a register of the configuration at issue
+       would be needed). The plan states the limit and the README lists
+       it: packets that land in an idle gap of the receive words are judged
+       by one configuration, as the window itself follows a commit a few
+       cycles late, as in releases 1.3 and 1.4.
+     - not covered by a test; every case places its packets in gaps
+   * - W2
+     - With ``reach`` at COARSE + max(INT_DELAY) + 4 always, the window
+       before the origin, where n and ``newest_time`` are 0, was one sample
+       lower than the specification's, so a beat at the window's top waited
+       for the origin.
+     - medium
+     - ``reach`` adds the next state of the scheduler's ``cancel_mode``
+       instead of 1: + 3 before the origin, + 4 from it, and ``oldest``
+       follows the origin in the cycle in which ``sample_time`` does.
+     - equivalence of ECO 2's netlist with its patched RTL; bench cases
+       window and windows (origins after a core and a cvt reset); the
+       pre-origin top itself is not checked by a case
+   * - W3
+     - The clear of ``lead_limit[0]`` is registered and holds until HUNT;
+       the plan did not show that it is the value of CHECK that LEAD reads,
+       and no case checks a packet at 4,096 or 4,097 samples ahead.
+     - medium
+     - The plan now gives the parser's order (HUNT, then CHECK, then LEAD,
+       one cycle each), so LEAD reads the clear of its CHECK cycle.
+     - equivalence with the patched RTL; no bench case at the MAX_LEAD
+       boundary (the model cannot place a header check in a cycle), listed
+       in the README
+   * - W4
+     - The old bottom is cleared about four cycles after branch 3 of the
+       next sample, not at it; a packet that commits in those cycles meets
+       the older window.
+     - low
+     - Stated in the plan with W1, as a read near a commit.
+     - not covered by a test
+   * - W5
+     - The window's top is one sample lower than release 1.4's while a
+       sample's branches are issued, not four cycles.
+     - low
+     - The plan's wording is corrected; the interface's rule for beats at
+       the top is unchanged.
+     - bench case windows (beats wait at the top around every move)
+   * - W6
+     - The plan said that no path of the lane, the engine or the scheduler
+       changes, but the cone adds loads to the scheduler's outputs and to
+       the lane's difference bits and saturation selects, as ECO 1's copies
+       did.
+     - low
+     - The plan says which nets gain a load; the run record gives the
+       lane's and the scheduler's slacks before and after.
+     - run record of ECO 2 (flow's reading); sign-off slack
+   * - W7
+     - The [frozen] exceptions are written from the patch report, so an
+       unintended removal (a tap or tie cell, which has no logical load)
+       would be excused by the same script.
+     - medium
+     - ``eco/eco2/frozen_except.py`` stops unless every removed cell is
+       one that ECO 1 added and a logic cell; CI runs it with ``--check``.
+       Seen to fail on a report with a tap cell and on a foreign cell.
+     - make eco2-route-check (CI step eco2-flow)
+   * - W8
+     - The estimate of 100 cells was written after the first patch stage,
+       and the cone of 111 cells exceeds it.
+     - low
+     - The plan says when the estimate was made and that it is exceeded;
+       the goal stays at twice it, 200, and counts added cells alone.
+     - sign-off goal cells_added
+   * - W9
+     - Only the overflow term of the lane's detect was said to need the
+       subtracted value selected.
+     - low
+     - The plan says that the keep select, which the exact term takes, is
+       set only where the subtracted value is selected.
+     - equivalence with the patched RTL; bench cases clip and saturate
+   * - W10
+     - The interface said that a sample that has left the window reads as
+       zero, while the specification keeps such entries valid until the
+       base has passed them.
+     - low
+     - The interface gives the specification's rule and the spacing of
+       packets that move the window and back.
+     - bench case windows (its packets keep to the spacing, which its
+       generator checks)
+   * - W11
+     - The table of sequences left out a branch still disabled at exactly 4
+       beyond the old largest while another is enabled 1 to 3 beyond it; it
+       reads the old bottom into its history.
+     - low
+     - Added to the table; the RTL change covers it.
+     - not a segment of its own in the case windows; the rule is the one
+       that its re-enables 4 beyond exercise
+   * - W12
+     - The specification's list of the registers that ECO 2 touches left
+       out ``u_lane.res_word[0]`` and ``[16]``, whose cones are rebuilt.
+     - low
+     - The specification names them, with their function unchanged.
+     - equivalence with the patched RTL

@@ -1,5 +1,15 @@
+Functional ECOs
+===============
+
+Release 1.4 is release 1.3 with functional ECO 1, and release 1.5 is
+release 1.4 with functional ECO 2 stacked on it. Each ECO is a script on
+the routed database of the release before it, which ``make`` rebuilds
+from the unchanged base flow (and, for ECO 2, ECO 1's unchanged stages),
+and each has a sign-off configuration of its own that includes the same
+locked limits.
+
 Functional ECO 1
-================
+----------------
 
 Release 1.4 is the routed block of release 1.3 with two changes of the
 specification made as a functional ECO: symmetric saturation of the
@@ -12,7 +22,7 @@ a copy. The ECO has a sign-off configuration of its own,
 ``signoff/ntc-eco1.toml``, which includes the same locked limits.
 
 The patch
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +49,7 @@ there with the patched generator. Cases that the change does not reach come
 out byte for byte as the released ones.
 
 Changed registers
------------------
+~~~~~~~~~~~~~~~~~
 
 The registers whose next state the patch changes were found from the RTL
 and are listed in ``eco/registers.txt``. The equivalence check of the ECO's
@@ -77,7 +87,7 @@ The names of the new registers follow the synthesis of the patched RTL
 equivalence check matches every register by name.
 
 The cone from synthesis
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched RTL (``make eco-synth``) gives 100,970 cells (sign-off's count)
 against 99,115 for the released RTL. The difference is not the patch: the
@@ -130,15 +140,15 @@ in all: in ``u_lane`` the last two gates of each residual bit (4), in
 four old staged shifts (46), and in ``u_rls`` the four inverters that took
 ``next_shift`` from the single live shift.
 
-The plan's estimate of the cells added is the cone and the new flip-flops,
-494, plus buffers for hold and slew on the new nets. The [frozen] goal
-bounds ``cells_added`` at 1,056, twice the first estimate (498 and 30
-buffers). The review (row E2) allows up to 60 buffers, one on each of
-the 48 new scan hops and some more, which would put twice the estimate
-at 1,108; the goal was kept at the tighter 1,056.
+The plan's one estimate of the cells that ECO 1 adds, made before its
+first run, was 528: 498 cells and flip-flops of the first cone and 30
+buffers for hold and slew on the new nets. The [frozen] goal bounds
+``cells_added`` at 1,056, twice that estimate. The cone that was built
+after the review's fixes (rows E3 and E4) holds 494, which is the count
+that ECO 1 added (run final-08).
 
 Placement
----------
+~~~~~~~~~
 
 Each new cell starts at the mean place of the cells that it connects to,
 the placed ones fixed and the new ones refined over 20 rounds, and is then
@@ -154,7 +164,7 @@ registers, and the four-way select of ``next_shift`` beside the engine's
 11.1 um.
 
 Clocks
-------
+~~~~~~
 
 No clock cell is added, removed, resized or moved. A new register hangs on
 the leaf net of the nearest register behind the same clock gate whose
@@ -199,7 +209,7 @@ outside the offsets rose from 42.9 to 47.6 ps at SS (limit 60 ps), and
 their existing registers' paths are timed by sign-off like every other.
 
 Scan
-----
+~~~~
 
 A new register is a scan flip-flop of the same drive and threshold voltage
 (``SDFHx1``), with its scan enable on the scan-enable net of its neighbour,
@@ -234,7 +244,7 @@ The chains are traced from port to port on the ECO's layout by
 shift check. The longest chain is now 1,227 flip-flops.
 
 Steps
------
+~~~~~
 
 ``make eco-final`` runs the stages below on ``build/ntc/final/ntc.odb``,
 the routed block that the base flow rebuilds. Each stage saves its
@@ -259,7 +269,7 @@ database and is redone only when its inputs change.
 #. ``chains`` and ``gds``: the chain report and the GDS.
 
 The [frozen] table
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff/ntc-eco1.toml`` compares the ECO's layout with
 ``build/ntc/final/ntc.def``:
@@ -280,3 +290,401 @@ The [frozen] table
 ``logic`` and ``netlist`` are not kept, since the patch changes them.
 Cells added, removed, resized and moved and nets rerouted are recorded in
 the run records, with the goal that no start cell moves.
+
+Functional ECO 2
+----------------
+
+Release 1.5 corrects the alignment buffer of releases 1.3 and 1.4, whose
+window ran one sample ahead of the specification between samples, so that
+a read inside the specification's window could return zero (the
+specification, section Alignment buffer). ECO 2 is a script on the routed
+database of release 1.4; its source changes are the patches in
+``eco/eco2/``, applied after ECO 1's to a copy of ECO 1's patched sources
+in ``build/ntc-eco2/src``; its sign-off configuration is
+``signoff/ntc-eco2.toml``. Nothing under ``rtl/``, ``tb/``, ``model/`` or
+``tests/cases/``, in the base flow or in ECO 1's patches and scripts
+changes, so ``make`` still rebuilds the databases of releases 1.3 and 1.4.
+
+The cause
+~~~~~~~~~
+
+The specification's window for the sample n that the core has issued last
+is [oldest, oldest + 1,023] with oldest = n - COARSE - max(INT_DELAY of the
+enabled branches) - 3. The buffer keeps its own copy of oldest in the
+register ``u_align.oldest``, loaded every cycle with ``newest_time -
+reach``, where ``reach`` holds COARSE + max(INT_DELAY) + 3 and
+``newest_time`` is the scheduler's ``sample_time``. The scheduler steps
+``sample_time`` from n to n + 1 in the cycle in which it issues branch 3 of
+sample n (and sets it to 1 at the origin), so from the next cycle until it
+issues branch 0 of sample n + 1, ``newest_time`` is n + 1 while the newest
+issued sample is n. In those cycles ``oldest`` is one more than the
+specification's; one cycle later the invalidation base sees the distance
+1, and one cycle after that it steps up and clears the valid bit of the
+entry at the specification's oldest. Between samples, and above all in an
+idle gap of the receive words, in which configuration packets land, the
+buffer has thus already lost the sample at the bottom of the
+specification's window.
+
+The loss is seen when the window then moves down before the next sample,
+so that the sample at the old bottom is read again. In the case window
+(COARSE 6, INT_DELAY 1, 4, 7 and 11, branch 3 disabled from sample 121 and
+enabled again in the gap before sample 169), the steps are:
+
+#. Branch 3 of sample 168 is issued; ``sample_time`` becomes 169. The
+   specification's oldest is 168 - 6 - 7 - 3 = 152.
+#. One cycle later ``oldest`` is 169 - 16 = 153; a cycle later the base
+   decides to step up, and a cycle after that it clears the valid bit of
+   address 152 and becomes 153.
+#. In the gap, BRANCH_EN = 0xF lands. ``max_delay_q`` becomes 11 a cycle
+   later, ``reach`` 20 the cycle after, ``oldest`` 169 - 20 = 149 the cycle
+   after that; the base steps down to 149 over eight cycles, clearing the
+   addresses at the top of the window (times 1,173 to 1,176).
+#. Sample 169: branch 3 reads 169 - 6 - 11 = 152. The specification's
+   window for sample 169 is [149, 1,172]; 152 never left it, and reads as
+   the sample. In the buffer, 152 lies inside the base's window but its
+   valid bit was cleared in step 2: it reads as zero, and the residuals of
+   branch 3 in words 297 to 301 (samples 169 to 173, the sample itself, the
+   three of the fine delay's history and the lag window's) differ.
+
+Sequences that reach it
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The condition is the base stepping up to one beyond the specification's
+oldest between samples. It is reached after every sample, and it matters
+only when a later read takes the entry at the old bottom. With COARSE and
+the largest enabled INT_DELAY at C and D before a change and C' after it,
+the read of branch b at the next sample takes the old bottom exactly when
+C' + INT_DELAY_b = C + D + 4, and it lies inside the new window when
+INT_DELAY_b is at most 3 beyond the new largest delay. Each sequence that
+the review named was worked through on that rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - release 1.3 and 1.4
+   * - BRANCH_EN enables a branch with a larger delay
+     - wrong where the enabled branch's delay is exactly 4 beyond the old
+       largest (the case window); 1 to 3 beyond, its own read is above the
+       old bottom, but a branch still disabled at exactly 4 beyond the old
+       largest reads the old bottom into its history; 5 or more beyond,
+       the read is below the old bottom, where the specification has also
+       invalidated the sample
+   * - BRANCH_EN with a smaller delay, or a branch switched off
+     - the window moves up, and the old bottom leaves it in the
+       specification too: no difference
+   * - COARSE or INT_DELAY raised, by up to their full range
+     - wrong where some branch, enabled, or disabled with its delay at most
+       3 beyond the new largest (its reads feed its fine delay history),
+       lands exactly on the old bottom: COARSE raised by 4 with the largest
+       branch, by 5 with a branch one below it, and so on, or INT_DELAY of
+       a branch raised to 4 beyond the largest; a move of 1,024 or more
+       clears every entry in both
+   * - COARSE or INT_DELAY lowered
+     - the window moves up: no difference
+   * - a cvt reset with the window at its bottom
+     - the reset clears every entry in both; at the origin ``sample_time``
+       becomes 1 while n is still 0, so the buffer's oldest is again one
+       ahead until branch 0 of sample 1 is issued, and a sample at the
+       bottom of the window of n = 0 is lost in the same way (in release
+       1.5 ``reach`` takes the next state of ``cancel_mode``, so ``oldest``
+       is the specification's before, at and after the origin)
+   * - a payload write to an address in the cycle of its invalidation
+     - no difference: a write is decided only for a time inside both the
+       window of ``oldest`` and that of the base, and a step clears the
+       address of the base's bottom (up) or of its top (down), which the
+       same decision cannot write; the valid bit is set one cycle after the
+       write decision, and a clear in that cycle (a step, a jump or a cvt
+       reset) wins, which the specification gives too, since each of those
+       removes the entry from the window
+
+Working through the table showed two more deviations of the same cause:
+
+- The base follows ``oldest`` one step every second cycle, and the read
+  check compares the read's time with the base. A disabled branch whose
+  INT_DELAY is exactly 4 beyond the largest enabled one reads the sample
+  just below the window, which the specification gives as zero; with the
+  base a step behind, the buffer returns the sample. In releases 1.3 and
+  1.4 the base is behind in this way only for the first branches of a
+  sample that follows the one before back to back; any fix that keeps the
+  base from running ahead leaves it behind for the first three branches of
+  every sample.
+- The parser checks a sample packet's lead against ``newest_time``, so
+  between samples its MAX_LEAD check is one sample too generous.
+
+Limits that ECO 2 keeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A configuration packet takes effect between two samples of the lane,
+  which may be two branches of one sample. The window follows a commit
+  some cycles late (``max_delay_q`` one cycle, ``reach`` two, ``oldest``
+  three, the base one step every second cycle), as in releases 1.3 and
+  1.4, and ``in_window`` takes the read's INT_DELAY from the live
+  configuration and the largest from ``max_delay_q``, one cycle older. A
+  read within about three cycles of a commit that changes INT_DELAY,
+  COARSE or BRANCH_EN can therefore be judged by a mix of the old and the
+  new configuration: a branch whose INT_DELAY a packet raises by more
+  than 3 beyond the old largest, committing just before the branch's read,
+  reads zero where the specification gives the sample, and its next three
+  samples carry that zero in the fine delay's history. Packets that land
+  in an idle gap of the receive words, as every case places them, are
+  judged by one configuration. This is listed in the README.
+The random case of window moves (below) found two more points, which
+ECO 2 does not change in the RTL:
+
+- The base takes two cycles a sample to follow a move, as the
+  specification states for writes. Entries that a move takes out of the
+  window stay valid until the base has passed them, so a second move that
+  brings them back before that finds them valid, where the reference
+  model, which invalidates them at once, reads zero. The specification's
+  section Alignment buffer now says so, and that two such packets are to
+  land at least 2 k core cycles apart for a move by k; the case keeps to
+  that rule. It is listed in the README as a limitation.
+- The reference model kept the packet that the parser was reading over a
+  cvt reset, while the interface (section Resets) and the RTL drop it. The
+  model is corrected in ECO 2's model patch; no case that existed before
+  changes, since none has a cvt reset with a packet in progress.
+
+The patch
+~~~~~~~~~
+
+The rule of the specification stays as it is; the RTL changes
+(``eco/eco2/rtl.patch``):
+
+- ``u_align.reach`` is COARSE + max(INT_DELAY) + 3 + ``cancel_mode_next``,
+  the scheduler's ``cancel_mode`` of the next cycle: one more from the
+  origin on, the specification's before it (the core reset still loads 3).
+  After the origin, ``oldest`` is then the specification's between
+  samples, and one less while a sample's four branches are issued, so the
+  base never passes the specification's oldest and the entry at the old
+  bottom is cleared only after the next sample's last branch has been
+  issued; before the origin, where n and ``newest_time`` are both 0, it is
+  the specification's. ``reach`` is a register, so it takes the next state
+  of ``cancel_mode``, and ``oldest`` follows the origin in the same cycle
+  as the scheduler's ``sample_time``.
+- A read returns its sample only if its branch's INT_DELAY is at most 3
+  beyond the largest enabled INT_DELAY (``in_window``, gating the bank
+  select ``u_align.out_select``): exactly the specification's window,
+  whatever step the base is at.
+- The scheduler gives ``newest_lag``, set while ``sample_time`` is one
+  ahead of the newest issued sample. The parser loads its lead limit,
+  4,097 - 2 x LENGTH, which is odd, in HUNT, computes the lead from
+  ``newest_time`` in CHECK, and compares the two in LEAD; HUNT is followed
+  by CHECK and CHECK by LEAD, one cycle each. Bit 0 of the limit is cleared
+  in every cycle after HUNT in which ``newest_lag`` is set, so in LEAD the
+  limit is one less exactly where ``newest_lag`` was set in CHECK, and the
+  MAX_LEAD check is against the newest issued sample.
+
+Latency, throughput and the update timing do not change: no register is
+added, and no register-to-register path of the lane, the engine or the
+scheduler gains a gate; the nets that the cone reads gain a load each (a
+tap's, or a gate's beside the net), and the slacks that this costs or
+gives back are in the run record of ECO 2. After the origin the window's
+top is one sample lower than in release 1.4 while a sample's branches are
+issued (from about five cycles after branch 0 to about five after branch
+3), so a payload beat at the top may be taken up to one sample later;
+before the origin it is where release 1.4 had it.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - change
+   * - ``u_align.reach[10:0]``
+     - COARSE + max(INT_DELAY) + 3 + the next state of the scheduler's
+       ``cancel_mode``
+   * - ``u_align.out_select[3:0]``
+     - and-ed with ``in_window``
+   * - ``u_parser.lead_limit[0]``
+     - cleared after HUNT where ``newest_lag`` is set
+   * - ``u_lane.res_word[0]``, ``u_lane.res_word[16]``
+     - no change of function: rebuilt from the lane's own nets (below)
+
+No register is added or removed. The scheduler's ``newest_lag`` (from
+``cancel_mode`` and ``branch``) and ``cancel_mode_next`` (its next-state
+logic, the D net of ``cancel_mode``) are combinational.
+
+The cone from the block's own nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is local, so ECO 2's cone is not copied from a synthesis of
+the patched RTL. The new logic is written as one module,
+``eco/eco2/cone.sv``, whose every port is a net that the routed block of
+release 1.4 already has: its inputs are named in ``eco/eco2/nets.tsv`` by
+the instance pin that the net is on, and each output by the input pins
+that move onto it. ``make eco2-cone`` synthesizes the module on its own,
+with arrival times from the release 1.4 layout (``eco/eco2/cone.sdc``),
+and ``eco/eco2/cone.py`` turns the netlist into the patch's cone. The
+equivalence checks prove the patched block against the patched RTL, and
+the synthesis of the patched RTL against it.
+
+- ``reach``: an 11-bit increment of the released D nets of ``reach`` by
+  the D net of the scheduler's ``cancel_mode``, which is 0 in the core
+  reset. Both arrive late in the cycle (the adder's upper bits and the
+  scheduler's run logic), so the module's synthesis is given their
+  arrivals bit by bit.
+- ``in_window``: a multiplexer of the four branches' ``cfg_int_delay`` by
+  ``read_branch_q``, a compare with ``max_delay_q`` + 3, and an AND into
+  each ``out_select`` D net. The ``cfg_int_delay`` outputs lie on the
+  block's path through the largest-delay logic to ``max_delay_q``, so each
+  is taken through a buffer of its own beside its register (a tap), and
+  the cone's wiring hangs on the buffer; the same holds for the
+  scheduler's ``cancel_mode`` and ``branch`` outputs, which feed
+  ``newest_lag``, and for the D net of ``cancel_mode``, which crosses to
+  the buffer's ``reach``.
+- ``lead_limit[0]``: ``newest_lag`` or-ed into the inverted register output
+  on the gate that holds the bit outside HUNT.
+- The lane (finding 6a of the release 1.4 review). ECO 1 copied the whole
+  residual subtractor with its saturation for bit 0 of each component, 133
+  cells each, and those copies loaded the subtractor's own inputs: the
+  other residual bits lost 20 to 33 ps of setup slack against release 1.3
+  (bit 26 of the flow's reading from 62.8 to 30.3 ps), and the copy for
+  bit 16 had 7.6 ps. The new bit 0 is release 1.3's bit 0 or-ed with the
+  detect that release 1.3's saturated value is 16'h8000 with the
+  subtracted value selected, taken from the saturation's own selects and
+  the subtractor's difference bits rather than from the residual's D nets,
+  which arrive too late for another three gates: a negative overflow
+  (neither the keep nor the all-ones select set, with the subtracted value
+  selected), or a difference of 16'h8000 with the keep select set, which
+  is set only where the subtracted value is selected and does not
+  overflow. Release 1.3's last two gates of each bit, which ECO 1 removed,
+  are part of the module. ECO 1's two copies, 266 cells, are then swept
+  out.
+
+.. list-table:: Cells of ECO 2 by unit, in both forms
+   :header-rows: 1
+
+   * - unit
+     - cone on the block's nets (``build/ntc-eco2/cone/cone.tsv``)
+     - cone copied from the patched synthesis (``make eco2-cone-copy``)
+     - cells removed
+   * - ``u_align``
+     - 59 and 24 taps
+     - 179
+     - 0
+   * - ``u_parser``
+     - 2 (with ``newest_lag``)
+     - 7
+     - 0
+   * - ``u_scheduler``
+     - 4 taps
+     - 0
+     - 0
+   * - ``u_lane``
+     - 22
+     - 260
+     - 266 (ECO 1's copies)
+   * - total
+     - 111
+     - 446
+     - 266
+
+No flip-flop is added or removed. The copied form would have added 446
+cells, 260 of them in place of ECO 1's 266.
+
+Tests
+~~~~~
+
+ECO 2's model and testbench patches (``eco/eco2/model.patch``,
+``eco/eco2/tb.patch``) add the case windows and a cvt reset inside a
+case: ``len.hex`` gains a sixth count, that of ``resets.hex``, whose lines
+name a word and the idle cvt cycles around a reset that the bench drives
+in that gap. The case windows is built by the case generator from six
+named seeds, one segment each: branches enabled again with a smaller
+INT_DELAY and with one 3, 4 and 5 beyond the largest (the 4 beyond three
+times, twice after the branch, still off, read the sample just below the
+window); COARSE from 0 to 767 and back in one packet each, and steps up
+and down; INT_DELAY over 0 to 63 both ways; back-to-back words and gaps;
+and a cvt reset in a gap with a new origin after it. Every residual is
+compared. Each configuration packet lands in a gap of the receive words in
+every timing corner of the model, and only once the base has followed the
+move before it (above). The generator stops unless each kind of move is
+there and unless four faulty variants of the buffer (the bottom sample
+zeroed, entries kept after leaving, the sample just below the window read,
+and the window one sample ahead between samples, which is release 1.4's
+buffer) each change compared residuals where the case says.
+
+``make eco2-bench`` runs ECO 1's fifteen bench runs and the cases window
+and windows on ECO 2's RTL, and ``make eco2-bench ECO2_BENCH_RTL=eco1``
+the same on release 1.4's RTL, on which window and windows fail. The
+sign-off configuration runs window and windows as an extra bench: the main
+bench already holds the twelve runs that sign-off allows it, and keeps
+ECO 1's.
+
+Placement
+~~~~~~~~~
+
+Each new cell starts at the mean place of the cells that share its nets
+and is then moved, over 20 rounds, to the mean of one point for each of
+its nets: on a net that the patch made, the cells on it; on a net that the
+block already had, the pin of that net nearest to the cell. New logic thus
+sits beside the pins that it drives, where its input nets already run, and
+adds short branches to them. A tap sits at its register. The cells are
+legalized with every start cell locked, as in ECO 1, and the fill cells are
+removed first and put back at the end.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+No register and no clock cell is added, removed, resized or moved, so the
+clock tree, the 82 scheduled offsets and the scan chains (lengths as in
+release 1.4, traced by ``eco/chains.tcl`` on the layout) stay as they are.
+
+Steps
+~~~~~
+
+``make eco2-final`` runs the stages below on ``build/ntc-eco1/final/ntc.odb``,
+the routed block of release 1.4 that ECO 1's stages rebuild:
+
+#. ``cone``: synthesis of ``eco/eco2/cone.sv``, then ``eco/eco2/cone.py``
+   (``build/ntc-eco2/cone/cone.tcl``).
+#. ``patch`` (``eco/eco2/patch.tcl``): in one incremental global-route
+   session, the fill cells are removed; the taps and cone cells are created
+   on the block's nets; the listed pins move onto the cone's outputs; the
+   cells that then drive nothing are swept out; the new cells are placed,
+   legalized with the start cells locked, and the touched nets routed.
+#. ``fix``: ECO 1's fix stage (``eco/fix.tcl``) on ECO 2's cells: every
+   start cell and every net that no new cell touches is held; design and
+   setup repair to 30 ps act on the new cells alone, then the SLVT and
+   drive rule, and hold repair last.
+#. ``final`` (``flow/finish.tcl``), then the chain report and the GDS.
+
+The [frozen] table of ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ntc-eco2.toml`` compares ECO 2's layout with
+``build/ntc-eco1/final/ntc.def``, the routed block of release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept
+     - exception and reason
+   * - ports, pins, pin order, outline, clock tree
+     - none
+   * - placement
+     - the 266 cells of ECO 1's two copies of the residual subtractor, each
+       named, removed because the pins that they drove moved to ECO 2's
+       cone. The list is written by ``eco/eco2/frozen_except.py`` from the
+       patch report, which stops unless every removed cell is one that ECO 1
+       added and a logic cell (no tap, fill, decap or tie cell); CI runs it
+       with ``--check`` on the patch that it builds.
+
+The estimate
+~~~~~~~~~~~~
+
+The plan's one estimate of the cells that ECO 2 adds is 100: the 65 cells
+of the cone's first synthesis and 35 buffers for hold and slew on the new
+nets. Unlike ECO 1's, it was not made before the first run: it was written
+after the first patch stage, which adds the cone and nothing else, and
+before any result of the fix stage was read. The goal bounds
+``cells_added`` at 200, twice the estimate; sign-off counts the cells of
+the final layout that the start lacks, so the 266 cells removed do not
+offset it. The cone was then changed (runs eco2-01 to eco2-06: the
+``reach`` increment in place of a borrow into the ``oldest`` subtraction,
+the lane's detect moved from the residual's D nets to the difference
+bits, and the taps): it holds 83 cells and 28 taps, 111, above the
+estimate and within the goal. The fix stage added no buffer.

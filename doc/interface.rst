@@ -6,9 +6,9 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 1.4. The internal structure is in the
-specification, and its section Changes from release 1.3 says where
-release 1.3 behaved differently.
+each reset does, for release 1.5. The internal structure is in the
+specification, and its sections Changes from release 1.3 and Changes
+from release 1.4 say where releases 1.3 and 1.4 behaved differently.
 
 Ports
 -----
@@ -250,9 +250,18 @@ inside that window; while t + 1 lies beyond it the parser waits, and
 fh_ready goes low once the fronthaul FIFO is full. A sample whose time
 lies before oldest is discarded; the other sample of the beat is still
 written. A sample that is needed by the lane and has not been written
-reads as zero, so that receive sample is passed uncancelled. To be
-cancelled, a reference sample must be in the buffer 16 samples ahead of
-the receive sample that needs it.
+reads as zero, so that receive sample is passed uncancelled, and so does
+a sample that has left the window; a sample that has been written and
+has not left the window since is read as written. The buffer invalidates
+the entries that leave the window one every second core_clk cycle, so
+two configuration packets that move the window by k samples and back
+must land at least 2 k core_clk cycles apart, and more while samples are
+issued, or entries that the first move took out are still read as
+written (the specification, section Alignment buffer). To be cancelled, a
+reference sample must be in the buffer 16 samples ahead of the receive
+sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
+between samples, for the window and for the MAX_LEAD check; the
+specification's section Changes from release 1.4 gives the effects.)
 
 Before the origin, n counts as 0, so the sender may start with the
 samples from time 0 on.

@@ -13,8 +13,9 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 1.4. Where release 1.3 behaved differently, the section Changes
-from release 1.3 says how.
+release 1.5. Where release 1.3 behaved differently, the section Changes
+from release 1.3 says how, and where releases 1.3 and 1.4 did, the
+section Changes from release 1.4.
 
 Sizing parameter
 ----------------
@@ -101,7 +102,13 @@ again. That is faster than the window moves in normal operation (one
 sample in 5.5 core cycles), so it only lags after a large change of
 COARSE or INT_DELAY, and a payload write must then lie inside both the
 window of oldest and that of the invalidation base. An invalid entry
-reads as zero.
+reads as zero, and so does a read whose time lies outside the window.
+Until the base has followed a move of the window, the entries that the
+move took out of the window stay valid; a later move that brings such an
+entry back into the window before the base has passed it finds it still
+valid. Two configuration packets that move the window by k and then back
+are therefore to land at least 2 k core cycles apart, and more while
+samples are being issued, since the window moves on with each sample.
 
 For branch b and sample time n (n >= 1), the lane needs
 x[n - COARSE - INT_DELAY_b - k] for k = 0 to 3. The fine delay unit
@@ -426,3 +433,53 @@ releases. The registers that the changes touch are these:
      - loaded from ``cfg_lambda_shift`` when the snapshot is captured
      - loaded from the field of ``next_branch``, the snapshot's branch,
        when the snapshot is captured
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 is delivered as a second functional ECO on the routed block
+of release 1.4. It corrects the alignment buffer, which in releases 1.3
+and 1.4 did not keep to the window of the section Alignment buffer; the
+window's rule is the same in all three releases. The RTL of releases 1.3
+and 1.4 stays as it was released, and the change is kept as a patch
+applied after release 1.4's (``eco/eco2/``). The lane latency of 8
+cycles, the throughput and the timing of the updates are those of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - releases 1.3 and 1.4
+     - release 1.5
+   * - the buffer's oldest between samples, from the issue of a sample's
+       branch 3 to that of the next sample's branch 0, and from the
+       origin to the issue of sample 1's branch 0
+     - one more than the specification's: the entry at the bottom of the
+       window is invalidated one sample early, and a read of it after the
+       window has moved down, as when a branch with an INT_DELAY 4 beyond
+       the largest is enabled again, returns zero
+     - the specification's; while a sample's branches are issued the
+       entry at the old bottom is still valid, and is invalidated once the
+       sample's last branch has been issued
+   * - a read of the sample just below the window (a disabled branch
+       whose INT_DELAY is 4 beyond the largest enabled one)
+     - returns the sample while the invalidation base is a step behind,
+       as for the first branches of a sample that follows the one before
+       it back to back
+     - returns zero
+   * - a sample packet whose last sample lies 4,097 ahead of n, its
+       header checked between samples
+     - taken, being checked against n + 1
+     - dropped
+
+The registers that the change touches are ``u_align.reach``, which holds
+COARSE + max(INT_DELAY) + 3, and one more from the origin on, in release
+1.5 (+ 3 before); the bank selects ``u_align.out_select``, which also
+require the read's branch to have an INT_DELAY at most 3 beyond the
+largest enabled one; and bit 0 of the parser's ``lead_limit``, which is
+cleared in CHECK while the scheduler's sample time is one ahead of the
+newest issued sample. The layout of release 1.5 also rebuilds the next
+state of ``u_lane.res_word[0]`` and ``[16]`` from the lane's own nets;
+their function is release 1.4's.
+
