@@ -41,3 +41,11 @@ eco-05,3fede6e,ECO after the plan review; sign-off of every group but the functi
 final-08,0661077,make signoff --record: release 1.3 rebuilt and ECO 1 on it (release 1.4),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
 release-1.4,0661077,whole sign-off --release on the final-08 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17631,99115 + 494 - 54
 handoff-05,0661077,hand-off views of final-08 and their read-backs,n/a,n/a,n/a,n/a,n/a,17631,99115 + 494 - 54
+eco2-01,uncommitted,ECO 2 first cone (borrow into oldest's subtraction),-41.0 (flow),n/a,n/a,n/a (incremental),not routed to sign-off,not read,99115 + 494 - 54 + 65 - 268
+eco2-02,uncommitted,ECO 2 reach with the next newest_lag; nearest-pin placement,-139.6 (flow),n/a,n/a,n/a (incremental),not read,not read,99115 + 494 - 54 + 85 - 266
+eco2-03,uncommitted,ECO 2 reach + 4; parser CHECK from the state register,-18.2 (flow),n/a,n/a,n/a (incremental),not read,not read,99115 + 494 - 54 + 86 - 266
+eco2-04,uncommitted,ECO 2 taps; signoff --only slack and electrical pass,6.0 (flow),n/a,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 494 - 54 + 111 - 266
+eco2-05,uncommitted,ECO 2 nets named eco2_net_*,6.0 (flow),n/a,8.5 (FF shift flow),n/a (incremental),0,not read,99115 + 494 - 54 + 111 - 266
+eco2-06,uncommitted,ECO 2 reach + next cancel_mode (review row W2),-104.0 (flow),n/a,8.5 (FF shift flow),n/a (incremental),not read,not read,99115 + 494 - 54 + 109 - 266
+eco2-07,uncommitted,ECO 2 cone constraints with late arrivals,-11.3 (flow),n/a,8.5 (FF shift flow),n/a (incremental),not read,not read,99115 + 494 - 54 + 114 - 266
+eco2-08,299a2b0,ECO 2 arrivals bit by bit; whole sign-off but record (design and coverage rerun),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
