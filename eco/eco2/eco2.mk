@@ -136,9 +136,10 @@ endif
 
 ifeq ($(BUILD),build/$(DESIGN))
 # sign-off of the delivered block (ECO 2), then the project's checks on its
-# layout; release 1.4's block stays under signoff-eco1, release 1.3's under
-# signoff-base
-signoff: eco2-gds eco2-chains
+# layout; the patched sources and their synthesis, which sign-off reads, are
+# made first, since ECO 2's layout stages do not need them. Release 1.4's
+# block stays under signoff-eco1, release 1.3's under signoff-base.
+signoff: eco2-synth eco2-gds eco2-chains
 	signoff run signoff/$(DESIGN)-$(ECO2).toml $(SIGNOFF_ARGS)
 	$(MAKE) -k eco2-checks
 
