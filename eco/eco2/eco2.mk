@@ -161,7 +161,7 @@ $(ECO2_BUILD)/fix/created.txt: $(ECO2_BUILD)/fix/$(DESIGN).odb ;
 # hand-off views of ECO 2's layout and their read-backs, named in the
 # manifest by the run and commit of the release layout
 ECO2_LAYOUT_RUN ?= final-09
-ECO2_LAYOUT_COMMIT ?= unreleased
+ECO2_LAYOUT_COMMIT ?= af0e9be
 eco2-handoff: eco2-gds
 	$(MAKE) --no-print-directory HANDOFF_INPUT=$(ECO2_BUILD)/final HANDOFF_DIR=$(ECO2_BUILD)/handoff \
 	  LAYOUT_RUN=$(ECO2_LAYOUT_RUN) LAYOUT_COMMIT=$(ECO2_LAYOUT_COMMIT) handoff
