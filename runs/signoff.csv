@@ -37,3 +37,22 @@ ntc-eco1,setup_slack_ns,0.012536
 ntc-eco1,synth_cells,100970
 ntc-eco1,timed_endpoints,73722
 ntc-eco1,wire_length_um,771169
+ntc-eco2,bench_lags,2
+ntc-eco2,bench_lane_samples_per_cycle,1
+ntc-eco2,bench_residual_msps,983.04
+ntc-eco2,bench_rls_first_update_cycles,242
+ntc-eco2,bench_rls_update_interval_cycles,253
+ntc-eco2,cell_area_um2,17615.9
+ntc-eco2,core_area_um2,38116.1
+ntc-eco2,die_area_um2,39855.4
+ntc-eco2,excepted_endpoints,330
+ntc-eco2,exceptions,14
+ntc-eco2,hold_slack_ns,0.006256
+ntc-eco2,max_delays_ns,7.3697
+ntc-eco2,period_ns,0.7407
+ntc-eco2,power_mw,125.113
+ntc-eco2,rls_update_margin_cycles,27
+ntc-eco2,setup_slack_ns,0.012533
+ntc-eco2,synth_cells,100237
+ntc-eco2,timed_endpoints,73722
+ntc-eco2,wire_length_um,771130
