@@ -322,7 +322,11 @@ the early and the late arrival, with the SDC's driver at the clock port
 The ECO of release 1.4 (run final-08) adds 24 unscheduled sinks, 14,717
 in all, whose latest arrival rises to 332.0 ps at SS and 195.2 ps at FF
 (the leaves of the parser's gates that took the new registers); every
-other figure of the table is the same:
+other figure of the table is the same. ECO 2 of release 1.5 (run final-09)
+adds, removes and moves no register and no clock cell, so its sinks and
+tree are release 1.4's; only the wiring of its new cells and of the nets
+that they load is new, and the arrivals that sign-off extracts from it are
+in the README's table of targets:
 
 .. list-table::
    :header-rows: 1

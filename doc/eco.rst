@@ -688,3 +688,16 @@ offset it. The cone was then changed (runs eco2-01 to eco2-06: the
 the lane's detect moved from the residual's D nets to the difference
 bits, and the taps): it holds 83 cells and 28 taps, 111, above the
 estimate and within the goal. The fix stage added no buffer.
+
+Results of ECO 2
+~~~~~~~~~~~~~~~~
+
+On the layout of run final-09 (commit af0e9be, release 1.5), which is
+byte for byte the layout of development run eco2-08 and was built on a
+release 1.4 block byte for byte that of run final-08: 111 cells added (83
+of the cone, 28 taps; the fix stage added no buffer), 266 removed, none
+resized or moved, 589 nets rerouted; setup +12.5 ps at SS and hold +6.3
+ps at FF in shift, +8.9 ps in func, as in release 1.4; equivalence with
+the synthesis of the patched RTL and the RTL match pass; the cases window
+and windows pass in sign-off's runs of the extra bench. The other figures
+are in the README and runs/final-09.rst.

@@ -84,8 +84,8 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-08 the block drops
-1.09% (7.6 mV) of 0.7 V at 125.2 mW of workload power, with the macros at
+total budget less the block's share. At run final-09 the block drops
+1.09% (7.6 mV) of 0.7 V at 125.1 mW of workload power, with the macros at
 the specification's fixed power added, so 1.9% of the 3% share is left
 unused by the block.
 
@@ -135,10 +135,12 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each arrival later. On run final-08 the mean ``core_clk``
-arrival at the registers at SS is 305.3 ps in sign-off, with that driver
+which makes each arrival later. On runs final-08 and final-09 the mean
+``core_clk`` arrival at the registers at SS is 305.3 ps in sign-off, with that driver
 and sign-off's own extraction, and 288.1 ps undriven in the delivered
-SPEF. With the same driver the delivered SPEF gives 303.0 ps, so the
+SPEF of final-08 (not measured again on final-09, whose clock tree and
+clock nets ECO 2 left as they were). With the same driver that SPEF gives
+303.0 ps, so the
 driver makes 14.8 ps of the difference and the two extractions 2.3 ps,
 both taken from the unrounded means.
 
@@ -319,10 +321,11 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 1.4 are written from the routed block
-of ECO 1 (Functional ECO 1, section Steps) by ``make eco-handoff``, which
-runs ``make handoff`` with ``HANDOFF_INPUT=build/ntc-eco1/final`` and
-``HANDOFF_DIR=build/ntc-eco1/handoff``.
+of every view. The views of release 1.5 are written from the routed block
+of ECO 2 (the ECO plan, section Functional ECO 2) by ``make eco2-handoff``,
+which runs ``make handoff`` with ``HANDOFF_INPUT=build/ntc-eco2/final`` and
+``HANDOFF_DIR=build/ntc-eco2/handoff``; ``make eco-handoff`` writes those of
+release 1.4 from ECO 1's block.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +464,8 @@ get no clock edge``, which was seen once on final-02's views.
 Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
-rounding. The largest difference seen is 1.6 ps, on run final-08, and 2 ps
+rounding. The largest difference seen is 1.6 ps, on runs final-08 and
+final-09, and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -469,21 +473,23 @@ wire's resistance. Every input whose loads lie more than 10 um from its pin
 therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
-is then 1.9 ps on run final-08, with the model's hold optimistic; 5 ps is
+is then 1.9 ps on runs final-08 and final-09, with the model's hold
+optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
 difference reached 6.7 ps (run final-01).
 
 Each read-back was seen to fail on a damaged copy of the views (run records
-handoff-01 and handoff-02 in runs/). On the views of run final-08, the
-layout read-back and the SS func read-back were seen to fail again, on two
-damaged abstracts and two cut SPEF files (run record handoff-05).
+handoff-01 and handoff-02 in runs/). On the views of runs final-08 and
+final-09, the layout read-back and the SS func read-back were seen to fail
+again, on two damaged abstracts and two cut SPEF files (run records
+handoff-05 and handoff-06).
 
 Offsets
 -------
 
-Run final-08 has 82 scheduled offsets of ``core_clk`` (Clocking, section
+Run final-09, like final-08, has 82 scheduled offsets of ``core_clk`` (Clocking, section
 Scheduled offsets, with the table of their extracted arrivals). All 26
 macros are 40 ps early, and their clock gates hang on a branch of their own
 from a copy of the ``core_clk`` mux. The other 56 offsets are register
@@ -497,11 +503,13 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-08 at commit 0661077, the layout of release 1.4,
-from ``make eco-handoff`` on its routed block, from the whole sign-off run
-of the same layout, and from OpenSTA sessions on its delivered netlist and
-SPEF. ECO 1 changed no port, pin, strap or outline, and the abstract of
-run final-08 is the same file as that of run final-07.
+Figures of run final-09 at commit af0e9be, the layout of release 1.5,
+from ``make eco2-handoff`` on its routed block and from the whole sign-off
+run of the same layout; the OpenSTA sessions on the delivered netlist and
+SPEF are those of run final-08 (release 1.4), and were not run again on
+final-09. Neither ECO changed a port, pin, strap or outline, and the
+abstract of run final-09 is the same file as that of runs final-07 and
+final-08.
 
 .. list-table::
    :header-rows: 1
