@@ -1,5 +1,5 @@
 This part is written by ``checks/offset_table.py`` through ``make doc-offsets`` from the routed
-and extracted layout of run final-08, commit 0661077.
+and extracted layout of run final-09, commit af0e9be.
 
 Offsets are measured from the mean arrival of the core_clk sinks without an offset (301.6 ps at SS, 180.8 ps at FF).
 A register group is named by its gate's GCLK pin and read as the mean arrival of its registers.
@@ -51,7 +51,7 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - -5.1
      - -
      - 151.2
-     - -29.7
+     - -29.6
      - balances input hold: input setup +483, output setup +273, input hold -10, output hold +202
    * - u_coef.g_branch[0].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
      - +40.0
@@ -236,8 +236,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
      - +40.0
      - 342.9
-     - +41.2
-     - +1.2
+     - +41.3
+     - +1.3
      - 4.2
      - 201.8
      - +21.0
@@ -281,8 +281,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_branch[2].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
      - +40.0
      - 346.6
-     - +44.9
-     - +4.9
+     - +45.0
+     - +5.0
      - 6.9
      - 201.1
      - +20.2
@@ -505,18 +505,18 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - balances output setup: input setup +456, output setup -14, input hold +1, output hold +46
    * - u_fh_fifo.u_regfile.u_ram/rclk
      - -40.0
-     - 253.7
+     - 253.8
      - -47.9
      - -7.9
      - -
-     - 148.5
+     - 148.6
      - -32.3
      - balances input hold: input setup +197, output setup +314, input hold -9, output hold +192
    * - u_res_fifo0.u_regfile.u_ram/wclk
      - -40.0
      - 261.6
-     - -40.0
-     - -0.0
+     - -40.1
+     - -0.1
      - -
      - 153.0
      - -27.8
@@ -604,36 +604,36 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - balances input setup: input setup +4, output setup +62, input hold +43, output hold +34
    * - u_rls.g_bank[0].u_copy0.u_ram/clk
      - -40.0
-     - 253.7
-     - -47.9
-     - -7.9
+     - 253.8
+     - -47.8
+     - -7.8
      - -
-     - 148.6
+     - 148.7
      - -32.2
      - balances input hold: input setup +460, output setup +71, input hold -19, output hold +184
    * - u_rls.g_bank[0].u_copy1.u_ram/clk
      - -40.0
-     - 254.6
-     - -47.0
-     - -7.0
+     - 254.7
+     - -46.9
+     - -6.9
      - -
      - 149.5
-     - -31.4
+     - -31.3
      - balances input hold: input setup +476, output setup +82, input hold -18, output hold +187
    * - u_rls.g_bank[1].u_copy0.u_ram/clk
      - -40.0
      - 257.2
-     - -44.5
-     - -4.5
+     - -44.4
+     - -4.4
      - -
-     - 151.9
+     - 152.0
      - -28.9
      - balances input hold: input setup +476, output setup +153, input hold -18, output hold +184
    * - u_rls.g_bank[1].u_copy1.u_ram/clk
      - -40.0
-     - 257.1
-     - -44.5
-     - -4.5
+     - 257.2
+     - -44.4
+     - -4.4
      - -
      - 152.1
      - -28.7
@@ -677,15 +677,15 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_rx_fifo0.u_regfile.u_ram/rclk
      - -40.0
      - 261.3
-     - -40.3
-     - -0.3
+     - -40.4
+     - -0.4
      - -
      - 152.8
-     - -28.0
+     - -28.1
      - balances output setup and input hold: input setup +367, output setup -95, input hold -12, output hold +227
    * - u_rx_fifo1.u_regfile.u_ram/rclk
      - -40.0
-     - 258.5
+     - 258.4
      - -43.2
      - -3.2
      - -
@@ -712,9 +712,9 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - balances output setup and input hold: input setup +233, output setup -55, input hold -1, output hold +199
    * - u_snapshot.g_bank[0].u_bank.u_ram/clk
      - -40.0
-     - 260.1
-     - -41.5
-     - -1.5
+     - 260.2
+     - -41.4
+     - -1.4
      - -
      - 153.4
      - -27.5
@@ -722,36 +722,36 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_snapshot.g_bank[1].u_bank.u_ram/clk
      - -40.0
      - 259.8
-     - -41.9
-     - -1.9
+     - -41.8
+     - -1.8
      - -
-     - 152.9
+     - 153.0
      - -27.9
      - balances input hold: input setup +390, output setup +424, input hold -14, output hold +167
    * - u_snapshot.g_bank[2].u_bank.u_ram/clk
      - -40.0
-     - 260.0
+     - 260.1
      - -41.6
      - -1.6
      - -
      - 153.3
-     - -27.6
+     - -27.5
      - balances input hold: input setup +391, output setup +423, input hold -18, output hold +165
    * - u_snapshot.g_bank[3].u_bank.u_ram/clk
      - -40.0
      - 260.2
-     - -41.5
-     - -1.5
+     - -41.4
+     - -1.4
      - -
      - 153.4
      - -27.4
      - balances input hold: input setup +337, output setup +435, input hold -15, output hold +168
    * - u_snapshot.g_bank[4].u_bank.u_ram/clk
      - -40.0
-     - 259.4
-     - -42.2
-     - -2.2
+     - 259.5
+     - -42.1
+     - -2.1
      - -
      - 152.7
-     - -28.2
+     - -28.1
      - balances input hold: input setup +388, output setup +440, input hold -21, output hold +166

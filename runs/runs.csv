@@ -49,3 +49,6 @@ eco2-05,uncommitted,ECO 2 nets named eco2_net_*,6.0 (flow),n/a,8.5 (FF shift flo
 eco2-06,uncommitted,ECO 2 reach + next cancel_mode (review row W2),-104.0 (flow),n/a,8.5 (FF shift flow),n/a (incremental),not read,not read,99115 + 494 - 54 + 109 - 266
 eco2-07,uncommitted,ECO 2 cone constraints with late arrivals,-11.3 (flow),n/a,8.5 (FF shift flow),n/a (incremental),not read,not read,99115 + 494 - 54 + 114 - 266
 eco2-08,299a2b0,ECO 2 arrivals bit by bit; whole sign-off but record (design and coverage rerun),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
+final-09,af0e9be,make signoff --record: release 1.3 rebuilt with ECO 1 and ECO 2 on it (release 1.5),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
+release-1.5,af0e9be,whole sign-off --release on the final-09 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
+handoff-06,af0e9be,hand-off views of final-09 and their read-backs,n/a,n/a,n/a,n/a,n/a,17616,99115 + 494 - 54 + 111 - 266
