@@ -11,7 +11,7 @@ CI_ECO_FUNCTION_GROUPS = design,bench,coverage,mutants
 # The patched sources are made once, ahead of the steps that read them.
 CI_ECO_MAKE = $(MAKE) -f $(CI_MAKEFILE) --no-print-directory -o $(ECO_SRC)/done -o $(ECO2_SRC)/done
 
-.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early ci-eco-function ci-eco-layout ci-eco2-function ci-eco2-layout
+.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early ci-eco-function ci-eco-layout ci-eco2-function
 
 # step NAME COMMAND, with its log and result in build/ci
 define ci_step
@@ -54,17 +54,15 @@ ci-eco2-function:
 # the floorplan check runs inside ci-flow, as its prerequisite
 ci-layout:
 	$(call ci_step,flow,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory ci-flow)
-	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 4 ci-equiv ci-early ci-eco-layout ci-eco2-layout
+	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 3 ci-equiv ci-early ci-eco-layout
 
-# the ECO on the routed block that the flow has just built, and its netlist
-# proved equal to the patched RTL
+# ECO 1 on the routed block that the flow has just built, then ECO 2 on
+# ECO 1's, each netlist proved equal to its patched RTL. The steps run one
+# after the other, since ECO 2's stages start from ECO 1's and two makes
+# side by side would race on the stages' stamps.
 ci-eco-layout:
 	$(call ci_step,eco-flow,$(CI_ECO_MAKE) eco-route-check)
 	$(call ci_step,eco-equiv,$(CI_ECO_MAKE) eco-equiv ECO_EQUIV_NETLIST=$(ECO_BUILD)/fix/$(DESIGN).v)
-
-# ECO 2 on the routed block of ECO 1 that CI has just made, and its netlist
-# proved equal to ECO 2's patched RTL
-ci-eco2-layout:
 	$(call ci_step,eco2-flow,$(CI_ECO_MAKE) eco2-route-check)
 	$(call ci_step,eco2-equiv,$(CI_ECO_MAKE) eco2-equiv ECO2_EQUIV_NETLIST=$(ECO2_BUILD)/fix/$(DESIGN).v)
 
