@@ -138,8 +138,11 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off, then the project's own checks, on the layout of the ECO
-# (eco/eco.mk); SIGNOFF_ARGS takes options such as --record -j 4
+# sign-off, then the project's own checks, on the routed layout;
+# SIGNOFF_ARGS takes options such as --record -j 4
+signoff: synth gds
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(MAKE) -k checks
 
 include checks/checks.mk
 include tests/unit/unit.mk
@@ -227,5 +230,3 @@ FORCE:
 
 include ci.mk
 include handoff.mk
-include eco/eco.mk
-include eco/eco2/eco2.mk

@@ -27,6 +27,7 @@ OP_ENABLE = 0x04
 OP_FLOOR = 0x05
 OP_STATE = 0x06
 OP_COEF = 0x07
+OP_LAMBDA_BRANCH = 0x08
 
 P_BITS = 34
 ACC_BITS = 40
@@ -49,6 +50,10 @@ def sat(value, width):
     high = (1 << (width - 1)) - 1
     low = -(1 << (width - 1))
     return max(low, min(high, value))
+
+
+def sym16(value):
+    return max(-32767, min(32767, value))
 
 
 def rnd(value, shift):
@@ -120,7 +125,8 @@ def lane_residual(received, phi, coefficients):
         product_i, product_q = lane_product(term, coefficient)
         sum_i += product_i
         sum_q += product_q
-    return sat(received[0] - rnd(sum_i, 13), 16), sat(received[1] - rnd(sum_q, 13), 16)
+    # symmetric, so that every residual can be negated without overflow
+    return sym16(received[0] - rnd(sum_i, 13)), sym16(received[1] - rnd(sum_q, 13))
 
 
 # matrix storage
@@ -263,6 +269,8 @@ def command_well_formed(beat, lags):
         return beat & ~((0xFF << 56) | (0x3 << 16) | 0x3FF) == 0
     if opcode == OP_LAMBDA:
         return beat & ~((0xFF << 56) | 0xF) == 0 and 5 <= (beat & 0xF) <= 12
+    if opcode == OP_LAMBDA_BRANCH:
+        return beat & ~((0xFF << 56) | (0x3 << 16) | 0xF) == 0 and 5 <= (beat & 0xF) <= 12
     if opcode == OP_ENABLE:
         return beat & ~((0xFF << 56) | 0xFF) == 0
     if opcode == OP_FLOOR:
@@ -333,7 +341,7 @@ class Canceller:
         self.coarse = 0
         self.int_delay = [0] * 4
         self.frac_delay = [0] * 4
-        self.lambda_shift = LAMBDA_RESET
+        self.lambda_shift = [LAMBDA_RESET] * 4
         self.branch_enable = 0
         self.adapt_enable = 0
         self.energy_floor = 0
@@ -350,6 +358,8 @@ class Canceller:
         self.reset_fh()
 
     def reset_cvt(self):
+        # the parser drops the packet that it is reading (the interface, section Resets)
+        self.packet = None
         self.origin_seen = False
         self.sample_time = 0
         self.slot_count = 0
@@ -471,7 +481,9 @@ class Canceller:
                 self.int_delay[branch] = command >> 4 & 0x3F
                 self.frac_delay[branch] = command & 0xF
             elif opcode == OP_LAMBDA:
-                self.lambda_shift = command & 0xF
+                self.lambda_shift = [command & 0xF] * 4
+            elif opcode == OP_LAMBDA_BRANCH:
+                self.lambda_shift[command >> 16 & 0x3] = command & 0xF
             elif opcode == OP_ENABLE:
                 rising = (command >> 4 & 0xF) & ~self.adapt_enable
                 self.branch_enable = command & 0xF
@@ -515,7 +527,7 @@ class Canceller:
 
     def compute_update(self, snapshot):
         b = snapshot.branch
-        return rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift,
+        return rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift[b],
                           self.energy_floor, self.reload_pending[b])
 
     def apply_update(self, snapshot, result=None):
@@ -542,7 +554,8 @@ class Canceller:
     def start_update(self, snapshot, ready):
         """Takes the snapshot into the engine and returns its completion cycle and result.
 
-        LAMBDA_SHIFT and ENERGY_FLOOR are read here, so the result is computed at once."""
+        The LAMBDA_SHIFT of the snapshot's branch and ENERGY_FLOOR are read here, so the result is
+        computed at once."""
         timing = self.engine
         enter = max(ready, self.front_free)
         result = self.compute_update(snapshot)
@@ -560,6 +573,7 @@ class Canceller:
             done = begin + length - timing.setup
             self.front_free = begin
             self.issue_free = begin + timing.interval
+        result.trace = dict(result.trace, read=enter, done=done, shift=self.lambda_shift[snapshot.branch])
         return done, result
 
     def run_engine(self, until):

@@ -1,5 +1,5 @@
 from ntc_model import (SYNC, TYPE_SAMPLE, TYPE_CONFIG, OP_COARSE, OP_DELAY, OP_LAMBDA, OP_ENABLE,
-                       OP_FLOOR, OP_STATE, OP_COEF, COEF_BRANCH_LSB, pack)
+                       OP_FLOOR, OP_STATE, OP_COEF, OP_LAMBDA_BRANCH, COEF_BRANCH_LSB, pack)
 
 
 def header(kind, length, time=0):
@@ -16,6 +16,10 @@ def delay(branch, integer, fraction):
 
 def forgetting(shift):
     return (OP_LAMBDA << 56) | shift
+
+
+def branch_forgetting(branch, shift):
+    return (OP_LAMBDA_BRANCH << 56) | (branch << 16) | shift
 
 
 def enable(branches, adapt):

@@ -5,9 +5,9 @@ import traceback
 import numpy as np
 
 import packets
-from ntc_model import (Canceller, ConfigPacket, P_FRAC, basis, fine_delay, initial_matrix, join_word,
-                       lane_product, lane_residual, matrix_layout, parse_header, rls_update, rnd,
-                       DIAGONAL, REAL)
+from ntc_model import (Canceller, ConfigPacket, P_FRAC, Snapshot, basis, command_well_formed, fine_delay,
+                       initial_matrix, join_word, lane_product, lane_residual, matrix_layout, parse_header,
+                       rls_update, rnd, DIAGONAL, REAL)
 
 
 # fine delay
@@ -47,9 +47,30 @@ def test_lane_residual():
     weights = [(8192, 0), (4096, 0)] + [(0, 0)] * 7
     # estimate 8192 + 2048j
     assert lane_residual((10000, 3000), phi, weights) == (1808, 952)
-    assert lane_residual((-32000, 0), [(16384, 0)] + [(0, 0)] * 8, [(32767, 0)] + [(0, 0)] * 8) == (-32768, 0)
+    assert lane_residual((-32000, 0), [(16384, 0)] + [(0, 0)] * 8, [(32767, 0)] + [(0, 0)] * 8) == (-32767, 0)
     # 1.5 LSB rounds to 2
     assert lane_residual((0, 0), [(3, 0)] + [(0, 0)] * 8, [(4096, 0)] + [(0, 0)] * 8) == (-2, 0)
+
+
+def test_lane_residual_symmetric():
+    # estimate (1, 1) from phi (8192, 8192) and w (1, 0)
+    phi = [(8192, 8192)] + [(0, 0)] * 8
+    weights = [(1, 0)] + [(0, 0)] * 8
+    assert lane_residual((-32767, -32766), phi, weights) == (-32767, -32767)
+    assert lane_residual((-32768, -32768), phi, weights) == (-32767, -32767)
+    assert lane_residual((-32765, 32767), phi, weights) == (-32766, 32766)
+    assert lane_residual((-32768, 32767), [(0, 0)] * 9, weights) == (-32767, 32767)
+    assert lane_residual((32767, 32767), [(-8192, -8192)] + [(0, 0)] * 8, weights) == (32767, 32767)
+
+
+def test_passed_words_keep_full_negative():
+    # branches 0 and 2 enabled with zero coefficients: they clip from sample 1 on, 1 and 3 never
+    model = Canceller(lags=3)
+    model.apply_config(ConfigPacket([packets.enable(0x5, 0x0)]))
+    word = join_word([(-32768, -32768), (-32768, 5), (7, -32768), (-32768, -32768)])
+    assert model.receive(word, 0)[0] == word
+    assert model.receive(word, 1)[0] == word
+    assert model.receive(word, 0)[0] == join_word([(-32767, -32767), (-32768, 5), (7, -32767), (-32768, -32768)])
 
 
 # fronthaul headers and commands
@@ -116,6 +137,69 @@ def test_coef_two_targets_discarded():
     model = Canceller(lags=3)
     beats = packets.config([packets.coef(0, 1, 0, (1, 1)), packets.coef(1, 1, 0, (2, 2))])
     assert [model.offer_beat(b) for b in beats][-1][1] is None
+
+
+def test_lambda_branch_command():
+    assert packets.branch_forgetting(2, 9) == 0x0800_0000_0002_0009
+    for shift in (5, 8, 12):
+        assert command_well_formed(packets.branch_forgetting(3, shift), 3)
+    for shift in (0, 4, 13, 15):
+        assert not command_well_formed(packets.branch_forgetting(1, shift), 3)
+    for reserved in (4, 15, 18, 31, 55):
+        assert not command_well_formed(packets.branch_forgetting(0, 8) | 1 << reserved, 3)
+
+
+def test_lambda_branch_packet_taken():
+    model = Canceller(lags=3)
+    beats = packets.config([packets.branch_forgetting(1, 6), packets.coarse(9)])
+    packet = [model.offer_beat(b) for b in beats][-1][1]
+    assert packet is not None
+    model.apply_config(packet)
+    assert model.lambda_shift == [8, 6, 8, 8] and model.coarse == 9
+    for bad in (packets.branch_forgetting(1, 13), packets.branch_forgetting(1, 6) | 1 << 20):
+        beats = packets.config([packets.coarse(10), bad])
+        assert [model.offer_beat(b) for b in beats][-1][1] is None
+
+
+def test_lambda_command_order():
+    model = Canceller(lags=3)
+    assert model.lambda_shift == [8, 8, 8, 8]
+    model.apply_config(ConfigPacket([packets.forgetting(7), packets.branch_forgetting(2, 11)]))
+    assert model.lambda_shift == [7, 7, 11, 7]
+    model.apply_config(ConfigPacket([packets.branch_forgetting(0, 12), packets.forgetting(6)]))
+    assert model.lambda_shift == [6, 6, 6, 6]
+    model.apply_config(ConfigPacket([packets.branch_forgetting(3, 5), packets.forgetting(9),
+                                     packets.branch_forgetting(1, 12), packets.branch_forgetting(1, 10)]))
+    assert model.lambda_shift == [9, 10, 9, 9]
+
+
+def single_term_snapshot(branch):
+    return Snapshot(branch, 0, [(1024, 0)] + [(0, 0)] * 8, (0, 0), 1)
+
+
+def test_update_takes_own_shift():
+    # g_0 = 2^26 x 1024 >>> 13 = 2^23, so A = L + 2^20 with L = 2^20 - 2^(20 - s)
+    model = Canceller(lags=3)
+    model.apply_config(ConfigPacket([packets.forgetting(9), packets.branch_forgetting(0, 5),
+                                     packets.branch_forgetting(3, 12)]))
+    alphas = [model.compute_update(single_term_snapshot(b)).trace["alpha"] for b in range(4)]
+    assert alphas == [2064384, 2095104, 2095104, 2096896]
+
+
+def test_update_in_flight_keeps_shift():
+    # at s = 5: r = 133152, k_0 = 2^5 r, gs_0 = 2^17, so D = 2^26 - 34086912 and P_00 = D + (D >>> 5) = 34053888;
+    # then at s = 12: A = 1048320 + (34053888 x 1024 >>> 13) = 1580412
+    model = Canceller(lags=3)
+    model.apply_config(ConfigPacket([packets.branch_forgetting(2, 5)]))
+    model.engine_queue.append((single_term_snapshot(2), 100))
+    model.run_engine(150)
+    assert len(model.in_flight) == 1
+    model.apply_config(ConfigPacket([packets.branch_forgetting(2, 12)]))
+    model.run_engine(None)
+    assert model.update_log[-1][3]["alpha"] == 2064384 and model.matrix[2][0] == 34053888
+    model.engine_queue.append((single_term_snapshot(2), 400))
+    model.run_engine(None)
+    assert model.update_log[-1][3]["alpha"] == 1580412
 
 
 # power states

@@ -9,6 +9,9 @@ FIFO_DEPTH = 64
 IDLE_RX_MAX = 127
 IDLE_FH_MAX = 255
 
+# cvt_clk cycles that a cvt reset holds cvt_rst_n low, the minimum of the interface's Resets section
+CVT_RESET_CYCLES = 4
+
 # lane cycle of the reference read ahead of branch 0 in the lane
 ISSUE_LEAD = 12
 
@@ -39,10 +42,19 @@ CORNERS = (
 
 
 class Word:
-    def __init__(self, idle, slot, data):
+    """A receive word after idle cvt_clk cycles. With reset set to (before, after), a cvt reset
+    comes ahead of those idle cycles: before idle cycles, CVT_RESET_CYCLES cycles with cvt_rst_n
+    low, and after more idle cycles."""
+
+    def __init__(self, idle, slot, data, reset=None):
         self.idle = idle
         self.slot = slot
         self.data = data
+        self.reset = reset
+
+    def cycles(self):
+        extra = 0 if self.reset is None else self.reset[0] + CVT_RESET_CYCLES + self.reset[1]
+        return extra + self.idle + 1
 
 
 class Beat:
@@ -55,9 +67,21 @@ def offer_times(words, cvt_period):
     times = []
     cycle = 0
     for word in words:
-        cycle += word.idle + 1
+        cycle += word.cycles()
         times.append(cycle * cvt_period)
     return times
+
+
+def reset_times(words, cvt_period):
+    """(word index, time cvt_rst_n falls, time it rises) of each cvt reset, in ns."""
+    resets = []
+    cycle = 0
+    for index, word in enumerate(words):
+        if word.reset is not None:
+            fall = (cycle + word.reset[0] + 1) * cvt_period
+            resets.append((index, fall, fall + CVT_RESET_CYCLES * cvt_period))
+        cycle += word.cycles()
+    return resets
 
 
 class Result:
@@ -70,16 +94,22 @@ class Result:
         self.update_log = []
         self.active_sets = []
         self.states = []
+        self.resets = []
         self.model = None
 
 
-def simulate(words, beats, cvt_period, timing, lags=None):
-    """Runs the model against the bench's stimulus with one set of delays."""
-    model = Canceller(lags=lags, engine=timing.engine)
+def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller):
+    """Runs the model against the bench's stimulus with one set of delays.
+
+    A cvt reset resets the model's receive side when cvt_rst_n falls, after the lanes, beats
+    and configuration packets that come before that time; result.resets holds, for each one,
+    whether a packet was still being parsed then. canceller is the model class."""
+    model = canceller(lags=lags, engine=timing.engine)
     model.record_state = True
     result = Result(timing.name)
     result.model = model
     offered = offer_times(words, cvt_period)
+    resets = reset_times(words, cvt_period)
 
     taken = []
     parsed = []
@@ -112,10 +142,16 @@ def simulate(words, beats, cvt_period, timing, lags=None):
             if not blocked:
                 next_beat = beat_ready[1]
         next_config = configs[0][0] if configs else math.inf
+        next_reset = resets[0][1] if resets else math.inf
         if word_index >= len(words) and next_config == math.inf and (blocked or next_beat == math.inf):
             break
 
-        if next_config <= next_beat and next_config <= next_word:
+        if next_reset < min(next_config, next_beat, next_word):
+            resets.pop(0)
+            model.run_engine(next_reset / CORE_PERIOD)
+            result.resets.append((next_reset, model.packet is not None))
+            model.reset_cvt()
+        elif next_config <= next_beat and next_config <= next_word:
             time, packet = configs.pop(0)
             model.run_engine(time / CORE_PERIOD)
             model.apply_config(packet)

@@ -204,10 +204,11 @@ module ntc
   logic [31:0]            ref_wr_time;
   logic [63:0]            ref_wr_data;
   logic [31:0]            newest_time;
+  logic                   newest_lag, cancel_mode_next;
   logic [9:0]             cfg_coarse;
   logic [3:0][5:0]        cfg_int_delay;
   logic [3:0][3:0]        cfg_frac_delay;
-  logic [3:0]             cfg_lambda_shift;
+  logic [3:0][3:0]        cfg_lambda_shift;
   logic [3:0]             cfg_branch_en;
   logic [3:0]             cfg_adapt_en;
   logic [15:0]            cfg_energy_floor;
@@ -228,6 +229,7 @@ module ntc
     .fh_rd_en         (fh_rd_en),
     .fh_rd_data       (fh_rd_data),
     .newest_time      (newest_time),
+    .newest_lag       (newest_lag),
     .wr_valid         (ref_wr_valid),
     .wr_time          (ref_wr_time),
     .wr_data          (ref_wr_data),
@@ -267,6 +269,7 @@ module ntc
     .flush         (cvt_flush),
     .scan_en       (scan_en),
     .newest_time   (newest_time),
+    .cancel_mode_next (cancel_mode_next),
     .cfg_coarse    (cfg_coarse),
     .cfg_int_delay (cfg_int_delay),
     .cfg_branch_en (cfg_branch_en),
@@ -339,6 +342,8 @@ module ntc
     .cfg_coarse    (cfg_coarse),
     .cfg_int_delay (cfg_int_delay),
     .newest_time   (newest_time),
+    .newest_lag    (newest_lag),
+    .cancel_mode_next (cancel_mode_next),
     .iss_valid     (iss_valid),
     .iss_branch    (iss_branch),
     .iss_rd_time   (iss_rd_time),

@@ -4,6 +4,7 @@ module ntc_align (
   input  logic            flush,
   input  logic            scan_en,
   input  logic [31:0]     newest_time,
+  input  logic            cancel_mode_next,
   input  logic [9:0]      cfg_coarse,
   input  logic [3:0][5:0] cfg_int_delay,
   input  logic [3:0]      cfg_branch_en,
@@ -19,10 +20,14 @@ module ntc_align (
   output logic [31:0]     out_sample
 );
 
-  // oldest sample still needed
+  // oldest sample still needed. newest_time runs one ahead of the newest issued sample from
+  // the issue of a sample's last branch to that of the next sample's first, so reach is one more
+  // in cancel mode; the increment is selected last, since cancel_mode_next comes late.
   logic [5:0]  max_delay, max_delay_q;
-  logic [10:0] reach;
+  logic [10:0] reach, reach_base;
   logic [31:0] oldest;
+
+  assign reach_base = 11'(cfg_coarse) + 11'(max_delay_q) + 11'd3;
 
   always_comb begin
     max_delay = '0;
@@ -37,7 +42,7 @@ module ntc_align (
       oldest <= '0;
     end else begin
       max_delay_q <= max_delay;
-      reach <= 11'(cfg_coarse) + 11'(max_delay_q) + 11'd3;
+      reach <= cancel_mode_next ? reach_base + 11'd1 : reach_base;
       oldest <= newest_time - 32'(reach);
     end
   end
@@ -207,7 +212,8 @@ module ntc_align (
   end
 
   // read: the valid lookup is split over the issue cycle and the next, data from the bank two
-  // cycles after the issue
+  // cycles after the issue. in_window: the read's INT_DELAY at most 3 beyond the largest
+  // enabled one; an entry below the window may still be valid while the base trails oldest.
   logic [21:0] read_offset;
   logic        read_valid_q, out_valid_q;
   logic [1:0]  read_branch_q;
@@ -216,8 +222,10 @@ module ntc_align (
   logic        read_hit_q;
   logic [1:0]  read_bank_q;
   logic [3:0]  out_select;
+  logic        in_window;
 
   assign read_offset = 22'((rd_time - base) >> 10);
+  assign in_window = 7'(cfg_int_delay[read_branch_q]) <= 7'(max_delay_q) + 7'd3;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -233,7 +241,8 @@ module ntc_align (
     read_bit_q <= rd_time[4:0];
     read_hit_q <= rd_valid && read_offset == '0;
     read_bank_q <= read_bank;
-    for (int k = 0; k < 4; k++) out_select[k] <= read_hit_q && read_word_q[read_bit_q] && read_bank_q == 2'(k);
+    for (int k = 0; k < 4; k++)
+      out_select[k] <= read_hit_q && in_window && read_word_q[read_bit_q] && read_bank_q == 2'(k);
   end
 
   assign out_valid = out_valid_q;

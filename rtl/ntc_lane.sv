@@ -32,8 +32,8 @@ module ntc_lane
   function automatic logic [15:0] sat16(input logic signed [25:0] value);
     if (value > 26'sd32767) begin
       sat16 = 16'h7fff;
-    end else if (value < -26'sd32768) begin
-      sat16 = 16'h8000;
+    end else if (value < -26'sd32767) begin
+      sat16 = 16'h8001;
     end else begin
       sat16 = value[15:0];
     end

@@ -11,6 +11,7 @@ module ntc_parser
   output logic                        fh_rd_en,
   input  logic [63:0]                 fh_rd_data,
   input  logic [31:0]                 newest_time,
+  input  logic                        newest_lag,
   output logic                        wr_valid,
   output logic [31:0]                 wr_time,
   output logic [63:0]                 wr_data,
@@ -18,7 +19,7 @@ module ntc_parser
   output logic [9:0]                  cfg_coarse,
   output logic [3:0][5:0]             cfg_int_delay,
   output logic [3:0][3:0]             cfg_frac_delay,
-  output logic [3:0]                  cfg_lambda_shift,
+  output logic [3:0][3:0]             cfg_lambda_shift,
   output logic [3:0]                  cfg_branch_en,
   output logic [3:0]                  cfg_adapt_en,
   output logic [15:0]                 cfg_energy_floor,
@@ -87,7 +88,7 @@ module ntc_parser
   logic [9:0]            stage_coarse;
   logic [3:0][5:0]       stage_int_delay;
   logic [3:0][3:0]       stage_frac_delay;
-  logic [3:0]            stage_lambda_shift;
+  logic [3:0][3:0]       stage_lambda_shift;
   logic [3:0]            stage_branch_en;
   logic [3:0]            stage_adapt_en;
   logic [15:0]           stage_energy_floor;
@@ -109,6 +110,7 @@ module ntc_parser
       OP_COARSE: command_ok = beat[55:10] == '0 && beat[9:0] <= 10'(COARSE_MAX);
       OP_DELAY:  command_ok = beat[55:18] == '0 && beat[15:10] == '0;
       OP_LAMBDA: command_ok = beat[55:4] == '0 && beat[3:0] >= 4'd5 && beat[3:0] <= 4'd12;
+      OP_LAMBDA_BRANCH: command_ok = beat[55:18] == '0 && beat[15:4] == '0 && beat[3:0] >= 4'd5 && beat[3:0] <= 4'd12;
       OP_ENABLE: command_ok = beat[55:8] == '0;
       OP_FLOOR:  command_ok = beat[55:16] == '0;
       OP_STATE:  command_ok = beat[55:20] == '0;
@@ -177,6 +179,10 @@ module ntc_parser
       default: ;
     endcase
 
+    // lead against the newest issued sample: the limit is one less where newest_lag is set in
+    // CHECK. The limit is odd, so bit 0 is cleared; it is read only in LEAD.
+    if (state != HUNT && newest_lag) lead_limit[0] <= 1'b0;
+
     if (state == SAMPLE && take) begin
       wr_time <= packet_time;
       wr_data <= beat;
@@ -215,7 +221,8 @@ module ntc_parser
           stage_int_delay[beat[17:16]] <= beat[9:4];
           stage_frac_delay[beat[17:16]] <= beat[3:0];
         end
-        OP_LAMBDA: stage_lambda_shift <= beat[3:0];
+        OP_LAMBDA: stage_lambda_shift <= {4{beat[3:0]}};
+        OP_LAMBDA_BRANCH: stage_lambda_shift[beat[17:16]] <= beat[3:0];
         OP_ENABLE: begin
           stage_branch_en <= beat[3:0];
           stage_adapt_en <= beat[7:4];
@@ -264,7 +271,7 @@ module ntc_parser
       cfg_coarse <= '0;
       cfg_int_delay <= '0;
       cfg_frac_delay <= '0;
-      cfg_lambda_shift <= 4'(LAMBDA_RESET);
+      cfg_lambda_shift <= {4{4'(LAMBDA_RESET)}};
       cfg_branch_en <= '0;
       cfg_adapt_en <= '0;
       cfg_energy_floor <= '0;

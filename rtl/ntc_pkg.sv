@@ -25,6 +25,7 @@ package ntc_pkg;
   parameter logic [7:0] OP_FLOOR = 8'h05;
   parameter logic [7:0] OP_STATE = 8'h06;
   parameter logic [7:0] OP_COEF = 8'h07;
+  parameter logic [7:0] OP_LAMBDA_BRANCH = 8'h08;
   parameter int COARSE_MAX = 767;
   parameter int LAMBDA_RESET = 8;
 

@@ -6,7 +6,7 @@ module ntc_rls
   input  logic                   flush,
   input  logic                   scan_en,
   output logic                   init_done,
-  input  logic [3:0]             cfg_lambda_shift,
+  input  logic [3:0][3:0]        cfg_lambda_shift,
   input  logic [15:0]            cfg_energy_floor,
   input  logic                   q_valid,
   input  logic [1:0]             q_branch,
@@ -373,7 +373,7 @@ module ntc_rls
   always_ff @(posedge next_clk) begin
     next_u <= q_u;
     next_e <= q_e;
-    next_shift <= cfg_lambda_shift;
+    next_shift <= cfg_lambda_shift[next_branch];
     next_floor <= cfg_energy_floor;
   end
 

@@ -11,6 +11,8 @@ module ntc_scheduler
   input  logic [9:0]       cfg_coarse,
   input  logic [3:0][5:0]  cfg_int_delay,
   output logic [31:0]      newest_time,
+  output logic             newest_lag,
+  output logic             cancel_mode_next,
   output logic             iss_valid,
   output logic [1:0]       iss_branch,
   output logic [31:0]      iss_rd_time,
@@ -97,6 +99,13 @@ module ntc_scheduler
   end
 
   assign newest_time = sample_time;
+
+  // newest issued sample = newest_time - newest_lag: sample_time steps on with a sample's last
+  // branch, one ahead until the next sample's first branch issues
+  assign newest_lag = cancel_mode && branch == 2'd0;
+
+  // cancel_mode of the next cycle
+  assign cancel_mode_next = !(rst || flush) && (cancel_mode || (pass && branch == 2'd3 && origin_seen));
 
   // receive FIFO pops
   always_comb begin

@@ -81,11 +81,17 @@ top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_latency_check.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=workload +case=workload +receive_check", "+test=saturate +case=saturate +receive_check"]
 
-# the swaps case, for which the main bench has no run left
+# the cases for which the main bench has no run left: swaps, the saturation bound and the
+# per-branch forgetting factors, and the alignment window's moves
 [[extra_bench]]
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
-plusargs = ["+test=lockstep +case=swaps"]
+plusargs = ["+test=lockstep +case=swaps", "+test=clip +case=clip", "+test=lambdas +case=lambdas"]
+
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=reference +case=window", "+test=reference +case=windows"]
 
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of

@@ -16,11 +16,13 @@ package ntc_bench_pkg;
   localparam int BEATS_MAX = 65536;
   localparam int POWER_LINES = 16;
   localparam int FLAG_LINES = 4096;
+  localparam int RESET_LINES = 64;
 
   // saturation and rounding
-  function automatic logic [15:0] sat16(longint value);
+  // a residual clips at -32,767, not -32,768, so that the next stage can negate every one
+  function automatic logic [15:0] sym16(longint value);
     if (value > 32767) return 16'h7fff;
-    if (value < -32768) return 16'h8000;
+    if (value < -32767) return 16'h8001;
     return value[15:0];
   endfunction
 
@@ -48,7 +50,7 @@ package ntc_bench_pkg;
     xq = lower(reference);
     sum_i = longint'(coef_i) * xi - longint'(coef_q) * xq;
     sum_q = longint'(coef_i) * xq + longint'(coef_q) * xi;
-    return {sat16(upper(received) - rnd(sum_i, 13)), sat16(lower(received) - rnd(sum_q, 13))};
+    return {sym16(upper(received) - rnd(sum_i, 13)), sym16(lower(received) - rnd(sum_q, 13))};
   endfunction
 
   // splitmix64 step
@@ -84,6 +86,11 @@ package ntc_bench_pkg;
 
   function automatic logic [63:0] cmd_lambda(int shift);
     return {OP_LAMBDA, 52'h0, 4'(shift)};
+  endfunction
+
+  // LAMBDA_BRANCH, opcode 0x08
+  function automatic logic [63:0] cmd_lambda_branch(int b, int shift);
+    return {8'h08, 38'h0, 2'(b), 12'h0, 4'(shift)};
   endfunction
 
   function automatic logic [63:0] cmd_enable(logic [3:0] branch_en, logic [3:0] adapt_en);

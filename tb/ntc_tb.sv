@@ -297,15 +297,17 @@ module ntc_tb;
   logic [135:0] rx_mem [WORDS_MAX];
   logic [71:0] fh_mem [BEATS_MAX];
   logic [143:0] res_mem [WORDS_MAX];
-  logic [159:0] len_mem [1];
+  logic [191:0] len_mem [1];
   logic [95:0] power_mem [POWER_LINES];
   logic [159:0] flag_mem [FLAG_LINES];
+  logic [95:0] reset_mem [RESET_LINES];
   int rx_lines = 0;
   int fh_lines = 0;
   int res_lines = 0;
   int fh_required = 0;
   int flag_lines = 0;
   int power_lines = 0;
+  int reset_lines = 0;
   bit latency_check = 1'b1;
   int data_mismatches = 0;
   int slot_mismatches = 0;
@@ -380,15 +382,16 @@ module ntc_tb;
       return;
     end
     $readmemh(path, len_mem);
-    rx_lines = int'(len_mem[0][159:128]);
-    fh_lines = int'(len_mem[0][127:96]);
-    res_lines = int'(len_mem[0][95:64]);
-    fh_required = int'(len_mem[0][63:32]);
-    flag_lines = int'(len_mem[0][31:0]);
+    rx_lines = int'(len_mem[0][191:160]);
+    fh_lines = int'(len_mem[0][159:128]);
+    res_lines = int'(len_mem[0][127:96]);
+    fh_required = int'(len_mem[0][95:64]);
+    flag_lines = int'(len_mem[0][63:32]);
+    reset_lines = int'(len_mem[0][31:0]);
     if (rx_lines > WORDS_MAX || fh_lines > BEATS_MAX || res_lines > WORDS_MAX || rx_lines == 0
-        || fh_required > fh_lines || flag_lines > FLAG_LINES) begin
-      fail("case files", $sformatf("case %s: bad counts in len.hex %0d %0d %0d %0d %0d", case_name, rx_lines,
-                                   fh_lines, res_lines, fh_required, flag_lines));
+        || fh_required > fh_lines || flag_lines > FLAG_LINES || reset_lines > RESET_LINES) begin
+      fail("case files", $sformatf("case %s: bad counts in len.hex %0d %0d %0d %0d %0d %0d", case_name, rx_lines,
+                                   fh_lines, res_lines, fh_required, flag_lines, reset_lines));
       return;
     end
     foreach (path_list[j]) begin
@@ -409,19 +412,55 @@ module ntc_tb;
       end
       $readmemh(path, flag_mem, 0, flag_lines - 1);
     end
+    if (reset_lines > 0) begin
+      path = case_file("resets.hex");
+      if (!file_exists(path)) begin
+        fail("case files", $sformatf("missing %s for %0d cvt resets", path, reset_lines));
+        return;
+      end
+      $readmemh(path, reset_mem, 0, reset_lines - 1);
+      // each reset comes ahead of a later word than the one before, never ahead of the first
+      // word, with idle cycles on both sides
+      for (int r = 0; r < reset_lines; r++)
+        if ($isunknown(reset_mem[r]) || reset_mem[r][95:64] == 0 || reset_mem[r][95:64] >= 32'(rx_lines)
+            || (r > 0 && reset_mem[r][95:64] <= reset_mem[r - 1][95:64]) || reset_mem[r][63:32] == 0
+            || reset_mem[r][31:0] == 0) begin
+          fail("case files", $sformatf("cvt reset %0d in resets.hex malformed: %h", r, reset_mem[r]));
+          return;
+        end
+    end
     path = case_file("power.hex");
     if (file_exists(path)) begin
       foreach (power_mem[i]) power_mem[i] = '0;
       $readmemh(path, power_mem);
       while (power_lines < POWER_LINES && power_mem[power_lines][63:32] != 0) power_lines++;
     end
-    $display("case %s: %0d receive words, %0d fronthaul beats (%0d to be taken), %0d residual words, %0d flag windows, %0d power windows",
-             case_name, rx_lines, fh_lines, fh_required, res_lines, flag_lines, power_lines);
+    $display("case %s: %0d receive words, %0d fronthaul beats (%0d to be taken), %0d residual words, %0d flag windows, %0d power windows, %0d cvt resets",
+             case_name, rx_lines, fh_lines, fh_required, res_lines, flag_lines, power_lines, reset_lines);
     ok = 1'b1;
   endtask
 
+  // a cvt reset of the case: idle cycles, cvt_rst_n low for its minimum time, idle cycles
+  task automatic case_reset(int idle_ahead, int idle_behind);
+    for (int c = 0; c < idle_ahead + CVT_RESET_CYCLES + idle_behind; c++) begin
+      @(negedge cvt_clk);
+      rx_valid = 1'b0;
+      rx_slot = 1'b0;
+      cvt_rst_n = c < idle_ahead || c >= idle_ahead + CVT_RESET_CYCLES;
+    end
+    adapt_rise = adapt_now;
+  endtask
+
   task automatic drive_rx_case();
+    int r;
+    r = 0;
     for (int k = 0; k < rx_lines; k++) begin
+      if (r < reset_lines && int'(reset_mem[r][95:64]) == k) begin
+        phase = $sformatf("cvt reset %0d of the case", r);
+        case_reset(int'(reset_mem[r][63:32]), int'(reset_mem[r][31:0]));
+        phase = "driving the case";
+        r++;
+      end
       for (int idle = 0; idle < int'(rx_mem[k][135:129]); idle++) begin
         @(negedge cvt_clk);
         rx_valid = 1'b0;
@@ -749,6 +788,8 @@ module ntc_tb;
     rx_span = 0.0;
     fh_span = 0.0;
     for (int k = 0; k < rx_lines; k++) rx_span += real'(int'(rx_mem[k][135:129]) + 1) * cvt_period;
+    for (int r = 0; r < reset_lines; r++)
+      rx_span += real'(int'(reset_mem[r][63:32]) + CVT_RESET_CYCLES + int'(reset_mem[r][31:0])) * cvt_period;
     for (int j = 0; j < fh_lines; j++) fh_span += real'(int'(fh_mem[j][71:64]) + 1) * fh_period;
     if (!limit_given)
       limit_us = ($realtime + SETTLE_CORE_CYCLES * core_period + 1.5 * (rx_span > fh_span ? rx_span : fh_span)
@@ -1373,12 +1414,35 @@ module ntc_tb;
       3: bad = cmd_lambda(13);
       4: bad = cmd_coef(kind % 4, 0, TERMS, 100, 100);
       5: bad = cmd_floor(0) | (64'h1 << 40);
-      default: bad = cmd_coef(2, 1, 0, 100, 100);
+      6: bad = cmd_coef(2, 1, 0, 100, 100);
+      7: bad = cmd_lambda_branch(1, 4);
+      8: bad = cmd_lambda_branch(2, 13);
+      9: bad = cmd_lambda_branch(3, 8) | (64'h1 << 4);
+      10: bad = cmd_lambda_branch(0, 8) | (64'h1 << 15);
+      11: bad = cmd_lambda_branch(1, 8) | (64'h1 << 18);
+      default: bad = cmd_lambda_branch(2, 8) | (64'h1 << 55);
     endcase
     queue_beat(header(TYPE_CONFIG, 3, 0), -1);
     queue_beat(cmd_coef(kind % 4, 0, 0, 7777, -7777), -1);
     queue_beat(cmd_enable(~cfg_enable, 4'b0), -1);
     queue_beat(bad, -1);
+    pacing = 1'b1;
+    settle_scenario();
+  endtask
+
+  // a packet with LAMBDA_BRANCH commands around a COEF, which must take effect
+  task automatic scenario_lambda_branch(int step);
+    int b, v;
+    pacing = 1'b0;
+    wait_fh_idle();
+    b = step % 4;
+    next_coefficient(b, step);
+    v = add_version(1'b0, 1'b1);
+    queue_beat(header(TYPE_CONFIG, 4, 0), -1);
+    queue_beat(cmd_lambda_branch(b, 5 + step), -1);
+    queue_beat(cmd_coef(b, 0, 0, cfg_coef_i[b], cfg_coef_q[b]), -1);
+    queue_beat(cmd_lambda(LAMBDA_RESET), -1);
+    queue_beat(cmd_lambda_branch(3 - b, 12 - step), v);
     pacing = 1'b1;
     settle_scenario();
   endtask
@@ -1448,7 +1512,8 @@ module ntc_tb;
         scenario_truncated_sample();
         scenario_truncated_config(5);
         for (int kind = 0; kind <= 8; kind++) scenario_garbage(kind, kind + 6);
-        for (int kind = 0; kind <= 6; kind++) scenario_malformed(kind);
+        for (int kind = 0; kind <= 12; kind++) scenario_malformed(kind);
+        for (int step = 0; step < 4; step++) scenario_lambda_branch(step);
         scenario_missing_reference();
         pacing = 1'b0;
         wait_fh_idle();
@@ -1542,7 +1607,7 @@ module ntc_tb;
 
     if (generated && receive_check) fail("receive to residual", "measured in the vector runs only, where no reset falls inside the case");
     if (generated) run_generated();
-    else if (test_name inside {"workload", "saturate", "lockstep", "reference", "reload", "sets"}) run_case();
+    else if (test_name inside {"workload", "saturate", "lockstep", "reference", "reload", "sets", "clip", "lambdas"}) run_case();
     else fail("test", $sformatf("unknown test %s", test_name));
     finish_run();
   end

@@ -36,7 +36,7 @@ module ntc_rls_tb;
   logic                   rst = 1'b1;
   logic                   flush = 1'b0;
   logic                   scan_en = 1'b0;
-  logic [3:0]             cfg_lambda_shift = 4'd8;
+  logic [3:0][3:0]        cfg_lambda_shift = {4{4'd8}};
   logic [15:0]            cfg_energy_floor = '0;
   logic                   q_valid;
   logic [1:0]             q_branch;
@@ -81,6 +81,10 @@ module ntc_rls_tb;
   );
 
   // released engine
+  // it has one shift for all branches, so it gets the shift of the branch that it popped last,
+  // which is the branch of the snapshot that it reads two cycles after the pop
+  logic [1:0]             rel_read_branch = '0;
+  logic [3:0]             rel_lambda_shift;
   logic                   rel_init_done;
   logic                   rel_q_pop;
   logic                   rel_upd_valid;
@@ -96,7 +100,7 @@ module ntc_rls_tb;
     .flush            (flush),
     .scan_en          (scan_en),
     .init_done        (rel_init_done),
-    .cfg_lambda_shift (cfg_lambda_shift),
+    .cfg_lambda_shift (rel_lambda_shift),
     .cfg_energy_floor (cfg_energy_floor),
     .q_valid          (q_valid),
     .q_branch         (q_branch),
@@ -113,6 +117,14 @@ module ntc_rls_tb;
     .done_valid       (rel_done_valid),
     .done_branch      (rel_done_branch)
   );
+
+  assign rel_lambda_shift = cfg_lambda_shift[rel_read_branch];
+
+  always @(posedge clk) begin
+    if (rel_q_pop) begin
+      rel_read_branch <= q_branch;
+    end
+  end
 
   always #0.5 clk = ~clk;
 
@@ -302,6 +314,7 @@ module ntc_rls_tb;
     logic [TERMS-1:0][27:0] u;
     logic [23:0]            e;
     int                     b;
+    int                     shift_branch;
     bit                     taken;
 
     cycle <= cycle + 1;
@@ -417,9 +430,14 @@ module ntc_rls_tb;
     end
     flush <= flush_left > 0;
 
-    // configuration
+    // configuration: one branch's shift, or one shift for all four as LAMBDA sets it
     if (chance(config_ppm)) begin
-      cfg_lambda_shift <= 4'(range(shift_low, shift_high));
+      shift_branch = range(0, 4);
+      if (shift_branch == 4) begin
+        cfg_lambda_shift <= {4{4'(range(shift_low, shift_high))}};
+      end else begin
+        cfg_lambda_shift[shift_branch] <= 4'(range(shift_low, shift_high));
+      end
     end
     if (chance(config_ppm)) begin
       cfg_energy_floor <= 16'(range(floor_low, floor_high));
@@ -965,7 +983,7 @@ module ntc_rls_tb;
       if (q_data_valid === 1'b1 && data_branch >= 0) begin
         live_u[data_branch] = q_u;
         live_e[data_branch] = q_e;
-        live_shift[data_branch] = int'(cfg_lambda_shift);
+        live_shift[data_branch] = int'(cfg_lambda_shift[data_branch]);
         live_floor[data_branch] = int'(cfg_energy_floor);
         live_data[data_branch] = 1'b1;
         data_branch = -1;
@@ -1133,7 +1151,7 @@ module ntc_rls_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     rng_state = 64'(seed) * 64'h2545f4914f6cdd1d;
-    limit_cycles = 64'(scaled(140000));
+    limit_cycles = 64'(scaled(180000));
     void'($value$plusargs("limit=%d", limit_cycles));
     $display("RLS engine unit bench: LAGS %0d, seed %0d", LAGS, seed);
 
@@ -1159,7 +1177,7 @@ module ntc_rls_tb;
 
     // reset, then a round with the queue kept full
     quiet_settings();
-    cfg_lambda_shift = 4'd8;
+    cfg_lambda_shift = {4'd12, 4'd5, 4'd10, 4'd8};
     cfg_energy_floor = '0;
     run_cycles(range(2, 6));
     compare_on = 1'b1;
@@ -1216,9 +1234,17 @@ module ntc_rls_tb;
     flush_ppm = 50;
     flush_offer_ppm = 5000;
     config_ppm = 0;
-    cfg_lambda_shift = 4'd5;
+    cfg_lambda_shift = {4{4'd5}};
     cfg_energy_floor = '0;
     run_cycles(scaled(50000));
+
+    // one term on every branch, so that all four reach a pending reload: a P job then becomes
+    // ready right after the reload of another branch, while the reload's writes are in flight
+    phase_name = "reload all";
+    core_reset(range(1, 8));
+    new_directions();
+    branch_data = '{DATA_SPARSE, DATA_SPARSE, DATA_SPARSE, DATA_SPARSE};
+    run_cycles(scaled(40000));
 
     // everything at once
     phase_name = "random";
