@@ -31,7 +31,7 @@ export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER CORE_CLOCK_MUX OFFSETS_TABLE OFFSETS_FILE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN VT_RECOVERY_MARGIN_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: release-1.5-rtl offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
 .PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
@@ -198,8 +198,10 @@ offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 	  --out $(SLACK_DIR)/slacks.tsv
 
 # The offset list and the schedule's table are written from the slacks at
-# the tree of run skew-01, which runs/ keeps.
-PLAN_SLACKS = runs/skew-01/tree-slacks.tsv
+# the tree of the run that runs/ keeps for the release layout, measured
+# with no offset (make offset-slacks SLACK_STAGE=cts on a build whose
+# OFFSETS_FILE lists none).
+PLAN_SLACKS ?= runs/skew-03/tree-slacks.tsv
 offset-plan:
 	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --tcl; } \
 	  > $(OFFSETS_FILE).new
@@ -222,6 +224,21 @@ vt-mix:
 pnr-script:
 	@mkdir -p $(or $(SCRIPT_DIR),$(BUILD)/$(STAGE))
 	STAGE_INPUT=$(BUILD)/$(STAGE)/$(DESIGN).odb STAGE_DIR=$(or $(SCRIPT_DIR),$(BUILD)/$(STAGE)) $(PNR_RUN) $(SCRIPT)
+
+# release 1.5's RTL, the reference of the merged RTL: release 1.3's sources
+# with the two functional ECO patches of that commit applied
+RELEASE_15_COMMIT = af0e9be
+RELEASE_15_DIR = $(BUILD)/release-1.5
+RELEASE_15_SOURCES = $(RELEASE_15_DIR)/rtl/ntc_pkg.sv $(filter-out $(RELEASE_15_DIR)/rtl/ntc_pkg.sv,$(addprefix $(RELEASE_15_DIR)/,$(RTL_SOURCES)))
+
+$(RELEASE_15_DIR)/done:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RELEASE_15_COMMIT) rtl eco/rtl.patch eco/eco2/rtl.patch | tar -x -C $(@D)
+	patch -p1 -s -d $(@D) < $(@D)/eco/rtl.patch
+	patch -p1 -s -d $(@D) < $(@D)/eco/eco2/rtl.patch
+	touch $@
+
+release-1.5-rtl: $(RELEASE_15_DIR)/done
 
 clean:
 	rm -rf $(BUILD)

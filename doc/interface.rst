@@ -6,9 +6,9 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 1.5. The internal structure is in the
-specification, and its sections Changes from release 1.3 and Changes
-from release 1.4 say where releases 1.3 and 1.4 behaved differently.
+each reset does, for release 2.0. The internal structure is in the
+specification, and its section Earlier releases says where releases 1.3
+and 1.4 behaved differently.
 
 Ports
 -----
@@ -260,8 +260,8 @@ issued, or entries that the first move took out are still read as
 written (the specification, section Alignment buffer). To be cancelled, a
 reference sample must be in the buffer 16 samples ahead of the receive
 sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
-between samples, for the window and for the MAX_LEAD check; the
-specification's section Changes from release 1.4 gives the effects.)
+between samples, for the window and for the MAX_LEAD check. The
+specification's section Earlier releases gives the effects.)
 
 Before the origin, n counts as 0, so the sender may start with the
 samples from time 0 on.

@@ -13,9 +13,8 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 1.5. Where release 1.3 behaved differently, the section Changes
-from release 1.3 says how, and where releases 1.3 and 1.4 did, the
-section Changes from release 1.4.
+release 2.0, which has the function of release 1.5. Where releases 1.3
+and 1.4 behaved differently, the section Earlier releases says how.
 
 Sizing parameter
 ----------------
@@ -391,14 +390,19 @@ already been offered to the coefficient unit finishes its matrix writes
 and reports done; any earlier one is abandoned and its snapshot is
 taken again.
 
-Changes from release 1.3
-------------------------
+Earlier releases
+----------------
 
-Release 1.4 is delivered as a functional ECO on the routed block of
-release 1.3. The RTL of release 1.3 stays as it was released, and the
-two changes are kept as patches to it (``eco/``). The lane latency of 8
-cycles, the throughput and the timing of the updates are those of
-release 1.3.
+Release 1.4, a functional ECO on the layout of release 1.3, introduced
+a forgetting factor for each branch (LAMBDA_BRANCH, OPCODE 0x08) and the
+symmetric saturation of residuals to -32,767 to 32,767. Release 1.5, a
+second functional ECO, made the alignment buffer keep to the window of
+the section Alignment buffer, whose rule was the same in all three
+releases. Releases 1.4 and 1.5 were delivered as patches and scripts on
+the routed block of the release before. Release 2.0 holds the function
+of release 1.5 in its RTL and is laid out anew. The lane latency of 8
+cycles, the throughput and the timing of the updates have stayed those
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -417,15 +421,15 @@ release 1.3.
      - sat16(r - rnd(S, 13)), -32,768 to 32,767
      - sym16(r - rnd(S, 13)), -32,767 to 32,767
 
-Disabled branches and samples at or before the origin pass r in both
-releases. The registers that the changes touch are these:
+Disabled branches and samples at or before the origin passed r in both
+releases. The registers of the forgetting factor are these:
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - release 1.3
-     - release 1.4
+     - releases 1.4 to 2.0
    * - ``u_parser.stage_lambda_shift``, ``u_parser.cfg_lambda_shift``
      - 4 bits, one shift for every branch
      - 16 bits, the shift of branch b in bits [4b+3:4b]
@@ -434,17 +438,8 @@ releases. The registers that the changes touch are these:
      - loaded from the field of ``next_branch``, the snapshot's branch,
        when the snapshot is captured
 
-Changes from release 1.4
-------------------------
-
-Release 1.5 is delivered as a second functional ECO on the routed block
-of release 1.4. It corrects the alignment buffer, which in releases 1.3
-and 1.4 did not keep to the window of the section Alignment buffer; the
-window's rule is the same in all three releases. The RTL of releases 1.3
-and 1.4 stays as it was released, and the change is kept as a patch
-applied after release 1.4's (``eco/eco2/``). The lane latency of 8
-cycles, the throughput and the timing of the updates are those of
-release 1.4.
+The alignment buffer of releases 1.3 and 1.4 differed from that of
+releases 1.5 and 2.0 in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +468,22 @@ release 1.4.
      - taken, being checked against n + 1
      - dropped
 
-The registers that the change touches are ``u_align.reach``, which holds
-COARSE + max(INT_DELAY) + 3, and one more from the origin on, in release
-1.5 (+ 3 before); the bank selects ``u_align.out_select``, which also
-require the read's branch to have an INT_DELAY at most 3 beyond the
-largest enabled one; and bit 0 of the parser's ``lead_limit``, which is
-cleared in CHECK while the scheduler's sample time is one ahead of the
-newest issued sample. The layout of release 1.5 also rebuilds the next
-state of ``u_lane.res_word[0]`` and ``[16]`` from the lane's own nets;
-their function is release 1.4's.
-
+Three registers give release 2.0 this behaviour. ``u_align.reach`` is
+loaded as ``cancel_mode_next ? reach_base + 1 : reach_base``, where
+``reach_base`` is COARSE + ``max_delay_q`` + 3 (``max_delay_q`` being the
+registered largest INT_DELAY of the enabled branches) and
+``cancel_mode_next`` is the scheduler's ``cancel_mode`` of the next
+cycle. The register thus holds COARSE + max(INT_DELAY) + 3 before the
+origin and one more from the origin on, because from the issue of a
+sample's branch 3 to that of the next sample's branch 0 the scheduler's
+sample time is one ahead of the newest issued sample. The increment is
+selected after the sum, since ``cancel_mode_next`` arrives late in the
+cycle. The bank selects ``u_align.out_select`` also require the read's
+branch to have an INT_DELAY at most 3 beyond the largest enabled one
+(``u_align.in_window``). Bit 0 of the parser's ``lead_limit`` is cleared
+in CHECK while the scheduler's sample time is one ahead of the newest
+issued sample, which makes the odd limit 4,097 - 2 x LENGTH one less.
+In releases 1.3 and 1.4 ``u_align.reach`` held
+COARSE + max(INT_DELAY) + 3 in every cycle, ``u_align.out_select`` had
+no window condition and ``lead_limit`` kept its bit 0. Release 1.5
+loaded the same content into ``u_align.reach`` from a single sum.
