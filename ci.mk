@@ -1,3 +1,5 @@
+include tools/equiv.mk
+
 CI_LOGS = build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_STEPS = model function flow equiv early

@@ -29,6 +29,9 @@ EQUIV_GOLDEN_X = free
 # fill and tap cells have no function
 EQUIV_IGNORED_CELLS = $(FILL_CELLS) TAPCELL_ASAP7_75t_L
 
+# the reference's sources: the RTL, unless another release's is named
+EQUIV_REFERENCE ?= $(SYNTH_INPUTS)
+
 # the last netlist that the flow wrote
 EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v $(BUILD)/eco/$(DESIGN).v $(BUILD)/place/$(DESIGN).v) \
                    $(BUILD)/synth/$(DESIGN).v)
@@ -54,7 +57,7 @@ define equiv_check
 	  { echo "equivalence: $(EQUIV_STAGES) belongs to another synthesis run"; exit 1; }
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  $(if $(3),--remove-port $(EQUIV_SCAN_OUTPUT)) --findings $(EQUIV_ROOT)/$(1)/in/ref.findings \
-	  -o $(EQUIV_ROOT)/$(1)/in/ref.v $(SYNTH_INPUTS) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
+	  -o $(EQUIV_ROOT)/$(1)/in/ref.v $(EQUIV_REFERENCE) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_ROOT)/$(1)/ref.log; exit 1; }
 	$(if $(3),$(call equiv_drop_port,$(EQUIV_SCAN_OUTPUT)),cat) $(2) > $(EQUIV_ROOT)/$(1)/in/net.v
 	@{ echo "input_paths:"; \
@@ -86,7 +89,7 @@ define equiv_check
 	  test $$status -eq $(if $(4),$(4),0)
 endef
 
-.PHONY: equiv equiv-synth equiv-fault
+.PHONY: equiv equiv-synth equiv-fault equiv-release
 
 equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	$(call equiv_check,synth,$(BUILD)/synth/$(DESIGN).v,)
@@ -107,3 +110,10 @@ equiv-fault: $(BUILD)/synth/$(DESIGN).v
 	perl -0pe 's/INVx1_ASAP7_75t_R(\s+\S+\s+\(\s*\.Y\(res_valid\))/BUFx2_ASAP7_75t_R$$1/' $< > $(EQUIV_FAULT_NETLIST)
 	@! cmp -s $< $(EQUIV_FAULT_NETLIST) || { echo "equivalence: no inverter drives res_valid"; exit 1; }
 	$(call equiv_check,fault,$(EQUIV_FAULT_NETLIST),,1)
+
+# The merged RTL keeps release 1.5's function: its synthesized netlist against
+# release 1.5's RTL (release 1.3's with both ECO patches) as the reference.
+equiv-release: EQUIV_REFERENCE = $(RELEASE_15_SOURCES)
+equiv-release: $(RELEASE_15_DIR)/done
+	@test -s $(BUILD)/synth/$(DESIGN).v || { echo "equivalence: no synthesized netlist; make synth first"; exit 1; }
+	$(call equiv_check,release,$(BUILD)/synth/$(DESIGN).v,)
