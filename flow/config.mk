@@ -31,7 +31,10 @@ SDC_INCLUDE_DIR ?= /opt/signoff
 # Scan flops are swapped in after the floorplan, so synthesis must only use
 # flops that have a scan twin: DFFHQx4, DFFLQx4 and the set/reset flop have none.
 SYNTH_THREADS = 8
-SYNTH_EFFORT = medium
+# High effort keeps the better of two builds: 99,696 cells against 100,086 at
+# medium for release 2.0's RTL, and 7 ps more setup slack after routing (run
+# synth-01).
+SYNTH_EFFORT = high
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # Area runs keep these modules apart. The crossing FIFOs stay flat, because the

@@ -52,3 +52,4 @@ eco2-08,299a2b0,ECO 2 arrivals bit by bit; whole sign-off but record (design and
 final-09,af0e9be,make signoff --record: release 1.3 rebuilt with ECO 1 and ECO 2 on it (release 1.5),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
 release-1.5,af0e9be,whole sign-off --release on the final-09 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
 handoff-06,af0e9be,hand-off views of final-09 and their read-backs,n/a,n/a,n/a,n/a,n/a,17616,99115 + 494 - 54 + 111 - 266
+synth-01,9eb3f13,synthesis and full flow of the merged RTL at medium and high effort,+13.1 / +20.7 (flow),n/a,+8.4 / +9.9 (FF flow),n/a,0,n/a,100086 / 99696
