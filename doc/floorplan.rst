@@ -343,6 +343,239 @@ slack, and the block is timed a few times a band rather than once a cell.
 The rule does not look at the share: on the release RTL it left 17.1% of
 the cells in SLVT (run skew-03).
 
+Spare cells
+-----------
+
+Release 2.0 places spare cells, so that a later logic fix can be made by
+changing metal and vias only. They are added by the layout flow, in the
+stage ``spares`` (``flow/spares.tcl``) between the scan stitch and the
+placement stage, from the settings ``SPARE_*`` in ``flow/config.mk``. The
+layout check ``make check-spares`` (``checks/spares.py``) measures them on
+the routed DEF.
+
+Mix of one group
+~~~~~~~~~~~~~~~~
+
+A metal-only fix of this block changes a few gates of control: a gate in an
+enable or a select, an inverted condition, or a small compare of a field
+against a constant or another field. One group carries what such a change
+takes, and each input that a fix does not use stays tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - what a fix takes it for
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 2
+     - an inverted condition; a second one for the complement that a NOR or
+       an AND-form needs
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a repeater for a fix's wire, or a delay on a path that a fix leaves
+       short of hold
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - gating an enable or a select (with ``inv``: AND)
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - gating with an active-low condition (with ``inv``: OR)
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - a two-way select or a term of a compare; with one input moved from
+       the group's TIELO to its TIEHI, an AOI21
+   * - ``oai22``
+     - OAI22x1_ASAP7_75t_L
+     - 1
+     - the dual of ``aoi22``; as OAI21 likewise
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - a bit of an equality compare, or a conditional inversion
+   * - ``xnor2``
+     - XNOR2x2_ASAP7_75t_L
+     - 1
+     - the other polarity of the compare bit, so that a two-bit compare
+       needs no inverter
+   * - ``dff``
+     - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - a register for a delayed or held condition
+   * - ties
+     - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - 1 each
+     - owned by the group: every input of its spares is on one of them
+
+Drive. The flow's ``DONT_USE`` bars the *xp* and *x1p* cells, so the
+smallest drive allowed is x1 (x2 for the inverter, whose x1 is smaller than a
+useful repeater). A fix's wire to a spare is longer than a placed cell's, so
+the stronger x2 XOR and XNOR are taken; they are also smaller than the x1
+ones in this kit (0.594 against 0.648 um wide).
+
+Threshold voltage. A threshold-voltage swap changes the cell, not only its
+wiring, so it is no metal-only change: the voltage of a spare is fixed now.
+All spares are LVT. The flip-flops and clock cells of the block are LVT
+(flops come only from that library), and at the slow corner an LVT
+NAND2x1 takes 27.9 ps into 2.88 fF, against 34.5 ps in RVT and 23.7 ps in
+SLVT. LVT is thus the middle choice: fast enough for a fix on a path with
+the flow's margins, without adding SLVT cells to the share that the
+specification limits (28%). Leakage recovery (``flow/eco.tcl``) swaps only
+SLVT cells and skips every ``spare_*`` cell in any case.
+
+Flip-flops. A spare flop is a sink of the core_clk tree: its CLK is on the
+net that the core_clk mux drives (``CORE_CLOCK_MUX``, the net that
+``flow/cts.tcl`` builds the tree from), so that the tree builder counts it
+and balances it with the other registers, and a fix that uses it gets a
+clock of the tree's skew. D is tied low through the group's TIELO and Q is
+left open. It is a plain DFFHQNx1, not a scan flop, and stays out of every
+chain: the stitch runs before the spares exist. A fix that uses a spare flop
+therefore adds a register that scan can neither load nor observe; the logic
+in front of it is tested only through its other fan-out, and the fault
+coverage of the fix's cone drops by that cone. A fix that needs the
+register observed has to take a scan flop out of its place instead, which
+is no metal-only change.
+
+Amount and number of groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One group is 5.67 um of row, 105 sites, by the kit's LEF widths (inverters
+0.432, buffer 0.270, NAND2 0.648, NOR2 0.648, AOI22 0.540, OAI22 0.540, XOR2
+0.594, XNOR2 0.594, flop 1.080, ties 0.324 um, all 0.27 um high), that is
+1.531 um\ :sup:`2` with its ties. Release 1.5 placed about 17,600
+um\ :sup:`2` of standard cells; 1 to 2% of that is 176 to 352
+um\ :sup:`2`, or 115 to 230 groups. The plan takes 160 groups
+(``SPARE_GROUPS``): 245 um\ :sup:`2`, 1.4%, 1,920 spare cells and 320
+tie cells (about 2% more instances), 160 of them flops on the core_clk tree
+(about 1% more sinks).
+
+How far a spare may lie. A fix's new wire runs from the spare's output to
+the load that it changes. Routed signal wire in this kit is about 0.173
+fF/um (``setRC.tcl``) and an LVT NAND2x1 at the slow corner adds about
+5.1 ps/fF, so each um from a spare to its load costs about 0.9 ps. Held to
+the setup margin that the flow keeps for repair (``SETUP_MARGIN``, 20 ps),
+a spare of each kind is to lie within 22 um (Manhattan, centre to centre)
+of every logic cell: ``SPARE_REACH_UM`` = 22. Logic cells are all standard
+cells but spares, fill, taps, decap and macros.
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+The stage reads the globally placed and stitched design. Each cell gets its
+unit from its instance name (``u_rls``, ``u_lane``, ``u_fine_delay``,
+``u_parser``, ``u_coef``, ``u_align``, ``u_basis``, ``u_lag_window``,
+``u_snapshot``, the FIFOs and ports, ...). Most combinational cells of the
+flat netlist carry no unit in their names (``_012345_``), so such a cell
+takes the unit that most of its neighbours on small nets (16 pins or fewer)
+have, repeated until nothing changes; what is left is ``rest``.
+``SPARE_GROUPS - SPARE_COVER_GROUPS`` groups (148) are shared among the
+units in proportion to their cells (largest remainder), and each unit's
+groups are placed by k-means (Manhattan, medians) over its cells'
+locations, from a fixed start: the cell nearest the unit's centre, then
+each next the cell furthest from those chosen. K-means keeps the mean
+distance short, not the largest: on the release 2.0 netlist the cells in
+the 14 um channels between the south macro pairs and beside the west FIFO
+columns lay up to 26.6 um from the nearest group. The last
+``SPARE_COVER_GROUPS`` groups (12) therefore go one at a time to the cell
+furthest from every group so far, which brought the largest distance to a
+group's site to 17.6 um (the group's own width and legalisation add up to
+about 3 um to the distance to one kind).
+
+Each site is snapped to the nearest stretch of row that holds the whole
+group clear of the macros and their halos, the monitor keep-out
+(``KEEPOUT_SIZE``, the 40 x 40 um north-east corner) and the groups before
+it. Nothing is random: the site finder (``flow/spare_sites.py``, called by
+the stage) runs on one thread, and the stage run twice at 4 threads gave
+the same database byte for byte.
+
+Names, ties and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare and tie cell and every tie net carries the prefix ``spare_``:
+group 17's first NAND2 is ``spare_g017_nand2_0``, its ties
+``spare_g017_tielo`` and ``spare_g017_tiehi``, their nets ``spare_g017_lo``
+and ``spare_g017_hi``. The NAND2 inputs are on the TIEHI, all other inputs
+(the flop's D among them) on the TIELO, and every output is open; a fix
+that wants the other constant moves an input from one tie net to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what holds the spares
+   * - ``spares``
+     - creates them as placed; dont_touch on the non-flop spares, the tie
+       cells and the tie nets
+   * - ``place``
+     - ``repair_design`` and ``repair_tie_fanout`` leave dont_touch nets
+       whole (seen: the spare tie nets keep their 4 and 20 loads); detailed
+       placement legalises the groups, which are then made FIRM before
+       ``improve_placement``, so nothing moves them after
+   * - ``cts``
+     - the spare flops are sinks of the tree; dont_touch is set on them only
+       after the tree is built, since a dont_touch flop stops the builder
+       (ODB-0370)
+   * - ``cts_repair``, ``global_route``, ``eco``
+     - setup and hold repair and electrical repair skip dont_touch cells;
+       the threshold-voltage recovery of ``eco`` skips ``spare_*`` by name,
+       and its lock of unchanged cells leaves them FIRM
+   * - ``place``, ``cts``, ``eco``, ``final``
+     - ``audit_spares`` (``flow/load.tcl``) stops the stage if a spare is not
+       FIRM or LOCKED, not of its planned cell, has an open or foreign input,
+       drives anything, or if a tie net reaches outside its group
+
+The DEF writes FIRM and LOCKED cells alike as ``+ FIXED``.
+
+Checks that see the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis does not see them: the synthesized netlist and its cell count are
+unchanged. The equivalence check of the routed netlist against the RTL finds
+the spare flops as extra registers with a constant D and no load, and the
+spare gates as logic with no path to an output; neither has a point to
+compare, so they are expected as unmatched registers that reach no output,
+outside the proof. Sign-off's structure check may report the ties'
+constant outputs and the spares' unloaded outputs; the project lists
+``spare_*`` under an ``[[allow]]`` entry with that reason. The scan checks see every spare flop outside every chain: the
+stitch runs before the spares exist, and the spare flop is not a scan cell,
+so the chain checks, which count scan flops, are unchanged.
+
+``make check-spares`` fails when a kind lies further than
+``SPARE_REACH_UM`` from a logic cell, when the group count or any group's
+mix differs from the settings, when a spare input is not on a net driven by
+a tie cell or a spare output is connected (a flop's clock input excepted,
+which must be connected), when a tie net reaches outside its group, or when
+a spare is not ``+ FIXED`` in the DEF. It prints the count, area and reach
+of each kind and the spares' share of the standard-cell area.
+
+A metal-only fix on paper
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review row W1 (``in_window`` in ``rtl/ntc_align.sv`` judging a read within
+about three cycles of a commit by a mix of the old and the new
+configuration) is not a few-gate change: the fix needs a register of the
+configuration at issue, at least a copy of a branch's INT_DELAY, and its
+compare. That is six flops and a compare for one branch, more than a group
+holds, so it is left to the next RTL release.
+
+A real one-gate change of this block shows instead what a fix takes. The
+sample select of the alignment buffer, ``out_select[k]`` in
+``rtl/ntc_align.sv``, is the AND of the hit, ``in_window``, the valid bit
+and the bank. Gating bank 0's select with the buffer's ``flush`` (so that
+a read in a flush cycle returns zero from the next cycle) is
+``D' = D & !flush`` at the register ``u_align.out_select[0]``: a spare
+``inv`` on ``D`` and a spare ``nor2`` of that and ``flush``
+(``NOR2(!D, flush)``), the register's D pin moved to the NOR2's output.
+Those two cells, their distance from the register on the layout of run
+spares-01, and the net names are given in ``runs/spares-01.rst``. The fix
+itself is not made.
+
 Checking the floorplan
 ----------------------
 
