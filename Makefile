@@ -25,13 +25,14 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO_X MACRO_HALO_Y
 export PIN_HOR_LAYERS PIN_VER_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_LAYER
 export PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_LINK_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH PDN_BAR_PITCH PDN_MACRO_PITCH PDN_MACRO_OFFSET
 export PNR_THREADS PLACE_DENSITY SCAN_CHAINS SCAN_CORE_CHAINS
+export SPARE_GROUPS SPARE_COVER_GROUPS SPARE_MIX SPARE_TIELO SPARE_TIEHI SPARE_REACH_UM
 export SS_CELL_LIBS FF_CELL_LIBS
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE
 export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER CORE_CLOCK_MUX OFFSETS_TABLE OFFSETS_FILE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN VT_RECOVERY_MARGIN_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch place check ci-flow clean FORCE
+.PHONY: offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch spares place check ci-flow clean FORCE
 .PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
 all: place
 
@@ -77,14 +78,16 @@ $(AREA_DIR)/area.txt: $(AREA_DIR)/$(DESIGN).v flow/area_breakdown.py $(AREA_GROU
 area: $(AREA_DIR)/area.txt
 
 # place and route stages, each from the database of the one before
-PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch place \
+PNR_STAGES = floorplan scan_swap pdn global_place scan_stitch spares place \
              cts offsets cts_repair global_route detailed_route eco final
 floorplan_INPUT = $(BUILD)/synth/$(DESIGN).v
 scan_swap_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 pdn_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
 global_place_INPUT = $(BUILD)/pdn/$(DESIGN).odb
 scan_stitch_INPUT = $(BUILD)/global_place/$(DESIGN).odb
-place_INPUT = $(BUILD)/scan_stitch/$(DESIGN).odb
+spares_INPUT = $(BUILD)/scan_stitch/$(DESIGN).odb
+spares_FILES = flow/spare_sites.py
+place_INPUT = $(BUILD)/spares/$(DESIGN).odb
 cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 offsets_INPUT = $(BUILD)/cts/$(DESIGN).odb
 cts_repair_INPUT = $(BUILD)/offsets/$(DESIGN).odb

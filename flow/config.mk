@@ -80,6 +80,21 @@ PLACE_DENSITY = 0.65
 SCAN_CHAINS = 16
 SCAN_CORE_CHAINS = 14
 
+# spare cells for metal-only fixes (doc/floorplan.rst, section Spare cells):
+# SPARE_GROUPS groups, each of SPARE_MIX as kind:master:count, with its
+# inputs on one TIELO and one TIEHI of its own; all but SPARE_COVER_GROUPS
+# are shared among the units by their cell counts, and those go one at a
+# time to the cell furthest from every group; the layout check holds every
+# kind within SPARE_REACH_UM (Manhattan) of every logic cell
+SPARE_GROUPS = 160
+SPARE_COVER_GROUPS = 12
+SPARE_MIX = inv:INVx2_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:2 \
+            nor2:NOR2x1_ASAP7_75t_L:2 aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 \
+            xor2:XOR2x2_ASAP7_75t_L:1 xnor2:XNOR2x2_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:1
+SPARE_TIELO = TIELOx1_ASAP7_75t_L
+SPARE_TIEHI = TIEHIx1_ASAP7_75t_L
+SPARE_REACH_UM = 22
+
 # timing corners: setup binds at SS, hold is repaired at SS and FF
 SS_CELL_LIBS = $(CELL_LIBS)
 FF_CELL_LIBS = $(subst _$(CORNER)_,_FF_,$(CELL_LIBS))

@@ -223,6 +223,19 @@ insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net scan_clk -buffer_name sc
 detailed_placement
 check_placement -verbose
 
+# The spare flops are sinks of the core_clk tree now, and dont_touch from
+# here on, like the other spares since flow/spares.tcl; set before the tree,
+# it stops the builder, which reconnects their clock pins.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops [$inst getName]
+    }
+}
+puts "cts: [llength $spare_flops] spare flops dont_touch"
+audit_spares
+
 # tree reports at the slow corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

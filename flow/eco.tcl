@@ -229,7 +229,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Leakage recovery: an SLVT cell goes to its RVT twin of the same
+# Leakage recovery: spare cells are left as placed (their threshold voltage
+# is fixed by the plan, and a swap is no metal-only change). An SLVT cell goes to its RVT twin of the same
 # footprint where its worst setup slack stays at least
 # VT_RECOVERY_MARGIN_PS, else to its LVT twin under the same rule, else
 # stays. The cells are taken in bands of falling slack. A band is swapped
@@ -283,7 +284,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match spare_* [$inst getName]]} {
         continue
     }
     incr cells
@@ -294,7 +295,7 @@ foreach floor [list 100 60 40 $margin] {
     set band {}
     foreach inst [$block getInsts] {
         if {[string match *_SL [[$inst getMaster] getName]] && [$inst getName] ni $held
-            && [setup_slack $inst] >= $floor} {
+            && ![string match spare_* [$inst getName]] && [setup_slack $inst] >= $floor} {
             lappend band $inst
         }
     }
@@ -322,7 +323,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* $name]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -361,6 +362,7 @@ detailed_route \
     -output_drc $reports/drc.rpt \
     -verbose 1
 
+audit_spares
 save_stage
 write_verilog $reports/$::env(DESIGN).v
 source flow/route_figures.tcl

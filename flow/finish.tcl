@@ -4,6 +4,7 @@ source flow/load.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+audit_spares
 
 # Sign-off reads the DEF; both are written before extraction, which drops
 # the router's patches.

@@ -150,6 +150,73 @@ proc scheduled_group_pins {offsets} {
     return $pins
 }
 
+# Spare cells (flow/spares.tcl) after their place stage: every one of them
+# fixed, none resized, each tie net whole with its own tie cell and its
+# group's inputs, and a spare flop's clock on the tree. A stage that breaks
+# this stops here.
+proc audit_spares {} {
+    set block [ord::get_db_block]
+    set masters {}
+    foreach entry $::env(SPARE_MIX) {
+        lassign [split $entry :] kind master count
+        dict set masters $kind $master
+    }
+    set count 0
+    set flops 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        incr count
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            error "spares: $name is [$inst getPlacementStatus], not fixed"
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^spare_g\d+_(\w+)_\d+$} $name -> kind]} {
+            if {![dict exists $masters $kind] || [dict get $masters $kind] ne $master} {
+                error "spares: $name is a $master"
+            }
+        } elseif {![regexp {^spare_g\d+_tie(lo|hi)$} $name]} {
+            error "spares: $name is no spare cell"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {[string match TIE* $master]} {
+                    regexp {^(spare_g\d+)_tie(lo|hi)$} $name -> group level
+                    if {$net eq "NULL" || [$net getName] ne "${group}_$level"} {
+                        error "spares: $name does not drive ${group}_$level"
+                    }
+                    foreach load [$net getITerms] {
+                        if {![string match ${group}_* [[$load getInst] getName]]} {
+                            error "spares: ${group}_$level reaches [[$load getInst] getName]"
+                        }
+                    }
+                } elseif {$net ne "NULL"} {
+                    error "spares: output [[$iterm getMTerm] getName] of $name drives [$net getName]"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    error "spares: input [[$iterm getMTerm] getName] of $name is open"
+                }
+                if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
+                    incr flops
+                    continue
+                }
+                regexp {^(spare_g\d+)_} $name -> group
+                if {[$net getName] ni [list ${group}_lo ${group}_hi]} {
+                    error "spares: input [[$iterm getMTerm] getName] of $name is on [$net getName]"
+                }
+            }
+        }
+    }
+    if {$count == 0} {
+        error "spares: no spare cell"
+    }
+    puts "spares: $count spare and tie cells fixed and tied, $flops spare flops clocked"
+}
+
 proc save_stage {} {
     write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 }
