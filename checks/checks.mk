@@ -46,9 +46,9 @@ check_libs = $(foreach vt,LVT RVT SLVT, \
 check_spef = $(if $(filter estimate,$(CHECK_PARASITICS)),estimate,$(PARASITICS_DIR)/$(1).spef)
 ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
 
-.PHONY: checks check-clock check-hold-buffers check-slvt check-xcheck check-scan check-area bench
+.PHONY: checks check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area bench
 
-checks: check-clock check-hold-buffers check-slvt check-xcheck check-scan check-area
+checks: check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area
 
 # clock arrivals at every core_clk sink, one timer session a corner
 # A corner whose session fails leaves no arrivals, so both clock checks
@@ -86,6 +86,13 @@ check-hold-buffers:
 check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --limit-pct $(SLVT_PCT) --plan-pct $(SLVT_PLAN_PCT)
+
+# spare cells against the plan: count, mix, ties, open outputs, fixed
+# placement, and each kind within SPARE_REACH_UM of every logic cell
+check-spares:
+	@$(CHECK_PYTHON) checks/spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --groups $(SPARE_GROUPS) --mix "$(SPARE_MIX)" --tielo $(SPARE_TIELO) --tiehi $(SPARE_TIEHI) \
+	  --reach-um $(SPARE_REACH_UM)
 
 # synthesized cells of the RLS engine, from the synthesis that keeps the units apart
 check-area: $(AREA_DIR)/area.txt
