@@ -52,3 +52,4 @@ eco2-08,299a2b0,ECO 2 arrivals bit by bit; whole sign-off but record (design and
 final-09,af0e9be,make signoff --record: release 1.3 rebuilt with ECO 1 and ECO 2 on it (release 1.5),12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
 release-1.5,af0e9be,whole sign-off --release on the final-09 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
 handoff-06,af0e9be,hand-off views of final-09 and their read-backs,n/a,n/a,n/a,n/a,n/a,17616,99115 + 494 - 54 + 111 - 266
+spares-01,c2e072a,make final with 160 spare groups (check cdae276),1.56 (SS func flow extraction),0,9.95 (FF),n/a (incremental),0,18067.7,123578 + 2240 spare and tie
