@@ -53,3 +53,4 @@ final-09,af0e9be,make signoff --record: release 1.3 rebuilt with ECO 1 and ECO 2
 release-1.5,af0e9be,whole sign-off --release on the final-09 layout,12.5 (sign-off),0,6.3 (FF shift sign-off),n/a (incremental),0,17616,99115 + 494 - 54 + 111 - 266
 handoff-06,af0e9be,hand-off views of final-09 and their read-backs,n/a,n/a,n/a,n/a,n/a,17616,99115 + 494 - 54 + 111 - 266
 synth-01,9eb3f13,synthesis and full flow of the merged RTL at medium and high effort,+13.1 / +20.7 (flow),n/a,+8.4 / +9.9 (FF flow),n/a,0,n/a,100086 / 99696
+spares-01,c2e072a,make final with 160 spare groups (check cdae276),1.56 (SS func flow extraction),0,9.95 (FF),n/a (incremental),0,18067.7,123578 + 2240 spare and tie
