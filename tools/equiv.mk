@@ -111,9 +111,9 @@ equiv-fault: $(BUILD)/synth/$(DESIGN).v
 	@! cmp -s $< $(EQUIV_FAULT_NETLIST) || { echo "equivalence: no inverter drives res_valid"; exit 1; }
 	$(call equiv_check,fault,$(EQUIV_FAULT_NETLIST),,1)
 
-# The merged RTL keeps release 1.5's function: its synthesized netlist against
-# release 1.5's RTL (release 1.3's with both ECO patches) as the reference.
+# The merged RTL keeps release 1.5's function: the last netlist of the flow
+# against release 1.5's RTL (release 1.3's with both ECO patches) as the
+# reference.
 equiv-release: EQUIV_REFERENCE = $(RELEASE_15_SOURCES)
 equiv-release: $(RELEASE_15_DIR)/done
-	@test -s $(BUILD)/synth/$(DESIGN).v || { echo "equivalence: no synthesized netlist; make synth first"; exit 1; }
-	$(call equiv_check,release,$(BUILD)/synth/$(DESIGN).v,)
+	$(call equiv_check,release,$(EQUIV_NETLIST),$(if $(filter $(BUILD)/synth/%,$(EQUIV_NETLIST)),,scan))
