@@ -125,9 +125,11 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 
 place: $(BUILD)/place/$(DESIGN).png
 
-# picture of the routed block, for the README
+# picture of the routed block, for the README, with the spare cells marked
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.py
-	$(PICTURE) $(@D)/$(DESIGN).def --out $@ > $(@D)/picture.log 2>&1
+	awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' $(@D)/$(DESIGN).def > $(@D)/spares.txt
+	@test -s $(@D)/spares.txt || { echo "picture: no spare cell in $(@D)/$(DESIGN).def"; exit 1; }
+	$(PICTURE) $(@D)/$(DESIGN).def --mark $(@D)/spares.txt --mark-label "spare cells" --out $@ > $(@D)/picture.log 2>&1
 
 picture: $(BUILD)/final/$(DESIGN).png
 
@@ -145,7 +147,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # SIGNOFF_ARGS takes options such as --record -j 4
 signoff: synth gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k checks
+	$(MAKE) -k checks equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 include checks/checks.mk
 include tests/unit/unit.mk
@@ -166,6 +168,7 @@ check: place
 # A constraint that matches nothing is only a warning of the timer, so its
 # log is searched for one.
 ci-flow: check
+	$(MAKE) --no-print-directory check-spares CHECK_DEF=$(BUILD)/place/$(DESIGN).def
 	@mkdir -p $(BUILD)/ci
 	STAGE_INPUT=$(BUILD)/place/$(DESIGN).odb STAGE_DIR=$(BUILD)/ci \
 	  $(PNR_RUN) -log $(BUILD)/ci/ci_checks.log flow/ci_checks.tcl
@@ -204,7 +207,7 @@ offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 # the tree of the run that runs/ keeps for the release layout, measured
 # with no offset (make offset-slacks SLACK_STAGE=cts on a build whose
 # OFFSETS_FILE lists none).
-PLAN_SLACKS ?= runs/skew-03/tree-slacks.tsv
+PLAN_SLACKS ?= runs/skew-04/tree-slacks.tsv
 offset-plan:
 	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --tcl; } \
 	  > $(OFFSETS_FILE).new
@@ -221,6 +224,18 @@ vt-mix:
 	VT_MIX=$(BUILD)/$(VT_STAGE)/vt_mix.tsv VT_PARASITICS=$(VT_PARASITICS) STAGE_INPUT=$(VT_INPUT) \
 	  STAGE_DIR=$(BUILD)/$(VT_STAGE) $(PNR_RUN) flow/vt_mix.tcl > $(BUILD)/$(VT_STAGE)/vt_mix.log
 	@cat $(BUILD)/$(VT_STAGE)/vt_mix.tsv
+
+# setup slack at SS of every flip-flop D pin of the routed block, from
+# which the spare cells' reach is judged (the floorplan document, section
+# Spare cells)
+FIX_MARGIN = $(BUILD)/final/fix_margin.tsv
+fix-margin:
+	FIX_MARGIN=$(FIX_MARGIN) FIX_PARASITICS=$(BUILD)/final/$(DESIGN).spef STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb \
+	  STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/fix_margin.tcl > $(BUILD)/final/fix_margin.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/fix_margin.log; exit 1; }
+	@python3 -c 'import csv,sys; s=[float(r["setup_ss_ps"]) for r in csv.DictReader(open(sys.argv[1]),delimiter="\t")]; \
+	  print(f"fix margin: {len(s)} flip-flop D pins, worst {min(s):.1f} ps, " + \
+	  ", ".join(f"{sum(v >= t for v in s) / len(s):.1%} at {t} ps or more" for t in (50, 90, 130)))' $(FIX_MARGIN)
 
 # a script of one's own on a stage's database, such as make pnr-script STAGE=place SCRIPT=look.tcl;
 # SCRIPT_DIR=DIR keeps what it saves out of the stage's folder

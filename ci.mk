@@ -2,7 +2,7 @@ include tools/equiv.mk
 
 CI_LOGS = build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CI_STEPS = model function flow equiv early
+CI_STEPS = model function flow equiv release-equiv early
 CI_SIGNOFF_THREADS = 4
 CI_FUNCTION_GROUPS = lock,design,bench,coverage,mutants
 
@@ -42,9 +42,10 @@ ci-layout:
 	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 2 ci-equiv ci-early
 
 # Equivalence is a make of its own, on the last netlist of the flow that CI
-# runs, beside the early check.
+# runs, beside the early check: against the RTL, then against release 1.5's.
 ci-equiv:
 	$(call ci_step,equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/eco/$(DESIGN).v)
+	$(call ci_step,release-equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv-release EQUIV_NETLIST=$(BUILD)/eco/$(DESIGN).v)
 
 ci-early:
 	$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early)

@@ -258,7 +258,10 @@ def centre(name):
     data = masters[master]
     return x / dbu + data["width"] / 2, y / dbu + data["height"] / 2
 
-logic = [centre(n) for n, _m, _d in cells if n not in spares and components[n][2] is not None]
+# The port buffers stand on the pins at the die's edge; a fix changes the
+# logic behind them.
+logic = [centre(n) for n, _m, _d in cells
+         if n not in spares and not n.startswith("port_buf") and components[n][2] is not None]
 reach = {}
 for kind in mix:
     points = [centre(n) for n, (g, k) in kind_of.items() if k == kind]

@@ -706,3 +706,142 @@ the plan then stood, bar the rows below.
      - low
      - The specification names them, with their function unchanged.
      - equivalence with the patched RTL
+
+The plan of release 2.0 (the revision document, the floorplan document's
+section Spare cells and the clocking document's section Scheduled offsets)
+was reviewed from those documents, the specification and the interface
+alone, on six cases: the merged RTL's equivalence with release 1.5; a spare
+cell that a repair stage could move, resize or take as a driver; the
+structure check and the tie cells; spare flip-flops in the tree's balance
+and in the chains; the worked metal-only fix; and the offsets derived again
+on a changed placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The proof of the merged RTL was against release 1.5's patched RTL,
+       written from the same patches, while what release 1.5 delivered was
+       its ECO'd netlist, whose lane bits and new registers were made by
+       hand.
+     - high
+     - The plan gives the chain: release 1.5's netlist was proved equal to
+       its patched RTL (ECO 2's equivalence check, every point decided;
+       sign-off's equiv in run final-09), and release 2.0's last netlist is
+       proved equal to the same RTL.
+     - ``make equiv-release`` on the release layout (run final-10); the
+       equivalence log excerpt of ECO 2 in tools/
+   * - S2
+     - The proof ran once on the synthesized netlist, in neither sign-off
+       nor CI, and the plan did not say how registers are paired or what
+       an undecided point does.
+     - medium
+     - The proof runs on the last netlist in ``make signoff`` and in CI;
+       the plan says that registers pair freely, the proof starts from
+       reset and only exit 0 passes. The merged source assigns no x.
+     - CI's equivalence step; run final-10; the check seen to fail on a
+       reference with ``in_window`` taken out of the selects
+   * - S3
+     - No map from the changed behaviour to the cases; the lead limit's
+       boundary and the wording "after HUNT" against "in CHECK".
+     - medium
+     - The plan has the table of behaviour and case and explains that the
+       bit is cleared after HUNT and read only in LEAD.
+     - cases clip, lambdas, window, windows; the lead limit only by the
+       proof (row W3). No mutant was placed on each changed register by
+       hand.
+   * - S4
+     - The cell goal and its result were not stated.
+     - medium
+     - Run synth-01 gives the counts (99,696 at high effort); sign-off's
+       goals check judges the goal in ``make signoff``.
+     - run final-10, goals
+   * - S5
+     - The reach of 22 um budgets one wire only; a two-cell fix at the
+       limit costs some 95 ps.
+     - high
+     - The plan gives the budget of a whole fix and measures the share of
+       flip-flop D pins with the slack for each budget (``make
+       fix-margin``).
+     - release figures of the floorplan document (run final-10); the
+       reach itself is not tightened
+   * - S6
+     - The worked fix used only an inverter and a NOR2 and no flop, buffer
+       or compare.
+     - medium
+     - The worked fix is now W1's three-cycle gate: three flops, inverters,
+       NAND2, NOR2 and a buffer from four groups, with distances.
+     - on paper only; no fix was made on a copy of the block
+   * - S7
+     - W1 was set aside on the wrong test (one group's contents), and the
+       interface did not state the mixed-configuration read.
+     - medium
+     - The interface states the limit. The fix is worked on paper; release
+       2.0 keeps release 1.5's function, so it is not made.
+     - not covered by a test (row W1)
+   * - S8
+     - Spares are legalised with the other cells before they are made
+       FIRM, and their reach is measured only on the routed DEF.
+     - medium
+     - The reach is the legalised one, and the spare check runs on the
+       placed DEF in CI's flow step as well as on the routed DEF.
+     - CI flow step; ``make check-spares`` in ``make signoff``
+   * - S9
+     - A bare ``spare_*`` entry would hide every structure finding on the
+       spares.
+     - medium
+     - No entry: the check reports no finding on the spares, and an entry
+       for their constant outputs failed it as matching no finding. Any
+       finding on a spare fails.
+     - sign-off structure check (runs dev-20 and final-10)
+   * - S10
+     - Nothing covers spares that a fix has used.
+     - medium
+     - The plan says what a fix must change (its list of used spares, the
+       checks' mix, the equivalence names).
+     - not covered: no fix exists
+   * - S11
+     - A used spare flop is not a scan flop and holds an unknown value in
+       capture; no spare flops on cvt_clk or fh_clk.
+     - medium
+     - The plan says that pattern generation must mask it. The interface
+       clocks keep no spare flops.
+     - not covered
+   * - S12
+     - The spare flops' arrivals in the tree were not measured.
+     - low
+     - Their arrival range at SS is read from the clock check's arrivals.
+     - run final-10 (the release figures of the floorplan document)
+   * - S13
+     - That the slack build's placement equals the release layout's was
+       not shown, and the rule's constants were carried over.
+     - medium
+     - The placed DEFs of the build with no offset and of the main build
+       were compared byte for byte and are the same (run skew-04); the
+       plan says that the constants are kept and gives the mean arrival.
+     - run skew-04; make signoff rebuilds the list's layout from a clean
+       checkout (run final-10)
+   * - S14
+     - K3 was asked and not answered.
+     - medium
+     - The plan answers it: the branch gives 31.8 to 41.6 ps with no delay
+       buffer, so the macros keep 40 ps and hold repair serves their
+       inputs.
+     - offsets stage log and offset table of run final-10
+   * - S15
+     - Smaller points: the OAI21 wording; clock and hold buffers counted as
+       logic in the reach; a long fix wire and antennas; no pass figure for
+       ``u_align.reach`` and ``max_delay_q``; the clocking text's offset
+       count.
+     - low
+     - Wording corrected; the reach's logic cells include those buffers,
+       as stated; the kit has no antenna rules; the slacks of
+       ``u_align.reach`` and ``max_delay_q`` are given for the release
+       layout; the clocking document gives the new offsets.
+     - run final-10

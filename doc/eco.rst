@@ -8,13 +8,19 @@ from the unchanged base flow (and, for ECO 2, ECO 1's unchanged stages),
 and each has a sign-off configuration of its own that includes the same
 locked limits.
 
+This document is the record of both ECOs. Release 2.0 holds their function
+in its RTL (the revision document), and their patches, scripts, make files
+and sign-off configurations, which the sections below name by path, stand
+at release 1.5's commit, af0e9be, from which ``make signoff`` rebuilds and
+signs off release 1.5.
+
 Functional ECO 1
 ----------------
 
 Release 1.4 is the routed block of release 1.3 with two changes of the
 specification made as a functional ECO: symmetric saturation of the
 residual, and a forgetting factor for each branch (the specification,
-section Changes from release 1.3). The released RTL, testbench, cases,
+section Earlier releases). The released RTL, testbench, cases,
 model and flow scripts stay as they are, so that ``make`` still rebuilds
 the release 1.3 database. The ECO is a script on that routed database, and
 every change of the sources is a patch in ``eco/`` that ``make`` applies to

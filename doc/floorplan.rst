@@ -394,7 +394,7 @@ takes, and each input that a fix does not use stays tied:
    * - ``oai22``
      - OAI22x1_ASAP7_75t_L
      - 1
-     - the dual of ``aoi22``; as OAI21 likewise
+     - the dual of ``aoi22``; with one input left on the TIELO, an OAI21
    * - ``xor2``
      - XOR2x2_ASAP7_75t_L
      - 1
@@ -440,7 +440,9 @@ therefore adds a register that scan can neither load nor observe; the logic
 in front of it is tested only through its other fan-out, and the fault
 coverage of the fix's cone drops by that cone. A fix that needs the
 register observed has to take a scan flop out of its place instead, which
-is no metal-only change.
+is no metal-only change. A used spare flop has no reset and is not loaded
+by shift, so in capture it holds an unknown value: pattern generation must
+mask it and what it feeds until it has been loaded through its D.
 
 Amount and number of groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +464,23 @@ fF/um (``setRC.tcl``) and an LVT NAND2x1 at the slow corner adds about
 the setup margin that the flow keeps for repair (``SETUP_MARGIN``, 20 ps),
 a spare of each kind is to lie within 22 um (Manhattan, centre to centre)
 of every logic cell: ``SPARE_REACH_UM`` = 22. Logic cells are all standard
-cells but spares, fill, taps, decap and macros.
+cells but spares, fill, taps, decap and macros, and but the port buffers
+(``port_buf*``), which the tree repair stage places on the pins at the
+die's edge and which a fix leaves as they are; the clock and hold buffers
+count among them. Before the port buffers were left out, they alone put
+every kind but ``nand2`` over the reach on the release layout (up to 26.1
+um for ``dff``).
+
+That reach bounds one wire. A whole fix of two cells at the limit costs
+about 20 ps for the wire from the source to the first spare, 28 ps for
+each cell and 20 ps for the wire to the load, some 95 ps at SS, and about
+50 ps for one cell from the nearest group. Which fixes that leaves depends
+on the slack of the register that a fix feeds: ``make fix-margin`` writes
+the SS setup slack of every flip-flop D pin of the routed block, and the
+share that can take each budget is given with the release figures
+below (Figures of the release). A fix on a path with less
+slack takes its cells from the nearest group, or a spare ``buf`` halfway
+along a long wire.
 
 Where the groups go
 ~~~~~~~~~~~~~~~~~~~
@@ -540,9 +558,12 @@ unchanged. The equivalence check of the routed netlist against the RTL finds
 the spare flops as extra registers with a constant D and no load, and the
 spare gates as logic with no path to an output; neither has a point to
 compare, so they are expected as unmatched registers that reach no output,
-outside the proof. Sign-off's structure check may report the ties'
-constant outputs and the spares' unloaded outputs; the project lists
-``spare_*`` under an ``[[allow]]`` entry with that reason. The scan checks see every spare flop outside every chain: the
+outside the proof. Sign-off's structure check reads every spare and reports
+no finding on them: the tie cells drive loads, and an open output is none
+of its kinds. An ``[[allow]]`` entry for the spares' constant outputs was
+tried and failed the check, which fails an entry that matches no finding,
+so ``signoff/ntc.toml`` names the spares in a comment instead, and any
+finding on a spare fails. The scan checks see every spare flop outside every chain: the
 stitch runs before the spares exist, and the spare flop is not a scan cell,
 so the chain checks, which count scan flops, are unchanged.
 
@@ -559,22 +580,48 @@ A metal-only fix on paper
 
 Review row W1 (``in_window`` in ``rtl/ntc_align.sv`` judging a read within
 about three cycles of a commit by a mix of the old and the new
-configuration) is not a few-gate change: the fix needs a register of the
-configuration at issue, at least a copy of a branch's INT_DELAY, and its
-compare. That is six flops and a compare for one branch, more than a group
-holds, so it is left to the next RTL release.
+configuration) is worked as the example. Release 2.0 keeps release 1.5's
+function exactly, so W1 stands as a limit that the interface states, and
+the fix is not made. A full fix judges every read by the configuration at
+its issue, which needs a copy of each branch's INT_DELAY: 24 flops, more
+than the spares near the alignment buffer hold. The smaller fix returns
+zero for a read in the three cycles after a commit, as for a sample outside
+the window, which the specification already allows for a read that is not
+judged. It delays the commit pulse of the parser (the enable of
+``u_parser.u_cfg_gate``) by three spare flops in a chain and clears the D
+of ``u_align.read_hit_q`` while any of them is set:
 
-A real one-gate change of this block shows instead what a fix takes. The
-sample select of the alignment buffer, ``out_select[k]`` in
-``rtl/ntc_align.sv``, is the AND of the hit, ``in_window``, the valid bit
-and the bank. Gating bank 0's select with the buffer's ``flush`` (so that
-a read in a flush cycle returns zero from the next cycle) is
-``D' = D & !flush`` at the register ``u_align.out_select[0]``: a spare
-``inv`` on ``D`` and a spare ``nor2`` of that and ``flush``
-(``NOR2(!D, flush)``), the register's D pin moved to the NOR2's output.
-Those two cells, their distance from the register on the layout of run
-spares-01, and the net names are given in ``runs/spares-01.rst``. The fix
-itself is not made.
+* three ``dff`` (one from each of three groups), the first D on the commit
+  pulse, each next D on an ``inv`` of the QN before, since the flops have
+  only an inverted output;
+* ``nand2`` of the first two QN and ``nor2`` of that with an ``inv`` of the
+  third QN, which gives !(c1 or c2 or c3);
+* ``nand2`` of that with the register's D and an ``inv`` after it, the
+  register's D pin moved to the inverter;
+* a ``buf`` halfway along the wire from the parser's gate, about 85 um
+  away.
+
+That is 3 flops, 5 inverters, 3 NAND2, 1 NOR2 and a buffer from four
+groups. On the release layout (run final-10) the nearest spare flops to
+``u_align.read_hit_q`` lie 10.5, 15.2 and 20.6 um away (groups 5, 36 and
+13), and group 5 also holds the nearest inverters (5.9 and 6.1 um), NAND2s
+(6.6 and 7.3 um) and NOR2s (7.6 and 7.8 um). The mix and spacing thus give
+a three-flop fix within the reach of one wire of each cell; the long wire
+from the parser is the part that the buffer serves.
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+FIGURES_OF_THE_RELEASE
+
+Spares that a fix uses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that wires spares must commit the list of the spares that it takes,
+with the RTL signal that each becomes, and change the spare check and the
+stage's audit to count the mix without them; the equivalence check then
+needs their names mapped to the RTL's. No fix has been made, so none of
+this exists yet.
 
 Checking the floorplan
 ----------------------

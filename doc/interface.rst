@@ -257,7 +257,12 @@ the entries that leave the window one every second core_clk cycle, so
 two configuration packets that move the window by k samples and back
 must land at least 2 k core_clk cycles apart, and more while samples are
 issued, or entries that the first move took out are still read as
-written (the specification, section Alignment buffer). To be cancelled, a
+written (the specification, section Alignment buffer). For about three
+core_clk cycles after a configuration packet commits a change of COARSE,
+INT_DELAY or BRANCH_EN, a read is judged against a mix of the old and the
+new window, and a sample at the window's edge can then read as zero or as
+written where neither configuration alone would give that; a packet that
+lands in an idle gap of the receive words is not affected. To be cancelled, a
 reference sample must be in the buffer 16 samples ahead of the receive
 sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
 between samples, for the window and for the MAX_LEAD check. The

@@ -53,24 +53,61 @@ reports decide whether either path needs more.
 
 What could differ from release 1.5, and what shows that it does not:
 
-* A register whose next state differs in some state that no case reaches.
-  The equivalence check proves the merged RTL's synthesized netlist equal
-  to release 1.5's RTL as the reference (``make equiv-release``, which
-  writes release 1.5's RTL from its commit with both patches applied).
-  Only exit 0 passes, and an undecided point fails.
-* A difference that the synthesis of either side hides. The sign-off
-  command's equiv and rtl checks compare the final netlist with the merged
-  RTL's synthesis and with the merged RTL, and the bench runs all 13
-  locked cases (clip, lambdas, swaps, window and windows in the extra
-  benches) on the RTL.
+* A register whose next state differs in some state. Release 1.5's
+  delivered netlist was proved equal to its patched RTL by the equivalence
+  check of ECO 2 (the ECO document, section Functional ECO 2, and the
+  tools' log excerpt), and sign-off's equiv check of run final-09 found it
+  equal to the resynthesized patched RTL with every point decided. Release
+  2.0's last netlist is proved equal to the same patched RTL as the
+  reference (``make equiv-release``, which writes release 1.5's RTL from
+  its commit with both patches applied). The proof runs from reset with
+  the registers paired freely, so it covers every state that the block can
+  reach, not only those that a case reaches; only exit 0 passes, and an
+  undecided point fails. ``make signoff`` and CI run it. The two lane bits
+  that release 1.5's layout rebuilt from the lane's own nets lie inside
+  both proofs.
+* A difference that the synthesis of either side hides, such as an x of
+  the source. The merged source assigns no x, and sign-off's equiv and rtl
+  checks compare the final netlist with the merged RTL's synthesis and with
+  the merged RTL. The whole sign-off also runs the bench on the netlists
+  (its gatesim check).
 * The model and generator. They are release 1.5's patched files, and the
   generator writes every case byte for byte as locked.
 
-Release 1.2's goal of at most 100,000 synthesized cells stays. The cells
-that the ECOs' logic itself adds are few (24 registers and their selects
-for LAMBDA_BRANCH, some tens of gates for the window), and synthesis
-draws the whole netlist anew for any change of the text, by a few hundred
-cells either way. The counts are given in the section Results.
+The locked cases reach the changed logic as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - case
+   * - residual at -32,768 on an enabled branch after the origin, and on a
+       disabled branch and at the origin
+     - clip (every component of every branch at and around both bounds;
+       branches disabled from sample 121)
+   * - LAMBDA_BRANCH alone, LAMBDA and LAMBDA_BRANCH in either order in
+       one packet, malformed packets, a commit while an update is in flight
+     - lambdas
+   * - ``reach`` from the origin on, and a window that moves down when a
+       branch 4 beyond the largest is enabled again
+     - window, windows
+   * - ``in_window`` for a branch 3, 4 and 5 beyond the largest, and for a
+       disabled branch reading the sample just below the window
+     - windows
+   * - ``lead_limit`` bit 0 at 4,096 and 4,097 samples ahead, with the
+       header checked while ``newest_lag`` is set
+     - none (design review row W3); the equivalence proof alone
+
+Bit 0 of ``lead_limit`` is cleared in every cycle after HUNT in which
+``newest_lag`` is set, as in release 1.5; the limit is read only in LEAD,
+so the value that counts is the one that CHECK leaves.
+
+Release 1.2's goal of at most 100,000 synthesized cells stays, and
+sign-off's goals check judges it on the synthesized netlist. The cells that
+the ECOs' logic itself adds are few (24 registers and their selects for
+LAMBDA_BRANCH, some tens of gates for the window), and synthesis draws the
+whole netlist anew for any change of the text, by a few hundred cells
+either way (run synth-01).
 
 Layout
 ------
@@ -93,13 +130,24 @@ from release 1.3's:
    table (the offsets document) is rebuilt from the release layout.
 
 Placement before the tree does not read the offset list, so the first
-build's placement is the release layout's, and the slacks that the rule
-reads belong to it.
+build's placement is the release layout's: the placed DEF of the build with
+no offset and that of the main build were byte for byte the same (run
+skew-04). The rule's constants are kept from release 1.3 (short under
+20 ps, 50 ps of room, 0.6 for an offset at FF over the same at SS, steps of
+10 ps, 40 ps either way); the mean arrival that they were set against is
+296 to 297 ps in the flow's eco stage for release 2.0, as it was 298 ps
+for release 1.3.
 
 Row K3 of the design review asks whether the macros can get the 50 to 70 ps
 early offsets that the rule asks for their input hold. The early macros'
 branch starts at a copy of the core_clk mux beside the clock port, and the
-tree builder buffers it to the 26 macros on three edges of the core.
+tree builder buffers it to the 26 macros on three edges of the core. With
+no delay buffer it brings the macros 31 to 39 ps ahead of the mean at the
+offsets stage, by the placement estimate (run skew-04), so even the 40 ps
+of the list is at the edge of what it gives. The macros keep 40 ps, and
+their input hold at FF is left to hold repair; a branch that reached
+further would need clock wiring of its own on the upper layers, which this
+revision does not change.
 
 Sign-off and CI
 ---------------

@@ -104,3 +104,7 @@ max = 100000
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# Spare cells for metal-only fixes (spare_*, the floorplan document, section Spare cells) have
+# every input on their group's tie cells and every output open. The structure check reports no
+# finding on them, and an [[allow]] entry that matches no finding fails, so they have none.
