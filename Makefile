@@ -208,12 +208,13 @@ offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 # with no offset (make offset-slacks SLACK_STAGE=cts on a build whose
 # OFFSETS_FILE lists none).
 PLAN_SLACKS ?= runs/skew-04/tree-slacks.tsv
+OFFSET_HOLD_OUT = flow/offset_holdouts.tsv
 offset-plan:
-	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --tcl; } \
+	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --hold-out $(OFFSET_HOLD_OUT) --tcl; } \
 	  > $(OFFSETS_FILE).new
 	mv $(OFFSETS_FILE).new $(OFFSETS_FILE)
 	{ echo "This table is written by \`\`flow/offset_plan.py\`\` through \`\`make offset-plan\`\` from"; \
-	  echo "\`\`$(PLAN_SLACKS)\`\`."; echo; python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --rst; } > doc/schedule.rst
+	  echo "\`\`$(PLAN_SLACKS)\`\`."; echo; python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --hold-out $(OFFSET_HOLD_OUT) --rst; } > doc/schedule.rst
 
 # cells of a stage by unit and threshold voltage, and for a routed stage the
 # SLVT cells by setup slack, such as make vt-mix VT_STAGE=eco VT_PARASITICS=build/ntc/eco/extracted.spef

@@ -565,10 +565,10 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 13.2, 10.6
      - input hold +13.2 short, output hold +10.6; output hold +10.6 short, input hold +13.2, under 50 to spare
    * - ``u_rls.u_front_u_gate``
-     - -40
+     - +0
      - 466.4, 18.7
      - 17.1, 50.3
-     - balances output setup and input hold
+     - holds u_rls.front_u[106], the first register of scan chain 10 and so the port register of scan_in[10], whose clock the port skew limit holds within 37 ps of the mean arrival; at -40 ps it failed that limit by 5.6 ps (run final-10)
    * - ``u_rls.u_gq_gate``
      - +40
      - -32.3, 261.9

@@ -141,8 +141,6 @@ lappend offsets {u_rls.g_bank[1].u_copy0.u_ram/clk} -40 \
     "balances input hold: input setup +453, output setup +174, input hold -18, output hold +185"
 lappend offsets {u_rls.g_bank[1].u_copy1.u_ram/clk} -40 \
     "balances input hold: input setup +446, output setup +184, input hold -11, output hold +180"
-lappend offsets {u_rls.u_front_u_gate.u_gate/GCLK} -40 \
-    "balances output setup and input hold: input setup +466, output setup +19, input hold +17, output hold +50"
 lappend offsets {u_rls.u_gq_gate.u_gate/GCLK} +40 \
     "balances input setup: input setup -32, output setup +262, input hold +32, output hold +47"
 lappend offsets {u_rls.u_next_gate.u_gate/GCLK} -20 \

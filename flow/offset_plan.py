@@ -15,6 +15,7 @@ parser.add_argument("--ff-ratio", type=float, default=0.6, help="an offset at FF
 parser.add_argument("--window-ps", type=float, default=100)
 parser.add_argument("--step-ps", type=float, default=10)
 parser.add_argument("--least-ps", type=float, default=20)
+parser.add_argument("--hold-out", help="groups that get no offset, with the reason: group, tab, reason")
 parser.add_argument("--tcl", action="store_true", help="write the offsets as entries of the offset list")
 parser.add_argument("--rst", action="store_true", help="write every macro and gated group with its offset or reason")
 args = parser.parse_args()
@@ -95,6 +96,18 @@ def plan(row):
     return offset, "balances " + reason
 
 
+held_out = {}
+if args.hold_out:
+    with open(args.hold_out, newline="") as table:
+        for line in table:
+            if line.strip() and not line.startswith("#"):
+                group, reason = line.rstrip("\n").split("\t")
+                held_out[group] = reason
+unknown = set(held_out) - {row["group"] for row in rows}
+if unknown:
+    sys.exit(f"offset plan: held-out groups not in {args.slacks}: {', '.join(sorted(unknown))}")
+
+
 def slack(text, what):
     return f"{what} {float(text):+.0f}" if text != "none" else f"no {what}"
 
@@ -114,7 +127,7 @@ scheduled = 0
 for row in rows:
     if row["kind"] == "register":
         continue
-    offset, reason = plan(row)
+    offset, reason = (0, held_out[row["group"]]) if row["group"] in held_out else plan(row)
     scheduled += offset != 0
     if args.rst:
         print(f"   * - ``{name(row['group'])}``\n     - {offset:+.0f}\n     - {row['in_setup_SS']}, {row['out_setup_SS']}"
