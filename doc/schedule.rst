@@ -315,10 +315,10 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 112.9, 16.0
      - output hold would take +10 ps, under 20
    * - ``u_fine_delay.g_branch[3].u_branch_gate``
-     - +20
+     - +0
      - 169.9, 430.2
      - 109.5, 12.3
-     - balances output hold
+     - asks +20 ps for its output hold, but one delay buffer of the tree stage overshoots the 5 ps tuning bound and is taken back, and the eco stage's swaps left the group 18 ps short of its offset, over the 15 ps of the offset table (flow extraction of the layout of commit caf1723); hold repair serves its output hold instead
    * - ``u_lag_window.g_branch[0].u_branch_gate``
      - +0
      - 174.0, 436.6

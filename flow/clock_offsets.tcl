@@ -123,8 +123,6 @@ lappend offsets {u_coef.u_pend_gate.u_gate/GCLK} -40 \
     "balances output setup: input setup +441, output setup -22, input hold +0, output hold +44"
 lappend offsets {u_fh_fifo.u_regfile.u_ram/rclk} -40 \
     "balances input hold: input setup +172, output setup +307, input hold -14, output hold +187"
-lappend offsets {u_fine_delay.g_branch\[3\].u_branch_gate.u_gate/GCLK} +20 \
-    "balances output hold: input setup +170, output setup +430, input hold +110, output hold +12"
 lappend offsets {u_res_fifo0.u_regfile.u_ram/wclk} -40 \
     "balances input hold: input setup +287, no output setup, input hold -16, no output hold"
 lappend offsets {u_res_fifo1.u_regfile.u_ram/wclk} -40 \
