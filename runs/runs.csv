@@ -54,3 +54,8 @@ release-1.5,af0e9be,whole sign-off --release on the final-09 layout,12.5 (sign-o
 handoff-06,af0e9be,hand-off views of final-09 and their read-backs,n/a,n/a,n/a,n/a,n/a,17616,99115 + 494 - 54 + 111 - 266
 synth-01,9eb3f13,synthesis and full flow of the merged RTL at medium and high effort,+13.1 / +20.7 (flow),n/a,+8.4 / +9.9 (FF flow),n/a,0,n/a,100086 / 99696
 spares-01,c2e072a,make final with 160 spare groups (check cdae276),1.56 (SS func flow extraction),0,9.95 (FF),n/a (incremental),0,18067.7,123578 + 2240 spare and tie
+handoff-07,caf1723,hand-off views of final-11 and their read-backs,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+final-10,b00fef2,make signoff --record: SIGNOFF FAIL on port skew (core_clk scan_in[10] port register 42.7 ps > 37.0 ps),23.6 (sign-off),0,7.3 (sign-off),not read,0,n/a,99670
+final-11,caf1723,make signoff --record: SIGNOFF PASS; the fine delay's branch 3 group 18 ps short of its offset in the flow's extraction,25.1 (sign-off),0,7.4 (sign-off),not read,0,17902,99670
+final-12,5ff339e,make signoff --record (release 2.0): SIGNOFF PASS; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,99670
+handoff-08,5ff339e,hand-off views of final-12 (release 2.0) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,99670
