@@ -53,6 +53,13 @@ them on their own. Simulator command lines are kept in ``tools/sim.mk``.
      - synthesized cells of the RLS engine
      - at most 20,000 at LAGS = 2
      - unit table of the synthesis that keeps the units apart
+   * - spare_cells
+     - check-spares
+     - spare cells: count and mix by group, ties, open outputs, fixed
+       placement, reach of each kind
+     - the settings ``SPARE_*`` of ``flow/config.mk``; every kind within
+       22 um of every logic cell
+     - routed DEF and LEF (the placed DEF in CI)
 
 Clock tree
 ----------
@@ -222,6 +229,22 @@ odd. The polarity is measured, and the summary gives the number of
 inverting chains. A chain that returns unknown bits, returns the pattern
 after another length, or does not return it fails the check.
 
+Spare cells
+-----------
+
+The check reads the DEF's components and nets and the LEF sizes. It groups
+the ``spare_`` cells by their group number and kind, and fails when the
+group count or any group's mix differs from the settings, when a spare
+input is open or on a net that no tie cell drives, when a spare output is
+connected (a flop's clock input must be connected), when a tie net reaches
+outside its group, or when a spare is not fixed in the DEF. For each kind it
+measures the largest Manhattan distance, centre to centre, from any logic
+cell to the nearest spare of that kind, and fails above the reach. Logic
+cells are all standard cells but spares, fill, taps, decap, macros and the
+port buffers on the pins (the floorplan document, section Spare cells). It
+prints the count, area and reach of each kind and the spares' share of the
+standard-cell area.
+
 Failures seen
 -------------
 
@@ -237,6 +260,18 @@ four-state simulation on the RTL.
    * - check
      - bad input
      - result
+   * - spare_cells
+     - a copy of a routed DEF with the 12 covering groups deleted (run
+       spares-01)
+     - FAIL, 149 groups against 160 set, every kind over 22 um (up to
+       27.1 um)
+   * - spare_cells
+     - a copy with one spare input left open (run spares-01)
+     - FAIL, input spare_g020_nor2_0/A is open
+   * - spare_cells
+     - the routed DEF of the release layout with the port buffers counted
+       as logic cells
+     - FAIL, every kind but nand2 over 22 um (up to 26.1 um for dff)
    * - clock_tree
      - scratch clock tree built with the kit's default clock wire
      - FAIL, SS insertion 491.7 ps

@@ -735,7 +735,7 @@ on a changed placement.
        its patched RTL (ECO 2's equivalence check, every point decided;
        sign-off's equiv in run final-09), and release 2.0's last netlist is
        proved equal to the same RTL.
-     - ``make equiv-release`` on the release layout (run final-10); the
+     - ``make equiv-release`` on the release layout (run final-12); the
        equivalence log excerpt of ECO 2 in tools/
    * - S2
      - The proof ran once on the synthesized netlist, in neither sign-off
@@ -745,8 +745,10 @@ on a changed placement.
      - The proof runs on the last netlist in ``make signoff`` and in CI;
        the plan says that registers pair freely, the proof starts from
        reset and only exit 0 passes. The merged source assigns no x.
-     - CI's equivalence step; run final-10; the check seen to fail on a
-       reference with ``in_window`` taken out of the selects
+     - CI's equivalence step; run final-12; the check seen to fail on a
+       reference with ``res_valid`` inverted (exit 1) and on one with
+       ``in_window`` taken out of the selects (exit 2, no answer within
+       the budget)
    * - S3
      - No map from the changed behaviour to the cases; the lead limit's
        boundary and the wording "after HUNT" against "in CHECK".
@@ -761,7 +763,7 @@ on a changed placement.
      - medium
      - Run synth-01 gives the counts (99,696 at high effort); sign-off's
        goals check judges the goal in ``make signoff``.
-     - run final-10, goals
+     - run final-12, goals
    * - S5
      - The reach of 22 um budgets one wire only; a two-cell fix at the
        limit costs some 95 ps.
@@ -769,7 +771,7 @@ on a changed placement.
      - The plan gives the budget of a whole fix and measures the share of
        flip-flop D pins with the slack for each budget (``make
        fix-margin``).
-     - release figures of the floorplan document (run final-10); the
+     - release figures of the floorplan document (run final-12); the
        reach itself is not tightened
    * - S6
      - The worked fix used only an inverter and a NOR2 and no flop, buffer
@@ -799,7 +801,7 @@ on a changed placement.
      - No entry: the check reports no finding on the spares, and an entry
        for their constant outputs failed it as matching no finding. Any
        finding on a spare fails.
-     - sign-off structure check (runs dev-20 and final-10)
+     - sign-off structure check (runs final-10, with the entry tried before it, and final-12)
    * - S10
      - Nothing covers spares that a fix has used.
      - medium
@@ -817,7 +819,7 @@ on a changed placement.
      - The spare flops' arrivals in the tree were not measured.
      - low
      - Their arrival range at SS is read from the clock check's arrivals.
-     - run final-10 (the release figures of the floorplan document)
+     - run final-12 (the release figures of the floorplan document)
    * - S13
      - That the slack build's placement equals the release layout's was
        not shown, and the rule's constants were carried over.
@@ -826,14 +828,14 @@ on a changed placement.
        were compared byte for byte and are the same (run skew-04); the
        plan says that the constants are kept and gives the mean arrival.
      - run skew-04; make signoff rebuilds the list's layout from a clean
-       checkout (run final-10)
+       checkout (run final-12)
    * - S14
      - K3 was asked and not answered.
      - medium
-     - The plan answers it: the branch gives 31.8 to 41.6 ps with no delay
+     - The plan answers it: the branch gives 30.6 to 40.5 ps with no delay
        buffer, so the macros keep 40 ps and hold repair serves their
        inputs.
-     - offsets stage log and offset table of run final-10
+     - offsets stage log and offset table of run final-12
    * - S15
      - Smaller points: the OAI21 wording; clock and hold buffers counted as
        logic in the reach; a long fix wire and antennas; no pass figure for
@@ -844,4 +846,4 @@ on a changed placement.
        as stated; the kit has no antenna rules; the slacks of
        ``u_align.reach`` and ``max_delay_q`` are given for the release
        layout; the clocking document gives the new offsets.
-     - run final-10
+     - run final-12

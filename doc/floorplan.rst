@@ -602,7 +602,7 @@ of ``u_align.read_hit_q`` while any of them is set:
   away.
 
 That is 3 flops, 5 inverters, 3 NAND2, 1 NOR2 and a buffer from four
-groups. On the release layout (run final-10) the nearest spare flops to
+groups. On the release layout (run final-12) the nearest spare flops to
 ``u_align.read_hit_q`` lie 10.5, 15.2 and 20.6 um away (groups 5, 36 and
 13), and group 5 also holds the nearest inverters (5.9 and 6.1 um), NAND2s
 (6.6 and 7.3 um) and NOR2s (7.6 and 7.8 um). The mix and spacing thus give
@@ -612,7 +612,72 @@ from the parser is the part that the buffer serves.
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-FIGURES_OF_THE_RELEASE
+The release layout (run final-12) holds 160 groups: 1,920 spares of
+230.9 um\ :sup:`2` and 320 tie cells of 14.0 um\ :sup:`2`, 1.37% of the
+17,901 um\ :sup:`2` of standard cells. They raise the utilization of the
+core by 0.64 points (245 of 38,116 um\ :sup:`2`). The 160 spare flops
+reach their clock at 283.2 to 313.7 ps at SS and 169.3 to 187.0 ps at FF
+(mid arrivals in the clock check's reading of sign-off's extraction),
+inside the range of the other sinks without an offset, 280.7 to 316.2 ps
+at SS. ``make check-spares`` on its routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um\ :sup:`2`)
+     - largest distance from a logic cell (um)
+   * - ``inv``
+     - 320
+     - 18.7
+     - 20.1
+   * - ``buf``
+     - 160
+     - 11.7
+     - 19.9
+   * - ``nand2``
+     - 320
+     - 28.0
+     - 19.4
+   * - ``nor2``
+     - 320
+     - 28.0
+     - 18.9
+   * - ``aoi22``
+     - 160
+     - 23.3
+     - 19.0
+   * - ``oai22``
+     - 160
+     - 23.3
+     - 19.9
+   * - ``xor2``
+     - 160
+     - 25.7
+     - 21.1
+   * - ``xnor2``
+     - 160
+     - 25.7
+     - 20.4
+   * - ``dff``
+     - 160
+     - 46.7
+     - 21.1
+
+Every kind lies within the 22 um reach. ``make fix-margin`` on the same
+layout gives 17,620 flip-flop D pins with a worst setup slack of 19.3 ps at
+SS in the flow's reading: 82.5% have 50 ps or more, enough for a one-cell
+fix from the nearest group, 61.2% have 90 ps or more, enough for a two-cell
+fix at the reach limit, and 49.8% have 130 ps or more. In sign-off's power
+analysis of the same run (workload case, TT), the spares draw 0.269 mW,
+0.22% of the block's 124.54 mW, and 0.267 mW of it is the clock pins of the
+160 spare flops, which toggle with ``core_clk`` although their D is tied.
+The other spares' inputs are constant and they draw only leakage. The
+static drop of the release layout is 1.01% (7.07 mV, ``VSS``; ``VDD``
+0.82%), against 1.09% in release 1.5 (run final-09). The spares' 0.38 mA
+is spread over the 160 groups; no drop analysis without the spares was
+run, so their own share of the drop is not measured.
 
 Spares that a fix uses
 ~~~~~~~~~~~~~~~~~~~~~~
