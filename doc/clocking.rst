@@ -17,7 +17,7 @@ in shift mode ``scan_clk`` runs through the same three trees.
    * - ``core_clk``
      - north
      - 740.7 ps
-     - 16,999 and 26
+     - 17,158 and 26
    * - ``cvt_clk``
      - west
      - 4.069 ns
@@ -31,11 +31,12 @@ in shift mode ``scan_clk`` runs through the same three trees.
      - 10 ns
      - the three muxes
 
-The register counts are those of the delivered netlist of ECO 1 (16,975
-``core_clk`` registers in release 1.3). The macro pins are the clock pins
-of the matrix,
-coefficient, alignment and snapshot banks and the read or write clocks of
-the FIFO register files.
+The register counts are those of the netlist of release 2.0 (run
+final-12). The 17,158 ``core_clk`` registers are 16,998 scan flops and the
+160 spare flops (``spare_g*_dff_0``, Floorplan, section Spare cells), which
+are sinks of the ungated tree and lie outside the scan chains. The macro
+pins are the clock pins of the matrix, coefficient, alignment and snapshot
+banks and the read or write clocks of the FIFO register files.
 
 Tree structure
 --------------
@@ -206,7 +207,7 @@ in the same way, one gate for each piece that loads on its own.
    * - ``u_rls.u_gq_gate``
      - ``core_clk``
      - ``reduce_valid``
-     - magnitude of gq (34)
+     - magnitude of gq (16)
    * - ``u_rls.g_gs[t].u_term_gate``
      - ``core_clk``
      - fill of term t
@@ -230,7 +231,7 @@ in the same way, one gate for each piece that loads on its own.
    * - ``u_rls.u_reciprocal_gate``
      - ``core_clk``
      - alpha complete
-     - divisor, gain shift and its overflow mask (76)
+     - divisor, gain shift and its overflow mask (75)
    * - ``u_rls.u_divider.u_step_gate``
      - ``core_clk``
      - divider start or busy
@@ -262,23 +263,25 @@ in the same way, one gate for each piece that loads on its own.
    * - ``u_parser.u_cfg_gate``
      - ``core_clk``
      - reset, commit of a good packet
-     - live configuration (90; 78 in release 1.3)
+     - live configuration (90)
    * - ``u_parser.u_stage_gate``
      - ``core_clk``
      - header check, command beat, STATE emission
-     - staged configuration, STATE entries and COEF words (615; 603 in
-       release 1.3)
+     - staged configuration, STATE entries and COEF words (615)
 
-The register counts are those of the delivered netlist of ECO 1: 6,424
-registers behind 101 gates (6,400 in release 1.3; the ECO's 24 new
-registers hang behind the two parser gates, Functional ECO 1, section
-Clocks) and the 26 macro pins behind 26 more. In the
-workload run, from 6 us on (full rate, every branch adapting), the gated
-macro pins see 16.1% of the core_clk edges on average: 0.2% at the
+The register counts are those of the netlist of release 2.0 (run
+final-12): 6,424 registers behind 101 gates, and the 26 macro pins behind
+26 more. The 24 registers of the per-branch forgetting factors
+(LAMBDA_BRANCH) hang behind the two parser gates. The spare flops hang
+behind no gate.
+
+In the workload run, from 6 us on (full rate, every branch adapting), the
+gated macro pins saw 16.1% of the core_clk edges on average: 0.2% at the
 coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,
 17.5% at the receive and residual FIFOs, 22% at the alignment banks and
-39% to 40% at the matrix banks. The edges were counted by a copy of the
-cell model with counters, which is not kept.
+39% to 40% at the matrix banks. These shares were counted on the RTL
+before release 1.0, by a copy of the cell model with counters, which is
+not kept. They were not counted again on release 2.0.
 
 Each gate stands beside its sinks. A macro gate is placed beside the
 macro's clock pin and takes the place of the macro's leaf buffer, so its
@@ -315,37 +318,34 @@ A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
 wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,
 under the 50 ps aim, where ``BUFx4`` gave 63 ps.
 
-The release 1.3 layout (run final-07) gives these ``core_clk`` arrivals,
+The release 2.0 layout (run final-12) gives these ``core_clk`` arrivals,
 extracted by sign-off and read by the project's clock check midway between
 the early and the late arrival, with the SDC's driver at the clock port
 (the offset table's reading, Lijiang-NTC own checks, section Clock tree).
-The ECO of release 1.4 (run final-08) adds 24 unscheduled sinks, 14,717
-in all, whose latest arrival rises to 332.0 ps at SS and 195.2 ps at FF
-(the leaves of the parser's gates that took the new registers); every
-other figure of the table is the same. ECO 2 of release 1.5 (run final-09)
-adds, removes and moves no register and no clock cell, so its sinks and
-tree are release 1.4's; only the wiring of its new cells and of the nets
-that they load is new, and the arrivals that sign-off extracts from it are
-in the README's table of targets:
+The 160 spare flops are unscheduled sinks. The mean arrival of the
+unscheduled sinks is 293.7 ps at SS in the flow's own extraction in the
+eco stage, and 296.5 ps at SS and 178.4 ps at FF in the offset
+table.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` sinks
+   * - ``core_clk`` sinks (run final-12)
      - SS
      - FF
-   * - unscheduled (14,693): earliest, mean, latest
-     - 284.4, 301.6, 327.4 ps
-     - 171.0, 180.8, 193.8 ps
-   * - scheduled (2,308): earliest, latest
-     - 253.1, 352.6 ps
-     - 148.6, 209.4 ps
+   * - unscheduled (15,196): earliest, mean, latest
+     - 280.7, 296.5, 316.2 ps
+     - 169.3, 178.4, 188.1 ps
+   * - scheduled (1,988): earliest, latest
+     - 253.2, 354.5 ps
+     - 149.3, 207.9 ps
 
-The unscheduled sinks spread over 43 ps at SS, within the 60 ps budget. The
-nominal tree stays over the 280 ps that would leave room for a 100 ps late
-offset, so late offsets are held to 40 ps (section Scheduled offsets), and
-the latest sink, a register of a term group scheduled 40 ps late, lies
-27 ps under the 380 ps limit.
+The unscheduled sinks spread over 35.6 ps at SS, within the 60 ps
+budget, and over 18.7 ps at FF. The nominal tree stays over the
+280 ps that would leave room for a 100 ps late offset, so late offsets are
+held to 40 ps (section Scheduled offsets). The latest sink,
+``u_coef.g_branch[2].g_copy[0].words[8]``, a register of the term group
+behind ``g_term[0]``'s gate, scheduled 40 ps late, arrives at 354.5 ps, 25.5 ps under the 380 ps limit.
 
 Scheduled offsets
 -----------------
@@ -361,8 +361,9 @@ gate. The other registers share their leaf buffers with their neighbours
 and keep the nominal arrival.
 
 The schedule is derived from the slacks at the tree, after the tree is
-built and before any repair (``make offset-slacks SLACK_STAGE=cts``, run
-skew-01): setup slack at SS on the inputs and on the outputs of each macro
+built and before any repair (``make offset-slacks SLACK_STAGE=cts``). For
+release 2.0 they were measured on a build of its own layout whose offset
+list held no entry (run skew-04, Release 2.0, section Layout): setup slack at SS on the inputs and on the outputs of each macro
 and gated group, and hold slack at FF in functional mode. Paths that start
 and end in the same group are counted apart, since a loop through one group
 gains nothing from that group's offset. Scan hops are left out, because
@@ -391,51 +392,82 @@ of ``flow/offset_plan.py`` then gives each candidate its offset:
   none under 20 ps is given.
 
 The late limit keeps a late group's latest register under the 380 ps
-insertion limit: with the mean at about 298 ps (the flow's own extraction
-in the eco stage) and the latest unscheduled
-sinks about 30 ps above it, a group at +40 ps with half of its own spread
-on top stays near 360 ps. The early limit is what the early macros' branch
-delivers: built from a copy of the clock mux, it reaches the macros 42 to
-51 ps ahead of the mean before routing, and routing moved early macros up
-to 19 ps later (run skew-06). The macros' input hold would ask for 50 to
-70 ps, so at 40 ps (about 24 ps at FF) part of it is left to hold repair.
+insertion limit. In release 2.0 (run final-12) the mean lies at 293.7 ps in
+the flow's own extraction in the eco stage, the latest unscheduled sink
+19.7 ps above the mean in the offset table's reading, and the
+latest sink of all, a register of a group at +40 ps, at 354.5 ps
+(section Insertion and skew budget).
 
-The rule gives 82 offsets:
+The early limit is what the early macros' branch delivers (Lijiang-NTC
+design review, row K3). Built from a copy of the clock mux and with no delay
+buffer, the branch brings the macros 30.6 to 40.5 ps ahead of the mean at
+the offsets stage, by the placement estimate, and in sign-off's extraction of the
+release layout they arrive 30.3 to 43.3 ps early at SS, five of them 6.1
+to 9.7 ps short of the -40 ps (offset table of run final-12). The
+macros' input hold would ask for 50 to 70 ps. The macros therefore keep
+-40 ps (21.9 to 29.1 ps early at FF in the same table), and hold repair serves the rest of their input
+hold.
 
-* Every macro is 40 ps early for the hold of its inputs, which was +2 to
-  -21 ps at FF against 197 ps or more of input setup and 139 ps or more of
-  enable setup. The receive FIFO read clocks are early for their
-  read paths into the lane as well.
-* 45 term groups of the coefficient copies are late by 20 to 40 ps for
-  their input setup (from -33 to +18 ps), against 118 ps or more of output
-  setup. Their gates' enable setup, -78 to +1 ps at the tree, gains the
-  same.
-* The six accumulators of MAC 0 are late by 20 to 40 ps, balancing their
-  input setup from the products (-9 to +6 ps) against their output setup
-  (54 to 76 ps).
-* In the RLS engine, the magnitude of gq is 40 ps late and the reciprocal
-  30 ps late for their input setup, and the mid and back slots are 20 and
-  40 ps early for their output setup. The held COEF packet of the
-  coefficient unit is 40 ps early for its output setup.
+The rule gives 79 offsets. Two of them are held out, each with its reason
+in ``flow/offset_holdouts.tsv``, which ``make offset-plan`` reads, so 77
+offsets remain:
 
-No offset is given to these gated groups of the RLS engine's loop, each
-for the reason in the table:
+* Every macro is 40 ps early for the hold of its inputs, which was -34.3
+  to -1.6 ps at FF against 172.3 ps or more of input setup and 111.9 ps or
+  more of enable setup. The receive FIFO read clocks are early for their
+  read paths into the lane as well (output setup -57.0 to -12.2 ps).
+* 48 term groups of the coefficient copies are late for their input setup
+  (from -46.8 to -18.6 ps), against 106.1 ps or more of output setup: 40
+  of them by 40 ps and 8 by 30 ps. A late offset of 40 ps would take about
+  24 ps of input hold at FF, more than the eight have (18.4 to 23.6 ps).
+  The gates' enable setup, -43.0 to +18.5 ps at the tree, gains the same.
+* The held COEF packet of the coefficient unit (``u_coef.u_pend_gate``) is
+  40 ps early for its output setup (-21.9 ps).
+* The next slot of the RLS engine (``u_rls.u_next_gate``) is 20 ps early
+  for its output setup (-70.4 ps), as far as its output hold at FF
+  (+13.2 ps) allows.
+* The magnitude of gq (``u_rls.u_gq_gate``) is 40 ps late for its input
+  setup (-32.3 ps), against 261.9 ps of output setup.
 
-* The accumulators of MAC 1, both correction sums, the coefficient changes
-  and alpha are short in setup on both sides, or short on one side with
-  under 50 ps on the other. They lie on the chain of product, accumulate,
-  correction and change, whose stages are all short at the tree, so skew
-  would only move the shortage along the chain. They close by logic, and
-  so does the one-cycle 40-bit accumulate, a loop through its own registers
-  that gains nothing from skew.
-* The front slot, the divider and the block shift of gs have a short hold
-  side facing under 50 ps of hold on the other side. The next slot's short
-  output setup would take only 10 ps before its output hold runs out.
-* The gains, the gq and gs terms and the front slot's terms have no short
-  side.
+The two groups held out are these:
+
+* The RLS engine's front operand group (``u_rls.u_front_u_gate``), which
+  the rule puts 40 ps early for its output setup (+18.7 ps at the tree).
+  It holds the first register of scan chain 10, the port register of
+  ``scan_in[10]``, whose clock the port skew limit holds within 37 ps of
+  the mean arrival. At -40 ps it failed that limit by 5.6 ps in sign-off
+  (run final-10). Setup repair serves its output setup instead.
+* The fine delay's branch 3 group (``u_fine_delay.g_branch[3].u_branch_gate``),
+  which the rule puts 20 ps late for its output hold (+12.3 ps at FF at
+  the tree). The tree stage's one delay buffer overshoots the 5 ps tuning
+  bound and is taken back, and the eco stage's swaps left the group 18 ps
+  short of its offset, over the offset table's 15 ps, in the flow's own
+  extraction of the layout of commit caf1723. Hold repair serves its
+  output hold instead.
+
+No offset is given to the other gated groups, each for the reason in the
+table:
+
+* The accumulators of both MACs, both correction sums, the coefficient
+  changes and alpha are short in setup on both sides, or short on one side
+  with under 50 ps on the other. They lie on the chain of product,
+  accumulate, correction and change, whose stages are all short at the
+  tree, so skew would only move the shortage along the chain. They close
+  by logic, and so does the one-cycle 40-bit accumulate, a loop through
+  its own registers that gains nothing from skew.
+* The front, mid and back slots, the gq terms, the parser's staged
+  configuration and the lag window's branch 2 have a short hold side
+  facing under 50 ps of hold on the other side.
+* The live configuration of the parser and the fine delay's branches 0
+  to 2 are short on one side, but the offset that they could take is under
+  20 ps.
+* The gains, the gs terms, the block shift of gs, the divider, the
+  reciprocal, the snapshot's tags and the lag window's other branches have
+  no short side.
 
 The multiplier stages and operand registers have no gate of their own, so
-they cannot be scheduled. At the tree they are short on both sides too.
+they cannot be scheduled. At the tree most of them are short on both sides
+too (run skew-04).
 
 The table below gives every macro and gated group with its offset or
 reason, and ``flow/clock_offsets.tcl`` holds the same offsets with the
@@ -515,8 +547,8 @@ logic gets a second one for those loads. An input whose loads lie more
 than 10 um from its pin (``PORT_REACH_UM``) gets its buffer too, placed at
 the pin, so that the pin's own wire stays short: a timing model lumps that
 wire into the pin's capacitance, and timing repair would otherwise put its
-first buffer beside the far register. 181 inputs have such a buffer at
-the pin. These buffers are kept out of later repair. The stage then repairs slew and capacitance with 20% in hand,
+first buffer beside the far register. In run final-12, 177 inputs have
+such a buffer at the pin. These buffers are kept out of later repair. The stage then repairs slew and capacitance with 20% in hand,
 then setup, then hold to 5 ps of slack. Global routing repairs once more on
 the routes, and again after the rerouted nets, since a net that detours
 round a crowded place can break a slew limit that it met before.

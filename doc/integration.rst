@@ -84,10 +84,10 @@ copy is placed.
 The specification's limit of 3% static drop applies to the block alone,
 from its M9 pins to its cells. The drop of the chip's grid, from the bumps
 to those pins, adds to it, so at each copy the chip's grid may use its own
-total budget less the block's share. At run final-09 the block drops
-1.09% (7.6 mV) of 0.7 V at 125.1 mW of workload power, with the macros at
-the specification's fixed power added, so 1.9% of the 3% share is left
-unused by the block.
+total budget less the block's share. At run final-12 (release 2.0) the
+block drops 1.01% (7.07 mV, ``VSS``; ``VDD`` 0.82%) of 0.7 V at 124.5 mW
+of workload power, with the macros at the specification's fixed power
+added, so about 2% of the 3% share is left unused by the block.
 
 Clocks
 ------
@@ -135,14 +135,14 @@ after the edge at the block's clock pin. The mean insertions at each corner
 are in section Figures and in the view ``ntc_insertion.tsv``. They are taken
 from an undriven clock pin, as the timing models are written. Sign-off
 times the block with its SDC's ``BUFx2_ASAP7_75t_R`` at the clock port,
-which makes each arrival later. On runs final-08 and final-09 the mean
-``core_clk`` arrival at the registers at SS is 305.3 ps in sign-off, with that driver
-and sign-off's own extraction, and 288.1 ps undriven in the delivered
-SPEF of final-08 (not measured again on final-09, whose clock tree and
-clock nets ECO 2 left as they were). With the same driver that SPEF gives
-303.0 ps, so the
-driver makes 14.8 ps of the difference and the two extractions 2.3 ps,
-both taken from the unrounded means.
+which makes each arrival later. On run final-12 the mean ``core_clk``
+arrival at the registers at SS is 299.3 ps in sign-off, with that driver
+and sign-off's own extraction (the mean against which sign-off judges port
+skew), and the view ``ntc_insertion.tsv`` gives 284.2 ps undriven from the
+delivered SPEF. On run final-08 (release 1.4) the same SPEF session gave
+303.0 ps with the driver against 288.1 ps without, so the driver made
+14.8 ps of the difference and the two extractions 2.3 ps; that session was
+not run again on release 2.0.
 
 Port budgets
 ------------
@@ -252,21 +252,13 @@ with this list and got every chain back after its listed length.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 10, 12
+   * - 0 to 5, 7 to 12
      - ``core_clk``
-     - 1212
+     - 1214
      - same
-   * - 8
+   * - 6, 13
      - ``core_clk``
-     - 1222
-     - same
-   * - 1, 3, 5, 9, 11, 13
-     - ``core_clk``
-     - 1213
-     - inverted
-   * - 7
-     - ``core_clk``
-     - 1227
+     - 1215
      - inverted
    * - 14
      - ``cvt_clk``
@@ -277,10 +269,10 @@ with this list and got every chain back after its listed length.
      - 116
      - same
 
-The scan flops have only an inverting output, so the chains of odd length
-return their bits inverted. Chains 7 and 8 are longer than the others
-because the 24 registers that ECO 1 adds joined them (Functional ECO 1,
-section Scan).
+The lengths are those of run final-12. The scan flops have only an
+inverting output, so the chains of odd length return their bits inverted.
+The 14 ``core_clk`` chains hold 16,998 scan flops and differ in length by
+one flop at most. The 160 spare flops are on no chain.
 
 Shift runs as follows:
 
@@ -289,7 +281,7 @@ Shift runs as follows:
    used and can be held low.
 #. ``scan_en`` is set to 1 before the first shift edge.
 #. ``scan_clk`` runs at 100 MHz or slower. All 16 chains shift together on
-   its rising edge, so a full load takes 1227 cycles, 12.27 us.
+   its rising edge, so a full load takes 1215 cycles, 12.15 us.
 #. The tester drives every ``scan_in`` and strobes every ``scan_out``
    against the rising edge of ``scan_clk`` with 4 ns outside each way, as
    in section Port budgets.
@@ -321,11 +313,9 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 1.5 are written from the routed block
-of ECO 2 (the ECO plan, section Functional ECO 2) by ``make eco2-handoff``,
-which runs ``make handoff`` with ``HANDOFF_INPUT=build/ntc-eco2/final`` and
-``HANDOFF_DIR=build/ntc-eco2/handoff``; ``make eco-handoff`` writes those of
-release 1.4 from ECO 1's block.
+of every view. The views of release 2.0 are written by ``make handoff``
+from the build's own final folder, ``build/ntc/final/``, with the routed
+block of run final-12.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +389,10 @@ Shift timing at the chip
 ``shift.sdc`` holds ``scan_en`` at 1 on the port, as sign-off reads it.
 OpenSTA, and the router's timer built on it, then passes no clock edge
 through the 127 clock gates (``ICGx5_ASAP7_75t_L``), whose ``SE`` is driven
-by ``scan_en``, and leaves the 6,424 registers and 22 macros behind them
-untimed (run final-08). The gate's state table opens it whenever ``SE`` is
+by ``scan_en``, and leaves the registers and macros behind them untimed.
+In release 2.0 (run final-12) 6,424 registers hang behind these gates. A
+session on run final-08 (release 1.4), with the same gates and registers,
+left 22 macros untimed as well. The gate's state table opens it whenever ``SE`` is
 1, so the flow, the shift models and the read-back time shift from a copy
 of ``shift.sdc`` that holds the ``SE`` pins of the scan flops (``SDFH*``)
 at 1 instead of the port; the gates' ``SE`` pins stay free, and every
@@ -465,7 +457,7 @@ Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
 rounding. The largest difference seen is 1.6 ps, on runs final-08 and
-final-09, and 2 ps
+final-09 (1.1 ps on run final-12), and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -473,43 +465,43 @@ wire's resistance. Every input whose loads lie more than 10 um from its pin
 therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
-is then 1.9 ps on runs final-08 and final-09, with the model's hold
-optimistic; 5 ps is
+is then 1.9 ps on runs final-08 and final-09 and 2.3 ps on run final-12
+(``scan_in[4]`` hold, SS func), with the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
 difference reached 6.7 ps (run final-01).
 
 Each read-back was seen to fail on a damaged copy of the views (run records
-handoff-01 and handoff-02 in runs/). On the views of runs final-08 and
-final-09, the layout read-back and the SS func read-back were seen to fail
-again, on two damaged abstracts and two cut SPEF files (run records
-handoff-05 and handoff-06).
+handoff-01 and handoff-02 in runs/). On the views of runs final-08,
+final-09, final-11 and final-12, the layout read-back and the SS func
+read-back were seen to fail again, on two damaged abstracts and two cut
+SPEF files (run records handoff-05 to handoff-08).
 
 Offsets
 -------
 
-Run final-09, like final-08, has 82 scheduled offsets of ``core_clk`` (Clocking, section
+Run final-12 has 77 scheduled offsets of ``core_clk`` (Clocking, section
 Scheduled offsets, with the table of their extracted arrivals). All 26
 macros are 40 ps early, and their clock gates hang on a branch of their own
-from a copy of the ``core_clk`` mux. The other 56 offsets are register
-groups behind clock gates, from 40 ps early to 40 ps late. They are the
-term groups of the coefficient copies, the accumulators of MAC 0, the
-magnitude of gq, the reciprocal, the mid and back slots of the RLS engine
-and the held COEF packet of the coefficient unit. The offsets are internal
+from a copy of the ``core_clk`` mux. The other 51 offsets are register
+groups behind clock gates, from 40 ps early to 40 ps late. They are the 48
+term groups of the coefficient copies (40 at +40 ps, 8 at +30 ps), the
+held COEF packet of the coefficient unit (-40 ps), and the next slot
+(-20 ps) and the magnitude of gq (+40 ps) of the RLS engine. The offsets are internal
 to the block. The chip sees the clock tree only through the models and the
 mean insertions.
 
 Figures
 -------
 
-Figures of run final-09 at commit af0e9be, the layout of release 1.5,
-from ``make eco2-handoff`` on its routed block and from the whole sign-off
-run of the same layout; the OpenSTA sessions on the delivered netlist and
-SPEF are those of run final-08 (release 1.4), and were not run again on
-final-09. Neither ECO changed a port, pin, strap or outline, and the
-abstract of run final-09 is the same file as that of runs final-07 and
-final-08.
+Figures of run final-12 at commit 5ff339e, the layout of release 2.0,
+from ``make handoff`` on its routed block (run handoff-08) and from the
+whole sign-off run of the same layout. Two rows come from OpenSTA sessions
+on the delivered netlist and SPEF of run final-08 (release 1.4) and were
+not run again on release 2.0; they are marked. Release 2.0 keeps release
+1.3's outline, pins and straps, and the layout read-back of its abstract
+passes against them.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +532,43 @@ final-08.
        south edge to its north edge. The seven straps under the keep-out,
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 1.09% (7.6 mV) at 125.2 mW of workload power, 70.8 mW of it in the
-       macros
-   * - mean arrival at the registers (sign-off, with the port driver)
-     - ``core_clk`` 305.3 ps SS, 226.7 ps TT, 182.7 ps FF; ``cvt_clk``
-       322.8, 238.3, 189.3 ps; ``fh_clk`` 306.0, 227.5, 182.0 ps;
-       ``scan_clk`` 341.3, 255.1, 206.9 ps
-   * - mean insertion, ``core_clk``
-     - 287.7 ps SS, 214.2 ps TT, 172.9 ps FF
+     - 1.01% (7.07 mV, ``VSS``; ``VDD`` 0.82%) at 124.5 mW of workload
+       power, 70.8 mW of it in the macros
+   * - mean arrival at the registers (sign-off's port skew reference, with
+       the port driver)
+     - ``core_clk`` 299.3 ps SS, 222.6 ps TT, 179.9 ps FF; ``cvt_clk``
+       295.8, 218.7, 174.1 ps; ``fh_clk`` 308.9, 229.8, 184.1 ps;
+       ``scan_clk`` 333.0, 249.4, 202.8 ps
+   * - mean insertion, ``core_clk`` (view ``ntc_insertion.tsv``)
+     - 284.2 ps SS, 212.2 ps TT, 171.8 ps FF
    * - mean insertion, ``cvt_clk``
-     - 307.2 ps SS, 228.1 ps TT, 182.0 ps FF
+     - 279.8 ps SS, 208.4 ps TT, 166.7 ps FF
    * - mean insertion, ``fh_clk``
-     - 290.1 ps SS, 216.4 ps TT, 173.4 ps FF
+     - 294.7 ps SS, 220.0 ps TT, 176.5 ps FF
    * - mean insertion, ``scan_clk``
-     - 321.4 ps SS, 240.3 ps TT, 195.0 ps FF
-   * - register arrivals at SS, early to late (undriven, router's extraction)
+     - 313.7 ps SS, 235.1 ps TT, 191.1 ps FF
+   * - register arrivals at SS, early to late (undriven, router's
+       extraction; run final-08, not measured on release 2.0)
      - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,
        ``fh_clk`` 269.3 to 312.0 ps, ``scan_clk`` 247.5 to 398.3 ps, including
        the macros' clock pins
    * - clock pin capacitance, SS
-     - ``core_clk`` 2.59 fF, ``cvt_clk`` 2.69 fF, ``fh_clk`` 2.50 fF,
-       ``scan_clk`` 2.60 fF
+     - ``core_clk`` 2.54 fF, ``cvt_clk`` 2.88 fF, ``fh_clk`` 2.50 fF,
+       ``scan_clk`` 2.54 fF
    * - scan chains
-     - 17,727 scan flops: 14 chains of ``core_clk``, twelve with 1212 or
-       1213, chain 8 with 1222 and chain 7 with 1227, 612 of ``cvt_clk``,
-       116 of ``fh_clk``
-   * - longest input wire (router's extraction)
+     - 17,726 scan flops: 14 chains of ``core_clk`` with 1214 or 1215
+       (16,998), 612 of ``cvt_clk``, 116 of ``fh_clk``; the 160 spare
+       flops are on no chain
+   * - longest input wire (router's extraction; run final-08, not
+       measured on release 2.0)
      - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
        ports at most 1.2 fF (``cvt_rst_n``)
    * - model against flat timing, worst
-     - 1.6 ps undriven (``scan_out[3]`` hold, SS func), 1.9 ps driven
-       (``rx_data[50]`` hold, SS func)
-   * - ``make eco-handoff``
-     - 6.3 minutes at 4 threads, with the layout's sign-off running beside
-       it
+     - 1.1 ps undriven (``scan_out[3]`` setup, SS func), 2.3 ps driven
+       (``scan_in[4]`` hold, SS func)
+   * - ``make handoff``
+     - 7.7 minutes, the views at 4 threads and the read-backs three at a
+       time, with the project's checks and the release run beside it
 
 Not checked
 -----------
@@ -587,9 +582,10 @@ Not checked
   sides of each are closed, so no chip via can land over the block.
 * The delivered SPEF is the router's extraction. Sign-off extracts its own.
   Sign-off's mean ``core_clk`` arrival at SS, with the SDC's driver at the
-  clock port, is 305.3 ps. The delivered SPEF gives 303.0 ps with the same
-  driver and 288.1 ps undriven (run final-08), so the two extractions
-  differ by 2.3 ps there.
+  clock port, is 299.3 ps on run final-12. On run final-08 the delivered
+  SPEF gave 303.0 ps with the same driver against sign-off's 305.3 ps, so
+  the two extractions differed by 2.3 ps there; the comparison was not
+  run again on release 2.0.
 * The models with drivers and loads other than ``BUFx2_ASAP7_75t_R`` and
   10 fF, which rest on the tables' interpolation.
 * Capture under ``scan_clk``, and any test pattern.

@@ -135,16 +135,18 @@ no offset and that of the main build were byte for byte the same (run
 skew-04). The rule's constants are kept from release 1.3 (short under
 20 ps, 50 ps of room, 0.6 for an offset at FF over the same at SS, steps of
 10 ps, 40 ps either way); the mean arrival that they were set against is
-296 to 297 ps in the flow's eco stage for release 2.0, as it was 298 ps
-for release 1.3.
+293.7 ps in the flow's eco stage for release 2.0 (run final-12), as it
+was 298.1 ps for release 1.3.
 
 Row K3 of the design review asks whether the macros can get the 50 to 70 ps
 early offsets that the rule asks for their input hold. The early macros'
 branch starts at a copy of the core_clk mux beside the clock port, and the
 tree builder buffers it to the 26 macros on three edges of the core. With
-no delay buffer it brings the macros 31 to 39 ps ahead of the mean at the
-offsets stage, by the placement estimate (run skew-04), so even the 40 ps
-of the list is at the edge of what it gives. The macros keep 40 ps, and
+no delay buffer it brings the macros 30.6 to 40.5 ps ahead of the mean at
+the offsets stage, by the placement estimate, and in sign-off's extraction of the
+release layout they arrive 30.3 to 43.3 ps early at SS, five of them 6.1
+to 9.7 ps short of the -40 ps (offset table of run final-12), so
+even the 40 ps of the list is at the edge of what it gives. The macros keep 40 ps, and
 their input hold at FF is left to hold repair; a branch that reached
 further would need clock wiring of its own on the upper layers, which this
 revision does not change.
@@ -156,6 +158,22 @@ Sign-off and CI
 with ``signoff/ntc.toml`` and the project's checks, the spare-cell check
 among them. CI runs the function groups with coverage and mutants, the
 flow at full size through detailed routing and the repair with its checks,
-the equivalence check of the last netlist against the RTL, and the early
-check. Releases 1.0 to 1.5 are rebuilt from their commits, as the README
+the equivalence check of the last netlist against the RTL and against
+release 1.5's RTL, and the early check. Releases 1.0 to 1.5 are rebuilt from their commits, as the README
 says.
+
+Results
+-------
+
+Three whole sign-offs were run from clean checkouts. Run final-10 (commit
+b00fef2) failed sign-off's port skew limit by 5.6 ps: the schedule had
+put the RLS engine's front operand group 40 ps early, and the scan stitch
+had made one of its registers the port register of ``scan_in[10]``. Run
+final-11 (commit caf1723), with that group held out, was signed off, but
+the tree could not bring the fine delay's branch 3 group within 15 ps of
+its +20 ps. With that group held out too (commit 5ff339e, 77 offsets), run
+final-12 was signed off with every project check passing but the RLS
+engine's size (runs/final-10.rst to final-12.rst; the README's tables give
+the figures against release 1.5). Both held-out groups and their reasons
+are in ``flow/offset_holdouts.tsv``, which ``make offset-plan`` reads, so
+the list can be written again from the same slack table.
