@@ -94,6 +94,22 @@ branch 3 group), the hold slack rose from +7.4 to +8.8 ps and the wire
 length fell by 204 um; setup, power and cell area are within 0.2 ps,
 0.01 mW and 1 um2.
 
-The release run of the same layout in the same checkout is recorded in
+Release run
+-----------
+
+After ``make signoff`` had ended, ``signoff run signoff/ntc.toml --release
+-j 8 --out build/signoff-release/ntc`` ran once on the same layout in the
+same checkout (43 minutes, peak memory 12.5 GB), with its own output folder
+so that sign-off's extraction stayed for the project's clock check of
+``make doc-offsets``, which ran beside it. It gave::
+
+    SIGNOFF PASS ntc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed 21 of 21 figures against runs/signoff.csv, and the
+release bars named no item. Counting the design's own bench alone, the
+mutants check caught 28 of 30 and 16 of 20, and listed survivor 26 besides
+the five above; the swaps case of the extra benches, which run final-12
+counts, catches it. Coverage by the design's own bench was 97.6% of lines
+and 94.8% of branches. The command's lines are in
 runs/signoff/release-2.0-verdict.txt, and the hand-off views in
 runs/handoff-08.rst.

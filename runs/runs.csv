@@ -59,3 +59,4 @@ final-10,b00fef2,make signoff --record: SIGNOFF FAIL on port skew (core_clk scan
 final-11,caf1723,make signoff --record: SIGNOFF PASS; the fine delay's branch 3 group 18 ps short of its offset in the flow's extraction,25.1 (sign-off),0,7.4 (sign-off),not read,0,17902,99670
 final-12,5ff339e,make signoff --record (release 2.0): SIGNOFF PASS; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,99670
 handoff-08,5ff339e,hand-off views of final-12 (release 2.0) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,99670
+release-2.0,5ff339e,whole sign-off --release on the final-12 layout: SIGNOFF PASS 29 passed; record 21 of 21,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,99670

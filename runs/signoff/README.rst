@@ -1,7 +1,8 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs final-07 (release 1.3), final-06 (release 1.2),
+Short excerpts of the whole sign-off runs final-12 (release 2.0), final-10,
+final-09 (release 1.5), final-08 (release 1.4), final-07 (release 1.3), final-06 (release 1.2),
 final-05, final-02 and final-01 (commit bda70ea, see final-01.rst), each
 described in its run record, and route-04 (commit 0f51649,
 made from a clean checkout with ``make gds`` and then ``signoff run
@@ -13,6 +14,26 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - release-2.0-verdict.txt
+     - check lines and verdict of the release run of commit 5ff339e,
+       ``signoff run signoff/ntc.toml --release -j 8 --out
+       build/signoff-release/ntc`` on the layout of run final-12 in the
+       same checkout
+   * - final-12-verdict.txt
+     - check lines, verdict and figures of run final-12, ``make signoff
+       SIGNOFF_ARGS="--record -j 8"`` from a clean checkout of commit
+       5ff339e, which wrote runs/signoff.csv
+   * - final-12-checks.txt
+     - lines of the project's checks and of the equivalence proof against
+       release 1.5's RTL of run final-12
+   * - final-10-verdict.txt
+     - check lines and verdict of run final-10 (commit b00fef2), which
+       failed on port skew (runs/final-10.rst)
+   * - release-1.5-verdict.txt, final-09-verdict.txt, final-09-checks.txt
+     - the release run, the whole sign-off and the project's checks of
+       release 1.5 (commit af0e9be, run final-09, runs/final-09.rst)
+   * - release-1.4-verdict.txt, final-08-verdict.txt, final-08-checks.txt
+     - the same for release 1.4 (commit 0661077, run final-08)
    * - release-1.3-verdict.txt
      - check lines and verdict of the release run of commit ed7a1a2,
        ``signoff run signoff/ntc.toml --release -j 8`` on the layout of run
