@@ -264,5 +264,6 @@ clean:
 
 FORCE:
 
+include eco/eco3/eco3.mk
 include ci.mk
 include handoff.mk
