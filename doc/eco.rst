@@ -8,11 +8,14 @@ from the unchanged base flow (and, for ECO 2, ECO 1's unchanged stages),
 and each has a sign-off configuration of its own that includes the same
 locked limits.
 
-This document is the record of both ECOs. Release 2.0 holds their function
-in its RTL (the revision document), and their patches, scripts, make files
-and sign-off configurations, which the sections below name by path, stand
-at release 1.5's commit, af0e9be, from which ``make signoff`` rebuilds and
-signs off release 1.5.
+ECOs 1 and 2 are recorded here as they were made. Release 2.0 holds their
+function in its RTL (the revision document), and their patches, scripts,
+make files and sign-off configurations, which the sections below name by
+path, stand at release 1.5's commit, af0e9be, from which ``make signoff``
+rebuilds and signs off release 1.5.
+
+Release 2.1 is release 2.0 with functional ECO 3, made in metal alone from
+the spare cells that release 2.0 placed (the last section).
 
 Functional ECO 1
 ----------------
@@ -707,3 +710,333 @@ ps at FF in shift, +8.9 ps in func, as in release 1.4; equivalence with
 the synthesis of the patched RTL and the RTL match pass; the cases window
 and windows pass in sign-off's runs of the extra bench. The other figures
 are in the README and runs/final-09.rst.
+
+Functional ECO 3
+----------------
+
+Release 2.1 removes the limit of row W1 (the design review, second
+functional ECO): for about three cycles after a configuration packet
+commits a change of COARSE, INT_DELAY or BRANCH_EN, release 2.0 judged a
+read against a mix of the old and the new configuration. ECO 3 is made as
+after a tape-out. Every cell of release 2.0, its place and the fill stay
+as they are, and the fix is wired from spare cells in metal alone. The
+RTL, testbench, cases, model and flow of release 2.0 do not change, so
+``make`` still rebuilds its routed database; ECO 3 is a script on that
+database, its source changes are the patches in ``eco/eco3/``, which
+``make eco3-sources`` applies to a copy in ``build/ntc-eco3/src``, and
+its sign-off configuration is ``signoff/ntc-eco3.toml``.
+
+The mixed read
+~~~~~~~~~~~~~~
+
+Let the commit cycle c be the core cycle in which the parser loads the
+live configuration (``cfg_load``), so that the new fields hold from c + 1.
+The buffer receives a read in cycle r, one cycle after the scheduler issues
+it. The read's sample time comes from the scheduler's ``delay`` register,
+that is from the configuration of cycle r - 2, and ``in_window`` is
+evaluated in cycle r + 1 from ``cfg_int_delay`` of r + 1 and
+``max_delay_q``, which holds the largest enabled INT_DELAY of cycle r. A
+read is therefore judged by the old configuration alone for r <= c - 1, by
+the new one alone for r >= c + 3, and by a mix for r = c, c + 1 and c + 2.
+
+Keeping the configuration of each read's issue would need a copy of the
+four INT_DELAY fields, 24 flip-flops, against one spare flip-flop a group;
+the groups within reach of the buffer and the parser hold four. ECO 3
+therefore makes the three reads return zero, as a sample outside the
+window does, and only after a packet that can change the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle in which the buffer receives the read
+     - packet with a COARSE, DELAY or ENABLE command
+     - any other packet
+   * - r <= c - 1
+     - judged by the old configuration
+     - judged by the one configuration
+   * - r = c, c + 1, c + 2
+     - returns zero
+     - judged by the one configuration
+   * - r >= c + 3
+     - judged by the new configuration
+     - judged by the one configuration
+
+A packet without such a command changes none of the three fields, so no
+read can mix. A packet with one blanks its three cycles even where it
+writes the values already held; telling those apart would need a compare
+of 38 bits. Blanking only the branch that a command changes would not
+help: COARSE moves every branch, and INT_DELAY or BRANCH_EN move the
+largest delay, against which every branch's read is judged.
+
+The cost is at most three reads a commit, one a cycle, so at most one
+reference sample on each of three branches. The zero enters that branch's
+history like any sample outside the window: the fine delay uses it for the
+branch's next four samples and the lag window for one more, so up to five
+residuals of each such branch are computed with it. A packet that lands in
+an idle gap of the receive words blanks nothing. Latency, throughput and
+the update timing do not change.
+
+The patch
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - content
+   * - ``eco/eco3/rtl.patch``
+     - ``window_cmd`` in the parser, set on a COARSE, DELAY or ENABLE beat
+       taken in CONFIG and cleared in CHECK; ``cfg_window_commit``, the
+       commit of a well-formed packet with it set; the three-stage
+       ``commit_q`` in the buffer, which clears ``out_select`` while any
+       stage is set
+   * - ``eco/eco3/model.patch``
+     - the reference model and the case generator
+   * - ``eco/eco3/tb.patch``
+     - the testbench side of the new cases
+
+``window_cmd`` and ``commit_q`` have no reset, since spare flip-flops have
+none. The parser passes CHECK before any commit, which clears
+``window_cmd``, and ``commit_q`` is clear three cycles into a core reset,
+whose shortest length is four cycles. In four-state simulation an unknown
+``window_cmd`` is masked by ``cfg_load``, which is low through a reset,
+so neither register can carry an unknown to an output; the four-state
+check (``make checks``) runs the patched RTL through a reset. Synthesis of the patched RTL at
+release 2.0's effort (``make eco3-synth``, high) gives 99,764 cells by
+synthesis's own count, against 99,696 for release 2.0's RTL, so the size
+goal of 100,000 holds for the patched RTL as well. The delivered netlist
+is release 2.0's, rewired.
+
+The cone in spare cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cone is built on the routed database's own nets. The parser already
+decodes each command beat for its staging registers, so ``window_cmd``
+takes three of those decodes; the load of the live configuration is the
+enable term of ``u_parser.u_cfg_gate`` without the reset; the read hit is
+the register ``u_align.read_hit_q``, whose inverted output the cone gates
+in place of the inverter that fed the four bank selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net of the release
+     - function
+   * - ``_084259_``
+     - COARSE beat taken in CONFIG, or CHECK
+   * - ``_084198_``
+     - ENABLE beat taken in CONFIG, or CHECK
+   * - ``_084435_``
+     - DELAY beat taken in CONFIG
+   * - ``net3723``
+     - parser state CHECK
+   * - ``_072155_``
+     - ``cfg_load``
+   * - ``_016655_``
+     - inverted output of ``u_align.read_hit_q``
+   * - ``_037355_``
+     - ``read_hit_q``, which fed the four bank selects
+
+Every spare flip-flop has only an inverted output, so each stage of the
+chain is followed by a spare inverter. Fifteen spares from four groups make
+the cone; distances are Manhattan, between cell centres, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - RTL signal
+     - inputs (distance)
+     - loads (distance)
+   * - ``spare_g088_nor2_0``
+     - NOR of the COARSE and ENABLE terms
+     - part of the next ``window_cmd``
+     - ``_084259_`` (18.2), ``_084198_`` (3.7)
+     - AOI22 (0.8)
+   * - ``spare_g088_nor2_1``
+     - NOR of the DELAY term and ``window_cmd``
+     - part of the next ``window_cmd``
+     - ``_084435_`` (14.0), inverter (1.7)
+     - AOI22 (0.4)
+   * - ``spare_g088_aoi22_0``
+     - next state, cleared by CHECK (B2 on the group's TIEHI)
+     - next ``u_parser.window_cmd``
+     - the two NORs (0.8, 0.4), ``net3723`` (4.2)
+     - flip-flop (2.7)
+   * - ``spare_g088_dff_0``
+     - register
+     - ``u_parser.window_cmd``
+     - AOI22 (2.7)
+     - inverter (4.9), commit NOR (15.3)
+   * - ``spare_g088_inv_0``
+     - ``window_cmd``
+     - ``u_parser.window_cmd``
+     - flip-flop (4.9)
+     - NOR (1.7)
+   * - ``spare_g088_inv_1``
+     - inverted ``cfg_load``
+     - ``!cfg_load``
+     - ``_072155_`` (4.5)
+     - commit NOR (10.7)
+   * - ``spare_g095_nor2_0``
+     - commit that moves the window
+     - ``cfg_window_commit``
+     - the two inverted terms (10.7, 15.3)
+     - flip-flop (3.2)
+   * - ``spare_g095_dff_0``
+     - first stage
+     - ``u_align.commit_q[0]``
+     - NOR (3.2)
+     - inverter (4.8)
+   * - ``spare_g095_inv_0``
+     - first stage
+     - ``u_align.commit_q[0]``
+     - flip-flop (4.8)
+     - second stage (25.4), NOR (45.7)
+   * - ``spare_g008_dff_0``
+     - second stage
+     - ``u_align.commit_q[1]``
+     - inverter (25.4)
+     - inverter (4.7)
+   * - ``spare_g008_inv_0``
+     - second stage
+     - ``u_align.commit_q[1]``
+     - flip-flop (4.7)
+     - third stage (12.7), NOR (15.6)
+   * - ``spare_g013_dff_0``
+     - third stage
+     - ``u_align.commit_q[2]``
+     - inverter (12.7)
+     - NAND (4.6)
+   * - ``spare_g013_nor2_0``
+     - neither of the first two stages
+     - ``!(commit_q[0] | commit_q[1])``
+     - the two inverters (45.7, 15.6)
+     - NAND (1.2)
+   * - ``spare_g013_nand2_0``
+     - any stage set
+     - ``|commit_q``
+     - NOR (1.2), third stage's output (4.6)
+     - NOR (1.0)
+   * - ``spare_g013_nor2_1``
+     - gated read hit
+     - ``read_hit_q && !(|commit_q)``
+     - ``_016655_`` (24.4), NAND (1.0)
+     - the four bank-select AND4 cells (2.5 to 3.2)
+
+The four AND4 cells (``_160923_`` to ``_160926_``) take the gated hit on
+the pin that ``_037355_`` fed; the inverter ``_125174_`` then drives
+nothing and stays in place, as no cell may be removed. The list of used
+spares, each connection and the RTL signal that it carries is
+``eco/eco3/spares.tsv``; the layout script, the stage's audit, the spare
+check and the run records all read it. Groups 88 and 95 lie beside the
+parser's decode (within 18.2 um of every source), group 13 beside the
+bank selects, and group 8 halfway between, where the chain's second stage
+breaks the 45.7 um from group 95 into register-to-register hops.
+
+The estimate
+~~~~~~~~~~~~
+
+The plan's one estimate of the nets that ECO 3 reroutes, made from the
+list before the first ECO 3 run: 28. They are the seven existing signal
+nets that gain or lose a pin (the six sources above and ``_037355_``), the
+15 nets on the spares' outputs, and the tie nets of the groups whose spares
+give up inputs (the TIELO net of groups 88, 95, 8 and 13, and the TIEHI net
+of group 88, which gains the AOI22's B2, and of group 13, which loses the
+NAND2's inputs). The goal bounds ``nets_rerouted`` at 56, twice the
+estimate. The estimate holds only if no other net is rerouted, which the
+way the nets are routed is meant to ensure (below).
+
+Routing in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router, run on a routed database, rips up and reroutes neighbours of
+the nets that it routes, clock trunks among them, whatever their wire type
+or dont_touch. The script (``eco/eco3/route.tcl``) therefore routes in a
+scratch session read from the base DEF: it connects the spares as the list
+says, turns every other signal net into special wiring with the same shapes,
+which the router only avoids, removes the wiring of the changed nets, and
+routes those alone (global route, then detailed route with the flow's
+layers and iterations). ``eco/eco3/splice.py`` then takes the changed
+nets, connections and wiring, from the scratch DEF into the base DEF and
+leaves every other line as it was; it stops if a changed net is missing or
+left unrouted, and writes the wire of the changed nets on each layer
+before and after. The spliced DEF is read into a database of its own, and
+the last stage (``eco/eco3/final.tcl``) checks the placement, audits the
+spares, writes the DEF, netlist and parasitics, times both modes at both
+corners as the base flow's last stages do, and writes the new paths'
+slacks. Nothing is resized or buffered: a path short of slack could be
+served only by a spare buffer or another choice of spares.
+
+Timing
+~~~~~~
+
+Every new path starts and ends at a register of ``core_clk``. In release
+2.0's own extraction, the nets that the cone taps have large setup slack at
+SS (the COARSE, ENABLE and DELAY terms 244.8, 277.5 and 215.2 ps, CHECK
+202.0 ps, ``cfg_load`` 314.8 ps, and the path from ``read_hit_q`` to the
+bank selects 547.0 ps), so the new wire, up to 46 um, and two gates cost a
+small part of it. Hold at FF is the check that matters: the chain's hops
+are a clock-to-output and an inverter, and the spare flip-flops are sinks
+of the same unscheduled leaves as the parser and the buffer. The chain runs
+from group 95 to 8 to 13; group 8's flip-flop is clocked earlier than group
+95's, and group 13's later than group 8's, by about 15 and 9 ps at SS in
+that extraction. The hold of each new path at FF in both modes, and at SS,
+is written by the last stage and read before sign-off.
+
+The spare flip-flops
+~~~~~~~~~~~~~~~~~~~~
+
+The four used flip-flops are DFFHQNx1 on leaves of the ungated ``core_clk``
+tree, as every spare flip-flop has been since release 2.0; none is in a
+scheduled group, and the registers that they exchange data with
+(``u_parser.state``, the parser's queue and ``u_align.out_select``) are
+unscheduled too, so no offset changes. They have no reset and no scan
+path. After a core reset ``window_cmd`` is unknown until the next CHECK,
+which comes before any commit, and ``commit_q`` is zero three cycles in. In
+shift and capture the four hold unknown values: ``commit_q`` can blank the
+bank selects in a capture cycle and ``window_cmd`` feeds ``commit_q``, so
+pattern generation must mask the four and the bank selects' captures until
+they are loaded through D in the functional cycles of a pattern. The scan
+chains do not change, since the spares were never in them, and the faults
+on the cone itself can be observed only through the bank selects; stuck-at
+faults on the cone's 15 cells and the nets between them are not covered by
+scan.
+
+Checks once spares are used
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spare check (``make check-spares``) and the stage's audit take the
+  list: a used spare must carry exactly its listed connections, with its
+  other inputs still on its group's ties, and the mix, count and reach are
+  judged over the unused spares alone, with the used ones listed. The base
+  flow's audit (``audit_spares`` in ``flow/load.tcl``) is unchanged, since
+  the base flow is; ECO 3's last stage audits by the list.
+- Equivalence pairs registers by function, not name: the four used
+  flip-flops are proved against ``u_parser.window_cmd`` and
+  ``u_align.commit_q``, whose polarity they keep (each stage's inverter
+  restores it), and the unused spares stay outside the proof as before.
+- The structure check sees the used spares as logic like any other cell.
+- The clock check counts the four among the unscheduled sinks, as before.
+
+Steps
+~~~~~
+
+1. ``make eco3-sources``: the patched copy, its cases written again.
+2. ``make eco3-synth``: synthesis of the patched RTL, the reference of the
+   equivalence checks (files.synth).
+3. ``make eco3-route``: the scratch session and the splice.
+4. ``make eco3-final`` and ``make eco3-gds``: the spliced database, its
+   audit, timing and GDS.
+5. ``make signoff``: sign-off of ECO 3's layout, then the project's checks
+   on it; ``make signoff-base`` signs off release 2.0.
+
+The [frozen] table
+~~~~~~~~~~~~~~~~~~
+
+Against release 2.0's routed DEF, which the base flow rebuilds: ports,
+pins, pin order, outline, placement, base layers (every cell in its place,
+fill too) and the clock tree are kept, with no exception. Goals:
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+at 0, and ``nets_rerouted`` at most 56.

@@ -6,9 +6,9 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 2.0. The internal structure is in the
+each reset does, for release 2.1. The internal structure is in the
 specification, and its section Earlier releases says where releases 1.3
-and 1.4 behaved differently.
+to 2.0 behaved differently.
 
 Ports
 -----
@@ -257,12 +257,18 @@ the entries that leave the window one every second core_clk cycle, so
 two configuration packets that move the window by k samples and back
 must land at least 2 k core_clk cycles apart, and more while samples are
 issued, or entries that the first move took out are still read as
-written (the specification, section Alignment buffer). For about three
-core_clk cycles after a configuration packet commits a change of COARSE,
-INT_DELAY or BRANCH_EN, a read is judged against a mix of the old and the
-new window, and a sample at the window's edge can then read as zero or as
-written where neither configuration alone would give that; a packet that
-lands in an idle gap of the receive words is not affected. To be cancelled, a
+written (the specification, section Alignment buffer). A configuration
+packet that holds a COARSE, DELAY or ENABLE command blanks the reference
+reads of the core_clk cycle in which it commits and of the two cycles
+after it: each such read returns zero, as for a sample outside the window,
+so at most three reference samples, one on each of up to three branches,
+are taken as zero and the residuals that use them are computed with that
+zero. Every earlier read is judged by the configuration before the commit
+and every later one by the configuration after it (the specification,
+section Alignment buffer). A packet that lands in an idle gap of the
+receive words blanks nothing, and a packet without such a command blanks
+nothing. (Release 2.0 judged the reads of those three cycles against a mix
+of the old and the new window.) To be cancelled, a
 reference sample must be in the buffer 16 samples ahead of the receive
 sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
 between samples, for the window and for the MAX_LEAD check. The

@@ -13,8 +13,9 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 2.0, which has the function of release 1.5. Where releases 1.3
-and 1.4 behaved differently, the section Earlier releases says how.
+release 2.1, which is release 2.0 with the reads around a configuration
+commit defined (the section Alignment buffer). Where earlier releases
+behaved differently, the section Earlier releases says how.
 
 Sizing parameter
 ----------------
@@ -117,6 +118,30 @@ three banks are free for payload writes in that cycle. After a change
 of COARSE or INT_DELAY_b, or after a cvt reset, the history holds
 samples from before the change for three samples of that branch; those
 samples are computed with it as it is.
+
+A configuration packet commits in one core cycle c, and the fields that
+it sets hold from cycle c + 1. The buffer receives a read in cycle r, one
+cycle after the scheduler issues it, and takes the read's sample time from
+the configuration of cycle r - 2. After the commit of a packet that holds
+a COARSE, DELAY or ENABLE command, reads are judged as follows, even where
+the packet writes the values already held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle in which the buffer receives the read
+     - result
+   * - r <= c - 1
+     - judged by the configuration before the commit
+   * - r = c, c + 1 or c + 2
+     - zero, as for a sample outside the window
+   * - r >= c + 3
+     - judged by the configuration after the commit
+
+A zero read enters the branch's history as any other read does. At most
+three reads, one a cycle, are blanked by one commit. A packet without such
+a command changes none of COARSE, INT_DELAY and BRANCH_EN, and blanks no
+read.
 
 Fine delay
 ~~~~~~~~~~
@@ -392,6 +417,20 @@ taken again.
 
 Earlier releases
 ----------------
+
+Release 2.1 is a functional ECO on the layout of release 2.0, made in
+metal from its spare cells. In release 2.0 a read that the buffer receives
+in the commit cycle of a COARSE, DELAY or ENABLE change or in the two
+cycles after it took its sample time from the old configuration and its
+window check from a mix of the old and the new one (``in_window`` reads
+the live INT_DELAY of its branch and the largest INT_DELAY registered a
+cycle earlier), so a sample at the window's edge could read as zero or as
+written where neither configuration alone gave that. Release 2.1 returns
+zero for those reads. The registers that it adds are ``u_parser.window_cmd``
+(set on a COARSE, DELAY or ENABLE beat taken in CONFIG, cleared in CHECK)
+and ``u_align.commit_q[2:0]`` (the commit of a well-formed packet with
+``window_cmd`` set, delayed by one, two and three cycles), which clears
+``u_align.out_select`` while any stage is set.
 
 Release 1.4, a functional ECO on the layout of release 1.3, introduced
 a forgetting factor for each branch (LAMBDA_BRANCH, OPCODE 0x08) and the
