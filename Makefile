@@ -33,7 +33,7 @@ export OFFSET_WINDOW_PS OFFSET_BUFFER CORE_CLOCK_MUX OFFSETS_TABLE OFFSETS_FILE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN VT_RECOVERY_MARGIN_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
 .PHONY: release-1.5-rtl offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch spares place check ci-flow clean FORCE
-.PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff ci-route picture
+.PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff-base ci-route picture
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -143,9 +143,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off, then the project's own checks, on the routed layout;
-# SIGNOFF_ARGS takes options such as --record -j 4
-signoff: synth gds
+# sign-off of release 2.0's routed layout, then the project's own checks on
+# it; SIGNOFF_ARGS takes options such as --record -j 4. make signoff signs
+# off the delivered block, release 2.1 (eco/eco3/eco3.mk).
+signoff-base: synth gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 	$(MAKE) -k checks equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
 

@@ -88,11 +88,13 @@ check-slvt:
 	  --limit-pct $(SLVT_PCT) --plan-pct $(SLVT_PLAN_PCT)
 
 # spare cells against the plan: count, mix, ties, open outputs, fixed
-# placement, and each kind within SPARE_REACH_UM of every logic cell
+# placement, and each kind within SPARE_REACH_UM of every logic cell; with
+# SPARE_USED, the spares that a fix uses carry their listed connections
+# and the reach is that of the unused spares
 check-spares:
 	@$(CHECK_PYTHON) checks/spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --groups $(SPARE_GROUPS) --mix "$(SPARE_MIX)" --tielo $(SPARE_TIELO) --tiehi $(SPARE_TIEHI) \
-	  --reach-um $(SPARE_REACH_UM)
+	  --reach-um $(SPARE_REACH_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # synthesized cells of the RLS engine, from the synthesis that keeps the units apart
 check-area: $(AREA_DIR)/area.txt

@@ -24,6 +24,7 @@ parser.add_argument("--mix", required=True, help="kind:master:count, separated b
 parser.add_argument("--tielo", required=True)
 parser.add_argument("--tiehi", required=True)
 parser.add_argument("--reach-um", type=float, required=True)
+parser.add_argument("--used", help="list of the spares that a fix uses: instance, pin, net, signal")
 args = parser.parse_args()
 
 
@@ -180,6 +181,19 @@ try:
     cells = standard_cells([(n, c[0]) for n, c in components.items()], masters)
     spares = {n: c for n, c in components.items() if n.startswith("spare_")}
     nets, net_of = read_connections(args.def_file, set(spares))
+    used = defaultdict(dict)
+    if args.used:
+        with open_text(args.used) as table:
+            rows = [line.rstrip("\n").split("\t") for line in table if line.strip()]
+        if not rows or rows[0][:3] != ["instance", "pin", "net"]:
+            raise CheckError(f"{args.used}: header is not instance pin net")
+        for row in rows[1:]:
+            if len(row) < 3:
+                raise CheckError(f"{args.used}: unparsed line {row}")
+            if row[0].startswith("spare_"):
+                used[row[0]][row[1]] = row[2]
+        if not used:
+            raise CheckError(f"{args.used}: no spare listed")
 except CheckError as error:
     fail(NAME, str(error))
 
@@ -215,12 +229,19 @@ for group, kinds in sorted(groups.items()):
         diff = sorted(k for k in set(want) | set(kinds) if want.get(k, 0) != kinds.get(k, 0))
         problems.append(f"group {group} holds {', '.join(f'{k} {kinds.get(k, 0)}/{want.get(k, 0)}' for k in diff)}")
 
-# ties and open outputs
+# ties and open outputs; a used spare carries its listed connections instead
 tie_masters = {args.tielo, args.tiehi}
+for name in sorted(used):
+    if name not in kind_of:
+        problems.append(f"used spare {name} is not a spare of the layout")
 for name, (group, kind) in sorted(kind_of.items()):
     master = spares[name][0]
     for pin, direction in sorted(pins[master].items()):
         net = net_of.get((name, pin))
+        if pin in used.get(name, {}):
+            if net != used[name][pin]:
+                problems.append(f"used {name}/{pin} is on {net}, not {used[name][pin]}")
+            continue
         if master in tie_masters:
             if net is None:
                 problems.append(f"{name}/{pin} drives nothing")
@@ -261,10 +282,10 @@ def centre(name):
 # The port buffers stand on the pins at the die's edge; a fix changes the
 # logic behind them.
 logic = [centre(n) for n, _m, _d in cells
-         if n not in spares and not n.startswith("port_buf") and components[n][2] is not None]
+         if (n not in spares or n in used) and not n.startswith("port_buf") and components[n][2] is not None]
 reach = {}
 for kind in mix:
-    points = [centre(n) for n, (g, k) in kind_of.items() if k == kind]
+    points = [centre(n) for n, (g, k) in kind_of.items() if k == kind and n not in used]
     if not points:
         reach[kind] = float("inf")
         continue
@@ -273,9 +294,15 @@ for kind in mix:
     if reach[kind] > args.reach_um:
         problems.append(f"a logic cell lies {reach[kind]:.1f} um from the nearest {kind}, over {args.reach_um:g}")
 
+used_count = defaultdict(int)
+for name in used:
+    if name in kind_of:
+        used_count[kind_of[name][1]] += 1
 for kind in mix:
-    print(f"  {kind:6s} {count[kind]:5d} cells {area[kind]:7.1f} um2  largest reach {reach[kind]:5.1f} um "
-          f"(target {args.reach_um:g})")
+    print(f"  {kind:6s} {count[kind]:5d} cells ({used_count[kind]} used) {area[kind]:7.1f} um2  "
+          f"largest reach of the unused {reach[kind]:5.1f} um (target {args.reach_um:g})")
+for name in sorted(used):
+    print(f"  used {name}: " + ", ".join(f"{pin} {net}" for pin, net in sorted(used[name].items())))
 print(f"  ties   {count['tielo'] + count['tiehi']:5d} cells {tie_area:7.1f} um2")
 for problem in problems[:10]:
     print(f"  {problem}")
@@ -284,7 +311,7 @@ if len(problems) > 10:
 
 spare_count = sum(count[k] for k in mix)
 worst = max(reach, key=reach.get)
-summary = (f"{len(groups)} groups, {spare_count} spares {spare_area:.1f} um2 + {count['tielo'] + count['tiehi']} ties "
+summary = (f"{len(groups)} groups, {spare_count} spares ({sum(used_count.values())} used) {spare_area:.1f} um2 + {count['tielo'] + count['tiehi']} ties "
            f"{tie_area:.1f} um2 = {100 * (spare_area + tie_area) / total_area:.2f}% of {total_area:.1f} um2 "
            f"standard-cell area; {len(logic)} logic cells, largest reach {reach[worst]:.1f} um ({worst}), "
            f"target {args.reach_um:g} um")
