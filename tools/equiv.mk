@@ -117,3 +117,9 @@ equiv-fault: $(BUILD)/synth/$(DESIGN).v
 equiv-release: EQUIV_REFERENCE = $(RELEASE_15_SOURCES)
 equiv-release: $(RELEASE_15_DIR)/done
 	$(call equiv_check,release,$(EQUIV_NETLIST),$(if $(filter $(BUILD)/synth/%,$(EQUIV_NETLIST)),,scan))
+
+# ECO 3's netlist against its patched RTL. The netlist is release 2.0's
+# rewired, so the hints are those of release 2.0's synthesis.
+equiv-eco3: EQUIV_REFERENCE = $(ECO3_RTL)
+equiv-eco3: $(ECO3_SRC)/done
+	$(call equiv_check,eco3,$(ECO3_EQUIV_NETLIST),scan)
