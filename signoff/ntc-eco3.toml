@@ -93,6 +93,13 @@ top = "ntc_tb"
 files = ["build/ntc-eco3/src/tb/ntc_bench_pkg.sv", "build/ntc-eco3/src/tb/ntc_latency_pkg.sv", "build/ntc-eco3/src/tb/ntc_tb.sv"]
 plusargs = ["+test=reference +case=window +cases=build/ntc-eco3/src/tests/cases", "+test=reference +case=windows +cases=build/ntc-eco3/src/tests/cases"]
 
+# the commits case again with the probe bound into the parser and the buffer, which fails the
+# run where a commit lands on other reads than the case's landing file gives
+[[extra_bench]]
+top = "ntc_tb"
+files = ["build/ntc-eco3/src/tb/ntc_bench_pkg.sv", "build/ntc-eco3/src/tb/ntc_latency_pkg.sv", "build/ntc-eco3/src/tb/ntc_commit_probe.sv", "build/ntc-eco3/src/tb/ntc_tb.sv"]
+plusargs = ["+test=reference +case=commits +landings +cases=build/ntc-eco3/src/tests/cases"]
+
 # size: the patched RTL synthesized at release 2.0's effort (the ECO plan,
 # section ECO 3); the delivered netlist is release 2.0's, whose cells the
 # ECO neither adds to nor removes
