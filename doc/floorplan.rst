@@ -575,39 +575,24 @@ which must be connected), when a tie net reaches outside its group, or when
 a spare is not ``+ FIXED`` in the DEF. It prints the count, area and reach
 of each kind and the spares' share of the standard-cell area.
 
-A metal-only fix on paper
-~~~~~~~~~~~~~~~~~~~~~~~~~
+A metal-only fix
+~~~~~~~~~~~~~~~~
 
-Review row W1 (``in_window`` in ``rtl/ntc_align.sv`` judging a read within
-about three cycles of a commit by a mix of the old and the new
-configuration) is worked as the example. Release 2.0 keeps release 1.5's
-function exactly, so W1 stands as a limit that the interface states, and
-the fix is not made. A full fix judges every read by the configuration at
-its issue, which needs a copy of each branch's INT_DELAY: 24 flops, more
-than the spares near the alignment buffer hold. The smaller fix returns
-zero for a read in the three cycles after a commit, as for a sample outside
-the window, which the specification already allows for a read that is not
-judged. It delays the commit pulse of the parser (the enable of
-``u_parser.u_cfg_gate``) by three spare flops in a chain and clears the D
-of ``u_align.read_hit_q`` while any of them is set:
-
-* three ``dff`` (one from each of three groups), the first D on the commit
-  pulse, each next D on an ``inv`` of the QN before, since the flops have
-  only an inverted output;
-* ``nand2`` of the first two QN and ``nor2`` of that with an ``inv`` of the
-  third QN, which gives !(c1 or c2 or c3);
-* ``nand2`` of that with the register's D and an ``inv`` after it, the
-  register's D pin moved to the inverter;
-* a ``buf`` halfway along the wire from the parser's gate, about 85 um
-  away.
-
-That is 3 flops, 5 inverters, 3 NAND2, 1 NOR2 and a buffer from four
-groups. On the release layout (run final-12) the nearest spare flops to
-``u_align.read_hit_q`` lie 10.5, 15.2 and 20.6 um away (groups 5, 36 and
-13), and group 5 also holds the nearest inverters (5.9 and 6.1 um), NAND2s
-(6.6 and 7.3 um) and NOR2s (7.6 and 7.8 um). The mix and spacing thus give
-a three-flop fix within the reach of one wire of each cell; the long wire
-from the parser is the part that the buffer serves.
+Review row W1 (a read within three cycles of a commit judged by a mix of
+the old and the new configuration) was the worked example of release 2.0,
+and release 2.1 makes it, as functional ECO 3 (the ECO plan, section
+Functional ECO 3). A full fix would keep a copy of the four INT_DELAY
+fields, 24 flip-flops, more than the groups near the alignment buffer and
+the parser hold. The fix blanks the reads of the commit cycle and the two
+after it, and only for packets that hold a COARSE, DELAY or ENABLE
+command. It takes 15 spares from four groups: four ``dff``, four ``inv``,
+five ``nor2``, one ``nand2`` and one ``aoi22``. Groups 88 and 95 lie
+beside the parser's decode, group 13 beside the bank selects of the
+buffer, and group 8 between them. The sketch on paper in release 2.0
+took the commit pulse delayed by one to three cycles, which misses the
+read of the commit cycle itself and blanks one read too late; working the
+cycles through the RTL moved the window to the commit cycle and the two
+after it.
 
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -682,11 +667,19 @@ run, so their own share of the drop is not measured.
 Spares that a fix uses
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A fix that wires spares must commit the list of the spares that it takes,
-with the RTL signal that each becomes, and change the spare check and the
-stage's audit to count the mix without them; the equivalence check then
-needs their names mapped to the RTL's. No fix has been made, so none of
-this exists yet.
+A fix that wires spares commits the list of the spares that it takes, each
+connection and the RTL signal that it carries (``eco/eco3/spares.tsv`` for
+ECO 3). ``make check-spares`` with ``SPARE_USED`` set to the list
+requires each used spare to carry exactly its listed connections, with its
+other inputs still on its group's ties, judges the reach over the unused
+spares alone (the used ones count as logic cells) and prints the used
+spares. Without the list, the check fails on ECO 3's layout (38 problems,
+the first ``input spare_g008_dff_0/D is on eco3_commit_first, which no
+tie cell drives``); with a list that names a wrong net it fails on that
+connection, and with ECO 3's list on release 2.0's layout it fails on
+every used pin. The base flow's audit is unchanged, and ECO 3's last
+stage audits the used spares by the same list. Equivalence pairs the used
+flip-flops with the RTL's new registers by function.
 
 Checking the floorplan
 ----------------------

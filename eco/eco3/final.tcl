@@ -67,22 +67,28 @@ file copy -force $::env(ECO3_ROUTE_DIR)/drc.rpt $reports/drc.rpt
 source flow/route_figures.tcl
 report_clock_skew >> $reports/clock.rpt
 
-# the new paths: the used flip-flops and the four bank selects
-set file [open $reports/new_paths.tsv w]
-puts $file "pin\tsetup_SS_func\thold_FF_func\thold_FF_shift\thold_SS_func"
+# the new paths: into the used flip-flops and through every moved pin
+set table [open $reports/new_paths.tsv w]
+puts $table "pin\tsetup_SS_func\thold_FF_func\thold_FF_shift\thold_SS_func"
 set pins [lmap instance [lsort [dict keys $used]] {
     if {![string match *_dff_* $instance]} continue
     set instance $instance/D
 }]
-foreach pin [get_pins -of_objects [get_nets eco3_read_hit] -filter "direction == input"] {
-    lappend pins [get_full_name $pin]
+set file [open $::env(ECO3_SPARES)]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] instance pin
+    if {![string match spare_* $instance]} {
+        lappend pins $instance/$pin
+    }
 }
+close $file
 foreach pin $pins {
     set row [list $pin]
     foreach {scene delay} {SS_func max FF_func min FF min SS_func min} {
         set path [find_timing_paths -path_delay $delay -scenes $scene -through [get_pins $pin]]
         lappend row [format %.2f [get_property $path slack]]
     }
-    puts $file [join $row \t]
+    puts $table [join $row \t]
 }
-close $file
+close $table

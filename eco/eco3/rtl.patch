@@ -34,21 +34,32 @@
    input  logic            wr_valid,
    input  logic [31:0]     wr_time,
    input  logic [63:0]     wr_data,
-@@ -224,6 +225,13 @@
-   logic [3:0]  out_select;
-   logic        in_window;
+@@ -20,6 +21,15 @@
+   output logic [31:0]     out_sample
+ );
  
-+  // ECO 3: a read issued in the cycle of a commit that moves the window or in the two after
-+  // it reads zero. Its time was taken from the old configuration and in_window reads the new
-+  // one. No reset: the chain is clear three cycles into a reset.
++  // ECO 3: a window commit delayed by one, two and three cycles. A read that the buffer receives
++  // in the commit cycle or the two after it reads zero, since its time was taken from the old
++  // configuration and in_window reads the new one. In the third cycle oldest holds the new
++  // COARSE with the old largest INT_DELAY, so the base takes no step then. No reset: the
++  // chain is clear three cycles into a reset.
 +  logic [2:0] commit_q;
 +
 +  always_ff @(posedge clk) commit_q <= {commit_q[1:0], cfg_window_commit};
 +
-   assign read_offset = 22'((rd_time - base) >> 10);
-   assign in_window = 7'(cfg_int_delay[read_branch_q]) <= 7'(max_delay_q) + 7'd3;
- 
-@@ -242,7 +250,7 @@
+   // oldest sample still needed. newest_time runs one ahead of the newest issued sample from
+   // the issue of a sample's last branch to that of the next sample's first, so reach is one more
+   // in cancel mode; the increment is selected last, since cancel_mode_next comes late.
+@@ -79,7 +89,7 @@
+       step_up <= 1'b0;
+       step_down <= 1'b0;
+       jump <= 1'b0;
+-    end else if (base_distance != '0) begin
++    end else if (base_distance != '0 && !commit_q[2]) begin
+       step_up <= base_distance[31:10] == '0;
+       step_down <= &base_distance[31:10];
+       jump <= base_distance[31:10] != '0 && !(&base_distance[31:10]);
+@@ -242,7 +252,7 @@
      read_hit_q <= rd_valid && read_offset == '0;
      read_bank_q <= read_bank;
      for (int k = 0; k < 4; k++)
@@ -67,18 +78,19 @@
    output logic                        state_valid,
    output logic [15:0]                 state_slot,
    output logic [3:0]                  state_set,
-@@ -259,6 +260,17 @@
+@@ -259,6 +260,18 @@
  
    assign cfg_load = state == COMMIT && !abort && !packet_bad;
  
-+  // ECO 3: the packet holds a command that moves the alignment window (COARSE, DELAY or
-+  // ENABLE); set on such a command beat, cleared in CHECK. No reset: CHECK comes before any
-+  // commit.
++  // ECO 3: the packet may move the alignment window. Set on a COARSE or DELAY beat, or on an
++  // ENABLE beat whose BRANCH_EN differs from the staged one (ADAPT_EN alone moves nothing), and
++  // cleared in CHECK. No reset: CHECK comes before any commit.
 +  logic window_cmd;
 +
 +  always_ff @(posedge clk)
 +    window_cmd <= state != CHECK && (window_cmd || (state == CONFIG && take &&
-+                  (opcode == OP_COARSE || opcode == OP_DELAY || opcode == OP_ENABLE)));
++                  (opcode == OP_COARSE || opcode == OP_DELAY ||
++                   (opcode == OP_ENABLE && beat[3:0] != stage_branch_en))));
 +
 +  assign cfg_window_commit = cfg_load && window_cmd;
 +
