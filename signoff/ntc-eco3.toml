@@ -93,8 +93,14 @@ top = "ntc_tb"
 files = ["build/ntc-eco3/src/tb/ntc_bench_pkg.sv", "build/ntc-eco3/src/tb/ntc_latency_pkg.sv", "build/ntc-eco3/src/tb/ntc_tb.sv"]
 plusargs = ["+test=reference +case=window +cases=build/ntc-eco3/src/tests/cases", "+test=reference +case=windows +cases=build/ntc-eco3/src/tests/cases"]
 
-# the commits case again with the probe bound into the parser and the buffer, which fails the
-# run where a commit lands on other reads than the case's landing file gives
+# the cases of ECO 3, which the main bench has no run left for: the window cases of rows W2, W3,
+# W11 and V1, and the commits case, whose run also binds the probe into the parser and the buffer
+# and fails where a commit lands on other reads than the case's landing file gives
+[[extra_bench]]
+top = "ntc_tb"
+files = ["build/ntc-eco3/src/tb/ntc_bench_pkg.sv", "build/ntc-eco3/src/tb/ntc_latency_pkg.sv", "build/ntc-eco3/src/tb/ntc_tb.sv"]
+plusargs = ["+test=reference +case=origin +cases=build/ntc-eco3/src/tests/cases", "+test=reference +case=lead +cases=build/ntc-eco3/src/tests/cases", "+test=reference +case=bottom +cases=build/ntc-eco3/src/tests/cases", "+test=reference +case=transient +cases=build/ntc-eco3/src/tests/cases"]
+
 [[extra_bench]]
 top = "ntc_tb"
 files = ["build/ntc-eco3/src/tb/ntc_bench_pkg.sv", "build/ntc-eco3/src/tb/ntc_latency_pkg.sv", "build/ntc-eco3/src/tb/ntc_commit_probe.sv", "build/ntc-eco3/src/tb/ntc_tb.sv"]

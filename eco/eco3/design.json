@@ -83,10 +83,6 @@
       "+test=lockstep +case=reloads +cases=build/ntc-eco3/src/tests/cases",
       "+test=sets +case=sets +cases=build/ntc-eco3/src/tests/cases",
       "+test=workload +case=toggle +cases=build/ntc-eco3/src/tests/cases",
-      "+test=reference +case=commits +cases=build/ntc-eco3/src/tests/cases",
-      "+test=reference +case=origin +cases=build/ntc-eco3/src/tests/cases",
-      "+test=reference +case=lead +cases=build/ntc-eco3/src/tests/cases",
-      "+test=reference +case=bottom +cases=build/ntc-eco3/src/tests/cases",
       "+test=reset_cvt",
       "+test=reset_fh",
       "+test=reset_core",
