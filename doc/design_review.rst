@@ -847,3 +847,119 @@ on a changed placement.
        ``u_align.reach`` and ``max_delay_q`` are given for the release
        layout; the clocking document gives the new offsets.
      - run final-12
+
+The plan of ECO 3 (the ECO plan, section Functional ECO 3, with the
+specification and the interface) was reviewed from those three documents
+alone, on these cases: a commit in each of the three cycles before a read
+of the same branch and of another; two commits as close as the parser
+allows; a commit during a cvt reset and a packet in the first cycle after
+it; the used spare flip-flops after a reset and in scan shift and capture;
+the new paths' hold at FF with the spare flip-flops' own arrivals; and the
+equivalence of the used spare flip-flops with the RTL's new registers. The
+first sign-off run of the ECO (run eco3-01) added row V12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``reach`` adds the live COARSE to a ``max_delay_q`` a cycle older,
+       so in cycle c + 3 ``oldest`` mixes the two configurations; a packet
+       that moves COARSE and the largest INT_DELAY in opposite directions
+       made release 2.0's base step on that value and clear an entry inside
+       both windows.
+     - high
+     - ECO 3 keeps the base from deciding a step while ``commit_q[2]`` is
+       set (two spare NAND2 cells on the base's shared hold term).
+     - equivalence with the patched RTL; case transient (both mixes), which
+       fails on release 2.0's RTL (runs/eco-03.rst)
+   * - V2
+     - Where a commit lands among the reads is not fixed by the stimulus,
+       so every case with packets in gaps leaves the blanking unchecked.
+     - high
+     - Case commits takes each landing from a probe run and compares every
+       residual; the probe fails a run whose landings differ.
+     - cases commits (main bench) and commits with the probe (extra bench)
+   * - V3
+     - A beat taken in c + 1 to c + 3 is judged against the old window; a
+       move down then clears a sample beyond the new top.
+     - medium
+     - Stated in the specification and interface as a limit. Holding the
+       write decision would gate the buffer's pop, whose logic is spread
+       over several late cones of the release netlist.
+     - not covered by a test
+   * - V4
+     - FRAC_DELAY and the lane's BRANCH_EN were not given for samples whose
+       read straddles a commit.
+     - medium
+     - The specification gives them against the commit cycle (FRAC_DELAY
+       from reads at c - 1, BRANCH_EN in the lane from reads at c - 10).
+     - case commits for BRANCH_EN; FRAC_DELAY never changes in it (listed)
+   * - V5
+     - Hold of the hops at FF was not measured per hop, and the plan mixed
+       up the tree leaves.
+     - medium
+     - The last stage writes setup and hold of every used flip-flop's D
+       and every moved pin; the plan's wording is corrected.
+     - ``new_paths.tsv`` of the ECO's last stage; sign-off slack
+   * - V6
+     - With ``commit_q`` unknown in capture, the whole fan-in of the bank
+       selects becomes untestable, not only the cone.
+     - medium
+     - The plan requires three capture cycles out of COMMIT to load
+       ``commit_q`` with zero and masks ``window_cmd``.
+     - not covered: no pattern generation is run for this block
+   * - V7
+     - Equivalence of uninitialised spare flip-flops, paired by function,
+       may not be decided.
+     - medium
+     - Registers keep the RTL's polarity; the proof's result is recorded
+       and an undecided proof fails.
+     - ``make eco3-equiv`` and sign-off's equiv (runs/eco-03.rst)
+   * - V8
+     - A net left free in the scratch session could move, and the splice
+       would then short it.
+     - medium
+     - Every unchanged signal net is held as special wiring, clock and tie
+       nets among them; the splice copies every unchanged line of the base
+       DEF, and sign-off's DRC and LVS run on the result.
+     - sign-off frozen (nets rerouted equal the changed nets), drc, lvs
+   * - V9
+     - Nothing stated that a pending commit comes before the next CHECK.
+     - low
+     - The plan gives the parser's order; window commits are at least four
+       cycles apart.
+     - case commits (back-to-back pairs 7 cycles apart, the nearest the
+       fronthaul rate allows)
+   * - V10
+     - The cost statement held only at LAGS = 2, left out snapshots, and an
+       ENABLE that changes only ADAPT_EN blanked reads.
+     - low
+     - The cost is given as 3 + LAGS residuals and the snapshot's effect;
+       an ENABLE command blanks only where it changes BRANCH_EN (a
+       compare of four bits in spares).
+     - case commits (ENABLE with BRANCH_EN held, on receive words, blanks
+       nothing); bench run reset_fh
+   * - V11
+     - The plan gave the core reset as four cycles, an inverter after the
+       third stage, and no word on the inverter left without load.
+     - low
+     - Corrected; the inverter ``_125174_`` stays in place, and the
+       structure check judges it.
+     - sign-off structure
+   * - V12
+     - The bench's generated run reset_fh sends ENABLE and COEF packets on
+       receive words; with every ENABLE blanking, it failed on the ECO's
+       RTL (6 errors), and toggling BRANCH_EN still blanks reads that the
+       bench's own check could not place.
+     - high
+     - The ENABLE compare of V10, and a bench patch that takes a residual
+       made from a blanked read near a version that moves the window,
+       three a version at most.
+     - bench run reset_fh on the ECO's RTL (4 such residuals taken) and on
+       release 2.0's (none)

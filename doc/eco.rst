@@ -743,13 +743,15 @@ Keeping the configuration of each read's issue would need a copy of the
 four INT_DELAY fields, 24 flip-flops, against one spare flip-flop a group;
 the groups within reach of the buffer and the parser hold four. ECO 3
 therefore makes the three reads return zero, as a sample outside the
-window does, and only after a packet that can change the window:
+window does, and only after a packet that can move the window: one with a
+COARSE or a DELAY command, or with an ENABLE command that changes
+BRANCH_EN (here called a window commit):
 
 .. list-table::
    :header-rows: 1
 
    * - cycle in which the buffer receives the read
-     - packet with a COARSE, DELAY or ENABLE command
+     - window commit
      - any other packet
    * - r <= c - 1
      - judged by the old configuration
@@ -761,20 +763,43 @@ window does, and only after a packet that can change the window:
      - judged by the new configuration
      - judged by the one configuration
 
-A packet without such a command changes none of the three fields, so no
-read can mix. A packet with one blanks its three cycles even where it
-writes the values already held; telling those apart would need a compare
-of 38 bits. Blanking only the branch that a command changes would not
-help: COARSE moves every branch, and INT_DELAY or BRANCH_EN move the
-largest delay, against which every branch's read is judged.
+Any other packet changes none of the three fields, so no read can mix. An
+ENABLE command is compared with the staged BRANCH_EN (four bits), so a
+packet that changes only ADAPT_EN, or sends BRANCH_EN again, blanks
+nothing. A COARSE or DELAY command blanks its three cycles even where it
+writes the value already held, since that compare would take 34 more bits
+than the spares within reach can make; a DELAY that changes only
+FRAC_DELAY therefore blanks as well. Blanking only the branch that a
+command changes would not help: COARSE moves every branch, and INT_DELAY
+or BRANCH_EN move the largest delay, against which every branch's read is
+judged.
+
+The same commit leaves one more cycle mixed. ``reach`` adds the live
+COARSE to ``max_delay_q``, which is a cycle older, so in cycle c + 3
+``oldest`` holds the new COARSE with the old largest INT_DELAY. Where a
+packet changes COARSE and the largest delay in opposite directions, the
+base reacted to that value in release 2.0: it took one step and cleared an
+entry that both the old and the new window contain (down a step when
+COARSE rises by as much as the largest delay falls, clearing the top
+entry, which a sender at full lead has written; up a step in the other
+case, clearing the old bottom while a branch still needs it). ECO 3 keeps
+the base from taking a step in that cycle, so it follows only the old and
+the new ``oldest``.
 
 The cost is at most three reads a commit, one a cycle, so at most one
-reference sample on each of three branches. The zero enters that branch's
-history like any sample outside the window: the fine delay uses it for the
-branch's next four samples and the lag window for one more, so up to five
-residuals of each such branch are computed with it. A packet that lands in
-an idle gap of the receive words blanks nothing. Latency, throughput and
-the update timing do not change.
+reference sample on each of three branches; two window commits a few
+cycles apart can blank two reads of one branch. The zero enters that
+branch's history like any sample outside the window: the fine delay uses
+it for the branch's next four samples and the lag window for LAGS - 1
+more, so up to 3 + LAGS residuals of each such branch (five at LAGS = 2)
+are computed with it, and a snapshot taken over them carries it into the
+coefficients until the forgetting factor has worn it off. A packet that
+lands in an idle gap of the receive words blanks nothing. Latency,
+throughput and the update timing do not change. A payload beat that the
+parser takes in cycles c + 1 to c + 3 is still judged against the old
+window; where the commit moves the window down, a sample that lay at the
+old top and beyond the new one is then cleared as the base follows, and
+reads as zero as any sample that has left the window does.
 
 The patch
 ~~~~~~~~~
@@ -785,20 +810,31 @@ The patch
    * - patch
      - content
    * - ``eco/eco3/rtl.patch``
-     - ``window_cmd`` in the parser, set on a COARSE, DELAY or ENABLE beat
-       taken in CONFIG and cleared in CHECK; ``cfg_window_commit``, the
-       commit of a well-formed packet with it set; the three-stage
-       ``commit_q`` in the buffer, which clears ``out_select`` while any
-       stage is set
+     - ``window_cmd`` in the parser, set on a COARSE or DELAY beat, or an
+       ENABLE beat whose BRANCH_EN differs from the staged one, taken in
+       CONFIG, and cleared in CHECK; ``cfg_window_commit``, the commit of a
+       well-formed packet with it set; the three-stage ``commit_q`` in the
+       buffer, which clears ``out_select`` while any stage is set and keeps
+       the base from deciding a step while ``commit_q[2]`` is set
    * - ``eco/eco3/model.patch``
-     - the reference model and the case generator
+     - the reference model, which takes each packet's fields at the read
+       where each lands and blanks the reads of a window commit, and the
+       generator of the case ``commits``
+   * - ``eco/eco3/landings.patch``
+     - where each commit of the case ``commits`` lands among the buffer
+       reads, written by ``make eco3-landings`` from a simulation
+   * - ``eco/eco3/cases.patch``
+     - the cases ``origin``, ``lead`` and ``bottom`` (rows W2, W3, W11)
    * - ``eco/eco3/tb.patch``
-     - the testbench side of the new cases
+     - a probe bound into the parser and the buffer, which fails a run of
+       ``commits`` whose commits land elsewhere than its landing file
+       says, and the bench's generated runs, which take a residual made
+       from a blanked read near a window commit (three a version at most)
 
 ``window_cmd`` and ``commit_q`` have no reset, since spare flip-flops have
 none. The parser passes CHECK before any commit, which clears
 ``window_cmd``, and ``commit_q`` is clear three cycles into a core reset,
-whose shortest length is four cycles. In four-state simulation an unknown
+whose shortest length is 16 cycles. In four-state simulation an unknown
 ``window_cmd`` is masked by ``cfg_load``, which is low through a reset,
 so neither register can carry an unknown to an output; the four-state
 check (``make checks``) runs the patched RTL through a reset. Synthesis of the patched RTL at
@@ -812,10 +848,13 @@ The cone in spare cells
 
 The cone is built on the routed database's own nets. The parser already
 decodes each command beat for its staging registers, so ``window_cmd``
-takes three of those decodes; the load of the live configuration is the
-enable term of ``u_parser.u_cfg_gate`` without the reset; the read hit is
-the register ``u_align.read_hit_q``, whose inverted output the cone gates
-in place of the inverter that fed the four bank selects.
+takes three of those decodes, and it compares the beat's BRANCH_EN with
+the staged one from the registers' own outputs. The load of the live
+configuration is the enable term of ``u_parser.u_cfg_gate`` without the
+reset. The read hit is the register ``u_align.read_hit_q``, whose
+inverted output the cone gates in place of the inverter that fed the four
+bank selects, and the base's hold term is the one that the three step
+registers of the base already share.
 
 .. list-table::
    :header-rows: 1
@@ -830,110 +869,116 @@ in place of the inverter that fed the four bank selects.
      - DELAY beat taken in CONFIG
    * - ``net3723``
      - parser state CHECK
+   * - ``_006463_`` to ``_006466_``
+     - inverted outputs of ``u_parser.queue[0]`` to ``[3]``, the beat's
+       BRANCH_EN
+   * - ``_015515_`` to ``_015518_``
+     - inverted outputs of ``u_parser.stage_branch_en[0]`` to ``[3]``
    * - ``_072155_``
      - ``cfg_load``
    * - ``_016655_``
      - inverted output of ``u_align.read_hit_q``
    * - ``_037355_``
      - ``read_hit_q``, which fed the four bank selects
+   * - ``_098815_``, ``_098816_``
+     - the base's hold term (moving, flush or no distance) and its
+       inverse, which fed the step registers' logic
 
-Every spare flip-flop has only an inverted output, so each stage of the
-chain is followed by a spare inverter. Fifteen spares from four groups make
-the cone; distances are Manhattan, between cell centres, in um:
+Every spare flip-flop has only an inverted output, so the first two
+stages of the chain are followed by a spare inverter, which keeps each
+register's polarity that of the RTL. Twenty-five spares from four groups
+make the cone; distances are Manhattan, between cell centres, in um:
 
 .. list-table::
    :header-rows: 1
 
    * - spare
      - function
-     - RTL signal
      - inputs (distance)
      - loads (distance)
-   * - ``spare_g088_nor2_0``
-     - NOR of the COARSE and ENABLE terms
-     - part of the next ``window_cmd``
-     - ``_084259_`` (18.2), ``_084198_`` (3.7)
-     - AOI22 (0.8)
+   * - ``spare_g088_xor2_0``, ``spare_g095_xor2_0``
+     - beat and staged BRANCH_EN differ, bits 0 and 1
+     - queue bit (5.1, 6.2), staged bit (26.7, 22.5)
+     - NOR (12.6, 1.5)
+   * - ``spare_g088_xnor2_0``, ``spare_g095_xnor2_0``
+     - beat and staged BRANCH_EN agree, bits 2 and 3
+     - queue bit (8.8, 5.1), staged bit (26.4, 21.9)
+     - NAND (3.4, 8.8)
+   * - ``spare_g095_nor2_1``
+     - bits 0 and 1 agree
+     - the two XOR (12.6, 1.5)
+     - NAND (10.7)
+   * - ``spare_g088_nand2_0``, ``spare_g095_inv_1``
+     - bits 2 and 3 disagree, and its inverse
+     - the two XNOR (3.4, 8.8); the NAND (12.0)
+     - inverter (12.0); NAND (12.3)
+   * - ``spare_g088_nand2_1``
+     - BRANCH_EN changes
+     - NOR (10.7), inverter (12.3)
+     - AOI22 (11.3)
+   * - ``spare_g095_aoi22_0``
+     - neither a COARSE beat nor an ENABLE beat that changes BRANCH_EN
+       (B2 on the group's TIEHI)
+     - ``_084198_`` (14.4), the compare (11.3), ``_084259_`` (18.4)
+     - AOI22 (12.4)
    * - ``spare_g088_nor2_1``
-     - NOR of the DELAY term and ``window_cmd``
-     - part of the next ``window_cmd``
+     - neither a DELAY beat nor ``window_cmd``
      - ``_084435_`` (14.0), inverter (1.7)
      - AOI22 (0.4)
    * - ``spare_g088_aoi22_0``
-     - next state, cleared by CHECK (B2 on the group's TIEHI)
-     - next ``u_parser.window_cmd``
-     - the two NORs (0.8, 0.4), ``net3723`` (4.2)
+     - next ``window_cmd``, cleared by CHECK (B2 on the group's TIEHI)
+     - the AOI22 and NOR above (12.4, 0.4), ``net3723`` (4.2)
      - flip-flop (2.7)
-   * - ``spare_g088_dff_0``
-     - register
+   * - ``spare_g088_dff_0``, ``spare_g088_inv_0``
      - ``u_parser.window_cmd``
-     - AOI22 (2.7)
-     - inverter (4.9), commit NOR (15.3)
-   * - ``spare_g088_inv_0``
-     - ``window_cmd``
-     - ``u_parser.window_cmd``
-     - flip-flop (4.9)
-     - NOR (1.7)
+     - AOI22 (2.7); flip-flop (4.9)
+     - inverter (4.9), commit NOR (15.3); NOR (1.7)
    * - ``spare_g088_inv_1``
      - inverted ``cfg_load``
-     - ``!cfg_load``
      - ``_072155_`` (4.5)
      - commit NOR (10.7)
    * - ``spare_g095_nor2_0``
-     - commit that moves the window
      - ``cfg_window_commit``
      - the two inverted terms (10.7, 15.3)
      - flip-flop (3.2)
-   * - ``spare_g095_dff_0``
-     - first stage
+   * - ``spare_g095_dff_0``, ``spare_g095_inv_0``
      - ``u_align.commit_q[0]``
-     - NOR (3.2)
-     - inverter (4.8)
-   * - ``spare_g095_inv_0``
-     - first stage
-     - ``u_align.commit_q[0]``
-     - flip-flop (4.8)
-     - second stage (25.4), NOR (45.7)
-   * - ``spare_g008_dff_0``
-     - second stage
+     - NOR (3.2); flip-flop (4.8)
+     - inverter (4.8); second stage (25.4), NOR (45.7)
+   * - ``spare_g008_dff_0``, ``spare_g008_inv_0``
      - ``u_align.commit_q[1]``
-     - inverter (25.4)
-     - inverter (4.7)
-   * - ``spare_g008_inv_0``
-     - second stage
-     - ``u_align.commit_q[1]``
-     - flip-flop (4.7)
-     - third stage (12.7), NOR (15.6)
+     - inverter (25.4); flip-flop (4.7)
+     - inverter (4.7); third stage (12.7), NOR (15.6)
    * - ``spare_g013_dff_0``
-     - third stage
-     - ``u_align.commit_q[2]``
+     - ``u_align.commit_q[2]`` (inverted output)
      - inverter (12.7)
-     - NAND (4.6)
-   * - ``spare_g013_nor2_0``
-     - neither of the first two stages
-     - ``!(commit_q[0] | commit_q[1])``
-     - the two inverters (45.7, 15.6)
-     - NAND (1.2)
-   * - ``spare_g013_nand2_0``
-     - any stage set
-     - ``|commit_q``
-     - NOR (1.2), third stage's output (4.6)
-     - NOR (1.0)
+     - NAND (4.6), base NAND (43.1)
+   * - ``spare_g013_nor2_0``, ``spare_g013_nand2_0``
+     - neither of the first two stages; any stage set (``|commit_q``)
+     - the two inverters (45.7, 15.6); NOR (1.2), third stage (4.6)
+     - NAND (1.2); NOR (1.0)
    * - ``spare_g013_nor2_1``
-     - gated read hit
      - ``read_hit_q && !(|commit_q)``
      - ``_016655_`` (24.4), NAND (1.0)
      - the four bank-select AND4 cells (2.5 to 3.2)
+   * - ``spare_g095_nand2_0``, ``spare_g095_nand2_1``
+     - base holds (its hold term or ``commit_q[2]``), and its inverse (a
+       NAND2 with both inputs joined)
+     - ``_098816_`` (9.4), third stage (43.1); the NAND (0.3)
+     - step-up NOR (9.2); step-down and jump AND3 (9.9, 9.2)
 
 The four AND4 cells (``_160923_`` to ``_160926_``) take the gated hit on
 the pin that ``_037355_`` fed; the inverter ``_125174_`` then drives
-nothing and stays in place, as no cell may be removed. The list of used
-spares, each connection and the RTL signal that it carries is
-``eco/eco3/spares.tsv``; the layout script, the stage's audit, the spare
-check and the run records all read it. Groups 88 and 95 lie beside the
-parser's decode (within 18.2 um of every source), group 13 beside the
-bank selects, and group 8 halfway between, where the chain's second stage
-breaks the 45.7 um from group 95 into register-to-register hops.
+nothing and stays in place, as no cell may be removed. The step-up NOR
+(``_183800_``) takes the gated hold term in place of ``_098815_``, and the
+step-down and jump AND3 cells (``_183803_``, ``_186067_``) its inverse in
+place of ``_098816_``. The list of used spares, each connection and the
+RTL signal that it carries is ``eco/eco3/spares.tsv``; the layout script,
+the stage's audit, the spare check and the run records all read it.
+Groups 88 and 95 lie beside the parser's decode and the base's step
+registers, group 13 beside the bank selects, and group 8 halfway between,
+where the chain's second stage breaks the 45.7 um from group 95 into
+register-to-register hops.
 
 The estimate
 ~~~~~~~~~~~~
@@ -947,6 +992,14 @@ of group 88, which gains the AOI22's B2, and of group 13, which loses the
 NAND2's inputs). The goal bounds ``nets_rerouted`` at 56, twice the
 estimate. The estimate holds only if no other net is rerouted, which the
 way the nets are routed is meant to ensure (below).
+
+The review of the plan and the first sign-off run then grew the cone by
+ten spares after the estimate (rows V1 and V10 in the design review,
+second table of ECO 3): the compare of BRANCH_EN (nine cells, in place of
+one NOR2) and the base's hold (two). The estimate was not made again; the
+cone as built changes 49 nets: the 28 above, the eight outputs of the
+beat's and the staged BRANCH_EN, the base's hold term and its inverse,
+ten more spare outputs, and the TIEHI net of group 95.
 
 Routing in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -977,13 +1030,18 @@ Every new path starts and ends at a register of ``core_clk``. In release
 SS (the COARSE, ENABLE and DELAY terms 244.8, 277.5 and 215.2 ps, CHECK
 202.0 ps, ``cfg_load`` 314.8 ps, and the path from ``read_hit_q`` to the
 bank selects 547.0 ps), so the new wire, up to 46 um, and two gates cost a
-small part of it. Hold at FF is the check that matters: the chain's hops
-are a clock-to-output and an inverter, and the spare flip-flops are sinks
-of the same unscheduled leaves as the parser and the buffer. The chain runs
-from group 95 to 8 to 13; group 8's flip-flop is clocked earlier than group
-95's, and group 13's later than group 8's, by about 15 and 9 ps at SS in
-that extraction. The hold of each new path at FF in both modes, and at SS,
-is written by the last stage and read before sign-off.
+small part of it. The base's step registers have about 96 ps at SS, and
+their hold term passes two spare NAND2 cells 9 um away. Hold at FF is the
+check that matters: the chain's hops are a clock-to-output, an inverter and
+up to 25 um of wire, and the spare flip-flops are sinks of the ungated
+``core_clk`` tree, unscheduled, as are the parser's and the buffer's
+registers. The chain runs from group 95 to 8 to 13; group 8's flip-flop is
+clocked earlier than group 95's, and group 13's later than group 8's, by
+about 15 and 9 ps at SS in that extraction, so the hop from group 8 to 13
+has the least hold. The last stage writes the setup slack at SS and the
+hold at FF (both modes) and SS of every used flip-flop's D and every moved
+pin (``new_paths.tsv``); each must be positive, and a hop short of hold
+would take a spare buffer of its group or a flip-flop of another group.
 
 The spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~
@@ -996,27 +1054,36 @@ unscheduled too, so no offset changes. They have no reset and no scan
 path. After a core reset ``window_cmd`` is unknown until the next CHECK,
 which comes before any commit, and ``commit_q`` is zero three cycles in. In
 shift and capture the four hold unknown values: ``commit_q`` can blank the
-bank selects in a capture cycle and ``window_cmd`` feeds ``commit_q``, so
-pattern generation must mask the four and the bank selects' captures until
-they are loaded through D in the functional cycles of a pattern. The scan
+bank selects in a capture cycle, which then cannot be justified to 1, and
+``commit_q[2]`` holds the base's step registers. Pattern generation must
+therefore mask ``window_cmd`` and load ``commit_q`` with zero by three
+capture cycles in which the parser is not in COMMIT before it counts on the
+bank selects or the base; with fewer, the faults in the whole fan-in of the
+bank selects (``in_window``, the bank decode and ``read_hit_q``) and of the
+base's step logic become untestable, not only those of the cone. The scan
 chains do not change, since the spares were never in them, and the faults
-on the cone itself can be observed only through the bank selects; stuck-at
-faults on the cone's 15 cells and the nets between them are not covered by
-scan.
+on the cone itself can be observed only through the bank selects and the
+base; stuck-at faults on the cone's 25 cells and the nets between them are
+not covered by scan, and no pattern generation was run.
 
 Checks once spares are used
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The spare check (``make check-spares``) and the stage's audit take the
   list: a used spare must carry exactly its listed connections, with its
-  other inputs still on its group's ties, and the mix, count and reach are
-  judged over the unused spares alone, with the used ones listed. The base
+  other inputs still on its group's ties; the count and mix of each group
+  are those of the floorplan, the used spares count as logic cells, and
+  the reach is judged over the unused spares alone, with the used ones
+  listed. The base
   flow's audit (``audit_spares`` in ``flow/load.tcl``) is unchanged, since
   the base flow is; ECO 3's last stage audits by the list.
 - Equivalence pairs registers by function, not name: the four used
   flip-flops are proved against ``u_parser.window_cmd`` and
-  ``u_align.commit_q``, whose polarity they keep (each stage's inverter
-  restores it), and the unused spares stay outside the proof as before.
+  ``u_align.commit_q``, whose polarity they keep, and the unused spares
+  stay outside the proof as before. Two consecutive commits are always
+  separated by a CHECK, which clears ``window_cmd``, since the parser runs
+  HUNT, CHECK, CONFIG and COMMIT in that order; window commits are
+  therefore at least four cycles apart.
 - The structure check sees the used spares as logic like any other cell.
 - The clock check counts the four among the unscheduled sinks, as before.
 

@@ -258,17 +258,24 @@ two configuration packets that move the window by k samples and back
 must land at least 2 k core_clk cycles apart, and more while samples are
 issued, or entries that the first move took out are still read as
 written (the specification, section Alignment buffer). A configuration
-packet that holds a COARSE, DELAY or ENABLE command blanks the reference
-reads of the core_clk cycle in which it commits and of the two cycles
-after it: each such read returns zero, as for a sample outside the window,
+packet that holds a COARSE or a DELAY command, or an ENABLE command that
+changes BRANCH_EN, blanks the reference reads of the core_clk cycle in
+which it commits and of the two cycles after it: each such read returns zero, as for a sample outside the window,
 so at most three reference samples, one on each of up to three branches,
 are taken as zero and the residuals that use them are computed with that
 zero. Every earlier read is judged by the configuration before the commit
 and every later one by the configuration after it (the specification,
 section Alignment buffer). A packet that lands in an idle gap of the
-receive words blanks nothing, and a packet without such a command blanks
-nothing. (Release 2.0 judged the reads of those three cycles against a mix
-of the old and the new window.) To be cancelled, a
+receive words blanks nothing, and so does a packet that changes only
+ADAPT_EN or other fields. A COARSE or DELAY command blanks even where it
+writes the value already held, so a DELAY that changes only FRAC_DELAY
+blanks too; send such packets in an idle gap where that matters. A beat
+taken in the first three cycles after a commit that moves the window down
+is judged against the old window, and a sample beyond the new top that it
+writes then reads as zero, as any sample that has left the window does.
+(Release 2.0 judged the reads of those three cycles against a mix of the
+old and the new window, and could clear an entry inside both windows when
+a packet moved COARSE and the largest INT_DELAY in opposite directions.) To be cancelled, a
 reference sample must be in the buffer 16 samples ahead of the receive
 sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
 between samples, for the window and for the MAX_LEAD check. The

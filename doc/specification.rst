@@ -122,9 +122,10 @@ samples are computed with it as it is.
 A configuration packet commits in one core cycle c, and the fields that
 it sets hold from cycle c + 1. The buffer receives a read in cycle r, one
 cycle after the scheduler issues it, and takes the read's sample time from
-the configuration of cycle r - 2. After the commit of a packet that holds
-a COARSE, DELAY or ENABLE command, reads are judged as follows, even where
-the packet writes the values already held:
+the configuration of cycle r - 2. After a window commit, the commit of a
+packet that holds a COARSE or a DELAY command (even one that writes the
+value already held) or an ENABLE command whose BRANCH_EN differs from the
+one staged before it, reads are judged as follows:
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +140,14 @@ the packet writes the values already held:
      - judged by the configuration after the commit
 
 A zero read enters the branch's history as any other read does. At most
-three reads, one a cycle, are blanked by one commit. A packet without such
-a command changes none of COARSE, INT_DELAY and BRANCH_EN, and blanks no
-read.
+three reads, one a cycle, are blanked by one commit. Any other packet
+changes none of COARSE, INT_DELAY and BRANCH_EN, and blanks no read. The
+invalidation base takes no step in cycle c + 3, so it follows only the old
+and the new oldest. The fine delay takes the new FRAC_DELAY for reads that
+the buffer receives from cycle c - 1 on, and the lane the new BRANCH_EN for
+samples whose read the buffer receives from cycle c - 10 on, since a
+sample reaches the lane some ten cycles after its read. A payload beat
+taken up to cycle c + 3 is judged against the old window.
 
 Fine delay
 ~~~~~~~~~~
@@ -425,12 +431,17 @@ cycles after it took its sample time from the old configuration and its
 window check from a mix of the old and the new one (``in_window`` reads
 the live INT_DELAY of its branch and the largest INT_DELAY registered a
 cycle earlier), so a sample at the window's edge could read as zero or as
-written where neither configuration alone gave that. Release 2.1 returns
-zero for those reads. The registers that it adds are ``u_parser.window_cmd``
-(set on a COARSE, DELAY or ENABLE beat taken in CONFIG, cleared in CHECK)
-and ``u_align.commit_q[2:0]`` (the commit of a well-formed packet with
-``window_cmd`` set, delayed by one, two and three cycles), which clears
-``u_align.out_select`` while any stage is set.
+written where neither configuration alone gave that. For one more cycle
+``u_align.oldest`` held the new COARSE with the old largest INT_DELAY, and
+where a packet moved the two in opposite directions the base took a step
+on that value and cleared an entry that both windows contain. Release 2.1
+returns zero for the three reads and keeps the base still in that cycle.
+The registers that it adds are ``u_parser.window_cmd`` (set on a COARSE or
+DELAY beat, or an ENABLE beat whose BRANCH_EN differs from the staged one,
+taken in CONFIG, and cleared in CHECK) and ``u_align.commit_q[2:0]`` (the
+commit of a well-formed packet with ``window_cmd`` set, delayed by one,
+two and three cycles), which clears ``u_align.out_select`` while any stage
+is set and holds the base's step decision while ``commit_q[2]`` is set.
 
 Release 1.4, a functional ECO on the layout of release 1.3, introduced
 a forgetting factor for each branch (LAMBDA_BRANCH, OPCODE 0x08) and the
