@@ -46,10 +46,14 @@ ci-layout:
 	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 3 ci-equiv ci-early ci-eco3
 
 # ECO 3 on the block that the flow has just routed: its last stage, the
-# spliced layout's routing and timing, and its netlist against the patched RTL
+# spliced layout's routing and timing, and sign-off's proof of its netlist
+# against the synthesized patched RTL, whose verdict line is read since a
+# run of some checks exits 0
 ci-eco3:
 	$(call ci_step,eco3-flow,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory eco3-route-check)
-	$(call ci_step,eco3-equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory eco3-equiv)
+	$(call ci_step,eco3-equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory eco3-synth && \
+	  signoff run signoff/$(DESIGN)-eco3.toml --only equiv --out build/signoff-eco3-equiv -j $(CI_SIGNOFF_THREADS) \
+	  | tee build/signoff-eco3-equiv.log && grep -q '^PASS  equiv' build/signoff-eco3-equiv.log)
 
 # Equivalence is a make of its own, on the last netlist of the flow that CI
 # runs, beside the early check: against the RTL, then against release 1.5's.

@@ -245,6 +245,12 @@ port buffers on the pins (the floorplan document, section Spare cells). It
 prints the count, area and reach of each kind and the spares' share of the
 standard-cell area.
 
+Given the list of the spares that a fix uses (``SPARE_USED``, for release
+2.1 ``eco/eco3/spares.tsv``), it requires each listed pin of a used spare
+to be on its listed net and judges the spare's other pins as before. The
+used spares then count as logic cells, and the reach is measured to the
+unused spares alone; the used ones are printed with their connections.
+
 Failures seen
 -------------
 
@@ -272,6 +278,18 @@ four-state simulation on the RTL.
      - the routed DEF of the release layout with the port buffers counted
        as logic cells
      - FAIL, every kind but nand2 over 22 um (up to 26.1 um for dff)
+   * - spare_cells
+     - ECO 3's routed DEF without the list of used spares
+     - FAIL, 68 problems, the first ``input spare_g008_dff_0/D is on
+       eco3_commit_first, which no tie cell drives``
+   * - spare_cells
+     - ECO 3's routed DEF with a list that puts ``spare_g013_nor2_1/A`` on
+       ``_037355_``
+     - FAIL, ``used spare_g013_nor2_1/A is on _016655_, not _037355_``
+   * - spare_cells
+     - release 2.0's routed DEF with ECO 3's list
+     - FAIL, 70 problems, the first ``used spare_g008_dff_0/D is on
+       spare_g008_lo, not eco3_commit_first``
    * - clock_tree
      - scratch clock tree built with the kit's default clock wire
      - FAIL, SS insertion 491.7 ps

@@ -673,7 +673,7 @@ ECO 3). ``make check-spares`` with ``SPARE_USED`` set to the list
 requires each used spare to carry exactly its listed connections, with its
 other inputs still on its group's ties, judges the reach over the unused
 spares alone (the used ones count as logic cells) and prints the used
-spares. Without the list, the check fails on ECO 3's layout (38 problems,
+spares. Without the list, the check fails on ECO 3's layout (68 problems,
 the first ``input spare_g008_dff_0/D is on eco3_commit_first, which no
 tie cell drives``); with a list that names a wrong net it fails on that
 connection, and with ECO 3's list on release 2.0's layout it fails on

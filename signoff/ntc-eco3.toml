@@ -1,8 +1,10 @@
 include = "signoff/ntc.limits.toml"
 design = "eco/eco3/design.json"
 
+# files.synth is the synthesized patched RTL with ECO 3's four registers named after the spare
+# flip-flops that hold them (eco/eco3/name_registers.py), since equiv and rtl pair registers by name
 [files]
-synth = "build/ntc-eco3/synth/ntc.v"
+synth = "build/ntc-eco3/synth/ntc.named.v"
 def = "build/ntc-eco3/final/ntc.def"
 gds = "build/ntc-eco3/final/ntc.gds"
 

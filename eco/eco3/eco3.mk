@@ -27,8 +27,18 @@ $(ECO3_SRC)/done: $(ECO3_SRC)/inputs.sha
 
 eco3-sources: $(ECO3_SRC)/done
 
+# The reference of sign-off's comparisons, which pairs registers by name: the
+# synthesized netlist with ECO 3's registers named after the spare flip-flops
+# that hold them in the layout.
+ECO3_SYNTH = $(ECO3_BUILD)/synth/$(DESIGN).v
+ECO3_NAMED = $(ECO3_BUILD)/synth/$(DESIGN).named.v
+
 eco3-synth: eco3-sources
 	$(ECO3_SUBMAKE) synth
+	$(MAKE) --no-print-directory $(ECO3_NAMED)
+
+$(ECO3_NAMED): $(ECO3_SYNTH) eco/eco3/spares.tsv eco/eco3/name_registers.py
+	python3 eco/eco3/name_registers.py --spares eco/eco3/spares.tsv --netlist $(ECO3_SYNTH) --out $@
 
 eco3-area: eco3-sources
 	$(ECO3_SUBMAKE) area
