@@ -59,7 +59,7 @@ define equiv_check
 	  $(if $(3),--remove-port $(EQUIV_SCAN_OUTPUT)) --findings $(EQUIV_ROOT)/$(1)/in/ref.findings \
 	  -o $(EQUIV_ROOT)/$(1)/in/ref.v $(EQUIV_REFERENCE) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_ROOT)/$(1)/ref.log; exit 1; }
-	$(if $(3),$(call equiv_drop_port,$(EQUIV_SCAN_OUTPUT)),cat) $(2) > $(EQUIV_ROOT)/$(1)/in/net.v
+	$(if $(3),$(call equiv_drop_port,$(EQUIV_SCAN_OUTPUT)),cat) $(2) $(if $(EQUIV_RENAME),| $(EQUIV_RENAME)) > $(EQUIV_ROOT)/$(1)/in/net.v
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -74,6 +74,7 @@ define equiv_check
 	  echo "control_rule: off"; \
 	  echo "reset: $(call yaml_map,$(addsuffix =0,$(EQUIV_RESETS)))"; \
 	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	  $(if $(EQUIV_UNSET),echo "unset_registers: $(EQUIV_UNSET)";) \
 	  echo "constants: $(call yaml_map,$(EQUIV_CONSTANTS) $(if $(3),scan_en=0))"; \
 	  echo "hints: ['$(shell realpath -m $(EQUIV_STAGES))']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
@@ -120,6 +121,10 @@ equiv-release: $(RELEASE_15_DIR)/done
 
 # ECO 3's netlist against its patched RTL. The netlist is release 2.0's
 # rewired, so the hints are those of release 2.0's synthesis.
+# The spare flip-flops that hold ECO 3's registers are named in the copy of
+# the netlist after the RTL registers that they hold, from the list of used
+# spares, since the search pairs registers by name.
+equiv-eco3: EQUIV_RENAME = python3 eco/eco3/name_registers.py --spares eco/eco3/spares.tsv --reverse --netlist - --out -
 equiv-eco3: EQUIV_REFERENCE = $(ECO3_RTL)
 equiv-eco3: $(ECO3_SRC)/done
 	$(call equiv_check,eco3,$(ECO3_EQUIV_NETLIST),scan)
