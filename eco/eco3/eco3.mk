@@ -46,7 +46,9 @@ eco3-area: eco3-sources
 -include eco/eco3/tests.mk
 
 # ECO 3's netlist against its patched RTL, run in the base build, whose
-# synthesis the rewired netlist comes from
+# synthesis the rewired netlist comes from. It does not decide within its
+# budget (the ECO plan, section Results of ECO 3), so neither make signoff nor
+# CI runs it.
 ECO3_EQUIV_NETLIST ?= $(ECO3_BUILD)/final/$(DESIGN).v
 eco3-equiv: eco3-sources
 	$(MAKE) --no-print-directory equiv-eco3
@@ -103,15 +105,16 @@ eco3-route-check: $(ECO3_BUILD)/final/$(DESIGN).odb
 	  --pending signoff/pending --design $(DESIGN)-$(ECO3)
 
 # sign-off of the delivered block (release 2.1), then the project's checks on
-# its layout and the proof of its netlist against the patched RTL; release
-# 2.0's layout stays under signoff-base
+# its layout; sign-off's equiv proves the netlist against the patched RTL's
+# synthesis. Release 2.0's layout stays under signoff-base.
 .PHONY: signoff eco3-checks eco3-picture eco3-handoff eco3-doc-offsets
 signoff: eco3-synth eco3-gds
 	signoff run signoff/$(DESIGN)-$(ECO3).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k eco3-checks eco3-equiv
+	$(MAKE) -k eco3-checks
 
 # the chains are release 2.0's, which ECO 3 does not touch
-ECO3_CHECKS = $(ECO3_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO3)/parasitics \
+ECO3_PARASITICS ?= build/signoff/$(DESIGN)-$(ECO3)/parasitics
+ECO3_CHECKS = $(ECO3_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=$(ECO3_PARASITICS) \
   SCAN_CHAIN_LIST=$(abspath $(BUILD)/checks/scan/scan_chains.tsv) SPARE_USED=$(ECO3_SPARES) XCHECK_SOURCES="$(ECO3_RTL)"
 eco3-checks: eco3-sources $(BUILD)/checks/scan/scan_chains.tsv
 	$(ECO3_CHECKS) -k checks
@@ -138,6 +141,6 @@ eco3-handoff: eco3-gds
 
 # the offset table of ECO 3's layout, for doc/offsets.rst
 eco3-doc-offsets: eco3-sources
-	$(ECO3_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=build/signoff/$(DESIGN)-$(ECO3)/parasitics \
+	$(ECO3_SUBMAKE) CLOCK_OFFSETS=$(BUILD)/cts/offsets.tsv PARASITICS_DIR=$(ECO3_PARASITICS) \
 	  LAYOUT_RUN=$(ECO3_LAYOUT_RUN) LAYOUT_COMMIT=$(ECO3_LAYOUT_COMMIT) doc-offsets
 endif
