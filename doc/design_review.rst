@@ -614,7 +614,9 @@ the plan then stood, bar the rows below.
        it: packets that land in an idle gap of the receive words are judged
        by one configuration, as the window itself follows a commit a few
        cycles late, as in releases 1.3 and 1.4.
-     - not covered by a test; every case places its packets in gaps
+     - case commits (release 2.1, ECO 3), which fails on release 2.0's
+       RTL and passes on the patched RTL in run final-13; the rest of the
+       row stands as release 2.0's limit
    * - W2
      - With ``reach`` at COARSE + max(INT_DELAY) + 4 always, the window
        before the origin, where n and ``newest_time`` are 0, was one sample
@@ -625,8 +627,9 @@ the plan then stood, bar the rows below.
        instead of 1: + 3 before the origin, + 4 from it, and ``oldest``
        follows the origin in the cycle in which ``sample_time`` does.
      - equivalence of ECO 2's netlist with its patched RTL; bench cases
-       window and windows (origins after a core and a cvt reset); the
-       pre-origin top itself is not checked by a case
+       window and windows (origins after a core and a cvt reset); case
+       origin (release 2.1), which passes on release 2.0's and the patched
+       RTL and fails on an RTL with reach at + 4 in every cycle
    * - W3
      - The clear of ``lead_limit[0]`` is registered and holds until HUNT;
        the plan did not show that it is the value of CHECK that LEAD reads,
@@ -634,9 +637,10 @@ the plan then stood, bar the rows below.
      - medium
      - The plan now gives the parser's order (HUNT, then CHECK, then LEAD,
        one cycle each), so LEAD reads the clear of its CHECK cycle.
-     - equivalence with the patched RTL; no bench case at the MAX_LEAD
-       boundary (the model cannot place a header check in a cycle), listed
-       in the README
+     - equivalence with the patched RTL; case lead (release 2.1), with
+       packets 4,096 and 4,097 ahead at n = 0 and in a gap, which passes on
+       release 2.0's and the patched RTL and fails on an RTL that keeps bit
+       0 of ``lead_limit``
    * - W4
      - The old bottom is cleared about four cycles after branch 3 of the
        next sample, not at it; a packet that commits in those cycles meets
@@ -698,8 +702,8 @@ the plan then stood, bar the rows below.
        reads the old bottom into its history.
      - low
      - Added to the table; the RTL change covers it.
-     - not a segment of its own in the case windows; the rule is the one
-       that its re-enables 4 beyond exercise
+     - case bottom (release 2.1), which passes on release 2.0's and the
+       patched RTL and fails on release 1.4's window
    * - W12
      - The specification's list of the registers that ECO 2 touches left
        out ``u_lane.res_word[0]`` and ``[16]``, whose cones are rebuilt.
@@ -807,14 +811,18 @@ on a changed placement.
      - medium
      - The plan says what a fix must change (its list of used spares, the
        checks' mix, the equivalence names).
-     - not covered: no fix exists
+     - ECO 3 (release 2.1): the spare check and the last stage's audit take
+       ``eco/eco3/spares.tsv``; sign-off's equiv reads a reference whose
+       four new registers carry the spare flip-flops' names (run
+       final-13)
    * - S11
      - A used spare flop is not a scan flop and holds an unknown value in
        capture; no spare flops on cvt_clk or fh_clk.
      - medium
      - The plan says that pattern generation must mask it. The interface
        clocks keep no spare flops.
-     - not covered
+     - not covered: ECO 3 uses four spare flip-flops, and no pattern
+       generation is run for this block (row V6)
    * - S12
      - The spare flops' arrivals in the tree were not measured.
      - low

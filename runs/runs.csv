@@ -60,3 +60,7 @@ final-11,caf1723,make signoff --record: SIGNOFF PASS; the fine delay's branch 3 
 final-12,5ff339e,make signoff --record (release 2.0): SIGNOFF PASS; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,99670
 handoff-08,5ff339e,hand-off views of final-12 (release 2.0) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,99670
 release-2.0,5ff339e,whole sign-off --release on the final-12 layout: SIGNOFF PASS 29 passed; record 21 of 21,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,99670
+eco3-01,uncommitted,ECO 3 in 15 spares on release 2.0's routed block: frozen 7 of 7 (28 nets rerouted); whole sign-off stopped when the bench's reset_fh failed (6 errors),19.3 (flow),0,10.0 (FF flow),n/a,0 (router),17901,n/a
+eco3-02,eedc990,ECO 3 in 25 spares (ENABLE compare and base hold): sign-off 24 passed; design gatesim equiv drc lvs record failed on stale inputs and 16 bench runs,24.9 (sign-off),0,8.8 (FF sign-off),n/a,0 (router),17901,99738 (the synthesis of eco3-01)
+eco3-03,d72f667,sign-off --only design gatesim equiv drc lvs on eco3-02's layout with the named synthesis: all pass,n/a,n/a,n/a,n/a,0,17901,n/a
+eco3-tests-01,d72f667,ECO 3's cases: all pass on the patched RTL; commits (135 errors) and transient (16) fail on release 2.0's RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a
