@@ -34,7 +34,10 @@ in shift mode ``scan_clk`` runs through the same three trees.
 The register counts are those of the netlist of release 2.0 (run
 final-12). The 17,158 ``core_clk`` registers are 16,998 scan flops and the
 160 spare flops (``spare_g*_dff_0``, Floorplan, section Spare cells), which
-are sinks of the ungated tree and lie outside the scan chains. The macro
+are sinks of the ungated tree and lie outside the scan chains. In release
+2.1 four of them hold ECO 3's registers (``u_parser.window_cmd`` and
+``u_align.commit_q``, the ECO plan, section Functional ECO 3); the tree,
+its sinks and their arrivals are release 2.0's. The macro
 pins are the clock pins of the matrix, coefficient, alignment and snapshot
 banks and the read or write clocks of the FIFO register files.
 

@@ -678,8 +678,19 @@ the first ``input spare_g008_dff_0/D is on eco3_commit_first, which no
 tie cell drives``); with a list that names a wrong net it fails on that
 connection, and with ECO 3's list on release 2.0's layout it fails on
 every used pin. The base flow's audit is unchanged, and ECO 3's last
-stage audits the used spares by the same list. Equivalence pairs the used
-flip-flops with the RTL's new registers by function.
+stage audits the used spares by the same list. Sign-off's equiv pairs
+registers by name, so its reference carries the used flip-flops' names
+for ECO 3's registers (the ECO plan, section Results of ECO 3).
+
+On release 2.1's layout (run final-13) ECO 3 uses 25 spares of groups 8,
+13, 88 and 95: 4 ``dff``, 5 ``inv``, 5 ``nor2``, 5 ``nand2``, 2
+``aoi22``, 2 ``xor2`` and 2 ``xnor2``. The unused spares of every kind
+still lie within the 22 um target of every logic cell: ``dff`` 21.9 um
+(21.1 before the ECO), ``xnor2`` 21.7, ``aoi22`` 21.6, ``inv`` 21.5,
+``nand2`` 21.4, ``xor2`` 21.3, ``buf`` and ``oai22`` 19.9, ``nor2``
+18.9 um. The margin left is small: a later fix near the parser or the
+alignment buffer that takes another flip-flop of these groups may find
+the next one beyond the reach.
 
 Checking the floorplan
 ----------------------

@@ -313,9 +313,10 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 2.0 are written by ``make handoff``
-from the build's own final folder, ``build/ntc/final/``, with the routed
-block of run final-12.
+of every view. The views of release 2.1 are written by ``make
+eco3-handoff`` from ECO 3's final folder, ``build/ntc-eco3/final/``, with
+the routed block of run final-13 (run handoff-09); ``make handoff`` still
+writes release 2.0's from ``build/ntc/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +458,7 @@ Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
 rounding. The largest difference seen is 1.6 ps, on runs final-08 and
-final-09 (1.1 ps on run final-12), and 2 ps
+final-09 (1.1 ps on runs final-12 and final-13), and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -465,7 +466,8 @@ wire's resistance. Every input whose loads lie more than 10 um from its pin
 therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
-is then 1.9 ps on runs final-08 and final-09 and 2.3 ps on run final-12
+is then 1.9 ps on runs final-08 and final-09 and 2.3 ps on runs final-12
+and final-13
 (``scan_in[4]`` hold, SS func), with the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
@@ -476,7 +478,7 @@ Each read-back was seen to fail on a damaged copy of the views (run records
 handoff-01 and handoff-02 in runs/). On the views of runs final-08,
 final-09, final-11 and final-12, the layout read-back and the SS func
 read-back were seen to fail again, on two damaged abstracts and two cut
-SPEF files (run records handoff-05 to handoff-08).
+SPEF files (run records handoff-05 to handoff-09).
 
 Offsets
 -------
@@ -495,13 +497,18 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-12 at commit 5ff339e, the layout of release 2.0,
-from ``make handoff`` on its routed block (run handoff-08) and from the
-whole sign-off run of the same layout. Two rows come from OpenSTA sessions
-on the delivered netlist and SPEF of run final-08 (release 1.4) and were
-not run again on release 2.0; they are marked. Release 2.0 keeps release
-1.3's outline, pins and straps, and the layout read-back of its abstract
-passes against them.
+Figures of run final-13 at commit 2fdd3fc, the layout of release 2.1,
+from ``make eco3-handoff`` on its routed block (run handoff-09) and from
+the whole sign-off run of the same layout. Release 2.1 is release 2.0's
+block (run final-12) with ECO 3 in metal: no cell, place, pin, strap or
+clock sink changes, and every figure below came out as on release 2.0.
+Two rows come from OpenSTA sessions on the delivered netlist and SPEF of
+run final-08 (release 1.4) and were not run again on release 2.0 or 2.1;
+they are marked. The block keeps release 1.3's outline, pins and straps,
+and the layout read-back of its abstract passes against them. The
+function at the ports changes as the interface states: a configuration
+packet that can move the alignment window blanks the reference reads of
+its commit cycle and the two after it.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +540,7 @@ passes against them.
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
      - 1.01% (7.07 mV, ``VSS``; ``VDD`` 0.82%) at 124.5 mW of workload
-       power, 70.8 mW of it in the macros
+       power, 70.8 mW of it in the macros (run final-13)
    * - mean arrival at the registers (sign-off's port skew reference, with
        the port driver)
      - ``core_clk`` 299.3 ps SS, 222.6 ps TT, 179.9 ps FF; ``cvt_clk``
@@ -558,7 +565,7 @@ passes against them.
    * - scan chains
      - 17,726 scan flops: 14 chains of ``core_clk`` with 1214 or 1215
        (16,998), 612 of ``cvt_clk``, 116 of ``fh_clk``; the 160 spare
-       flops are on no chain
+       flops are on no chain, the four that ECO 3 uses among them
    * - longest input wire (router's extraction; run final-08, not
        measured on release 2.0)
      - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
@@ -566,9 +573,9 @@ passes against them.
    * - model against flat timing, worst
      - 1.1 ps undriven (``scan_out[3]`` setup, SS func), 2.3 ps driven
        (``scan_in[4]`` hold, SS func)
-   * - ``make handoff``
-     - 7.7 minutes, the views at 4 threads and the read-backs three at a
-       time, with the project's checks and the release run beside it
+   * - ``make eco3-handoff``
+     - 11.1 minutes, two views at a time at 4 threads, with the sign-off
+       command beside it (release 2.0's ``make handoff``: 7.7 minutes)
 
 Not checked
 -----------

@@ -133,8 +133,8 @@ eco3-picture: $(ECO3_BUILD)/final/$(DESIGN).png
 
 # hand-off views of ECO 3's layout and their read-backs, named in the
 # manifest by the run and commit of the release layout
-ECO3_LAYOUT_RUN ?= unreleased
-ECO3_LAYOUT_COMMIT ?= unreleased
+ECO3_LAYOUT_RUN ?= final-13
+ECO3_LAYOUT_COMMIT ?= 2fdd3fc
 eco3-handoff: eco3-gds
 	$(MAKE) --no-print-directory HANDOFF_INPUT=$(ECO3_BUILD)/final HANDOFF_DIR=$(ECO3_BUILD)/handoff \
 	  LAYOUT_RUN=$(ECO3_LAYOUT_RUN) LAYOUT_COMMIT=$(ECO3_LAYOUT_COMMIT) handoff
