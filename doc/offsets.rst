@@ -1,5 +1,5 @@
 This part is written by ``checks/offset_table.py`` through ``make doc-offsets`` from the routed
-and extracted layout of run final-12, commit 5ff339e.
+and extracted layout of run final-13, commit 2fdd3fc.
 
 Offsets are measured from the mean arrival of the core_clk sinks without an offset (296.5 ps at SS, 178.4 ps at FF).
 A register group is named by its gate's GCLK pin and read as the mean arrival of its registers.
@@ -173,8 +173,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_branch[1].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
      - +40.0
      - 334.7
-     - +38.3
-     - -1.7
+     - +38.2
+     - -1.8
      - 4.1
      - 198.2
      - +19.7
@@ -231,7 +231,7 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - -0.1
      - 4.2
      - 197.2
-     - +18.8
+     - +18.7
      - balances input setup: input setup -24, output setup +106, input hold +30, output hold +18
    * - u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
      - +40.0
@@ -326,8 +326,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_branch[2].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
      - +40.0
      - 336.7
-     - +40.3
-     - +0.3
+     - +40.2
+     - +0.2
      - 1.2
      - 198.0
      - +19.6
@@ -465,7 +465,7 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - +5.3
      - 2.5
      - 206.2
-     - +27.8
+     - +27.7
      - balances input setup: input setup -39, output setup +166, input hold +37, output hold +22
    * - u_coef.g_branch[3].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
      - +40.0
@@ -497,8 +497,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_store[1].u_store.u_ram/clk
      - -40.0
      - 259.4
-     - -37.0
-     - +3.0
+     - -37.1
+     - +2.9
      - -
      - 155.2
      - -23.2
@@ -515,8 +515,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.g_store[3].u_store.u_ram/clk
      - -40.0
      - 265.7
-     - -30.7
-     - +9.3
+     - -30.8
+     - +9.2
      - -
      - 156.2
      - -22.3
@@ -524,10 +524,10 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_coef.u_pend_gate.u_gate/GCLK
      - -40.0
      - 260.4
-     - -36.1
-     - +3.9
+     - -36.0
+     - +4.0
      - 7.2
-     - 155.3
+     - 155.4
      - -23.1
      - balances output setup: input setup +441, output setup -22, input hold +0, output hold +44
    * - u_fh_fifo.u_regfile.u_ram/rclk
@@ -623,8 +623,8 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
    * - u_rls.u_next_gate.u_gate/GCLK
      - -20.0
      - 271.2
-     - -25.2
-     - -5.2
+     - -25.3
+     - -5.3
      - 3.4
      - 168.2
      - -10.2
@@ -681,7 +681,7 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - +6.4
      - -
      - 153.3
-     - -25.1
+     - -25.2
      - balances input hold: input setup +301, output setup +424, input hold -23, output hold +170
    * - u_snapshot.g_bank[2].u_bank.u_ram/clk
      - -40.0

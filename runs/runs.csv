@@ -64,3 +64,5 @@ eco3-01,uncommitted,ECO 3 in 15 spares on release 2.0's routed block: frozen 7 o
 eco3-02,eedc990,ECO 3 in 25 spares (ENABLE compare and base hold): sign-off 24 passed; design gatesim equiv drc lvs record failed on stale inputs and 16 bench runs,24.9 (sign-off),0,8.8 (FF sign-off),n/a,0 (router),17901,99738 (the synthesis of eco3-01)
 eco3-03,d72f667,sign-off --only design gatesim equiv drc lvs on eco3-02's layout with the named synthesis: all pass,n/a,n/a,n/a,n/a,0,17901,n/a
 eco3-tests-01,d72f667,ECO 3's cases: all pass on the patched RTL; commits (135 errors) and transient (16) fail on release 2.0's RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+final-13,2fdd3fc,make signoff --record (release 2.1): SIGNOFF PASS ntc-eco3 29 passed; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,97893 (the patched RTL's synthesis)
+handoff-09,2fdd3fc,hand-off views of final-13 (release 2.1) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,n/a

@@ -56,3 +56,22 @@ ntc-eco2,setup_slack_ns,0.012533
 ntc-eco2,synth_cells,100237
 ntc-eco2,timed_endpoints,73722
 ntc-eco2,wire_length_um,771130
+ntc-eco3,bench_lags,2
+ntc-eco3,bench_lane_samples_per_cycle,1
+ntc-eco3,bench_residual_msps,983.04
+ntc-eco3,bench_rls_first_update_cycles,242
+ntc-eco3,bench_rls_update_interval_cycles,253
+ntc-eco3,cell_area_um2,17900.8
+ntc-eco3,core_area_um2,38116.1
+ntc-eco3,die_area_um2,39855.4
+ntc-eco3,excepted_endpoints,330
+ntc-eco3,exceptions,14
+ntc-eco3,hold_slack_ns,0.00884
+ntc-eco3,max_delays_ns,7.3697
+ntc-eco3,period_ns,0.7407
+ntc-eco3,power_mw,124.547
+ntc-eco3,rls_update_margin_cycles,27
+ntc-eco3,setup_slack_ns,0.024892
+ntc-eco3,synth_cells,97893
+ntc-eco3,timed_endpoints,73726
+ntc-eco3,wire_length_um,744958

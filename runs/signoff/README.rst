@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs final-12 (release 2.0), final-10,
+Short excerpts of the whole sign-off runs final-13 (release 2.1), final-12 (release 2.0), final-10,
 final-09 (release 1.5), final-08 (release 1.4), final-07 (release 1.3), final-06 (release 1.2),
 final-05, final-02 and final-01 (commit bda70ea, see final-01.rst), each
 described in its run record, and route-04 (commit 0f51649,
@@ -14,6 +14,17 @@ by ``make -k checks`` on the same layout.
 
    * - file
      - contents
+   * - release-2.1-verdict.txt
+     - check lines and verdict of the release run of commit 2fdd3fc,
+       ``signoff run signoff/ntc-eco3.toml --release -j 8 --out
+       build/signoff-release/ntc-eco3`` on the layout of run final-13 in
+       the same checkout
+   * - final-13-verdict.txt
+     - check lines, verdict and figures of run final-13, ``make signoff
+       SIGNOFF_ARGS="--record -j 8"`` from a clean checkout of commit
+       2fdd3fc, which wrote the rows of ntc-eco3 in runs/signoff.csv
+   * - final-13-checks.txt
+     - lines of the project's checks on ECO 3's layout of run final-13
    * - release-2.0-verdict.txt
      - check lines and verdict of the release run of commit 5ff339e,
        ``signoff run signoff/ntc.toml --release -j 8 --out
