@@ -97,3 +97,15 @@ Project checks
 
 Every figure of the clock, offset, cell-mix and scan checks equals that of
 run final-12. The hand-off views of this layout are run handoff-09.
+
+Release run
+-----------
+
+``signoff run signoff/ntc-eco3.toml --release -j 8 --out
+build/signoff-release/ntc-eco3`` then ran once in the same checkout, 50
+minutes, and gave "SIGNOFF PASS ntc-eco3: 30 passed; not applicable:
+antenna, rebuilt, levels, faults", the record check passing 21 of 21
+figures against the rows that run final-13 wrote (runs/signoff/
+release-2.1-verdict.txt). Its mutation check lists survivors 12, 26, 104,
+105, 108 and 109: survivor 26 is caught by the swaps case of the extra
+benches, which the release run does not count, as in releases 1.3 to 2.0.

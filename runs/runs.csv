@@ -66,3 +66,4 @@ eco3-03,d72f667,sign-off --only design gatesim equiv drc lvs on eco3-02's layout
 eco3-tests-01,d72f667,ECO 3's cases: all pass on the patched RTL; commits (135 errors) and transient (16) fail on release 2.0's RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 final-13,2fdd3fc,make signoff --record (release 2.1): SIGNOFF PASS ntc-eco3 29 passed; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,97893 (the patched RTL's synthesis)
 handoff-09,2fdd3fc,hand-off views of final-13 (release 2.1) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,n/a
+release-2.1,2fdd3fc,whole sign-off --release on the final-13 layout: SIGNOFF PASS ntc-eco3 30 passed; record 21 of 21,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,97893
