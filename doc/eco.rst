@@ -838,9 +838,11 @@ whose shortest length is 16 cycles. In four-state simulation an unknown
 ``window_cmd`` is masked by ``cfg_load``, which is low through a reset,
 so neither register can carry an unknown to an output; the four-state
 check (``make checks``) runs the patched RTL through a reset. Synthesis of the patched RTL at
-release 2.0's effort (``make eco3-synth``, high) gives 99,764 cells by
-synthesis's own count, against 99,696 for release 2.0's RTL, so the size
-goal of 100,000 holds for the patched RTL as well. The delivered netlist
+release 2.0's effort (``make eco3-synth``, high) gives 97,919 cells by
+synthesis's own count (97,893 by sign-off's), against 99,696 for release
+2.0's RTL, so the size goal of 100,000 holds for the patched RTL as well;
+synthesis draws the netlist anew for any change of the text, and the
+first form of the patch gave 99,764. The delivered netlist
 is release 2.0's, rewired.
 
 The cone in spare cells
@@ -1077,10 +1079,11 @@ Checks once spares are used
   listed. The base
   flow's audit (``audit_spares`` in ``flow/load.tcl``) is unchanged, since
   the base flow is; ECO 3's last stage audits by the list.
-- Equivalence pairs registers by function, not name: the four used
-  flip-flops are proved against ``u_parser.window_cmd`` and
-  ``u_align.commit_q``, whose polarity they keep, and the unused spares
-  stay outside the proof as before. Two consecutive commits are always
+- Equivalence must pair the four used flip-flops with
+  ``u_parser.window_cmd`` and ``u_align.commit_q``, whose polarity they
+  keep; sign-off's equiv pairs registers by name, so its reference carries
+  the spare flip-flops' names for them (section Results of ECO 3), and the
+  unused spares stay outside the proof as before. Two consecutive commits are always
   separated by a CHECK, which clears ``window_cmd``, since the parser runs
   HUNT, CHECK, CONFIG and COMMIT in that order; window commits are
   therefore at least four cycles apart.
