@@ -4,8 +4,7 @@ read_modes
 
 check_placement -verbose
 
-# used spares carry exactly the listed connections; the other pins of such a
-# cell keep their group's ties, and every unused spare is audited as before
+# audit of used and unused spares
 set used [dict create]
 set file [open $::env(ECO3_SPARES)]
 gets $file
@@ -67,7 +66,7 @@ file copy -force $::env(ECO3_ROUTE_DIR)/drc.rpt $reports/drc.rpt
 source flow/route_figures.tcl
 report_clock_skew >> $reports/clock.rpt
 
-# the new paths: into the used flip-flops and through every moved pin
+# slacks of the new paths
 set table [open $reports/new_paths.tsv w]
 puts $table "pin\tsetup_SS_func\thold_FF_func\thold_FF_shift\thold_SS_func"
 set pins [lmap instance [lsort [dict keys $used]] {

@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
-"""Gives the registers that ECO 3 adds in a synthesized netlist of the patched
-RTL the names of the spare flip-flops that hold them in the layout, from the
-list of used spares, so that a comparison by register name pairs them; with
---reverse, gives those spare flip-flops in a copy of the layout's netlist the
-names of the RTL registers instead. "-" reads or writes the standard streams."""
+"""ECO 3's registers named after their spare flip-flops, or back with --reverse.
+
+Sign-off and the equivalence search pair registers by name."""
 import argparse
 import re
 import sys

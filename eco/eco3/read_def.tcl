@@ -1,4 +1,4 @@
-# the spliced DEF into a database of its own, for the stage after it
+# spliced DEF to database
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef

@@ -1,6 +1,3 @@
-# ECO 3's wiring in a scratch session: the spares are connected as the list
-# says, every other net is held as special wiring, and the router routes only
-# the changed nets; eco/eco3/splice.py then puts their wiring into the base DEF.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef

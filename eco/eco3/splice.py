@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Puts the wiring of ECO 3's changed nets, routed in a scratch session, into
-the base DEF, and reports the wire on each layer before and after."""
+"""Changed nets of a scratch DEF spliced into the base DEF."""
 import argparse
 import re
 import sys
