@@ -32,8 +32,8 @@ export CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export OFFSET_WINDOW_PS OFFSET_BUFFER CORE_CLOCK_MUX OFFSETS_TABLE OFFSETS_FILE
 export CLOCK_PORTS CASE_PORTS PORT_BUFFER PORT_REACH_UM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN VT_RECOVERY_MARGIN_PS OFFSET_TUNE_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS
 
-.PHONY: release-1.5-rtl offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch spares place check ci-flow clean FORCE
-.PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds signoff-base ci-route picture
+.PHONY: release-2.1-rtl offset-slacks offset-plan vt-mix pnr-script all synth area floorplan scan_swap pdn global_place scan_stitch spares place check ci-flow clean FORCE
+.PHONY: hold-report cts offsets cts_repair global_route detailed_route eco final gds ci-route picture
 all: place
 
 # A stage's stamp holds the hash of its inputs and settings and is rewritten
@@ -143,12 +143,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off of release 2.0's routed layout, then the project's own checks on
-# it; SIGNOFF_ARGS takes options such as --record -j 4. make signoff signs
-# off the delivered block, release 2.1 (eco/eco3/eco3.mk).
-signoff-base: synth gds
+# sign-off of the routed layout, then the project's own checks on it and the
+# proofs of its last netlist against the RTL and against release 2.1's RTL;
+# SIGNOFF_ARGS takes options such as --record -j 4
+.PHONY: signoff
+signoff: synth gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k checks equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) -k checks equiv equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 include checks/checks.mk
 include tests/unit/unit.mk
@@ -245,26 +246,25 @@ pnr-script:
 	@mkdir -p $(or $(SCRIPT_DIR),$(BUILD)/$(STAGE))
 	STAGE_INPUT=$(BUILD)/$(STAGE)/$(DESIGN).odb STAGE_DIR=$(or $(SCRIPT_DIR),$(BUILD)/$(STAGE)) $(PNR_RUN) $(SCRIPT)
 
-# release 1.5's RTL, the reference of the merged RTL: release 1.3's sources
-# with the two functional ECO patches of that commit applied
-RELEASE_15_COMMIT = af0e9be
-RELEASE_15_DIR = $(BUILD)/release-1.5
-RELEASE_15_SOURCES = $(RELEASE_15_DIR)/rtl/ntc_pkg.sv $(filter-out $(RELEASE_15_DIR)/rtl/ntc_pkg.sv,$(addprefix $(RELEASE_15_DIR)/,$(RTL_SOURCES)))
+# release 2.1's RTL, the reference of the RTL that carries ECO 3 in its
+# sources: release 2.0's sources with ECO 3's patch of that commit applied
+RELEASE_21_COMMIT = 2fdd3fc
+RELEASE_21_DIR = $(BUILD)/release-2.1
+# read when the recipe runs, once the copy exists
+RELEASE_21_SOURCES = $(RELEASE_21_DIR)/rtl/ntc_pkg.sv $(filter-out %/ntc_pkg.sv,$(sort $(wildcard $(RELEASE_21_DIR)/rtl/*.sv)))
 
-$(RELEASE_15_DIR)/done:
+$(RELEASE_21_DIR)/done:
 	rm -rf $(@D) && mkdir -p $(@D)
-	git archive $(RELEASE_15_COMMIT) rtl eco/rtl.patch eco/eco2/rtl.patch | tar -x -C $(@D)
-	patch -p1 -s -d $(@D) < $(@D)/eco/rtl.patch
-	patch -p1 -s -d $(@D) < $(@D)/eco/eco2/rtl.patch
+	git archive $(RELEASE_21_COMMIT) rtl eco/eco3/rtl.patch | tar -x -C $(@D)
+	patch -p1 -s -d $(@D) < $(@D)/eco/eco3/rtl.patch
 	touch $@
 
-release-1.5-rtl: $(RELEASE_15_DIR)/done
+release-2.1-rtl: $(RELEASE_21_DIR)/done
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-include eco/eco3/eco3.mk
 include ci.mk
 include handoff.mk

@@ -39,6 +39,7 @@ class Builder:
         self.power = []
         self.checks = []
         self.pending_reset = None
+        self.landings = None
 
     # receive side
 
@@ -151,7 +152,8 @@ def power(residuals, start, length):
 
 def evaluate(builder, lags=LAGS):
     beats = builder.fronthaul()
-    results = [timeline.simulate(builder.words, beats, builder.cvt_period, corner, lags) for corner in CORNERS]
+    results = [timeline.simulate(builder.words, beats, builder.cvt_period, corner, lags, landings=builder.landings)
+               for corner in CORNERS]
     nominal = results[0]
     count = len(builder.words)
     for result in results:
@@ -355,6 +357,14 @@ def check_saturated(builder, results):
 
 def all_words(builder):
     return range(len(builder.words))
+
+
+def gap_case(name):
+    """A case of gen_gap_cases, which imports this module and so is imported only when run."""
+    def run():
+        import gen_gap_cases
+        return gen_gap_cases.CASE_LIST[name]()
+    return run
 
 
 # symmetric saturation
@@ -1866,9 +1876,14 @@ CASE_LIST = {
     "toggle": case_toggle,
     "swaps": case_swaps,
     "clip": case_clip,
+    "origin": gap_case("origin"),
+    "lead": gap_case("lead"),
+    "bottom": gap_case("bottom"),
     "lambdas": case_lambdas,
     "window": case_window,
     "windows": case_windows,
+    "commits": lambda: __import__("commits").case_commits(),
+    "transient": lambda: __import__("gen_transient_case").case_transient(),
 }
 
 

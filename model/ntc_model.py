@@ -302,6 +302,50 @@ class ConfigPacket:
     def __init__(self, commands):
         self.commands = commands
 
+    def moves_window(self, branch_en):
+        return moves_window(self.commands, branch_en)
+
+
+# a commit of a packet with a COARSE or DELAY command, or an ENABLE command that changes the
+# staged BRANCH_EN, blanks the buffer reads of its cycle and the two after it
+WINDOW_OPCODES = (OP_COARSE, OP_DELAY)
+
+
+def moves_window(commands, branch_en):
+    staged = branch_en
+    for command in commands:
+        opcode = command >> 56
+        if opcode in WINDOW_OPCODES:
+            return True
+        if opcode == OP_ENABLE:
+            if command & 0xF != staged:
+                return True
+            staged = command & 0xF
+    return False
+
+
+class Landing:
+    """Where a configuration commit in core cycle c falls among the buffer reads, each given as the
+    index of the first read at or after a cycle: c - 10, from which the lane takes the new BRANCH_EN,
+    c - 1, from which the fine delay takes the new FRAC_DELAY, c, c + 1, c + 2 and c + 3, from which
+    the read is judged by the new COARSE, INT_DELAY and BRANCH_EN. With window set, the reads from
+    c to c + 2 read zero."""
+
+    def __init__(self, window, reads, gap=0):
+        self.window = window
+        self.lane, self.fine, self.first, self.second, self.third, self.new = reads
+        self.gap = gap
+
+    def reads(self):
+        return self.lane, self.fine, self.first, self.second, self.third, self.new
+
+    def blanked(self):
+        return range(self.first, self.new) if self.window else range(0)
+
+    def offset(self, index):
+        """Cycle of read index against c, for a read from c to c + 2."""
+        return (index >= self.second) + (index >= self.third)
+
 
 class Snapshot:
     def __init__(self, branch, coefficient_set, u, e, time):
@@ -342,7 +386,7 @@ class Canceller:
         self.int_delay = [0] * 4
         self.frac_delay = [0] * 4
         self.lambda_shift = [LAMBDA_RESET] * 4
-        self.branch_enable = 0
+        self.window_enable = 0
         self.adapt_enable = 0
         self.energy_floor = 0
         self.coefficients = [[[(0, 0)] * self.terms for _ in range(SETS)] for _ in range(4)]
@@ -350,10 +394,16 @@ class Canceller:
         self.matrix = [initial_matrix(self.terms) for _ in range(4)]
         self.reload_pending = [False] * 4
         self.history = [[(0, 0)] * 4 for _ in range(4)]
+        self.branch_enable = 0
         self.buffer = [None] * BUFFER_SIZE
         self.oldest = None
         self.update_log = []
         self.deferred_rises = []
+        self.read_count = 0
+        self.lane_count = 0
+        self.bottom_entry = None
+        self.landed = []
+        self.blanked = set()
         self.reset_cvt()
         self.reset_fh()
 
@@ -390,7 +440,7 @@ class Canceller:
         return self.sample_time if self.origin_seen else 0
 
     def window_oldest(self):
-        delays = [self.int_delay[b] for b in range(4) if self.branch_enable >> b & 1]
+        delays = [self.int_delay[b] for b in range(4) if self.window_enable >> b & 1]
         return self.newest() - self.coarse - max(delays, default=0) - 3
 
     def move_window(self):
@@ -469,17 +519,27 @@ class Canceller:
             return True, None
         return True, ConfigPacket(commands)
 
-    def apply_config(self, packet):
+    def apply_config(self, packet, parts=("window", "fine", "lane")):
+        """Applies the fields of the packet that belong to parts: window (COARSE, INT_DELAY and
+        BRANCH_EN of the buffer reads), fine (FRAC_DELAY) and lane (every other field)."""
+        window, fine, lane = ("window" in parts), ("fine" in parts), ("lane" in parts)
         coef_target = None
         coef_words = [(0, 0)] * self.terms
         for command in packet.commands:
             opcode = command >> 56
+            if opcode == OP_ENABLE and window:
+                self.window_enable = command & 0xF
             if opcode == OP_COARSE:
-                self.coarse = command & 0x3FF
+                if window:
+                    self.coarse = command & 0x3FF
             elif opcode == OP_DELAY:
                 branch = command >> 16 & 0x3
-                self.int_delay[branch] = command >> 4 & 0x3F
-                self.frac_delay[branch] = command & 0xF
+                if window:
+                    self.int_delay[branch] = command >> 4 & 0x3F
+                if fine:
+                    self.frac_delay[branch] = command & 0xF
+            elif not lane:
+                continue
             elif opcode == OP_LAMBDA:
                 self.lambda_shift = [command & 0xF] * 4
             elif opcode == OP_LAMBDA_BRANCH:
@@ -510,7 +570,37 @@ class Canceller:
         if coef_target is not None:
             branch, coefficient_set = coef_target
             self.coefficients[branch][coefficient_set] = list(coef_words)
-        self.move_window()
+        if window:
+            self.move_window()
+
+    # configuration commits placed among the buffer reads
+
+    def land(self, packet, landing):
+        """Takes a packet whose commit falls where landing says. Each part is applied ahead of the
+        first read that it reaches, the lane part ahead of the lane of that read."""
+        if landing.lane < self.lane_count or landing.fine < self.read_count:
+            raise ValueError(f"a commit lands at read {landing.lane}, after read {self.read_count - 1} was issued "
+                             f"and the lane of read {self.lane_count - 1} computed")
+        self.landed.append([packet, landing, set()])
+        self.blanked.update(landing.blanked())
+        self.take_landings(("lane", "fine", "window"))
+
+    def take_landings(self, parts):
+        for entry in self.landed:
+            packet, landing, done = entry
+            reach = {"lane": landing.lane <= self.lane_count, "fine": landing.fine <= self.read_count,
+                     "window": landing.new <= self.read_count}
+            due = [part for part in parts if part not in done and reach[part]]
+            if due:
+                self.apply_config(packet, due)
+                done.update(due)
+            # the RTL drops the old bottom entry only after a word's last read, so a window that
+            # moves down before that read keeps it
+            if "window" in due and self.bottom_entry is not None:
+                bottom, entry = self.bottom_entry
+                if entry is not None and entry[0] == bottom and self.in_window(bottom):
+                    self.buffer[bottom % BUFFER_SIZE] = entry
+        self.landed = [entry for entry in self.landed if len(entry[2]) < 3]
 
     # power states
 
@@ -609,14 +699,25 @@ class Canceller:
             return
 
         self.sample_time += 1
+        bottom = self.oldest
+        self.bottom_entry = (bottom, self.buffer[bottom % BUFFER_SIZE])
         self.move_window()
         terms = []
         for b in range(4):
+            if self.landed:
+                self.take_landings(("fine", "window"))
             m = self.sample_time - self.coarse - self.int_delay[b]
-            self.history[b] = [self.read_reference(m)] + self.history[b][:3]
+            if self.read_count in self.blanked:
+                self.blanked.discard(self.read_count)
+                sample = (0, 0)
+            else:
+                sample = self.read_reference(m)
+            self.read_count += 1
+            self.history[b] = [sample] + self.history[b][:3]
             y = fine_delay(self.history[b], self.frac_delay[b])
             self.lag_window[b] = [basis(y)] + self.lag_window[b][:-1]
             terms.append([self.lag_window[b][j // 3][j % 3] for j in range(self.terms)])
+        self.bottom_entry = None
         self.issued = terms
 
     def lane(self, data, slot, time=None):
@@ -636,6 +737,8 @@ class Canceller:
         states = []
         flags = 0
         for b in range(4):
+            if self.landed:
+                self.take_landings(("lane",))
             if time is not None:
                 self.run_engine(time + b)
             phi = self.issued[b]
@@ -648,6 +751,7 @@ class Canceller:
             residuals.append(residual)
             if self.record_state:
                 states.append(self.adaptation_state(b, phi))
+            self.lane_count += 1
 
             if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b):
                 self.armed[b] = False

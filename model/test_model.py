@@ -5,9 +5,9 @@ import traceback
 import numpy as np
 
 import packets
-from ntc_model import (Canceller, ConfigPacket, P_FRAC, Snapshot, basis, command_well_formed, fine_delay,
+from ntc_model import (Canceller, ConfigPacket, Landing, P_FRAC, Snapshot, basis, command_well_formed, fine_delay,
                        initial_matrix, join_word, lane_product, lane_residual, matrix_layout, parse_header,
-                       rls_update, rnd, DIAGONAL, REAL)
+                       rls_update, rnd, split_word, DIAGONAL, REAL)
 
 
 # fine delay
@@ -393,6 +393,64 @@ def test_hold_and_reload():
     assert result.kind == "reload" and result.dw is None
     capped = [(1 << 32) - 1 if kind == DIAGONAL else 0 for kind, _, _ in matrix_layout(9)]
     assert rls_update(capped, [(0, 0)] * 8 + [(1, 0)], (0, 0), 5, 0, False).pending
+
+
+# configuration commits among the buffer reads
+
+def read_model(delays=(0, 1, 2, 3)):
+    """Ten words issued with COARSE 0, reference sample t = (100 + t, -t) and term 0 of every
+    branch at 1.0, so that a branch's estimate is its last fine delay output."""
+    model = Canceller(lags=2)
+    commands = [packets.coarse(0)] + [packets.delay(b, d, 0) for b, d in enumerate(delays)] + [packets.enable(0xF, 0)]
+    model.apply_config(ConfigPacket(commands))
+    for b in range(4):
+        model.apply_config(ConfigPacket(packets.coef_set(b, 0, [(8192, 0)] + [(0, 0)] * 5)))
+    model.receive(0, 1)
+    for t in range(64):
+        model.write_reference(t, (100 + t, -t))
+    for _ in range(10):
+        model.receive(0, 0)
+    return model
+
+
+def last_reads(model):
+    return [model.history[b][0] for b in range(4)]
+
+
+def test_window_commit_blanks_reads():
+    # reads 41 and 42 (branches 1 and 2 of sample 11) fall in cycles c + 1 and c + 2
+    model = read_model()
+    model.land(ConfigPacket([packets.delay(1, 1, 0)]), Landing(True, (40, 41, 41, 42, 43, 43)))
+    model.issue(0)
+    assert last_reads(model) == [(111, -11), (0, 0), (0, 0), (108, -8)]
+
+
+def test_other_commit_blanks_nothing():
+    model = read_model()
+    model.land(ConfigPacket([packets.forgetting(6)]), Landing(False, (40, 41, 41, 42, 43, 43)))
+    model.issue(0)
+    assert last_reads(model) == [(111, -11), (110, -10), (109, -9), (108, -8)]
+
+
+def test_commit_splits_word():
+    # branch 3 reads with COARSE 1 and INT_DELAY 5 from read 43, read 42 is blanked, and from
+    # the lane of read 41 on BRANCH_EN 0x7 turns the lane of branch 3 off
+    model = read_model()
+    packet = ConfigPacket([packets.coarse(1), packets.delay(3, 5, 0), packets.enable(0x7, 0)])
+    model.land(packet, Landing(True, (41, 42, 42, 43, 43, 43)))
+    model.issue(0)
+    assert last_reads(model) == [(111, -11), (110, -10), (0, 0), (105, -5)]
+    data, _, _ = model.lane(join_word([(1000, 1000)] * 4), 0)
+    assert split_word(data) == [(890, 1010), (891, 1009), (892, 1008), (1000, 1000)]
+
+
+def test_commit_keeps_bottom():
+    # the window moves down by 4 before the last read of sample 11, so sample 4, the bottom
+    # after sample 10, is still read as written
+    model = read_model()
+    model.land(ConfigPacket([packets.delay(3, 7, 0)]), Landing(True, (40, 42, 42, 42, 43, 43)))
+    model.issue(0)
+    assert last_reads(model)[3] == (104, -4)
 
 
 def main():

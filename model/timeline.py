@@ -95,15 +95,22 @@ class Result:
         self.active_sets = []
         self.states = []
         self.resets = []
+        self.landed = []
         self.model = None
 
 
-def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller):
+def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, landings=None):
     """Runs the model against the bench's stimulus with one set of delays.
 
     A cvt reset resets the model's receive side when cvt_rst_n falls, after the lanes, beats
     and configuration packets that come before that time; result.resets holds, for each one,
-    whether a packet was still being parsed then. canceller is the model class."""
+    whether a packet was still being parsed then. canceller is the model class.
+
+    With landings, a list of ntc_model.Landing in commit order, each configuration packet is
+    placed among the buffer reads where its landing says instead of after the corner's delay.
+    Where a word's reads need a packet that the corner has not parsed yet, the beats up to it
+    are parsed ahead of their time; result.landed holds the time at which each packet was
+    parsed."""
     model = canceller(lags=lags, engine=timing.engine)
     model.record_state = True
     result = Result(timing.name)
@@ -130,6 +137,42 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller):
         if parsed:
             ready = max(ready, parsed[-1] + CORE_PERIOD)
         return accept, ready
+
+    def take_beat():
+        nonlocal beat_index, beat_ready, blocked
+        ok, packet = model.offer_beat(beats[beat_index].data)
+        if not ok:
+            blocked = True
+            return
+        accept, ready = beat_ready
+        taken.append(accept)
+        parsed.append(ready)
+        result.beat_times.append(ready)
+        if packet is not None and landings is not None:
+            if len(result.landed) >= len(landings):
+                raise RuntimeError(f"corner {timing.name}: more configuration packets than landings")
+            model.land(packet, landings[len(result.landed)])
+            result.landed.append(ready)
+        elif packet is not None:
+            configs.append((ready + timing.config, packet))
+            configs.sort(key=lambda item: item[0])
+        beat_index += 1
+        beat_ready = None
+
+    def parse_landed(part, reads):
+        """Parses ahead until every packet whose part lands before read index reads is taken."""
+        nonlocal beat_ready, blocked
+        while len(result.landed) < len(landings) and getattr(landings[len(result.landed)], part) < reads:
+            blocked = False
+            if beat_index < len(beats):
+                if beat_ready is None:
+                    beat_ready = head_beat_time()
+                take_beat()
+            else:
+                blocked = True
+            if blocked:
+                raise RuntimeError(f"corner {timing.name}: configuration packet {len(result.landed)} lands "
+                                   f"ahead of read {reads} and is not parsed by then")
 
     while word_index < len(words) or beat_index < len(beats) or configs:
         next_word = math.inf
@@ -160,24 +203,19 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller):
                 blocked = False
                 beat_ready = (beat_ready[0], time + CORE_PERIOD)
         elif next_beat <= next_word:
-            ok, packet = model.offer_beat(beats[beat_index].data)
-            if not ok:
-                blocked = True
-                continue
-            accept, ready = beat_ready
-            taken.append(accept)
-            parsed.append(ready)
-            result.beat_times.append(ready)
-            if packet is not None:
-                configs.append((ready + timing.config, packet))
-                configs.sort(key=lambda item: item[0])
-            beat_index += 1
-            beat_ready = None
+            take_beat()
         else:
             lane_time = next_word
             word = words[word_index]
             logged = len(model.update_log)
-            residual = model.receive(word.data, word.slot, lane_time / CORE_PERIOD)
+            if landings is None:
+                residual = model.receive(word.data, word.slot, lane_time / CORE_PERIOD)
+            else:
+                if model.origin_seen:
+                    parse_landed("fine", model.read_count + 4)
+                model.issue(word.slot)
+                parse_landed("lane", model.read_count)
+                residual = model.lane(word.data, word.slot, lane_time / CORE_PERIOD)
             result.residuals.append(residual)
             result.lane_times.append(lane_time)
             result.update_log.append(model.update_log[logged:])

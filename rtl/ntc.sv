@@ -212,6 +212,7 @@ module ntc
   logic [3:0]             cfg_branch_en;
   logic [3:0]             cfg_adapt_en;
   logic [15:0]            cfg_energy_floor;
+  logic                   cfg_window_commit;
   logic                   state_valid;
   logic [15:0]            state_slot;
   logic [3:0]             state_set;
@@ -241,6 +242,7 @@ module ntc
     .cfg_branch_en    (cfg_branch_en),
     .cfg_adapt_en     (cfg_adapt_en),
     .cfg_energy_floor (cfg_energy_floor),
+    .cfg_window_commit (cfg_window_commit),
     .state_valid      (state_valid),
     .state_slot       (state_slot),
     .state_set        (state_set),
@@ -273,6 +275,7 @@ module ntc
     .cfg_coarse    (cfg_coarse),
     .cfg_int_delay (cfg_int_delay),
     .cfg_branch_en (cfg_branch_en),
+    .cfg_window_commit (cfg_window_commit),
     .wr_valid      (ref_wr_valid),
     .wr_time       (ref_wr_time),
     .wr_data       (ref_wr_data),

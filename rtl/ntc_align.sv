@@ -8,6 +8,7 @@ module ntc_align (
   input  logic [9:0]      cfg_coarse,
   input  logic [3:0][5:0] cfg_int_delay,
   input  logic [3:0]      cfg_branch_en,
+  input  logic            cfg_window_commit,
   input  logic            wr_valid,
   input  logic [31:0]     wr_time,
   input  logic [63:0]     wr_data,
@@ -19,6 +20,15 @@ module ntc_align (
   output logic [1:0]      out_branch,
   output logic [31:0]     out_sample
 );
+
+  // ECO 3: a window commit delayed by one, two and three cycles. A read that the buffer receives
+  // in the commit cycle or the two after it reads zero, since its time was taken from the old
+  // configuration and in_window reads the new one. In the third cycle oldest holds the new
+  // COARSE with the old largest INT_DELAY, so the base takes no step then. No reset: the
+  // chain is clear three cycles into a reset.
+  logic [2:0] commit_q;
+
+  always_ff @(posedge clk) commit_q <= {commit_q[1:0], cfg_window_commit};
 
   // oldest sample still needed. newest_time runs one ahead of the newest issued sample from
   // the issue of a sample's last branch to that of the next sample's first, so reach is one more
@@ -79,7 +89,7 @@ module ntc_align (
       step_up <= 1'b0;
       step_down <= 1'b0;
       jump <= 1'b0;
-    end else if (base_distance != '0) begin
+    end else if (base_distance != '0 && !commit_q[2]) begin
       step_up <= base_distance[31:10] == '0;
       step_down <= &base_distance[31:10];
       jump <= base_distance[31:10] != '0 && !(&base_distance[31:10]);
@@ -242,7 +252,7 @@ module ntc_align (
     read_hit_q <= rd_valid && read_offset == '0;
     read_bank_q <= read_bank;
     for (int k = 0; k < 4; k++)
-      out_select[k] <= read_hit_q && in_window && read_word_q[read_bit_q] && read_bank_q == 2'(k);
+      out_select[k] <= read_hit_q && !(|commit_q) && in_window && read_word_q[read_bit_q] && read_bank_q == 2'(k);
   end
 
   assign out_valid = out_valid_q;

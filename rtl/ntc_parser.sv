@@ -23,6 +23,7 @@ module ntc_parser
   output logic [3:0]                  cfg_branch_en,
   output logic [3:0]                  cfg_adapt_en,
   output logic [15:0]                 cfg_energy_floor,
+  output logic                        cfg_window_commit,
   output logic                        state_valid,
   output logic [15:0]                 state_slot,
   output logic [3:0]                  state_set,
@@ -258,6 +259,18 @@ module ntc_parser
   logic cfg_clk;
 
   assign cfg_load = state == COMMIT && !abort && !packet_bad;
+
+  // ECO 3: the packet may move the alignment window. Set on a COARSE or DELAY beat, or on an
+  // ENABLE beat whose BRANCH_EN differs from the staged one (ADAPT_EN alone moves nothing), and
+  // cleared in CHECK. No reset: CHECK comes before any commit.
+  logic window_cmd;
+
+  always_ff @(posedge clk)
+    window_cmd <= state != CHECK && (window_cmd || (state == CONFIG && take &&
+                  (opcode == OP_COARSE || opcode == OP_DELAY ||
+                   (opcode == OP_ENABLE && beat[3:0] != stage_branch_en))));
+
+  assign cfg_window_commit = cfg_load && window_cmd;
 
   ntc_clock_gate u_cfg_gate (
     .clk         (clk),

@@ -93,6 +93,19 @@ top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=reference +case=window", "+test=reference +case=windows"]
 
+# the window cases of rows W2, W3, W11 and V1, and the commits case, whose run also binds the
+# probe into the parser and the buffer and fails where a commit lands on other reads than the
+# case's landing file gives
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=reference +case=origin", "+test=reference +case=lead", "+test=reference +case=bottom", "+test=reference +case=transient"]
+
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_commit_probe.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=reference +case=commits +landings"]
+
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of
 # this command counts one unit)

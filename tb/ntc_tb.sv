@@ -871,6 +871,8 @@ module ntc_tb;
   int ver_coef_q [VERSIONS_MAX][4];
   real ver_taken [VERSIONS_MAX];
   bit ver_sure [VERSIONS_MAX];
+  bit ver_moves [VERSIONS_MAX];
+  int ver_blanked [VERSIONS_MAX];
   int versions = 0;
 
   function automatic int add_version(bit reset_values, bit sure);
@@ -889,8 +891,23 @@ module ntc_tb;
     end
     ver_taken[v] = reset_values ? $realtime : 1.0e30;
     ver_sure[v] = sure;
+    ver_moves[v] = v > 0 && !reset_values && (ver_coarse[v] != ver_coarse[v - 1] || ver_enable[v] != ver_enable[v - 1]
+                   || ver_delay[v] != ver_delay[v - 1]);
+    ver_blanked[v] = 0;
     versions++;
     return v;
+  endfunction
+
+  // A version that moves the alignment window can blank the reads of its commit cycle and the
+  // two after it (the specification, section Alignment buffer). With FRAC_DELAY 0 and one term,
+  // a blanked read of branch b is the reference of that branch's next residual, which is then
+  // the received sample itself. That residual is accepted near such a commit, three at most.
+  function automatic int blanking_version(real offered_at);
+    for (int v = versions - 1; v > 0; v--)
+      if (ver_moves[v] && ver_blanked[v] < 3 && ver_taken[v] <= offered_at + deadline_ns
+          && ver_taken[v] + 2.0 * deadline_ns >= offered_at)
+        return v;
+    return -1;
   endfunction
 
   // fronthaul queue; a tag names the version whose last beat this is
@@ -967,6 +984,7 @@ module ntc_tb;
   int epoch_version = 0;
   int current_version [4] = '{0, 0, 0, 0};
   int checked_samples = 0;
+  int blanked_samples = 0;
   int epochs = 0;
 
   // receive side
@@ -1131,6 +1149,17 @@ module ntc_tb;
           if (commit) current_version[b] = v;
           break;
         end
+      end
+      if (!found && commit) begin
+        int blanking;
+        blanking = blanking_version(offer_time[k]);
+        if (blanking >= 0)
+          for (int v = low; v < versions && !found; v++)
+            if (ver_enable[v][b] && cancel(received_sample, 32'h0, ver_coef_i[v][b], ver_coef_q[v][b]) == got) begin
+              found = 1'b1;
+              ver_blanked[blanking]++;
+              blanked_samples++;
+            end
       end
       if (!found) begin
         all_match = 1'b0;
@@ -1552,6 +1581,7 @@ module ntc_tb;
       fail("generated residual", $sformatf("residual words stopped at word %0d of %0d offered", next_word, offered));
     $display("offered %0d receive words, %0d residual words in %0d epochs, %0d samples checked, %0d fronthaul beats taken, %0d configurations",
              offered, received, epochs, checked_samples, fh_taken, versions);
+    $display("%0d residuals taken as the received sample after a blanked read", blanked_samples);
   endtask
 
   // watchdog
