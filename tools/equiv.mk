@@ -112,19 +112,8 @@ equiv-fault: $(BUILD)/synth/$(DESIGN).v
 	@! cmp -s $< $(EQUIV_FAULT_NETLIST) || { echo "equivalence: no inverter drives res_valid"; exit 1; }
 	$(call equiv_check,fault,$(EQUIV_FAULT_NETLIST),,1)
 
-# The merged RTL keeps release 1.5's function: the last netlist of the flow
-# against release 1.5's RTL (release 1.3's with both ECO patches) as the
-# reference.
-equiv-release: EQUIV_REFERENCE = $(RELEASE_15_SOURCES)
-equiv-release: $(RELEASE_15_DIR)/done
+# The RTL keeps release 2.1's function: the last netlist of the flow against
+# release 2.1's RTL (release 2.0's with ECO 3's patch) as the reference.
+equiv-release: EQUIV_REFERENCE = $(RELEASE_21_SOURCES)
+equiv-release: $(RELEASE_21_DIR)/done
 	$(call equiv_check,release,$(EQUIV_NETLIST),$(if $(filter $(BUILD)/synth/%,$(EQUIV_NETLIST)),,scan))
-
-# ECO 3's netlist against its patched RTL. The netlist is release 2.0's
-# rewired, so the hints are those of release 2.0's synthesis.
-# The spare flip-flops that hold ECO 3's registers are named in the copy of
-# the netlist after the RTL registers that they hold, from the list of used
-# spares, since the search pairs registers by name.
-equiv-eco3: EQUIV_RENAME = python3 eco/eco3/name_registers.py --spares eco/eco3/spares.tsv --reverse --netlist - --out -
-equiv-eco3: EQUIV_REFERENCE = $(ECO3_RTL)
-equiv-eco3: $(ECO3_SRC)/done
-	$(call equiv_check,eco3,$(ECO3_EQUIV_NETLIST),scan)
