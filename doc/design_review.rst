@@ -811,18 +811,21 @@ on a changed placement.
      - medium
      - The plan says what a fix must change (its list of used spares, the
        checks' mix, the equivalence names).
-     - ECO 3 (release 2.1): the spare check and the last stage's audit take
-       ``eco/eco3/spares.tsv``; sign-off's equiv reads a reference whose
-       four new registers carry the spare flip-flops' names (run
-       final-13)
+     - ECO 3 (release 2.1): the spare check and the last stage's audit took
+       its list of used spares, and sign-off's equiv read a reference whose
+       four new registers carried the spare flip-flops' names (run
+       final-13). Release 2.2 carries the fix in the RTL, and every spare
+       of its layout is unused.
    * - S11
      - A used spare flop is not a scan flop and holds an unknown value in
        capture; no spare flops on cvt_clk or fh_clk.
      - medium
      - The plan says that pattern generation must mask it. The interface
        clocks keep no spare flops.
-     - not covered: ECO 3 uses four spare flip-flops, and no pattern
-       generation is run for this block (row V6)
+     - release 2.2: ECO 3's four registers (``u_parser.window_cmd``,
+       ``u_align.commit_q``) are ordinary scan flip-flops of the chains, and
+       no spare flop is used; the scan shift check runs every chain. No
+       pattern generation is run for this block.
    * - S12
      - The spare flops' arrivals in the tree were not measured.
      - low
@@ -892,7 +895,12 @@ first sign-off run of the ECO (run eco3-01) added row V12.
      - high
      - Case commits takes each landing from a probe run and compares every
        residual; the probe fails a run whose landings differ.
-     - cases commits (main bench) and commits with the probe (extra bench)
+     - cases commits (main bench) and commits with the probe (extra bench).
+       The landings hold for the bench's default clocks and seed 1 only,
+       and the landing file is locked, so a run at other clocks or another
+       seed would land the commits elsewhere and fail; this stays a listed
+       weakness (``make commit-landings`` compares the file with a fresh
+       simulation).
    * - V3
      - A beat taken in c + 1 to c + 3 is judged against the old window; a
        move down then clears a sample beyond the new top.
@@ -919,9 +927,11 @@ first sign-off run of the ECO (run eco3-01) added row V12.
      - With ``commit_q`` unknown in capture, the whole fan-in of the bank
        selects becomes untestable, not only the cone.
      - medium
-     - The plan requires three capture cycles out of COMMIT to load
-       ``commit_q`` with zero and masks ``window_cmd``.
-     - not covered: no pattern generation is run for this block
+     - The plan required three capture cycles out of COMMIT to load
+       ``commit_q`` with zero and masked ``window_cmd``. In release 2.2 the
+       four registers are scan flip-flops, which the chains load and read.
+     - release 2.2: scan shift check through every chain; no pattern
+       generation is run for this block
    * - V7
      - Equivalence of uninitialised spare flip-flops, paired by function,
        may not be decided.
@@ -970,4 +980,6 @@ first sign-off run of the ECO (run eco3-01) added row V12.
        made from a blanked read near a version that moves the window,
        three a version at most.
      - bench run reset_fh on the ECO's RTL (4 such residuals taken) and on
-       release 2.0's (none)
+       release 2.0's (none). The tolerance is now part of the locked
+       testbench, so a weakness stays: a residual made from a blanked read
+       near a window move is not compared, three a version at most.

@@ -580,19 +580,21 @@ A metal-only fix
 
 Review row W1 (a read within three cycles of a commit judged by a mix of
 the old and the new configuration) was the worked example of release 2.0,
-and release 2.1 makes it, as functional ECO 3 (the ECO plan, section
+and release 2.1 made it, as functional ECO 3 (the ECO plan, section
 Functional ECO 3). A full fix would keep a copy of the four INT_DELAY
 fields, 24 flip-flops, more than the groups near the alignment buffer and
 the parser hold. The fix blanks the reads of the commit cycle and the two
 after it, and only for packets that hold a COARSE, DELAY or ENABLE
-command. It takes 15 spares from four groups: four ``dff``, four ``inv``,
-five ``nor2``, one ``nand2`` and one ``aoi22``. Groups 88 and 95 lie
-beside the parser's decode, group 13 beside the bank selects of the
-buffer, and group 8 between them. The sketch on paper in release 2.0
-took the commit pulse delayed by one to three cycles, which misses the
-read of the commit cycle itself and blanks one read too late; working the
-cycles through the RTL moved the window to the commit cycle and the two
-after it.
+command. The first cone took 15 spares. Review and the first sign-off run
+added the comparison of an ENABLE command with the staged BRANCH_EN and the
+base's hold in the third cycle, so the released cone took 25 spares from
+four groups: four ``dff``, five ``inv``, five ``nor2``, five ``nand2``, two
+``xor2``, two ``xnor2`` and two ``aoi22``. Groups 88 and 95 lie beside the
+parser's decode, group 13 beside the bank selects of the buffer, and group
+8 between them.
+
+Release 2.2 carries the fix in the RTL, so its layout is built anew and
+every spare of it is unused.
 
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~

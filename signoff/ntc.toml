@@ -113,6 +113,12 @@ plusargs = ["+test=reference +case=commits +landings"]
 figure = "synth_cells"
 max = 100000
 
+# workload power at TT about 5% below release 2.1's 124.55 mW, with its power settings,
+# workload case and activity source (the power recovery document)
+[[goal]]
+figure = "power_mw"
+max = 118.0
+
 # setup at SS with room for later changes, as release 1.3 plans it
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,0 +1,149 @@
+Power recovery
+==============
+
+Release 2.2 lowers the workload power of the block without changing any
+value at the ports or any signed-off figure other than power. Release 2.1
+(run final-13) draws 124.55 mW by sign-off's power figure at TT on the
+workload run, and the specification's fixed share of the 29 macros is 48 mW
+of it. The breakdown that this plan starts from is in the clocking
+document, section Power. The goal is 118.0 mW or less, about 5% below
+release 2.1, judged with release 2.1's power settings, workload case,
+activity source and corner.
+
+Where the power goes
+--------------------
+
+Of the 76.5 mW that the instance table of the workload run carries beside
+the fixed macro share, the 17,886 flip-flops draw 24.5 mW, the macro clock
+pins 22.8 mW, the clock tree's leaf buffers 6.7 mW, repair and hold
+buffers 4.5 mW and the rest of the logic about 18 mW. A flip-flop's clock
+pin costs about 1.58 uW at full rate even when its data never changes
+(``u_align.valid``, 1,024 registers, 1.62 mW, outputs changing in 0.03% of
+the cycles), and each sink's share of the leaf buffers is about 0.38 uW
+(6.66 mW over 17,700 sinks). A register that is clocked in a cycle in which
+it loads nothing therefore wastes about 1.9 uW for that cycle.
+
+Release 2.1 already gates every macro pin on ``core_clk`` and 6,424
+registers in 101 groups. About 11,300 registers run on the free clock:
+3,148 in the lane, 2,341 in the RLS engine, 1,584 in the alignment buffer,
+894 in the coefficient store, 676 in the basis generator, 557 in the fine
+delay, 339 in the parser and 192 at the lag window's output. A
+fakeregfile macro charges 1.345 pJ on each clock edge, rising and falling,
+so a clock side that is not gated costs 0.66 mW on ``cvt_clk`` and
+1.05 mW on ``fh_clk`` whatever it carries.
+
+The workload run holds 15,716 branch samples in 24,290 ``core_clk``
+cycles, so a sample pipeline carries data in 64.7% of the cycles and 35.3%
+are empty. The receive and residual FIFOs are accessed on 88.8% of the
+``cvt_clk`` edges and the fronthaul FIFO on 30.4% of the ``fh_clk``
+edges.
+
+Measures
+--------
+
+Each measure adds gates of the existing wrapper (``ntc_clock_gate``, the
+kit ICG with ``scan_en`` on its test enable). The estimate is the
+registers' off-share times 1.9 uW a register, or for a macro side the
+edges saved times 1.345 pJ, less 1.4 uW for each new gate that runs at full
+rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 10 20
+
+   * - id
+     - groups
+     - enable
+     - estimate
+     - function
+   * - P1
+     - ``cvt_clk`` sides of the receive and residual FIFOs (8 macro pins)
+       and the ``fh_clk`` side of the fronthaul FIFO
+     - the write or read of that side
+     - 1.33 mW (0.59 + 0.73)
+     - kept: an unread register file port holds its last word, where the
+       model gives an unknown word
+   * - P2
+     - ``u_align.valid``, 32 groups of 32 entries
+     - reset, a full clear, a step clear or a mark in the group
+     - 1.85 mW
+     - kept: every bit keeps its own conditions
+   * - P3
+     - stage registers of the lane, the basis generator, the fine delay
+       and the lag window's output (about 4,500 registers)
+     - the valid tag of the data that the stage loads, with the stage's
+       reset and flush
+     - 3.0 mW (35.3% of 4,500 x 1.9 uW)
+     - changed: a stage holds in an empty cycle where release 2.1 loaded
+       a value that no reader uses
+   * - P4
+     - groups with a load condition of their own that load rarely: parser
+       queue and staging words, coefficient store write and read words and
+       entry tags, alignment queue and bank write words, scheduler delays,
+       RLS tokens (about 1,600 registers)
+     - the group's own load condition, with its reset
+     - 2.0 mW (70% of 1,600 x 1.9 uW, since the counters among them load
+       on every sample)
+     - kept in functional mode, where ``scan_en`` is 0
+   * - P5
+     - the RLS engine's multiply pipelines (about 1,850 registers)
+     - the token that carries data into each stage
+     - 1.7 mW if half their cycles are empty; made only if P1 to P4 fall
+       short
+     - changed, as P3
+
+P1 to P4 give 8.2 mW by these estimates, 116.4 mW against the goal of
+118.0 mW. The new gates, about 80, add about 0.1 mW and some cells.
+
+The sum leaves 1.6 mW for what the estimates miss. The estimates count
+the registers' clock pins and leaf buffers only. Data power is taken as
+unchanged.
+
+Weighed and not made
+--------------------
+
+* Hold buffers: the 10,122 hold buffers of release 2.1 (4.66% of the cell
+  area) draw 0.94 mW in all, so fewer, larger delay cells could save a
+  few tenths of a mW at most. The cause of the hold need is reported by group
+  (``make hold-report``) on the new layout, and the repair keeps release
+  2.1's settings.
+* Threshold voltage: the standard cells leak 0.29 mW at TT, 3.35 mW of the
+  3.64 mW of leakage being the macros'. Using SLVT only where slack needs
+  it cannot move the TT figure by more than a few hundredths of a mW. The
+  flow's recovery of SLVT cells stays as in release 2.1.
+* The clock tree: a gate's registers get a subtree of their own below it,
+  so a closed gate also stops its leaf buffers, which P2 to P5 count. A
+  shallower tree above the gates is not attempted in this release.
+
+Hazards
+-------
+
+* Reset: each gate with a reset term is open while its unit's reset or
+  flush is asserted, so its registers take their reset values as before.
+  In the first cycle after the reset ends the enable is the valid tag or
+  load condition, which the reset has cleared.
+* Enables: the enable of a P3 gate is the valid tag register of the stage
+  before, so it settles early in the cycle, and a sample that enters the
+  pipeline in a cycle is loaded by stage 2 in that cycle through the gate
+  whose enable is the lane's input valid. A configuration commit or slot
+  marker changes only groups of P4, whose enables are the load conditions
+  of release 2.1.
+* Scan: ``scan_en`` opens every gate in shift, so each chain shifts as
+  before. In capture the gates follow their functional enables.
+* Timing: clock-gating setup is checked at each gate's clock pin, one
+  subtree earlier than its registers. A gate's group takes the offset of
+  the schedule, derived again on the new tree.
+* Hold at FF between a gated group and its ungated neighbours: the tree
+  step brings each gate's registers within 8 ps of the ungated mean
+  (clocking document, section Tree structure), and hold repair serves the
+  rest.
+
+Verification
+------------
+
+The locked testbench runs on the RTL and at gate level with every case and
+the probe run of the commits case. Equivalence against release 2.1's RTL
+covers P1, P2 and P4 outright. The groups of P3 and P5 hold where release
+2.1 loaded, so equivalence of the ports is argued by the benches and by the
+equivalence search of the ports, which runs from reset and does not pair
+registers. The last netlist of the flow is proved equal to the new RTL.
