@@ -983,3 +983,76 @@ first sign-off run of the ECO (run eco3-01) added row V12.
        release 2.0's (none). The tolerance is now part of the locked
        testbench, so a weakness stays: a residual made from a blanked read
        near a window move is not compared, three a version at most.
+
+The power recovery plan of release 2.2 (the power recovery document, with
+the specification and the interface) was reviewed from those three
+documents alone, on these cases: a gated group in the first cycle after
+each reset ends; a sample valid, a configuration commit or a slot marker
+in the cycle in which a gate's enable is formed; scan shift and capture
+with the new gates; clock-gating setup of each new enable at SS with its
+group's offset; hold at FF between a gated group and its ungated
+neighbours; and one estimate recomputed from the breakdown (P3: 4,500 x
+1.9 uW x 0.353 = 3.02 mW, as planned; P1 and P2 also held).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW1
+     - The plan kept a group's offset and also put its registers within
+       8 ps of the ungated mean; a group 40 ps late beside an ungated
+       neighbour loses that much hold at FF.
+     - medium
+     - The plan derives the offsets again on the new tree by the rule,
+       which keeps hold at FF and the enable's setup at zero or more;
+       groups without an offset are balanced, hold repair serves the rest,
+       and the hold buffers are reported.
+     - offset slacks and schedule of the release layout; sign-off slack
+   * - PW2
+     - The reset argument named only the reset, while a cvt reset and the
+       start-up sequence also clear ``u_align.valid``, and the parser
+       aborts packets on fh and cvt resets.
+     - medium
+     - Each new gate's enable holds every event that writes its group in
+       release 2.1.
+     - equivalence of the synthesized netlist with release 2.1's RTL;
+       bench runs reset_cvt and reset_fh, cases windows and commits
+   * - PW3
+     - The equivalence search from reset reaches a held stage only after
+       some 500 core cycles, so it may not decide P3 and P5.
+     - medium
+     - The plan says so; an undecided search is listed as a gap, and the
+       benches carry these groups.
+     - make equiv-release on the release netlist
+   * - PW4
+     - A delayed copy of the configuration gated by the commit would hold
+       the old value and mix windows.
+     - medium
+     - Such copies load every cycle and are not gated.
+     - equivalence with release 2.1's RTL; cases commits and windows
+   * - PW5
+     - An unread register file port holds its last word where the model
+       gives an unknown, which could reach the residual outputs.
+     - low
+     - The residual output registers load only in the cycle after a read,
+       so no idle value reaches a port; the plan says so.
+     - main bench, every residual and flag compared
+   * - PW6
+     - In capture a gated stage holds where release 2.1 captured its data,
+       which would change existing patterns.
+     - low
+     - No test patterns exist for this block; the plan says so.
+     - not covered: no pattern generation is run
+   * - PW7
+     - The specification said that groups loading now and then were
+       already gated, while the breakdown measured them on the free clock;
+       the plan counted 29 macros.
+     - low
+     - The specification's section Memory access now describes the gating
+       of release 2.2; the plan counts 26 macros.
+     - breakdown of run final-13 (clocking document, section Power)

@@ -4,7 +4,7 @@ Power recovery
 Release 2.2 lowers the workload power of the block without changing any
 value at the ports or any signed-off figure other than power. Release 2.1
 (run final-13) draws 124.55 mW by sign-off's power figure at TT on the
-workload run, and the specification's fixed share of the 29 macros is 48 mW
+workload run, and the specification's fixed share of the 26 macros is 48 mW
 of it. The breakdown that this plan starts from is in the clocking
 document, section Power. The goal is 118.0 mW or less, about 5% below
 release 2.1, judged with release 2.1's power settings, workload case,
@@ -118,32 +118,52 @@ Weighed and not made
 Hazards
 -------
 
-* Reset: each gate with a reset term is open while its unit's reset or
-  flush is asserted, so its registers take their reset values as before.
-  In the first cycle after the reset ends the enable is the valid tag or
-  load condition, which the reset has cleared.
+* Reset: the enable of each new gate holds every event that writes its
+  group in release 2.1, not only the reset. For ``u_align.valid`` these are
+  the reset, the full clear (which a cvt reset and the start-up sequence
+  raise), a step clear and a mark. A gate with a reset term is open while
+  its unit's reset or flush is asserted, so its registers take their reset
+  values as before, and the start-up sequence after the core reset loads
+  through the same conditions as in release 2.1. The benches' runs with a
+  cvt reset and an fh reset in mid-stream (bench runs reset_cvt and
+  reset_fh, cases windows and commits) cover these.
 * Enables: the enable of a P3 gate is the valid tag register of the stage
   before, so it settles early in the cycle, and a sample that enters the
   pipeline in a cycle is loaded by stage 2 in that cycle through the gate
   whose enable is the lane's input valid. A configuration commit or slot
-  marker changes only groups of P4, whose enables are the load conditions
-  of release 2.1.
+  marker changes only groups of P4, whose enables are their load
+  conditions of release 2.1. A delayed copy of the configuration that
+  loads in every cycle has no load condition of its own and is not gated,
+  since a gate on the commit would hold the old value.
 * Scan: ``scan_en`` opens every gate in shift, so each chain shifts as
-  before. In capture the gates follow their functional enables.
+  before. In capture the gates follow their functional enables, so a P3
+  register whose tag is 0 holds where release 2.1 captured its data input.
+  No test patterns exist for this block, so none is invalidated.
 * Timing: clock-gating setup is checked at each gate's clock pin, one
-  subtree earlier than its registers. A gate's group takes the offset of
-  the schedule, derived again on the new tree.
-* Hold at FF between a gated group and its ungated neighbours: the tree
-  step brings each gate's registers within 8 ps of the ungated mean
-  (clocking document, section Tree structure), and hold repair serves the
-  rest.
+  subtree earlier than its registers. The schedule of offsets is derived
+  again on the new tree by the rule of the clocking document (section
+  Scheduled offsets), which gives a gated group an offset only where one
+  side has 50 ps to spare and keeps hold at FF and the enable's setup at
+  zero or more. A group without an offset is brought within 8 ps of the
+  ungated mean by the tree step, and hold repair serves the rest. Hold
+  buffers stay under the specification's 7% of the cell area, and their
+  count and area are reported with the release.
+* Hold at FF between a gated group and its ungated neighbours follows from
+  the same steps and is judged by sign-off's hold check.
+* Read ports: an unread register file port holds its last word in the
+  layout, where the model gives an unknown word. The residual outputs
+  load only in the cycle after a read, so neither shows at the ports.
 
 Verification
 ------------
 
 The locked testbench runs on the RTL and at gate level with every case and
-the probe run of the commits case. Equivalence against release 2.1's RTL
-covers P1, P2 and P4 outright. The groups of P3 and P5 hold where release
-2.1 loaded, so equivalence of the ports is argued by the benches and by the
-equivalence search of the ports, which runs from reset and does not pair
-registers. The last netlist of the flow is proved equal to the new RTL.
+the probe run of the commits case. The equivalence search against release
+2.1's RTL compares the ports from reset and does not pair registers. For
+P2 and P4, whose registers keep their next-state functions, and for P1,
+whose macro pins are compared with a changed clock, its verdict is
+recorded as run. The groups of P3 and P5 hold where release 2.1 loaded,
+and a difference appears only after the FIFOs open, some 500 core cycles
+from reset, so where the search does not decide, these groups rest on the
+benches, and the gap is listed. The last netlist of the flow is proved
+equal to the new RTL.

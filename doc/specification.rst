@@ -36,13 +36,19 @@ Memory access
 
 Each macro is accessed in exactly the cycles in which its chip enable is
 1 (for a FIFO register file, its read or write enable), and the clock of
-every macro pin on ``core_clk`` is gated by that enable (the clocking
-page, Clock gates). An idle macro therefore sees no clock edge and keeps
-its read output from the last access. Every unit takes a macro's read
-data in the cycle after the access and never later, so the gating
-changes no result. A macro model may show its read output as unknown
-after a cycle without an access. The register groups that load only now
-and then are gated in the same way by their load condition.
+every macro pin is gated by that enable, on ``cvt_clk`` and ``fh_clk`` as
+on ``core_clk`` (the clocking page, Clock gates). An idle macro therefore
+sees no clock edge and keeps its read output from the last access. Every
+unit takes a macro's read data in the cycle after the access and never
+later, so the gating changes no result. A macro model may show its read
+output as unknown after a cycle without an access.
+
+Register groups that load only now and then are gated by their load
+condition. The stage registers of the lane, the basis generator, the fine
+delay and the lag window's output are gated by the valid tag of the data
+that they load, so in a cycle without a sample they hold their last value
+where an ungated stage would load one. No reader uses a stage's value in a
+cycle in which its tag is 0, so the holding changes no result.
 
 Notation
 --------
