@@ -565,3 +565,96 @@ The flow's own extraction reads setup 5 to 7 ps under sign-off's on the
 same layout, so the 10 ps hold the block over sign-off's +10 ps goal.
 Leakage recovery only slows cells, so it takes no hold. Sign-off then times
 both modes at SS and FF with nothing repaired after it.
+
+Power
+-----
+
+Release 2.1 (commit 2fdd3fc, the layout of run final-13) draws 124.55 mW
+at TT in sign-off's workload run: internal 52.58, switching 20.32 and
+leakage 3.64 mW in the cells, and 48.00 mW that the sign-off limits give
+the macros for the drop analysis (``power.macro_mw``: 1.5 mW for each SRAM,
+2.5 mW for each register file). ``make power-breakdown`` (``power.mk``,
+``flow/power_breakdown.py``) splits it by unit and by clock network from
+sign-off's instance table, its activity, the routed netlist and the TT
+Liberty; run power-01 gives the full tables and the rules.
+
+.. list-table:: Units of release 2.1 (mW, macros with their fixed share)
+   :header-rows: 1
+
+   * - unit
+     - total
+     - %
+   * - ``u_rls``
+     - 23.16
+     - 18.6
+   * - receive FIFOs; residual FIFOs; fronthaul FIFO
+     - 16.02; 16.03; 4.13
+     - 12.9; 12.9; 3.3
+   * - ``u_lane``
+     - 14.82
+     - 11.9
+   * - ``u_align``
+     - 12.38
+     - 9.9
+   * - ``u_snapshot``
+     - 9.64
+     - 7.7
+   * - ``u_coef``
+     - 9.11
+     - 7.3
+   * - clock tree
+     - 8.62
+     - 6.9
+   * - ``u_fine_delay``; ``u_basis``; ``u_lag_window``
+     - 3.87; 3.30; 0.95
+     - 3.1; 2.7; 0.8
+   * - hold buffers (10,122, 4.66% of the cell area)
+     - 0.94
+     - 0.8
+   * - ``u_parser``, ``u_scheduler``, ports, spares
+     - 1.60
+     - 1.3
+
+A cell without a unit in its name is split over the units of the
+registers and macros that its output reaches, and the clock tree's cells
+over the clock pins below them.
+
+.. list-table:: Clock network of release 2.1 (mW)
+   :header-rows: 1
+
+   * - part
+     - count
+     - mW
+   * - tree buffers, muxes and delay cells
+     - 929
+     - 8.62
+   * - clock gates
+     - 127
+     - 0.17
+   * - ungated register clock pins
+     - 11,462
+     - 17.02
+   * - gated register clock pins
+     - 6,424
+     - 0.42
+   * - macro clock pins (26 macros)
+     - 35
+     - 19.32
+   * - total
+     - 
+     - 45.55
+
+The register pins' figures are estimates: Liberty's clock-pin energy at a
+30 ps slew times the pin's activity. The gated macro pins see two edges per
+access, 0.198 accesses per core cycle at each alignment bank (0.228 needed
+at full rate), 0.29 to 0.30 at the matrix copies, 0.162 at the FIFOs'
+``core_clk`` sides, 0.088 at the fronthaul FIFO, 0.035 at the snapshot
+banks and 0.013 at the coefficient stores. The ungated sides are the
+waste that the macros still have: the fronthaul FIFO's write clock at
+390.625 MHz carries a beat in one cycle of 6.6, so 0.73 of its 1.05 mW
+buys nothing, and the eight ``cvt_clk`` sides lose 0.59 mW. Among the
+registers, 425 ungated groups whose bits toggle in at most 5% of their
+cycles take 4.10 mW at their clock pins, 1.60 mW of it in the 1,024 valid
+bits of the alignment buffer (``u_align.valid``), then ``u_align.bank_wdata``
+(0.20 mW), the power-state queue's ``u_coef.entry_slot`` and ``entry_lead``
+(0.10 mW each) and ``u_parser.wr_data`` (0.10 mW).
