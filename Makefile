@@ -268,3 +268,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include power.mk
