@@ -284,9 +284,9 @@ outstanding. The hold and the ticket of a branch are cleared when its
 ADAPT_EN bit falls or its own update completes, and a ticket is given
 only to a branch whose first snapshot is still to be taken.
 
-The six 32 x 46 banks of the queue hold
-the 276 bits of one snapshot at one address; branch and set tags are kept
-in flip-flops. At most one snapshot per branch is outstanding, so at most
+The 32 x 46 banks of the queue, (28 x N + 24) / 46 rounded up (five at
+LAGS = 2), hold the 28 x N + 24 bits of one snapshot at one address (192 at
+LAGS = 2); branch and set tags are kept in flip-flops. At most one snapshot per branch is outstanding, so at most
 four are queued, and the engine takes them in the order in which they
 were written.
 
