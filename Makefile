@@ -253,10 +253,16 @@ RELEASE_21_DIR = $(BUILD)/release-2.1
 # read when the recipe runs, once the copy exists
 RELEASE_21_SOURCES = $(RELEASE_21_DIR)/rtl/ntc_pkg.sv $(filter-out %/ntc_pkg.sv,$(sort $(wildcard $(RELEASE_21_DIR)/rtl/*.sv)))
 
+# The search compares macros at their pins, so the reference takes release
+# 2.2's gates on the cvt_clk and fh_clk sides of the nine FIFO register files
+# (the power recovery document, measure P1); every register keeps release
+# 2.1's function.
 $(RELEASE_21_DIR)/done:
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(RELEASE_21_COMMIT) rtl eco/eco3/rtl.patch | tar -x -C $(@D)
 	patch -p1 -s -d $(@D) < $(@D)/eco/eco3/rtl.patch
+	perl -pi -e 's/ntc_cdc_fifo #\(\.WIDTH\((\d+)\), \.GATE_(READ|WRITE)\(1.b1\)\)/ntc_cdc_fifo #(.WIDTH($$1), .GATE_WRITE(1\x27b1), .GATE_READ(1\x27b1))/' $(@D)/rtl/ntc.sv
+	test $$(grep -c "GATE_WRITE(1'b1), .GATE_READ(1'b1)" $(@D)/rtl/ntc.sv) -eq 9
 	touch $@
 
 release-2.1-rtl: $(RELEASE_21_DIR)/done
