@@ -101,7 +101,7 @@ module ntc
     .res_fifo_rd_data (res_rd_data)
   );
 
-  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo0 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_rx_fifo0 (
     .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[0]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[0]), .wr_full (rx_cvt_full[0]), .wr_count (rx_wr_count[0]),
@@ -109,7 +109,7 @@ module ntc
     .rd_en (rx_rd_en[0]), .rd_data (rx_rd_data[0]), .rd_count (rx_rd_count[0]), .rd_empty (rx_rd_empty[0])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo1 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_rx_fifo1 (
     .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[1]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[1]), .wr_full (rx_cvt_full[1]), .wr_count (rx_wr_count[1]),
@@ -117,7 +117,7 @@ module ntc
     .rd_en (rx_rd_en[1]), .rd_data (rx_rd_data[1]), .rd_count (rx_rd_count[1]), .rd_empty (rx_rd_empty[1])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo2 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_rx_fifo2 (
     .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[2]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[2]), .wr_full (rx_cvt_full[2]), .wr_count (rx_wr_count[2]),
@@ -125,7 +125,7 @@ module ntc
     .rd_en (rx_rd_en[2]), .rd_data (rx_rd_data[2]), .rd_count (rx_rd_count[2]), .rd_empty (rx_rd_empty[2])
   );
 
-  ntc_cdc_fifo #(.WIDTH(33), .GATE_READ(1'b1)) u_rx_fifo3 (
+  ntc_cdc_fifo #(.WIDTH(33), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_rx_fifo3 (
     .scan_en (scan_en),
     .wr_clk (cvt_clock), .wr_rst (cvt_rst), .wr_hold (1'b0), .wr_open (rx_cvt_open[3]),
     .wr_en (rx_wr_en), .wr_data (rx_wr_data[3]), .wr_full (rx_cvt_full[3]), .wr_count (rx_wr_count[3]),
@@ -133,7 +133,7 @@ module ntc
     .rd_en (rx_rd_en[3]), .rd_data (rx_rd_data[3]), .rd_count (rx_rd_count[3]), .rd_empty (rx_rd_empty[3])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo0 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_res_fifo0 (
     .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[0]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd0), .wr_data (lane_res_word), .wr_full (res_wr_full[0]),
@@ -142,7 +142,7 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[0]), .rd_count (res_rd_count[0]), .rd_empty (res_cvt_empty[0])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo1 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_res_fifo1 (
     .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[1]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd1), .wr_data (lane_res_word), .wr_full (res_wr_full[1]),
@@ -151,7 +151,7 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[1]), .rd_count (res_rd_count[1]), .rd_empty (res_cvt_empty[1])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo2 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_res_fifo2 (
     .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[2]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd2), .wr_data (lane_res_word), .wr_full (res_wr_full[2]),
@@ -160,7 +160,7 @@ module ntc
     .rd_en (res_rd_en), .rd_data (res_rd_data[2]), .rd_count (res_rd_count[2]), .rd_empty (res_cvt_empty[2])
   );
 
-  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1)) u_res_fifo3 (
+  ntc_cdc_fifo #(.WIDTH(34), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_res_fifo3 (
     .scan_en (scan_en),
     .wr_clk (core_clock), .wr_rst (core_rst), .wr_hold (res_core_hold), .wr_open (res_core_open[3]),
     .wr_en (lane_res_valid && lane_res_branch == 2'd3), .wr_data (lane_res_word), .wr_full (res_wr_full[3]),
@@ -191,7 +191,7 @@ module ntc
     .fifo_wr_data  (fh_wr_data)
   );
 
-  ntc_cdc_fifo #(.WIDTH(64), .GATE_READ(1'b1)) u_fh_fifo (
+  ntc_cdc_fifo #(.WIDTH(64), .GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_fh_fifo (
     .scan_en (scan_en),
     .wr_clk (fh_clock), .wr_rst (fh_rst), .wr_hold (1'b0), .wr_open (fh_fifo_open),
     .wr_en (fh_wr_en), .wr_data (fh_wr_data), .wr_full (fh_wr_full), .wr_count (fh_wr_count),
@@ -305,6 +305,7 @@ module ntc
   ntc_basis u_basis (
     .clk        (core_clock),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .in_valid   (fine_valid),
     .in_branch  (fine_branch),
     .in_sample  (fine_sample),
@@ -338,6 +339,7 @@ module ntc
     .clk           (core_clock),
     .rst           (core_rst),
     .flush         (cvt_flush),
+    .scan_en       (scan_en),
     .run           (core_ready && (&rx_core_open) && (&res_core_open)),
     .rx_count      (rx_rd_count),
     .rx_rd_en      (rx_rd_en),
@@ -407,6 +409,7 @@ module ntc
     .clk           (core_clock),
     .rst           (core_rst),
     .flush         (cvt_flush),
+    .scan_en       (scan_en),
     .cfg_branch_en (cfg_branch_en),
     .cfg_adapt_en  (cfg_adapt_en),
     .ln_valid      (ln_valid),

@@ -117,20 +117,35 @@ module ntc_align (
     else queue_count <= queue_count + 2'(push) - 2'(pop);
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      queue_time[0] <= queue_time[1];
-      queue_data[0] <= queue_data[1];
-    end
-    if (push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
-        queue_time[0] <= wr_time;
-        queue_data[0] <= wr_data;
-      end else begin
-        queue_time[1] <= wr_time;
-        queue_data[1] <= wr_data;
-      end
-    end
+  // queue entries, each clocked only when it loads
+  logic       push_head, push_tail;
+  logic [1:0] queue_clk;
+
+  assign push_head = push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop));
+  assign push_tail = push && !push_head;
+
+  ntc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || push_head),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk[0])
+  );
+
+  ntc_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push_tail),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk[1])
+  );
+
+  always_ff @(posedge queue_clk[0]) begin
+    queue_time[0] <= push_head ? wr_time : queue_time[1];
+    queue_data[0] <= push_head ? wr_data : queue_data[1];
+  end
+
+  always_ff @(posedge queue_clk[1]) begin
+    queue_time[1] <= wr_time;
+    queue_data[1] <= wr_data;
   end
 
   // write decision for the two samples of the head beat. a sample must lie in the window of
@@ -174,20 +189,50 @@ module ntc_align (
       bank_we[k] <= 1'b0;
       if (rd_valid && read_bank == 2'(k)) begin
         bank_ce[k] <= 1'b1;
-        bank_addr[k] <= rd_time[9:2];
       end
       for (int s = 0; s < 2; s++) begin
         if (pop && sample_write[s] && sample_time[s][1:0] == 2'(k)) begin
           bank_ce[k] <= 1'b1;
           bank_we[k] <= 1'b1;
-          bank_addr[k] <= sample_time[s][9:2];
-          bank_wdata[k] <= queue_data[0][32 * s +: 32];
         end
       end
     end
     for (int s = 0; s < 2; s++) begin
       mark[s] <= pop && sample_write[s];
       mark_addr[s] <= sample_time[s][9:0];
+    end
+  end
+
+  // bank address and write data, gated per bank by the read and the writes that address it
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    logic [1:0] write_sample;
+    logic       address_clk;
+    logic       data_clk;
+
+    for (genvar s = 0; s < 2; s++) begin : g_sample
+      assign write_sample[s] = pop && sample_write[s] && sample_time[s][1:0] == 2'(k);
+    end
+
+    ntc_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      ((rd_valid && read_bank == 2'(k)) || (|write_sample)),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    ntc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (|write_sample),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      bank_addr[k] <= write_sample[1] ? sample_time[1][9:2] : write_sample[0] ? sample_time[0][9:2] : rd_time[9:2];
+    end
+
+    always_ff @(posedge data_clk) begin
+      bank_wdata[k] <= write_sample[1] ? queue_data[0][63:32] : queue_data[0][31:0];
     end
   end
 
@@ -213,11 +258,24 @@ module ntc_align (
 
   // valid bits: a written entry is marked one cycle after the write decision and a clear in
   // that cycle wins, so an entry that left the window meanwhile stays invalid
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 1024; a++) begin
-      if (rst || clear_all) valid[a] <= 1'b0;
-      else if ((step_up || step_down) && step_addr == 10'(a)) valid[a] <= 1'b0;
-      else if ((mark[0] && mark_addr[0] == 10'(a)) || (mark[1] && mark_addr[1] == 10'(a))) valid[a] <= 1'b1;
+  // one gate per 32 entries, open for every clear or mark that can reach them
+  for (genvar g = 0; g < 32; g++) begin : g_valid
+    logic valid_clk;
+
+    ntc_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (rst || clear_all || ((step_up || step_down) && step_addr[9:5] == 5'(g))
+                    || (mark[0] && mark_addr[0][9:5] == 5'(g)) || (mark[1] && mark_addr[1][9:5] == 5'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      for (int a = 32 * g; a < 32 * g + 32; a++) begin
+        if (rst || clear_all) valid[a] <= 1'b0;
+        else if ((step_up || step_down) && step_addr == 10'(a)) valid[a] <= 1'b0;
+        else if ((mark[0] && mark_addr[0] == 10'(a)) || (mark[1] && mark_addr[1] == 10'(a))) valid[a] <= 1'b1;
+      end
     end
   end
 

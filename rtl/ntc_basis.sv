@@ -1,6 +1,7 @@
 module ntc_basis (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [1:0]       in_branch,
   input  logic [31:0]      in_sample,
@@ -63,23 +64,48 @@ module ntc_basis (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the first two stages load only behind a valid sample
+  logic sample_clk, power_clk;
+
+  ntc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  ntc_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     branch[1] <= in_branch;
     sample[1] <= in_sample;
-    for (int s = 2; s <= 6; s++) begin
+  end
+
+  always_ff @(posedge power_clk) begin
+    branch[2] <= branch[1];
+    sample[2] <= sample[1];
+  end
+
+  for (genvar s = 3; s <= 6; s++) begin : g_tag
+    always_ff @(posedge clk) begin
       branch[s] <= branch[s-1];
       sample[s] <= sample[s-1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     for (int c = 0; c < 2; c++) begin
       square_high[c] <= $signed(in_sample[16*c +: 16]) * $signed(in_sample[16*c+8 +: 8]);
       square_low[c] <= $signed(in_sample[16*c +: 16]) * $signed({1'b0, in_sample[16*c +: 8]});
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clk) begin
     logic [33:0] sum;
     sum = 34'd16384;
     for (int c = 0; c < 2; c++) begin

@@ -315,32 +315,69 @@ module ntc_coef
 
   always_ff @(posedge clk) begin
     if (new_marker) begin
-      entry_lead <= case_lead[NEW];
-      entry_slot <= case_slot[NEW];
-      entry_set <= case_set[NEW];
-      entry_beats <= case_beats[NEW];
       plan_set <= case_plan[NEW].set;
       commit_slot <= rd_slot_count;
     end else begin
-      entry_lead <= case_lead[REPEAT];
-      entry_slot <= case_slot[REPEAT];
-      entry_set <= case_set[REPEAT];
-      entry_beats <= case_beats[REPEAT];
       plan_set <= case_plan[REPEAT].set;
     end
   end
+
+  // an entry changes only with a power state, and its lead also at a marker, which needs a read
+  logic entry_clk, lead_clk;
+
+  ntc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (state_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  ntc_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (state_valid || rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (new_marker) begin
+      entry_slot <= case_slot[NEW];
+      entry_set <= case_set[NEW];
+      entry_beats <= case_beats[NEW];
+    end else begin
+      entry_slot <= case_slot[REPEAT];
+      entry_set <= case_set[REPEAT];
+      entry_beats <= case_beats[REPEAT];
+    end
+  end
+
+  always_ff @(posedge lead_clk) entry_lead <= new_marker ? case_lead[NEW] : case_lead[REPEAT];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       switch_req <= '0;
       switch_armed <= '0;
-      for (int b = 0; b < 4; b++) begin
-        switch_set[b] <= '0;
-      end
     end else begin
       switch_req <= case_req[rd_case];
       switch_armed <= case_armed[rd_case];
-      for (int b = 0; b < 4; b++) begin
+    end
+  end
+
+  // the switch sets change only at a marker with a plan
+  logic switch_clk;
+
+  ntc_clock_gate u_switch_gate (
+    .clk         (clk),
+    .enable      (rst || (rd_valid && plan_has)),
+    .test_enable (scan_en),
+    .gated_clk   (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        switch_set[b] <= '0;
+      end else begin
         switch_set[b] <= case_switch_set[rd_case][b];
       end
     end
@@ -525,10 +562,6 @@ module ntc_coef
   always_ff @(posedge clk) begin
     if (rst) begin
       init_done <= 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        job[b] <= CLEAR;
-        job_count[b] <= '0;
-      end
       ram_ce <= '0;
       read_issue <= '0;
       read_data <= '0;
@@ -542,6 +575,27 @@ module ntc_coef
         read_issue[b] <= op_valid[b] && !op_write[b];
         read_data[b] <= read_issue[b];
         read_back[b] <= read_data[b];
+      end
+    end
+  end
+
+  // job state of each branch, clocked at reset and at each step, end or start of a job
+  for (genvar b = 0; b < 4; b++) begin : g_job
+    logic job_clk;
+
+    ntc_clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (rst || op_valid[b] || job_last[b] || start_writeback[b] || start_load[b]
+                    || (pend_store && pend_branch == 2'(b)) || (upd_store && upd_branch == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      if (rst) begin
+        job[b] <= CLEAR;
+        job_count[b] <= '0;
+      end else begin
         if (op_valid[b] && !(job[b] == STORE_UPDATE && read_back[b])) begin
           job_count[b] <= job_count[b] + 8'd1;
         end
@@ -577,10 +631,21 @@ module ntc_coef
       read_term[b][1] <= read_term[b][0];
       read_term[b][2] <= read_term[b][1];
       read_pick[b] <= TERMS'(1) << read_term[b][1];
-      if (read_data[b]) begin
-        ram_q[b] <= ram_rdata[b];
-      end
     end
+  end
+
+  // read data, held from the read until the next
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    logic read_clk;
+
+    ntc_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_data[b]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) ram_q[b] <= ram_rdata[b];
   end
 
   // coefficient state
@@ -589,8 +654,6 @@ module ntc_coef
       active <= '0;
       shadow_valid <= '0;
       for (int b = 0; b < 4; b++) begin
-        bank_set[b][0] <= '0;
-        bank_set[b][1] <= '0;
         bank_dirty[b] <= '0;
       end
     end else begin
@@ -611,12 +674,32 @@ module ntc_coef
         end
         if (start_load[b]) begin
           shadow_valid[b] <= 1'b0;
-          bank_set[b][!active[b]] <= switch_req[b] ? switch_set[b] : plan_set;
         end
         if (job[b] == LOAD && job_last[b]) begin
           shadow_valid[b] <= 1'b1;
           bank_dirty[b][!active[b]] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // bank sets, clocked at reset and at the start of a load
+  logic set_clk;
+
+  ntc_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (rst || (|start_load)),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        bank_set[b][0] <= '0;
+        bank_set[b][1] <= '0;
+      end else if (start_load[b]) begin
+        bank_set[b][!active[b]] <= switch_req[b] ? switch_set[b] : plan_set;
       end
     end
   end

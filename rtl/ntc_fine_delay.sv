@@ -117,8 +117,32 @@ module ntc_fine_delay (
     end
   end
 
+  // stage clocks, each open only behind a valid sample
+  logic tap_clk, part_clk, out_clk;
+
+  ntc_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  ntc_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (tap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  ntc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (part_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   // tap select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tap_clk) begin
     logic [3:0][23:0] digits;
     tap_branch <= in_branch;
     tap <= {history[in_branch], in_sample};
@@ -136,7 +160,7 @@ module ntc_fine_delay (
   end
 
   // multiply
-  always_ff @(posedge clk) begin
+  always_ff @(posedge part_clk) begin
     part_branch <= tap_branch;
     for (int c = 0; c < 2; c++) begin
       for (int t = 0; t < 2; t++) begin
@@ -149,7 +173,7 @@ module ntc_fine_delay (
   end
 
   // sum, round and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     logic signed [31:0] sum;
     out_branch <= part_branch;
     for (int c = 0; c < 2; c++) begin

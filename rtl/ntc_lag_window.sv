@@ -48,7 +48,17 @@ module ntc_lag_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  // output, clocked only behind a valid set
+  logic out_clk;
+
+  ntc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_branch <= in_branch;
     out_phi <= {history[in_branch], in_terms};
   end

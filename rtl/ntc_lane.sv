@@ -4,6 +4,7 @@ module ntc_lane
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   flush,
+  input  logic                   scan_en,
   input  logic [3:0]             cfg_branch_en,
   input  logic [3:0]             cfg_adapt_en,
   input  logic                   ln_valid,
@@ -165,27 +166,58 @@ module ntc_lane
     end
   end
 
+  // the products load only behind a valid sample, and the snapshot fields only behind a
+  // taken one, since nothing reads them otherwise
+  for (genvar s = 4; s <= 5; s++) begin : g_stage
+    logic stage_clk;
+
+    ntc_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (valid[s-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+  end
+
+  for (genvar s = 3; s <= 8; s++) begin : g_snap
+    logic snap_clk;
+
+    ntc_clock_gate u_snap_gate (
+      .clk         (clk),
+      .enable      (take[s-1]),
+      .test_enable (scan_en),
+      .gated_clk   (snap_clk)
+    );
+  end
+
   always_ff @(posedge clk) begin
     branch[2] <= ln_branch;
     sample[2] <= ln_sample;
     slot[2] <= ln_marker;
     cancel[2] <= ln_cancel && cfg_branch_en[ln_branch];
-    for (int s = 3; s <= 8; s++) begin
+  end
+
+  for (genvar s = 3; s <= 8; s++) begin : g_tag
+    always_ff @(posedge clk) begin
       branch[s] <= branch[s-1];
       sample[s] <= sample[s-1];
       slot[s] <= slot[s-1];
       cancel[s] <= cancel[s-1];
     end
-    set[3] <= coef_set;
-    for (int s = 4; s <= 8; s++) begin
-      set[s] <= set[s-1];
+
+    always_ff @(posedge g_snap[s].snap_clk) begin
+      set[s] <= s == 3 ? coef_set : set[s == 3 ? 3 : s-1];
     end
+  end
+
+  always_ff @(posedge g_snap[4].snap_clk) begin
     for (int j = 0; j < TERMS; j++) begin
       term_u[4][j] <= {op_a[j][15:2], op_b[j][15:2]};
     end
-    for (int s = 5; s <= 8; s++) begin
-      term_u[s] <= term_u[s-1];
-    end
+  end
+
+  for (genvar s = 5; s <= 8; s++) begin : g_term
+    always_ff @(posedge g_snap[s].snap_clk) term_u[s] <= term_u[s-1];
   end
 
   // pre-adders
@@ -213,7 +245,7 @@ module ntc_lane
   end
 
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), one row for each digit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage[4].stage_clk) begin
     logic [15:0]        multiplicand [3];
     logic signed [16:0] row;
     logic [32:0]        sum;
@@ -233,7 +265,7 @@ module ntc_lane
   end
 
   // recombination
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage[5].stage_clk) begin
     for (int j = 0; j < TERMS; j++) begin
       product[0][j] <= 34'(real_product[0][j]) - 34'(real_product[2][j]);
       product[1][j] <= 34'(real_product[0][j]) + 34'(real_product[1][j]);
@@ -269,17 +301,20 @@ module ntc_lane
   end
 
   // residual
-  always_ff @(posedge clk) begin
-    logic [31:0] residual;
+  logic [31:0] residual;
+
+  always_comb begin
     for (int c = 0; c < 2; c++) begin
       residual[16*(1-c) +: 16] = sat16(26'($signed(sample[7][16*(1-c) +: 16])) - 26'(total[c] >>> 13));
     end
     if (!cancel[7]) begin
       residual = sample[7];
     end
-    res_word <= {take[7], slot[7], residual};
-    snap_e <= {residual[31:20], residual[15:4]};
   end
+
+  always_ff @(posedge clk) res_word <= {take[7], slot[7], residual};
+
+  always_ff @(posedge g_snap[8].snap_clk) snap_e <= {residual[31:20], residual[15:4]};
 
   // reference terms without a receive sample mean the scheduler is out of step
   always_ff @(posedge clk) begin

@@ -63,13 +63,30 @@ module ntc_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) queue[0] <= queue[1];
-    if (read_q) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && take)) queue[0] <= fh_rd_data;
-      else queue[1] <= fh_rd_data;
-    end
-  end
+  // queue entries, each clocked only when it loads
+  logic       read_head, read_tail;
+  logic [1:0] queue_clk;
+
+  assign read_head = read_q && (queue_count == 2'd0 || (queue_count == 2'd1 && take));
+  assign read_tail = read_q && !read_head;
+
+  ntc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take || read_head),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk[0])
+  );
+
+  ntc_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (read_tail),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk[1])
+  );
+
+  always_ff @(posedge queue_clk[0]) queue[0] <= read_head ? fh_rd_data : queue[1];
+
+  always_ff @(posedge queue_clk[1]) queue[1] <= fh_rd_data;
 
   // header fields
   logic        header_sample, header_config;
@@ -172,10 +189,8 @@ module ntc_parser
       HUNT: begin
         packet_config <= beat[47:44] == TYPE_CONFIG;
         length <= beat[39:32];
-        packet_time <= beat[31:0];
         lead_limit <= 13'(MAX_LEAD + 1) - {4'd0, beat[39:32], 1'b0};
       end
-      CHECK: lead <= packet_time - newest_time;
       SAMPLE, CONFIG: if (take) length <= length - 8'd1;
       default: ;
     endcase
@@ -183,12 +198,42 @@ module ntc_parser
     // lead against the newest issued sample: the limit is one less where newest_lag is set in
     // CHECK. The limit is odd, so bit 0 is cleared; it is read only in LEAD.
     if (state != HUNT && newest_lag) lead_limit[0] <= 1'b0;
+  end
 
-    if (state == SAMPLE && take) begin
-      wr_time <= packet_time;
-      wr_data <= beat;
-      packet_time <= packet_time + 32'd2;
-    end
+  // packet time, lead and the write beat, each behind the gate of its load
+  logic sample_take;
+  logic time_clk, lead_clk, write_clk;
+
+  assign sample_take = state == SAMPLE && take;
+
+  ntc_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (state == HUNT || sample_take),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  ntc_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (state == CHECK),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  ntc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (sample_take),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge time_clk) packet_time <= sample_take ? packet_time + 32'd2 : beat[31:0];
+
+  always_ff @(posedge lead_clk) lead <= packet_time - newest_time;
+
+  always_ff @(posedge write_clk) begin
+    wr_time <= packet_time;
+    wr_data <= beat;
   end
 
   // staging, clocked only in CHECK, on a command beat and in EMIT

@@ -4,6 +4,7 @@ module ntc_scheduler
   input  logic             clk,
   input  logic             rst,
   input  logic             flush,
+  input  logic             scan_en,
   input  logic             run,
   input  logic [3:0][6:0]  rx_count,
   output logic [3:0]       rx_rd_en,
@@ -64,18 +65,13 @@ module ntc_scheduler
     if (rst || flush) begin
       cancel_mode <= 1'b0;
       branch <= '0;
-      sample_time <= '0;
       pending <= '0;
       pipe_valid <= '0;
       pass_valid <= 1'b0;
       iss_valid <= 1'b0;
     end else begin
       if (go) branch <= branch + 2'd1;
-      if (issue && branch == 2'd3) sample_time <= sample_time + 32'd1;
-      if (pass && branch == 2'd3 && origin_seen) begin
-        cancel_mode <= 1'b1;
-        sample_time <= 32'd1;
-      end
+      if (pass && branch == 2'd3 && origin_seen) cancel_mode <= 1'b1;
 
       for (int b = 0; b < 4; b++) begin
         case ({issue && branch == 2'(b), popped && popped_branch == 2'(b)})
@@ -89,6 +85,26 @@ module ntc_scheduler
       pipe_valid <= {pipe_valid[DEPTH-1:1], issue};
       pass_valid <= pass;
     end
+  end
+
+  // sample time, clocked at reset and at the last branch of a sample
+  logic time_step, time_start;
+  logic time_clk;
+
+  assign time_step = issue && branch == 2'd3;
+  assign time_start = pass && branch == 2'd3 && origin_seen;
+
+  ntc_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (rst || flush || time_step || time_start),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
+    if (rst || flush) sample_time <= '0;
+    else if (time_start) sample_time <= 32'd1;
+    else sample_time <= sample_time + 32'd1;
   end
 
   always_ff @(posedge clk) begin
