@@ -33,8 +33,8 @@ module ntc_basis (
   endfunction
 
   logic [6:1]         valid;
-  logic [1:0]         branch [6:1];
-  logic [31:0]        sample [6:1];
+  logic [6:1][1:0]    branch;
+  logic [6:1][31:0]   sample;
 
   // squares
   logic signed [23:0] square_high [2];
