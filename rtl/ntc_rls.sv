@@ -509,7 +509,17 @@ module ntc_rls
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the fields load only while a token is in flight, since each reader takes them with its valid bit
+  logic token_clk;
+
+  ntc_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (issue_valid || (|token_valid[DEPTH-1:1])),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     token_job[1] <= job;
     token_count[1] <= job_count;
     token_branch[1] <= job_branch;
@@ -552,6 +562,30 @@ module ntc_rls
       end
     end
   end
+
+  // multiplier stage loads: multipliers 0 and 1 serve every job but a reload, multiplier 2 is idle in p
+  // too, and the narrow one serves only g and the coefficient change
+  logic [4:2] wide_load;
+  logic [4:3] third_load;
+  logic [4:2] narrow_load;
+  logic       alpha_load;
+  logic       update_load;
+  logic       write_load;
+
+  always_comb begin
+    for (int n = 2; n <= 4; n++) begin
+      wide_load[n] = token_valid[n] && token_job[n] != JOB_RELOAD;
+      narrow_load[n] = token_valid[n] && (token_job[n] == JOB_G || token_job[n] == JOB_DW);
+    end
+    for (int n = 3; n <= 4; n++) begin
+      third_load[n] = wide_load[n] && token_job[n] != JOB_P;
+    end
+  end
+
+  assign alpha_load = token_valid[5] && token_job[5] == JOB_ALPHA;
+  assign update_load = token_valid[6] && token_job[6] == JOB_P;
+  assign write_load = !init_done ||
+                      (token_valid[WRITE] && (token_job[WRITE] == JOB_P || token_job[WRITE] == JOB_RELOAD));
 
   assign p_operands_pending = (token_valid[1] && token_job[1] == JOB_P) || (token_valid[2] && token_job[2] == JOB_P);
 
@@ -645,7 +679,16 @@ module ntc_rls
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic reduce_clk;
+
+  ntc_clock_gate u_reduce_gate (
+    .clk         (clk),
+    .enable      (reduce_issue),
+    .test_enable (scan_en),
+    .gated_clk   (reduce_clk)
+  );
+
+  always_ff @(posedge reduce_clk) begin
     logic signed [41:0] sum_real;
     logic signed [41:0] sum_imag;
     sum_real = '0;
@@ -1166,6 +1209,18 @@ module ntc_rls
           ram_address[c] <= {token_branch[3], token_count[3]};
         end
       end
+    end
+
+    logic write_clk;
+
+    ntc_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_load),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       ram_write_data <= !init_done ? init_word : write_word[m];
     end
 
@@ -1276,12 +1331,46 @@ module ntc_rls
     assign take_copy1 = token_valid[2] && token_job[2] == JOB_G && token_copy[2];
     assign take_operand = !(token_valid[2] && token_job[2] == JOB_G);
 
-    always_ff @(posedge clk) begin
+    for (genvar n = 2; n <= 4; n++) begin : g_stage
+      logic wide_clk;
+      logic narrow_clk;
+
+      ntc_clock_gate u_wide_gate (
+        .clk         (clk),
+        .enable      (wide_load[n]),
+        .test_enable (scan_en),
+        .gated_clk   (wide_clk)
+      );
+
+      ntc_clock_gate u_narrow_gate (
+        .clk         (clk),
+        .enable      (narrow_load[n]),
+        .test_enable (scan_en),
+        .gated_clk   (narrow_clk)
+      );
+    end
+
+    // the operands of multiplier 2 stay with the wide gate, so that the operand words have one clock
+    for (genvar n = 3; n <= 4; n++) begin : g_third
+      logic third_clk;
+
+      ntc_clock_gate u_third_gate (
+        .clk         (clk),
+        .enable      (third_load[n]),
+        .test_enable (scan_en),
+        .gated_clk   (third_clk)
+      );
+    end
+
+    always_ff @(posedge g_stage[2].wide_clk) begin
       for (int k = 0; k < 3; k++) begin
         multiplier_a[k] <= ({34{take_copy0}} & read_data0) | ({34{take_copy1}} & read_data1) |
                            ({34{take_operand}} & operand_a[k]);
         multiplier_b[k] <= operand_b[k];
       end
+    end
+
+    always_ff @(posedge g_stage[2].narrow_clk) begin
       narrow_b <= 15'(operand_b[3]);
     end
 
@@ -1291,10 +1380,11 @@ module ntc_rls
       ntc_rls_multiplier #(
         .B_WIDTH (19)
       ) u_multiplier (
-        .clk     (clk),
-        .a       (multiplier_a[k]),
-        .b       (multiplier_b[k]),
-        .product (product[k])
+        .partial_clk (k < 2 ? g_stage[3].wide_clk : g_third[3].third_clk),
+        .product_clk (k < 2 ? g_stage[4].wide_clk : g_third[4].third_clk),
+        .a           (multiplier_a[k]),
+        .b           (multiplier_b[k]),
+        .product     (product[k])
       );
 
       // k = (g r) >>> (37 - z), and the overflow test runs beside the shifter on a mask set per update
@@ -1311,10 +1401,11 @@ module ntc_rls
     ntc_rls_multiplier #(
       .B_WIDTH (15)
     ) u_narrow_multiplier (
-      .clk     (clk),
-      .a       (multiplier_a[1]),
-      .b       (narrow_b),
-      .product (product[3])
+      .partial_clk (g_stage[3].narrow_clk),
+      .product_clk (g_stage[4].narrow_clk),
+      .a           (multiplier_a[1]),
+      .b           (narrow_b),
+      .product     (product[3])
     );
 
     // g accumulators, stage 5
@@ -1385,10 +1476,23 @@ module ntc_rls
     end
 
     // alpha partial sum, stage 5
-    always_ff @(posedge clk) begin
-      alpha_part[m] <= 36'(signed'(product[0]) >>> 13) + 36'(signed'(product[1]) >>> 13) +
-                       36'(signed'(product[2]) >>> 13);
+    logic part_clk;
+
+    ntc_clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (alpha_load),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk)
+    );
+
+    logic [35:0] alpha_pair;
+
+    always_ff @(posedge part_clk) begin
+      alpha_pair <= 36'(signed'(product[0]) >>> 13) + 36'(signed'(product[1]) >>> 13) +
+                    36'(signed'(product[2]) >>> 13);
     end
+
+    assign alpha_part[m] = alpha_pair;
 
     // coefficient change, stage 5
 
@@ -1408,12 +1512,21 @@ module ntc_rls
     always_ff @(posedge correction_clk) begin
       correction_sum <= part5 == WORD_IMAG ? 54'(signed'(product[0])) - 54'(signed'(product[1])) :
                                              54'(signed'(product[0])) + 54'(signed'(product[1]));
+      correction_shift <= 5'd20 - token_block[5];
+      old_word <= token_copy[5] ? read_data1 : read_data0;
     end
 
-    always_ff @(posedge clk) begin
-      correction_shift <= 5'd20 - token_block[5];
+    logic update_clk;
+
+    ntc_clock_gate u_update_gate (
+      .clk         (clk),
+      .enable      (update_load),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
       lambda_shift <= token_shift[6];
-      old_word <= token_copy[5] ? read_data1 : read_data0;
       difference <= 55'(old_word) - 55'(correction_sum >>> correction_shift);
     end
 

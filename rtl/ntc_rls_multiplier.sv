@@ -1,7 +1,8 @@
 module ntc_rls_multiplier #(
   parameter int B_WIDTH = 19
 ) (
-  input  logic                      clk,
+  input  logic                      partial_clk,
+  input  logic                      product_clk,
   input  logic signed [33:0]        a,
   input  logic signed [B_WIDTH-1:0] b,
   output logic signed [52:0]        product
@@ -17,10 +18,13 @@ module ntc_rls_multiplier #(
   assign b_low = {1'b0, b[LOW_WIDTH-1:0]};
   assign b_high = b[B_WIDTH-1:LOW_WIDTH];
 
-  // two partial products, then the final sum
-  always_ff @(posedge clk) begin
+  // two partial products, then the final sum, each stage on the gated clock of its token
+  always_ff @(posedge partial_clk) begin
     low_product <= a * b_low;
     high_product <= a * b_high;
+  end
+
+  always_ff @(posedge product_clk) begin
     product <= (53'(high_product) <<< LOW_WIDTH) + 53'(low_product);
   end
 
