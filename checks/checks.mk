@@ -48,7 +48,7 @@ ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
 
 .PHONY: checks check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area bench
 
-checks: check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area
+checks: check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area check-gates
 
 # clock arrivals at every core_clk sink, one timer session a corner
 # A corner whose session fails leaves no arrivals, so both clock checks
@@ -177,3 +177,20 @@ commit-landings:
 	@cmp $(LANDING_DIR)/landings.hex $(LANDING_CASE)/landings.hex \
 	  && echo "commit-landings: $$(wc -l < $(LANDING_DIR)/landings.txt) commits land as $(LANDING_CASE)/landings.hex says" \
 	  || { echo "commit-landings: the RTL lands commits elsewhere than $(LANDING_CASE)/landings.hex"; exit 1; }
+
+# Clock edges of the new gates against the loads that they carry: the probe
+# binds into the FIFOs and the sample pipelines and fails a run with an edge
+# that no pointer move or sample accounts for. A run passes only if the
+# simulator exits 0 and the last line of its log is BENCH PASS.
+GATE_PROBE_RUNS = +test=workload,+case=workload +test=reset_cvt +test=reset_fh +test=reset_core
+.PHONY: check-gates
+check-gates: BENCH_SOURCES := $(BENCH_SOURCES) tb/ntc_gate_probe.sv
+check-gates:
+	@mkdir -p $(CHECKS_DIR)/gates; failed=0; for run in $(GATE_PROBE_RUNS); do \
+	  log=$(CHECKS_DIR)/gates/$$(echo "$${run//+/}" | tr ',=' '_-').log; \
+	  $(BENCH_RUN) $${run//,/ } +gate_probe_report > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || ! grep -qx 'BENCH PASS' $$log \
+	    || ! grep -q '^gate probe' $$log; then \
+	    result=FAIL; failed=1; grep -E '^(ERROR|BENCH)|gate probe:' $$log | head -5; else result=PASS; fi; \
+	  echo "check-gates: $${run//,/ } $$result, $$(grep -c '^gate probe' $$log) groups reported, log $$log"; \
+	done; test $$failed -eq 0
