@@ -209,7 +209,7 @@ offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 # the tree of the run that runs/ keeps for the release layout, measured
 # with no offset (make offset-slacks SLACK_STAGE=cts on a build whose
 # OFFSETS_FILE lists none).
-PLAN_SLACKS ?= runs/skew-04/tree-slacks.tsv
+PLAN_SLACKS ?= runs/skew-05/tree-slacks.tsv
 OFFSET_HOLD_OUT = flow/offset_holdouts.tsv
 offset-plan:
 	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --hold-out $(OFFSET_HOLD_OUT) --tcl; } \
