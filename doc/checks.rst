@@ -3,11 +3,13 @@ Lijiang-NTC own checks
 
 Sign-off judges timing, layout and function of the routed block, but a few
 of the block's targets lie outside it. Each of these is measured by a short
-script in ``checks/``, which prints one summary line and exits with a
-nonzero status on a miss. A missing input file, a line that cannot be
-parsed, a tool error or a time-out is a failure as well. ``make signoff``
-runs them after the sign-off command, and ``make -k checks`` runs all of
-them on their own. Simulator command lines are kept in ``tools/sim.mk``.
+script in ``checks/`` or by a run of the testbench with a probe, which
+prints one summary line and exits with a nonzero status on a miss. A
+missing input file, a line that cannot be parsed, a tool error or a
+time-out is a failure as well. ``make signoff`` runs them after the
+sign-off command, and ``make -k checks`` runs all of them on their own,
+except the commit landings, which ``make commit-landings`` runs alone.
+Simulator command lines are kept in ``tools/sim.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,18 @@ them on their own. Simulator command lines are kept in ``tools/sim.mk``.
      - the settings ``SPARE_*`` of ``flow/config.mk``; every kind within
        22 um of every logic cell
      - routed DEF and LEF (the placed DEF in CI)
+   * - gate_probe
+     - check-gates
+     - clock edges of the gated FIFO register file pins and sample-pipeline
+       stages against the loads that they carry
+     - no edge that a load does not account for
+     - RTL, four bench runs with the gate probe
+   * - commit_landings
+     - commit-landings
+     - where each configuration commit of the commits case lands among
+       the alignment buffer's reads
+     - every commit where the locked landing file puts it
+     - RTL, the commits case's stimulus rebuilt by the reference model
 
 Clock tree
 ----------
@@ -245,11 +259,55 @@ port buffers on the pins (the floorplan document, section Spare cells). It
 prints the count, area and reach of each kind and the spares' share of the
 standard-cell area.
 
-Given the list of the spares that a fix uses (``SPARE_USED``, for release
-2.1 ``eco/eco3/spares.tsv``), it requires each listed pin of a used spare
-to be on its listed net and judges the spare's other pins as before. The
-used spares then count as logic cells, and the reach is measured to the
-unused spares alone; the used ones are printed with their connections.
+Given the list of the spares that a metal fix uses (``SPARE_USED``), it
+requires each listed pin of a used spare to be on its listed net and judges
+the spare's other pins as before. The used spares then count as logic
+cells, and the reach is measured to the unused spares alone. The used ones
+are printed with their connections. Release 2.2 carries ECO 3 in its RTL
+and uses no spare, so the check runs without a list. ECO 3's list of used
+spares and its own targets (``make eco3-*``) stand at release 2.1's commit
+2fdd3fc, where release 2.1 is rebuilt and checked.
+
+Clock gates
+-----------
+
+``make check-gates`` runs the testbench on the RTL with the gate probe
+(``tb/ntc_gate_probe.sv``), which is bound into the nine FIFOs and into the
+lane, the basis generator, the fine delay and the lag window. A gate whose
+enable is stuck at 1 changes no value at the ports, so it is found only by
+counting clock edges. The check runs the bench four times: the workload
+run on the workload case, and the runs reset_cvt, reset_fh and reset_core,
+which assert a reset in mid-stream. Each side and gate is counted from the
+first reset that it sees.
+
+At each side of a FIFO, every clock edge at the register file's pin must
+match a move of that side's pointer. A read edge while the FIFO holds no
+word fails, and in a cycle that clears an open side's pointer at most one
+edge is allowed. A pointer move without an edge fails as well. No gate of
+the sample pipelines may at any time have more clock edges than the
+samples that entered its unit plus the cycles in which a reset or flush
+alone opens it. A side or gate that sees no reset, or a probe bound to
+other than the nine FIFOs and one of each unit, fails the run.
+
+A run passes when the simulator exits with 0, its log holds ``BENCH
+PASS`` and no ``BENCH FAIL``, and the probe reports its groups. The check
+prints one line for each run with its verdict and the number of groups
+reported, and fails if any run fails.
+
+Commit landings
+---------------
+
+Where a configuration commit lands among the alignment buffer's reads comes
+from a simulation of the RTL, so the commits case locks it in its landing
+file (``tests/cases/commits/landings.hex``, Test cases, section Files).
+``make commit-landings`` copies the RTL, testbench, model and cases, rebuilds
+the case's stimulus with the reference model, and runs the bench on the
+copy with the commit probe, which writes each commit's landing and compares
+nothing. The check then writes a landing file from that run and the
+stimulus's digest and compares it byte for byte with the locked one. It
+fails when the bench does not pass, when the run writes no landing, or when
+any line differs. On release 2.2's RTL it prints "47 commits land as
+tests/cases/commits/landings.hex says".
 
 Failures seen
 -------------
@@ -258,7 +316,9 @@ Each check was run on a bad input and failed. The clock and cell checks ran
 on a placed layout with a scratch clock tree and hold repair, timed with
 placement estimates; the rows for scheduled groups ran on the routed
 layout of run skew-05, with its extracted arrivals or offset list edited. The scan shift ran on the placed netlist, and the
-four-state simulation on the RTL.
+four-state simulation and the gate probe on the RTL. The three rows that
+read ECO 3's routed DEF or its list of used spares belong to release 2.1,
+whose list stands at commit 2fdd3fc.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +402,8 @@ four-state simulation on the RTL.
    * - unit_cells
      - a unit table without the row of ``u_rls``
      - FAIL, no row for u_rls
+   * - gate_probe
+     - copy of the RTL with the enable of the lane's stage-4 gate held
+       at 1
+     - FAIL, ``gate g_stage[4].u_stage_gate has 1 clock edges against 0
+       samples and 0 reset or flush cycles``

@@ -114,7 +114,7 @@ residual outputs.
 Clock gates
 -----------
 
-Every macro clock pin on ``core_clk`` and every large register group that
+Every macro clock pin, on all three clocks, and every register group that
 loads only now and then is clocked through an integrated clock gate. A
 fakeram or fakeregfile macro charges 1.345 pJ on each clock edge, rising
 and falling, whether it is accessed or not, which is about 3.6 mW per
@@ -127,17 +127,34 @@ register and macro sees each ``scan_clk`` edge. In functional mode
 ``scan_en`` is held at 0 and each gate follows its enable alone.
 
 The enable of a macro gate is the access itself: the chip enable of an
-SRAM, or the read or write enable of the register file on its
-``core_clk`` side. The ``cvt_clk`` and ``fh_clk`` sides of the FIFOs are
-not gated. The enable of a register group is its existing load condition,
-with the synchronous reset added where the group has one. Some groups
-keep their own ``if`` in the code, and in the others the gate alone
-decides when they load, which is the same in functional mode, where
-``scan_en`` is 0. Each term of a coefficient copy has a gate of its own
-and loads whenever it opens, so the copies need no path that holds a
-term. The RLS engine's terms, accumulators, gains, changes and slots, and
-the per-branch histories of the lag window and the fine delay, are gated
-in the same way, one gate for each piece that loads on its own.
+SRAM, or the write or read of the register file on that side of a FIFO
+(``wr_write`` or ``rd_read``). All nine FIFO register files are gated on
+both sides, so the ``cvt_clk`` side of the receive and residual FIFOs and
+the ``fh_clk`` side of the fronthaul FIFO see an edge only when a word is
+written or read. An unread register file port holds its last word, where
+the model gives an unknown word. The residual outputs load only in the
+cycle after a read, so neither shows at the ports.
+
+The enable of a register group is its existing load condition, with the
+synchronous reset added where the group has one. Some groups keep their
+own ``if`` in the code, and in the others the gate alone decides when they
+load, which is the same in functional mode, where ``scan_en`` is 0. Each
+term of a coefficient copy has a gate of its own and loads whenever it
+opens, so the copies need no path that holds a term. The RLS engine's
+terms, accumulators, gains, changes and slots, and the per-branch
+histories of the lag window and the fine delay, are gated in the same
+way, one gate for each piece that loads on its own. The valid bits of the
+alignment buffer sit behind 32 gates of 32 entries each, and every bit
+keeps its own clear and mark conditions behind them.
+
+The stages of the sample pipelines (the fine delay, the first two stages
+of the basis generator, the lag window's output and the lane's products
+and snapshot fields) and the RLS engine's multiply pipelines, token
+record, reduce, alpha, update and write registers are gated by the valid
+tag or token of the data that they take. They hold in a cycle that
+carries no sample or token, where release 2.1 loaded a value that no
+reader used. Power recovery, section Measures, gives the reasons for each
+group (measures P1 to P5).
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +185,29 @@ in the same way, one gate for each piece that loads on its own.
      - ``core_clk``
      - ``rd_read``
      - read clock of receive FIFO b
+   * - ``u_rx_fifo0`` to ``u_rx_fifo3``,
+       ``.u_regfile.g_write_gate.u_clock_gate``
+     - ``cvt_clk``
+     - ``wr_write``
+     - write clock of receive FIFO b
    * - ``u_res_fifo0`` to ``u_res_fifo3``,
        ``.u_regfile.g_write_gate.u_clock_gate``
      - ``core_clk``
      - ``wr_write``
      - write clock of residual FIFO b
+   * - ``u_res_fifo0`` to ``u_res_fifo3``,
+       ``.u_regfile.g_read_gate.u_clock_gate``
+     - ``cvt_clk``
+     - ``rd_read``
+     - read clock of residual FIFO b
    * - ``u_fh_fifo.u_regfile.g_read_gate.u_clock_gate``
      - ``core_clk``
      - ``rd_read``
      - read clock of the fronthaul FIFO
+   * - ``u_fh_fifo.u_regfile.g_write_gate.u_clock_gate``
+     - ``fh_clk``
+     - ``wr_write``
+     - write clock of the fronthaul FIFO
    * - ``u_coef.g_branch[b].g_copy[k].g_term[j].u_term_gate``
      - ``core_clk``
      - reset, a COEF packet, an update or a shadow load of term j into
@@ -186,6 +217,30 @@ in the same way, one gate for each piece that loads on its own.
      - ``core_clk``
      - ``coef_valid``
      - held COEF packet (198)
+   * - ``u_coef.g_read[b].u_read_gate``, b = 0 to 3
+     - ``core_clk``
+     - read data of store b due (``read_data[b]``)
+     - read word ``ram_q`` of store b (32)
+   * - ``u_coef.g_job[b].u_job_gate``, b = 0 to 3
+     - ``core_clk``
+     - reset, or a step, end or start of a job of branch b
+     - job, job count and job set of branch b (15)
+   * - ``u_coef.u_set_gate``
+     - ``core_clk``
+     - reset or the start of a load
+     - bank sets (32)
+   * - ``u_coef.u_switch_gate``
+     - ``core_clk``
+     - reset, or a read with a plan
+     - switch sets (16)
+   * - ``u_coef.u_entry_gate``
+     - ``core_clk``
+     - a power state (``state_valid``)
+     - slot, set and beats of the power-state queue (92)
+   * - ``u_coef.u_lead_gate``
+     - ``core_clk``
+     - a power state or a read
+     - leads of the power-state queue (64)
    * - ``u_snapshot.u_tag_gate``
      - ``core_clk``
      - ``snap_valid``
@@ -195,6 +250,10 @@ in the same way, one gate for each piece that loads on its own.
      - ``capture``
      - terms, residual, LAMBDA_SHIFT and ENERGY_FLOOR of the next
        snapshot (212)
+   * - ``u_rls.u_token_gate``
+     - ``core_clk``
+     - a token issued or in flight
+     - token record but its valid bits (218)
    * - ``u_rls.u_front_gate``
      - ``core_clk``
      - start of step 3
@@ -203,6 +262,10 @@ in the same way, one gate for each piece that loads on its own.
      - ``core_clk``
      - first word of step 3 issued
      - terms of the front slot (168)
+   * - ``u_rls.u_reduce_gate``
+     - ``core_clk``
+     - ``reduce_issue``
+     - reduce sums and target (88)
    * - ``u_rls.g_gq[t].u_term_gate``
      - ``core_clk``
      - reduce of term t
@@ -251,18 +314,139 @@ in the same way, one gate for each piece that loads on its own.
      - ``core_clk``
      - accumulator clear, or a row or column write of term t
      - accumulator of term t in MAC m (80)
+   * - ``u_rls.g_bank[m].g_stage[2].u_wide_gate``, m = 0 and 1
+     - ``core_clk``
+     - a token at stage 2 other than a reload
+     - multiplier operands ``multiplier_a`` and ``multiplier_b`` (159)
+   * - ``u_rls.g_bank[m].g_stage[2].u_narrow_gate``
+     - ``core_clk``
+     - a g or dw token at stage 2
+     - narrow operand ``narrow_b`` (15)
+   * - ``u_rls.g_bank[m].g_stage[3].u_wide_gate``
+     - ``core_clk``
+     - a token at stage 3 other than a reload
+     - low and high products of multipliers 0 and 1 (176)
+   * - ``u_rls.g_bank[m].g_third[3].u_third_gate``
+     - ``core_clk``
+     - a token at stage 3 other than a reload or a P token
+     - low and high products of multiplier 2 (88)
+   * - ``u_rls.g_bank[m].g_stage[3].u_narrow_gate``
+     - ``core_clk``
+     - a g or dw token at stage 3
+     - low and high products of the narrow multiplier (84)
+   * - ``u_rls.g_bank[m].g_stage[4].u_wide_gate``,
+       ``g_third[4].u_third_gate`` and ``g_stage[4].u_narrow_gate``
+     - ``core_clk``
+     - as the gates of stage 3, for a token at stage 4
+     - products of multipliers 0 and 1, of multiplier 2 and of the narrow
+       multiplier (106, 53 and 53)
+   * - ``u_rls.g_bank[m].u_part_gate``
+     - ``core_clk``
+     - alpha token at stage 5
+     - alpha partial sum ``alpha_pair`` (36)
    * - ``u_rls.g_bank[m].u_correction_gate``
      - ``core_clk``
      - P token at stage 5
-     - correction sum of MAC m (54)
+     - correction sum, correction shift and old word of MAC m (93)
+   * - ``u_rls.g_bank[m].u_update_gate``
+     - ``core_clk``
+     - P token at stage 6
+     - difference and LAMBDA_SHIFT of MAC m (59)
+   * - ``u_rls.g_bank[m].u_write_gate``
+     - ``core_clk``
+     - initialization (``!init_done``), or a P or reload token at the
+       write stage (stage 7)
+     - write word of matrix bank m (34)
+   * - ``u_lane.g_stage[4].u_stage_gate``
+     - ``core_clk``
+     - ``valid[3]``
+     - real products (594)
+   * - ``u_lane.g_stage[5].u_stage_gate``
+     - ``core_clk``
+     - ``valid[4]``
+     - products (408)
+   * - ``u_lane.g_snap[s].u_snap_gate``, s = 3 to 8
+     - ``core_clk``
+     - ``take[s-1]``
+     - snapshot fields ``term_u``, ``set`` and ``snap_e`` of stage s (888
+       in all)
+   * - ``u_basis.u_sample_gate``
+     - ``core_clk``
+     - ``in_valid``
+     - branch, sample and squares of stage 1 (132)
+   * - ``u_basis.u_power_gate``
+     - ``core_clk``
+     - ``valid[1]``
+     - branch, sample and power of stage 2 (50)
    * - ``u_lag_window.g_branch[b].u_branch_gate``
      - ``core_clk``
      - reset, flush or a basis set of branch b
      - lagged basis sets of branch b ((LAGS - 1) x 96)
+   * - ``u_lag_window.u_out_gate``
+     - ``core_clk``
+     - ``in_valid``
+     - output set ``out_phi`` (192)
    * - ``u_fine_delay.g_branch[b].u_branch_gate``
      - ``core_clk``
      - reset or a reference sample of branch b
      - sample history of branch b (96)
+   * - ``u_fine_delay.u_tap_gate``
+     - ``core_clk``
+     - ``in_valid``
+     - taps and tap digits (290)
+   * - ``u_fine_delay.u_part_gate``
+     - ``core_clk``
+     - ``tap_valid``
+     - inner and outer products (230)
+   * - ``u_fine_delay.u_out_gate``
+     - ``core_clk``
+     - ``part_valid``
+     - output branch and sample (34)
+   * - ``u_align.g_valid[g].u_valid_gate``, g = 0 to 31
+     - ``core_clk``
+     - reset, a full clear, or a step clear or a mark whose address lies
+       in group g
+     - valid bits 32 g to 32 g + 31 (32)
+   * - ``u_align.u_head_gate``
+     - ``core_clk``
+     - a pop, or a push into the head of the write queue
+     - time and data of the queue's head (96)
+   * - ``u_align.u_tail_gate``
+     - ``core_clk``
+     - a push into the tail
+     - time and data of the queue's tail (96)
+   * - ``u_align.g_port[k].u_address_gate``, k = 0 to 3
+     - ``core_clk``
+     - a read or a write of bank k
+     - ``bank_addr`` of bank k (8)
+   * - ``u_align.g_port[k].u_data_gate``, k = 0 to 3
+     - ``core_clk``
+     - a write of bank k
+     - ``bank_wdata`` of bank k (32)
+   * - ``u_scheduler.u_time_gate``
+     - ``core_clk``
+     - reset, flush, or the issue or start of branch 3
+     - sample time (32)
+   * - ``u_parser.u_head_gate``
+     - ``core_clk``
+     - a take, or a read into the head of the beat queue
+     - head of the beat queue (64)
+   * - ``u_parser.u_tail_gate``
+     - ``core_clk``
+     - a read into the tail
+     - tail of the beat queue (64)
+   * - ``u_parser.u_time_gate``
+     - ``core_clk``
+     - state HUNT, or a sample beat taken
+     - packet time (32)
+   * - ``u_parser.u_lead_gate``
+     - ``core_clk``
+     - state CHECK
+     - lead of the packet (32)
+   * - ``u_parser.u_write_gate``
+     - ``core_clk``
+     - a sample beat taken
+     - write time and data ``wr_time`` and ``wr_data`` (96)
    * - ``u_parser.u_cfg_gate``
      - ``core_clk``
      - reset, commit of a good packet
@@ -272,19 +456,55 @@ in the same way, one gate for each piece that loads on its own.
      - header check, command beat, STATE emission
      - staged configuration, STATE entries and COEF words (615)
 
-The register counts are those of the netlist of release 2.0 (run
-final-12): 6,424 registers behind 101 gates, and the 26 macro pins behind
-26 more. The 24 registers of the per-branch forgetting factors
-(LAMBDA_BRANCH) hang behind the two parser gates. The spare flops hang
-behind no gate.
+The register counts are those of the synthesized netlist of commit
+6b5eece, counted as the flip-flops whose clock net is the ``GCLK`` output
+of each gate. Release 2.2 adds 107 gates to release 2.1's 127: 9 on the
+``cvt_clk`` and ``fh_clk`` sides of the FIFOs and 98 on register groups.
+Where the netlist holds fewer registers than the RTL declares, synthesis
+removed the rest: the power-state queue's beats (92 of 96), the lag
+window's output (192 of 194, ``out_branch`` removed) and the token record
+(218 of 222). The 24 registers of the per-branch forgetting factors
+(LAMBDA_BRANCH) hang behind the two parser gates. ECO 3's four registers
+(``u_parser.window_cmd`` and ``u_align.commit_q``) are on the ungated
+tree. The spare flops, which the flow adds after synthesis, hang behind no
+gate and are not counted here.
+
+.. list-table:: Gated sinks of the synthesized netlist (commit 6b5eece)
+   :header-rows: 1
+
+   * - sinks
+     - gates
+     - count
+   * - macro clock pins, ``core_clk``
+     - 26
+     - 26 of 26
+   * - macro clock pins, ``cvt_clk`` and ``fh_clk``
+     - 9
+     - 9 of 9
+   * - registers, ``core_clk``
+     - 199
+     - 13,440 of 17,002
+   * - registers, ``cvt_clk`` and ``fh_clk``
+     - none
+     - 0 of 728 (612 and 116)
+
+In all, 13,440 registers hang behind 199 gates and 35 macro pins behind 35
+more, against release 2.0's 6,424 registers behind 101 gates and 26 macro
+pins. Release 2.1's 101 register gates now hold 6,502 registers, since the
+correction gates of the two MACs also take the old word and the correction
+shift. The totals were counted on the synthesized netlist, not on a
+layout.
 
 In the workload run, from 6 us on (full rate, every branch adapting), the
-gated macro pins saw 16.1% of the core_clk edges on average: 0.2% at the
-coefficient stores, 5% at the snapshot banks, 9% at the fronthaul FIFO,
-17.5% at the receive and residual FIFOs, 22% at the alignment banks and
-39% to 40% at the matrix banks. These shares were counted on the RTL
-before release 1.0, by a copy of the cell model with counters, which is
-not kept. They were not counted again on release 2.0.
+gated ``core_clk`` macro pins saw 16.1% of the core_clk edges on average:
+0.2% at the coefficient stores, 5% at the snapshot banks, 9% at the
+fronthaul FIFO, 17.5% at the receive and residual FIFOs, 22% at the
+alignment banks and 39% to 40% at the matrix banks. These shares were
+counted on the RTL before release 1.0, by a copy of the cell model with
+counters, which is not kept. They were not counted again on release 2.0
+or 2.2. The workload run accesses the receive and residual FIFOs on 88.8%
+of the ``cvt_clk`` edges and the fronthaul FIFO on 30.4% of the ``fh_clk``
+edges (Power recovery, section Where the power goes).
 
 Each gate stands beside its sinks. A macro gate is placed beside the
 macro's clock pin and takes the place of the macro's leaf buffer, so its

@@ -15,7 +15,8 @@ path, stand at release 1.5's commit, af0e9be, from which ``make signoff``
 rebuilds and signs off release 1.5.
 
 Release 2.1 is release 2.0 with functional ECO 3, made in metal alone from
-the spare cells that release 2.0 placed (the last section).
+the spare cells that release 2.0 placed (section Functional ECO 3).
+Release 2.2 carries ECO 3 in its sources (section ECO 3 in the sources).
 
 Functional ECO 1
 ----------------
@@ -1195,3 +1196,27 @@ synthesis's hints with the spare flip-flops named after the RTL registers,
 and release 2.0's hints with the names and registers left free after
 reset), each exit 2, which fails; ``make eco3-equiv`` is kept but not run
 by ``make signoff`` or CI, and sign-off's equiv and RTL match stand.
+
+ECO 3 in the sources
+--------------------
+
+Release 2.2 carries ECO 3 in its sources. The RTL change, the model and
+generator, the bench's changes with the commit probe, and the cases
+commits, origin, lead, bottom and transient, which release 2.1 kept as
+patches, stand in ``rtl/``, ``model/``, ``tb/`` and ``tests/``. The RLS
+engine and all other sources are release 2.0's with that patch and the
+power gates of release 2.2 (Power recovery, section Measures). The
+synthesized netlist of the folded sources, before the gates were added, was
+proved equal to release 2.1's patched RTL (``make equiv-release``, exit 0
+in 39 s).
+
+ECO 3's scripts, patches, list of used spares and sign-off configuration
+stand at release 2.1's commit 2fdd3fc, and ``make signoff`` at that commit
+rebuilds release 2.0's block, applies ECO 3 and signs off release 2.1.
+Release 2.2's flow builds its layout from the RTL, so ECO 3's four
+registers (``u_parser.window_cmd`` and ``u_align.commit_q[2:0]``) are
+ordinary scan flip-flops in the chains, on the ungated ``core_clk`` tree,
+and are loaded in shift like any other register. The limits for pattern
+generation in section The spare flip-flops apply to release 2.1 alone. No
+spare cell is used, and the spares are one unused pool again (Floorplan,
+section Spare cells).
