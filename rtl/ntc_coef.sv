@@ -89,15 +89,15 @@ module ntc_coef
   logic [TERMS-1:0][31:0] pend_words;
 
   // store sequencer and macro inputs, per branch
-  job_t                   job [4];
-  logic [7:0]             job_count [4];
-  logic [3:0]             job_set [4];
+  job_t [3:0]             job;
+  logic [3:0][7:0]        job_count;
+  logic [3:0][3:0]        job_set;
   logic [3:0]             ram_ce;
   logic [3:0]             ram_we;
   logic [7:0]             ram_addr [4];
   logic [31:0]            ram_wdata [4];
   logic [31:0]            ram_rdata [4];
-  logic [31:0]            ram_q [4];
+  logic [3:0][31:0]       ram_q;
   logic [3:0]             read_issue;
   logic [3:0]             read_data;
   logic [3:0]             read_back;

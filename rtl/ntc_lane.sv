@@ -47,8 +47,8 @@ module ntc_lane
   logic [8:2]       slot;
   logic [8:2]       cancel;
   logic [8:2]       take;
-  logic [3:0]       set [8:3];
-  logic [TERMS-1:0][27:0] term_u [8:4];
+  logic [8:3][3:0]  set;
+  logic [8:4][TERMS-1:0][27:0] term_u;
 
   // adaptation flags
   logic [3:0]       armed;
