@@ -143,13 +143,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off of the routed layout, then the project's own checks on it and the
-# proofs of its last netlist against the RTL and against release 2.1's RTL;
+# sign-off of the routed layout, then the project's own checks on it, the
+# proof of its last netlist against the RTL, the proof of the folded sources
+# against release 2.1's RTL and the search of the last netlist against release
+# 2.1's RTL, which does not decide (the power recovery document);
 # SIGNOFF_ARGS takes options such as --record -j 4
 .PHONY: signoff
 signoff: synth gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k checks equiv equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) -k checks equiv equiv-fold equiv-release EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 include checks/checks.mk
 include tests/unit/unit.mk
@@ -209,7 +211,7 @@ offset-slacks: $(foreach session,$(SLACK_SESSIONS),$(SLACK_DIR)/$(session).tsv)
 # the tree of the run that runs/ keeps for the release layout, measured
 # with no offset (make offset-slacks SLACK_STAGE=cts on a build whose
 # OFFSETS_FILE lists none).
-PLAN_SLACKS ?= runs/skew-05/tree-slacks.tsv
+PLAN_SLACKS ?= runs/skew-06/tree-slacks.tsv
 OFFSET_HOLD_OUT = flow/offset_holdouts.tsv
 offset-plan:
 	{ sed -n '1,/^set offsets {}$$/p' $(OFFSETS_FILE); python3 flow/offset_plan.py --slacks $(PLAN_SLACKS) --hold-out $(OFFSET_HOLD_OUT) --tcl; } \
@@ -249,6 +251,7 @@ pnr-script:
 # release 2.1's RTL, the reference of the RTL that carries ECO 3 in its
 # sources: release 2.0's sources with ECO 3's patch of that commit applied
 RELEASE_21_COMMIT = 2fdd3fc
+RELEASE_21_GATES ?= yes
 RELEASE_21_DIR = $(BUILD)/release-2.1
 # read when the recipe runs, once the copy exists
 RELEASE_21_SOURCES = $(RELEASE_21_DIR)/rtl/ntc_pkg.sv $(filter-out %/ntc_pkg.sv,$(sort $(wildcard $(RELEASE_21_DIR)/rtl/*.sv)))
@@ -261,11 +264,30 @@ $(RELEASE_21_DIR)/done:
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(RELEASE_21_COMMIT) rtl eco/eco3/rtl.patch | tar -x -C $(@D)
 	patch -p1 -s -d $(@D) < $(@D)/eco/eco3/rtl.patch
+ifeq ($(RELEASE_21_GATES),yes)
 	perl -pi -e 's/ntc_cdc_fifo #\(\.WIDTH\((\d+)\), \.GATE_(READ|WRITE)\(1.b1\)\)/ntc_cdc_fifo #(.WIDTH($$1), .GATE_WRITE(1\x27b1), .GATE_READ(1\x27b1))/' $(@D)/rtl/ntc.sv
 	test $$(grep -c "GATE_WRITE(1'b1), .GATE_READ(1'b1)" $(@D)/rtl/ntc.sv) -eq 9
+endif
 	touch $@
 
 release-2.1-rtl: $(RELEASE_21_DIR)/done
+
+# The sources with ECO 3 folded in and nothing else (commit f12fe8c),
+# synthesized in a build folder of their own and proved against release
+# 2.1's RTL as released, without the FIFO gates.
+FOLD_COMMIT = f12fe8c
+FOLD_BUILD = $(BUILD)-fold
+FOLD_SOURCES = $(FOLD_BUILD)/src/rtl/ntc_pkg.sv $(filter-out %/ntc_pkg.sv,$(sort $(wildcard $(FOLD_BUILD)/src/rtl/*.sv)))
+
+$(FOLD_BUILD)/src/done:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(FOLD_COMMIT) rtl | tar -x -C $(@D)
+	touch $@
+
+.PHONY: equiv-fold
+equiv-fold: $(FOLD_BUILD)/src/done
+	$(MAKE) --no-print-directory BUILD=$(FOLD_BUILD) RELEASE_21_GATES=no SYNTH_SOURCES="$(FOLD_SOURCES)" \
+	  EQUIV_NETLIST=$(FOLD_BUILD)/synth/$(DESIGN).v synth equiv-release
 
 clean:
 	rm -rf $(BUILD)

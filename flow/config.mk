@@ -89,8 +89,8 @@ SCAN_CORE_CHAINS = 14
 # are shared among the units by their cell counts, and those go one at a
 # time to the cell furthest from every group; the layout check holds every
 # kind within SPARE_REACH_UM (Manhattan) of every logic cell
-SPARE_GROUPS = 160
-SPARE_COVER_GROUPS = 12
+SPARE_GROUPS = 176
+SPARE_COVER_GROUPS = 28
 SPARE_MIX = inv:INVx2_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:2 \
             nor2:NOR2x1_ASAP7_75t_L:2 aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 \
             xor2:XOR2x2_ASAP7_75t_L:1 xnor2:XNOR2x2_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:1
@@ -108,7 +108,7 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 40
-CTS_MAX_SKEW = 40
+CTS_MAX_SKEW = 25
 CTS_MAX_SLEW = 50
 CTS_BUFFER_DISTANCE = 100
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
