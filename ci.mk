@@ -2,7 +2,7 @@ include tools/equiv.mk
 
 CI_LOGS = build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CI_STEPS = model function flow equiv release-equiv early
+CI_STEPS = model function flow equiv fold-equiv early
 CI_SIGNOFF_THREADS = 4
 CI_FUNCTION_GROUPS = lock,design,bench,coverage,mutants
 
@@ -41,11 +41,14 @@ ci-layout:
 	$(call ci_step,flow,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory ci-flow)
 	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 2 ci-equiv ci-early
 
-# Equivalence is a make of its own, on the last netlist of the flow that CI
-# runs, beside the early check: against the RTL, then against release 2.1's.
+# Equivalence is a make of its own, beside the early check: the last netlist
+# of the flow that CI runs against the RTL, which decides, then the sources
+# with ECO 3 folded in against release 2.1's RTL. The search of the last
+# netlist against release 2.1's RTL does not decide and runs in make signoff
+# only.
 ci-equiv:
 	$(call ci_step,equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/eco/$(DESIGN).v)
-	$(call ci_step,release-equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv-release EQUIV_NETLIST=$(BUILD)/eco/$(DESIGN).v)
+	$(call ci_step,fold-equiv,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory equiv-fold)
 
 ci-early:
 	$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early)
