@@ -8,190 +8,190 @@
 # Scheduled offsets.
 set offsets {}
 lappend offsets {u_align.g_port\[0\].u_address_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -25, output setup +439, input hold +29, output hold +3"
+    "balances input setup: input setup -13, output setup +420, input hold +40, output hold -0"
 lappend offsets {u_align.g_port\[0\].u_data_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +9, output setup +490, input hold +38, output hold -14"
-lappend offsets {u_align.g_port\[1\].u_address_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +7, output setup +509, input hold +50, output hold -16"
+    "balances input setup: input setup +8, output setup +490, input hold +46, output hold -17"
 lappend offsets {u_align.g_port\[1\].u_data_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +17, output setup +522, input hold +37, output hold -18"
-lappend offsets {u_align.g_port\[2\].u_address_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -15, output setup +533, input hold +55, output hold -28"
-lappend offsets {u_align.g_port\[3\].u_address_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -17, output setup +562, input hold +56, output hold -30"
+    "balances input setup: input setup +15, output setup +532, input hold +45, output hold -17"
 lappend offsets {u_align.u_bank0.u_ram/clk} -40 \
-    "balances input hold: input setup +439, output setup +190, input hold -14, output hold +212"
+    "balances input hold: input setup +420, output setup +188, input hold -17, output hold +215"
 lappend offsets {u_align.u_bank1.u_ram/clk} -40 \
-    "balances input hold: input setup +458, output setup +176, input hold -18, output hold +209"
+    "balances input hold: input setup +486, output setup +187, input hold -19, output hold +209"
 lappend offsets {u_align.u_bank2.u_ram/clk} -40 \
-    "balances input hold: input setup +495, output setup +237, input hold -28, output hold +192"
+    "balances input hold: input setup +508, output setup +262, input hold -23, output hold +192"
 lappend offsets {u_align.u_bank3.u_ram/clk} -40 \
-    "balances input hold: input setup +507, output setup +224, input hold -32, output hold +198"
+    "balances input hold: input setup +504, output setup +254, input hold -25, output hold +195"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -14, output setup +104, input hold +38, output hold +30"
+    "balances input setup: input setup -15, output setup +128, input hold +37, output hold +23"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -12, output setup +133, input hold +48, output hold -3"
+    "balances input setup: input setup +5, output setup +178, input hold +43, output hold +14"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -7, output setup +141, input hold +28, output hold +17"
+    "balances input setup: input setup -10, output setup +144, input hold +43, output hold +24"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -15, output setup +157, input hold +50, output hold +16"
+    "balances input setup: input setup +2, output setup +176, input hold +45, output hold +22"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +6, output setup +103, input hold +47, output hold +26"
+    "balances input setup: input setup -2, output setup +122, input hold +48, output hold +28"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[0\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -9, output setup +154, input hold +55, output hold +15"
+    "balances input setup: input setup -17, output setup +119, input hold +45, output hold +29"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -22, output setup +113, input hold +46, output hold +16"
+    "balances input setup: input setup -23, output setup +130, input hold +38, output hold +22"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -12, output setup +134, input hold +52, output hold +10"
+    "balances input setup: input setup -16, output setup +169, input hold +42, output hold +20"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -6, output setup +142, input hold +51, output hold +21"
+    "balances input setup: input setup -13, output setup +122, input hold +43, output hold +21"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +6, output setup +146, input hold +42, output hold +32"
+    "balances input setup: input setup +6, output setup +159, input hold +41, output hold +22"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +10, output setup +116, input hold +54, output hold +16"
+    "balances input setup: input setup -1, output setup +125, input hold +48, output hold +16"
 lappend offsets {u_coef.g_branch\[0\].g_copy\[1\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -21, output setup +143, input hold +54, output hold +13"
+    "balances input setup: input setup -18, output setup +115, input hold +48, output hold +14"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -24, output setup +139, input hold +48, output hold +19"
+    "balances input setup: input setup -23, output setup +158, input hold +34, output hold +21"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -5, output setup +137, input hold +48, output hold +17"
+    "balances input setup: input setup -0, output setup +174, input hold +40, output hold +16"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -2, output setup +92, input hold +52, output hold +16"
+    "balances input setup: input setup -14, output setup +145, input hold +45, output hold +15"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +5, output setup +138, input hold +59, output hold +17"
+    "balances input setup: input setup +2, output setup +166, input hold +36, output hold +23"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +6, output setup +128, input hold +54, output hold +23"
+    "balances input setup: input setup -2, output setup +153, input hold +57, output hold +22"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[0\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -12, output setup +174, input hold +58, output hold +21"
+    "balances input setup: input setup -16, output setup +153, input hold +41, output hold +21"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -24, output setup +140, input hold +47, output hold +12"
+    "balances input setup: input setup -18, output setup +160, input hold +40, output hold +12"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +2, output setup +148, input hold +44, output hold +22"
+    "balances input setup: input setup +3, output setup +173, input hold +41, output hold +24"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -1, output setup +82, input hold +45, output hold +22"
+    "balances input setup: input setup -14, output setup +151, input hold +42, output hold +18"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +3, output setup +148, input hold +59, output hold +20"
+    "balances input setup: input setup +2, output setup +174, input hold +37, output hold +20"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -1, output setup +138, input hold +54, output hold +16"
+    "balances input setup: input setup -2, output setup +157, input hold +52, output hold +20"
 lappend offsets {u_coef.g_branch\[1\].g_copy\[1\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +1, output setup +175, input hold +49, output hold +27"
+    "balances input setup: input setup -17, output setup +150, input hold +39, output hold +21"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -15, output setup +115, input hold +40, output hold +23"
+    "balances input setup: input setup -18, output setup +132, input hold +36, output hold +19"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +0, output setup +122, input hold +47, output hold +24"
+    "balances input setup: input setup +4, output setup +163, input hold +45, output hold +24"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +0, output setup +156, input hold +53, output hold +16"
+    "balances input setup: input setup -10, output setup +136, input hold +43, output hold +19"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -13, output setup +174, input hold +57, output hold +18"
+    "balances input setup: input setup +3, output setup +165, input hold +45, output hold +29"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +8, output setup +97, input hold +53, output hold +12"
+    "balances input setup and output hold: input setup -2, output setup +142, input hold +51, output hold +14"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[0\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +4, output setup +126, input hold +48, output hold +26"
+    "balances input setup: input setup -18, output setup +142, input hold +48, output hold +30"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -18, output setup +106, input hold +44, output hold +24"
+    "balances input setup: input setup -17, output setup +135, input hold +34, output hold +27"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup -8, output setup +144, input hold +55, output hold +14"
+    "balances input setup: input setup +0, output setup +159, input hold +44, output hold +14"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +8, output setup +149, input hold +48, output hold +22"
+    "balances input setup: input setup -22, output setup +147, input hold +51, output hold +23"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup and output hold: input setup +14, output setup +152, input hold +51, output hold +15"
+    "balances input setup: input setup +4, output setup +174, input hold +44, output hold +17"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -3, output setup +102, input hold +53, output hold +23"
+    "balances input setup: input setup -1, output setup +104, input hold +46, output hold +22"
 lappend offsets {u_coef.g_branch\[2\].g_copy\[1\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -11, output setup +112, input hold +58, output hold +24"
+    "balances input setup: input setup -17, output setup +124, input hold +48, output hold +28"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -18, output setup +139, input hold +48, output hold +16"
+    "balances input setup: input setup -25, output setup +149, input hold +37, output hold +20"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +5, output setup +136, input hold +31, output hold +30"
+    "balances input setup: input setup +5, output setup +185, input hold +45, output hold +16"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +2, output setup +144, input hold +32, output hold +25"
+    "balances input setup: input setup -11, output setup +141, input hold +46, output hold +27"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -1, output setup +159, input hold +35, output hold +29"
+    "balances input setup: input setup +4, output setup +170, input hold +44, output hold +20"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +3, output setup +117, input hold +41, output hold +28"
+    "balances input setup: input setup -4, output setup +106, input hold +48, output hold +25"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[0\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +3, output setup +143, input hold +40, output hold +24"
+    "balances input setup: input setup -18, output setup +145, input hold +50, output hold +17"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[0\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -18, output setup +137, input hold +42, output hold +21"
+    "balances input setup: input setup -24, output setup +147, input hold +38, output hold +16"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[1\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +2, output setup +155, input hold +37, output hold +19"
+    "balances input setup: input setup +6, output setup +183, input hold +45, output hold +21"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[2\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +6, output setup +144, input hold +40, output hold +20"
+    "balances input setup: input setup -9, output setup +140, input hold +43, output hold +25"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[3\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -3, output setup +165, input hold +40, output hold +18"
+    "balances input setup: input setup +5, output setup +164, input hold +42, output hold +19"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[4\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +7, output setup +97, input hold +49, output hold +22"
+    "balances input setup and output hold: input setup -3, output setup +114, input hold +51, output hold +19"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -12, output setup +143, input hold +43, output hold +19"
-lappend offsets {u_coef.g_read\[1\].u_read_gate.u_gate/GCLK} -40 \
-    "balances output setup: input setup +408, output setup +4, input hold +163, output hold +48"
+    "balances input setup and output hold: input setup -18, output setup +147, input hold +50, output hold +16"
+lappend offsets {u_coef.g_job\[0\].u_job_gate.u_gate/GCLK} -40 \
+    "balances output setup: input setup +52, output setup -36, input hold +52, output hold +35"
 lappend offsets {u_coef.g_store[0].u_store.u_ram/clk} -40 \
-    "balances input hold: input setup +358, output setup +415, input hold -2, output hold +184"
+    "balances input hold: input setup +392, output setup +406, input hold -12, output hold +178"
 lappend offsets {u_coef.g_store[1].u_store.u_ram/clk} -40 \
-    "balances input hold: input setup +306, output setup +408, input hold -9, output hold +163"
+    "balances input hold: input setup +343, output setup +410, input hold -12, output hold +164"
 lappend offsets {u_coef.g_store[2].u_store.u_ram/clk} -40 \
-    "balances input hold: input setup +388, output setup +415, input hold -17, output hold +161"
+    "balances input hold: input setup +393, output setup +426, input hold -12, output hold +171"
 lappend offsets {u_coef.g_store[3].u_store.u_ram/clk} -40 \
-    "balances input hold: input setup +420, output setup +429, input hold -17, output hold +178"
+    "balances input hold: input setup +389, output setup +434, input hold -17, output hold +174"
 lappend offsets {u_coef.u_lead_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -26, output setup +72, input hold +69, output hold +52"
+    "balances input setup: input setup -19, output setup +70, input hold +64, output hold +60"
 lappend offsets {u_coef.u_pend_gate.u_gate/GCLK} -40 \
-    "balances output setup: input setup +526, output setup -72, input hold -9, output hold +35"
-lappend offsets {u_fh_fifo.u_regfile.u_ram/rclk} -30 \
-    "balances input hold: input setup +155, output setup +379, input hold +6, output hold +166"
+    "balances output setup: input setup +530, output setup -46, input hold +14, output hold +34"
+lappend offsets {u_coef.u_set_gate.u_gate/GCLK} -20 \
+    "balances output setup: input setup +79, output setup -39, input hold +59, output hold +67"
+lappend offsets {u_coef.u_switch_gate.u_gate/GCLK} +30 \
+    "balances input setup: input setup -9, output setup +63, input hold +57, output hold +56"
+lappend offsets {u_fh_fifo.u_regfile.u_ram/rclk} -40 \
+    "balances input hold: input setup +206, output setup +352, input hold +2, output hold +170"
 lappend offsets {u_lag_window.u_out_gate.u_gate/GCLK} -20 \
-    "balances output setup: input setup +141, output setup +3, input hold -5, output hold +16"
-lappend offsets {u_lane.g_snap\[8\].u_snap_gate.u_gate/GCLK} +20 \
-    "balances input setup: input setup -15, output setup +299, input hold +16, output hold -10"
-lappend offsets {u_parser.u_cfg_gate.u_gate/GCLK} -20 \
-    "balances output setup: input setup +218, output setup +7, input hold -4, output hold +16"
-lappend offsets {u_parser.u_lead_gate.u_gate/GCLK} +30 \
-    "balances input setup: input setup -19, output setup +149, input hold +22, output hold +65"
-lappend offsets {u_parser.u_stage_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup +12, output setup +224, input hold +25, output hold -9"
-lappend offsets {u_parser.u_time_gate.u_gate/GCLK} -30 \
-    "balances output setup: input setup +91, output setup +15, input hold +62, output hold +22"
+    "balances output setup: input setup +105, output setup +0, input hold +5, output hold +14"
 lappend offsets {u_res_fifo0.u_regfile.u_ram/wclk} -40 \
-    "balances input hold: input setup +271, no output setup, input hold -30, no output hold"
+    "balances input hold: input setup +260, no output setup, input hold -7, no output hold"
 lappend offsets {u_res_fifo1.u_regfile.u_ram/wclk} -40 \
-    "balances input hold: input setup +283, no output setup, input hold -23, no output hold"
+    "balances input hold: input setup +262, no output setup, input hold -6, no output hold"
 lappend offsets {u_res_fifo2.u_regfile.u_ram/wclk} -40 \
-    "balances input hold: input setup +284, no output setup, input hold -1, no output hold"
+    "balances input hold: input setup +276, no output setup, input hold -4, no output hold"
 lappend offsets {u_res_fifo3.u_regfile.u_ram/wclk} -40 \
-    "balances input hold: input setup +293, no output setup, input hold -3, no output hold"
+    "balances input hold: input setup +292, no output setup, input hold -20, no output hold"
+lappend offsets {u_rls.g_bank\[0\].g_acc\[1\].u_term_gate.u_gate/GCLK} +20 \
+    "balances input setup: input setup +6, output setup +60, input hold +64, output hold +34"
+lappend offsets {u_rls.g_bank\[0\].g_acc\[4\].u_term_gate.u_gate/GCLK} +20 \
+    "balances input setup: input setup +9, output setup +50, input hold +62, output hold +31"
 lappend offsets {u_rls.g_bank[0].u_copy0.u_ram/clk} -40 \
-    "balances input hold: input setup +433, output setup +176, input hold -7, output hold +175"
+    "balances input hold: input setup +445, output setup +136, input hold -11, output hold +194"
 lappend offsets {u_rls.g_bank[0].u_copy1.u_ram/clk} -40 \
-    "balances input hold: input setup +435, output setup +178, input hold -5, output hold +180"
-lappend offsets {u_rls.g_bank\[0\].u_write_gate.u_gate/GCLK} +30 \
-    "balances input setup: input setup -50, output setup +433, input hold +24, output hold +0"
+    "balances input hold: input setup +448, output setup +137, input hold -15, output hold +193"
+lappend offsets {u_rls.g_bank\[0\].u_part_gate.u_gate/GCLK} +40 \
+    "balances input setup: input setup -36, output setup +62, input hold +38, output hold +36"
+lappend offsets {u_rls.g_bank\[0\].u_write_gate.u_gate/GCLK} +40 \
+    "balances input setup: input setup -23, output setup +445, input hold +40, output hold -14"
+lappend offsets {u_rls.g_bank\[1\].g_acc\[0\].u_term_gate.u_gate/GCLK} +20 \
+    "balances input setup: input setup +4, output setup +54, input hold +62, output hold +33"
+lappend offsets {u_rls.g_bank\[1\].g_stage\[4\].u_narrow_gate.u_gate/GCLK} -20 \
+    "balances input hold: input setup +43, output setup -33, input hold +8, output hold +55"
 lappend offsets {u_rls.g_bank[1].u_copy0.u_ram/clk} -40 \
-    "balances input hold: input setup +460, output setup +239, input hold -28, output hold +186"
+    "balances input hold: input setup +480, output setup +215, input hold -23, output hold +179"
 lappend offsets {u_rls.g_bank[1].u_copy1.u_ram/clk} -40 \
-    "balances input hold: input setup +485, output setup +244, input hold -11, output hold +184"
+    "balances input hold: input setup +490, output setup +215, input hold -27, output hold +180"
 lappend offsets {u_rls.g_bank\[1\].u_write_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -56, output setup +485, input hold +28, output hold -14"
-lappend offsets {u_rls.u_back_gate.u_gate/GCLK} -40 \
-    "balances output setup: input setup +492, output setup +2, input hold -1, output hold +30"
-lappend offsets {u_rls.u_next_gate.u_gate/GCLK} -20 \
-    "balances output setup: input setup +331, output setup -58, input hold +16, output hold +14"
-lappend offsets {u_rls.u_reduce_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -38, output setup +52, input hold +33, output hold +15"
+    "balances input setup: input setup -11, output setup +480, input hold +38, output hold -23"
+lappend offsets {u_rls.g_gain\[0\].u_cycle_gate.u_gate/GCLK} +40 \
+    "balances input setup and output hold: input setup -5, output setup +304, input hold +63, output hold +19"
+lappend offsets {u_rls.g_gain\[1\].u_cycle_gate.u_gate/GCLK} +40 \
+    "balances input setup and output hold: input setup -4, output setup +283, input hold +64, output hold +16"
+lappend offsets {u_rls.g_gs\[5\].u_term_gate.u_gate/GCLK} +20 \
+    "balances output hold: input setup +42, output setup +323, input hold +69, output hold +12"
+lappend offsets {u_rls.u_token_gate.u_gate/GCLK} -30 \
+    "balances output setup: input setup +240, output setup -11, input hold +15, output hold +20"
 lappend offsets {u_rx_fifo0.u_regfile.u_ram/rclk} -40 \
-    "balances output setup and input hold: input setup +371, output setup -95, input hold +5, output hold +165"
+    "balances output setup and input hold: input setup +383, output setup -86, input hold -2, output hold +192"
 lappend offsets {u_rx_fifo1.u_regfile.u_ram/rclk} -40 \
-    "balances output setup and input hold: input setup +320, output setup -59, input hold -21, output hold +184"
+    "balances output setup and input hold: input setup +350, output setup -34, input hold -8, output hold +185"
 lappend offsets {u_rx_fifo2.u_regfile.u_ram/rclk} -40 \
-    "balances output setup and input hold: input setup +238, output setup -21, input hold -0, output hold +183"
+    "balances output setup and input hold: input setup +253, output setup -18, input hold -13, output hold +194"
 lappend offsets {u_rx_fifo3.u_regfile.u_ram/rclk} -40 \
-    "balances output setup and input hold: input setup +336, output setup -13, input hold -1, output hold +192"
+    "balances output setup and input hold: input setup +338, output setup -11, input hold +5, output hold +192"
 lappend offsets {u_snapshot.g_bank[0].u_bank.u_ram/clk} -40 \
-    "balances input hold: input setup +447, output setup +407, input hold -31, output hold +179"
+    "balances input hold: input setup +433, output setup +416, input hold -17, output hold +172"
 lappend offsets {u_snapshot.g_bank[1].u_bank.u_ram/clk} -40 \
-    "balances input hold: input setup +449, output setup +411, input hold -33, output hold +178"
+    "balances input hold: input setup +434, output setup +417, input hold -15, output hold +170"
 lappend offsets {u_snapshot.g_bank[2].u_bank.u_ram/clk} -40 \
-    "balances input hold: input setup +410, output setup +430, input hold -18, output hold +168"
+    "balances input hold: input setup +440, output setup +406, input hold -25, output hold +174"
 lappend offsets {u_snapshot.g_bank[3].u_bank.u_ram/clk} -40 \
-    "balances input hold: input setup +352, output setup +415, input hold -4, output hold +172"
+    "balances input hold: input setup +356, output setup +424, input hold -27, output hold +178"
 lappend offsets {u_snapshot.g_bank[4].u_bank.u_ram/clk} -40 \
-    "balances input hold: input setup +370, output setup +429, input hold -17, output hold +169"
+    "balances input hold: input setup +400, output setup +428, input hold -32, output hold +176"
