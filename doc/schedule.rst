@@ -10,10 +10,10 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - input hold, output hold at FF (ps)
      - reason
    * - ``u_align.g_port[0].u_address_gate``
-     - +40
+     - +0
      - -13.1, 420.2
      - 40.2, -0.3
-     - balances input setup
+     - its gate drives its 8 registers with no clock cell of its own in the routed block (flow of commit c095f3e), so the eco stage cannot tune its arrival; setup repair serves its input setup instead
    * - ``u_align.g_port[0].u_data_gate``
      - +40
      - 7.6, 489.9
@@ -490,10 +490,10 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 50.2, 16.3
      - balances input setup and output hold
    * - ``u_coef.g_job[0].u_job_gate``
-     - -40
+     - +0
      - 52.1, -36.2
      - 52.2, 35.2
-     - balances output setup
+     - its gate drives its 15 registers with no clock cell of its own in the routed block (flow of commit c095f3e), where the eco stage stopped on it; setup repair serves its output setup instead
    * - ``u_coef.g_job[1].u_job_gate``
      - +0
      - 41.8, -25.8
@@ -570,10 +570,10 @@ This table is written by ``flow/offset_plan.py`` through ``make offset-plan`` fr
      - 59.2, 67.4
      - balances output setup
    * - ``u_coef.u_switch_gate``
-     - +30
+     - +0
      - -9.4, 63.4
      - 57.4, 55.7
-     - balances input setup
+     - its gate drives its 16 registers with no clock cell of its own in the routed block (flow of commit c095f3e), so the eco stage cannot tune its arrival; setup repair serves its input setup instead
    * - ``u_fh_fifo.u_regfile.u_ram``
      - -40
      - 205.6, 351.8

@@ -7,8 +7,6 @@
 # offset or repair, by the rule of the clocking document's section
 # Scheduled offsets.
 set offsets {}
-lappend offsets {u_align.g_port\[0\].u_address_gate.u_gate/GCLK} +40 \
-    "balances input setup: input setup -13, output setup +420, input hold +40, output hold -0"
 lappend offsets {u_align.g_port\[0\].u_data_gate.u_gate/GCLK} +40 \
     "balances input setup: input setup +8, output setup +490, input hold +46, output hold -17"
 lappend offsets {u_align.g_port\[1\].u_data_gate.u_gate/GCLK} +40 \
@@ -117,8 +115,6 @@ lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[4\].u_term_gate.u_gate
     "balances input setup and output hold: input setup -3, output setup +114, input hold +51, output hold +19"
 lappend offsets {u_coef.g_branch\[3\].g_copy\[1\].g_term\[5\].u_term_gate.u_gate/GCLK} +40 \
     "balances input setup and output hold: input setup -18, output setup +147, input hold +50, output hold +16"
-lappend offsets {u_coef.g_job\[0\].u_job_gate.u_gate/GCLK} -40 \
-    "balances output setup: input setup +52, output setup -36, input hold +52, output hold +35"
 lappend offsets {u_coef.g_store[0].u_store.u_ram/clk} -40 \
     "balances input hold: input setup +392, output setup +406, input hold -12, output hold +178"
 lappend offsets {u_coef.g_store[1].u_store.u_ram/clk} -40 \
@@ -133,8 +129,6 @@ lappend offsets {u_coef.u_pend_gate.u_gate/GCLK} -40 \
     "balances output setup: input setup +530, output setup -46, input hold +14, output hold +34"
 lappend offsets {u_coef.u_set_gate.u_gate/GCLK} -20 \
     "balances output setup: input setup +79, output setup -39, input hold +59, output hold +67"
-lappend offsets {u_coef.u_switch_gate.u_gate/GCLK} +30 \
-    "balances input setup: input setup -9, output setup +63, input hold +57, output hold +56"
 lappend offsets {u_fh_fifo.u_regfile.u_ram/rclk} -40 \
     "balances input hold: input setup +206, output setup +352, input hold +2, output hold +170"
 lappend offsets {u_lag_window.u_out_gate.u_gate/GCLK} -20 \
