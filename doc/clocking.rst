@@ -17,7 +17,7 @@ in shift mode ``scan_clk`` runs through the same three trees.
    * - ``core_clk``
      - north
      - 740.7 ps
-     - 17,158 and 26
+     - 17,178 and 26
    * - ``cvt_clk``
      - west
      - 4.069 ns
@@ -31,15 +31,17 @@ in shift mode ``scan_clk`` runs through the same three trees.
      - 10 ns
      - the three muxes
 
-The register counts are those of the netlist of release 2.0 (run
-final-12). The 17,158 ``core_clk`` registers are 16,998 scan flops and the
-160 spare flops (``spare_g*_dff_0``, Floorplan, section Spare cells), which
-are sinks of the ungated tree and lie outside the scan chains. In release
-2.1 four of them hold ECO 3's registers (``u_parser.window_cmd`` and
-``u_align.commit_q``, the ECO plan, section Functional ECO 3); the tree,
-its sinks and their arrivals are release 2.0's. The macro
-pins are the clock pins of the matrix, coefficient, alignment and snapshot
-banks and the read or write clocks of the FIFO register files.
+The register counts are those of the synthesized netlist of release 2.2
+(section Clock gates), with the spare flops that the flow adds after
+synthesis. The 17,178 ``core_clk`` registers are 17,002 scan flops and the
+176 spare flops (``spare_g*_dff_0``, Floorplan, section Spare cells). ECO
+3's four registers (``u_parser.window_cmd`` and ``u_align.commit_q``) are
+among the scan flops, as ordinary registers of the ungated tree
+(Functional ECOs, section ECO 3 in the sources). The spare flops are
+unused sinks of the ungated tree and lie outside the scan chains. The
+macro pins are the clock pins of the matrix, coefficient, alignment and
+snapshot banks and the read and write clocks of the FIFO register files.
+Every macro pin, on all three clocks, is behind a clock gate of its own.
 
 Tree structure
 --------------
@@ -53,11 +55,13 @@ cannot follow (run cts-01). The builder balances the branches behind the
 gates against the rest and may copy a gate whose registers are spread.
 ``scan_clk`` reaches the muxes through a root buffer of its own.
 
-Every macro clock pin is driven by a leaf cell of its own beside the pin:
-its clock gate where it has one (every ``core_clk`` pin), else a buffer
-(``macro_clk_buf*``, the ``cvt_clk`` and ``fh_clk`` sides of the FIFOs),
-placed 1 um outside the macro's pin edge. The cell's input is an ordinary
-sink of the register tree, so the macro is balanced against the registers.
+Every macro clock pin, on all three clocks, is driven by its own clock
+gate, which serves as the pin's leaf cell and is placed 1 um outside the
+macro's pin edge. The gate's input is an ordinary sink of the register
+tree, so the macro is balanced against the registers. A pin without a gate
+would get a leaf buffer of its own (``macro_clk_buf*``) in the same place,
+as the ``cvt_clk`` and ``fh_clk`` sides of the FIFOs did up to release
+2.1, but release 2.2 has no such pin.
 Left on the clock net, the macros get a tree of their own, which on ASAP7
 arrives up to 150 ps away from the registers' and costs hold buffers on
 every macro input.
@@ -76,7 +80,8 @@ every macro input.
      - drives the trunk from the mux at the core edge
    * - macro leaf buffer
      - ``BUFx6f`` (LVT)
-     - see the derivation below
+     - for a macro pin without a gate, of which release 2.2 has none (see
+       the derivation below)
    * - leaf cluster
      - at most 40 sinks
      - fewest levels at this size, see below
@@ -84,13 +89,15 @@ every macro input.
      - 50 ps at SS
      - under the 60 ps clock-pin limit at TT
    * - skew limit of the builder
-     - 40 ps
-     - leaves 20 ps of the 60 ps budget for legalization, routing and repair
+     - 25 ps
+     - with a limit of 40 ps the gated groups' subtrees raised the builder's
+       skew from 21.8 to 31.1 ps, and the routed tree missed the 60 ps
+       budget (run final-14)
    * - longest wire between tree cells
      - 100 um
      - 60 um added three levels to ``core_clk``
    * - clock wire estimate
-     - M5 (``set_wire_rc -clock -layer M5``)
+     - M5
      - the trunks route on M4 to M7, and M5 has a third of the resistance
        that the platform assumes
    * - non-default rules
@@ -98,7 +105,7 @@ every macro input.
      - the trees route clean without them, and repair after the tree stops
        on some of their nets
 
-The builder spends skew on timing unless ``-max_skew`` bounds it, so the
+The builder spends skew on timing unless a skew limit bounds it, so the
 limit above is always given.
 
 In shift mode ``scan_clk`` drives all three trees at once, and every

@@ -6,9 +6,10 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 2.1. The internal structure is in the
-specification, and its section Earlier releases says where releases 1.3
-to 2.0 behaved differently.
+each reset does, for release 2.2. Release 2.2 changes nothing at the
+ports against release 2.1, so its interface is that of release 2.1. The
+internal structure is in the specification, and its section Earlier
+releases says where releases 1.3 to 2.0 behaved differently.
 
 Ports
 -----

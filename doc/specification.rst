@@ -13,9 +13,11 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 2.1, which is release 2.0 with the reads around a configuration
-commit defined (the section Alignment buffer). Where earlier releases
-behaved differently, the section Earlier releases says how.
+release 2.2, whose function is that of release 2.1, the release that
+defined the reads around a configuration commit (the section Alignment
+buffer). The section Changes from release 2.1 says what release 2.2
+changes, and where earlier releases behaved differently, the section
+Earlier releases says how.
 
 Sizing parameter
 ----------------
@@ -427,13 +429,42 @@ already been offered to the coefficient unit finishes its matrix writes
 and reports done; any earlier one is abandoned and its snapshot is
 taken again.
 
+Changes from release 2.1
+------------------------
+
+Release 2.2 changes nothing that the ports see. Its function is that of
+release 2.1, and the lane latency, the throughput and the timing of the
+updates are unchanged.
+
+ECO 3, which release 2.1 made in metal from spare cells on the layout of
+release 2.0, is part of the RTL. Its registers, ``u_parser.window_cmd``
+and ``u_align.commit_q[2:0]``, are ordinary scan flip-flops, and their
+function is the one given in the section Changes from release 2.0. The
+netlist synthesized from these sources, before the clock gates below were
+added, was proved equivalent to the RTL of release 2.1.
+
+For power, release 2.2 adds 107 clock gates. They gate the ``cvt_clk`` and
+``fh_clk`` sides of the nine FIFO register files, the valid bits of the
+alignment buffer in 32 groups, and groups with load conditions of their
+own in the parser, the alignment buffer, the scheduler and the coefficient
+store. The sample pipeline stages of the lane, the basis generator, the
+fine delay and the lag window are gated by their valid or take tags, and
+the RLS engine's multiply pipelines, token record, reduce, alpha, update
+and write registers by their tokens. The section Memory access gives the
+rule by which the gating leaves every result unchanged, and Power
+recovery, section Measures, gives the measures and their reasons. The
+block is laid out anew from its RTL, and no spare cell is used.
+
 Earlier releases
 ----------------
 
-Release 2.1 is a functional ECO on the layout of release 2.0, made in
-metal from its spare cells. In release 2.0 a read that the buffer receives
-in the commit cycle of a COARSE, DELAY or ENABLE change or in the two
-cycles after it took its sample time from the old configuration and its
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 was a functional ECO on the layout of release 2.0, made in
+metal from 25 of its spare cells. In release 2.0 a read that the buffer
+receives in the commit cycle of a COARSE, DELAY or ENABLE change or in the
+two cycles after it took its sample time from the old configuration and its
 window check from a mix of the old and the new one (``in_window`` reads
 the live INT_DELAY of its branch and the largest INT_DELAY registered a
 cycle earlier), so a sample at the window's edge could read as zero or as
@@ -441,13 +472,17 @@ written where neither configuration alone gave that. For one more cycle
 ``u_align.oldest`` held the new COARSE with the old largest INT_DELAY, and
 where a packet moved the two in opposite directions the base took a step
 on that value and cleared an entry that both windows contain. Release 2.1
-returns zero for the three reads and keeps the base still in that cycle.
-The registers that it adds are ``u_parser.window_cmd`` (set on a COARSE or
-DELAY beat, or an ENABLE beat whose BRANCH_EN differs from the staged one,
-taken in CONFIG, and cleared in CHECK) and ``u_align.commit_q[2:0]`` (the
+returned zero for the three reads and kept the base still in that cycle,
+as release 2.2 does. The registers that it added are
+``u_parser.window_cmd`` (set on a COARSE or DELAY beat, or an ENABLE beat
+whose BRANCH_EN differs from the staged one, taken in CONFIG, and cleared
+in CHECK) and ``u_align.commit_q[2:0]`` (the
 commit of a well-formed packet with ``window_cmd`` set, delayed by one,
 two and three cycles), which clears ``u_align.out_select`` while any stage
 is set and holds the base's step decision while ``commit_q[2]`` is set.
+
+Releases 1.4 to 2.0
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.4, a functional ECO on the layout of release 1.3, introduced
 a forgetting factor for each branch (LAMBDA_BRANCH, OPCODE 0x08) and the
