@@ -1012,7 +1012,8 @@ neighbours; and one estimate recomputed from the breakdown (P3: 4,500 x
        which keeps hold at FF and the enable's setup at zero or more;
        groups without an offset are balanced, hold repair serves the rest,
        and the hold buffers are reported.
-     - offset slacks and schedule of the release layout; sign-off slack
+     - runs skew-06 and final-15: offsets derived again, ten groups held
+       out with their reasons, the offset table and sign-off's hold
    * - PW2
      - The reset argument named only the reset, while a cvt reset and the
        start-up sequence also clear ``u_align.valid``, and the parser
@@ -1020,21 +1021,25 @@ neighbours; and one estimate recomputed from the breakdown (P3: 4,500 x
      - medium
      - Each new gate's enable holds every event that writes its group in
        release 2.1.
-     - equivalence of the synthesized netlist with release 2.1's RTL;
-       bench runs reset_cvt and reset_fh, cases windows and commits
+     - bench runs reset_cvt, reset_fh and reset_core with ``make
+       check-gates``, cases windows and commits; the equivalence search
+       against release 2.1's RTL did not decide (run release-equiv-01)
    * - PW3
      - The equivalence search from reset reaches a held stage only after
        some 500 core cycles, so it may not decide P3 and P5.
      - medium
      - The plan says so; an undecided search is listed as a gap, and the
        benches carry these groups.
-     - make equiv-release on the release netlist
+     - run release-equiv-01: the search did not decide in three forms
+       (exit 2), listed; the locked testbench on the RTL and at gate level
+       and ``make check-gates``
    * - PW4
      - A delayed copy of the configuration gated by the commit would hold
        the old value and mix windows.
      - medium
      - Such copies load every cycle and are not gated.
-     - equivalence with release 2.1's RTL; cases commits and windows
+     - cases commits and windows; the equivalence search against release
+       2.1's RTL did not decide (run release-equiv-01)
    * - PW5
      - An unread register file port holds its last word where the model
        gives an unknown, which could reach the residual outputs.
