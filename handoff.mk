@@ -10,8 +10,8 @@ HANDOFF_JOBS ?= 4
 
 # run and commit of the routed block, named in the views' manifest and in
 # the documents generated from it
-LAYOUT_RUN ?= final-12
-LAYOUT_COMMIT ?= 5ff339e
+LAYOUT_RUN ?= final-15
+LAYOUT_COMMIT ?= 1737fca
 
 TT_CELL_LIBS = $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
 export TT_CELL_LIBS

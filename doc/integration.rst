@@ -313,10 +313,9 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 2.1 are written by ``make
-eco3-handoff`` from ECO 3's final folder, ``build/ntc-eco3/final/``, with
-the routed block of run final-13 (run handoff-09); ``make handoff`` still
-writes release 2.0's from ``build/ntc/final/``.
+of every view. The views of release 2.2 are those of run final-15 (run
+handoff-10). Release 2.1's were written by ``make eco3-handoff`` at its
+commit, 2fdd3fc (run handoff-09).
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +457,7 @@ Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
 rounding. The largest difference seen is 1.6 ps, on runs final-08 and
-final-09 (1.1 ps on runs final-12 and final-13), and 2 ps
+final-09 (1.1 ps on runs final-12, final-13 and final-15), and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -466,9 +465,9 @@ wire's resistance. Every input whose loads lie more than 10 um from its pin
 therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
-is then 1.9 ps on runs final-08 and final-09 and 2.3 ps on runs final-12
-and final-13
-(``scan_in[4]`` hold, SS func), with the model's hold optimistic; 5 ps is
+is then 1.9 ps on runs final-08 and final-09, 2.3 ps on runs final-12
+and final-13 (``scan_in[4]`` hold, SS func) and 2.2 ps on run final-15
+(``scan_in[14]`` hold, SS func), with the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
@@ -497,18 +496,14 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-13 at commit 2fdd3fc, the layout of release 2.1,
-from ``make eco3-handoff`` on its routed block (run handoff-09) and from
-the whole sign-off run of the same layout. Release 2.1 is release 2.0's
-block (run final-12) with ECO 3 in metal: no cell, place, pin, strap or
-clock sink changes, and every figure below came out as on release 2.0.
-Two rows come from OpenSTA sessions on the delivered netlist and SPEF of
-run final-08 (release 1.4) and were not run again on release 2.0 or 2.1;
-they are marked. The block keeps release 1.3's outline, pins and straps,
-and the layout read-back of its abstract passes against them. The
-function at the ports changes as the interface states: a configuration
-packet that can move the alignment window blanks the reference reads of
-its commit cycle and the two after it.
+Figures of run final-15 at commit 1737fca, the layout of release 2.2,
+from ``make handoff`` on its routed block (run handoff-10) and from the
+whole sign-off run of the same layout. Release 2.2 is a new layout of the
+same outline, pins and straps; its function at the ports is release
+2.1's. Two rows come from OpenSTA sessions on the delivered netlist and
+SPEF of run final-08 (release 1.4) and were not run again since; they are
+marked. The layout read-back of the abstract passes against release 1.3's
+outline, pins and straps.
 
 .. list-table::
    :header-rows: 1
@@ -539,21 +534,21 @@ its commit cycle and the two after it.
        south edge to its north edge. The seven straps under the keep-out,
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 1.01% (7.07 mV, ``VSS``; ``VDD`` 0.82%) at 124.5 mW of workload
-       power, 70.8 mW of it in the macros (run final-13)
+     - 0.92% (6.45 mV) at 112.5 mW of workload power, 69.5 mW of it in
+       the macros (run final-15; release 2.1: 1.01% at 124.5 mW)
    * - mean arrival at the registers (sign-off's port skew reference, with
        the port driver)
-     - ``core_clk`` 299.3 ps SS, 222.6 ps TT, 179.9 ps FF; ``cvt_clk``
-       295.8, 218.7, 174.1 ps; ``fh_clk`` 308.9, 229.8, 184.1 ps;
-       ``scan_clk`` 333.0, 249.4, 202.8 ps
+     - ``core_clk`` 329.1 ps SS, 243.4 ps TT, 195.5 ps FF; ``cvt_clk``
+       326.1, 242.0, 193.7 ps; ``fh_clk`` 327.0, 243.5, 194.9 ps;
+       ``scan_clk`` 361.0, 269.0, 217.2 ps
    * - mean insertion, ``core_clk`` (view ``ntc_insertion.tsv``)
-     - 284.2 ps SS, 212.2 ps TT, 171.8 ps FF
+     - 314.1 ps SS, 233.2 ps TT, 187.6 ps FF
    * - mean insertion, ``cvt_clk``
-     - 279.8 ps SS, 208.4 ps TT, 166.7 ps FF
+     - 308.6 ps SS, 230.6 ps TT, 185.4 ps FF
    * - mean insertion, ``fh_clk``
-     - 294.7 ps SS, 220.0 ps TT, 176.5 ps FF
+     - 311.1 ps SS, 232.2 ps TT, 186.1 ps FF
    * - mean insertion, ``scan_clk``
-     - 313.7 ps SS, 235.1 ps TT, 191.1 ps FF
+     - 341.9 ps SS, 255.6 ps TT, 206.9 ps FF
    * - register arrivals at SS, early to late (undriven, router's
        extraction; run final-08, not measured on release 2.0)
      - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,
@@ -563,19 +558,20 @@ its commit cycle and the two after it.
      - ``core_clk`` 2.54 fF, ``cvt_clk`` 2.88 fF, ``fh_clk`` 2.50 fF,
        ``scan_clk`` 2.54 fF
    * - scan chains
-     - 17,726 scan flops: 14 chains of ``core_clk`` with 1214 or 1215
-       (16,998), 612 of ``cvt_clk``, 116 of ``fh_clk``; the 160 spare
-       flops are on no chain, the four that ECO 3 uses among them
+     - 17,730 scan flops in 16 chains of 116 to 1,215, six of them
+       inverting: 14 chains of ``core_clk`` (17,002), 612 of ``cvt_clk``,
+       116 of ``fh_clk``; ECO 3's four registers are on them, and the 176
+       spare flops are on no chain
    * - longest input wire (router's extraction; run final-08, not
        measured on release 2.0)
      - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
        ports at most 1.2 fF (``cvt_rst_n``)
    * - model against flat timing, worst
-     - 1.1 ps undriven (``scan_out[3]`` setup, SS func), 2.3 ps driven
-       (``scan_in[4]`` hold, SS func)
-   * - ``make eco3-handoff``
-     - 11.1 minutes, two views at a time at 4 threads, with the sign-off
-       command beside it (release 2.0's ``make handoff``: 7.7 minutes)
+     - 1.1 ps undriven (``fh_data[59]`` hold, SS func), 2.2 ps driven
+       (``scan_in[14]`` hold, SS func)
+   * - ``make handoff``
+     - 9.1 minutes, two views at a time at 4 threads, with the sign-off
+       command beside it
 
 Not checked
 -----------

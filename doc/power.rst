@@ -167,3 +167,119 @@ and a difference appears only after the FIFOs open, some 500 core cycles
 from reset, so where the search does not decide, these groups rest on the
 benches, and the gap is listed. The last netlist of the flow is proved
 equal to the new RTL.
+
+Results
+-------
+
+The release layout (run final-15, commit 1737fca) draws 112.48 mW by
+sign-off's power figure on the workload run at TT, 12.07 mW (9.7%) below
+release 2.1's 124.55 mW and 5.52 mW under the goal. ``make
+power-breakdown`` split both runs in the same way (clocking document,
+section Power). Each unit's total holds its registers, logic, gates and
+macros; the tree's buffers are counted apart.
+
+.. list-table:: Estimates against results (mW)
+   :header-rows: 1
+
+   * - measure
+     - units compared
+     - estimate
+     - release 2.1
+     - release 2.2
+     - saved
+   * - P1
+     - receive, residual and fronthaul FIFOs
+     - 1.33
+     - 36.18
+     - 34.88
+     - 1.30
+   * - P2 and P4
+     - alignment buffer, coefficient store, parser, scheduler
+     - 3.85
+     - 22.58
+     - 19.68
+     - 2.90
+   * - P3
+     - lane, basis generator, fine delay, lag window
+     - 3.0
+     - 22.94
+     - 19.06
+     - 3.88
+   * - P5
+     - RLS engine
+     - 1.7
+     - 23.16
+     - 20.36
+     - 2.80
+   * - none
+     - clock tree
+     - counted in the measures
+     - 8.62
+     - 7.82
+     - 0.80
+   * - none
+     - snapshot queue, hold buffers, ports, spares
+     - none
+     - 11.07
+     - 10.68
+     - 0.39
+   * - all
+     - the block
+     - 9.88
+     - 124.55
+     - 112.48
+     - 12.07
+
+P3 and P5 saved more than estimated, since a stage that holds in an
+empty cycle also stops the logic behind it from switching, which the
+estimates left out, and the RLS engine's pipelines were idle in more
+cycles than the half that P5 assumed. P2 and P4 saved less than
+estimated: some of P4's groups load on most samples, and the new gates,
+107 in all, draw power of their own. The first layout of the gated RTL without
+P5 (run power-02) had already reached 114.56 mW.
+
+The clock network fell from 45.55 to 35.97 mW: the register clock pins
+from 17.44 to 9.84 mW, the macro clock pins from 19.32 to 18.00 mW and the
+tree from 8.62 to 7.82 mW, while the gates rose from 0.17 to 0.32 mW. Of
+the 17,906 registers and spare flops, 13,440 now sit behind 199 gates
+(6,424 behind 101 in release 2.1).
+
+The hold buffers rose from 10,122 (835.0 um2, 4.66% of the cell area) to
+12,639 (1,024.5 um2, 5.61%), and draw 0.91 mW as before (0.94 mW).
+``make hold-report`` follows each buffer to the pin that it serves:
+
+.. list-table:: Hold buffers by the class of pin served (runs final-13 and final-15)
+   :header-rows: 1
+
+   * - class
+     - release 2.1
+     - release 2.2
+   * - scan inputs, the shift hop from the previous flop
+     - 5,652
+     - 8,120
+   * - other register data inputs
+     - 1,518
+     - 1,665
+   * - other logic ahead of register inputs
+     - 2,117
+     - 2,109
+   * - macro inputs
+     - 399
+     - 258
+   * - synchronizer first stages
+     - 345
+     - 399
+   * - chains that end in several classes
+     - 91
+     - 88
+
+Nearly all of the rise is on the scan hops. The chains are stitched by
+location, so a hop often runs from a flop of one gated group to a flop of
+another group or of the ungated tree, whose leaves now arrive apart by up
+to the tree's skew, and the hop's hold at FF is the clock-to-output time
+less that difference. Fewer, larger delay cells on these hops, or chains
+that keep a gated group together, were weighed and not made in this
+release; the buffers stay under the specification's 7%.
+
+The threshold voltages were left to the flow, which gives
+SLVT to 16.96% of the cells (15.57% in release 2.1).
