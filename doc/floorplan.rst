@@ -599,14 +599,17 @@ every spare of it is unused.
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release layout (run final-12) holds 160 groups: 1,920 spares of
-230.9 um\ :sup:`2` and 320 tie cells of 14.0 um\ :sup:`2`, 1.37% of the
-17,901 um\ :sup:`2` of standard cells. They raise the utilization of the
-core by 0.64 points (245 of 38,116 um\ :sup:`2`). The 160 spare flops
-reach their clock at 283.2 to 313.7 ps at SS and 169.3 to 187.0 ps at FF
-(mid arrivals in the clock check's reading of sign-off's extraction),
-inside the range of the other sinks without an offset, 280.7 to 316.2 ps
-at SS. ``make check-spares`` on its routed DEF:
+The release layout (run final-15) holds 176 groups, 28 of them placed
+to cover the cells furthest from every other group: 2,112 spares of
+254.0 um\ :sup:`2` and 352 tie cells of 15.4 um\ :sup:`2`, 1.47% of the
+18,274 um\ :sup:`2` of standard cells. They raise the utilization of the
+core by 0.71 points (269 of 38,116 um\ :sup:`2`). Release 2.1's 160
+groups with 12 covering left a logic cell 25.9 um from the nearest spare
+flip-flop in the first release candidate (run final-14), so the groups
+and the covering ones were raised. The 176 spare flops reach their clock
+at 315.4 to 346.9 ps at SS (mid arrivals in the clock check's reading of
+sign-off's extraction), inside the range of the other sinks without an
+offset, 301.0 to 354.6 ps at SS. ``make check-spares`` on its routed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -616,62 +619,56 @@ at SS. ``make check-spares`` on its routed DEF:
      - area (um\ :sup:`2`)
      - largest distance from a logic cell (um)
    * - ``inv``
-     - 320
-     - 18.7
-     - 20.1
+     - 352
+     - 20.5
+     - 19.3
    * - ``buf``
-     - 160
-     - 11.7
-     - 19.9
-   * - ``nand2``
-     - 320
-     - 28.0
-     - 19.4
-   * - ``nor2``
-     - 320
-     - 28.0
-     - 18.9
-   * - ``aoi22``
-     - 160
-     - 23.3
+     - 176
+     - 12.8
      - 19.0
+   * - ``nand2``
+     - 352
+     - 30.8
+     - 18.4
+   * - ``nor2``
+     - 352
+     - 30.8
+     - 17.7
+   * - ``aoi22``
+     - 176
+     - 25.7
+     - 17.6
    * - ``oai22``
-     - 160
-     - 23.3
-     - 19.9
+     - 176
+     - 25.7
+     - 17.4
    * - ``xor2``
-     - 160
-     - 25.7
-     - 21.1
+     - 176
+     - 28.2
+     - 18.1
    * - ``xnor2``
-     - 160
-     - 25.7
-     - 20.4
+     - 176
+     - 28.2
+     - 18.2
    * - ``dff``
-     - 160
-     - 46.7
-     - 21.1
+     - 176
+     - 51.3
+     - 19.1
 
-Every kind lies within the 22 um reach. ``make fix-margin`` on the same
-layout gives 17,620 flip-flop D pins with a worst setup slack of 19.3 ps at
-SS in the flow's reading: 82.5% have 50 ps or more, enough for a one-cell
-fix from the nearest group, 61.2% have 90 ps or more, enough for a two-cell
-fix at the reach limit, and 49.8% have 130 ps or more. In sign-off's power
-analysis of the same run (workload case, TT), the spares draw 0.269 mW,
-0.22% of the block's 124.54 mW, and 0.267 mW of it is the clock pins of the
-160 spare flops, which toggle with ``core_clk`` although their D is tied.
-The other spares' inputs are constant and they draw only leakage. The
-static drop of the release layout is 1.01% (7.07 mV, ``VSS``; ``VDD``
-0.82%), against 1.09% in release 1.5 (run final-09). The spares' 0.38 mA
-is spread over the 160 groups; no drop analysis without the spares was
-run, so their own share of the drop is not measured.
+Every kind lies within the 22 um reach. In sign-off's power analysis of
+the same run (workload case, TT), the spares draw 0.29 mW of the block's
+112.48 mW, nearly all of it in the clock pins of the 176 spare flops,
+which toggle with ``core_clk`` although their D is tied. The static drop
+of the release layout is 0.92% (6.45 mV). ``make fix-margin`` and a drop
+analysis without the spares were not run on release 2.2; release 2.0's
+fix margins are in run final-12.
 
 Spares that a fix uses
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A fix that wires spares commits the list of the spares that it takes, each
-connection and the RTL signal that it carries (``eco/eco3/spares.tsv`` for
-ECO 3). ``make check-spares`` with ``SPARE_USED`` set to the list
+connection and the RTL signal that it carries (ECO 3's list stands at
+release 2.1's commit, 2fdd3fc). ``make check-spares`` with ``SPARE_USED`` set to the list
 requires each used spare to carry exactly its listed connections, with its
 other inputs still on its group's ties, judges the reach over the unused
 spares alone (the used ones count as logic cells) and prints the used
@@ -684,15 +681,13 @@ stage audits the used spares by the same list. Sign-off's equiv pairs
 registers by name, so its reference carries the used flip-flops' names
 for ECO 3's registers (the ECO plan, section Results of ECO 3).
 
-On release 2.1's layout (run final-13) ECO 3 uses 25 spares of groups 8,
+On release 2.1's layout (run final-13) ECO 3 used 25 spares of groups 8,
 13, 88 and 95: 4 ``dff``, 5 ``inv``, 5 ``nor2``, 5 ``nand2``, 2
 ``aoi22``, 2 ``xor2`` and 2 ``xnor2``. The unused spares of every kind
 still lie within the 22 um target of every logic cell: ``dff`` 21.9 um
 (21.1 before the ECO), ``xnor2`` 21.7, ``aoi22`` 21.6, ``inv`` 21.5,
 ``nand2`` 21.4, ``xor2`` 21.3, ``buf`` and ``oai22`` 19.9, ``nor2``
-18.9 um. The margin left is small: a later fix near the parser or the
-alignment buffer that takes another flip-flop of these groups may find
-the next one beyond the reach.
+18.9 um. Release 2.2 uses none, and its check runs without a list.
 
 Checking the floorplan
 ----------------------
