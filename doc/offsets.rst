@@ -1,7 +1,7 @@
 This part is written by ``checks/offset_table.py`` through ``make doc-offsets`` from the routed
-and extracted layout of run final-13, commit 2fdd3fc.
+and extracted layout of run final-15, commit 1737fca.
 
-Offsets are measured from the mean arrival of the core_clk sinks without an offset (296.5 ps at SS, 178.4 ps at FF).
+Offsets are measured from the mean arrival of the core_clk sinks without an offset (325.4 ps at SS, 193.7 ps at FF).
 A register group is named by its gate's GCLK pin and read as the mean arrival of its registers.
 Every offset must lie within 100 ps of that mean at each corner, and within 15 ps of its scheduled value at SS, and a group's registers within 60 ps of each other at SS.
 
@@ -17,696 +17,822 @@ Every offset must lie within 100 ps of that mean at each corner, and within 15 p
      - FF arrival (ps)
      - FF offset (ps)
      - reason
+   * - u_align.g_port[0].u_data_gate.u_gate/GCLK
+     - +40.0
+     - 359.8
+     - +34.4
+     - -5.6
+     - 0.8
+     - 209.5
+     - +15.8
+     - balances input setup: input setup +8, output setup +490, input hold +46, output hold -17
+   * - u_align.g_port[1].u_data_gate.u_gate/GCLK
+     - +40.0
+     - 360.4
+     - +35.0
+     - -5.0
+     - 1.1
+     - 209.8
+     - +16.1
+     - balances input setup: input setup +15, output setup +532, input hold +45, output hold -17
    * - u_align.u_bank0.u_ram/clk
      - -40.0
-     - 258.4
-     - -38.1
-     - +1.9
+     - 282.1
+     - -43.2
+     - -3.2
      - -
-     - 149.8
-     - -28.6
-     - balances input hold: input setup +452, output setup +177, input hold -14, output hold +210
+     - 164.3
+     - -29.4
+     - balances input hold: input setup +420, output setup +188, input hold -17, output hold +215
    * - u_align.u_bank1.u_ram/clk
      - -40.0
-     - 259.0
-     - -37.5
-     - +2.5
+     - 282.2
+     - -43.2
+     - -3.2
      - -
-     - 150.4
-     - -28.0
-     - balances input hold: input setup +467, output setup +178, input hold -15, output hold +207
+     - 164.5
+     - -29.2
+     - balances input hold: input setup +486, output setup +187, input hold -19, output hold +209
    * - u_align.u_bank2.u_ram/clk
      - -40.0
-     - 253.2
-     - -43.3
-     - -3.3
+     - 283.0
+     - -42.3
+     - -2.3
      - -
-     - 150.6
-     - -27.8
-     - balances input hold: input setup +482, output setup +251, input hold -11, output hold +182
+     - 165.4
+     - -28.3
+     - balances input hold: input setup +508, output setup +262, input hold -23, output hold +192
    * - u_align.u_bank3.u_ram/clk
      - -40.0
-     - 258.4
-     - -38.1
-     - +1.9
+     - 286.7
+     - -38.6
+     - +1.4
      - -
-     - 152.3
-     - -26.2
-     - balances input hold: input setup +479, output setup +254, input hold -14, output hold +185
+     - 168.2
+     - -25.5
+     - balances input hold: input setup +504, output setup +254, input hold -25, output hold +195
    * - u_coef.g_branch[0].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
      - +40.0
-     - 342.6
-     - +46.1
-     - +6.1
-     - 14.6
-     - 200.7
-     - +22.2
-     - balances input setup: input setup -31, output setup +149, input hold +26, output hold +17
-   * - u_coef.g_branch[0].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.4
-     - +40.0
-     - -0.0
-     - 3.2
-     - 199.2
-     - +20.8
-     - balances input setup: input setup -26, output setup +141, input hold +29, output hold +13
-   * - u_coef.g_branch[0].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.3
-     - +39.8
-     - -0.2
-     - 2.3
-     - 197.8
-     - +19.4
-     - balances input setup: input setup -33, output setup +178, input hold +26, output hold +20
-   * - u_coef.g_branch[0].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 334.3
-     - +37.8
-     - -2.2
-     - 13.6
-     - 198.5
-     - +20.1
-     - balances input setup: input setup -33, output setup +161, input hold +29, output hold +18
-   * - u_coef.g_branch[0].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 328.3
-     - +31.8
-     - +1.8
-     - 2.9
-     - 196.6
-     - +18.2
-     - balances input setup: input setup -26, output setup +175, input hold +20, output hold +15
-   * - u_coef.g_branch[0].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.3
-     - +39.8
-     - -0.2
-     - 14.3
-     - 197.4
-     - +19.0
-     - balances input setup: input setup -28, output setup +140, input hold +25, output hold +22
-   * - u_coef.g_branch[0].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.8
-     - +40.3
-     - +0.3
-     - 5.7
-     - 199.5
-     - +21.0
-     - balances input setup: input setup -39, output setup +151, input hold +28, output hold +22
-   * - u_coef.g_branch[0].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 329.4
-     - +32.9
-     - +2.9
-     - 5.4
-     - 194.8
-     - +16.4
-     - balances input setup: input setup -26, output setup +148, input hold +19, output hold +12
-   * - u_coef.g_branch[0].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 337.6
-     - +41.1
-     - +1.1
-     - 2.7
-     - 197.8
-     - +19.4
-     - balances input setup: input setup -40, output setup +181, input hold +28, output hold +17
-   * - u_coef.g_branch[0].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 328.2
-     - +31.7
-     - +1.7
-     - 14.7
-     - 196.6
-     - +18.2
-     - balances input setup: input setup -41, output setup +152, input hold +18, output hold +28
-   * - u_coef.g_branch[0].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 328.4
-     - +31.9
-     - +1.9
-     - 6.9
-     - 195.9
-     - +17.5
-     - balances input setup: input setup -26, output setup +171, input hold +23, output hold +22
-   * - u_coef.g_branch[0].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 332.9
-     - +36.4
-     - -3.6
-     - 2.7
-     - 195.4
-     - +17.0
-     - balances input setup: input setup -27, output setup +141, input hold +27, output hold +23
-   * - u_coef.g_branch[1].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 337.4
-     - +41.0
-     - +1.0
-     - 1.9
-     - 201.6
-     - +23.1
-     - balances input setup: input setup -31, output setup +135, input hold +30, output hold +28
-   * - u_coef.g_branch[1].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 334.7
-     - +38.2
-     - -1.8
-     - 4.1
-     - 198.2
-     - +19.7
-     - balances input setup: input setup -25, output setup +108, input hold +30, output hold +16
-   * - u_coef.g_branch[1].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 339.4
-     - +42.9
-     - +2.9
-     - 7.5
-     - 201.0
-     - +22.5
-     - balances input setup: input setup -39, output setup +172, input hold +31, output hold +18
-   * - u_coef.g_branch[1].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 339.7
-     - +43.3
-     - +3.3
-     - 2.8
-     - 199.9
-     - +21.5
-     - balances input setup: input setup -39, output setup +153, input hold +33, output hold +21
-   * - u_coef.g_branch[1].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 337.8
-     - +41.4
-     - +1.4
-     - 19.2
-     - 199.4
-     - +21.0
-     - balances input setup: input setup -39, output setup +160, input hold +27, output hold +20
-   * - u_coef.g_branch[1].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 339.7
-     - +43.2
-     - +3.2
-     - 3.2
-     - 198.8
-     - +20.4
-     - balances input setup: input setup -28, output setup +144, input hold +32, output hold +23
-   * - u_coef.g_branch[1].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 332.9
-     - +36.4
-     - -3.6
-     - 4.2
-     - 197.6
-     - +19.2
-     - balances input setup: input setup -41, output setup +148, input hold +35, output hold +20
-   * - u_coef.g_branch[1].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.4
-     - +39.9
-     - -0.1
-     - 4.2
-     - 197.2
-     - +18.7
-     - balances input setup: input setup -24, output setup +106, input hold +30, output hold +18
-   * - u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.6
-     - +40.1
-     - +0.1
-     - 3.7
-     - 198.5
-     - +20.0
-     - balances input setup: input setup -38, output setup +185, input hold +29, output hold +20
-   * - u_coef.g_branch[1].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 340.8
-     - +44.3
-     - +4.3
-     - 2.9
-     - 200.0
-     - +21.6
-     - balances input setup: input setup -35, output setup +144, input hold +35, output hold +18
-   * - u_coef.g_branch[1].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 337.8
-     - +41.3
-     - +1.3
-     - 6.1
-     - 200.0
-     - +21.6
-     - balances input setup: input setup -28, output setup +168, input hold +27, output hold +26
-   * - u_coef.g_branch[1].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 332.9
-     - +36.4
-     - -3.6
-     - 6.0
-     - 196.0
-     - +17.6
-     - balances input setup: input setup -26, output setup +143, input hold +33, output hold +15
-   * - u_coef.g_branch[2].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 342.0
-     - +45.5
-     - +5.5
-     - 18.6
-     - 200.2
-     - +21.7
-     - balances input setup: input setup -40, output setup +153, input hold +37, output hold +19
-   * - u_coef.g_branch[2].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 334.9
-     - +38.5
-     - -1.5
-     - 5.2
-     - 197.8
-     - +19.3
-     - balances input setup: input setup -23, output setup +155, input hold +26, output hold +15
-   * - u_coef.g_branch[2].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 337.5
-     - +41.0
-     - +1.0
-     - 14.8
-     - 199.0
-     - +20.6
-     - balances input setup: input setup -47, output setup +134, input hold +34, output hold +20
-   * - u_coef.g_branch[2].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 333.3
+     - 362.2
      - +36.8
      - -3.2
      - 4.1
-     - 197.8
+     - 212.9
+     - +19.2
+     - balances input setup: input setup -15, output setup +128, input hold +37, output hold +23
+   * - u_coef.g_branch[0].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 361.9
+     - +36.5
+     - -3.5
+     - 3.6
+     - 213.1
      - +19.4
-     - balances input setup: input setup -36, output setup +155, input hold +34, output hold +14
-   * - u_coef.g_branch[2].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
+     - balances input setup: input setup +5, output setup +178, input hold +43, output hold +14
+   * - u_coef.g_branch[0].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
      - +40.0
-     - 336.7
-     - +40.2
-     - +0.2
-     - 9.2
-     - 198.3
-     - +19.8
-     - balances input setup: input setup -28, output setup +162, input hold +30, output hold +23
-   * - u_coef.g_branch[2].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
+     - 366.8
+     - +41.5
+     - +1.5
+     - 2.3
+     - 213.8
+     - +20.1
+     - balances input setup: input setup -10, output setup +144, input hold +43, output hold +24
+   * - u_coef.g_branch[0].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
      - +40.0
-     - 337.3
-     - +40.9
-     - +0.9
-     - 11.0
-     - 197.9
-     - +19.5
-     - balances input setup: input setup -24, output setup +139, input hold +32, output hold +25
-   * - u_coef.g_branch[2].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.7
-     - +40.2
-     - +0.2
-     - 1.2
-     - 198.0
-     - +19.6
-     - balances input setup: input setup -34, output setup +162, input hold +39, output hold +15
-   * - u_coef.g_branch[2].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 338.7
-     - +42.2
-     - +2.2
-     - 7.5
-     - 197.9
-     - +19.5
-     - balances input setup: input setup -25, output setup +162, input hold +28, output hold +15
-   * - u_coef.g_branch[2].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 338.2
-     - +41.7
-     - +1.7
-     - 6.2
-     - 197.9
-     - +19.5
-     - balances input setup: input setup -38, output setup +134, input hold +31, output hold +14
-   * - u_coef.g_branch[2].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 341.1
-     - +44.6
-     - +4.6
-     - 2.2
-     - 205.8
-     - +27.3
-     - balances input setup: input setup -37, output setup +155, input hold +35, output hold +22
-   * - u_coef.g_branch[2].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 336.2
-     - +39.7
-     - -0.3
-     - 6.5
-     - 198.1
-     - +19.6
-     - balances input setup: input setup -26, output setup +154, input hold +28, output hold +22
-   * - u_coef.g_branch[2].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 338.6
-     - +42.1
-     - +2.1
-     - 3.7
-     - 203.4
-     - +24.9
-     - balances input setup: input setup -27, output setup +129, input hold +36, output hold +17
-   * - u_coef.g_branch[3].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
-     - +40.0
-     - 339.6
-     - +43.1
-     - +3.1
-     - 3.1
-     - 198.8
+     - 364.0
+     - +38.6
+     - -1.4
+     - 2.1
+     - 214.0
      - +20.3
-     - balances input setup: input setup -32, output setup +143, input hold +34, output hold +19
-   * - u_coef.g_branch[3].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 325.2
-     - +28.7
-     - -1.3
-     - 11.6
-     - 194.1
-     - +15.6
-     - balances input setup: input setup -19, output setup +149, input hold +21, output hold +17
-   * - u_coef.g_branch[3].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 325.8
-     - +29.3
-     - -0.7
-     - 5.2
-     - 195.8
-     - +17.4
-     - balances input setup: input setup -30, output setup +149, input hold +24, output hold +26
-   * - u_coef.g_branch[3].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
+     - balances input setup: input setup +2, output setup +176, input hold +45, output hold +22
+   * - u_coef.g_branch[0].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
      - +40.0
-     - 339.0
-     - +42.5
-     - +2.5
-     - 2.9
-     - 205.9
-     - +27.5
-     - balances input setup: input setup -39, output setup +165, input hold +36, output hold +22
-   * - u_coef.g_branch[3].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
+     - 361.2
+     - +35.8
+     - -4.2
+     - 3.0
+     - 212.6
+     - +18.9
+     - balances input setup: input setup -2, output setup +122, input hold +48, output hold +28
+   * - u_coef.g_branch[0].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
      - +40.0
-     - 340.0
-     - +43.6
-     - +3.6
-     - 4.1
-     - 200.9
-     - +22.5
-     - balances input setup: input setup -26, output setup +141, input hold +32, output hold +26
-   * - u_coef.g_branch[3].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
+     - 360.3
+     - +35.0
+     - -5.0
+     - 3.6
+     - 212.1
+     - +18.4
+     - balances input setup: input setup -17, output setup +119, input hold +45, output hold +29
+   * - u_coef.g_branch[0].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
      - +40.0
-     - 338.2
-     - +41.7
-     - +1.7
-     - 2.4
-     - 203.6
-     - +25.1
-     - balances input setup: input setup -29, output setup +131, input hold +32, output hold +23
-   * - u_coef.g_branch[3].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
+     - 360.6
+     - +35.2
+     - -4.8
+     - 5.1
+     - 211.8
+     - +18.2
+     - balances input setup: input setup -23, output setup +130, input hold +38, output hold +22
+   * - u_coef.g_branch[0].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
      - +40.0
-     - 339.8
-     - +43.3
-     - +3.3
-     - 4.3
-     - 198.9
-     - +20.5
-     - balances input setup: input setup -33, output setup +143, input hold +36, output hold +11
-   * - u_coef.g_branch[3].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 328.4
-     - +31.9
-     - +1.9
-     - 7.2
-     - 194.5
-     - +16.0
-     - balances input setup: input setup -22, output setup +152, input hold +23, output hold +17
-   * - u_coef.g_branch[3].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
-     - +30.0
-     - 326.6
-     - +30.1
-     - +0.1
-     - 2.8
-     - 193.7
-     - +15.2
-     - balances input setup: input setup -40, output setup +156, input hold +23, output hold +19
-   * - u_coef.g_branch[3].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
+     - 360.9
+     - +35.5
+     - -4.5
+     - 3.1
+     - 212.7
+     - +19.0
+     - balances input setup: input setup -16, output setup +169, input hold +42, output hold +20
+   * - u_coef.g_branch[0].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
      - +40.0
-     - 341.7
-     - +45.3
-     - +5.3
+     - 360.8
+     - +35.4
+     - -4.6
+     - 5.3
+     - 212.2
+     - +18.6
+     - balances input setup: input setup -13, output setup +122, input hold +43, output hold +21
+   * - u_coef.g_branch[0].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 365.0
+     - +39.6
+     - -0.4
+     - 3.7
+     - 214.5
+     - +20.8
+     - balances input setup: input setup +6, output setup +159, input hold +41, output hold +22
+   * - u_coef.g_branch[0].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 366.0
+     - +40.6
+     - +0.6
      - 2.5
-     - 206.2
-     - +27.7
-     - balances input setup: input setup -39, output setup +166, input hold +37, output hold +22
-   * - u_coef.g_branch[3].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
+     - 213.8
+     - +20.1
+     - balances input setup: input setup -1, output setup +125, input hold +48, output hold +16
+   * - u_coef.g_branch[0].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
      - +40.0
-     - 333.4
+     - 360.4
+     - +35.1
+     - -4.9
+     - 1.9
+     - 212.3
+     - +18.6
+     - balances input setup: input setup -18, output setup +115, input hold +48, output hold +14
+   * - u_coef.g_branch[1].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.8
+     - +37.4
+     - -2.6
+     - 6.3
+     - 214.0
+     - +20.3
+     - balances input setup: input setup -23, output setup +158, input hold +34, output hold +21
+   * - u_coef.g_branch[1].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 361.7
+     - +36.3
+     - -3.7
+     - 2.6
+     - 213.4
+     - +19.7
+     - balances input setup: input setup -0, output setup +174, input hold +40, output hold +16
+   * - u_coef.g_branch[1].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 360.0
+     - +34.6
+     - -5.4
+     - 2.8
+     - 211.9
+     - +18.2
+     - balances input setup: input setup -14, output setup +145, input hold +45, output hold +15
+   * - u_coef.g_branch[1].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.7
+     - +37.4
+     - -2.6
+     - 1.9
+     - 213.5
+     - +19.8
+     - balances input setup: input setup +2, output setup +166, input hold +36, output hold +23
+   * - u_coef.g_branch[1].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.3
      - +36.9
      - -3.1
-     - 3.7
-     - 198.8
-     - +20.3
-     - balances input setup: input setup -27, output setup +147, input hold +27, output hold +25
+     - 2.4
+     - 212.4
+     - +18.7
+     - balances input setup: input setup -2, output setup +153, input hold +57, output hold +22
+   * - u_coef.g_branch[1].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 359.0
+     - +33.7
+     - -6.3
+     - 1.8
+     - 211.5
+     - +17.8
+     - balances input setup: input setup -16, output setup +153, input hold +41, output hold +21
+   * - u_coef.g_branch[1].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 364.8
+     - +39.4
+     - -0.6
+     - 4.3
+     - 214.6
+     - +20.9
+     - balances input setup: input setup -18, output setup +160, input hold +40, output hold +12
+   * - u_coef.g_branch[1].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 360.6
+     - +35.2
+     - -4.8
+     - 5.4
+     - 212.1
+     - +18.4
+     - balances input setup: input setup +3, output setup +173, input hold +41, output hold +24
+   * - u_coef.g_branch[1].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 365.0
+     - +39.6
+     - -0.4
+     - 3.6
+     - 213.0
+     - +19.3
+     - balances input setup: input setup -14, output setup +151, input hold +42, output hold +18
+   * - u_coef.g_branch[1].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.7
+     - +37.3
+     - -2.7
+     - 2.0
+     - 213.2
+     - +19.5
+     - balances input setup: input setup +2, output setup +174, input hold +37, output hold +20
+   * - u_coef.g_branch[1].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 363.0
+     - +37.6
+     - -2.4
+     - 2.1
+     - 212.1
+     - +18.5
+     - balances input setup: input setup -2, output setup +157, input hold +52, output hold +20
+   * - u_coef.g_branch[1].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 364.9
+     - +39.5
+     - -0.5
+     - 5.8
+     - 212.8
+     - +19.2
+     - balances input setup: input setup -17, output setup +150, input hold +39, output hold +21
+   * - u_coef.g_branch[2].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.7
+     - +37.4
+     - -2.6
+     - 3.5
+     - 213.2
+     - +19.5
+     - balances input setup: input setup -18, output setup +132, input hold +36, output hold +19
+   * - u_coef.g_branch[2].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 361.6
+     - +36.3
+     - -3.7
+     - 2.2
+     - 213.4
+     - +19.8
+     - balances input setup: input setup +4, output setup +163, input hold +45, output hold +24
+   * - u_coef.g_branch[2].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 367.1
+     - +41.7
+     - +1.7
+     - 4.9
+     - 214.1
+     - +20.4
+     - balances input setup: input setup -10, output setup +136, input hold +43, output hold +19
+   * - u_coef.g_branch[2].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 362.1
+     - +36.7
+     - -3.3
+     - 3.0
+     - 212.8
+     - +19.1
+     - balances input setup: input setup +3, output setup +165, input hold +45, output hold +29
+   * - u_coef.g_branch[2].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 360.5
+     - +35.2
+     - -4.8
+     - 2.5
+     - 212.3
+     - +18.6
+     - balances input setup and output hold: input setup -2, output setup +142, input hold +51, output hold +14
+   * - u_coef.g_branch[2].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 367.3
+     - +42.0
+     - +2.0
+     - 2.4
+     - 214.4
+     - +20.7
+     - balances input setup: input setup -18, output setup +142, input hold +48, output hold +30
+   * - u_coef.g_branch[2].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 363.4
+     - +38.0
+     - -2.0
+     - 5.0
+     - 214.3
+     - +20.6
+     - balances input setup: input setup -17, output setup +135, input hold +34, output hold +27
+   * - u_coef.g_branch[2].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 369.3
+     - +43.9
+     - +3.9
+     - 2.4
+     - 222.8
+     - +29.1
+     - balances input setup: input setup +0, output setup +159, input hold +44, output hold +14
+   * - u_coef.g_branch[2].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 367.5
+     - +42.1
+     - +2.1
+     - 3.0
+     - 217.4
+     - +23.7
+     - balances input setup: input setup -22, output setup +147, input hold +51, output hold +23
+   * - u_coef.g_branch[2].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 359.9
+     - +34.5
+     - -5.5
+     - 5.8
+     - 211.5
+     - +17.9
+     - balances input setup: input setup +4, output setup +174, input hold +44, output hold +17
+   * - u_coef.g_branch[2].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 365.7
+     - +40.3
+     - +0.3
+     - 3.4
+     - 213.6
+     - +19.9
+     - balances input setup: input setup -1, output setup +104, input hold +46, output hold +22
+   * - u_coef.g_branch[2].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 359.5
+     - +34.1
+     - -5.9
+     - 4.5
+     - 212.1
+     - +18.5
+     - balances input setup: input setup -17, output setup +124, input hold +48, output hold +28
+   * - u_coef.g_branch[3].g_copy[0].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 369.5
+     - +44.2
+     - +4.2
+     - 4.6
+     - 222.2
+     - +28.5
+     - balances input setup: input setup -25, output setup +149, input hold +37, output hold +20
+   * - u_coef.g_branch[3].g_copy[0].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 365.5
+     - +40.1
+     - +0.1
+     - 4.7
+     - 221.2
+     - +27.5
+     - balances input setup: input setup +5, output setup +185, input hold +45, output hold +16
+   * - u_coef.g_branch[3].g_copy[0].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 366.0
+     - +40.7
+     - +0.7
+     - 3.0
+     - 213.5
+     - +19.8
+     - balances input setup: input setup -11, output setup +141, input hold +46, output hold +27
+   * - u_coef.g_branch[3].g_copy[0].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 364.8
+     - +39.4
+     - -0.6
+     - 3.8
+     - 214.4
+     - +20.7
+     - balances input setup: input setup +4, output setup +170, input hold +44, output hold +20
+   * - u_coef.g_branch[3].g_copy[0].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 366.0
+     - +40.6
+     - +0.6
+     - 2.8
+     - 220.5
+     - +26.8
+     - balances input setup: input setup -4, output setup +106, input hold +48, output hold +25
+   * - u_coef.g_branch[3].g_copy[0].g_term[5].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 368.0
+     - +42.6
+     - +2.6
+     - 2.8
+     - 221.7
+     - +28.0
+     - balances input setup: input setup -18, output setup +145, input hold +50, output hold +17
+   * - u_coef.g_branch[3].g_copy[1].g_term[0].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 365.4
+     - +40.1
+     - +0.1
+     - 11.0
+     - 214.8
+     - +21.1
+     - balances input setup: input setup -24, output setup +147, input hold +38, output hold +16
+   * - u_coef.g_branch[3].g_copy[1].g_term[1].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 369.8
+     - +44.5
+     - +4.5
+     - 2.3
+     - 222.8
+     - +29.1
+     - balances input setup: input setup +6, output setup +183, input hold +45, output hold +21
+   * - u_coef.g_branch[3].g_copy[1].g_term[2].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 366.2
+     - +40.9
+     - +0.9
+     - 3.4
+     - 213.8
+     - +20.1
+     - balances input setup: input setup -9, output setup +140, input hold +43, output hold +25
+   * - u_coef.g_branch[3].g_copy[1].g_term[3].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 368.3
+     - +43.0
+     - +3.0
+     - 5.4
+     - 222.8
+     - +29.1
+     - balances input setup: input setup +5, output setup +164, input hold +42, output hold +19
+   * - u_coef.g_branch[3].g_copy[1].g_term[4].u_term_gate.u_gate/GCLK
+     - +40.0
+     - 366.1
+     - +40.7
+     - +0.7
+     - 2.8
+     - 220.5
+     - +26.8
+     - balances input setup and output hold: input setup -3, output setup +114, input hold +51, output hold +19
    * - u_coef.g_branch[3].g_copy[1].g_term[5].u_term_gate.u_gate/GCLK
      - +40.0
-     - 339.2
-     - +42.8
-     - +2.8
-     - 2.7
-     - 204.1
-     - +25.7
-     - balances input setup: input setup -35, output setup +150, input hold +40, output hold +18
+     - 366.4
+     - +41.0
+     - +1.0
+     - 3.7
+     - 220.8
+     - +27.1
+     - balances input setup and output hold: input setup -18, output setup +147, input hold +50, output hold +16
    * - u_coef.g_store[0].u_store.u_ram/clk
      - -40.0
-     - 259.2
-     - -37.3
-     - +2.7
+     - 283.8
+     - -41.6
+     - -1.6
      - -
-     - 155.0
-     - -23.4
-     - balances input hold: input setup +391, output setup +301, input hold -21, output hold +202
+     - 162.3
+     - -31.4
+     - balances input hold: input setup +392, output setup +406, input hold -12, output hold +178
    * - u_coef.g_store[1].u_store.u_ram/clk
      - -40.0
-     - 259.4
-     - -37.1
-     - +2.9
+     - 287.5
+     - -37.9
+     - +2.1
      - -
-     - 155.2
-     - -23.2
-     - balances input hold: input setup +392, output setup +357, input hold -4, output hold +190
+     - 167.0
+     - -26.7
+     - balances input hold: input setup +343, output setup +410, input hold -12, output hold +164
    * - u_coef.g_store[2].u_store.u_ram/clk
      - -40.0
-     - 266.2
-     - -30.3
-     - +9.7
+     - 286.4
+     - -38.9
+     - +1.1
      - -
-     - 156.6
-     - -21.9
-     - balances input hold: input setup +384, output setup +322, input hold -17, output hold +189
+     - 164.6
+     - -29.1
+     - balances input hold: input setup +393, output setup +426, input hold -12, output hold +171
    * - u_coef.g_store[3].u_store.u_ram/clk
      - -40.0
-     - 265.7
-     - -30.8
-     - +9.2
+     - 290.0
+     - -35.4
+     - +4.6
      - -
-     - 156.2
-     - -22.3
-     - balances input hold: input setup +426, output setup +333, input hold -12, output hold +188
+     - 169.0
+     - -24.7
+     - balances input hold: input setup +389, output setup +434, input hold -17, output hold +174
+   * - u_coef.u_lead_gate.u_gate/GCLK
+     - +40.0
+     - 362.9
+     - +37.6
+     - -2.4
+     - 1.8
+     - 212.6
+     - +18.9
+     - balances input setup: input setup -19, output setup +70, input hold +64, output hold +60
    * - u_coef.u_pend_gate.u_gate/GCLK
      - -40.0
-     - 260.4
-     - -36.0
-     - +4.0
-     - 7.2
-     - 155.4
-     - -23.1
-     - balances output setup: input setup +441, output setup -22, input hold +0, output hold +44
+     - 285.3
+     - -40.1
+     - -0.1
+     - 8.3
+     - 167.2
+     - -26.5
+     - balances output setup: input setup +530, output setup -46, input hold +14, output hold +34
+   * - u_coef.u_set_gate.u_gate/GCLK
+     - -20.0
+     - 304.8
+     - -20.6
+     - -0.6
+     - 1.4
+     - 180.1
+     - -13.5
+     - balances output setup: input setup +79, output setup -39, input hold +59, output hold +67
    * - u_fh_fifo.u_regfile.u_ram/rclk
      - -40.0
-     - 255.9
-     - -40.6
-     - -0.6
+     - 290.3
+     - -35.1
+     - +4.9
      - -
-     - 150.0
-     - -28.4
-     - balances input hold: input setup +172, output setup +307, input hold -14, output hold +187
+     - 170.3
+     - -23.4
+     - balances input hold: input setup +206, output setup +352, input hold +2, output hold +170
+   * - u_lag_window.u_out_gate.u_gate/GCLK
+     - -20.0
+     - 307.5
+     - -17.9
+     - +2.1
+     - 4.1
+     - 183.2
+     - -10.5
+     - balances output setup: input setup +105, output setup +0, input hold +5, output hold +14
    * - u_res_fifo0.u_regfile.u_ram/wclk
      - -40.0
-     - 259.3
-     - -37.2
-     - +2.8
+     - 289.2
+     - -36.1
+     - +3.9
      - -
-     - 150.6
-     - -27.8
-     - balances input hold: input setup +287, no output setup, input hold -16, no output hold
+     - 169.4
+     - -24.3
+     - balances input hold: input setup +260, no output setup, input hold -7, no output hold
    * - u_res_fifo1.u_regfile.u_ram/wclk
      - -40.0
-     - 256.2
-     - -40.3
-     - -0.3
+     - 287.8
+     - -37.5
+     - +2.5
      - -
-     - 151.7
-     - -26.7
-     - balances input hold: input setup +291, no output setup, input hold -12, no output hold
+     - 168.3
+     - -25.4
+     - balances input hold: input setup +262, no output setup, input hold -6, no output hold
    * - u_res_fifo2.u_regfile.u_ram/wclk
      - -40.0
-     - 255.2
-     - -41.2
-     - -1.2
+     - 289.3
+     - -36.1
+     - +3.9
      - -
-     - 150.7
-     - -27.8
-     - balances input hold: input setup +311, no output setup, input hold -21, no output hold
+     - 169.5
+     - -24.2
+     - balances input hold: input setup +276, no output setup, input hold -4, no output hold
    * - u_res_fifo3.u_regfile.u_ram/wclk
      - -40.0
-     - 254.8
-     - -41.7
-     - -1.7
+     - 286.2
+     - -39.1
+     - +0.9
      - -
-     - 150.2
-     - -28.3
-     - balances input hold: input setup +261, no output setup, input hold -23, no output hold
+     - 164.5
+     - -29.1
+     - balances input hold: input setup +292, no output setup, input hold -20, no output hold
+   * - u_rls.g_bank[0].g_acc[1].u_term_gate.u_gate/GCLK
+     - +20.0
+     - 331.7
+     - +6.3
+     - -13.7
+     - 2.0
+     - 194.2
+     - +0.5
+     - balances input setup: input setup +6, output setup +60, input hold +64, output hold +34
+   * - u_rls.g_bank[0].g_acc[4].u_term_gate.u_gate/GCLK
+     - +20.0
+     - 330.6
+     - +5.3
+     - -14.7
+     - 2.2
+     - 193.5
+     - -0.1
+     - balances input setup: input setup +9, output setup +50, input hold +62, output hold +31
    * - u_rls.g_bank[0].u_copy0.u_ram/clk
      - -40.0
-     - 256.2
-     - -40.3
-     - -0.3
+     - 286.6
+     - -38.8
+     - +1.2
      - -
-     - 150.4
-     - -28.0
-     - balances input hold: input setup +445, output setup +98, input hold -25, output hold +180
+     - 166.6
+     - -27.1
+     - balances input hold: input setup +445, output setup +136, input hold -11, output hold +194
    * - u_rls.g_bank[0].u_copy1.u_ram/clk
      - -40.0
-     - 257.2
-     - -39.2
-     - +0.8
+     - 287.3
+     - -38.0
+     - +2.0
      - -
-     - 151.4
-     - -27.0
-     - balances input hold: input setup +456, output setup +114, input hold -18, output hold +189
+     - 167.6
+     - -26.0
+     - balances input hold: input setup +448, output setup +137, input hold -15, output hold +193
+   * - u_rls.g_bank[0].u_part_gate.u_gate/GCLK
+     - +40.0
+     - 365.1
+     - +39.8
+     - -0.2
+     - 0.6
+     - 211.8
+     - +18.2
+     - balances input setup: input setup -36, output setup +62, input hold +38, output hold +36
+   * - u_rls.g_bank[0].u_write_gate.u_gate/GCLK
+     - +40.0
+     - 365.3
+     - +40.0
+     - -0.0
+     - 2.2
+     - 211.5
+     - +17.8
+     - balances input setup: input setup -23, output setup +445, input hold +40, output hold -14
+   * - u_rls.g_bank[1].g_acc[0].u_term_gate.u_gate/GCLK
+     - +20.0
+     - 332.8
+     - +7.4
+     - -12.6
+     - 1.6
+     - 194.2
+     - +0.5
+     - balances input setup: input setup +4, output setup +54, input hold +62, output hold +33
+   * - u_rls.g_bank[1].g_stage[4].u_narrow_gate.u_gate/GCLK
+     - -20.0
+     - 304.5
+     - -20.8
+     - -0.8
+     - 1.0
+     - 181.0
+     - -12.7
+     - balances input hold: input setup +43, output setup -33, input hold +8, output hold +55
    * - u_rls.g_bank[1].u_copy0.u_ram/clk
      - -40.0
-     - 259.2
-     - -37.3
-     - +2.7
+     - 280.6
+     - -44.8
+     - -4.8
      - -
-     - 153.5
-     - -25.0
-     - balances input hold: input setup +453, output setup +174, input hold -18, output hold +185
+     - 162.9
+     - -30.8
+     - balances input hold: input setup +480, output setup +215, input hold -23, output hold +179
    * - u_rls.g_bank[1].u_copy1.u_ram/clk
      - -40.0
-     - 259.4
-     - -37.1
-     - +2.9
+     - 288.8
+     - -36.5
+     - +3.5
      - -
-     - 153.7
-     - -24.8
-     - balances input hold: input setup +446, output setup +184, input hold -11, output hold +180
-   * - u_rls.u_gq_gate.u_gate/GCLK
+     - 169.2
+     - -24.5
+     - balances input hold: input setup +490, output setup +215, input hold -27, output hold +180
+   * - u_rls.g_bank[1].u_write_gate.u_gate/GCLK
      - +40.0
-     - 332.5
-     - +36.0
-     - -4.0
-     - 1.0
-     - 197.1
-     - +18.7
-     - balances input setup: input setup -32, output setup +262, input hold +32, output hold +47
-   * - u_rls.u_next_gate.u_gate/GCLK
-     - -20.0
-     - 271.2
-     - -25.3
-     - -5.3
-     - 3.4
-     - 168.2
-     - -10.2
-     - balances output setup: input setup +286, output setup -70, input hold +1, output hold +13
+     - 364.4
+     - +39.0
+     - -1.0
+     - 1.1
+     - 211.2
+     - +17.5
+     - balances input setup: input setup -11, output setup +480, input hold +38, output hold -23
+   * - u_rls.g_gain[0].u_cycle_gate.u_gate/GCLK
+     - +40.0
+     - 362.6
+     - +37.2
+     - -2.8
+     - 2.6
+     - 216.0
+     - +22.3
+     - balances input setup and output hold: input setup -5, output setup +304, input hold +63, output hold +19
+   * - u_rls.g_gain[1].u_cycle_gate.u_gate/GCLK
+     - +40.0
+     - 362.1
+     - +36.7
+     - -3.3
+     - 3.5
+     - 215.6
+     - +21.9
+     - balances input setup and output hold: input setup -4, output setup +283, input hold +64, output hold +16
+   * - u_rls.g_gs[5].u_term_gate.u_gate/GCLK
+     - +20.0
+     - 346.7
+     - +21.4
+     - +1.4
+     - 1.5
+     - 204.1
+     - +10.5
+     - balances output hold: input setup +42, output setup +323, input hold +69, output hold +12
+   * - u_rls.u_token_gate.u_gate/GCLK
+     - -30.0
+     - 285.6
+     - -39.8
+     - -9.8
+     - 1.8
+     - 166.9
+     - -26.8
+     - balances output setup: input setup +240, output setup -11, input hold +15, output hold +20
    * - u_rx_fifo0.u_regfile.u_ram/rclk
      - -40.0
-     - 258.9
-     - -37.6
-     - +2.4
+     - 288.9
+     - -36.5
+     - +3.5
      - -
-     - 150.4
-     - -28.1
-     - balances output setup and input hold: input setup +344, output setup -57, input hold -9, output hold +183
+     - 169.3
+     - -24.4
+     - balances output setup and input hold: input setup +383, output setup -86, input hold -2, output hold +192
    * - u_rx_fifo1.u_regfile.u_ram/rclk
      - -40.0
-     - 258.7
-     - -37.7
-     - +2.3
+     - 287.1
+     - -38.3
+     - +1.7
      - -
-     - 150.2
-     - -28.3
-     - balances output setup and input hold: input setup +307, output setup -44, input hold -2, output hold +180
+     - 167.7
+     - -26.0
+     - balances output setup and input hold: input setup +350, output setup -34, input hold -8, output hold +185
    * - u_rx_fifo2.u_regfile.u_ram/rclk
      - -40.0
-     - 253.9
-     - -42.5
-     - -2.5
+     - 287.6
+     - -37.8
+     - +2.2
      - -
-     - 149.3
-     - -29.1
-     - balances output setup and input hold: input setup +322, output setup -21, input hold -14, output hold +189
+     - 165.6
+     - -28.1
+     - balances output setup and input hold: input setup +253, output setup -18, input hold -13, output hold +194
    * - u_rx_fifo3.u_regfile.u_ram/rclk
      - -40.0
-     - 254.1
-     - -42.4
-     - -2.4
+     - 288.9
+     - -36.5
+     - +3.5
      - -
-     - 149.5
-     - -29.0
-     - balances output setup and input hold: input setup +251, output setup -12, input hold -12, output hold +188
+     - 168.3
+     - -25.4
+     - balances output setup and input hold: input setup +338, output setup -11, input hold +5, output hold +192
    * - u_snapshot.g_bank[0].u_bank.u_ram/clk
      - -40.0
-     - 256.4
-     - -40.1
-     - -0.1
+     - 285.9
+     - -39.4
+     - +0.6
      - -
-     - 154.1
-     - -24.4
-     - balances input hold: input setup +426, output setup +412, input hold -32, output hold +166
+     - 164.8
+     - -28.9
+     - balances input hold: input setup +433, output setup +416, input hold -17, output hold +172
    * - u_snapshot.g_bank[1].u_bank.u_ram/clk
      - -40.0
-     - 262.9
-     - -33.6
-     - +6.4
+     - 286.0
+     - -39.4
+     - +0.6
      - -
-     - 153.3
-     - -25.2
-     - balances input hold: input setup +301, output setup +424, input hold -23, output hold +170
+     - 165.4
+     - -28.3
+     - balances input hold: input setup +434, output setup +417, input hold -15, output hold +170
    * - u_snapshot.g_bank[2].u_bank.u_ram/clk
      - -40.0
-     - 264.1
-     - -32.4
-     - +7.6
+     - 287.1
+     - -38.2
+     - +1.8
      - -
-     - 154.4
-     - -24.0
-     - balances input hold: input setup +300, output setup +425, input hold -22, output hold +169
+     - 166.2
+     - -27.5
+     - balances input hold: input setup +440, output setup +406, input hold -25, output hold +174
    * - u_snapshot.g_bank[3].u_bank.u_ram/clk
      - -40.0
-     - 256.3
-     - -40.1
-     - -0.1
+     - 287.3
+     - -38.1
+     - +1.9
      - -
-     - 154.1
-     - -24.3
-     - balances input hold: input setup +350, output setup +416, input hold -29, output hold +161
+     - 166.5
+     - -27.2
+     - balances input hold: input setup +356, output setup +424, input hold -27, output hold +178
    * - u_snapshot.g_bank[4].u_bank.u_ram/clk
      - -40.0
-     - 262.5
-     - -33.9
-     - +6.1
+     - 286.4
+     - -38.9
+     - +1.1
      - -
-     - 152.9
-     - -25.5
-     - balances input hold: input setup +320, output setup +420, input hold -34, output hold +161
+     - 165.9
+     - -27.8
+     - balances input hold: input setup +400, output setup +428, input hold -32, output hold +176

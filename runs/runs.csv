@@ -67,3 +67,11 @@ eco3-tests-01,d72f667,ECO 3's cases: all pass on the patched RTL; commits (135 e
 final-13,2fdd3fc,make signoff --record (release 2.1): SIGNOFF PASS ntc-eco3 29 passed; project checks pass but unit_cells,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,97893 (the patched RTL's synthesis)
 handoff-09,2fdd3fc,hand-off views of final-13 (release 2.1) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,17901,n/a
 release-2.1,2fdd3fc,whole sign-off --release on the final-13 layout: SIGNOFF PASS ntc-eco3 30 passed; record 21 of 21,24.9 (sign-off),0,8.8 (FF sign-off),not read,0,17901,97893
+power-01,2fdd3fc,power breakdown of release 2.1 (the release run of final-13's layout): 124.55 mW,n/a,n/a,n/a,n/a,n/a,17901,97893
+power-02,e33c265,first layout of the gated RTL (P1 to P4): sign-off --only power slack clocks electrical all pass; 114.56 mW,13.8 (sign-off),0,3.7 (FF sign-off),not read,not run,n/a,98819
+skew-06,1737fca,offsets derived on the no-offset tree of the second attempt's placement: 304 groups; 91 offsets with ten hold-outs,n/a,n/a,n/a,n/a,n/a,n/a,98819
+final-14,6b5eece,make signoff --record (first release candidate of 2.2): SIGNOFF FAIL on rtl ($mem_v2); project checks fail clock skew 60.8 ps and offsets and spare reach,16.9 (sign-off),0,8.8 (FF sign-off),not read,0,18339,98793
+release-equiv-01,660592f,searches of the gated RTL against release 2.1's RTL: fold and P1 exit 0; P2 to P5 exit 2 (undecided),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+final-15,1737fca,make signoff --record (release 2.2): SIGNOFF PASS 28 passed; 112.48 mW,25.4 (sign-off),0,6.8 (FF sign-off),not read,0,18274,98793
+handoff-10,1737fca,hand-off views of final-15 (release 2.2) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,18274,98793
+power-03,1737fca,power breakdown of release 2.2 (final-15): 112.48 mW,n/a,n/a,n/a,n/a,n/a,18274,98793
