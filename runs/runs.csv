@@ -75,3 +75,4 @@ release-equiv-01,660592f,searches of the gated RTL against release 2.1's RTL: fo
 final-15,1737fca,make signoff --record (release 2.2): SIGNOFF PASS 28 passed; 112.48 mW,25.4 (sign-off),0,6.8 (FF sign-off),not read,0,18274,98793
 handoff-10,1737fca,hand-off views of final-15 (release 2.2) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,18274,98793
 power-03,1737fca,power breakdown of release 2.2 (final-15): 112.48 mW,n/a,n/a,n/a,n/a,n/a,18274,98793
+release-2.2,1737fca,whole sign-off --release on the final-15 layout: SIGNOFF PASS 29 passed; record 21 of 21,25.4 (sign-off),0,6.8 (FF sign-off),not read,0,18274,98793
