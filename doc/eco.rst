@@ -1206,9 +1206,10 @@ commits, origin, lead, bottom and transient, which release 2.1 kept as
 patches, stand in ``rtl/``, ``model/``, ``tb/`` and ``tests/``. The RLS
 engine and all other sources are release 2.0's with that patch and the
 power gates of release 2.2 (Power recovery, section Measures). The
-synthesized netlist of the folded sources, before the gates were added, was
-proved equal to release 2.1's patched RTL (``make equiv-release``, exit 0
-in 39 s).
+synthesized netlist of the folded sources (commit f12fe8c), before the
+gates were added, was proved equal to release 2.1's patched RTL (exit 0 in
+39 s), and ``make equiv-fold`` repeats that proof in ``make signoff`` and
+CI (exit 0 in 42 s in run final-15).
 
 ECO 3's scripts, patches, list of used spares and sign-off configuration
 stand at release 2.1's commit 2fdd3fc, and ``make signoff`` at that commit

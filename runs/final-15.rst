@@ -95,3 +95,13 @@ The skew at the registers fell from 60.8 to 53.6 ps, and the insertion
 stayed under its limit (378.1 ps in final-14, 373.1 ps here), with the
 mean arrival of the unscheduled sinks at 325.4 ps against 326.4 ps. The worst
 offset error, 14.7 ps, is close to its limit of 15 ps.
+
+The release run followed in the same checkout on the same layout,
+``signoff run signoff/ntc.toml --release -j 6 --out
+build/signoff-release/ntc`` (45 minutes, runs/signoff/release-2.2-verdict.txt)::
+
+    SIGNOFF PASS ntc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 21 of 21 figures and no release bar named.
+It lists survivor 26 of the main bench besides the four above, as the
+release runs of 1.3 to 2.1 did.
