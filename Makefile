@@ -100,6 +100,10 @@ final_SCRIPT = flow/finish.tcl
 PNR_SCRIPTS = flow/load.tcl
 stage_script = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 
+# a stage whose script times both modes (read_modes in flow/load.tcl) also
+# reads the shift constraints
+stage_sdc = $(SDC_FUNC) $(if $(shell grep -lw read_modes $(call stage_script,$(1))),$(SDC_SHIFT))
+
 # the offset stage lists its offsets beside the tree
 OFFSETS_FILE = flow/clock_offsets.tcl
 offsets_FILES = $(OFFSETS_FILE)
@@ -107,8 +111,8 @@ cts_FILES = $(OFFSETS_FILE)
 OFFSETS_TABLE = $(BUILD)/cts/offsets.tsv
 
 define pnr_stage
-$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS) FORCE
-	$$(call stamp,$$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(SDC_FUNC) $(FLOW_SETTINGS))
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(call stage_sdc,$(1)) $(FLOW_SETTINGS) FORCE
+	$$(call stamp,$$($(1)_INPUT) $(call stage_script,$(1)) $$($(1)_FILES) $(PNR_SCRIPTS) $(call stage_sdc,$(1)) $(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE_INPUT=$$($(1)_INPUT) STAGE_DIR=$$(@D) $(PNR_RUN) -log $$(@D)/$(1).log $(call stage_script,$(1))
@@ -143,16 +147,18 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# sign-off of the routed layout, then the project's own checks on it, the
-# proof of its last netlist against the RTL and the proof of the folded
-# sources against release 2.1's RTL. The search of the last netlist against
-# release 2.1's RTL (make equiv-release) does not decide within its budget
-# (the power recovery document), so it is left out;
-# SIGNOFF_ARGS takes options such as --record -j 4
+# sign-off of the routed layout, then, whatever its verdict, the project's
+# own checks on it, the proof of its last netlist against the RTL and the
+# proof of the folded sources against release 2.1's RTL. The target fails
+# when the command fails (an open item that signoff/pending lists leaves it
+# at SIGNOFF OPEN, exit 0) or when a project check fails that its row does
+# not list. SIGNOFF_ARGS takes options such as --record -j 4
 .PHONY: signoff
 signoff: synth gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) -k checks equiv equiv-fold EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v
+	@status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || { status=1; echo "signoff: the command failed"; }; \
+	  $(MAKE) --no-print-directory -k checks equiv equiv-fold EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v \
+	    || { status=1; echo "signoff: a project check or proof failed"; }; \
+	  exit $$status
 
 include checks/checks.mk
 include tests/unit/unit.mk

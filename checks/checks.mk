@@ -46,9 +46,22 @@ check_libs = $(foreach vt,LVT RVT SLVT, \
 check_spef = $(if $(filter estimate,$(CHECK_PARASITICS)),estimate,$(PARASITICS_DIR)/$(1).spef)
 ESTIMATE_FLAG = $(if $(filter estimate,$(CHECK_PARASITICS)),--estimated)
 
-.PHONY: checks check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area bench
+# Each project check runs as its own make, and its status then goes through
+# its row in signoff/pending: a listed failure is printed as OPEN and passes,
+# an unlisted one fails, and a row under which the check passes fails too.
+PROJECT_CHECKS = clock hold-buffers slvt spares xcheck scan area gates
+PENDING_FILE = signoff/pending
+area_PENDING_KEY = rls-cells
+CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-checks: check-clock check-hold-buffers check-slvt check-spares check-xcheck check-scan check-area check-gates
+.PHONY: checks bench $(addprefix check-,$(PROJECT_CHECKS)) $(addprefix run-check-,$(PROJECT_CHECKS))
+
+checks: $(addprefix check-,$(PROJECT_CHECKS))
+
+$(addprefix check-,$(PROJECT_CHECKS)): check-%:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory run-check-$* && status=0 || status=$$?; \
+	  $(CHECK_PYTHON) checks/pending.py --pending $(PENDING_FILE) --key $(or $($*_PENDING_KEY),check-$*) \
+	    --check check-$* --status $$status
 
 # clock arrivals at every core_clk sink, one timer session a corner
 # A corner whose session fails leaves no arrivals, so both clock checks
@@ -63,7 +76,7 @@ define clock_arrivals
 	  || { grep -v STA-1212 $(CHECKS_DIR)/clock/$(1).log | tail -3; echo "clock arrivals at $(1): the timer stopped"; }
 endef
 
-check-clock:
+run-check-clock:
 	@mkdir -p $(CHECKS_DIR)/clock
 	$(call clock_arrivals,SS)
 	$(call clock_arrivals,FF)
@@ -79,11 +92,11 @@ check-clock:
 	  exit $$status
 
 # cell mix of the layout
-check-hold-buffers:
+run-check-hold-buffers:
 	@$(CHECK_PYTHON) checks/hold_buffers.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --prefix $(HOLD_PREFIX) --limit-pct $(HOLD_BUFFER_PCT)
 
-check-slvt:
+run-check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --limit-pct $(SLVT_PCT) --plan-pct $(SLVT_PLAN_PCT)
 
@@ -91,17 +104,17 @@ check-slvt:
 # placement, and each kind within SPARE_REACH_UM of every logic cell; with
 # SPARE_USED, the spares that a fix uses carry their listed connections
 # and the reach is that of the unused spares
-check-spares:
+run-check-spares:
 	@$(CHECK_PYTHON) checks/spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --groups $(SPARE_GROUPS) --mix "$(SPARE_MIX)" --tielo $(SPARE_TIELO) --tiehi $(SPARE_TIEHI) \
 	  --reach-um $(SPARE_REACH_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # synthesized cells of the RLS engine, from the synthesis that keeps the units apart
-check-area: $(AREA_DIR)/area.txt
+run-check-area: $(AREA_DIR)/area.txt
 	@$(CHECK_PYTHON) checks/unit_cells.py --area $< --unit u_rls --limit $(RLS_CELLS)
 
 # four-state simulation of the RTL from power-up through reset
-check-xcheck:
+run-check-xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@$(XCHECK_RUN) > $(CHECKS_DIR)/xcheck/sim.log 2>&1 && status=0 || status=$$?; \
 	  { grep -E '^ERROR' $(CHECKS_DIR)/xcheck/sim.log || true; } | head -5; \
@@ -128,7 +141,7 @@ $(CHECKS_DIR)/scan/scan_chains.tsv: $(BUILD)/scan_stitch/chains.rpt
 	  NR > 1 { print "scan_shift: FAIL unparsed line in chains.rpt: " $$0 > "/dev/stderr"; exit 1 }' $< > $@.new
 	@mv $@.new $@
 
-check-scan: $(SCAN_CELL_MODELS) $(SCAN_CHAIN_LIST)
+run-check-scan: $(SCAN_CELL_MODELS) $(SCAN_CHAIN_LIST)
 	@test -s $(SCAN_NETLIST) || { echo "scan_shift: FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan
 	@rm -f $(CHECKS_DIR)/scan/trace.txt $(CHECKS_DIR)/scan/cycles
@@ -183,9 +196,8 @@ commit-landings:
 # that no pointer move or sample accounts for. A run passes only if the
 # simulator exits 0 and the last line of its log is BENCH PASS.
 GATE_PROBE_RUNS = +test=workload,+case=workload +test=reset_cvt +test=reset_fh +test=reset_core
-.PHONY: check-gates
-check-gates: BENCH_SOURCES := $(BENCH_SOURCES) tb/ntc_gate_probe.sv
-check-gates:
+run-check-gates: BENCH_SOURCES := $(BENCH_SOURCES) tb/ntc_gate_probe.sv
+run-check-gates:
 	@mkdir -p $(CHECKS_DIR)/gates; failed=0; for run in $(GATE_PROBE_RUNS); do \
 	  log=$(CHECKS_DIR)/gates/$$(echo "$${run//+/}" | tr ',=' '_-').log; \
 	  $(BENCH_RUN) $${run//,/ } +gate_probe_report > $$log 2>&1 && status=0 || status=$$?; \

@@ -7,9 +7,19 @@ script in ``checks/`` or by a run of the testbench with a probe, which
 prints one summary line and exits with a nonzero status on a miss. A
 missing input file, a line that cannot be parsed, a tool error or a
 time-out is a failure as well. ``make signoff`` runs them after the
-sign-off command, and ``make -k checks`` runs all of them on their own,
-except the commit landings, which ``make commit-landings`` runs alone.
-Simulator command lines are kept in ``tools/sim.mk``.
+sign-off command, whatever its verdict, and ``make -k checks`` runs all of
+them on their own, except the commit landings, which ``make
+commit-landings`` runs alone. Simulator command lines are kept in
+``tools/sim.mk``.
+
+A check whose target is not met yet has a row in signoff/pending, keyed
+by its make target (``rls-cells`` for check-area). After each check,
+``checks/pending.py`` reads that row: a failure that the row lists is
+printed as OPEN and passes, an unlisted failure fails, and a row under
+which the check passes fails as well, so that a met target leaves no stale
+row. ``make signoff`` fails when the sign-off command fails (items that
+signoff/pending lists leave it at SIGNOFF OPEN, which passes) or when a
+project check or proof fails that no row lists.
 
 .. list-table::
    :header-rows: 1
