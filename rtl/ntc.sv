@@ -200,7 +200,7 @@ module ntc
   );
 
   // packets and configuration
-  logic                   ref_wr_valid, ref_wr_ready;
+  logic                   ref_wr_valid, ref_wr_ready, ref_wr_empty;
   logic [31:0]            ref_wr_time;
   logic [63:0]            ref_wr_data;
   logic [31:0]            newest_time;
@@ -235,6 +235,7 @@ module ntc
     .wr_time          (ref_wr_time),
     .wr_data          (ref_wr_data),
     .wr_ready         (ref_wr_ready),
+    .wr_empty         (ref_wr_empty),
     .cfg_coarse       (cfg_coarse),
     .cfg_int_delay    (cfg_int_delay),
     .cfg_frac_delay   (cfg_frac_delay),
@@ -280,6 +281,7 @@ module ntc
     .wr_time       (ref_wr_time),
     .wr_data       (ref_wr_data),
     .wr_ready      (ref_wr_ready),
+    .wr_empty      (ref_wr_empty),
     .rd_valid      (iss_valid),
     .rd_branch     (iss_branch),
     .rd_time       (iss_rd_time),

@@ -13,6 +13,7 @@ module ntc_align (
   input  logic [31:0]     wr_time,
   input  logic [63:0]     wr_data,
   output logic            wr_ready,
+  output logic            wr_empty,
   input  logic            rd_valid,
   input  logic [1:0]      rd_branch,
   input  logic [31:0]     rd_time,
@@ -110,6 +111,7 @@ module ntc_align (
   logic             push, pop;
 
   assign wr_ready = queue_count != 2'd2;
+  assign wr_empty = queue_count == 2'd0;
   assign push = wr_valid && wr_ready;
 
   always_ff @(posedge clk) begin

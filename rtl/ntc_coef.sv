@@ -113,6 +113,11 @@ module ntc_coef
   logic [TERMS-1:0][31:0] rd_other;
 
   // placement of a COEF packet and of an update
+  logic [3:0]             shadow_open;
+  logic [3:0]             swap_ready;
+  logic                   coef_bank_hit;
+  logic                   coef_bank;
+  logic                   coef_apply;
   logic                   pend_bank_hit;
   logic                   pend_bank;
   logic                   pend_apply;
@@ -176,7 +181,7 @@ module ntc_coef
         end
       end
     end
-    ready = job[rd_branch] == IDLE && shadow_valid[rd_branch] && !(pend_valid && pend_branch == rd_branch);
+    ready = swap_ready[rd_branch];
     for (int c = 0; c < 3; c++) begin
       if (c == NEW && plan_has) begin
         want = rd_valid;
@@ -389,7 +394,29 @@ module ntc_coef
     rd_set <= case_rd_set[rd_case];
   end
 
-  // COEF packet placement
+  // the shadow registers take a packet and a swap unless a write-back or load runs, and the swap
+  // also waits for a held packet of the set that it brings in
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      shadow_open[b] = shadow_valid[b] && job[b] != WRITEBACK && job[b] != LOAD;
+      swap_ready[b] = shadow_open[b]
+                   && !(pend_valid && pend_branch == 2'(b) && pend_set == bank_set[b][!active[b]]);
+    end
+  end
+
+  // COEF packet placement, straight into the registers at the commit when nothing is held
+  always_comb begin
+    coef_bank_hit = 1'b0;
+    coef_bank = active[coef_branch];
+    if (bank_set[coef_branch][active[coef_branch]] == coef_set) begin
+      coef_bank_hit = 1'b1;
+    end else if (shadow_open[coef_branch] && bank_set[coef_branch][!active[coef_branch]] == coef_set) begin
+      coef_bank_hit = 1'b1;
+      coef_bank = !active[coef_branch];
+    end
+    coef_apply = coef_valid && coef_bank_hit && !pend_valid;
+  end
+
   always_comb begin
     pend_bank_hit = 1'b0;
     pend_bank = active[pend_branch];
@@ -408,7 +435,7 @@ module ntc_coef
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
-    end else if (coef_valid) begin
+    end else if (coef_valid && !coef_apply) begin
       pend_valid <= 1'b1;
     end else if (pend_clear) begin
       pend_valid <= 1'b0;
@@ -432,7 +459,8 @@ module ntc_coef
 
   // update placement, after any COEF packet that came first
   always_comb begin
-    upd_open = upd_valid && !upd_ready && !pend_valid && init_done && job[upd_branch] != STORE_UPDATE;
+    upd_open = upd_valid && !upd_ready && !pend_valid && !coef_valid && init_done
+            && job[upd_branch] != STORE_UPDATE;
     upd_bank_hit = bank_set[upd_branch][active[upd_branch]] == upd_set
                 || (job[upd_branch] == IDLE && shadow_valid[upd_branch]
                     && bank_set[upd_branch][!active[upd_branch]] == upd_set);
@@ -480,7 +508,7 @@ module ntc_coef
     for (int b = 0; b < 4; b++) begin
       target_has = switch_req[b] || plan_has;
       target = switch_req[b] ? switch_set[b] : plan_set;
-      busy = (pend_valid && pend_branch == 2'(b))
+      busy = (pend_valid && pend_branch == 2'(b)) || (coef_valid && coef_branch == 2'(b))
           || (upd_valid && !upd_ready && upd_branch == 2'(b));
       start_writeback[b] = 1'b0;
       start_load[b] = 1'b0;
@@ -661,6 +689,9 @@ module ntc_coef
       if (pend_apply) begin
         bank_dirty[pend_branch][pend_bank] <= 1'b1;
       end
+      if (coef_apply) begin
+        bank_dirty[coef_branch][coef_bank] <= 1'b1;
+      end
       for (int b = 0; b < 4; b++) begin
         for (int k = 0; k < 2; k++) begin
           if (upd_apply && upd_pick[b][k]) begin
@@ -705,11 +736,14 @@ module ntc_coef
   end
 
   // words for the copies, zero in reset. A COEF packet and an update never land in the same
-  // cycle, because an update waits while a packet is held, so the packet flag picks the word.
+  // cycle, because an update waits while a packet is held or commits, so the packet flags pick
+  // the word. A held packet goes first, and one that commits meanwhile is held after it.
+  logic [TERMS-1:0][31:0] packet_word;
   logic [TERMS-1:0][31:0] write_word;
   logic [31:0]            load_word [4];
 
-  assign write_word = rst ? '0 : pend_valid ? pend_words : upd_result;
+  assign packet_word = pend_valid ? pend_words : coef_words;
+  assign write_word = rst ? '0 : (pend_valid || coef_valid) ? packet_word : upd_result;
 
   for (genvar b = 0; b < 4; b++) begin : g_load_word
     assign load_word[b] = rst ? '0 : ram_q[b];
@@ -725,7 +759,8 @@ module ntc_coef
       logic                   take_load;
       logic [TERMS-1:0][31:0] words;
 
-      assign take_packet = pend_apply && pend_branch == 2'(b) && pend_bank == 1'(k);
+      assign take_packet = (pend_apply && pend_branch == 2'(b) && pend_bank == 1'(k))
+                        || (coef_apply && coef_branch == 2'(b) && coef_bank == 1'(k));
       assign take_update = upd_apply && upd_pick[b][k];
       assign take_load = job[b] == LOAD && read_back[b] && active[b] != 1'(k);
 

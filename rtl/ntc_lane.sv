@@ -71,6 +71,13 @@ module ntc_lane
   logic             hold_now;
   logic             yield_now;
 
+  // pacing of later snapshots
+  logic [3:0][5:0]  young_count;
+  logic [3:0]       young;
+  logic [3:0]       waiting;
+  logic [3:0]       pass;
+  logic             crowded;
+
   // multiplicands and radix-4 digits of the pre-sums, cycle 3
   logic signed [15:0] op_c [TERMS];
   logic signed [15:0] op_a [TERMS];
@@ -88,11 +95,13 @@ module ntc_lane
   logic signed [37:0] total [2];
 
   // arming
-  // a first snapshot waits while three are outstanding, because taken at once the
-  // fourth would complete about 300 cycles later. a completed update hands the lowest held
-  // branch a ticket, and branches re-armed by an update let it go first. an ADAPT_EN rise
-  // while the branch's own update is outstanding is left to that update to arm, so that one
-  // branch never has two snapshots in flight.
+  // four snapshots taken together would leave the fourth update about 300 cycles away. a first
+  // snapshot waits while three are outstanding, a completed update hands the lowest held branch
+  // a ticket, and branches re-armed by an update let it go first. a later snapshot waits while
+  // the three outstanding were all taken less than 64 cycles ago, and gets a pass for its next
+  // sample once they no longer are, so that words far apart cannot shut it out. an ADAPT_EN
+  // rise while the branch's own update is outstanding is left to that update to arm, so that
+  // one branch never has two snapshots in flight.
   always_comb begin
     done_mask = '0;
     if (done_valid) begin
@@ -115,8 +124,13 @@ module ntc_lane
       end
     end
     ticket_now = ticket | grant;
+    for (int b = 0; b < 4; b++) begin
+      young[b] = young_count[b] != '0;
+    end
+    crowded = outstanding_count >= 3'd3 && (outstanding & ~done_mask & ~young) == '0;
     wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
-    hold_now = first_now[ln_branch] && !ticket_now[ln_branch] && outstanding_count >= 3'd3;
+    hold_now = first_now[ln_branch] ? !ticket_now[ln_branch] && outstanding_count >= 3'd3
+                                    : crowded && !pass[ln_branch];
     yield_now = !first_now[ln_branch] && (ticket_now & armed_now & cfg_adapt_en) != '0;
     take_now = wanted && !hold_now && !yield_now;
   end
@@ -142,7 +156,7 @@ module ntc_lane
       outstanding <= outstanding & ~done_mask;
       held <= held & cfg_adapt_en & ~done_mask;
       ticket <= ticket_now & cfg_adapt_en;
-      if (wanted && hold_now) begin
+      if (wanted && hold_now && first_now[ln_branch]) begin
         held[ln_branch] <= 1'b1;
       end
       if (take_now) begin
@@ -151,6 +165,32 @@ module ntc_lane
         outstanding[ln_branch] <= 1'b1;
         held[ln_branch] <= 1'b0;
         ticket[ln_branch] <= 1'b0;
+      end
+    end
+  end
+
+  // snapshot ages, counted from the take in lane cycle 1 and zero from 64 cycles on
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      young_count <= '0;
+      waiting <= '0;
+      pass <= '0;
+    end else begin
+      waiting <= waiting & cfg_adapt_en;
+      pass <= (pass | (waiting & {4{!crowded}})) & cfg_adapt_en;
+      if (wanted && hold_now && !first_now[ln_branch]) begin
+        waiting[ln_branch] <= 1'b1;
+      end
+      if (take_now) begin
+        waiting[ln_branch] <= 1'b0;
+        pass[ln_branch] <= 1'b0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (take_now && ln_branch == 2'(b)) begin
+          young_count[b] <= 6'd63;
+        end else if (young[b]) begin
+          young_count[b] <= young_count[b] - 1'b1;
+        end
       end
     end
   end

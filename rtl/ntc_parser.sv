@@ -16,6 +16,7 @@ module ntc_parser
   output logic [31:0]                 wr_time,
   output logic [63:0]                 wr_data,
   input  logic                        wr_ready,
+  input  logic                        wr_empty,
   output logic [9:0]                  cfg_coarse,
   output logic [3:0][5:0]             cfg_int_delay,
   output logic [3:0][3:0]             cfg_frac_delay,
@@ -138,6 +139,12 @@ module ntc_parser
     endcase
   end
 
+  // a well-formed configuration packet commits only once every payload beat taken ahead of it
+  // has been written, so that it cannot overtake samples held back by the window
+  logic commit_wait;
+
+  assign commit_wait = !packet_bad && (wr_valid || !wr_empty);
+
   // packet sequencing
   assign take = queue_count != 2'd0 && !abort && (
                   state == HUNT || state == CONFIG ||
@@ -148,10 +155,8 @@ module ntc_parser
       state <= HUNT;
       wr_valid <= 1'b0;
       state_valid <= 1'b0;
-      coef_valid <= 1'b0;
     end else begin
       state_valid <= 1'b0;
-      coef_valid <= 1'b0;
       if (wr_ready) wr_valid <= 1'b0;
 
       case (state)
@@ -168,10 +173,7 @@ module ntc_parser
 
         CONFIG: if (take && length == 8'd1) state <= COMMIT;
 
-        COMMIT: begin
-          coef_valid <= !packet_bad && coef_present;
-          state <= (!packet_bad && stage_state_count != '0) ? EMIT : HUNT;
-        end
+        COMMIT: if (!commit_wait) state <= (!packet_bad && stage_state_count != '0) ? EMIT : HUNT;
 
         EMIT: begin
           state_valid <= 1'b1;
@@ -303,7 +305,10 @@ module ntc_parser
   logic cfg_load;
   logic cfg_clk;
 
-  assign cfg_load = state == COMMIT && !abort && !packet_bad;
+  assign cfg_load = state == COMMIT && !abort && !packet_bad && !commit_wait;
+
+  // the coefficient unit takes the words at the edge that loads the fields
+  assign coef_valid = cfg_load && coef_present;
 
   // ECO 3: the packet may move the alignment window. Set on a COARSE or DELAY beat, or on an
   // ENABLE beat whose BRANCH_EN differs from the staged one (ADAPT_EN alone moves nothing), and

@@ -177,6 +177,7 @@ module ntc_rls
   logic [3:0] done_request;
   logic [3:0] keep;
   logic [3:0] done_event;
+  logic [3:0] stale;
   logic       flush_held;
 
   // flush is registered before it reaches the wide kill logic. An update can still commit in the
@@ -1090,15 +1091,28 @@ module ntc_rls
     end
   end
 
+  // an update alive at a flush still finishes but reports no completion, because the lane has
+  // already started a new count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale <= '0;
+    end else begin
+      stale <= (stale | {4{flush}}) & keep & ~done_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       done_request <= '0;
       done_valid <= 1'b0;
       done_branch <= '0;
+    end else if (flush) begin
+      done_request <= '0;
+      done_valid <= 1'b0;
     end else begin
       logic [3:0] request;
       logic       found;
-      request = done_request | done_event;
+      request = done_request | (done_event & ~stale);
       found = 1'b0;
       done_valid <= 1'b0;
       for (int b = 0; b < 4; b++) begin
