@@ -9,8 +9,8 @@ missing input file, a line that cannot be parsed, a tool error or a
 time-out is a failure as well. ``make signoff`` runs them after the
 sign-off command, whatever its verdict, and ``make -k checks`` runs all of
 them on their own, except the commit landings, which ``make
-commit-landings`` runs alone. Simulator command lines are kept in
-``tools/sim.mk``.
+commit-landings`` and ``make rewrite-landings`` run alone. Simulator
+command lines are kept in ``tools/sim.mk``.
 
 A check whose target is not met yet has a row in signoff/pending, keyed
 by its make target (``rls-cells`` for check-area). After each check,
@@ -84,6 +84,11 @@ project check or proof fails that no row lists.
        the alignment buffer's reads
      - every commit where the locked landing file puts it
      - RTL, the commits case's stimulus rebuilt by the reference model
+   * - rewrite_landings
+     - rewrite-landings
+     - the same for the rewrites case
+     - every commit where the case's landing file puts it
+     - RTL, the rewrites case's stimulus rebuilt by the reference model
 
 Clock tree
 ----------

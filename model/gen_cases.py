@@ -176,7 +176,8 @@ def evaluate(builder, lags=LAGS):
             if lane_low[k] <= high and lane_high[k] >= low:
                 guard[k] = True
 
-    windows, open_flags, open_updates = flag_windows(results, count)
+    resets = {k for k, word in enumerate(builder.words) if word.reset is not None}
+    windows, open_flags, open_updates = flag_windows(results, count, resets)
 
     lines = []
     compared = [0, 0]
@@ -203,11 +204,13 @@ def evaluate(builder, lags=LAGS):
     return beats, results, lines, compared, windows
 
 
-def flag_windows(results, count):
+def flag_windows(results, count, resets=()):
     """Stretches of words in which the corners place the res_update flags of a branch differently.
 
     A stretch opens at the first word where the corners disagree and closes once every corner
-    has raised the same number of flags, so the count inside a closed stretch is exact. The
+    has raised the same number of flags, so the count inside a closed stretch is exact. A
+    stretch still open at a cvt reset (ahead of a word in resets) closes before it with the
+    range over the corners, since the reset starts the flags of every corner afresh. The
     design may complete an update anywhere in a stretch, so where one corner completes more
     than hold updates there, the residuals of the branch depend on timing throughout it."""
     windows = []
@@ -218,6 +221,10 @@ def flag_windows(results, count):
         first = None
         before = None
         for k in range(count):
+            if k in resets and first is not None:
+                counts = [t - s for t, s in zip(totals, before)]
+                windows.append((b, first, k - 1, min(counts), max(counts)))
+                first = None
             bits = [r.residuals[k][2] >> b & 1 for r in results]
             if first is None and len(set(bits)) > 1:
                 first = k
@@ -613,15 +620,23 @@ def case_lockstep():
     return write_case(builder, expect_exact=all_words)
 
 
+def lockstep_flags(n):
+    """res_update of sample n when every update completes before the next word."""
+    # branch 3 is held behind the three other first snapshots and takes the first ticket; later
+    # it is held behind the three young snapshots of one word and passes in the next
+    if n <= 2:
+        return (0x7, 0x8)[n - 1]
+    return 0x7 if n % 2 else 0xF
+
+
 def check_lockstep(builder, results):
     model = results[0]
     kinds = {}
-    # branch 3 is held behind the three other first snapshots and takes the first ticket
-    expected = {builder.origin + 1: 0x7, builder.origin + 2: 0x8}
     for k in range(builder.origin + 1, len(builder.words)):
-        if model.residuals[k][2] != expected.get(k, 0xF):
+        expected = lockstep_flags(builder.sample_time(k))
+        if model.residuals[k][2] != expected:
             raise RuntimeError(f"lockstep: word {k} carries res_update {model.residuals[k][2]:x}, "
-                               f"expected {expected.get(k, 0xF):x}")
+                               f"expected {expected:x}")
         for _, _, kind, _ in model.update_log[k]:
             kinds[kind] = kinds.get(kind, 0) + 1
     print(f"  updates by kind {kinds}")
@@ -966,7 +981,9 @@ def check_lambdas(builder, results):
                 raise RuntimeError(f"lambdas: corner {result.name}, update of branch {b} for sample {n} at "
                                    f"LAMBDA_SHIFT {trace['shift']}, expected {lambda_schedule(n)[b]}")
 
-    # the packets timed into an update of branch 3; a malformed packet is never taken
+    # the packets timed into an update of branch 3; a malformed packet is never taken. Branch 3
+    # is held behind three young snapshots in every other word and has no update of sample 125,
+    # so the packet behind that word must land between its updates of samples 124 and 126
     taken = 1
     for n, commands, offset in lambda_plan():
         if commands in LAMBDA_MALFORMED:
@@ -976,8 +993,16 @@ def check_lambdas(builder, results):
             continue
         for result in results:
             landed = result.config_times[taken - 1] / CORE_PERIOD
-            update = [trace for time, branch, _, trace in result.model.update_log if branch == 3 and time == n]
-            read, done = update[0]["read"], update[0]["done"]
+            updates = {time: trace for time, branch, _, trace in result.model.update_log if branch == 3}
+            if n not in updates:
+                before, after = updates[n - 1]["done"], updates[n + 1]["read"]
+                print(f"  corner {result.name}: packet after sample {n} lands {landed - before:.0f} cycles after "
+                      f"the update of sample {n - 1} completes, {after - landed:.0f} before that of {n + 1} reads")
+                if not before < landed < after:
+                    raise RuntimeError(f"lambdas: the packet after sample {n} meets an update of branch 3 in "
+                                       f"corner {result.name}")
+                continue
+            read, done = updates[n]["read"], updates[n]["done"]
             print(f"  corner {result.name}: packet after sample {n} lands {landed - read:.0f} cycles after the read, "
                   f"{done - landed:.0f} before the update completes")
             if landed <= read or (result is results[0] and landed >= done):
@@ -993,9 +1018,9 @@ def check_lambdas(builder, results):
         "LAMBDA_BRANCH for the next branch": (
             [c ^ 1 << 16 if c >> 56 == OP_LAMBDA_BRANCH else c for c in LAMBDA_FIRST], None, None),
     }
-    for event in (110, 125):
+    for event, branch in ((110, 3), (125, None)):
         plan = [(n, commands, -200.0 if n == event else offset) for n, commands, offset in lambda_plan()]
-        variants[f"update of sample {event} with the new shift"] = (LAMBDA_FIRST, plan, 3)
+        variants[f"updates of sample {event} with the new shift"] = (LAMBDA_FIRST, plan, branch)
     for number, commands in enumerate(LAMBDA_MALFORMED):
         repaired = [packets.branch_forgetting(c >> 16 & 0x3, 8) if c >> 56 == OP_LAMBDA_BRANCH else c
                     for c in commands]
@@ -1474,11 +1499,11 @@ class WindowRecord(Canceller):
         self.reads = []
         self.top_reads = []
 
-    def reset_cvt(self):
+    def reset_cvt(self, time=None):
         self.epoch += 1
         self.word_reads = []
         self.left_top = set()
-        super().reset_cvt()
+        super().reset_cvt(time)
 
     def move_window(self):
         old, new = self.oldest, self.window_oldest()
@@ -1531,9 +1556,9 @@ class WindowKept(Canceller):
 class WindowBelow(Canceller):
     """Fault: a read of the sample just below the window returns it, as the entry that has just left."""
 
-    def reset_cvt(self):
+    def reset_cvt(self, time=None):
         self.written = {}
-        super().reset_cvt()
+        super().reset_cvt(time)
 
     def write_reference(self, time, sample):
         super().write_reference(time, sample)
@@ -1553,9 +1578,9 @@ class WindowAhead(Canceller):
     def newest(self):
         return super().newest() + self.ahead
 
-    def reset_cvt(self):
+    def reset_cvt(self, time=None):
         self.ahead = 0
-        super().reset_cvt()
+        super().reset_cvt(time)
 
     def issue(self, slot):
         self.ahead = 0
@@ -1884,6 +1909,11 @@ CASE_LIST = {
     "windows": case_windows,
     "commits": lambda: __import__("commits").case_commits(),
     "transient": lambda: __import__("gen_transient_case").case_transient(),
+    "pacing": lambda: __import__("gen_engine_cases").case_pacing(),
+    "flush": lambda: __import__("gen_engine_cases").case_flush(),
+    "rewrites": lambda: __import__("gen_commit_cases").case_rewrites(),
+    "stores": lambda: __import__("gen_commit_cases").case_stores(),
+    "waiting": lambda: __import__("gen_commit_cases").case_waiting(),
 }
 
 

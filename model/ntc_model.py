@@ -18,6 +18,9 @@ LAMBDA_RESET = 8
 STATE_QUEUE_DEPTH = 4
 SETS = 16
 
+# a later snapshot waits while three outstanding ones are all younger than this, at every LAGS
+PACE_AGE = 64
+
 COEF_BRANCH_LSB = 32
 
 OP_COARSE = 0x01
@@ -354,16 +357,28 @@ class Snapshot:
         self.u = u
         self.e = e
         self.time = time
+        self.stale = False
+
+
+# core cycles from the offer of an update's coefficient change to its done, and from the fall of
+# cvt_rst_n to the last cycle in which an update can still offer it, both from the RTL at LAGS = 2
+COMMIT_LEAD = 23
+FLUSH_DELAY = 18
 
 
 class EngineTiming:
     """Core cycles of the pipelined RLS engine, counted from the snapshot write."""
 
-    def __init__(self, interval=62, latency=111, setup=8, hold=8, reload=34, reload_busy=9, early_reload=68):
+    def __init__(self, interval=62, latency=111, setup=8, hold=8, slot_busy=7, slot_lead=23, reload=34,
+                 reload_busy=9, early_reload=68, commit=COMMIT_LEAD, flush=FLUSH_DELAY):
         self.interval = interval
         self.latency = latency
+        self.commit = commit
+        self.flush = flush
         self.setup = setup
         self.hold = hold
+        self.slot_busy = slot_busy
+        self.slot_lead = slot_lead
         self.reload = reload
         self.reload_busy = reload_busy
         self.early_reload = early_reload
@@ -398,6 +413,7 @@ class Canceller:
         self.buffer = [None] * BUFFER_SIZE
         self.oldest = None
         self.update_log = []
+        self.flush_log = []
         self.deferred_rises = []
         self.read_count = 0
         self.lane_count = 0
@@ -407,7 +423,9 @@ class Canceller:
         self.reset_cvt()
         self.reset_fh()
 
-    def reset_cvt(self):
+    def reset_cvt(self, time=None):
+        """A cvt reset, with time the core cycle at which cvt_rst_n falls (None drops every update in
+        the engine, as a core reset does)."""
         # the parser drops the packet that it is reading (the interface, section Resets)
         self.packet = None
         self.origin_seen = False
@@ -419,17 +437,36 @@ class Canceller:
         self.armed = [True] * 4
         self.first = [True] * 4
         self.outstanding = [False] * 4
+        self.taken_at = [None] * 4
         self.held = [False] * 4
         self.ticket = [False] * 4
+        self.paced = [False] * 4
+        self.passed = [False] * 4
         self.engine_queue = []
-        self.in_flight = []
-        self.front_free = -math.inf
-        self.issue_free = -math.inf
+        self.in_flight = self.flushed_updates(time)
+        if time is not None:
+            self.flush_log.append((time, [(snapshot.branch, done) for done, snapshot, _ in self.in_flight]))
+        if not self.in_flight:
+            self.front_free = -math.inf
+            self.issue_free = -math.inf
         self.issued = None
         self.buffer = [None] * BUFFER_SIZE
         self.oldest = None
         self.move_window()
         # fine delay history is kept on purpose, see the specification's alignment buffer section
+
+    def flushed_updates(self, time):
+        """Updates that a cvt reset at core cycle time leaves to finish: those that complete or offer
+        their coefficient change by the engine's flush. None of them completes for the lane."""
+        if time is None:
+            return []
+        flush = time + self.engine.flush
+        kept = []
+        for done, snapshot, result in self.in_flight:
+            if done <= flush or (result.kind == "update" and done - self.engine.commit <= flush):
+                snapshot.stale = True
+                kept.append((done, snapshot, result))
+        return kept
 
     def reset_fh(self):
         self.packet = None
@@ -558,6 +595,8 @@ class Canceller:
                     if not self.adapt_enable >> b & 1:
                         self.held[b] = False
                         self.ticket[b] = False
+                        self.paced[b] = False
+                        self.passed[b] = False
             elif opcode == OP_FLOOR:
                 self.energy_floor = command & 0xFFFF
             elif opcode == OP_STATE:
@@ -620,7 +659,8 @@ class Canceller:
         return rls_update(self.matrix[b], snapshot.u, snapshot.e, self.lambda_shift[b],
                           self.energy_floor, self.reload_pending[b])
 
-    def apply_update(self, snapshot, result=None):
+    def apply_update(self, snapshot, result=None, time=None):
+        """Applies an update that completes at core cycle time (None: at the end of a word in lockstep)."""
         b = snapshot.branch
         if result is None:
             result = self.compute_update(snapshot)
@@ -630,6 +670,10 @@ class Canceller:
             target = self.coefficients[b][snapshot.coefficient_set]
             self.coefficients[b][snapshot.coefficient_set] = [
                 (sat(w[0] + dw[0], 16), sat(w[1] + dw[1], 16)) for w, dw in zip(target, result.dw)]
+        self.update_log.append((snapshot.time, b, result.kind, result.trace))
+        if snapshot.stale:
+            return result
+
         self.armed[b] = True
         self.first[b] = False
         self.outstanding[b] = False
@@ -638,7 +682,7 @@ class Canceller:
             waiting = [c for c in range(4) if self.held[c] and self.first[c]]
             if waiting:
                 self.ticket[waiting[0]] = True
-        self.update_log.append((snapshot.time, b, result.kind, result.trace))
+        self.grant_passes(time)
         return result
 
     def start_update(self, snapshot, ready):
@@ -651,7 +695,7 @@ class Canceller:
         result = self.compute_update(snapshot)
         if result.kind == "hold":
             done = enter + timing.hold
-            self.front_free = done
+            self.front_free = enter + timing.slot_busy
         elif result.kind == "reload" and "alpha" not in result.trace:
             begin = max(enter + timing.setup, self.issue_free)
             done = begin + timing.reload - timing.setup
@@ -661,7 +705,8 @@ class Canceller:
             begin = max(enter + timing.setup, self.issue_free)
             length = timing.latency if result.kind == "update" else timing.early_reload
             done = begin + length - timing.setup
-            self.front_free = begin
+            # the next snapshot is read once this update starts its gain, ahead of its issue
+            self.front_free = max(enter + timing.slot_busy, begin - timing.slot_lead)
             self.issue_free = begin + timing.interval
         result.trace = dict(result.trace, read=enter, done=done, shift=self.lambda_shift[snapshot.branch])
         return done, result
@@ -680,8 +725,8 @@ class Canceller:
                 self.in_flight.append((done, snapshot, result))
                 self.in_flight.sort(key=lambda item: item[0])
             elif self.in_flight and (until is None or finish <= until):
-                _, snapshot, result = self.in_flight.pop(0)
-                self.apply_update(snapshot, result)
+                done, snapshot, result = self.in_flight.pop(0)
+                self.apply_update(snapshot, result, done)
             else:
                 return
 
@@ -736,6 +781,7 @@ class Canceller:
         residuals = []
         states = []
         flags = 0
+        taken = []
         for b in range(4):
             if self.landed:
                 self.take_landings(("lane",))
@@ -753,32 +799,60 @@ class Canceller:
                 states.append(self.adaptation_state(b, phi))
             self.lane_count += 1
 
-            if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b):
+            now = None if time is None else time + b
+            if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b, now):
+                self.grant_passes(now)
                 self.armed[b] = False
                 self.first[b] = False
                 self.held[b] = False
                 self.ticket[b] = False
+                self.paced[b] = False
+                self.passed[b] = False
                 self.outstanding[b] = True
+                self.taken_at[b] = now
                 flags |= 1 << b
                 u = [(i >> 2, q >> 2) for i, q in phi]
                 e = (residual[0] >> 4, residual[1] >> 4)
                 snapshot = Snapshot(b, coefficient_set, u, e, self.sample_time)
                 if time is None:
-                    self.apply_update(snapshot)
+                    taken.append(snapshot)
                 else:
                     self.engine_queue.append((snapshot, time + b + 8))
+
+        # lockstep: the word's snapshots are outstanding until its end, where their updates complete
+        for snapshot in taken:
+            self.apply_update(snapshot)
         self.issued = None
         self.lane_state = states
         return join_word(residuals), slot, flags
 
-    def snapshot_allowed(self, b):
-        """Pacing of first snapshots, see the specification's snapshot section."""
+    def snapshot_allowed(self, b, now=None):
+        """Pacing of snapshots, see the specification's snapshot section. now is the core cycle at
+        which the sample of branch b enters the lane, None in lockstep."""
         if self.first[b]:
             if not self.ticket[b] and sum(self.outstanding) >= 3:
                 self.held[b] = True
                 return False
             return True
-        return not any(self.ticket[c] and self.armed[c] and self.adapt_enable >> c & 1 for c in range(4))
+        held = not self.passed[b] and self.crowded(now)
+        if held:
+            self.paced[b] = True
+        return not held and not any(self.ticket[c] and self.armed[c] and self.adapt_enable >> c & 1 for c in range(4))
+
+    def crowded(self, now):
+        """Three snapshots outstanding, all taken fewer than PACE_AGE cycles before now. In lockstep
+        (now None) every outstanding snapshot was taken in the present word and is young."""
+        taken = [self.taken_at[c] for c in range(4) if self.outstanding[c]]
+        return len(taken) >= 3 and (now is None or all(now - t < PACE_AGE for t in taken))
+
+    def grant_passes(self, now):
+        """A branch held by crowded() gets a pass at the first cycle at which it no longer holds.
+
+        Called at each completion and ahead of each take, where the set of outstanding snapshots
+        changes. Between them it can only age out of the condition, which the next call sees."""
+        if not self.crowded(now):
+            self.passed = [p or q for p, q in zip(self.passed, self.paced)]
+            self.paced = [False] * 4
 
     def adaptation_state(self, b, phi):
         """What the residual of branch b may depend on beyond its inputs, None if nothing."""

@@ -5,8 +5,8 @@ import traceback
 import numpy as np
 
 import packets
-from ntc_model import (Canceller, ConfigPacket, Landing, P_FRAC, Snapshot, basis, command_well_formed, fine_delay,
-                       initial_matrix, join_word, lane_product, lane_residual, matrix_layout, parse_header,
+from ntc_model import (Canceller, ConfigPacket, EngineTiming, Landing, P_FRAC, Snapshot, basis, command_well_formed,
+                       fine_delay, initial_matrix, join_word, lane_product, lane_residual, matrix_layout, parse_header,
                        rls_update, rnd, split_word, DIAGONAL, REAL)
 
 
@@ -293,6 +293,118 @@ def test_first_snapshots_paced():
 def test_first_snapshots_paced_at_reduced_rate():
     check_paced(3 * 5.5)
     check_paced(4 * 5.5)
+
+
+def young_outstanding():
+    model = Canceller(lags=2)
+    model.first = [False] * 4
+    model.outstanding = [True, True, True, False]
+    model.taken_at = [100, 101, 103, None]
+    return model
+
+
+def test_later_snapshot_held_while_three_young():
+    # ages 63, 62 and 60 at cycle 163: held, without a hold flag or a ticket
+    model = young_outstanding()
+    assert not model.snapshot_allowed(3, 163)
+    assert model.held == [False] * 4 and model.ticket == [False] * 4
+    assert model.passed == [False] * 4
+
+
+def test_later_snapshot_released_at_age_64():
+    model = young_outstanding()
+    assert model.snapshot_allowed(3, 164)
+    model.taken_at = [40, 101, 103, None]
+    assert model.snapshot_allowed(3, 110)
+
+
+def test_later_snapshot_with_two_outstanding():
+    model = young_outstanding()
+    model.outstanding[1] = False
+    assert model.snapshot_allowed(3, 104)
+
+
+def completed_and_taken_again(model, time):
+    # branch 0's update completes at time and branch 0 takes its next sample a cycle later
+    model.apply_update(Snapshot(0, 0, [(0, 0)] * 6, (0, 0), 1), time=time)
+    assert model.snapshot_allowed(0, time + 1)
+    model.outstanding[0] = True
+    model.taken_at[0] = time + 1
+
+
+def test_held_snapshot_passes_after_a_completion():
+    # branch 3 is held at 163 (ages 63, 23 and 13); branch 0 completes at 170 and takes again at
+    # 171, so at 172 the three outstanding snapshots are young again (ages 1, 32 and 22) and only
+    # the pass lets branch 3 through
+    model = young_outstanding()
+    model.taken_at = [100, 140, 150, None]
+    assert not model.snapshot_allowed(3, 163)
+    completed_and_taken_again(model, 170)
+    assert model.crowded(172)
+    assert model.snapshot_allowed(3, 172)
+
+
+def test_unheld_branch_gets_no_pass():
+    model = young_outstanding()
+    model.taken_at = [100, 140, 150, None]
+    completed_and_taken_again(model, 170)
+    assert not model.snapshot_allowed(3, 172)
+
+
+def test_pass_cleared_when_adapt_en_falls():
+    model = young_outstanding()
+    model.taken_at = [100, 140, 150, None]
+    model.adapt_enable = 0xF
+    assert not model.snapshot_allowed(3, 163)
+    completed_and_taken_again(model, 170)
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0x7)]))
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
+    model.first[3] = False
+    assert not model.snapshot_allowed(3, 172)
+
+
+def test_lockstep_branch_three_every_other_word():
+    # without time every update completes at the end of its word: the fourth first snapshot
+    # takes the ticket in the second word, and later branch 3 is held behind the three young
+    # snapshots of one word and passes in the next
+    model = Canceller(lags=2)
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
+    for beat in packets.samples(lambda t: (3000 + 37 * t, -2000), 0, 128):
+        model.offer_beat(beat)
+    word = join_word([(3000, -2000)] * 4)
+    model.receive(word, 1)
+    flags = [model.receive(word, 0)[2] for _ in range(9)]
+    assert flags == [0x7, 0x8, 0x7, 0xF, 0x7, 0xF, 0x7, 0xF, 0x7]
+    assert model.outstanding == [False] * 4 and model.passed == [False, False, False, True]
+
+
+def flushed_model(reset_at):
+    # the update of branch 3 enters at 100, issues at 108 and is done at 211; its coefficient
+    # change is offered 23 cycles earlier, at 188, and the flush comes 20 cycles after the reset
+    model = Canceller(lags=3, engine=EngineTiming(commit=23, flush=20))
+    model.outstanding[3] = True
+    model.first[3] = False
+    model.armed[3] = False
+    model.engine_queue.append((Snapshot(3, 0, [(1024, 0)] + [(0, 0)] * 8, (64, -32), 1), 100))
+    model.run_engine(150)
+    model.reset_cvt(reset_at)
+    model.held[2] = True
+    model.run_engine(None)
+    return model
+
+
+def test_update_committed_at_flush_completes_for_nobody():
+    # A = 2^21 - 2^12 at s = 8, r = 131328, k_0 = 2^5 r, dw_0 = rnd(k_0 (64, -32), 18) = (1026, -513)
+    model = flushed_model(168)
+    assert model.coefficients[3][0][0] == (1026, -513)
+    assert model.first == [True] * 4 and model.armed == [True] * 4
+    assert model.outstanding == [False] * 4 and model.ticket == [False] * 4
+
+
+def test_update_before_commit_dropped_at_flush():
+    model = flushed_model(167)
+    assert model.coefficients[3][0][0] == (0, 0) and model.update_log == []
+    assert model.first == [True] * 4 and model.ticket == [False] * 4
 
 
 def toggled_flags(branch):

@@ -28,9 +28,9 @@ class Timing:
 
 
 # engine corners around the update interval and latency of the RTL at LAGS = 2
-ENGINE_NOMINAL = EngineTiming(interval=62, latency=111, hold=8, reload=34, early_reload=68)
-ENGINE_FAST = EngineTiming(interval=58, latency=103, hold=5, reload=24, early_reload=55)
-ENGINE_SLOW = EngineTiming(interval=66, latency=119, hold=12, reload=44, early_reload=85)
+ENGINE_NOMINAL = EngineTiming(interval=62, latency=112, hold=8, slot_busy=7, reload=34, early_reload=68)
+ENGINE_FAST = EngineTiming(interval=58, latency=103, hold=7, slot_busy=6, reload=24, early_reload=55)
+ENGINE_SLOW = EngineTiming(interval=66, latency=119, hold=9, slot_busy=8, reload=44, early_reload=85)
 
 CORNERS = (
     Timing("nominal", lane=20.0, beat=8.0, config=30.0, engine=ENGINE_NOMINAL),
@@ -193,7 +193,7 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, l
             resets.pop(0)
             model.run_engine(next_reset / CORE_PERIOD)
             result.resets.append((next_reset, model.packet is not None))
-            model.reset_cvt()
+            model.reset_cvt(next_reset / CORE_PERIOD)
         elif next_config <= next_beat and next_config <= next_word:
             time, packet = configs.pop(0)
             model.run_engine(time / CORE_PERIOD)

@@ -93,18 +93,29 @@ top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=reference +case=window", "+test=reference +case=windows"]
 
-# the window cases of rows W2, W3, W11 and V1, and the commits case, whose run also binds the
-# probe into the parser and the buffer and fails where a commit lands on other reads than the
-# case's landing file gives
+# the window cases of rows W2, W3, W11 and V1
 [[extra_bench]]
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=reference +case=origin", "+test=reference +case=lead", "+test=reference +case=bottom", "+test=reference +case=transient"]
 
+# the commits case, and the rewrites case of COEF packets that enable a branch or its
+# adaptation with new words; both runs bind the probe into the parser and the buffer and fail
+# where a commit lands on other reads than the case's landing file gives
 [[extra_bench]]
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_commit_probe.sv", "tb/ntc_tb.sv"]
-plusargs = ["+test=reference +case=commits +landings"]
+plusargs = ["+test=reference +case=commits +landings", "+test=reference +case=rewrites +landings"]
+
+# the cases of release 2.3's mends: update intervals after bunched snapshots (pacing), a cvt
+# reset while an update with a committed change is in flight, at the faster cvt_clk of the
+# saturate run (flush), COEF packets into a stored set around a set switch (stores), and
+# configuration packets behind sample beats that wait at the window's top (waiting)
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=workload +case=pacing", "+test=reference +case=flush +cvt_ns=2.857", "+test=sets +case=stores",
+            "+test=reference +case=waiting"]
 
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of

@@ -9,6 +9,7 @@ module ntc_rls_tb;
   localparam int MISMATCH_PRINTS = 12;
   localparam int ERROR_PRINTS = 12;
   localparam longint LATE_DONE_CYCLES = 6;
+  localparam longint SHIFT_CYCLES = 3;
   localparam longint STALL_CYCLES = 3000;
   localparam longint DRAIN_CYCLES = 6000;
 
@@ -215,7 +216,6 @@ module ntc_rls_tb;
   logic [TERMS-1:0][27:0] noise_u;
   logic [23:0]            noise_e;
   bit                     outstanding [4];
-  bit                     committed [4];
   int                     quiet = 0;
   int                     flush_left = 0;
   int                     stall_left = 0;
@@ -330,24 +330,14 @@ module ntc_rls_tb;
     snap_u <= coming_u;
     snap_e <= coming_e;
 
-    if (dut_upd_valid) begin
-      committed[dut_upd_branch] = 1'b1;
-      outstanding[dut_upd_branch] = 1'b1;
-    end
     if (dut_done_valid) begin
       outstanding[dut_done_branch] = 1'b0;
-      committed[dut_done_branch] = 1'b0;
     end
-    if (rst) begin
-      for (int k = 0; k < 4; k++) begin
-        outstanding[k] = 1'b0;
-        committed[k] = 1'b0;
-      end
-    end
-    // a flush abandons every snapshot whose coefficient change has not been offered
+
+    // a flush ends every outstanding snapshot, because none of them gets a completion
     if (rst || flush) begin
       for (int k = 0; k < 4; k++) begin
-        outstanding[k] = outstanding[k] && committed[k];
+        outstanding[k] = 1'b0;
       end
       quiet = 8;
     end else if (quiet > 0) begin
@@ -530,10 +520,8 @@ module ntc_rls_tb;
     compare_bit("init_done", dut_init_done, rel_init_done);
     compare_bit("q_pop", dut_q_pop, rel_q_pop);
     compare_bit("upd_valid", dut_upd_valid, rel_upd_valid);
-    compare_bit("done_valid", dut_done_valid, rel_done_valid);
     for (int k = 0; k < 2; k++) begin
       compare_bit($sformatf("upd_branch[%0d]", k), dut_upd_branch[k], rel_upd_branch[k]);
-      compare_bit($sformatf("done_branch[%0d]", k), dut_done_branch[k], rel_done_branch[k]);
     end
     for (int k = 0; k < 4; k++) begin
       compare_bit($sformatf("upd_set[%0d]", k), dut_upd_set[k], rel_upd_set[k]);
@@ -560,6 +548,7 @@ module ntc_rls_tb;
   bit                     live_committed [4];
   bit                     live_accepted [4];
   bit                     live_abandoned [4];
+  bit                     live_stale [4];
   longint                 live_abandon_cycle [4];
   logic [3:0]             live_set [4];
   logic [TERMS-1:0][27:0] live_u [4];
@@ -585,6 +574,11 @@ module ntc_rls_tb;
   int committed_in_flush = 0;
   int flush_count = 0;
   int late_done = 0;
+  int stale_completions = 0;
+  int left_out = 0;
+  int ended_by_pop = 0;
+  int shifted = 0;
+  longint shift_largest = 0;
   longint last_progress = 0;
 
   function automatic longint saturate(input longint value, input int bits);
@@ -625,6 +619,7 @@ module ntc_rls_tb;
       end
       model_pending[b] = 1'b0;
       live[b] = 1'b0;
+      live_stale[b] = 1'b0;
     end
     data_branch = -1;
   endtask
@@ -868,9 +863,47 @@ module ntc_rls_tb;
     seen_flush <= flush;
   end
 
+  // completions of the two engines
+  bit         owed [4];
+  bit         left [4];
+  bit         ahead [4];
+  longint     ahead_cycle [4];
+  bit         shift_open = 1'b0;
+  logic [1:0] last_done_branch = '0;
+
+  task automatic done_mismatch(input string message);
+    mismatches++;
+    if (mismatches <= MISMATCH_PRINTS) begin
+      $display("MISMATCH cycle %0d (%s): %s", cycle, phase_name, message);
+    end
+  endtask
+
+  // end of an update alive at a flush, which only the released engine reports
+  task automatic finish_stale(input int b);
+    if (!live_data[b]) begin
+      fail($sformatf("done for branch %0d with no update of it in the engine", b));
+      return;
+    end
+    if (!live_computed[b]) begin
+      model_compute(b);
+    end
+    if (live_abandoned[b]) begin
+      if (cycle - live_abandon_cycle[b] > LATE_DONE_CYCLES || live_outcome[b] == OUTCOME_NORMAL) begin
+        fail($sformatf("done for branch %0d after its %s was abandoned by a flush", b,
+                       outcome_name(live_outcome[b])));
+        return;
+      end
+      late_done++;
+    end else if (live_outcome[b] == OUTCOME_NORMAL && !live_accepted[b]) begin
+      fail($sformatf("done for branch %0d before its change was taken", b));
+    end
+    model_apply(b);
+  endtask
+
   // scoreboard events, sampled between the edges
   always @(negedge clk) begin
     int b;
+    bit rel_kept;
     if (compare_on && !finished) begin
       compare_outputs();
     end
@@ -878,6 +911,19 @@ module ntc_rls_tb;
     if (seen_rst) begin
       model_reset();
       upd_valid_before = 1'b0;
+      if (compare_on && !finished) begin
+        compare_bit("done_valid", dut_done_valid, rel_done_valid);
+        for (int k = 0; k < 2; k++) begin
+          compare_bit($sformatf("done_branch[%0d]", k), dut_done_branch[k], rel_done_branch[k]);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        owed[k] = 1'b0;
+        left[k] = 1'b0;
+        ahead[k] = 1'b0;
+      end
+      shift_open = 1'b0;
+      last_done_branch = '0;
     end else if (!finished) begin
       // a change offered: it must be the predicted one, and offering it commits the update
       if (dut_upd_valid === 1'b1) begin
@@ -916,23 +962,24 @@ module ntc_rls_tb;
       end
       upd_valid_before = dut_upd_valid === 1'b1 && upd_ready !== 1'b1;
 
-      // completion
+      // a flush leaves out the completion of every update in the engine, reported or not
+      if (seen_flush) begin
+        for (int k = 0; k < 4; k++) begin
+          if (live[k]) begin
+            live_stale[k] = 1'b1;
+          end
+        end
+      end
+
+      // completion by the engine under test
       if (dut_done_valid === 1'b1) begin
         b = int'(dut_done_branch);
         last_progress = cycle;
-        if (!live[b] || !live_data[b]) begin
+        if (seen_flush || owed[b] || left[b] || (live[b] && live_stale[b])) begin
+          stale_completions++;
+          fail($sformatf("done for branch %0d of an update that was alive at a flush", b));
+        end else if (!live[b] || !live_data[b]) begin
           fail($sformatf("done for branch %0d with no update of it in the engine", b));
-        end else if (live_abandoned[b]) begin
-          if (!live_computed[b]) begin
-            model_compute(b);
-          end
-          if (cycle - live_abandon_cycle[b] > LATE_DONE_CYCLES || live_outcome[b] == OUTCOME_NORMAL) begin
-            fail($sformatf("done for branch %0d after its %s was abandoned by a flush", b,
-                           outcome_name(live_outcome[b])));
-          end else begin
-            late_done++;
-            model_apply(b);
-          end
         end else begin
           if (!live_computed[b]) begin
             model_compute(b);
@@ -942,6 +989,82 @@ module ntc_rls_tb;
           end
           model_apply(b);
         end
+      end
+
+      // completion by the released engine, which also reports the updates alive at a flush
+      rel_kept = 1'b0;
+      if (rel_done_valid === 1'b1) begin
+        b = int'(rel_done_branch);
+        if (owed[b]) begin
+          owed[b] = 1'b0;
+          left_out++;
+          shift_open = 1'b1;
+        end else if (live[b] && live_stale[b]) begin
+          left_out++;
+          shift_open = 1'b1;
+          last_progress = cycle;
+          left[b] = 1'b1;
+          finish_stale(b);
+        end else begin
+          rel_kept = 1'b1;
+        end
+      end else begin
+        shift_open = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (owed[k]) begin
+            fail($sformatf("branch %0d popped before its update, alive at a flush, ended", k));
+            owed[k] = 1'b0;
+          end
+        end
+      end
+
+      // completions match cycle for cycle, except that a completion left out frees the done arbiter
+      // of the engine under test a cycle early. While the released engine then serves requests
+      // without a break, each branch may be reported up to SHIFT_CYCLES earlier by the engine under test.
+      if ($isunknown(dut_done_valid) || $isunknown(dut_done_branch)) begin
+        done_mismatch($sformatf("done_valid %b done_branch %b unknown", dut_done_valid, dut_done_branch));
+      end
+      if (!(dut_done_valid === 1'b1 && rel_kept && dut_done_branch == rel_done_branch)) begin
+        bit matched;
+        matched = 1'b1;
+        if (dut_done_valid === 1'b1) begin
+          b = int'(dut_done_branch);
+          if (shift_open && !ahead[b]) begin
+            ahead[b] = 1'b1;
+            ahead_cycle[b] = cycle;
+          end else begin
+            matched = 1'b0;
+          end
+        end
+        if (rel_kept) begin
+          b = int'(rel_done_branch);
+          if (ahead[b]) begin
+            ahead[b] = 1'b0;
+            shifted++;
+            if (cycle - ahead_cycle[b] > shift_largest) begin
+              shift_largest = cycle - ahead_cycle[b];
+            end
+          end else begin
+            matched = 1'b0;
+          end
+        end
+        if (!matched) begin
+          done_mismatch($sformatf("done_valid %b branch %0d, released %b branch %0d", dut_done_valid,
+                                  dut_done_branch, rel_kept, rel_done_branch));
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (ahead[k] && cycle - ahead_cycle[k] >= SHIFT_CYCLES) begin
+          done_mismatch($sformatf("done for branch %0d not followed by the released engine within %0d cycles",
+                                  k, SHIFT_CYCLES));
+          ahead[k] = 1'b0;
+        end
+      end
+      if (dut_done_valid === 1'b1) begin
+        last_done_branch = dut_done_branch;
+      end else if (dut_done_branch !== last_done_branch) begin
+        done_mismatch($sformatf("done_branch %0d while idle, last completion for branch %0d", dut_done_branch,
+                                last_done_branch));
       end
 
       // a flush abandons every update whose change was not offered by the first flush edge
@@ -965,7 +1088,17 @@ module ntc_rls_tb;
       // pop: the head of the queue enters the engine
       if (dut_q_pop === 1'b1) begin
         b = int'(q_branch);
-        if (live[b] && !live_abandoned[b]) begin
+        if (live[b] && live_stale[b] && live_committed[b] && !live_abandoned[b]) begin
+          // the pop is the only sign that such an update has ended, so the released engine must still
+          // be reporting completions and owes this one
+          if (rel_done_valid !== 1'b1) begin
+            fail($sformatf("branch %0d popped before its update, alive at a flush, ended", b));
+          end else begin
+            owed[b] = 1'b1;
+          end
+          ended_by_pop++;
+          finish_stale(b);
+        end else if (live[b] && !live_abandoned[b]) begin
           fail($sformatf("branch %0d popped with an update of it still in the engine", b));
         end
         live[b] = 1'b1;
@@ -974,6 +1107,8 @@ module ntc_rls_tb;
         live_committed[b] = 1'b0;
         live_accepted[b] = 1'b0;
         live_abandoned[b] = 1'b0;
+        live_stale[b] = 1'b0;
+        left[b] = 1'b0;
         live_set[b] = q_set;
         data_branch = b;
         last_progress = cycle;
@@ -1068,7 +1203,7 @@ module ntc_rls_tb;
       @(posedge clk);
       busy = q_valid || snap_coming || snap_valid || flush;
       for (int b = 0; b < 4; b++) begin
-        busy = busy || (live[b] && !live_abandoned[b]);
+        busy = busy || (live[b] && !live_abandoned[b]) || owed[b];
       end
       if (!busy) begin
         break;
@@ -1125,6 +1260,8 @@ module ntc_rls_tb;
              dw_saturated, gain_saturated, word_saturated, accumulator_saturated, diagonal_high, diagonal_low);
     $display("flushes: %0d, %0d updates abandoned, %0d while a change was offered, %0d committed in the first flush cycle, %0d late completions",
              flush_count, abandoned_count, abandoned_offered, committed_in_flush, late_done);
+    $display("completions: %0d left out after flushes, %0d updates ended by a pop, %0d shifted by up to %0d cycles, %0d reported although alive at a flush",
+             left_out, ended_by_pop, shifted, shift_largest, stale_completions);
     $display("snapshots taken %0d, queue peak %0d, stalled changes %0d, mismatches %0d, errors %0d",
              snapshots_taken, queue_peak, stalls_seen, mismatches, errors);
     if (errors == 0 && mismatches == 0) begin
@@ -1144,6 +1281,7 @@ module ntc_rls_tb;
     if (diagonal_high + diagonal_low == 0) fail("coverage: no diagonal out of range");
     if (abandoned_count == 0) fail("coverage: no update abandoned by a flush");
     if (abandoned_offered == 0) fail("coverage: no flush while a change was offered");
+    if (left_out == 0) fail("coverage: no completion left out after a flush");
   endtask
 
   initial begin

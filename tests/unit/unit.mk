@@ -30,7 +30,7 @@ unit-released:
 # A run passes only if the simulator exits 0 and the last line of its log is BENCH PASS.
 # Verilator ends the log with lines of its own that start with a dash, which are left out.
 define unit_result
-	{ grep -E '^(ERROR|MISMATCH|FIGURE|BENCH|round|outcomes|saturation|flushes|snapshots)' $(UNIT_LOG) | head -40 || true; }; \
+	{ grep -E '^(ERROR|MISMATCH|FIGURE|BENCH|round|outcomes|saturation|flushes|completions|snapshots)' $(UNIT_LOG) | head -40 || true; }; \
 	if [ $$status -ne 0 ] || [ "$$(sed '/^- /d' $(UNIT_LOG) | tail -n 1)" != "BENCH PASS" ]; then \
 	  echo "unit-rls: FAIL at LAGS $(UNIT_LAGS) seed $(SEED) (exit $$status), log $(UNIT_LOG)"; exit 1; fi
 endef

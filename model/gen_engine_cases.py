@@ -1,0 +1,204 @@
+import numpy as np
+
+import packets
+from channel import Channel
+from gen_cases import (CASES, GAP_IDLE, LAGS, Builder, channel_delays, coef_packets, delay_commands, gap_after, ideal,
+                       paced_reference, random_samples, receive, reference_packets, write_case)
+from ntc_model import Canceller
+from timeline import CORE_PERIOD, CORNERS, CVT_PERIOD, simulate
+
+# update interval limit of the workload checks and its resolution, one cvt_clk period
+UPDATE_LIMIT = 90 * LAGS + 100
+RESOLUTION = int(CVT_PERIOD / CORE_PERIOD) + 1
+
+PACING_SEED = 81
+PACING_COARSE = 4
+# one INT_DELAY on every branch, so that the reference gap ends for all four in the same sample
+PACING_DELAYS = ((3, 0), (3, 0), (3, 0), (3, 0))
+PACING_LEAD = 128
+PACING_BURST = 600            # back-to-back words from the origin
+PACING_HOLDS = 80             # words ahead of the pause whose basis terms are all zero
+PACING_PAUSE = 20             # idle cvt_clk cycles of the pause
+PACING_AFTER = 400            # back-to-back words after the pause
+
+
+class Release22Pacing(Canceller):
+    """The lane of release 2.2, which paces first snapshots only."""
+
+    def crowded(self, now):
+        return False
+
+
+def pacing_builder():
+    random = np.random.default_rng(PACING_SEED)
+    pause_after = PACING_BURST + PACING_HOLDS
+    # sample pause_after + 1 is the first whose lag-0 term reads the reference again
+    reach = PACING_COARSE + PACING_DELAYS[0][0] + 1
+    gap = (pause_after + 1 - reach - PACING_HOLDS, pause_after + 1 - reach)
+    channel = Channel(8192, channel_delays(PACING_COARSE, PACING_DELAYS), seed=PACING_SEED, gaps=(gap,))
+    builder = Builder("pacing")
+    commands = [packets.coarse(PACING_COARSE)] + delay_commands(PACING_DELAYS)
+    commands += [packets.forgetting(5), packets.floor(64), packets.enable(0xF, 0)]
+    builder.send(packets.config(commands), at=0.0)
+    for packet in coef_packets(0, ideal(1.0)):
+        builder.send(packet)
+    for _ in range(127):
+        builder.word(random_samples(random, 2000))
+    builder.origin = builder.word(random_samples(random, 2000), slot=1, idle=GAP_IDLE)
+    for n in range(1, pause_after + PACING_AFTER + 1):
+        receive(builder, channel, PACING_PAUSE if n == pause_after + 1 else 0)
+    paced_reference(builder, channel, PACING_LEAD, pause_after + PACING_AFTER + 256)
+    builder.send(packets.config([packets.enable(0xF, 0xF)]), at=gap_after(builder, builder.origin - 1))
+    builder.power.append((builder.index(300), 256, 2.0))
+    return builder
+
+
+def flag_gaps(result, b):
+    """(core cycles, word, next word) from each res_update flag of branch b to the next, leaving out
+    the gap from the first flag, which the workload checks count as the first update."""
+    flagged = [k for k, (_, _, flags) in enumerate(result.residuals) if flags >> b & 1]
+    return [((result.lane_times[k] - result.lane_times[j]) / CORE_PERIOD, j, k)
+            for j, k in zip(flagged[1:], flagged[2:])]
+
+
+def case_pacing():
+    builder = pacing_builder()
+    builder.checks.append(check_pacing)
+    return write_case(builder)
+
+
+def check_pacing(builder, results):
+    pause = builder.index(PACING_BURST + PACING_HOLDS + 1)
+    misses = []
+    for result in results:
+        gaps = [gap for b in range(4) for gap in flag_gaps(result, b)]
+        longest = max(gaps)
+        print(f"  corner {result.name}: longest update interval {longest[0]:.0f} cycles, flags of words "
+              f"{longest[1]} and {longest[2]}")
+        if longest[0] > UPDATE_LIMIT:
+            misses.append(f"an interval of {longest[0]:.0f} cycles in corner {result.name}")
+
+        # every update before the pause completes within it, and the last ones are hold updates
+        lane = result.lane_times[pause] / CORE_PERIOD
+        late = [n for n, _, _, trace in result.model.update_log
+                if n < PACING_BURST + PACING_HOLDS + 1 and trace["done"] >= lane]
+        holds = {kind for n, _, kind, _ in result.model.update_log
+                 if PACING_BURST + PACING_HOLDS - 8 < n <= PACING_BURST + PACING_HOLDS}
+        if late or holds != {"hold"}:
+            misses.append(f"updates of samples {late} still in flight after the pause, or updates of kinds "
+                          f"{sorted(holds)} ahead of it, in corner {result.name}")
+
+    # release 2.2's lane: bunched snapshots in the start-up and all four at the first word after
+    # the pause, each followed by an interval over the limit in the corners of the nominal and
+    # the slower engine
+    for corner in CORNERS:
+        if corner.engine.interval < CORNERS[0].engine.interval:
+            continue
+        result = simulate(builder.words, builder.fronthaul(), builder.cvt_period, corner, canceller=Release22Pacing)
+        over = [gap for b in range(4) for gap in flag_gaps(result, b) if gap[0] > UPDATE_LIMIT + RESOLUTION]
+        start = [gap for gap in over if gap[2] < pause]
+        after = [gap for gap in over if gap[1] == pause]
+        print(f"  release 2.2 lane, corner {corner.name}: all four flag at the first word after the pause "
+              f"{result.residuals[pause][2] == 0xF}, intervals over the limit "
+              f"{[(round(gap), j, k) for gap, j, k in over]}")
+        if not start or not after or result.residuals[pause][2] != 0xF:
+            misses.append(f"release 2.2's intervals over the limit in corner {corner.name}")
+    if misses:
+        raise RuntimeError("pacing: " + "; ".join(misses))
+
+
+FLUSH_SEED = 82
+FLUSH_COARSE = 4
+FLUSH_DELAYS = ((3, 0), (5, 4), (8, 9), (12, 13))
+FLUSH_LEAD = 128
+FLUSH_WORDS = (160, 120)      # words after the origin of each epoch
+FLUSH_ADAPT_FROM = 40         # sample of the first epoch at which ADAPT_EN rises, with the reference there
+FLUSH_LEAD_IN = 40            # words ahead of the second origin
+# idle cvt_clk cycles ahead of cvt_rst_n falling and after it rises. On release 2.2's RTL the flush
+# then starts 2 core cycles after the update of branch 3 offers its coefficient change, and the
+# update completes 3 cycles after the flush ends (one cvt_clk cycle more or less misses either)
+FLUSH_RESET = (28, 20)
+FLUSH_GUARD = 100.0           # ns from the first word after the reset to the second epoch's reference
+FLUSH_CVT_PERIOD = 2.857
+FLUSH_IDLE = 1                # idle cvt_clk cycles between words, which keeps them within the lane's rate
+
+
+def flush_builder(reset=FLUSH_RESET):
+    random = np.random.default_rng(FLUSH_SEED)
+    channel = Channel(8192, channel_delays(FLUSH_COARSE, FLUSH_DELAYS), seed=FLUSH_SEED)
+    builder = Builder("flush", cvt_period=FLUSH_CVT_PERIOD)
+    commands = [packets.coarse(FLUSH_COARSE)] + delay_commands(FLUSH_DELAYS)
+    commands += [packets.forgetting(5), packets.floor(64), packets.enable(0xF, 0)]
+    builder.send(packets.config(commands), at=0.0)
+    for packet in coef_packets(0, ideal(0.5)):
+        builder.send(packet)
+    builder.start(random, idle=FLUSH_IDLE)
+    for _ in range(FLUSH_WORDS[0]):
+        receive(builder, channel, FLUSH_IDLE)
+    paced_reference(builder, channel, FLUSH_LEAD, FLUSH_WORDS[0] + 8)
+    builder.send(packets.config([packets.enable(0xF, 0xF)]), at=builder.times[builder.index(FLUSH_ADAPT_FROM)])
+
+    # second epoch, its reference from time 0 again once the reset is over
+    builder.cvt_reset(*reset)
+    first = builder.word(random_samples(random, 2000), idle=FLUSH_IDLE)
+    for _ in range(FLUSH_LEAD_IN - 1):
+        builder.word(random_samples(random, 2000), idle=FLUSH_IDLE)
+    builder.origin = builder.word(random_samples(random, 2000), slot=1, idle=FLUSH_IDLE)
+    for _ in range(FLUSH_WORDS[1]):
+        receive(builder, channel, FLUSH_IDLE)
+    last = len(builder.words) - 1
+    for time, beats in reference_packets(channel, 0, FLUSH_WORDS[1] + 8):
+        at = builder.times[min(last, builder.index(time - FLUSH_LEAD))] if time >= FLUSH_LEAD else None
+        builder.send(beats, at=builder.times[first] + FLUSH_GUARD if time == 0 else at)
+    return builder
+
+
+class StaleThree(Release22Pacing):
+    """Release 2.2, where the update of branch 3 is kept at the flush: its completion
+    reaches the lane of the new epoch ahead of sample 1."""
+
+    def reset_cvt(self, time=None):
+        super().reset_cvt(time)
+        if time is not None:
+            self.first[3] = False
+
+
+def case_flush():
+    builder = flush_builder()
+    builder.checks.append(check_flush)
+    return write_case(builder)
+
+
+def check_flush(builder, results):
+    reset = next(k for k, word in enumerate(builder.words) if word.reset is not None)
+    first = builder.origin + 1
+    misses = []
+    for result in results:
+        fall, parsing = result.resets[0]
+        fall /= CORE_PERIOD
+        lane = result.lane_times[reset - 1] / CORE_PERIOD
+        _, kept = result.model.flush_log[0]
+        print(f"  corner {result.name}: reset {fall - lane:.0f} cycles after the last lane, updates kept at "
+              f"the flush (branch, done) {[(b, round(done - fall)) for b, done in kept]}, res_update of "
+              f"sample 1 {result.residuals[first][2]:x}")
+        if parsing or fall - lane < 8:
+            misses.append(f"the reset on a word or packet in corner {result.name}")
+        if not kept:
+            misses.append(f"no update kept at the flush in corner {result.name}")
+        if result.residuals[first][2] != 0x7:
+            misses.append(f"sample 1 without the first snapshots of branches 0 to 2 alone in corner {result.name}")
+
+        # release 2.2's lane places the flags of the first epoch alike, so only the flush tells
+        corner = next(c for c in CORNERS if c.name == result.name)
+        paced = simulate(builder.words, builder.fronthaul(), builder.cvt_period, corner, canceller=Release22Pacing)
+        if [r[2] for r in paced.residuals[:reset]] != [r[2] for r in result.residuals[:reset]]:
+            misses.append(f"first epoch flags that depend on the pacing of later snapshots in corner {result.name}")
+
+    expected = int((CASES / builder.name / "res.hex").read_text().split()[first], 16)
+    stale = simulate(builder.words, builder.fronthaul(), builder.cvt_period, CORNERS[0], canceller=StaleThree)
+    print(f"  completion of branch 3 ahead of sample 1: res_update {stale.residuals[first][2]:x}, compared "
+          f"{expected >> 136 & 0xF:x}, expected {expected >> 132 & 0xF:x}")
+    if (stale.residuals[first][2] ^ expected >> 132) & expected >> 136 & 0x8 == 0:
+        misses.append("a completion of branch 3 ahead of sample 1")
+    if misses:
+        raise RuntimeError("flush: " + "; ".join(misses))
