@@ -227,11 +227,15 @@ rising edge after it rises.
    * - ``fh_rst_n``
      - 4 ``fh_clk`` cycles
 
-After ``core_rst_n`` is released the core initializes its memories for
-about 300 ``core_clk`` cycles. Until that and every FIFO handshake have
-finished, ``fh_ready`` and ``res_valid`` stay 0 and receive words are not
-accepted. What each reset clears is given in Lijiang-NTC interface, section
-Resets.
+``fh_ready`` is 0 while the fh or core domain is in reset or initializes;
+``res_valid`` is 0 and receive words are not accepted while the cvt or
+core domain is in reset or initializes, and while a handshake of that
+port's FIFOs runs. After the core domain leaves reset the core initializes
+its memories for 256 ``core_clk`` cycles, and the receive FIFOs open within
+a further 5 ``cvt_clk`` cycles and ``fh_ready`` rises within 5 ``fh_clk``
+cycles. After a cvt or fh reset alone its port opens within 4 cycles of its
+clock. What each reset clears, and the times for resets together, are
+given in Lijiang-NTC interface, section Resets.
 
 Scan
 ----

@@ -6,10 +6,9 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 2.2. Release 2.2 changes nothing at the
-ports against release 2.1, so its interface is that of release 2.1. The
-internal structure is in the specification, and its section Earlier
-releases says where releases 1.3 to 2.0 behaved differently.
+each reset does, for release 2.3. The internal structure is in the
+specification, and its section Earlier releases says where releases 1.3
+to 2.0 behaved differently.
 
 Ports
 -----
@@ -58,7 +57,8 @@ Ports
      - 4
      - cvt_clk
      - bit b: this branch-b residual is the first one computed after an
-       adaptation update of branch b completed
+       adaptation update of branch b completed, while ADAPT_EN[b] is 1; an
+       armed branch whose ADAPT_EN is 0 carries no flag
    * - cvt_clk, cvt_rst_n
      - in
      - 1 each
@@ -168,20 +168,30 @@ While ADAPT_EN[b] is 1, branch b adapts from snapshots of single
 samples. A branch is armed after a core or cvt reset, when its ADAPT_EN
 bit rises, and when an adaptation update of that branch completes (an
 ordinary update, a hold update or a reload of the inverse correlation
-matrix). A rise while an update of the branch is still outstanding does
-not arm it, because that update will, so at most one snapshot per
-branch is outstanding. The next branch-b sample after the origin that
-enters the canceller lane while the branch is armed carries
-res_update[b] = 1, disarms the branch, and its basis terms and residual
-form the next snapshot of branch b. Words at or before the origin never
-carry the flag.
+matrix). An update that is still in the RLS engine at a cvt reset
+completes without arming its branch (see Resets). A rise while an update
+of the branch is still outstanding does not arm it, because that update
+will, so at most one snapshot per branch is outstanding. The next
+branch-b sample after the origin that enters the canceller lane while
+the branch is armed carries res_update[b] = 1, while ADAPT_EN[b] is 1; an
+armed branch whose ADAPT_EN is 0 carries no flag. The flagged sample
+disarms the branch, and its basis terms and residual form the next
+snapshot of branch b. Words at or before the origin never carry the
+flag.
 
 A first snapshot (after a reset or an ADAPT_EN rise) is held back while
-three snapshots are outstanding, at any input rate. A held branch waits
-for a ticket, which a completed update gives to the lowest-numbered held
-branch when no ticket is pending, and then takes its next sample. While a ticket is pending, branches armed by
-a completed update let the holder go first. The specification's Snapshot
-section gives the rule in full.
+three snapshots are outstanding, at any input rate. A branch is held
+from the first of its samples that its first snapshot is refused. A held
+branch waits for a ticket, which a completed update gives to the
+lowest-numbered held branch when no ticket is pending, and then takes
+its next sample. While a ticket is pending, branches armed by a
+completed update let the holder go first. Any other snapshot is held
+back while three snapshots are outstanding and all three were taken
+fewer than 64 core_clk cycles ago; the branch stays armed and, once that
+no longer holds, takes its next sample whatever the count. With receive
+words far apart and all four branches adapting, branch 3 therefore flags
+in every second word. The specification's Snapshot section gives the
+rule in full.
 
 The update interval of a branch is the time between two flagged
 samples that each follow a completed update of that branch, so the
@@ -246,19 +256,26 @@ The buffer holds the samples from the oldest one still needed,
 
     oldest = n - COARSE - max(INT_DELAY of the enabled branches) - 3,
 
-up to oldest + 1,023. A payload beat is taken only when t + 1 lies
-inside that window; while t + 1 lies beyond it the parser waits, and
-fh_ready goes low once the fronthaul FIFO is full. A sample whose time
-lies before oldest is discarded; the other sample of the beat is still
-written. A sample that is needed by the lane and has not been written
-reads as zero, so that receive sample is passed uncancelled, and so does
-a sample that has left the window; a sample that has been written and
-has not left the window since is read as written. The buffer invalidates
-the entries that leave the window one every second core_clk cycle, so
-two configuration packets that move the window by k samples and back
-must land at least 2 k core_clk cycles apart, and more while samples are
-issued, or entries that the first move took out are still read as
-written (the specification, section Alignment buffer). A configuration
+up to oldest + 1,023. The maximum is 0 when no branch is enabled. A
+payload beat is taken only when t + 1 lies inside that window; while
+t + 1 lies beyond it the parser waits, and fh_ready goes low once the
+fronthaul FIFO is full. A sample whose time lies before oldest is
+discarded; the other sample of the beat is still written. A
+configuration packet that follows waiting beats commits only after they
+have been written (see Configuration packet). A sample that is needed by
+the lane and has not been written reads as zero, so that receive sample
+is passed uncancelled, and so does a sample that lies outside the
+window; a sample that has been written and has not left the window since
+is read as written. The buffer invalidates the entries that leave the
+window one every second core_clk cycle. After a move down by k, an entry
+above the new top stays valid until the invalidation base passes it, up
+to 2 k core_clk cycles later, and reads as written if the window comes
+back to it before then, as the window's own advance brings the entries
+just above the new top back within a few samples. Two configuration
+packets that move the window by k samples and back must therefore land
+at least 2 k core_clk cycles apart, and more while samples are issued,
+or entries that the first move took out are still read as written (the
+specification, section Alignment buffer). A configuration
 packet that holds a COARSE or a DELAY command, or an ENABLE command that
 changes BRANCH_EN, blanks the reference reads of the core_clk cycle in
 which it commits and of the two cycles after it: each such read returns zero, as for a sample outside the window,
@@ -273,14 +290,18 @@ writes the value already held, so a DELAY that changes only FRAC_DELAY
 blanks too; send such packets in an idle gap where that matters. A beat
 taken in the first three cycles after a commit that moves the window down
 is judged against the old window, and a sample beyond the new top that it
-writes then reads as zero, as any sample that has left the window does.
+writes is then an entry above the new top like any other.
 (Release 2.0 judged the reads of those three cycles against a mix of the
 old and the new window, and could clear an entry inside both windows when
-a packet moved COARSE and the largest INT_DELAY in opposite directions.) To be cancelled, a
-reference sample must be in the buffer 16 samples ahead of the receive
-sample that needs it. (Releases 1.3 and 1.4 took n one sample ahead
-between samples, for the window and for the MAX_LEAD check. The
-specification's section Earlier releases gives the effects.)
+a packet moved COARSE and the largest INT_DELAY in opposite directions.)
+
+The receive sample of time n uses a reference sample when the payload
+beat that holds it is taken at fh_data before the receive word of sample
+time n - 16 is accepted, counted in accepted words, with the window
+unmoved since and at most 8 beats ahead of it in the fronthaul FIFO.
+(Releases 1.3 and 1.4 took n one sample ahead between samples, for the
+window and for the MAX_LEAD check. The specification's section Earlier
+releases gives the effects.)
 
 Before the origin, n counts as 0, so the sender may start with the
 samples from time 0 on.
@@ -292,10 +313,17 @@ Each payload beat holds one command. A configuration packet takes effect
 only once all its beats have been taken, and only if every command in it
 is well formed (a known OPCODE, 0x01 to 0x08, and zero in every reserved
 bit); otherwise the whole packet is discarded. All fields that a packet
-sets take effect together, between two samples of the lane, within 64
-core_clk cycles of the last beat leaving the fronthaul FIFO. A later
-command in the same packet overrides an earlier one that sets the same
-field.
+sets, the coefficients of its COEF commands included, take effect
+together between two samples of the lane, in the core_clk cycle in which
+the packet commits. A packet that has no beat ahead of it in the
+fronthaul FIFO commits within 1 fh_clk cycle and 8 core_clk cycles of
+the fh_clk edge that takes its last beat at fh_data (11.5 core_clk
+cycles at the nominal clocks). Each beat ahead of it adds at most 9
+core_clk cycles. A packet does not commit while a payload beat taken
+before it waits for the window; it commits once that beat has been
+written. A later command in the same packet overrides an earlier one
+that sets the same field. Each STATE command of a packet queues its own
+entry, in the order of the commands.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +409,8 @@ Outcomes where requests meet
      - the read goes first; the write waits for a cycle in which neither of
        its two banks is read
    * - A payload sample and a lane read of the same address
-     - the read returns the entry as it was before the write; the reference
-       must be 16 samples ahead to be used
+     - the read returns the entry as it was before the write (section
+       Sample packet gives when a reference is in time)
    * - Two STATE entries due at one marker (SLOT at or before the marker's
        slot count)
      - the entry with the later SLOT takes effect (of equal SLOTs, the one
@@ -398,8 +426,11 @@ Outcomes where requests meet
        load has finished; the entry was late for that marker
    * - A COEF packet and the set's current place (active registers, shadow
        registers or coefficient store)
-     - the packet is written where the set is at that moment, all words in
-       one cycle between two samples
+     - a set in the active registers, or in the shadow registers while no
+       write-back or load of the branch runs, takes all words at the commit,
+       with the other fields; a set in the store, or one whose write-back
+       or load runs, takes them when the unit places the packet, after
+       any packet held before it
    * - A COEF packet and an adaptation update of the same set
      - they take effect in the order in which they reach the coefficient
        unit; an update adds its change to the coefficients that are there
@@ -428,36 +459,58 @@ reset at the third rising edge after the rising edge of the port.
    * - reset
      - minimum low time
      - what it does
+     - ports open, at most, after the domain leaves reset
    * - core_rst_n
      - 16 core_clk cycles
      - resets every core register, and through the FIFO handshakes the far
        side of all nine FIFOs. When it ends, the core clears the
        coefficient store, writes the initial matrices and invalidates the
-       alignment buffer (about 300 core_clk cycles). The FIFOs stay closed
+       alignment buffer, in 256 core_clk cycles. The FIFOs stay closed
        until that has finished. Sample time, slot count, configuration
        and coefficients restart from their reset values.
+     - receive FIFOs: 256 core_clk and 5 cvt_clk cycles (210 ns);
+       fh_ready: 256 core_clk and 5 fh_clk cycles (203 ns)
    * - cvt_rst_n
      - 4 cvt_clk cycles
      - resets the cvt domain and the core side of the eight converter
        FIFOs. In the core it flushes the scheduler and the lane, aborts the
        packet that the parser is reading, invalidates the alignment buffer,
        removes the queued power-state entries and cancels every snapshot
-       in flight. Sample time and slot count restart. Configuration,
-       coefficients and matrices are kept.
+       in flight. An update whose coefficient change had already been
+       offered is finished, and the change stands, but no update that was
+       in the RLS engine at the flush reports a completion, so none arms a
+       branch or sets res_update. Sample time and slot count restart.
+       Configuration, coefficients and matrices are kept.
+     - receive FIFOs: 4 cvt_clk cycles; fh_ready is not closed
    * - fh_rst_n
      - 4 fh_clk cycles
      - resets the fh domain and the core side of the fronthaul FIFO. The
        parser drops the packet that it is reading and starts hunting.
        Everything else is kept.
+     - fh_ready: 4 fh_clk cycles; the receive FIFOs are not closed
 
-While a domain is in reset, while a FIFO handshake is running and while
-the core initializes, fh_ready is 0, res_valid is 0 and receive words are
-not accepted. The four receive FIFOs open together, with one enable in
-the cvt domain that is set only once all four handshakes have finished,
-and the residual FIFOs are opened only when the lane is empty. The
-first receive word can be accepted in the first cvt_clk cycle after that
-enable is set, and the first fronthaul beat in the first fh_clk cycle in
-which fh_ready is 1.
+fh_ready is 0 while the fh or core domain is in reset or initializes;
+res_valid is 0 and receive words are not accepted while the cvt or core
+domain is in reset or initializes, and while a handshake of that port's
+FIFOs runs. Through a cvt reset alone fh_ready stays 1 until the
+fronthaul FIFO fills, since the parser takes no beat while the core is
+flushed. After the core domain enters reset, fh_ready falls and the
+receive FIFOs close within 4 cycles of the port's clock; beats and words
+taken meanwhile are lost with the reset. Residual words already in their
+FIFOs can still be presented in the first 5 cvt_clk cycles.
+
+The four receive FIFOs open together, with one enable in the cvt domain
+that is set only once all four handshakes have finished, and the
+residual FIFOs are opened only when the lane is empty. In the table a
+port opens at the cvt_clk edge that sets that enable, at which the first
+receive word can be accepted, and at the fh_clk edge at which fh_ready
+rises, after which the first fronthaul beat is taken. The times follow
+from the RTL: the core initializes for 256 core_clk cycles, and a
+handshake then ends within 4 cycles of the port's clock and its enable
+register one cycle later; after a cvt or fh reset alone the handshake
+ends in 3. The figures in ns are those of the nominal clocks.
 
 Two or three resets may be applied together or overlap in any order;
-the result is that of each of them.
+the result is that of each of them. Each port then opens by the latest
+of the times that the table gives for the resets that close it, each
+counted from its own domain leaving reset.

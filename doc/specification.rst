@@ -13,11 +13,8 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 2.2, whose function is that of release 2.1, the release that
-defined the reads around a configuration commit (the section Alignment
-buffer). The section Changes from release 2.1 says what release 2.2
-changes, and where earlier releases behaved differently, the section
-Earlier releases says how.
+release 2.3. The section Earlier releases says how the earlier releases
+were made and where releases 1.3 to 2.0 behaved differently.
 
 Sizing parameter
 ----------------
@@ -128,7 +125,14 @@ samples from before the change for three samples of that branch; those
 samples are computed with it as it is.
 
 A configuration packet commits in one core cycle c, and the fields that
-it sets hold from cycle c + 1. The buffer receives a read in cycle r, one
+it sets hold from cycle c + 1. The parser stays in its commit state, and
+the packet does not commit, while a payload beat taken before it is still
+to be written, that is while the parser's write register holds a beat or
+the buffer's two-entry write queue is not empty. A beat leaves the queue
+in the first cycle in which both of its samples lie inside the window
+and no read uses either of its banks; reads block one bank pair for at
+most eight cycles in a row, because the banks read for one branch step
+on with each sample. The buffer receives a read in cycle r, one
 cycle after the scheduler issues it, and takes the read's sample time from
 the configuration of cycle r - 2. After a window commit, the commit of a
 packet that holds a COARSE or a DELAY command (even one that writes the
@@ -235,12 +239,34 @@ is neither active nor in the shadow registers, writes the shadow
 registers back to the store (when they were changed) and loads that set
 into them. At the marker sample of branch b (cycle 1 of the lane) the
 active and shadow registers of b swap, so the marker sample is the first
-one computed with the new set. If the load has not finished, the swap
-takes place at the first branch-b sample after it has.
+one computed with the new set. The swap waits while a write-back or load
+of the branch runs and while a COEF packet for the set that it brings in
+is held; a store job of the branch and a packet held for another set do
+not delay it. If the swap cannot take place at the marker, it takes
+place at the first branch-b sample after it can.
 
-A COEF packet is written into the current copy of its set in one cycle
-between two samples. An adaptation update carries its set index and is
-added, with saturation to 16 bits, to the current copy of that set.
+An entry that commits at least 8 + 15 x LAGS core cycles (38 at
+LAGS = 2) before the marker sample of a branch enters the lane takes
+effect at that marker. That is the longest time from the commit to the
+set's arrival in the shadow registers: the branch's single-port store
+bank serves one job at a time, and a COEF command of the same packet for
+a set in the store (N cycles) and an update of a stored set that waited
+for it (2 N) can come before the write-back (N) and the load (N + 3),
+with N = 3 x LAGS.
+
+A COEF packet for a set in the active registers, or in the shadow
+registers while they hold a valid set and no write-back or load of the
+branch runs, is written into those registers at the clock edge that
+ends the commit cycle, at which the parser loads the other fields, so
+the lane reads the new words from the first sample that reads the new
+BRANCH_EN and ADAPT_EN. A packet for any other set is held and placed
+when the unit is free for it, in the current copy of its set: a store job
+writes a set in the store, and a set whose write-back or load runs is
+written when that has finished. A packet held before it goes first. An
+adaptation update carries its set index and is added, with saturation to
+16 bits, to the current copy of that set. An update that would be applied
+to the registers in the commit cycle of a packet waits a cycle, as it
+waits while a packet is held.
 
 RLS engine
 ----------
@@ -268,29 +294,55 @@ A snapshot is taken from the branch-b sample that carries res_update[b]
 and only while ADAPT_EN[b] is 1. It holds u_j = phi_j >>> 2 (14 bits per
 component), e = res >>> 4 (12 bits per component) and the index of the
 set that the sample used. After reset and after ADAPT_EN[b] rises, the
-next branch-b sample is taken (a first snapshot), with one exception. A
-first snapshot is held back while three snapshots are outstanding
-(taken, with their update not completed), whatever the input rate. At
-each completed update, when no ticket is pending, the lowest-numbered
-held branch gets a ticket. A
-branch with a ticket takes its next sample whatever the count, and a
-branch armed by a completed update takes no sample while another branch
-holds a ticket. Taken at once, the fourth of four first snapshots would
+next branch-b sample is taken (a first snapshot), and after a completed
+update the next branch-b sample is taken, each with the exceptions below.
+A snapshot is outstanding from its take until its update completes; a
+completion in the same cycle already counts.
+
+Taken at once, the fourth of four snapshots on neighbouring samples would
 wait for three whole updates and the fill of the engine, and its update
-would complete about 305 cycles later, over the interval limit.
+would complete about 305 cycles later, over the interval limit. Two
+holds therefore spread the takes:
+
+- A first snapshot is held back while three snapshots are outstanding,
+  whatever the input rate. A branch is held from the first of its
+  samples that its first snapshot is refused. At each completed update,
+  when no ticket is pending, the lowest-numbered held branch gets a
+  ticket. A branch with a ticket takes its next sample whatever the
+  count, and a branch armed by a completed update takes no sample while
+  another branch holds a ticket.
+- Any other snapshot is held back while three snapshots are outstanding
+  and each of the three was taken fewer than 64 core cycles ago, its age
+  counted from lane cycle 1 of its sample. The branch stays armed, and
+  in the first cycle in which that condition no longer holds (the oldest
+  of the three reaches age 64, or one of them completes) it gets a pass,
+  with which it takes its next sample whatever the count. Other branches
+  do not yield to a pass. The age limit is 64 at every LAGS from 2 to 4.
+
+At full rate the oldest outstanding snapshot is about 186 cycles old
+when a branch takes its next one, so neither hold acts in the steady
+state. When every update completes between two receive words, branches 0
+to 2 take a snapshot in every word and branch 3, held behind them, in
+every second word.
 
 An ADAPT_EN rise while a snapshot of the branch is outstanding neither
 arms the branch nor makes it first. The branch is armed when that update
 completes, as after any other update, so it never has two snapshots
-outstanding. The hold and the ticket of a branch are cleared when its
-ADAPT_EN bit falls or its own update completes, and a ticket is given
-only to a branch whose first snapshot is still to be taken.
+outstanding. A cvt reset arms every branch and makes it first, and
+clears the outstanding, held, ticket and pass state; an update still in
+the engine then reports no completion (the section Schedule). The hold
+and the ticket of a branch are cleared when its ADAPT_EN bit falls or its
+own update completes, the hold and the pass when its ADAPT_EN bit falls
+or it takes a snapshot, and a ticket is given only to a branch whose
+first snapshot is still to be taken.
 
 The 32 x 46 banks of the queue, (28 x N + 24) / 46 rounded up (five at
 LAGS = 2), hold the 28 x N + 24 bits of one snapshot at one address (192 at
 LAGS = 2); branch and set tags are kept in flip-flops. At most one snapshot per branch is outstanding, so at most
 four are queued, and the engine takes them in the order in which they
-were written.
+were written. Ordinary updates complete in the order of their snapshots;
+a hold update or a reload can complete ahead of an ordinary update taken
+before it.
 
 Matrix storage
 ~~~~~~~~~~~~~~
@@ -425,25 +477,31 @@ updates, so the first update of branch 3 completes 304 cycles after the
 configuration takes effect. Only a faster engine can shorten that time.
 
 A cvt reset flushes the engine. An update whose coefficient change has
-already been offered to the coefficient unit finishes its matrix writes
-and reports done; any earlier one is abandoned and its snapshot is
-taken again.
+been offered to the coefficient unit by the first cycle of the flush
+finishes its matrix writes, and its change stands; any earlier one is
+abandoned and its snapshot is taken again. No update that was in the
+engine when the flush began reports a completion: it gives no
+``done_valid``, and a completion still waiting to be reported at the
+flush is dropped, so the lane of the new epoch counts only its own
+snapshots.
 
-Changes from release 2.1
-------------------------
+Earlier releases
+----------------
 
-Release 2.2 changes nothing that the ports see. Its function is that of
-release 2.1, and the lane latency, the throughput and the timing of the
-updates are unchanged.
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changed nothing that the ports see against release 2.1, nor
+the lane latency, the throughput or the timing of the updates.
 
 ECO 3, which release 2.1 made in metal from spare cells on the layout of
-release 2.0, is part of the RTL. Its registers, ``u_parser.window_cmd``
+release 2.0, became part of the RTL. Its registers, ``u_parser.window_cmd``
 and ``u_align.commit_q[2:0]``, are ordinary scan flip-flops, and their
 function is the one given in the section Changes from release 2.0. The
 netlist synthesized from these sources, before the clock gates below were
 added, was proved equivalent to the RTL of release 2.1.
 
-For power, release 2.2 adds 107 clock gates. They gate the ``cvt_clk`` and
+For power, release 2.2 added 107 clock gates. They gate the ``cvt_clk`` and
 ``fh_clk`` sides of the nine FIFO register files, the valid bits of the
 alignment buffer in 32 groups, and groups with load conditions of their
 own in the parser, the alignment buffer, the scheduler and the coefficient
@@ -453,10 +511,7 @@ the RLS engine's multiply pipelines, token record, reduce, alpha, update
 and write registers by their tokens. The section Memory access gives the
 rule by which the gating leaves every result unchanged, and Power
 recovery, section Measures, gives the measures and their reasons. The
-block is laid out anew from its RTL, and no spare cell is used.
-
-Earlier releases
-----------------
+block was laid out anew from its RTL, and no spare cell is used.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,7 +528,7 @@ written where neither configuration alone gave that. For one more cycle
 where a packet moved the two in opposite directions the base took a step
 on that value and cleared an entry that both windows contain. Release 2.1
 returned zero for the three reads and kept the base still in that cycle,
-as release 2.2 does. The registers that it added are
+as later releases do. The registers that it added are
 ``u_parser.window_cmd`` (set on a COARSE or DELAY beat, or an ENABLE beat
 whose BRANCH_EN differs from the staged one, taken in CONFIG, and cleared
 in CHECK) and ``u_align.commit_q[2:0]`` (the
