@@ -74,9 +74,11 @@ module ntc_lane
   // pacing of later snapshots
   logic [3:0][5:0]  young_count;
   logic [3:0]       young;
-  logic [3:0]       waiting;
   logic [3:0]       pass;
+  logic [3:0]       pass_live;
+  logic             all_young;
   logic             crowded;
+  logic             crowding;
 
   // multiplicands and radix-4 digits of the pre-sums, cycle 3
   logic signed [15:0] op_c [TERMS];
@@ -98,10 +100,10 @@ module ntc_lane
   // four snapshots taken together would leave the fourth update about 300 cycles away. a first
   // snapshot waits while three are outstanding, a completed update hands the lowest held branch
   // a ticket, and branches re-armed by an update let it go first. a later snapshot waits while
-  // the three outstanding were all taken less than 64 cycles ago, and gets a pass for its next
-  // sample once they no longer are, so that words far apart cannot shut it out. an ADAPT_EN
-  // rise while the branch's own update is outstanding is left to that update to arm, so that
-  // one branch never has two snapshots in flight.
+  // the three outstanding were all taken less than 64 cycles ago; the first branch so held gets
+  // the pass, and no other branch takes the third young snapshot ahead of it, so that words far
+  // apart cannot shut it out. an ADAPT_EN rise while the branch's own update is outstanding is
+  // left to that update to arm, so that one branch never has two snapshots in flight.
   always_comb begin
     done_mask = '0;
     if (done_valid) begin
@@ -127,11 +129,15 @@ module ntc_lane
     for (int b = 0; b < 4; b++) begin
       young[b] = young_count[b] != '0;
     end
-    crowded = outstanding_count >= 3'd3 && (outstanding & ~done_mask & ~young) == '0;
+    all_young = (outstanding & ~done_mask & ~young) == '0;
+    crowded = outstanding_count >= 3'd3 && all_young;
+    crowding = outstanding_count == 3'd2 && all_young;
     wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
-    hold_now = first_now[ln_branch] ? !ticket_now[ln_branch] && outstanding_count >= 3'd3
-                                    : crowded && !pass[ln_branch];
-    yield_now = !first_now[ln_branch] && (ticket_now & armed_now & cfg_adapt_en) != '0;
+    pass_live = pass & armed_now & cfg_adapt_en & cfg_branch_en;
+    pass_live[ln_branch] = 1'b0;
+    hold_now = first_now[ln_branch] ? !ticket_now[ln_branch] && outstanding_count >= 3'd3 : crowded;
+    yield_now = !first_now[ln_branch] && ((ticket_now & armed_now & cfg_adapt_en) != '0
+                                          || (crowding && pass_live != '0));
     take_now = wanted && !hold_now && !yield_now;
   end
 
@@ -173,16 +179,13 @@ module ntc_lane
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       young_count <= '0;
-      waiting <= '0;
       pass <= '0;
     end else begin
-      waiting <= waiting & cfg_adapt_en;
-      pass <= (pass | (waiting & {4{!crowded}})) & cfg_adapt_en;
-      if (wanted && hold_now && !first_now[ln_branch]) begin
-        waiting[ln_branch] <= 1'b1;
+      pass <= pass & cfg_adapt_en & cfg_branch_en;
+      if (wanted && hold_now && !first_now[ln_branch] && (pass & cfg_adapt_en & cfg_branch_en) == '0) begin
+        pass[ln_branch] <= 1'b1;
       end
       if (take_now) begin
-        waiting[ln_branch] <= 1'b0;
         pass[ln_branch] <= 1'b0;
       end
       for (int b = 0; b < 4; b++) begin
