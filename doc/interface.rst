@@ -187,11 +187,11 @@ lowest-numbered held branch when no ticket is pending, and then takes
 its next sample. While a ticket is pending, branches armed by a
 completed update let the holder go first. Any other snapshot is held
 back while three snapshots are outstanding and all three were taken
-fewer than 64 core_clk cycles ago; the branch stays armed and, once that
-no longer holds, takes its next sample whatever the count. With receive
-words far apart and all four branches adapting, branch 3 therefore flags
-in every second word. The specification's Snapshot section gives the
-rule in full.
+fewer than 64 core_clk cycles ago; the branch stays armed, and the first
+branch so held goes ahead of the others once that no longer holds. With
+receive words far apart and all four branches adapting, branches 0 and 1
+therefore flag in every word and branches 2 and 3 in every second word.
+The specification's Snapshot section gives the rule in full.
 
 The update interval of a branch is the time between two flagged
 samples that each follow a completed update of that branch, so the

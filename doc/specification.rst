@@ -313,17 +313,23 @@ holds therefore spread the takes:
   another branch holds a ticket.
 - Any other snapshot is held back while three snapshots are outstanding
   and each of the three was taken fewer than 64 core cycles ago, its age
-  counted from lane cycle 1 of its sample. The branch stays armed, and
-  in the first cycle in which that condition no longer holds (the oldest
-  of the three reaches age 64, or one of them completes) it gets a pass,
-  with which it takes its next sample whatever the count. Other branches
-  do not yield to a pass. The age limit is 64 at every LAGS from 2 to 4.
+  counted from lane cycle 1 of its sample. The branch stays armed. The
+  first branch so held gets the pass, unless another branch holds it,
+  and keeps it until it takes a snapshot. While two snapshots are
+  outstanding, both younger than 64 cycles, a branch armed by a completed
+  update takes no sample if another branch holds the pass, so that the
+  third young snapshot is the pass holder's. The pass holder itself is
+  held while the three are outstanding and young. The age limit is 64 at
+  every LAGS from 2 to 4.
 
 At full rate the oldest outstanding snapshot is about 186 cycles old
 when a branch takes its next one, so neither hold acts in the steady
-state. When every update completes between two receive words, branches 0
-to 2 take a snapshot in every word and branch 3, held behind them, in
-every second word.
+state. After hold updates, or when receive words resume after every
+update has completed, at most three snapshots are taken together, and the
+fourth waits until the oldest of them is 64 cycles old or one completes.
+When every update completes between two receive words and all four
+branches adapt, branches 0 and 1 take a snapshot in every word and
+branches 2 and 3 in every second word.
 
 An ADAPT_EN rise while a snapshot of the branch is outstanding neither
 arms the branch nor makes it first. The branch is armed when that update
@@ -332,7 +338,7 @@ outstanding. A cvt reset arms every branch and makes it first, and
 clears the outstanding, held, ticket and pass state; an update still in
 the engine then reports no completion (the section Schedule). The hold
 and the ticket of a branch are cleared when its ADAPT_EN bit falls or its
-own update completes, the hold and the pass when its ADAPT_EN bit falls
+own update completes, the pass when its ADAPT_EN or BRANCH_EN bit falls
 or it takes a snapshot, and a ticket is given only to a branch whose
 first snapshot is still to be taken.
 
