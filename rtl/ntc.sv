@@ -217,6 +217,7 @@ module ntc
   logic [15:0]            state_slot;
   logic [3:0]             state_set;
   logic                   coef_valid;
+  logic                   coef_held;
   logic [1:0]             coef_branch;
   logic [3:0]             coef_set;
   logic [TERMS-1:0][31:0] coef_words;
@@ -236,6 +237,7 @@ module ntc
     .wr_data          (ref_wr_data),
     .wr_ready         (ref_wr_ready),
     .wr_empty         (ref_wr_empty),
+    .coef_held        (coef_held),
     .cfg_coarse       (cfg_coarse),
     .cfg_int_delay    (cfg_int_delay),
     .cfg_frac_delay   (cfg_frac_delay),
@@ -404,7 +406,8 @@ module ntc
     .upd_branch    (upd_branch),
     .upd_set       (upd_set),
     .upd_dw        (upd_dw),
-    .upd_ready     (upd_ready)
+    .upd_ready     (upd_ready),
+    .coef_held     (coef_held)
   );
 
   ntc_lane u_lane (

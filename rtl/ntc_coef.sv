@@ -23,7 +23,8 @@ module ntc_coef
   input  logic [1:0]             upd_branch,
   input  logic [3:0]             upd_set,
   input  logic [TERMS-1:0][35:0] upd_dw,
-  output logic                   upd_ready
+  output logic                   upd_ready,
+  output logic                   coef_held
 );
 
   typedef enum logic [2:0] {
@@ -404,7 +405,7 @@ module ntc_coef
     end
   end
 
-  // COEF packet placement, straight into the registers at the commit when nothing is held
+  // COEF packet placement, straight into the registers at the commit
   always_comb begin
     coef_bank_hit = 1'b0;
     coef_bank = active[coef_branch];
@@ -414,7 +415,7 @@ module ntc_coef
       coef_bank_hit = 1'b1;
       coef_bank = !active[coef_branch];
     end
-    coef_apply = coef_valid && coef_bank_hit && !pend_valid;
+    coef_apply = coef_valid && coef_bank_hit;
   end
 
   always_comb begin
@@ -431,6 +432,8 @@ module ntc_coef
     pend_store = pend_valid && !pend_bank_hit && job[pend_branch] == IDLE;
     pend_clear = pend_apply || (job[pend_branch] == STORE_COEF && job_last[pend_branch]);
   end
+
+  assign coef_held = pend_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -736,8 +739,8 @@ module ntc_coef
   end
 
   // words for the copies, zero in reset. A COEF packet and an update never land in the same
-  // cycle, because an update waits while a packet is held or commits, so the packet flags pick
-  // the word. A held packet goes first, and one that commits meanwhile is held after it.
+  // cycle, because an update waits while a packet is held or commits, and a packet commits
+  // only while none is held, so the packet flags pick the word.
   logic [TERMS-1:0][31:0] packet_word;
   logic [TERMS-1:0][31:0] write_word;
   logic [31:0]            load_word [4];

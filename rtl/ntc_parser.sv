@@ -17,6 +17,7 @@ module ntc_parser
   output logic [63:0]                 wr_data,
   input  logic                        wr_ready,
   input  logic                        wr_empty,
+  input  logic                        coef_held,
   output logic [9:0]                  cfg_coarse,
   output logic [3:0][5:0]             cfg_int_delay,
   output logic [3:0][3:0]             cfg_frac_delay,
@@ -140,10 +141,12 @@ module ntc_parser
   end
 
   // a well-formed configuration packet commits only once every payload beat taken ahead of it
-  // has been written, so that it cannot overtake samples held back by the window
+  // has been written, so that it cannot overtake samples held back by the window, and a packet
+  // with COEF commands only once the coefficient unit holds no earlier one, whose words it would
+  // overwrite
   logic commit_wait;
 
-  assign commit_wait = !packet_bad && (wr_valid || !wr_empty);
+  assign commit_wait = !packet_bad && (wr_valid || !wr_empty || (coef_present && coef_held));
 
   // packet sequencing
   assign take = queue_count != 2'd0 && !abort && (
