@@ -321,7 +321,9 @@ the fh_clk edge that takes its last beat at fh_data (11.5 core_clk
 cycles at the nominal clocks). Each beat ahead of it adds at most 9
 core_clk cycles. A packet does not commit while a payload beat taken
 before it waits for the window; it commits once that beat has been
-written. A later command in the same packet overrides an earlier one
+written. A packet with COEF commands also waits while the coefficient
+unit still holds an earlier COEF packet for a set in the store, which it
+writes in 3 x LAGS cycles once the branch's store is free. A later command in the same packet overrides an earlier one
 that sets the same field. Each STATE command of a packet queues its own
 entry, in the order of the commands.
 
@@ -429,8 +431,7 @@ Outcomes where requests meet
      - a set in the active registers, or in the shadow registers while no
        write-back or load of the branch runs, takes all words at the commit,
        with the other fields; a set in the store, or one whose write-back
-       or load runs, takes them when the unit places the packet, after
-       any packet held before it
+       or load runs, takes them when the unit places the packet
    * - A COEF packet and an adaptation update of the same set
      - they take effect in the order in which they reach the coefficient
        unit; an update adds its change to the coefficients that are there

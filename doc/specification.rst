@@ -262,7 +262,9 @@ the lane reads the new words from the first sample that reads the new
 BRANCH_EN and ADAPT_EN. A packet for any other set is held and placed
 when the unit is free for it, in the current copy of its set: a store job
 writes a set in the store, and a set whose write-back or load runs is
-written when that has finished. A packet held before it goes first. An
+written when that has finished. A packet with COEF commands does not
+commit while an earlier one is held, so that no packet overwrites a held
+one and every packet's words take effect with its other fields. An
 adaptation update carries its set index and is added, with saturation to
 16 bits, to the current copy of that set. An update that would be applied
 to the registers in the commit cycle of a packet waits a cycle, as it
