@@ -301,6 +301,28 @@ def write_case(builder, expect_exact=None):
     return results
 
 
+# purposes that the locked stimulus of a case no longer shows, with the case that shows them now
+LISTED_MISSES = {
+    "reloads": "under the pacing of release 2.3 branch 2 flags only every second word once branch 0 adapts, "
+               "so the locked stimulus shows no two reloads beside an ordinary update; reloadpair shows them",
+    "lambdas": "under the pacing of release 2.3 the update of branch 3 for sample 110 completes ahead of the "
+               "LAMBDA_BRANCH sent 170 ns after the word; lambdaflight sends it 130 ns after the word",
+}
+
+
+def purpose(builder, shown, message):
+    """Stops the generator when the case does not show the purpose, unless the case lists it as a miss."""
+    reason = LISTED_MISSES.get(builder.name)
+    if reason is None:
+        if not shown:
+            raise RuntimeError(f"{builder.name}: {message}")
+        return
+    if shown:
+        raise RuntimeError(f"{builder.name}: the listed miss no longer misses and must be removed from "
+                           f"LISTED_MISSES ({reason})")
+    print(f"{builder.name}: MISS {message} (listed: {reason})")
+
+
 # fixed coefficient cases
 
 def fixed_start(builder, channel, coarse, delays, coefficients, random, idle=0):
@@ -623,10 +645,11 @@ def case_lockstep():
 def lockstep_flags(n):
     """res_update of sample n when every update completes before the next word."""
     # branch 3 is held behind the three other first snapshots and takes the first ticket; later
-    # it is held behind the three young snapshots of one word and passes in the next
+    # it is held behind the three young snapshots of one word with the pass, and in the next
+    # word branch 2 lets it take the third
     if n <= 2:
         return (0x7, 0x8)[n - 1]
-    return 0x7 if n % 2 else 0xF
+    return 0x7 if n % 2 else 0xB
 
 
 def check_lockstep(builder, results):
@@ -642,21 +665,24 @@ def check_lockstep(builder, results):
     print(f"  updates by kind {kinds}")
 
 
-def case_reloads():
-    """Spaced words on a faint reference, so that the matrices of branches 1 to 3 reach their cap.
+RELOADS_DELAYS = ((0, 0), (2, 5), (2, 5), (9, 13))
+RELOADPAIR_DELAYS = ((2, 5), (2, 5), (0, 0), (9, 13))
 
-    Branches 1 and 2 share one delay and so reach it at the same update, while branch 0, which
-    starts adapting later, still makes ordinary updates. The engine then holds two reloads and an
-    update that is waiting for alpha, and must give the second reload to its own branch."""
+
+def case_reloads(name="reloads", delays=RELOADS_DELAYS, adapt=0xE, pair=(1, 2), beside=(0,)):
+    """Spaced words on a faint reference, so that the matrices of the adapting branches reach their cap.
+
+    The branches of pair share one delay and so reach it at the same update, while the branch
+    that starts adapting later still makes ordinary updates. The engine then holds two reloads
+    and an update that is waiting for alpha, and must give the second reload to its own branch."""
     coarse = 4
-    delays = ((0, 0), (2, 5), (2, 5), (9, 13))
     words = 240
     late = 30
     random = np.random.default_rng(20)
     channel = Channel(4096, channel_delays(coarse, delays), seed=20, gaps=((0, 4096),))
     faint = np.random.default_rng(21).integers(-40, 41, size=(4096, 2))
-    builder = Builder("reloads")
-    adapt_start(builder, coarse, delays, 5, 0xE, random, extra=[packets.floor(0)])
+    builder = Builder(name)
+    adapt_start(builder, coarse, delays, 5, adapt, random, extra=[packets.floor(0)])
     for n in range(1, words + 1):
         idle = GAP_IDLE if n == late + 1 else SPACED_IDLE
         receive(builder, channel, idle, slot=1 if n % 64 == 0 else 0)
@@ -667,20 +693,26 @@ def case_reloads():
     source.reference = lambda t: (int(faint[t][0]), int(faint[t][1]))
     paced_reference(builder, source, 100, words + 256)
     builder.send(packets.config([packets.enable(0xF, 0xF)]), at=gap_after(builder, builder.index(late)))
-    builder.checks.append(check_reloads)
+    builder.checks.append(check_reloads(pair, beside))
     return write_case(builder, expect_exact=all_words)
 
 
-def check_reloads(builder, results):
-    model = results[0]
-    shared = []
-    for k in range(builder.origin + 1, len(builder.words)):
-        kinds = {branch: kind for _, branch, kind, _ in model.update_log[k]}
-        if kinds.get(0) == "update" and [kinds.get(b) for b in (1, 2)] == ["reload", "reload"]:
-            shared.append(k)
-    print(f"  reloads of branches 1 and 2 beside an update of branch 0 in words {shared}")
-    if not shared:
-        raise RuntimeError("reloads: no word with two reloads beside an ordinary update")
+def case_reloadpair():
+    return case_reloads("reloadpair", RELOADPAIR_DELAYS, 0xB, pair=(0, 1), beside=(2, 3))
+
+
+def check_reloads(pair, beside):
+    def check(builder, results):
+        model = results[0]
+        shared = []
+        for k in range(builder.origin + 1, len(builder.words)):
+            kinds = {branch: kind for _, branch, kind, _ in model.update_log[k]}
+            if any(kinds.get(b) == "update" for b in beside) and all(kinds.get(b) == "reload" for b in pair):
+                shared.append(k)
+        others = " or ".join(str(b) for b in beside)
+        print(f"  reloads of branches {pair[0]} and {pair[1]} beside an update of branch {others} in words {shared}")
+        purpose(builder, bool(shared), "no word with two reloads beside an ordinary update")
+    return check
 
 
 def case_sets():
@@ -917,27 +949,29 @@ LAMBDA_MALFORMED = (
 )
 
 # ns after the receive word whose branch-3 update the packet must meet: every timing corner takes
-# the packet after the engine has read the snapshot, the nominal one before the update completes
+# the packet after the engine has read the snapshot, the nominal one before the update completes.
+# The locked stimulus of lambdas keeps 170 ns, which the nominal corner now takes after the update
 LAMBDA_IN_FLIGHT = 170.0
+LAMBDAFLIGHT_IN_FLIGHT = 130.0
 
 
-def lambda_plan():
+def lambda_plan(in_flight=LAMBDA_IN_FLIGHT):
     """Packets of the lambdas case: (sample time of the word ahead, commands, offset or None for a gap)."""
     plan = [(30, [packets.branch_forgetting(2, 8)], None)]
     plan += [(40 + 4 * number, commands, None) for number, commands in enumerate(LAMBDA_MALFORMED)]
     plan.append((80, [packets.forgetting(6)], None))
     plan.append((90, [packets.branch_forgetting(1, 12), packets.branch_forgetting(0, 8), packets.branch_forgetting(3, 5),
                       packets.branch_forgetting(1, 10)], None))
-    plan.append((110, [packets.branch_forgetting(3, 12)], LAMBDA_IN_FLIGHT))
-    plan.append((125, [packets.forgetting(5)], LAMBDA_IN_FLIGHT))
+    plan.append((110, [packets.branch_forgetting(3, 12)], in_flight))
+    plan.append((125, [packets.forgetting(5)], in_flight))
     return plan
 
 
-def lambdas_builder(first=LAMBDA_FIRST, plan=None):
-    plan = lambda_plan() if plan is None else plan
+def lambdas_builder(name="lambdas", in_flight=LAMBDA_IN_FLIGHT, first=LAMBDA_FIRST, plan=None):
+    plan = lambda_plan(in_flight) if plan is None else plan
     random = np.random.default_rng(24)
     channel = Channel(4096, channel_delays(LAMBDA_COARSE, LAMBDA_DELAYS), seed=24)
-    builder = Builder("lambdas")
+    builder = Builder(name)
     builder.start(random)
     commands = [packets.coarse(LAMBDA_COARSE)] + delay_commands(LAMBDA_DELAYS) + list(first)
     builder.send(packets.config(commands + [packets.enable(0xF, 0xF)]), at=0.0)
@@ -953,10 +987,14 @@ def lambdas_builder(first=LAMBDA_FIRST, plan=None):
     return builder
 
 
-def case_lambdas():
-    builder = lambdas_builder()
-    builder.checks.append(check_lambdas)
+def case_lambdas(name="lambdas", in_flight=LAMBDA_IN_FLIGHT):
+    builder = lambdas_builder(name, in_flight)
+    builder.checks.append(check_lambdas(in_flight))
     return write_case(builder, expect_exact=all_words)
+
+
+def case_lambdaflight():
+    return case_lambdas("lambdaflight", LAMBDAFLIGHT_IN_FLIGHT)
 
 
 def lambda_schedule(n):
@@ -974,23 +1012,32 @@ def lambda_schedule(n):
     return [5, 5, 5, 5]
 
 
-def check_lambdas(builder, results):
+def check_lambdas(in_flight):
+    def check(builder, results):
+        check_lambda_timing(builder, results, in_flight)
+        check_lambda_variants(builder, in_flight)
+    return check
+
+
+def check_lambda_timing(builder, results, in_flight):
     for result in results:
         for n, b, _, trace in result.model.update_log:
             if trace["shift"] != lambda_schedule(n)[b]:
-                raise RuntimeError(f"lambdas: corner {result.name}, update of branch {b} for sample {n} at "
+                raise RuntimeError(f"{builder.name}: corner {result.name}, update of branch {b} for sample {n} at "
                                    f"LAMBDA_SHIFT {trace['shift']}, expected {lambda_schedule(n)[b]}")
 
     # the packets timed into an update of branch 3; a malformed packet is never taken. Branch 3
     # is held behind three young snapshots in every other word and has no update of sample 125,
     # so the packet behind that word must land between its updates of samples 124 and 126
     taken = 1
-    for n, commands, offset in lambda_plan():
+    for n, commands, offset in lambda_plan(in_flight):
         if commands in LAMBDA_MALFORMED:
             continue
         taken += 1
         if offset is None:
             continue
+        timed = False
+        missed = []
         for result in results:
             landed = result.config_times[taken - 1] / CORE_PERIOD
             updates = {time: trace for time, branch, _, trace in result.model.update_log if branch == 3}
@@ -999,16 +1046,21 @@ def check_lambdas(builder, results):
                 print(f"  corner {result.name}: packet after sample {n} lands {landed - before:.0f} cycles after "
                       f"the update of sample {n - 1} completes, {after - landed:.0f} before that of {n + 1} reads")
                 if not before < landed < after:
-                    raise RuntimeError(f"lambdas: the packet after sample {n} meets an update of branch 3 in "
-                                       f"corner {result.name}")
+                    raise RuntimeError(f"{builder.name}: the packet after sample {n} meets an update of branch 3 "
+                                       f"in corner {result.name}")
                 continue
+            timed = True
             read, done = updates[n]["read"], updates[n]["done"]
             print(f"  corner {result.name}: packet after sample {n} lands {landed - read:.0f} cycles after the read, "
                   f"{done - landed:.0f} before the update completes")
             if landed <= read or (result is results[0] and landed >= done):
-                raise RuntimeError(f"lambdas: the packet after sample {n} misses the update of branch 3 in "
-                                   f"corner {result.name}")
+                missed.append(result.name)
+        if timed:
+            corners = ("corner " if len(missed) == 1 else "corners ") + ", ".join(missed)
+            purpose(builder, not missed, f"the packet after sample {n} misses the update of branch 3 in {corners}")
 
+
+def check_lambda_variants(builder, in_flight):
     # each of these would change residuals that the case compares
     lines = (CASES / builder.name / "res.hex").read_text().split()
     expected = [int(line, 16) for line in lines]
@@ -1019,15 +1071,15 @@ def check_lambdas(builder, results):
             [c ^ 1 << 16 if c >> 56 == OP_LAMBDA_BRANCH else c for c in LAMBDA_FIRST], None, None),
     }
     for event, branch in ((110, 3), (125, None)):
-        plan = [(n, commands, -200.0 if n == event else offset) for n, commands, offset in lambda_plan()]
+        plan = [(n, commands, -200.0 if n == event else offset) for n, commands, offset in lambda_plan(in_flight)]
         variants[f"updates of sample {event} with the new shift"] = (LAMBDA_FIRST, plan, branch)
     for number, commands in enumerate(LAMBDA_MALFORMED):
         repaired = [packets.branch_forgetting(c >> 16 & 0x3, 8) if c >> 56 == OP_LAMBDA_BRANCH else c
                     for c in commands]
-        plan = [(n, repaired if c == commands else c, offset) for n, c, offset in lambda_plan()]
+        plan = [(n, repaired if c == commands else c, offset) for n, c, offset in lambda_plan(in_flight)]
         variants[f"malformed packet {number} taken"] = (LAMBDA_FIRST, plan, None)
     for name, (first, plan, branch) in variants.items():
-        variant = lambdas_builder(first, plan)
+        variant = lambdas_builder(builder.name, in_flight, first, plan)
         result = timeline.simulate(variant.words, variant.fronthaul(), variant.cvt_period, CORNERS[0], LAGS)
         differ = [0] * 4
         for k, (data, _, _) in enumerate(result.residuals):
@@ -1037,7 +1089,7 @@ def check_lambdas(builder, results):
                     differ[b] += 1
         print(f"  {name}: compared residuals that change by branch {differ}")
         if (sum(differ) if branch is None else differ[branch]) == 0:
-            raise RuntimeError(f"lambdas: the case cannot tell {name}")
+            raise RuntimeError(f"{builder.name}: the case cannot tell {name}")
 
 
 # full-rate adapting cases
@@ -1898,6 +1950,7 @@ CASE_LIST = {
     "workload": case_workload,
     "reload": case_reload,
     "reloads": case_reloads,
+    "reloadpair": case_reloadpair,
     "toggle": case_toggle,
     "swaps": case_swaps,
     "clip": case_clip,
@@ -1905,6 +1958,7 @@ CASE_LIST = {
     "lead": gap_case("lead"),
     "bottom": gap_case("bottom"),
     "lambdas": case_lambdas,
+    "lambdaflight": case_lambdaflight,
     "window": case_window,
     "windows": case_windows,
     "commits": lambda: __import__("commits").case_commits(),

@@ -440,7 +440,6 @@ class Canceller:
         self.taken_at = [None] * 4
         self.held = [False] * 4
         self.ticket = [False] * 4
-        self.paced = [False] * 4
         self.passed = [False] * 4
         self.engine_queue = []
         self.in_flight = self.flushed_updates(time)
@@ -595,7 +594,7 @@ class Canceller:
                     if not self.adapt_enable >> b & 1:
                         self.held[b] = False
                         self.ticket[b] = False
-                        self.paced[b] = False
+                    if not (self.adapt_enable & self.branch_enable) >> b & 1:
                         self.passed[b] = False
             elif opcode == OP_FLOOR:
                 self.energy_floor = command & 0xFFFF
@@ -682,7 +681,6 @@ class Canceller:
             waiting = [c for c in range(4) if self.held[c] and self.first[c]]
             if waiting:
                 self.ticket[waiting[0]] = True
-        self.grant_passes(time)
         return result
 
     def start_update(self, snapshot, ready):
@@ -801,12 +799,10 @@ class Canceller:
 
             now = None if time is None else time + b
             if self.adapt_enable >> b & 1 and self.armed[b] and self.snapshot_allowed(b, now):
-                self.grant_passes(now)
                 self.armed[b] = False
                 self.first[b] = False
                 self.held[b] = False
                 self.ticket[b] = False
-                self.paced[b] = False
                 self.passed[b] = False
                 self.outstanding[b] = True
                 self.taken_at[b] = now
@@ -834,25 +830,35 @@ class Canceller:
                 self.held[b] = True
                 return False
             return True
-        held = not self.passed[b] and self.crowded(now)
-        if held:
-            self.paced[b] = True
-        return not held and not any(self.ticket[c] and self.armed[c] and self.adapt_enable >> c & 1 for c in range(4))
+
+        # held while crowded, the first branch so held taking the pass. A pass of a disabled branch
+        # is cleared in the next cycle, so it is not given at all
+        if self.crowded(now):
+            if self.branch_enable >> b & 1 and not any(self.live_pass(c) for c in range(4)):
+                self.passed[b] = True
+            return False
+
+        # yield to a ticket, and to a pass holder ahead of the third young snapshot
+        if any(self.ticket[c] and self.armed[c] and self.adapt_enable >> c & 1 for c in range(4)):
+            return False
+        return not (self.crowding(now) and any(self.live_pass(c) for c in range(4) if c != b))
+
+    def outstanding_ages(self, now):
+        """Count of outstanding snapshots and whether all of them were taken fewer than PACE_AGE
+        cycles before now. In lockstep (now None) every outstanding snapshot is young."""
+        taken = [self.taken_at[c] for c in range(4) if self.outstanding[c]]
+        return len(taken), now is None or all(now - t < PACE_AGE for t in taken)
 
     def crowded(self, now):
-        """Three snapshots outstanding, all taken fewer than PACE_AGE cycles before now. In lockstep
-        (now None) every outstanding snapshot was taken in the present word and is young."""
-        taken = [self.taken_at[c] for c in range(4) if self.outstanding[c]]
-        return len(taken) >= 3 and (now is None or all(now - t < PACE_AGE for t in taken))
+        count, young = self.outstanding_ages(now)
+        return count >= 3 and young
 
-    def grant_passes(self, now):
-        """A branch held by crowded() gets a pass at the first cycle at which it no longer holds.
+    def crowding(self, now):
+        count, young = self.outstanding_ages(now)
+        return count == 2 and young
 
-        Called at each completion and ahead of each take, where the set of outstanding snapshots
-        changes. Between them it can only age out of the condition, which the next call sees."""
-        if not self.crowded(now):
-            self.passed = [p or q for p, q in zip(self.passed, self.paced)]
-            self.paced = [False] * 4
+    def live_pass(self, b):
+        return self.passed[b] and self.armed[b] and (self.adapt_enable & self.branch_enable) >> b & 1 == 1
 
     def adaptation_state(self, b, phi):
         """What the residual of branch b may depend on beyond its inputs, None if nothing."""

@@ -297,7 +297,9 @@ def test_first_snapshots_paced_at_reduced_rate():
 
 def young_outstanding():
     model = Canceller(lags=2)
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
     model.first = [False] * 4
+    model.armed = [False, False, False, True]
     model.outstanding = [True, True, True, False]
     model.taken_at = [100, 101, 103, None]
     return model
@@ -308,7 +310,6 @@ def test_later_snapshot_held_while_three_young():
     model = young_outstanding()
     assert not model.snapshot_allowed(3, 163)
     assert model.held == [False] * 4 and model.ticket == [False] * 4
-    assert model.passed == [False] * 4
 
 
 def test_later_snapshot_released_at_age_64():
@@ -324,49 +325,108 @@ def test_later_snapshot_with_two_outstanding():
     assert model.snapshot_allowed(3, 104)
 
 
-def completed_and_taken_again(model, time):
-    # branch 0's update completes at time and branch 0 takes its next sample a cycle later
-    model.apply_update(Snapshot(0, 0, [(0, 0)] * 6, (0, 0), 1), time=time)
-    assert model.snapshot_allowed(0, time + 1)
-    model.outstanding[0] = True
-    model.taken_at[0] = time + 1
+def test_first_held_branch_gets_pass():
+    model = young_outstanding()
+    assert not model.snapshot_allowed(3, 163)
+    assert model.passed == [False, False, False, True]
 
 
-def test_held_snapshot_passes_after_a_completion():
-    # branch 3 is held at 163 (ages 63, 23 and 13); branch 0 completes at 170 and takes again at
-    # 171, so at 172 the three outstanding snapshots are young again (ages 1, 32 and 22) and only
-    # the pass lets branch 3 through
+def test_no_pass_beside_live_pass():
+    # a pass of branch 1 counts only while branch 1 is armed with ADAPT_EN and BRANCH_EN set
+    model = young_outstanding()
+    model.passed[1] = True
+    model.armed[1] = True
+    assert not model.snapshot_allowed(3, 163) and not model.passed[3]
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xD)]))
+    model.passed[1] = True
+    assert not model.snapshot_allowed(3, 163) and model.passed[3]
+
+
+def test_no_pass_for_disabled_branch():
+    model = young_outstanding()
+    model.apply_config(ConfigPacket([packets.enable(0x7, 0xF)]))
+    assert not model.snapshot_allowed(3, 163) and not model.passed[3]
+
+
+def held_with_pass():
+    # branch 3 is held at 163 (ages 63, 23 and 13) and takes the pass, and branch 0 completes at 170
     model = young_outstanding()
     model.taken_at = [100, 140, 150, None]
     assert not model.snapshot_allowed(3, 163)
-    completed_and_taken_again(model, 170)
-    assert model.crowded(172)
+    model.apply_update(Snapshot(0, 0, [(0, 0)] * 6, (0, 0), 1), time=170)
+    return model
+
+
+def test_branch_yields_to_pass_while_crowding():
+    # at 171 two young snapshots are outstanding, so branch 0 would take the third ahead of the
+    # pass holder; branch 3 then takes at 172
+    model = held_with_pass()
+    assert model.crowding(171)
+    assert not model.snapshot_allowed(0, 171)
     assert model.snapshot_allowed(3, 172)
 
 
-def test_unheld_branch_gets_no_pass():
-    model = young_outstanding()
-    model.taken_at = [100, 140, 150, None]
-    completed_and_taken_again(model, 170)
-    assert not model.snapshot_allowed(3, 172)
+def test_first_branch_does_not_yield_to_pass():
+    model = held_with_pass()
+    model.first[0] = True
+    assert model.snapshot_allowed(0, 171)
+
+
+def test_no_yield_unless_crowding():
+    # at 204 the snapshot of branch 1 is 64 cycles old
+    model = held_with_pass()
+    assert model.snapshot_allowed(0, 204)
+    model.outstanding[1] = False
+    assert model.snapshot_allowed(0, 171)
+
+
+def test_pass_holder_held_while_crowded():
+    # branch 0 takes again at 171 despite the pass (taken here as given), so at 172 the three
+    # outstanding snapshots are young again (ages 1, 32 and 22) and the pass holder stays held
+    model = held_with_pass()
+    model.outstanding[0] = True
+    model.armed[0] = False
+    model.taken_at[0] = 171
+    assert not model.snapshot_allowed(3, 172) and model.passed[3]
+    assert model.snapshot_allowed(3, 204)
+
+
+def test_pass_cleared_at_take():
+    model = held_with_pass()
+    model.issued = [[(0, 0)] * 6] * 4
+    model.origin_seen = True
+    model.armed[0] = False
+    assert model.lane(join_word([(0, 0)] * 4), 0, time=169)[2] == 0x8
+    assert model.passed == [False] * 4 and model.outstanding[3]
 
 
 def test_pass_cleared_when_adapt_en_falls():
-    model = young_outstanding()
-    model.taken_at = [100, 140, 150, None]
-    model.adapt_enable = 0xF
-    assert not model.snapshot_allowed(3, 163)
-    completed_and_taken_again(model, 170)
+    model = held_with_pass()
     model.apply_config(ConfigPacket([packets.enable(0xF, 0x7)]))
     model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
     model.first[3] = False
-    assert not model.snapshot_allowed(3, 172)
+    assert model.passed == [False] * 4
+    assert model.snapshot_allowed(0, 171)
 
 
-def test_lockstep_branch_three_every_other_word():
+def test_pass_cleared_when_branch_en_falls():
+    model = held_with_pass()
+    model.apply_config(ConfigPacket([packets.enable(0x7, 0xF)]))
+    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
+    assert model.passed == [False] * 4
+    assert model.snapshot_allowed(0, 171)
+
+
+def test_pass_cleared_at_flush():
+    model = held_with_pass()
+    model.reset_cvt(180)
+    assert model.passed == [False] * 4
+
+
+def test_lockstep_pacing_pattern():
     # without time every update completes at the end of its word: the fourth first snapshot
-    # takes the ticket in the second word, and later branch 3 is held behind the three young
-    # snapshots of one word and passes in the next
+    # takes the ticket in the second word. Then branch 3 is held behind the three young
+    # snapshots of one word and takes the pass, and in the next word branch 2 yields to it
     model = Canceller(lags=2)
     model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
     for beat in packets.samples(lambda t: (3000 + 37 * t, -2000), 0, 128):
@@ -374,7 +434,7 @@ def test_lockstep_branch_three_every_other_word():
     word = join_word([(3000, -2000)] * 4)
     model.receive(word, 1)
     flags = [model.receive(word, 0)[2] for _ in range(9)]
-    assert flags == [0x7, 0x8, 0x7, 0xF, 0x7, 0xF, 0x7, 0xF, 0x7]
+    assert flags == [0x7, 0x8, 0x7, 0xB, 0x7, 0xB, 0x7, 0xB, 0x7]
     assert model.outstanding == [False] * 4 and model.passed == [False, False, False, True]
 
 
