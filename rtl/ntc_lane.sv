@@ -133,7 +133,7 @@ module ntc_lane
     crowded = outstanding_count >= 3'd3 && all_young;
     crowding = outstanding_count == 3'd2 && all_young;
     wanted = ln_valid && ln_cancel && cfg_adapt_en[ln_branch] && armed_now[ln_branch];
-    pass_live = pass & armed_now & cfg_adapt_en & cfg_branch_en;
+    pass_live = pass & armed_now & cfg_adapt_en;
     pass_live[ln_branch] = 1'b0;
     hold_now = first_now[ln_branch] ? !ticket_now[ln_branch] && outstanding_count >= 3'd3 : crowded;
     yield_now = !first_now[ln_branch] && ((ticket_now & armed_now & cfg_adapt_en) != '0
@@ -181,8 +181,8 @@ module ntc_lane
       young_count <= '0;
       pass <= '0;
     end else begin
-      pass <= pass & cfg_adapt_en & cfg_branch_en;
-      if (wanted && hold_now && !first_now[ln_branch] && (pass & cfg_adapt_en & cfg_branch_en) == '0) begin
+      pass <= pass & cfg_adapt_en;
+      if (wanted && hold_now && !first_now[ln_branch] && (pass & cfg_adapt_en) == '0) begin
         pass[ln_branch] <= 1'b1;
       end
       if (take_now) begin
