@@ -340,8 +340,8 @@ outstanding. A cvt reset arms every branch and makes it first, and
 clears the outstanding, held, ticket and pass state; an update still in
 the engine then reports no completion (the section Schedule). The hold
 and the ticket of a branch are cleared when its ADAPT_EN bit falls or its
-own update completes, the pass when its ADAPT_EN or BRANCH_EN bit falls
-or it takes a snapshot, and a ticket is given only to a branch whose
+own update completes, the pass when its ADAPT_EN bit falls or it takes
+a snapshot, and a ticket is given only to a branch whose
 first snapshot is still to be taken.
 
 The 32 x 46 banks of the queue, (28 x N + 24) / 46 rounded up (five at
