@@ -1968,6 +1968,7 @@ CASE_LIST = {
     "rewrites": lambda: __import__("gen_commit_cases").case_rewrites(),
     "stores": lambda: __import__("gen_commit_cases").case_stores(),
     "waiting": lambda: __import__("gen_commit_cases").case_waiting(),
+    "pairs": lambda: __import__("gen_commit_cases").case_pairs(),
 }
 
 

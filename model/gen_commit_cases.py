@@ -8,12 +8,12 @@ import packets
 import timeline
 from channel import Channel
 from commits import changed, issued_words, stimulus_digest
-from gen_cases import (CASES, GAP_IDLE, LAGS, Builder, after_origin, all_words, channel_delays, coef_packets,
+from gen_cases import (CASES, GAP_IDLE, LAGS, TERMS, Builder, after_origin, all_words, channel_delays, coef_packets,
                        concatenated, delay_commands, evaluate, ideal, reference_packets, write_case)
 from gen_gap_cases import lands_in_gap
 from ntc_model import (BUFFER_SIZE, COEF_BRANCH_LSB, OP_COEF, OP_ENABLE, TYPE_SAMPLE, Canceller, ConfigPacket, Landing,
                        moves_window, unpack)
-from timeline import CORNERS
+from timeline import CORE_PERIOD, CORNERS
 
 LANDING_FIELDS = 8
 
@@ -570,10 +570,251 @@ def check_stores(case, inert, results):
         raise RuntimeError("stores: the case lacks " + "; ".join(misses))
 
 
+# COEF packets into stored sets that commit close together behind sample beats waiting at the
+# window's top
+
+PAIRS_SEED = 97
+PAIRS_COARSE = 6
+PAIRS_DELAYS = ((2, 0), (7, 4), (11, 9), (4, 13))
+PAIRS_SCALES = (1.0, 0.55, 1.3, 0.75, 1.15)     # sets 0 to 4 of every branch at the start
+PAIRS_LEAD = 300                # reference samples sent ahead of the receive words
+PAIRS_BEFORE = 40               # back-to-back words ahead of each gap
+PAIRS_ABOVE = 16                # first waiting sample above the window's top
+# payload beats of the waiting packet, more than one that waits and the three that release
+# 2.2's parser takes past it, so that its parser stalls on the packet as well
+PAIRS_BEATS = 6
+PAIRS_SPACED = (3, 3)           # spaced words ahead of and after the word that lets the samples in
+PAIRS_OFFSET = 100.0            # ns from the word ahead of a gap to the packets sent into it
+# (branch, set) of a packet with the whole set and of the one-command packet behind it, for
+# each gap. Every set is in the store, since no STATE entry is sent before the last pair
+PAIRS = (((0, 1), (1, 2)), ((2, 3), (2, 4)), ((1, 4), (3, 1)), ((3, 2), (3, 3)))
+PAIRS_REWRITES = (0.9, 1.2, 0.65, 1.4)         # scale of the whole set in each pair
+PAIRS_WORDS = ((6000, -3000), (-5000, 4000), (3500, 5500), (-4500, -6000))   # the one command, last term
+# core cycles from one commit to the next of two-beat packets queued behind waiting beats, in
+# the RTL of release 2.2
+PAIRS_APART = 4
+PAIRS_ACTIVE = (1, 2, 3, 4)     # sets made active at the markers after the pairs
+PAIRS_SLOT = 80                 # words from one marker to the next
+PAIRS_STATE_AT = 40             # word of the slot ahead of the gap that carries the STATE entry
+PAIRS_STATE_OFFSET = 250.0      # ns from the word ahead of that gap to the STATE packet
+
+
+class PairsCase:
+    def __init__(self):
+        self.builder = Builder("pairs")
+        self.channel = Channel(4096, channel_delays(PAIRS_COARSE, PAIRS_DELAYS), seed=PAIRS_SEED)
+        self.rounds = []
+        self.markers = []
+
+    def words(self, count, idle=0, slot=0):
+        for _ in range(count):
+            n = self.builder.sample_time(len(self.builder.words))
+            self.builder.word(self.channel.received(n), idle=idle, slot=slot)
+
+    def top(self, n):
+        """Window's top once sample n has been issued."""
+        return n - PAIRS_COARSE - max(d for d, _ in PAIRS_DELAYS) - 3 + BUFFER_SIZE - 1
+
+    def round(self, number):
+        builder = self.builder
+        self.words(PAIRS_BEFORE)
+        stop = len(builder.words) - 1
+        n = builder.sample_time(stop)
+        first = self.top(n) + PAIRS_ABOVE
+        first += first % 2
+        last = first + 2 * PAIRS_BEATS - 1
+        (whole_branch, whole_set), (short_branch, short_set) = PAIRS[number]
+        whole = packets.coef_set(whole_branch, whole_set, ideal(PAIRS_REWRITES[number])[whole_branch])
+        short = [packets.coef(short_branch, short_set, TERMS - 1, PAIRS_WORDS[number])]
+        builder.send(packets.samples(self.channel.reference, first, last + 1, PAIRS_BEATS),
+                     at=builder.times[stop] + PAIRS_OFFSET)
+        builder.send(packets.config(whole))
+        builder.send(packets.config(short))
+
+        entry = n + next(k for k in range(1, BUFFER_SIZE) if self.top(n + k) >= last)
+        self.words(1, idle=GAP_IDLE)
+        self.words(builder.index(entry) - len(builder.words) - PAIRS_SPACED[0])
+        self.words(sum(PAIRS_SPACED) + 1, idle=GAP_IDLE)
+        self.rounds.append({"stop": stop, "first": first, "last": last, "entry": builder.index(entry),
+                            "whole": (whole_branch, whole_set), "short": (short_branch, short_set)})
+
+    def activate(self):
+        """A STATE entry halfway through each slot, in a gap, for the marker that ends the slot."""
+        builder = self.builder
+        for number, coefficient_set in enumerate(PAIRS_ACTIVE):
+            self.words(PAIRS_STATE_AT)
+            index = len(builder.words) - 1
+            builder.send(packets.config([packets.state(number + 1, coefficient_set)]),
+                         at=builder.times[index] + PAIRS_STATE_OFFSET)
+            self.words(1, idle=GAP_IDLE)
+            self.words(PAIRS_SLOT - PAIRS_STATE_AT - 2)
+            self.words(1, slot=1)
+            self.markers.append({"word": len(builder.words) - 1, "state": index, "set": coefficient_set})
+        self.words(PAIRS_SLOT)
+
+    def reference(self):
+        """Sample packets sent lead samples ahead of the receive words; those due while a packet
+        waits go after the word that lets it in."""
+        builder = self.builder
+        last = len(builder.words) - 1
+        stop = builder.sample_time(last) + 256
+        for time, beats in reference_packets(self.channel, 0, stop):
+            if time < PAIRS_LEAD:
+                builder.send(beats, at=0.0)
+                continue
+            k = min(last, builder.index(time - PAIRS_LEAD))
+            for item in self.rounds:
+                if item["stop"] < k <= item["entry"]:
+                    k = item["entry"] + 1
+            builder.send(beats, at=builder.times[k])
+
+
+def pairs_builder():
+    case = PairsCase()
+    builder = case.builder
+    random = np.random.default_rng(PAIRS_SEED)
+    start(builder, PAIRS_COARSE, PAIRS_DELAYS, [(s, ideal(scale)) for s, scale in enumerate(PAIRS_SCALES)], random)
+    for number in range(len(PAIRS)):
+        case.round(number)
+    case.activate()
+    case.reference()
+    return case
+
+
+def case_pairs():
+    case = pairs_builder()
+    case.builder.checks.append(lambda builder, results: check_pairs(case, results))
+    return write_case(case.builder, expect_exact=lambda builder: pairs_exact(case))
+
+
+def pairs_exact(case):
+    """Every word after the origin but those that let the waiting samples in, since the pair
+    behind them commits between their reads and their lanes."""
+    entries = {item["entry"] for item in case.rounds}
+    return [k for k in after_origin(case.builder) if k not in entries]
+
+
+def coef_words(commands, terms):
+    words = [(0, 0)] * terms
+    for command in commands:
+        if command >> 56 == OP_COEF:
+            words[command >> 48 & 0xF] = unpack(command)
+    return words
+
+
+def held_overwrite(overwrite=True, lose=True):
+    """Fault of release 2.2: a COEF packet that commits within TERMS core cycles of one that is
+    held for its store job takes the held register. The job then writes the new words into the
+    held set from term PAIRS_APART - 1 on, and a new packet into the same branch is dropped
+    with the held one at the end of the job."""
+
+    class HeldOverwrite(Canceller):
+        def reset_core(self):
+            self.now = None
+            self.store_job = None
+            super().reset_core()
+
+        def run_engine(self, until):
+            if until is not None:
+                self.now = until
+            super().run_engine(until)
+
+        def apply_config(self, packet, parts=("window", "fine", "lane")):
+            coef = [command for command in packet.commands if command >> 56 == OP_COEF]
+            if not coef or "lane" not in parts:
+                return super().apply_config(packet, parts)
+            branch, coefficient_set = coef[0] >> COEF_BRANCH_LSB & 0x3, coef[0] >> 52 & 0xF
+            words = coef_words(coef, self.terms)
+            job = self.store_job
+            self.store_job = None
+            if job is not None and self.now - job[0] <= self.terms:
+                _, held_branch, held_set = job
+                if overwrite:
+                    kept = self.coefficients[held_branch][held_set][:PAIRS_APART - 1]
+                    self.coefficients[held_branch][held_set] = kept + words[PAIRS_APART - 1:]
+                if lose and branch == held_branch:
+                    return super().apply_config(ConfigPacket([c for c in packet.commands if c >> 56 != OP_COEF]),
+                                                parts)
+            super().apply_config(packet, parts)
+            if coefficient_set != self.active_set[branch]:
+                self.store_job = (self.now, branch, coefficient_set)
+
+    return HeldOverwrite
+
+
+def pair_landings(case, result):
+    """Commit times of the two packets of each pair."""
+    first = 1 + 4 * len(PAIRS_SCALES)
+    times = result.config_times[first:first + 2 * len(case.rounds)]
+    return [times[2 * k:2 * k + 2] for k in range(len(case.rounds))]
+
+
+def shown_under(shown, result, branch, coefficient_set):
+    return [k for k, b in shown if b == branch and result.active_sets[k][b] == coefficient_set]
+
+
+def check_pairs(case, results):
+    builder = case.builder
+    expected = expected_lines(builder)
+    misses = []
+
+    # each pair commits within TERMS cycles, in the gap after the word that lets the waiting
+    # samples in, into sets that have not been active on their branches
+    apart = []
+    for result in results:
+        for item, times in zip(case.rounds, pair_landings(case, result)):
+            apart.append((times[1] - times[0]) / CORE_PERIOD)
+            if not (times[1] - times[0]) / CORE_PERIOD < TERMS:
+                misses.append(f"corner {result.name}: the pair behind word {item['stop']} commits "
+                              f"{(times[1] - times[0]) / CORE_PERIOD:.1f} core cycles apart")
+            for time, (b, s) in zip(times, (item["whole"], item["short"])):
+                k = word_after(result, time)
+                if not lands_in_gap(builder, result, time) or k != item["entry"] + 1:
+                    misses.append(f"corner {result.name}: the COEF packet for branch {b} set {s} lands ahead of "
+                                  f"word {k}, not in the gap after word {item['entry']}")
+                if any(sets[b] == s for sets in result.active_sets[:k]):
+                    misses.append(f"corner {result.name}: set {s} of branch {b} active before its COEF packet")
+    print(f"  {len(case.rounds)} pairs wait behind {PAIRS_BEATS}-beat sample packets and commit {min(apart):.1f} to "
+          f"{max(apart):.1f} core cycles apart over the corners")
+
+    # the STATE entries land in their gaps, and every marker switches to its set
+    for result in results:
+        times = result.config_times[len(result.config_times) - len(case.markers):]
+        for marker, time in zip(case.markers, times):
+            if not lands_in_gap(builder, result, time) or word_after(result, time) != marker["state"] + 1:
+                misses.append(f"corner {result.name}: the STATE entry for the marker at word {marker['word']} "
+                              f"lands ahead of word {word_after(result, time)}")
+        sets = [result.active_sets[marker["word"]][0] for marker in case.markers]
+        if sets != [marker["set"] for marker in case.markers]:
+            misses.append(f"corner {result.name}: sets {sets} at the markers")
+
+    # the held words overwritten change the whole set of each pair, and the lost packet the
+    # set of the second packet of a pair into one branch, in compared residuals
+    model = results[0]
+    overwritten = changed(expected, nominal(builder, held_overwrite(lose=False)))
+    lost = changed(expected, nominal(builder, held_overwrite(overwrite=False)))
+    for item in case.rounds:
+        b, s = item["whole"]
+        hit = shown_under(overwritten, model, b, s)
+        print(f"  pair behind word {item['stop']}: the words of branch {item['short'][0]} set {item['short'][1]} "
+              f"written into branch {b} set {s} from term {PAIRS_APART - 1} change {len(hit)} compared residuals")
+        if not hit:
+            misses.append(f"a changed residual of branch {b} under set {s}")
+        if item["short"][0] == b:
+            b, s = item["short"]
+            hit = shown_under(lost, model, b, s)
+            print(f"  the packet for branch {b} set {s} lost changes {len(hit)} compared residuals")
+            if not hit:
+                misses.append(f"a changed residual of branch {b} under set {s} with its packet lost")
+    if misses:
+        raise RuntimeError("pairs: the case lacks " + "; ".join(misses))
+
+
 CASE_LIST = {
     "rewrites": case_rewrites,
     "stores": case_stores,
     "waiting": case_waiting,
+    "pairs": case_pairs,
 }
 
 
