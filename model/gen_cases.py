@@ -1965,6 +1965,7 @@ CASE_LIST = {
     "transient": lambda: __import__("gen_transient_case").case_transient(),
     "pacing": lambda: __import__("gen_engine_cases").case_pacing(),
     "flush": lambda: __import__("gen_engine_cases").case_flush(),
+    "disabled": lambda: __import__("gen_engine_cases").case_disabled(),
     "rewrites": lambda: __import__("gen_commit_cases").case_rewrites(),
     "stores": lambda: __import__("gen_commit_cases").case_stores(),
     "waiting": lambda: __import__("gen_commit_cases").case_waiting(),

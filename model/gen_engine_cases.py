@@ -2,9 +2,10 @@ import numpy as np
 
 import packets
 from channel import Channel
-from gen_cases import (CASES, GAP_IDLE, LAGS, Builder, channel_delays, coef_packets, delay_commands, gap_after, ideal,
-                       paced_reference, random_samples, receive, reference_packets, write_case)
-from ntc_model import Canceller
+from gen_cases import (CASES, GAP_IDLE, LAGS, SPACED_IDLE, Builder, all_words, channel_delays, coef_packets,
+                       delay_commands, gap_after, ideal, lockstep_flags, paced_reference, random_samples, receive,
+                       reference_packets, write_case)
+from ntc_model import Canceller, split_word
 from timeline import CORE_PERIOD, CORNERS, CVT_PERIOD, simulate
 
 # update interval limit of the workload checks and its resolution, one cvt_clk period
@@ -202,3 +203,66 @@ def check_flush(builder, results):
         misses.append("a completion of branch 3 ahead of sample 1")
     if misses:
         raise RuntimeError("flush: " + "; ".join(misses))
+
+
+DISABLED_SEED = 83
+DISABLED_COARSE = 4
+DISABLED_DELAYS = ((0, 0), (2, 5), (5, 8), (9, 13))
+DISABLED_LEAD = 100
+DISABLED_WORDS = 48
+
+
+class DisabledPassLane(Canceller):
+    """The lane of f7076b0, whose pass counts only while its branch has BRANCH_EN set."""
+
+    def live_pass(self, b):
+        return super().live_pass(b) and self.branch_enable >> b & 1 == 1
+
+
+def disabled_builder():
+    random = np.random.default_rng(DISABLED_SEED)
+    channel = Channel(4096, channel_delays(DISABLED_COARSE, DISABLED_DELAYS), seed=DISABLED_SEED)
+    builder = Builder("disabled")
+    commands = [packets.coarse(DISABLED_COARSE)] + delay_commands(DISABLED_DELAYS)
+    commands += [packets.forgetting(5), packets.enable(0x7, 0xF)]
+    builder.send(packets.config(commands), at=0.0)
+    for packet in coef_packets(0, ideal(0.5)):
+        builder.send(packet)
+    builder.start(random)
+    for _ in range(DISABLED_WORDS):
+        receive(builder, channel, SPACED_IDLE)
+    paced_reference(builder, channel, DISABLED_LEAD, DISABLED_WORDS + 256)
+    return builder
+
+
+def case_disabled():
+    builder = disabled_builder()
+    builder.checks.append(check_disabled)
+    return write_case(builder, expect_exact=all_words)
+
+
+def check_disabled(builder, results):
+    words = range(builder.origin + 1, len(builder.words))
+    misses = []
+    for result in results:
+        wrong = [k for k in words if result.residuals[k][2] != lockstep_flags(builder.sample_time(k))]
+        cancelled = [k for k in words if split_word(result.residuals[k][0])[3] != split_word(builder.words[k].data)[3]]
+        if wrong:
+            misses.append(f"res_update other than in lockstep from word {wrong[0]} in corner {result.name}")
+        if cancelled:
+            misses.append(f"branch 3 cancelled from word {cancelled[0]} in corner {result.name}")
+    flagged = sum(results[0].residuals[k][2] >> 3 & 1 for k in words)
+    print(f"  branch 3 flags in {flagged} of {len(words)} words, in every second word")
+
+    # the pass of f7076b0's lane and release 2.2's pacing each move the flags of branch 3
+    expected = [int(line, 16) for line in (CASES / builder.name / "res.hex").read_text().split()]
+    for name, lane in (("f7076b0", DisabledPassLane), ("release 2.2", Release22Pacing)):
+        other = simulate(builder.words, builder.fronthaul(), builder.cvt_period, CORNERS[0], canceller=lane)
+        moved = [k for k in words if (other.residuals[k][2] ^ expected[k] >> 132) & expected[k] >> 136 & 0x8]
+        others = sum(other.residuals[k][2] >> 3 & 1 for k in words)
+        print(f"  lane of {name}: branch 3 flags in {others} words, compared res_update of branch 3 differs in "
+              f"{len(moved)} words, the first {moved[:1]}")
+        if len(moved) < len(words) // 4:
+            misses.append(f"the flags of branch 3 on the lane of {name}")
+    if misses:
+        raise RuntimeError("disabled: " + "; ".join(misses))

@@ -594,7 +594,6 @@ class Canceller:
                     if not self.adapt_enable >> b & 1:
                         self.held[b] = False
                         self.ticket[b] = False
-                    if not (self.adapt_enable & self.branch_enable) >> b & 1:
                         self.passed[b] = False
             elif opcode == OP_FLOOR:
                 self.energy_floor = command & 0xFFFF
@@ -831,10 +830,9 @@ class Canceller:
                 return False
             return True
 
-        # held while crowded, the first branch so held taking the pass. A pass of a disabled branch
-        # is cleared in the next cycle, so it is not given at all
+        # held while crowded, the first branch so held taking the pass
         if self.crowded(now):
-            if self.branch_enable >> b & 1 and not any(self.live_pass(c) for c in range(4)):
+            if not any(self.live_pass(c) for c in range(4)):
                 self.passed[b] = True
             return False
 
@@ -858,7 +856,7 @@ class Canceller:
         return count == 2 and young
 
     def live_pass(self, b):
-        return self.passed[b] and self.armed[b] and (self.adapt_enable & self.branch_enable) >> b & 1 == 1
+        return self.passed[b] and self.armed[b] and self.adapt_enable >> b & 1 == 1
 
     def adaptation_state(self, b, phi):
         """What the residual of branch b may depend on beyond its inputs, None if nothing."""

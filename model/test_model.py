@@ -332,20 +332,23 @@ def test_first_held_branch_gets_pass():
 
 
 def test_no_pass_beside_live_pass():
-    # a pass of branch 1 counts only while branch 1 is armed with ADAPT_EN and BRANCH_EN set
-    model = young_outstanding()
-    model.passed[1] = True
-    model.armed[1] = True
-    assert not model.snapshot_allowed(3, 163) and not model.passed[3]
+    # a pass of branch 1 counts while branch 1 is armed with ADAPT_EN set, whatever its BRANCH_EN
+    for branches in (0xF, 0xD):
+        model = young_outstanding()
+        model.apply_config(ConfigPacket([packets.enable(branches, 0xF)]))
+        model.passed[1] = True
+        model.armed[1] = True
+        assert not model.snapshot_allowed(3, 163) and not model.passed[3]
     model.apply_config(ConfigPacket([packets.enable(0xF, 0xD)]))
     model.passed[1] = True
     assert not model.snapshot_allowed(3, 163) and model.passed[3]
 
 
-def test_no_pass_for_disabled_branch():
+def test_disabled_branch_gets_pass():
     model = young_outstanding()
     model.apply_config(ConfigPacket([packets.enable(0x7, 0xF)]))
-    assert not model.snapshot_allowed(3, 163) and not model.passed[3]
+    assert not model.snapshot_allowed(3, 163) and model.passed == [False, False, False, True]
+    assert model.live_pass(3)
 
 
 def held_with_pass():
@@ -401,20 +404,25 @@ def test_pass_cleared_at_take():
 
 
 def test_pass_cleared_when_adapt_en_falls():
-    model = held_with_pass()
-    model.apply_config(ConfigPacket([packets.enable(0xF, 0x7)]))
-    model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
-    model.first[3] = False
-    assert model.passed == [False] * 4
-    assert model.snapshot_allowed(0, 171)
+    for branches in (0xF, 0x7):
+        model = held_with_pass()
+        model.apply_config(ConfigPacket([packets.enable(branches, 0x7)]))
+        model.apply_config(ConfigPacket([packets.enable(branches, 0xF)]))
+        model.first[3] = False
+        assert model.passed == [False] * 4
+        assert model.snapshot_allowed(0, 171)
 
 
-def test_pass_cleared_when_branch_en_falls():
+def test_pass_kept_when_branch_en_falls():
+    # branch 3 keeps a live pass with BRANCH_EN = 0, so branch 0 yields to it at 171 and it
+    # takes at 172
     model = held_with_pass()
     model.apply_config(ConfigPacket([packets.enable(0x7, 0xF)]))
+    assert model.passed == [False, False, False, True]
+    assert not model.snapshot_allowed(0, 171)
+    assert model.snapshot_allowed(3, 172)
     model.apply_config(ConfigPacket([packets.enable(0xF, 0xF)]))
-    assert model.passed == [False] * 4
-    assert model.snapshot_allowed(0, 171)
+    assert model.passed == [False, False, False, True]
 
 
 def test_pass_cleared_at_flush():
@@ -436,6 +444,20 @@ def test_lockstep_pacing_pattern():
     flags = [model.receive(word, 0)[2] for _ in range(9)]
     assert flags == [0x7, 0x8, 0x7, 0xB, 0x7, 0xB, 0x7, 0xB, 0x7]
     assert model.outstanding == [False] * 4 and model.passed == [False, False, False, True]
+
+
+def test_lockstep_pacing_of_disabled_branch():
+    # branch 3 adapts with BRANCH_EN = 0 and keeps the pattern of the enabled branches, its
+    # residual passing the received word
+    model = Canceller(lags=2)
+    model.apply_config(ConfigPacket([packets.enable(0x7, 0xF)]))
+    for beat in packets.samples(lambda t: (3000 + 37 * t, -2000), 0, 128):
+        model.offer_beat(beat)
+    word = join_word([(3000, -2000)] * 4)
+    model.receive(word, 1)
+    results = [model.receive(word, 0) for _ in range(9)]
+    assert [flags for _, _, flags in results] == [0x7, 0x8, 0x7, 0xB, 0x7, 0xB, 0x7, 0xB, 0x7]
+    assert all(split_word(data)[3] == (3000, -2000) for data, _, _ in results)
 
 
 def flushed_model(reset_at):

@@ -113,14 +113,15 @@ plusargs = ["+test=reference +case=commits +landings", "+test=reference +case=re
 # configuration packets behind sample beats that wait at the window's top (waiting), and two
 # reloads beside an ordinary update (reloadpair) and a LAMBDA_BRANCH during an update of branch
 # 3 (lambdaflight), which the stimulus of reloads and lambdas no longer shows under the
-# snapshot pacing of release 2.3, and COEF packets into stored sets that commit close together
-# behind waiting sample beats (pairs)
+# snapshot pacing of release 2.3, COEF packets into stored sets that commit close together
+# behind waiting sample beats (pairs), and a branch that adapts with BRANCH_EN = 0 on words far
+# apart (disabled)
 [[extra_bench]]
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
 plusargs = ["+test=workload +case=pacing", "+test=reference +case=flush +cvt_ns=2.857", "+test=sets +case=stores",
             "+test=reference +case=waiting", "+test=lockstep +case=reloadpair", "+test=lambdas +case=lambdaflight",
-            "+test=reference +case=pairs"]
+            "+test=reference +case=pairs", "+test=lockstep +case=disabled"]
 
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of
