@@ -33,7 +33,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FUNC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
