@@ -33,8 +33,11 @@ SDC_INCLUDE_DIR ?= /opt/signoff
 SYNTH_THREADS = 8
 # High effort keeps the better of two builds: 99,696 cells against 100,086 at
 # medium for release 2.0's RTL, and 7 ps more setup slack after routing (run
-# synth-01).
+# synth-01). The area goal keeps the balanced build only where it is smaller
+# or faster: release 2.3's RTL gave 98,165 cells against 101,032 balanced, with
+# the clock still met by the estimate (run final-16).
 SYNTH_EFFORT = high
+SYNTH_GOAL = area
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # Area runs keep these modules apart. The crossing FIFOs stay flat, because the
@@ -107,7 +110,10 @@ CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
-CTS_CLUSTER_SIZE = 40
+# At 40 sinks a leaf and a 25 ps skew limit the builder added some 900
+# balancing buffers on release 2.3's placement and the tree came 34 ps later
+# than at 48 (run final-16)
+CTS_CLUSTER_SIZE = 48
 CTS_MAX_SKEW = 25
 CTS_MAX_SLEW = 50
 CTS_BUFFER_DISTANCE = 100
