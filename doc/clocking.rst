@@ -83,16 +83,19 @@ every macro input.
      - for a macro pin without a gate, of which release 2.2 has none (see
        the derivation below)
    * - leaf cluster
-     - at most 40 sinks
-     - fewest levels at this size, see below
+     - at most 48 sinks
+     - fewest balancing buffers under the skew limit, see below
    * - clock slew aim
      - 50 ps at SS
      - under the 60 ps clock-pin limit at TT
    * - skew limit of the builder
-     - 25 ps
-     - with a limit of 40 ps the gated groups' subtrees raised the builder's
-       skew from 21.8 to 31.1 ps, and the routed tree missed the 60 ps
-       budget (run final-14)
+     - 34 ps
+     - at 25 ps the builder added some 700 balancing buffers on release
+       2.3's placement and the latest sink came over the 380 ps insertion
+       limit; from 34 to 40 ps it builds the cheaper tree with 26.0 ps of
+       skew, where release 2.2's clusters of 40 gave 31.1 ps at 40 and
+       missed the 60 ps budget once routed (runs final-14, final-16 and
+       final-17)
    * - longest wire between tree cells
      - 100 um
      - 60 um added three levels to ``core_clk``
@@ -539,10 +542,13 @@ levels. At SS the port and its wire take about 4 ps, the LVT mux about 30 ps
 and each level 35 to 55 ps, which is about 220 ps for the levels and 255 to
 280 ps in all.
 
-The leaf cluster sets the number of levels. At 40 sinks a cluster,
-18,000 sinks make about 450 leaf buffers, and the upper levels then fit in
-four more levels. Clusters of 24 sinks gave one level more, and 48 sinks
-gave no level less but slower leaves.
+The leaf cluster sets the number of levels and, under the builder's skew
+limit, how many balancing buffers it adds. At 48 sinks a cluster, 18,000
+sinks make about 380 leaf clusters, and the upper levels then fit in four
+more levels. Clusters of 24 sinks gave one level more. On release 2.3's
+placement, clusters of 40 left the ungated registers at 366.7 to 387.9 ps
+at the tree stage with 2,039 buffers, and 48 at 338.9 to 353.8 ps with
+1,811 buffers and 14.8 ps of skew (run final-16); 56 gave the tree of 40.
 
 A macro clock pin has 25 fF. The leaf buffer drives it over about 1 um of
 wire, which is 26 fF in all. ``BUFx6f`` does that with a slew of 43 ps at SS,

@@ -110,11 +110,13 @@ CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
-# At 40 sinks a leaf and a 25 ps skew limit the builder added some 900
-# balancing buffers on release 2.3's placement and the tree came 34 ps later
-# than at 48 (run final-16)
+# Release 2.3's placements took some 700 to 1,100 balancing buffers under a
+# 25 ps skew limit, which left the latest sink 20 to 40 ps over the 380 ps
+# insertion limit. At 48 sinks a leaf, any limit from 34 to 40 ps gives the
+# builder's cheaper tree, 26.0 ps of skew by its own count against 31.1 ps at
+# 40 sinks a leaf in release 2.2's failed run (runs final-16 and final-17).
 CTS_CLUSTER_SIZE = 48
-CTS_MAX_SKEW = 25
+CTS_MAX_SKEW = 34
 CTS_MAX_SLEW = 50
 CTS_BUFFER_DISTANCE = 100
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
