@@ -177,9 +177,10 @@ check: place
 
 # full-size flow as far as it goes, failing on a broken constraint or layout
 # A constraint that matches nothing is only a warning of the timer, so its
-# log is searched for one.
+# log is searched for one. The spare check of the placed layout runs without
+# the row of signoff/pending, which is for the routed one.
 ci-flow: check
-	$(MAKE) --no-print-directory check-spares CHECK_DEF=$(BUILD)/place/$(DESIGN).def
+	$(MAKE) --no-print-directory run-check-spares CHECK_DEF=$(BUILD)/place/$(DESIGN).def
 	@mkdir -p $(BUILD)/ci
 	STAGE_INPUT=$(BUILD)/place/$(DESIGN).odb STAGE_DIR=$(BUILD)/ci \
 	  $(PNR_RUN) -log $(BUILD)/ci/ci_checks.log flow/ci_checks.tcl
