@@ -599,17 +599,17 @@ every spare of it is unused.
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release layout (run final-15) holds 176 groups, 28 of them placed
+The release layout (run final-17) holds 176 groups, 28 of them placed
 to cover the cells furthest from every other group: 2,112 spares of
-254.0 um\ :sup:`2` and 352 tie cells of 15.4 um\ :sup:`2`, 1.47% of the
-18,274 um\ :sup:`2` of standard cells. They raise the utilization of the
-core by 0.71 points (269 of 38,116 um\ :sup:`2`). Release 2.1's 160
-groups with 12 covering left a logic cell 25.9 um from the nearest spare
-flip-flop in the first release candidate (run final-14), so the groups
-and the covering ones were raised. The 176 spare flops reach their clock
-at 315.4 to 346.9 ps at SS (mid arrivals in the clock check's reading of
-sign-off's extraction), inside the range of the other sinks without an
-offset, 301.0 to 354.6 ps at SS. ``make check-spares`` on its routed DEF:
+254.0 um\ :sup:`2` and 352 tie cells of 15.4 um\ :sup:`2`, 1.50% of the
+18,016 um\ :sup:`2` of standard cells. The 176 spare flops reach their
+clock at 304.3 to 329.1 ps at SS (mid arrivals in the clock check's
+reading of sign-off's extraction), inside the range of the ungated
+registers, 303.1 to 328.1 ps at SS. ``make check-spares`` on its routed
+DEF finds five kinds over the plan's 22 um, the furthest a logic cell
+25.4 um from the nearest spare flop; the placed layout is within 22 um,
+as CI checks, and run final-16's routed layout reached 21.1 um. The miss
+is listed in signoff/pending (row ``check-spares``):
 
 .. list-table::
    :header-rows: 1
@@ -621,47 +621,51 @@ offset, 301.0 to 354.6 ps at SS. ``make check-spares`` on its routed DEF:
    * - ``inv``
      - 352
      - 20.5
-     - 19.3
+     - 21.1
    * - ``buf``
      - 176
      - 12.8
-     - 19.0
+     - 20.8
    * - ``nand2``
      - 352
      - 30.8
-     - 18.4
+     - 21.0
    * - ``nor2``
      - 352
      - 30.8
-     - 17.7
+     - 21.6
    * - ``aoi22``
      - 176
      - 25.7
-     - 17.6
+     - 22.5
    * - ``oai22``
      - 176
      - 25.7
-     - 17.4
+     - 22.6
    * - ``xor2``
      - 176
      - 28.2
-     - 18.1
+     - 23.5
    * - ``xnor2``
      - 176
      - 28.2
-     - 18.2
+     - 24.1
    * - ``dff``
      - 176
      - 51.3
-     - 19.1
+     - 25.4
+   * - ties
+     - 352
+     - 15.4
+     - not judged
 
-Every kind lies within the 22 um reach. In sign-off's power analysis of
-the same run (workload case, TT), the spares draw 0.29 mW of the block's
-112.48 mW, nearly all of it in the clock pins of the 176 spare flops,
-which toggle with ``core_clk`` although their D is tied. The static drop
-of the release layout is 0.92% (6.45 mV). ``make fix-margin`` and a drop
-analysis without the spares were not run on release 2.2; release 2.0's
-fix margins are in run final-12.
+The static drop of the release layout is 0.94% (6.57 mV) at 111.12 mW.
+The spares' share of the power was not split out for release 2.3; in
+release 2.2 (run final-15) it was 0.29 mW, nearly all of it in the clock
+pins of the 176 spare flops, which toggle with ``core_clk`` although
+their D is tied. ``make fix-margin`` and a drop analysis without the
+spares were not run on release 2.3; release 2.0's fix margins are in run
+final-12.
 
 Spares that a fix uses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -687,7 +691,8 @@ On release 2.1's layout (run final-13) ECO 3 used 25 spares of groups 8,
 still lie within the 22 um target of every logic cell: ``dff`` 21.9 um
 (21.1 before the ECO), ``xnor2`` 21.7, ``aoi22`` 21.6, ``inv`` 21.5,
 ``nand2`` 21.4, ``xor2`` 21.3, ``buf`` and ``oai22`` 19.9, ``nor2``
-18.9 um. Release 2.2 uses none, and its check runs without a list.
+18.9 um. Releases 2.2 and 2.3 use none, and their check runs without a
+list.
 
 Checking the floorplan
 ----------------------

@@ -317,9 +317,10 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 2.2 are those of run final-15 (run
-handoff-10). Release 2.1's were written by ``make eco3-handoff`` at its
-commit, 2fdd3fc (run handoff-09).
+of every view. The views of release 2.3 are those of run final-17 (run
+handoff-11), and release 2.2's those of run final-15 (run handoff-10).
+Release 2.1's were written by ``make eco3-handoff`` at its commit, 2fdd3fc
+(run handoff-09).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,8 @@ Undriven, the tolerance is 2 ps. At the model's own characterization point
 the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
 rounding. The largest difference seen is 1.6 ps, on runs final-08 and
-final-09 (1.1 ps on runs final-12, final-13 and final-15), and 2 ps
+final-09 (1.1 ps on runs final-12, final-13 and final-15, 0.9 ps on
+final-17), and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -470,8 +472,9 @@ therefore has a buffer at the pin (Clocking, section Repair after the
 tree), which keeps the longest input wire to about 3 fF, on ``rx_data``
 across the residual FIFOs at the west edge. The largest driven difference
 is then 1.9 ps on runs final-08 and final-09, 2.3 ps on runs final-12
-and final-13 (``scan_in[4]`` hold, SS func) and 2.2 ps on run final-15
-(``scan_in[14]`` hold, SS func), with the model's hold optimistic; 5 ps is
+and final-13 (``scan_in[4]`` hold, SS func) and 2.2 ps on runs final-15
+(``scan_in[14]`` hold, SS func) and final-17 (``scan_in[15]`` hold, SS
+func), with the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
@@ -500,11 +503,10 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-15 at commit 1737fca, the layout of release 2.2,
-from ``make handoff`` on its routed block (run handoff-10) and from the
-whole sign-off run of the same layout. Release 2.2 is a new layout of the
-same outline, pins and straps; its function at the ports is release
-2.1's. Two rows come from OpenSTA sessions on the delivered netlist and
+Figures of run final-17 at commit 7301724, the layout of release 2.3,
+from ``make handoff`` on its routed block (run handoff-11) and from the
+whole sign-off run of the same layout. Release 2.3 is a new layout of the
+same outline, pins and straps. Two rows come from OpenSTA sessions on the delivered netlist and
 SPEF of run final-08 (release 1.4) and were not run again since; they are
 marked. The layout read-back of the abstract passes against release 1.3's
 outline, pins and straps.
@@ -538,21 +540,21 @@ outline, pins and straps.
        south edge to its north edge. The seven straps under the keep-out,
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 0.92% (6.45 mV) at 112.5 mW of workload power, 69.5 mW of it in
-       the macros (run final-15; release 2.1: 1.01% at 124.5 mW)
+     - 0.94% (6.57 mV) at 111.1 mW of workload power, 69.5 mW of it in
+       the macros (run final-17; release 2.2: 0.92% at 112.5 mW)
    * - mean arrival at the registers (sign-off's port skew reference, with
        the port driver)
-     - ``core_clk`` 329.1 ps SS, 243.4 ps TT, 195.5 ps FF; ``cvt_clk``
-       326.1, 242.0, 193.7 ps; ``fh_clk`` 327.0, 243.5, 194.9 ps;
-       ``scan_clk`` 361.0, 269.0, 217.2 ps
+     - ``core_clk`` 321.7 ps SS, 238.3 ps TT, 191.7 ps FF; ``cvt_clk``
+       321.3, 238.0, 190.1 ps; ``fh_clk`` 341.2, 253.5, 202.2 ps;
+       ``scan_clk`` 354.9, 264.3, 213.7 ps
    * - mean insertion, ``core_clk`` (view ``ntc_insertion.tsv``)
-     - 314.1 ps SS, 233.2 ps TT, 187.6 ps FF
+     - 307.5 ps SS, 228.7 ps TT, 184.4 ps FF
    * - mean insertion, ``cvt_clk``
-     - 308.6 ps SS, 230.6 ps TT, 185.4 ps FF
+     - 303.6 ps SS, 226.3 ps TT, 181.5 ps FF
    * - mean insertion, ``fh_clk``
-     - 311.1 ps SS, 232.2 ps TT, 186.1 ps FF
+     - 325.8 ps SS, 242.8 ps TT, 193.8 ps FF
    * - mean insertion, ``scan_clk``
-     - 341.9 ps SS, 255.6 ps TT, 206.9 ps FF
+     - 338.2 ps SS, 252.4 ps TT, 204.5 ps FF
    * - register arrivals at SS, early to late (undriven, router's
        extraction; run final-08, not measured on release 2.0)
      - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,

@@ -76,3 +76,7 @@ final-15,1737fca,make signoff --record (release 2.2): SIGNOFF PASS 28 passed; 11
 handoff-10,1737fca,hand-off views of final-15 (release 2.2) and their read-backs; four damaged-view tests each FAIL exit 2,n/a,n/a,n/a,n/a,n/a,18274,98793
 power-03,1737fca,power breakdown of release 2.2 (final-15): 112.48 mW,n/a,n/a,n/a,n/a,n/a,18274,98793
 release-2.2,1737fca,whole sign-off --release on the final-15 layout: SIGNOFF PASS 29 passed; record 21 of 21,25.4 (sign-off),0,6.8 (FF sign-off),not read,0,18274,98793
+mends-01,bc84971,locked bench on the cases of the mends: every new case FAIL on release 2.2's RTL and PASS on the final RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+final-16,bc84971,make signoff --record (first candidate of release 2.3): SIGNOFF FAIL on synth_cells 101006; clock check FAIL insertion 407.2 ps,19.8 (sign-off),0,6.6 (FF sign-off),not read,0,18373,101006
+final-17,7301724,make signoff --record (release 2.3): SIGNOFF PASS 28 passed; 111.12 mW; spare reach 25.4 um listed,19.0 (sign-off),0,4.6 (FF sign-off),not read,0,18016,98139
+handoff-11,7301724,hand-off views of final-17 (release 2.3) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18016,98139
