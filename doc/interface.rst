@@ -201,15 +201,17 @@ the interval is at most 90 x LAGS + 100 while adaptation of that branch
 is enabled and receive words keep the lane busy. The same limit holds
 for the first update, from the first flag to the next one.
 
-At any input rate, the update of a flagged sample completes within
-about 300, 380 and 460 core_clk cycles of its flag at LAGS = 2, 3 and 4.
-At most three updates are ahead of it, one for each other branch; alone
-an update takes 18 x LAGS + 84 cycles, and each one ahead adds the
-spacing of back-to-back updates, 61, 74 and 93 cycles (up to about 100
-at LAGS = 4 when hold updates take the engine's next slot). Configuration
-traffic that keeps the coefficient unit busy (a held COEF packet or a
-store job of the branch) delays the update further. In random traffic
-the longest measured were 281, 347 and 443 cycles.
+At any input rate, the update of a flagged sample completes within N
+core_clk cycles of its flag unless a reset comes first, N = 401, 493 and
+604 at LAGS = 2, 3 and 4, counted at the lane from the flagged sample to
+the first cycle in which the next sample of the branch can carry the
+flag, while no COEF packet or store job of the coefficient unit meets it
+or an update ahead of it. Configuration traffic can hold it back without
+limit: COEF packets of one COEF command each, sent back to back, each for
+a set in the coefficient store of its branch, keep every coefficient
+change, and with it the completion of every ordinary update, waiting for
+as long as they come. The longest found in a search of the RLS engine's
+schedule were 382, 471 and 575 cycles (measured, run completion-01).
 
 Fronthaul stream
 ----------------

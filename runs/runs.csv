@@ -80,3 +80,4 @@ mends-01,bc84971,locked bench on the cases of the mends: every new case FAIL on 
 final-16,bc84971,make signoff --record (first candidate of release 2.3): SIGNOFF FAIL on synth_cells 101006; clock check FAIL insertion 407.2 ps,19.8 (sign-off),0,6.6 (FF sign-off),not read,0,18373,101006
 final-17,7301724,make signoff --record (release 2.3): SIGNOFF PASS 28 passed; 111.12 mW; spare reach 25.4 um listed,19.0 (sign-off),0,4.6 (FF sign-off),not read,0,18016,98139
 handoff-11,7301724,hand-off views of final-17 (release 2.3) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18016,98139
+completion-01,fa82f99,RTL engine and queue: flag-to-completion bound derived (401/493/604 at LAGS 2/3/4); schedule search longest 382/471/575; COEF packet stream holds a change 1199 and 2399 cycles (150 and 300 packets),n/a,n/a,n/a,n/a,n/a,n/a,n/a
