@@ -202,16 +202,17 @@ is enabled and receive words keep the lane busy. The same limit holds
 for the first update, from the first flag to the next one.
 
 At any input rate, the update of a flagged sample completes within N
-core_clk cycles of its flag unless a reset comes first, N = 401, 493 and
-604 at LAGS = 2, 3 and 4, counted at the lane from the flagged sample to
-the first cycle in which the next sample of the branch can carry the
-flag, while no COEF packet or store job of the coefficient unit meets it
-or an update ahead of it. Configuration traffic can hold it back without
-limit: COEF packets of one COEF command each, sent back to back, each for
-a set in the coefficient store of its branch, keep every coefficient
-change, and with it the completion of every ordinary update, waiting for
-as long as they come. The longest found in a search of the RLS engine's
-schedule were 382, 471 and 575 cycles (measured, run completion-01).
+core_clk cycles of its flag (401, 493 and 604 at LAGS = 2, 3 and 4)
+unless a reset comes first, counted at the lane from the flagged sample
+to the first cycle in which the next sample of the branch can carry the
+flag, and configuration traffic can hold it back without limit: COEF
+packets of one COEF command each, sent back to back, each for a set in
+the coefficient store of its branch, keep every coefficient change, and
+with it the completion of every ordinary update, waiting for as long as
+they come. N holds while no COEF packet or store job of the coefficient
+unit meets the update or one ahead of it. The longest found in a search
+of the RLS engine's schedule were 382, 471 and 575 cycles (measured, run
+completion-01).
 
 Fronthaul stream
 ----------------
