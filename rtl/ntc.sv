@@ -217,7 +217,7 @@ module ntc
   logic [15:0]            state_slot;
   logic [3:0]             state_set;
   logic                   coef_valid;
-  logic                   coef_held;
+  logic [3:0]             coef_held;
   logic [1:0]             coef_branch;
   logic [3:0]             coef_set;
   logic [TERMS-1:0][31:0] coef_words;

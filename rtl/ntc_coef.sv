@@ -24,7 +24,7 @@ module ntc_coef
   input  logic [3:0]             upd_set,
   input  logic [TERMS-1:0][35:0] upd_dw,
   output logic                   upd_ready,
-  output logic                   coef_held
+  output logic [3:0]             coef_held
 );
 
   typedef enum logic [2:0] {
@@ -134,6 +134,7 @@ module ntc_coef
   logic                   upd_store_done;
 
   // per-branch sequencer decisions
+  logic [3:0]             preload_due;
   logic [3:0]             start_writeback;
   logic [3:0]             start_load;
   logic [3:0]             op_valid;
@@ -433,7 +434,14 @@ module ntc_coef
     pend_clear = pend_apply || (job[pend_branch] == STORE_COEF && job_last[pend_branch]);
   end
 
-  assign coef_held = pend_valid;
+  // the parser also holds its next COEF packet while an update waits here, and a packet of a
+  // branch whose preload is due to start, since a stream of packets for stored sets would
+  // otherwise keep the update or the preload out for as long as it lasts
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      coef_held[b] = pend_valid || (upd_valid && !upd_ready) || (preload_due[b] && job[b] == IDLE);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -511,13 +519,13 @@ module ntc_coef
     for (int b = 0; b < 4; b++) begin
       target_has = switch_req[b] || plan_has;
       target = switch_req[b] ? switch_set[b] : plan_set;
+      preload_due[b] = target_has && init_done && target != bank_set[b][active[b]]
+                    && !(shadow_valid[b] && bank_set[b][!active[b]] == target);
       busy = (pend_valid && pend_branch == 2'(b)) || (coef_valid && coef_branch == 2'(b))
           || (upd_valid && !upd_ready && upd_branch == 2'(b));
       start_writeback[b] = 1'b0;
       start_load[b] = 1'b0;
-      if (job[b] == IDLE && !busy && target_has && init_done
-          && target != bank_set[b][active[b]]
-          && !(shadow_valid[b] && bank_set[b][!active[b]] == target)) begin
+      if (job[b] == IDLE && !busy && preload_due[b]) begin
         if (shadow_valid[b] && bank_dirty[b][!active[b]]) begin
           start_writeback[b] = 1'b1;
         end else begin
@@ -740,7 +748,7 @@ module ntc_coef
 
   // words for the copies, zero in reset. A COEF packet and an update never land in the same
   // cycle, because an update waits while a packet is held or commits, and a packet commits
-  // only while none is held, so the packet flags pick the word.
+  // only while none is held and no update waits, so the packet flags pick the word.
   logic [TERMS-1:0][31:0] packet_word;
   logic [TERMS-1:0][31:0] write_word;
   logic [31:0]            load_word [4];

@@ -17,7 +17,7 @@ module ntc_parser
   output logic [63:0]                 wr_data,
   input  logic                        wr_ready,
   input  logic                        wr_empty,
-  input  logic                        coef_held,
+  input  logic [3:0]                  coef_held,
   output logic [9:0]                  cfg_coarse,
   output logic [3:0][5:0]             cfg_int_delay,
   output logic [3:0][3:0]             cfg_frac_delay,
@@ -143,10 +143,10 @@ module ntc_parser
   // a well-formed configuration packet commits only once every payload beat taken ahead of it
   // has been written, so that it cannot overtake samples held back by the window, and a packet
   // with COEF commands only once the coefficient unit holds no earlier one, whose words it would
-  // overwrite
+  // overwrite, with no update waiting there and no preload of its branch about to start
   logic commit_wait;
 
-  assign commit_wait = !packet_bad && (wr_valid || !wr_empty || (coef_present && coef_held));
+  assign commit_wait = !packet_bad && (wr_valid || !wr_empty || (coef_present && coef_held[coef_branch]));
 
   // packet sequencing
   assign take = queue_count != 2'd0 && !abort && (
