@@ -1,4 +1,4 @@
-# power breakdown of a signed-off layout
+# power breakdown of a layout from its sign-off run
 POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 POWER_OUT ?= $(BUILD)/power

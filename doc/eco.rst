@@ -12,7 +12,7 @@ ECOs 1 and 2 are recorded here as they were made. Release 2.0 holds their
 function in its RTL (the revision document), and their patches, scripts,
 make files and sign-off configurations, which the sections below name by
 path, stand at release 1.5's commit, af0e9be, from which ``make signoff``
-rebuilds and signs off release 1.5.
+rebuilds release 1.5 and runs the sign-off command on it.
 
 Release 2.1 is release 2.0 with functional ECO 3, made in metal alone from
 the spare cells that release 2.0 placed (section Functional ECO 3).
@@ -1100,8 +1100,9 @@ Steps
 3. ``make eco3-route``: the scratch session and the splice.
 4. ``make eco3-final`` and ``make eco3-gds``: the spliced database, its
    audit, timing and GDS.
-5. ``make signoff``: sign-off of ECO 3's layout, then the project's checks
-   on it; ``make signoff-base`` signs off release 2.0.
+5. ``make signoff``: the sign-off command on ECO 3's layout, then the
+   project's checks on it; ``make signoff-base`` runs the sign-off command
+   on release 2.0.
 
 The [frozen] table
 ~~~~~~~~~~~~~~~~~~
@@ -1213,7 +1214,8 @@ CI (exit 0 in 42 s in run final-15).
 
 ECO 3's scripts, patches, list of used spares and sign-off configuration
 stand at release 2.1's commit 2fdd3fc, and ``make signoff`` at that commit
-rebuilds release 2.0's block, applies ECO 3 and signs off release 2.1.
+rebuilds release 2.0's block, applies ECO 3 and runs the sign-off command
+on release 2.1.
 Release 2.2's flow builds its layout from the RTL, so ECO 3's four
 registers (``u_parser.window_cmd`` and ``u_align.commit_q[2:0]``) are
 ordinary scan flip-flops in the chains, on the ungated ``core_clk`` tree,

@@ -2,7 +2,7 @@ Power recovery
 ==============
 
 Release 2.2 lowers the workload power of the block without changing any
-value at the ports or any signed-off figure other than power. Release 2.1
+value at the ports or any figure of the sign-off command other than power. Release 2.1
 (run final-13) draws 124.55 mW by sign-off's power figure at TT on the
 workload run, and the specification's fixed share of the 26 macros is 48 mW
 of it. The breakdown that this plan starts from is in the clocking

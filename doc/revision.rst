@@ -169,11 +169,12 @@ Three whole sign-offs were run from clean checkouts. Run final-10 (commit
 b00fef2) failed sign-off's port skew limit by 5.6 ps: the schedule had
 put the RLS engine's front operand group 40 ps early, and the scan stitch
 had made one of its registers the port register of ``scan_in[10]``. Run
-final-11 (commit caf1723), with that group held out, was signed off, but
-the tree could not bring the fine delay's branch 3 group within 15 ps of
-its +20 ps. With that group held out too (commit 5ff339e, 77 offsets), run
-final-12 was signed off with every project check passing but the RLS
-engine's size (runs/final-10.rst to final-12.rst; the README's tables give
-the figures against release 1.5). Both held-out groups and their reasons
+final-11 (commit caf1723), with that group held out, passed the sign-off
+command (SIGNOFF PASS), but the tree could not bring the fine delay's
+branch 3 group within 15 ps of its +20 ps. With that group held out too
+(commit 5ff339e, 77 offsets), run final-12 passed the sign-off command,
+and every project check passed but the RLS engine's size
+(runs/final-10.rst to final-12.rst; the README's tables give the figures
+against release 1.5). Both held-out groups and their reasons
 are in ``flow/offset_holdouts.tsv``, which ``make offset-plan`` reads, so
 the list can be written again from the same slack table.

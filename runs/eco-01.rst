@@ -58,8 +58,9 @@ patch's paths were aimed at 30 ps, further than that path, and the rule
 of eco-04 brought the residual bits from +1.8 to +5.5 ps in the flow's
 reading and above the release's +12.6 ps in sign-off's.
 
-Run eco-05 (commit 3fede6e with the review's fixes) was signed off with
-every check but the function groups, ``signoff run signoff/ntc-eco1.toml
+Run eco-05 (commit 3fede6e with the review's fixes) ran every group of the
+sign-off command but the function groups, and every group passed but
+goals, ``signoff run signoff/ntc-eco1.toml
 --only lock,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 -j 8``, in 34 minutes::
 

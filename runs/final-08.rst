@@ -8,8 +8,8 @@ checkout beside the lock, ``make signoff SIGNOFF_ARGS="--record -j 8"``,
 beside it). The make rebuilt release 1.3's block (every stage of the base
 flow gave the DEF of run final-07, byte for byte as the working build),
 made the patched sources, synthesized the patched RTL, ran the ECO's
-patch, fix and final stages and the GDS, traced the chains, and signed off
-the ECO's layout with ``signoff/ntc-eco1.toml``::
+patch, fix and final stages and the GDS, traced the chains, and ran the
+sign-off command on the ECO's layout with ``signoff/ntc-eco1.toml``::
 
     SIGNOFF PASS ntc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

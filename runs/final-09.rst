@@ -10,7 +10,7 @@ ECO 1's final stage is byte for byte that of run final-08, release 1.4),
 made ECO 2's patched sources and synthesized them, synthesized ECO 2's
 cone module, ran ECO 2's patch, fix and final stages and the GDS (the
 DEF is byte for byte that of development run eco2-08), traced the chains,
-and signed off ECO 2's layout with ``signoff/ntc-eco2.toml``::
+and ran the sign-off command on ECO 2's layout with ``signoff/ntc-eco2.toml``::
 
     SIGNOFF PASS ntc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

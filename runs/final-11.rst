@@ -1,5 +1,5 @@
-final-11: second whole sign-off of release 2.0 (signed off, not released)
-=========================================================================
+final-11: second whole sign-off of release 2.0 (SIGNOFF PASS, not released)
+============================================================================
 
 Run final-11 was the whole sign-off of commit caf1723 (the front operand
 group held out of the schedule after run final-10) from a clean checkout
@@ -28,4 +28,5 @@ handoff-07 are what is left of the run.
 
 Fix (commit 5ff339e): the group is held out of the schedule with its
 reason in ``flow/offset_holdouts.tsv``, and hold repair serves its output
-hold. The list has 77 offsets. Run final-12 signed off that commit.
+hold. The list has 77 offsets. Run final-12 passed the sign-off command
+on that commit.
