@@ -435,11 +435,12 @@ module ntc_coef
   end
 
   // the parser also holds its next COEF packet while an update waits here, and a packet of a
-  // branch whose preload is due to start, since a stream of packets for stored sets would
-  // otherwise keep the update or the preload out for as long as it lasts
+  // branch while its preload is due. Packets sent back to back would otherwise keep an update
+  // out, or a preload from starting or, landing in the shadow registers after each write-back,
+  // from ever reaching its load, for as long as they come.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      coef_held[b] = pend_valid || (upd_valid && !upd_ready) || (preload_due[b] && job[b] == IDLE);
+      coef_held[b] = pend_valid || (upd_valid && !upd_ready) || preload_due[b];
     end
   end
 
