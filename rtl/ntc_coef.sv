@@ -435,12 +435,13 @@ module ntc_coef
   end
 
   // the parser also holds its next COEF packet while an update waits here, and a packet of a
-  // branch while its preload is due. Packets sent back to back would otherwise keep an update
-  // out, or a preload from starting or, landing in the shadow registers after each write-back,
-  // from ever reaching its load, for as long as they come.
+  // branch while its preload is due or its write-back or load runs. Packets sent back to back
+  // would otherwise keep an update out, or a preload from starting or, landing in the shadow
+  // registers after each write-back, from ever reaching its load, for as long as they come.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      coef_held[b] = pend_valid || (upd_valid && !upd_ready) || preload_due[b];
+      coef_held[b] = pend_valid || (upd_valid && !upd_ready) || preload_due[b]
+                  || job[b] == WRITEBACK || job[b] == LOAD;
     end
   end
 

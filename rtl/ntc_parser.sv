@@ -143,7 +143,7 @@ module ntc_parser
   // a well-formed configuration packet commits only once every payload beat taken ahead of it
   // has been written, so that it cannot overtake samples held back by the window, and a packet
   // with COEF commands only once the coefficient unit holds no earlier one, whose words it would
-  // overwrite, with no update waiting there and no preload of its branch due
+  // overwrite, with no update waiting there and no preload of its branch due or running
   logic commit_wait;
 
   assign commit_wait = !packet_bad && (wr_valid || !wr_empty || (coef_present && coef_held[coef_branch]));
