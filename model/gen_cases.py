@@ -40,6 +40,7 @@ class Builder:
         self.checks = []
         self.pending_reset = None
         self.landings = None
+        self.canceller = Canceller
 
     # receive side
 
@@ -152,8 +153,8 @@ def power(residuals, start, length):
 
 def evaluate(builder, lags=LAGS):
     beats = builder.fronthaul()
-    results = [timeline.simulate(builder.words, beats, builder.cvt_period, corner, lags, landings=builder.landings)
-               for corner in CORNERS]
+    results = [timeline.simulate(builder.words, beats, builder.cvt_period, corner, lags, builder.canceller,
+                                 landings=builder.landings) for corner in CORNERS]
     nominal = results[0]
     count = len(builder.words)
     for result in results:
@@ -1966,6 +1967,8 @@ CASE_LIST = {
     "pacing": lambda: __import__("gen_engine_cases").case_pacing(),
     "flush": lambda: __import__("gen_engine_cases").case_flush(),
     "disabled": lambda: __import__("gen_engine_cases").case_disabled(),
+    "switchburst": lambda: __import__("gen_commit_cases").case_switchburst(),
+    "coefburst": lambda: __import__("gen_engine_cases").case_coefburst(),
     "rewrites": lambda: __import__("gen_commit_cases").case_rewrites(),
     "stores": lambda: __import__("gen_commit_cases").case_stores(),
     "waiting": lambda: __import__("gen_commit_cases").case_waiting(),

@@ -11,9 +11,9 @@ from commits import changed, issued_words, stimulus_digest
 from gen_cases import (CASES, GAP_IDLE, LAGS, TERMS, Builder, after_origin, all_words, channel_delays, coef_packets,
                        concatenated, delay_commands, evaluate, ideal, reference_packets, write_case)
 from gen_gap_cases import lands_in_gap
-from ntc_model import (BUFFER_SIZE, COEF_BRANCH_LSB, OP_COEF, OP_ENABLE, TYPE_SAMPLE, Canceller, ConfigPacket, Landing,
-                       moves_window, unpack)
-from timeline import CORE_PERIOD, CORNERS
+from ntc_model import (BUFFER_SIZE, COEF_BRANCH_LSB, OP_COEF, OP_ENABLE, TYPE_SAMPLE, Canceller, CoefficientUnit,
+                       ConfigPacket, Landing, moves_window, unpack)
+from timeline import CORE_PERIOD, CORNERS, FH_PERIOD
 
 LANDING_FIELDS = 8
 
@@ -810,11 +810,188 @@ def check_pairs(case, results):
         raise RuntimeError("pairs: the case lacks " + "; ".join(misses))
 
 
+# a set switch while a stream of COEF packets for the branch runs through its marker
+
+SWITCHBURST_SEED = 98
+SWITCHBURST_COARSE = 4
+SWITCHBURST_DELAYS = ((0, 0), (2, 5), (5, 8), (9, 13))
+SWITCHBURST_SCALES = (1.0, 0.6, 1.35)    # sets 0 to 2
+# sets brought in at the markers in turn, each neither active nor in the shadow registers, so that
+# every switch needs a preload
+SWITCHBURST_ROTATION = (1, 2, 0)
+SWITCHBURST_SLOT = 300                   # words from one marker to the next
+SWITCHBURST_MARKERS = 8                  # each for branch 0 to 3 in turn
+SWITCHBURST_AHEAD = 600.0                # ns from the STATE packet to the offer of its marker word
+# ns from the entry's packet to the end of its stream at the rate of the coefficient unit, one
+# packet per store job or per two fh_clk cycles, whichever is longer
+SWITCHBURST_SPAN = 850.0
+SWITCHBURST_LEAD = 400                   # reference samples beyond the next slot's reference word
+SWITCHBURST_REFERENCE_AT = 40            # word of each slot that the slot's reference follows, after the stream
+SWITCHBURST_PAST = 20                    # words after the marker that the stream must still reach
+
+
+def stream_length():
+    return int(SWITCHBURST_SPAN / max(2 * FH_PERIOD, (3 * LAGS + 2) * CORE_PERIOD))
+
+
+def switchburst_builder(packets_per_stream=None):
+    if packets_per_stream is None:
+        packets_per_stream = stream_length()
+    builder = Builder("switchburst")
+    builder.canceller = CoefficientUnit
+    channel = Channel(4096, channel_delays(SWITCHBURST_COARSE, SWITCHBURST_DELAYS), seed=SWITCHBURST_SEED)
+    random = np.random.default_rng(SWITCHBURST_SEED)
+    sets = [(s, ideal(scale)) for s, scale in enumerate(SWITCHBURST_SCALES)]
+    start(builder, SWITCHBURST_COARSE, SWITCHBURST_DELAYS, sets, random)
+    for _ in range(SWITCHBURST_MARKERS * SWITCHBURST_SLOT + SWITCHBURST_SLOT // 2):
+        n = builder.sample_time(len(builder.words))
+        builder.word(channel.received(n), slot=1 if n % SWITCHBURST_SLOT == 0 else 0)
+
+    # the reference of each slot in one go, clear of the streams
+    last = builder.sample_time(len(builder.words) - 1) + 256
+    builder.send(packets.samples(channel.reference, 0, SWITCHBURST_LEAD), at=0.0)
+    sent = SWITCHBURST_LEAD
+    for number in range(SWITCHBURST_MARKERS + 1):
+        at = number * SWITCHBURST_SLOT + SWITCHBURST_REFERENCE_AT
+        stop = min(last, at + SWITCHBURST_SLOT + SWITCHBURST_LEAD)
+        builder.send(packets.samples(channel.reference, sent, stop), at=builder.times[builder.index(at)])
+        sent = stop
+
+    # the stream names sets 3 to 15, which are never active and never brought in
+    builder.markers = []
+    stored = 0
+    for number in range(SWITCHBURST_MARKERS):
+        marker = builder.index((number + 1) * SWITCHBURST_SLOT)
+        branch = number % 4
+        incoming = SWITCHBURST_ROTATION[number % 3]
+        stream = []
+        for _ in range(packets_per_stream):
+            value = tuple(int(v) for v in random.integers(-8000, 8000, size=2))
+            stream.append(packets.config([packets.coef(branch, 3 + stored % 13, stored % TERMS, value)]))
+            stored += 1
+        # The entry's packet carries a COEF command of the stream as well. A STATE packet of its own
+        # leaves the unit free for the cycles in which the packet behind it is parsed, and release
+        # 2.3 starts the preload in them.
+        value = tuple(int(v) for v in random.integers(-8000, 8000, size=2))
+        state = packets.config([packets.state(number + 1, incoming),
+                                packets.coef(branch, 3 + stored % 13, stored % TERMS, value)])
+        stored += 1
+        beats = concatenated([state] + stream)
+        builder.send(beats, at=builder.times[marker] - SWITCHBURST_AHEAD)
+        builder.markers.append({"word": marker, "branch": branch, "set": incoming, "packets": packets_per_stream})
+    return builder
+
+
+def case_switchburst():
+    builder = switchburst_builder()
+    inert = switchburst_builder(packets_per_stream=0)
+    results = write_case(builder)
+    check_switchburst(builder, inert, results)
+    return results
+
+
+def late_stream(late):
+    """Fault of release 2.3: at the markers in late (slot count to branch and core cycle), that
+    branch keeps its old set until the cycle, when the stream has ended and the set is loaded."""
+
+    class LateStream(CoefficientUnit):
+        def reset_core(self):
+            self.late_switches = []
+            super().reset_core()
+
+        def marker(self):
+            before = list(self.active_set)
+            super().marker()
+            entry = late.get(self.slot_count)
+            if entry is not None and before[entry[0]] != self.active_set[entry[0]]:
+                self.late_switches.append((entry[0], self.active_set[entry[0]], entry[1]))
+                self.active_set[entry[0]] = before[entry[0]]
+
+        def lane(self, data, slot, time=None):
+            for b, coefficient_set, until in list(self.late_switches):
+                if time is not None and time + b >= until:
+                    self.active_set[b] = coefficient_set
+                    self.late_switches.remove((b, coefficient_set, until))
+            return super().lane(data, slot, time)
+
+    return LateStream
+
+
+def stream_commits(builder, result):
+    """Commit cycles of the STATE packet and of the COEF packets of each stream, which follow the
+    packets of the start (one packet, and one per branch for each set)."""
+    first = 1 + 4 * len(SWITCHBURST_SCALES)
+    found = []
+    for marker in builder.markers:
+        times = [time / CORE_PERIOD for time in result.config_times[first:first + marker["packets"] + 1]]
+        found.append((times[0], times[1:]))
+        first += marker["packets"] + 1
+    return found
+
+
+def check_switchburst(builder, inert, results):
+    job = 3 * LAGS + 2
+    needed = 8 + 18 * LAGS
+    misses = []
+
+    # the streams change no residual in any corner, so the words under them are compared as they
+    # are without the streams
+    _, inert_results, lines, compared, _ = evaluate(inert)
+    for result, reference in zip(results, inert_results):
+        if result.residuals != reference.residuals:
+            first = next(k for k in range(len(result.residuals)) if result.residuals[k] != reference.residuals[k])
+            raise RuntimeError(f"switchburst: in corner {result.name} a stream changes word {first}")
+    (CASES / builder.name / "res.hex").write_text("\n".join(lines) + "\n")
+    uncompared = [marker["word"] for marker in builder.markers
+                  if any(int(lines[k], 16) >> (140 + marker["branch"]) & 1 == 0
+                         for k in range(marker["word"], marker["word"] + SWITCHBURST_PAST))]
+    print(f"  the streams change no residual in any corner; {compared[0]} branch residuals compared as without "
+          f"them")
+    if uncompared:
+        misses.append(f"compared residuals from the markers at words {uncompared} on")
+    for result in results:
+        margins = []
+        past = []
+        for marker, (state, times) in zip(builder.markers, stream_commits(builder, result)):
+            lane = result.lane_times[marker["word"]] / CORE_PERIOD + marker["branch"]
+            margins.append(lane - state)
+            past.append(word_after(result, times[-1] * CORE_PERIOD) - marker["word"])
+            spacing = max(b - a for a, b in zip(times, times[1:]))
+            if lane - state < 2 * needed or spacing > job + 2 or times[0] - state > job + 2:
+                misses.append(f"corner {result.name}: the marker at word {marker['word']} with its entry "
+                              f"{lane - state:.0f} cycles ahead and the stream committing back to back from it")
+            if result.active_sets[marker["word"]][marker["branch"]] != marker["set"]:
+                misses.append(f"corner {result.name}: set {marker['set']} at the marker at word {marker['word']}")
+        print(f"  corner {result.name}: entries {min(margins):.0f} to {max(margins):.0f} cycles ahead of the marker "
+              f"sample of their branch (at least {2 * needed}), streams reaching {min(past)} to {max(past)} words "
+              f"past the markers")
+        if min(past) < SWITCHBURST_PAST:
+            misses.append(f"streams that run {SWITCHBURST_PAST} words past their markers in corner {result.name}")
+
+    # on release 2.3 the branch keeps its old set until its stream has ended
+    nominal_result = results[0]
+    late = {}
+    for number, (marker, (_, times)) in enumerate(zip(builder.markers, stream_commits(builder, nominal_result))):
+        late[number + 1] = (marker["branch"], times[-1] + job + 3 * LAGS + 3)
+    expected = expected_lines(builder)
+    shown = changed(expected, nominal(builder, late_stream(late)))
+    counts = [sum(1 for k, b in shown if b == marker["branch"] and marker["word"] <= k < marker["word"] + SWITCHBURST_SLOT)
+              for marker in builder.markers]
+    missing = [marker["word"] for marker in builder.markers if (marker["word"], marker["branch"]) not in shown]
+    print(f"  with the switch held until the stream ends, compared residuals change at {counts} words of the "
+          f"branch in the slot of each marker")
+    if missing or min(counts) < SWITCHBURST_PAST:
+        misses.append(f"a late switch that changes compared residuals from the markers {missing} on")
+    if misses:
+        raise RuntimeError("switchburst: the case lacks " + "; ".join(misses))
+
+
 CASE_LIST = {
     "rewrites": case_rewrites,
     "stores": case_stores,
     "waiting": case_waiting,
     "pairs": case_pairs,
+    "switchburst": case_switchburst,
 }
 
 

@@ -2,10 +2,10 @@ import numpy as np
 
 import packets
 from channel import Channel
-from gen_cases import (CASES, GAP_IDLE, LAGS, SPACED_IDLE, Builder, all_words, channel_delays, coef_packets,
-                       delay_commands, gap_after, ideal, lockstep_flags, paced_reference, random_samples, receive,
-                       reference_packets, write_case)
-from ntc_model import Canceller, split_word
+from gen_cases import (CASES, GAP_IDLE, LAGS, SPACED_IDLE, TERMS, WORKLOAD_COARSE, WORKLOAD_DELAYS, Builder,
+                       all_words, channel_delays, check_workload, coef_packets, delay_commands, gap_after, ideal,
+                       lockstep_flags, paced_reference, random_samples, receive, reference_packets, write_case)
+from ntc_model import Canceller, CoefficientUnit, split_word
 from timeline import CORE_PERIOD, CORNERS, CVT_PERIOD, simulate
 
 # update interval limit of the workload checks and its resolution, one cvt_clk period
@@ -266,3 +266,122 @@ def check_disabled(builder, results):
             misses.append(f"the flags of branch 3 on the lane of {name}")
     if misses:
         raise RuntimeError("disabled: " + "; ".join(misses))
+
+
+COEFBURST_SEED = 84
+COEFBURST_WORDS = 2100
+COEFBURST_LEAD = 300
+# (sample of the word that a burst follows, packets, branches named in turn), each burst midway
+# between two sample packets
+COEFBURST_BURSTS = ((532, 12, (3,)), (916, 18, (0,)), (1300, 24, (1,)), (1684, 24, (2, 0, 3, 1)))
+COEFBURST_OFFSET = 20.0       # ns from that word to the first header of the burst
+
+
+class Release23Unit(CoefficientUnit):
+    """The coefficient unit and parser of release 2.3: the next COEF packet commits as soon as the
+    held one is released, so an update waits for the end of the burst."""
+
+    def commit_wait(self, packet, now):
+        if self.coef_target(packet) is None:
+            return None
+        later = max([now] + [release for _, release in self.holds])
+        self.now = now
+        return None if later <= now + 1e-6 else later
+
+
+def coefburst_builder(bursts=COEFBURST_BURSTS):
+    random = np.random.default_rng(COEFBURST_SEED)
+    channel = Channel(8192, channel_delays(WORKLOAD_COARSE, WORKLOAD_DELAYS), seed=COEFBURST_SEED)
+    builder = Builder("coefburst")
+    builder.canceller = CoefficientUnit
+    commands = [packets.coarse(WORKLOAD_COARSE)] + delay_commands(WORKLOAD_DELAYS)
+    builder.send(packets.config(commands + [packets.forgetting(5), packets.floor(64)]), at=0.0)
+    for packet in coef_packets(0, ideal(1.0)):
+        builder.send(packet)
+    builder.send(packets.config([packets.enable(0xF, 0xF)]))
+    builder.start(random)
+    for _ in range(COEFBURST_WORDS):
+        receive(builder, channel, 0)
+    paced_reference(builder, channel, COEFBURST_LEAD, COEFBURST_WORDS + 512)
+
+    # one-command packets into sets 1 to 15, sent back to back
+    builder.bursts = []
+    stored = 0
+    for n, count, branches in bursts:
+        beats = []
+        for k in range(count):
+            value = tuple(int(v) for v in random.integers(-8000, 8000, size=2))
+            command = packets.coef(branches[k % len(branches)], 1 + stored % 15, k % TERMS, value)
+            beats += packets.config([command])
+            stored += 1
+        builder.send(beats, at=builder.times[builder.index(n)] + COEFBURST_OFFSET)
+        builder.bursts.append((n, count, branches))
+    builder.power.append((builder.index(1000), 256, 2.0))
+    builder.power.append((builder.index(1800), 256, 2.0))
+    return builder
+
+
+def case_coefburst():
+    builder = coefburst_builder()
+    builder.checks.append(check_workload(0))
+    builder.checks.append(check_coefburst)
+    return write_case(builder)
+
+
+def burst_commits(builder, result):
+    """Commit cycles of the packets of each burst, which follow the six packets of the start."""
+    commits = []
+    first = 6
+    for _, count, _ in builder.bursts:
+        commits.append([time / CORE_PERIOD for time in result.config_times[first:first + count]])
+        first += count
+    return commits
+
+
+def burst_intervals(builder, result, commits):
+    """Longest update interval of any branch whose flags enclose the commits of each burst."""
+    gaps = [gap for b in range(4) for gap in flag_gaps(result, b)]
+    longest = []
+    for times in commits:
+        around = [gap for gap in gaps if result.lane_times[gap[1]] / CORE_PERIOD <= times[-1]
+                  and result.lane_times[gap[2]] / CORE_PERIOD >= times[0]]
+        longest.append(max(around, default=(0, None, None)))
+    return gaps, longest
+
+
+def check_coefburst(builder, results):
+    job = 3 * LAGS + 2
+    misses = []
+    if not builder.bursts:
+        misses.append("no burst")
+    for result in results:
+        commits = burst_commits(builder, result)
+        gaps, longest = burst_intervals(builder, result, commits)
+        worst = max(gaps)
+        spacing = [max(b - a for a, b in zip(times, times[1:])) for times in commits]
+        held = [sum(1 for _, placed, _ in result.model.waits if times[0] <= placed <= times[-1]) for times in commits]
+        print(f"  corner {result.name}: longest update interval {worst[0]:.0f} cycles (flags of words {worst[1]} and "
+              f"{worst[2]}), commits of each burst at most {[round(s, 1) for s in spacing]} cycles apart, updates "
+              f"held by a packet {held}")
+        if worst[0] > UPDATE_LIMIT:
+            misses.append(f"an interval of {worst[0]:.0f} cycles in corner {result.name}")
+        for (n, count, _), times, gap in zip(builder.bursts, commits, spacing):
+            # back to back: each packet commits once the one ahead is released
+            if len(times) != count or gap > job + 2 or times[-1] - times[0] < (count - 1) * (job - 1):
+                misses.append(f"the burst after sample {n} committing back to back in corner {result.name}")
+        if result.name == CORNERS[0].name and 0 in held:
+            misses.append("an update held by every burst in the nominal corner")
+
+    # release 2.3 keeps every update waiting for the whole burst: the interval around every burst
+    # of 18 packets or more is over the limit in the nominal corner, and one in every corner
+    for corner in CORNERS:
+        result = simulate(builder.words, builder.fronthaul(), builder.cvt_period, corner, canceller=Release23Unit)
+        _, longest = burst_intervals(builder, result, burst_commits(builder, result))
+        over = [gap > UPDATE_LIMIT + RESOLUTION for gap, _, _ in longest]
+        print(f"  release 2.3 unit, corner {corner.name}: longest interval around each burst "
+              f"{[(round(gap), j, k) for gap, j, k in longest]}")
+        long_bursts = [o for o, (_, count, _) in zip(over, builder.bursts) if count >= 18]
+        if not any(over) or (corner is CORNERS[0] and not all(long_bursts)):
+            misses.append(f"release 2.3's intervals over the limit in corner {corner.name}")
+    if misses:
+        raise RuntimeError("coefburst: the case lacks " + "; ".join(misses))

@@ -865,6 +865,90 @@ class Canceller:
         return hash((tuple(tuple(terms) for terms in self.coefficients[b]), tuple(self.matrix[b]),
                      self.reload_pending[b]))
 
+    def commit_wait(self, packet, now):
+        """Core cycle to which the commit of packet at cycle now is put off, None to commit now."""
+        return None
+
     def receive(self, data, slot, time=None):
         self.issue(slot)
         return self.lane(data, slot, time)
+
+
+class CoefficientUnit(Canceller):
+    """The lane with the holds of the coefficient unit. A COEF packet for a set that is not active
+    is held until its store job has written it, and the next COEF packet commits only after that.
+    An update whose coefficient change is offered while a packet is held is placed when the packet
+    is released, and the next COEF packet waits until it is placed. The set in the shadow registers
+    is taken as stored, which holds while no STATE entry brings a set in."""
+
+    def reset_core(self):
+        self.holds = []
+        self.waits = []
+        super().reset_core()
+
+    def store_job(self):
+        return 3 * self.lags + 2
+
+    def coef_target(self, packet):
+        for command in packet.commands:
+            if command >> 56 == OP_COEF:
+                return command >> COEF_BRANCH_LSB & 0x3, command >> 52 & 0xF
+        return None
+
+    def held_until(self, cycle):
+        return next((release for commit, release in self.holds if commit <= cycle < release), None)
+
+    def waiting(self):
+        """In-flight ordinary updates as (offer, placement) of their coefficient change."""
+        found = []
+        for done, snapshot, result in self.in_flight:
+            if result.kind == "update" and not snapshot.stale:
+                found.append((result.trace["offer"], done - self.engine.commit))
+        return found
+
+    def commit_wait(self, packet, now):
+        if self.coef_target(packet) is None:
+            return None
+        later = max([now] + [release for _, release in self.holds])
+        moved = True
+        while moved:
+            moved = False
+            for offer, placed in self.waiting():
+                if offer < placed and offer <= later <= placed:
+                    later = placed + 1
+                    moved = True
+        self.now = now
+        return None if later <= now + 1e-6 else later
+
+    def apply_config(self, packet, parts=("window", "fine", "lane")):
+        target = self.coef_target(packet)
+        if target is not None and "lane" in parts and target[1] != self.active_set[target[0]]:
+            commit = self.now
+            release = commit + self.store_job()
+            self.holds.append((commit, release))
+            self.hold_updates(commit, release)
+        super().apply_config(packet, parts)
+
+    def hold_updates(self, commit, release):
+        """Moves the completion of every update placed while a packet is held to its release."""
+        moved = []
+        for done, snapshot, result in self.in_flight:
+            placed = done - self.engine.commit
+            if result.kind == "update" and not snapshot.stale and commit <= placed < release:
+                done += release - placed
+                result.trace["done"] = done
+                self.waits.append((snapshot.branch, placed, release))
+            moved.append((done, snapshot, result))
+        self.in_flight = sorted(moved, key=lambda item: item[0])
+
+    def start_update(self, snapshot, ready):
+        done, result = super().start_update(snapshot, ready)
+        offer = done - self.engine.commit
+        result.trace["offer"] = offer
+        if result.kind == "update":
+            release = self.held_until(offer)
+            if release is not None:
+                done += release - offer
+                result.trace["done"] = done
+                self.waits.append((snapshot.branch, offer, release))
+        return done, result

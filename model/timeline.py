@@ -126,6 +126,7 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, l
     lane_time = -math.inf
     beat_ready = None
     blocked = False
+    held_until = -math.inf
 
     def head_beat_time():
         j = beat_index
@@ -139,7 +140,7 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, l
         return accept, ready
 
     def take_beat():
-        nonlocal beat_index, beat_ready, blocked
+        nonlocal beat_index, beat_ready, blocked, held_until
         ok, packet = model.offer_beat(beats[beat_index].data)
         if not ok:
             blocked = True
@@ -154,7 +155,7 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, l
             model.land(packet, landings[len(result.landed)])
             result.landed.append(ready)
         elif packet is not None:
-            configs.append((ready + timing.config, packet))
+            configs.append((max(ready + timing.config, held_until), packet))
             configs.sort(key=lambda item: item[0])
         beat_index += 1
         beat_ready = None
@@ -197,6 +198,12 @@ def simulate(words, beats, cvt_period, timing, lags=None, canceller=Canceller, l
         elif next_config <= next_beat and next_config <= next_word:
             time, packet = configs.pop(0)
             model.run_engine(time / CORE_PERIOD)
+            later = model.commit_wait(packet, time / CORE_PERIOD)
+            if later is not None:
+                # the parser commits in order, so the packets behind wait as well
+                held_until = later * CORE_PERIOD
+                configs = [(held_until, packet)] + [(max(t, held_until), p) for t, p in configs]
+                continue
             model.apply_config(packet)
             result.config_times.append(time)
             if blocked:

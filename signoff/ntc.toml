@@ -123,6 +123,13 @@ plusargs = ["+test=workload +case=pacing", "+test=reference +case=flush +cvt_ns=
             "+test=reference +case=waiting", "+test=lockstep +case=reloadpair", "+test=lambdas +case=lambdaflight",
             "+test=reference +case=pairs", "+test=lockstep +case=disabled"]
 
+# back-to-back COEF packets into stored sets, which must hold neither an adaptation update beyond
+# its interval limit (coefburst) nor the load of a set switch past its marker (switchburst)
+[[extra_bench]]
+top = "ntc_tb"
+files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
+plusargs = ["+test=workload +case=coefburst", "+test=sets +case=switchburst"]
+
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of
 # this command counts one unit)
