@@ -205,14 +205,17 @@ At any input rate, the update of a flagged sample completes within N
 core_clk cycles of its flag (401, 493 and 604 at LAGS = 2, 3 and 4)
 unless a reset comes first, counted at the lane from the flagged sample
 to the first cycle in which the next sample of the branch can carry the
-flag, and configuration traffic can hold it back without limit: COEF
-packets of one COEF command each, sent back to back, each for a set in
-the coefficient store of its branch, keep every coefficient change, and
-with it the completion of every ordinary update, waiting for as long as
-they come. N holds while no COEF packet or store job of the coefficient
-unit meets the update or one ahead of it. The longest found in a search
-of the RLS engine's schedule were 382, 471 and 575 cycles (measured, run
-completion-01).
+flag, and each COEF packet or store job of the coefficient unit that
+meets it, or an update ahead of it, adds at most 6 x LAGS cycles (12, 18
+and 24). No COEF packet commits while an update waits at the unit, so at
+most one packet and two store jobs meet each update: a packet held for a
+set in the store (3 x LAGS + 1 cycles), a write-back or load of the
+update's branch (3 x LAGS + 3) and the update's own store job when its
+set is in the store (6 x LAGS). With any configuration traffic the
+completion thus stays within N + 48 x LAGS + 16 cycles (513, 653 and 812
+at LAGS = 2, 3 and 4). The longest found in a search of the RLS engine's
+schedule without configuration traffic were 382, 471 and 575 cycles
+(measured, run completion-01).
 
 Fronthaul stream
 ----------------
@@ -336,7 +339,11 @@ core_clk cycles. A packet does not commit while a payload beat taken
 before it waits for the window; it commits once that beat has been
 written. A packet with COEF commands also waits while the coefficient
 unit still holds an earlier COEF packet for a set in the store, which it
-writes in 3 x LAGS cycles once the branch's store is free. A later command in the same packet overrides an earlier one
+releases within 3 x LAGS + 1 cycles of that packet's commit, while an
+adaptation update waits at the unit, at most 9 x LAGS + 4 cycles, and
+while the preload of a power-state switch of its branch is due or runs
+(specification, section Coefficient sets), at most 18 x LAGS + 7
+cycles. A later command in the same packet overrides an earlier one
 that sets the same field. Each STATE command of a packet queues its own
 entry, in the order of the commands.
 

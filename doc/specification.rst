@@ -245,30 +245,32 @@ is held; a store job of the branch and a packet held for another set do
 not delay it. If the swap cannot take place at the marker, it takes
 place at the first branch-b sample after it can.
 
-An entry that commits at least 8 + 15 x LAGS core cycles (38 at
+An entry that commits at least 12 + 18 x LAGS core cycles (48 at
 LAGS = 2) before the marker sample of a branch enters the lane takes
 effect at that marker. That is the longest time from the commit to the
 set's arrival in the shadow registers: the branch's single-port store
-bank serves one job at a time, and a COEF command of the same packet for
-a set in the store (N cycles) and an update of a stored set that waited
-for it (2 N) can come before the write-back (N) and the load (N + 3),
-with N = 3 x LAGS.
+bank serves one job at a time, and a COEF packet held for a set in the
+store (N cycles) and an update of a stored set (2 N), which can itself
+wait N + 1 cycles for a COEF packet of another branch, can come before
+the write-back (N) and the load (N + 3), with N = 3 x LAGS. COEF packets
+of the branch that come later wait at their commit until the load has
+ended.
 
 A COEF packet for a set in the active registers, or in the shadow
 registers while they hold a valid set and no write-back or load of the
 branch runs, is written into those registers at the clock edge that
 ends the commit cycle, at which the parser loads the other fields, so
 the lane reads the new words from the first sample that reads the new
-BRANCH_EN and ADAPT_EN. A packet for any other set is held and placed
-when the unit is free for it, in the current copy of its set: a store job
-writes a set in the store, and a set whose write-back or load runs is
-written when that has finished. A packet with COEF commands does not
-commit while an earlier one is held, so that no packet overwrites a held
-one and every packet's words take effect with its other fields. An
-adaptation update carries its set index and is added, with saturation to
-16 bits, to the current copy of that set. An update that would be applied
-to the registers in the commit cycle of a packet waits a cycle, as it
-waits while a packet is held.
+BRANCH_EN and ADAPT_EN. A packet for any other set is held, and a store
+job of its branch, which starts at once, writes it into the store. A
+packet with COEF commands does not commit while an earlier one is held,
+while an adaptation update waits at the unit, or while the preload of
+its branch is due or a write-back or load of the branch runs. So no
+packet overwrites a held one, every packet's words take effect with its
+other fields, and packets sent back to back cannot keep an update or a
+preload waiting for as long as they come. An adaptation update carries
+its set index and is added, with saturation to 16 bits, to the current
+copy of that set. It waits while a packet is held.
 
 RLS engine
 ----------
