@@ -178,7 +178,7 @@ check: place
 # full-size flow as far as it goes, failing on a broken constraint or layout
 # A constraint that matches nothing is only a warning of the timer, so its
 # log is searched for one. The spare check of the placed layout runs without
-# the row of signoff/pending, which is for the routed one.
+# signoff/pending, whose rows are for the routed layout.
 ci-flow: check
 	$(MAKE) --no-print-directory run-check-spares CHECK_DEF=$(BUILD)/place/$(DESIGN).def
 	@mkdir -p $(BUILD)/ci
