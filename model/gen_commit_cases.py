@@ -931,7 +931,7 @@ def stream_commits(builder, result):
 
 def check_switchburst(builder, inert, results):
     job = 3 * LAGS + 2
-    needed = 8 + 18 * LAGS
+    needed = 12 + 18 * LAGS
     misses = []
 
     # the streams change no residual in any corner, so the words under them are compared as they
