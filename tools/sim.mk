@@ -22,3 +22,6 @@ BENCH_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top ntc_tb --threads $(SIM_
 
 # unit bench of the RLS engine against the released copy
 UNIT_RLS_RUN = timeout $(UNIT_TIMEOUT) $(SIM_TOOL) sim --top ntc_rls_tb --threads $(SIM_THREADS) $(UNIT_RLS_SOURCES)
+
+# unit bench of the coefficient unit, one thread a run, because unit-coef runs several at once
+UNIT_COEF_RUN = timeout $(UNIT_TIMEOUT) $(SIM_TOOL) sim --top ntc_coef_tb --threads 1 --build-threads 1 $(UNIT_COEF_SOURCES)
