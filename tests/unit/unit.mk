@@ -13,14 +13,18 @@ UNIT_RLS_RELEASED ?= tests/unit/ntc_rls_released.sv
 UNIT_RLS_SOURCES = $(UNIT_DIR)/ntc_pkg.sv $(UNIT_RLS_RTL) tb/models/fakeram7_256x34.sv \
   tb/models/ICGx5_ASAP7_75t_L.sv $(UNIT_RLS_RELEASED) tests/unit/ntc_rls_tb.sv
 
-.PHONY: unit-rls unit-rls-verilator unit-rls-all unit-released
+.PHONY: unit-rls unit-rls-verilator unit-rls-all unit-released unit-coef
 
-# package copy at the bench's LAGS
-$(UNIT_DIR)/ntc_pkg.sv: FORCE
+# package copy at LAGS $(1)
+define package_copy
 	@mkdir -p $(@D)
-	@sed -E 's/(parameter int LAGS = )[0-9]+;/\1$(UNIT_LAGS);/' rtl/ntc_pkg.sv > $@.new
-	@grep -q 'parameter int LAGS = $(UNIT_LAGS);' $@.new || { echo "unit-rls: no LAGS $(UNIT_LAGS) in the package copy"; exit 1; }
+	@sed -E 's/(parameter int LAGS = )[0-9]+;/\1$(1);/' rtl/ntc_pkg.sv > $@.new
+	@grep -q 'parameter int LAGS = $(1);' $@.new || { echo "unit: no LAGS $(1) in the package copy $@"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(UNIT_DIR)/ntc_pkg.sv: FORCE
+	$(call package_copy,$(UNIT_LAGS))
 
 # the released copy must be what its generator writes
 unit-released:
@@ -29,9 +33,11 @@ unit-released:
 
 # A run passes only if the simulator exits 0 and the last line of its log is BENCH PASS.
 # Verilator ends the log with lines of its own that start with a dash, which are left out.
+unit_passed = { [ $$status -eq 0 ] && [ "$$(sed '/^- /d' $(1) | tail -n 1)" = "BENCH PASS" ]; }
+
 define unit_result
 	{ grep -E '^(ERROR|MISMATCH|FIGURE|BENCH|round|outcomes|saturation|flushes|completions|snapshots)' $(UNIT_LOG) | head -40 || true; }; \
-	if [ $$status -ne 0 ] || [ "$$(sed '/^- /d' $(UNIT_LOG) | tail -n 1)" != "BENCH PASS" ]; then \
+	if ! $(call unit_passed,$(UNIT_LOG)); then \
 	  echo "unit-rls: FAIL at LAGS $(UNIT_LAGS) seed $(SEED) (exit $$status), log $(UNIT_LOG)"; exit 1; fi
 endef
 
@@ -52,3 +58,45 @@ unit-rls-all:
 	  $(MAKE) --no-print-directory unit-rls LAGS=$$lags SEED=$$seed > $(BUILD)/unit/run.log 2>&1 || failed=1; \
 	  grep -E '^(FIGURE|BENCH|unit-rls)' $(BUILD)/unit/run.log | sed "s/^/LAGS $$lags seed $$seed: /" || true; \
 	done; done; test $$failed -eq 0
+
+# coefficient unit bench: make unit-coef runs each depth of UNIT_COEF_DEPTHS with the seeds of
+# UNIT_COEF_SEEDS and one sustained stream of each kind, UNIT_COEF_JOBS runs at a time
+UNIT_COEF_DEPTHS ?= 2 3 4
+UNIT_COEF_SEEDS ?= 1 2 3
+UNIT_COEF_CYCLES ?= 2000000
+UNIT_COEF_JOBS ?= 2
+UNIT_COEF_RTL ?= rtl/ntc_coef.sv
+UNIT_COEF_DIR = $(BUILD)/unit/coef
+UNIT_COEF_RUNS = $(foreach lags,$(UNIT_COEF_DEPTHS),$(foreach seed,$(UNIT_COEF_SEEDS),$(lags)-seed-$(seed)) \
+  $(lags)-store-1 $(lags)-shadow-2 $(lags)-half-3)
+
+# LAGS, kind and seed of a run, from its name
+unit_coef_field = $(word $(1),$(subst -, ,$*))
+UNIT_COEF_SOURCES = $(BUILD)/unit/coef_lags$(call unit_coef_field,1)/ntc_pkg.sv $(UNIT_COEF_RTL) rtl/ntc_clock_gate.sv \
+  rtl/ntc_sram_256x32.sv tb/models/fakeram7_256x32.sv tb/models/ICGx5_ASAP7_75t_L.sv tests/unit/ntc_coef_tb.sv
+UNIT_COEF_ARGS = +seed=$(call unit_coef_field,3) \
+  $(if $(filter seed,$(call unit_coef_field,2)),+cycles=$(UNIT_COEF_CYCLES),+stream=$(call unit_coef_field,2))
+
+$(BUILD)/unit/coef_lags%/ntc_pkg.sv: FORCE
+	$(call package_copy,$*)
+
+$(UNIT_COEF_DIR)/%.log: FORCE
+	@mkdir -p $(@D)
+	@$(UNIT_COEF_RUN) $(UNIT_COEF_ARGS) > $@ 2>&1 && status=0 || status=$$?; \
+	if ! $(call unit_passed,$@); then echo "unit-coef: FAIL $* (exit $$status), log $@"; exit 1; fi
+
+# the runs go in a make of their own, whose output is kept apart so that the runs do not mix lines
+unit-coef: $(foreach lags,$(UNIT_COEF_DEPTHS),$(BUILD)/unit/coef_lags$(lags)/ntc_pkg.sv)
+	@mkdir -p $(UNIT_COEF_DIR); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(UNIT_COEF_JOBS) $(UNIT_COEF_RUNS:%=$(UNIT_COEF_DIR)/%.log) \
+	  > $(UNIT_COEF_DIR)/make.log 2>&1 && failed=0 || failed=1; \
+	for run in $(UNIT_COEF_RUNS); do \
+	  log=$(UNIT_COEF_DIR)/$$run.log; \
+	  [ -f $$log ] || { echo "$$run: no log"; continue; }; \
+	  echo "$$run: $$(sed -n 's/^FIGURE coef_\([a-z_]*\) \([0-9]*\) limit \([0-9]*\)$$/\1 \2\/\3/p' $$log | paste -sd ' ') $$(tail -n 1 $$log)"; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    awk '/^ERROR/ && (shown++ < 3 || (/ figure 5: / && stream++ < 3)) || /^errors:/' $$log; fi; \
+	done; \
+	grep -E '^(unit|make)' $(UNIT_COEF_DIR)/make.log || true; \
+	echo "unit-coef: $(words $(UNIT_COEF_RUNS)) runs in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
