@@ -2,11 +2,11 @@ include tools/equiv.mk
 
 CI_LOGS = build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CI_STEPS = model function flow equiv fold-equiv early
+CI_STEPS = model unit function flow equiv fold-equiv early
 CI_SIGNOFF_THREADS = 4
 CI_FUNCTION_GROUPS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-layout ci-equiv ci-early
+.PHONY: ci ci-model ci-unit ci-function ci-layout ci-equiv ci-early
 
 # step NAME COMMAND, with its log and result in build/ci
 define ci_step
@@ -20,7 +20,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 3 ci-model ci-function ci-layout || true
+	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j 4 ci-model ci-unit ci-function ci-layout || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
@@ -31,6 +31,9 @@ ci:
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
+
+ci-unit:
+	$(call ci_step,unit,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory unit-coef)
 
 # the function groups; sign-off exits 0 on OPEN and PARTIAL
 ci-function:
