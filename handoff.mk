@@ -10,8 +10,8 @@ HANDOFF_JOBS ?= 4
 
 # run and commit of the routed block, named in the views' manifest and in
 # the documents generated from it
-LAYOUT_RUN ?= final-17
-LAYOUT_COMMIT ?= 7301724
+LAYOUT_RUN ?= final-18
+LAYOUT_COMMIT ?= c221f6b
 
 TT_CELL_LIBS = $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
 export TT_CELL_LIBS

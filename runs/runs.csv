@@ -81,3 +81,6 @@ final-16,bc84971,make signoff --record (first candidate of release 2.3): SIGNOFF
 final-17,7301724,make signoff --record (release 2.3): SIGNOFF PASS 28 passed; 111.12 mW; spare reach 25.4 um listed,19.0 (sign-off),0,4.6 (FF sign-off),not read,0,18016,98139
 handoff-11,7301724,hand-off views of final-17 (release 2.3) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18016,98139
 completion-01,fa82f99,RTL engine and queue: flag-to-completion bound derived (401/493/604 at LAGS 2/3/4); schedule search longest 382/471/575; COEF packet stream holds a change 1199 and 2399 cycles (150 and 300 packets),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+coefhold-01,0632f15,COEF packets back to back: release 2.3's unit holds updates and preloads without limit; mended (three forms); unit probe waits 22/31/40 at LAGS 2/3/4; coefburst and switchburst FAIL on 2.3 and PASS on 2.4,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+final-18,c221f6b,make signoff --record (release 2.4): SIGNOFF PASS 28 passed; 111.78 mW; every project check passes but rls-cells (34416 OPEN),22.6 (sign-off),0,4.8 (FF sign-off),not read,0,18135,99125
+handoff-12,c221f6b,hand-off views of final-18 (release 2.4) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18135,99125

@@ -4,20 +4,20 @@ ntc,bench_lane_samples_per_cycle,1
 ntc,bench_residual_msps,983.04
 ntc,bench_rls_first_update_cycles,242
 ntc,bench_rls_update_interval_cycles,253
-ntc,cell_area_um2,18016.5
+ntc,cell_area_um2,18135.3
 ntc,core_area_um2,38116.1
 ntc,die_area_um2,39855.4
 ntc,excepted_endpoints,330
 ntc,exceptions,14
-ntc,hold_slack_ns,0.004579
+ntc,hold_slack_ns,0.004772
 ntc,max_delays_ns,7.3697
 ntc,period_ns,0.7407
-ntc,power_mw,111.122
+ntc,power_mw,111.78
 ntc,rls_update_margin_cycles,27
-ntc,setup_slack_ns,0.019037
-ntc,synth_cells,98139
+ntc,setup_slack_ns,0.022573
+ntc,synth_cells,99125
 ntc,timed_endpoints,74072
-ntc,wire_length_um,776192
+ntc,wire_length_um,766146
 ntc-eco1,bench_lags,2
 ntc-eco1,bench_lane_samples_per_cycle,1
 ntc-eco1,bench_residual_msps,983.04
