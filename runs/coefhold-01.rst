@@ -117,3 +117,11 @@ release 2.4 still ended BENCH FAIL on flag counts, since the model's
 engine timing is that of LAGS 2 (the workload case fails the same way when
 generated at LAGS 3). The sign-off list's 33 other runs pass on every
 form of the mend, with the locked cases unchanged.
+
+Two variants of coefburst generated outside the repository, with two
+bursts of 150 and two of 200 packets (streams of about 770 and 1,020 ns,
+four to five update intervals), gave the same longest interval, 253
+cycles, on release 2.4's RTL (BENCH PASS): the few cycles by which a held
+packet delays each update are absorbed by the engine's schedule. No case
+combines such a stream with set switches and updates of stored sets at
+full rate.

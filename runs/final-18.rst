@@ -111,3 +111,19 @@ cells with its RTL unchanged, and the block's synthesized cells by 986
 (98,139 to 99,125). The mend adds a few gates to the coefficient unit and
 the parser; where the rest comes from was not examined. The 100,000-cell
 goal passes with 875 cells to spare.
+
+Release run
+-----------
+
+After make signoff, the release run of the sign-off command was made on
+the same build in the same checkout, ``signoff run signoff/ntc.toml
+--release --out build/signoff-release -j 8``, 46 minutes::
+
+    SIGNOFF PASS ntc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed, 21 items against run final-18's record in
+runs/signoff.csv; the coverage and mutation figures of the
+design's own bench, which bind at a release, passed (lines 97.3%,
+branches 94.6%, mutants 96.7% and 80.0%). Its lines are in
+runs/signoff/final-18-release-verdict.txt. The RLS engine's size is a
+check of the project, not of the command, and stays a miss.

@@ -84,3 +84,4 @@ completion-01,fa82f99,RTL engine and queue: flag-to-completion bound derived (40
 coefhold-01,0632f15,COEF packets back to back: release 2.3's unit holds updates and preloads without limit; mended (three forms); unit probe waits 22/31/40 at LAGS 2/3/4; coefburst and switchburst FAIL on 2.3 and PASS on 2.4,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 final-18,c221f6b,make signoff --record (release 2.4): SIGNOFF PASS 28 passed; 111.78 mW; every project check passes but rls-cells (34416 OPEN),22.6 (sign-off),0,4.8 (FF sign-off),not read,0,18135,99125
 handoff-12,c221f6b,hand-off views of final-18 (release 2.4) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18135,99125
+release-01,c221f6b,signoff run --release on the build of final-18 (release 2.4): SIGNOFF PASS 29 passed; record compared,n/a,n/a,n/a,n/a,n/a,18135,99125
