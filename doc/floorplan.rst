@@ -599,17 +599,15 @@ every spare of it is unused.
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release layout (run final-17) holds 176 groups, 28 of them placed
+The release layout (run final-18) holds 176 groups, 28 of them placed
 to cover the cells furthest from every other group: 2,112 spares of
-254.0 um\ :sup:`2` and 352 tie cells of 15.4 um\ :sup:`2`, 1.50% of the
-18,016 um\ :sup:`2` of standard cells. The 176 spare flops reach their
-clock at 304.3 to 329.1 ps at SS (mid arrivals in the clock check's
+254.0 um\ :sup:`2` and 352 tie cells of 15.4 um\ :sup:`2`, 1.49% of the
+18,135 um\ :sup:`2` of standard cells. The 176 spare flops reach their
+clock at 297.0 to 336.2 ps at SS (mid arrivals in the clock check's
 reading of sign-off's extraction), inside the range of the ungated
-registers, 303.1 to 328.1 ps at SS. ``make check-spares`` on its routed
-DEF finds five kinds over the plan's 22 um, the furthest a logic cell
-25.4 um from the nearest spare flop; the placed layout is within 22 um,
-as CI checks, and run final-16's routed layout reached 21.1 um. The miss
-is listed in signoff/pending (row ``check-spares``):
+registers, 296.5 to 336.5 ps at SS. ``make check-spares`` on its routed
+DEF finds every kind within the plan's 22 um, the furthest a logic cell
+19.3 um from the nearest spare flop or xnor2:
 
 .. list-table::
    :header-rows: 1
@@ -621,51 +619,51 @@ is listed in signoff/pending (row ``check-spares``):
    * - ``inv``
      - 352
      - 20.5
-     - 21.1
+     - 18.8
    * - ``buf``
      - 176
      - 12.8
-     - 20.8
+     - 18.7
    * - ``nand2``
      - 352
      - 30.8
-     - 21.0
+     - 18.5
    * - ``nor2``
      - 352
      - 30.8
-     - 21.6
+     - 18.3
    * - ``aoi22``
      - 176
      - 25.7
-     - 22.5
+     - 18.0
    * - ``oai22``
      - 176
      - 25.7
-     - 22.6
+     - 17.8
    * - ``xor2``
      - 176
      - 28.2
-     - 23.5
+     - 18.0
    * - ``xnor2``
      - 176
      - 28.2
-     - 24.1
+     - 19.3
    * - ``dff``
      - 176
      - 51.3
-     - 25.4
+     - 19.3
    * - ties
      - 352
      - 15.4
      - not judged
 
-The static drop of the release layout is 0.94% (6.57 mV) at 111.12 mW.
-The spares' share of the power was not split out for release 2.3; in
-release 2.2 (run final-15) it was 0.29 mW, nearly all of it in the clock
-pins of the 176 spare flops, which toggle with ``core_clk`` although
-their D is tied. ``make fix-margin`` and a drop analysis without the
-spares were not run on release 2.3; release 2.0's fix margins are in run
-final-12.
+The static drop of the release layout is 0.70% (4.91 mV) at 111.78 mW.
+The spares' share of the power was not split out for releases 2.3 and
+2.4; in release 2.2 (run final-15) it was 0.29 mW, nearly all of it in
+the clock pins of the 176 spare flops, which toggle with ``core_clk``
+although their D is tied. ``make fix-margin`` and a drop analysis without
+the spares were not run on releases 2.3 and 2.4; release 2.0's fix
+margins are in run final-12.
 
 Spares that a fix uses
 ~~~~~~~~~~~~~~~~~~~~~~

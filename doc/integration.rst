@@ -317,8 +317,9 @@ date first. A routed block copied in without its flow, or one named by
 ``HANDOFF_INPUT``, is taken as it is, but only if ``constraints/func.sdc``
 is the one its final stage recorded. A view is written again only when its
 inputs change. ``manifest.txt`` lists the run, the commit and the checksum
-of every view. The views of release 2.3 are those of run final-17 (run
-handoff-11), and release 2.2's those of run final-15 (run handoff-10).
+of every view. The views of release 2.4 are those of run final-18 (run
+handoff-12), release 2.3's those of run final-17 (run handoff-11), and
+release 2.2's those of run final-15 (run handoff-10).
 Release 2.1's were written by ``make eco3-handoff`` at its commit, 2fdd3fc
 (run handoff-09).
 
@@ -463,7 +464,7 @@ the two differ only by interpolation in the output-load tables, whose
 points lie at 2.88 and 11.52 fF around the 10 fF load, and by the tables'
 rounding. The largest difference seen is 1.6 ps, on runs final-08 and
 final-09 (1.1 ps on runs final-12, final-13 and final-15, 0.9 ps on
-final-17), and 2 ps
+final-17, 1.4 ps on final-18), and 2 ps
 is a quarter of the hold uncertainty. Driven, the tolerance is 5 ps. The
 model lumps each input's wire into its pin capacitance, so a driver sees
 the whole wire as load, where the flat timing sees part of it behind the
@@ -474,7 +475,8 @@ across the residual FIFOs at the west edge. The largest driven difference
 is then 1.9 ps on runs final-08 and final-09, 2.3 ps on runs final-12
 and final-13 (``scan_in[4]`` hold, SS func) and 2.2 ps on runs final-15
 (``scan_in[14]`` hold, SS func) and final-17 (``scan_in[15]`` hold, SS
-func), with the model's hold optimistic; 5 ps is
+func), and 2.7 ps on run final-18 (``scan_in[9]`` hold, SS func), with
+the model's hold optimistic; 5 ps is
 inside the 8 ps hold uncertainty that the chip adds to every such path and
 inside the block's hold slack at sign-off. Before those buffers, timing
 repair had left up to 11 fF of wire on ``scan_in`` pins, and the driven
@@ -503,9 +505,9 @@ mean insertions.
 Figures
 -------
 
-Figures of run final-17 at commit 7301724, the layout of release 2.3,
-from ``make handoff`` on its routed block (run handoff-11) and from the
-whole sign-off run of the same layout. Release 2.3 is a new layout of the
+Figures of run final-18 at commit c221f6b, the layout of release 2.4,
+from ``make handoff`` on its routed block (run handoff-12) and from the
+whole sign-off run of the same layout. Release 2.4 is a new layout of the
 same outline, pins and straps. Two rows come from OpenSTA sessions on the delivered netlist and
 SPEF of run final-08 (release 1.4) and were not run again since; they are
 marked. The layout read-back of the abstract passes against release 1.3's
@@ -540,21 +542,21 @@ outline, pins and straps.
        south edge to its north edge. The seven straps under the keep-out,
        four of ``VDD`` and three of ``VSS``, end at y 121.0.
    * - static drop (sign-off)
-     - 0.94% (6.57 mV) at 111.1 mW of workload power, 69.5 mW of it in
-       the macros (run final-17; release 2.2: 0.92% at 112.5 mW)
+     - 0.70% (4.91 mV) at 111.8 mW of workload power, 69.5 mW of it in
+       the macros (run final-18; release 2.3: 0.94% at 111.1 mW)
    * - mean arrival at the registers (sign-off's port skew reference, with
        the port driver)
-     - ``core_clk`` 321.7 ps SS, 238.3 ps TT, 191.7 ps FF; ``cvt_clk``
-       321.3, 238.0, 190.1 ps; ``fh_clk`` 341.2, 253.5, 202.2 ps;
-       ``scan_clk`` 354.9, 264.3, 213.7 ps
+     - ``core_clk`` 322.7 ps SS, 238.6 ps TT, 191.6 ps FF; ``cvt_clk``
+       334.4, 246.2, 195.0 ps; ``fh_clk`` 334.0, 248.2, 198.3 ps;
+       ``scan_clk`` 356.7, 265.3, 214.3 ps
    * - mean insertion, ``core_clk`` (view ``ntc_insertion.tsv``)
-     - 307.5 ps SS, 228.7 ps TT, 184.4 ps FF
+     - 306.3 ps SS, 227.4 ps TT, 182.9 ps FF
    * - mean insertion, ``cvt_clk``
-     - 303.6 ps SS, 226.3 ps TT, 181.5 ps FF
+     - 318.1 ps SS, 235.3 ps TT, 186.8 ps FF
    * - mean insertion, ``fh_clk``
-     - 325.8 ps SS, 242.8 ps TT, 193.8 ps FF
+     - 319.8 ps SS, 238.8 ps TT, 191.3 ps FF
    * - mean insertion, ``scan_clk``
-     - 338.2 ps SS, 252.4 ps TT, 204.5 ps FF
+     - 337.9 ps SS, 251.7 ps TT, 203.3 ps FF
    * - register arrivals at SS, early to late (undriven, router's
        extraction; run final-08, not measured on release 2.0)
      - ``core_clk`` 217.4 to 363.0 ps, ``cvt_clk`` 284.0 to 340.4 ps,
@@ -564,8 +566,8 @@ outline, pins and straps.
      - ``core_clk`` 2.54 fF, ``cvt_clk`` 2.88 fF, ``fh_clk`` 2.50 fF,
        ``scan_clk`` 2.54 fF
    * - scan chains
-     - 17,730 scan flops in 16 chains of 116 to 1,215, six of them
-       inverting: 14 chains of ``core_clk`` (17,002), 612 of ``cvt_clk``,
+     - 17,761 scan flops in 16 chains of 116 to 1,217, nine of them
+       inverting: 14 chains of ``core_clk`` (17,033), 612 of ``cvt_clk``,
        116 of ``fh_clk``; ECO 3's four registers are on them, and the 176
        spare flops are on no chain
    * - longest input wire (router's extraction; run final-08, not
@@ -573,10 +575,10 @@ outline, pins and straps.
      - 3.3 fF (``rx_data[77]``); ``scan_in`` at most 0.8 fF, the reset
        ports at most 1.2 fF (``cvt_rst_n``)
    * - model against flat timing, worst
-     - 1.1 ps undriven (``fh_data[59]`` hold, SS func), 2.2 ps driven
-       (``scan_in[14]`` hold, SS func)
+     - 1.4 ps undriven (``scan_in[5]`` hold, SS func), 2.7 ps driven
+       (``scan_in[9]`` hold, SS func)
    * - ``make handoff``
-     - 9.1 minutes, two views at a time at 4 threads, with the sign-off
+     - 11.6 minutes, two views at a time at 4 threads, with the sign-off
        command beside it
 
 Not checked

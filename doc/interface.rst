@@ -6,7 +6,7 @@ neighbor's transmit baseband on the fronthaul stream, and returns the four
 residuals on the converter link. This page gives everything that is seen
 at the ports: signals, the fronthaul packet formats, the configuration
 fields, the rules that decide an outcome where two requests meet, and what
-each reset does, for release 2.3. The internal structure is in the
+each reset does, for release 2.4. The internal structure is in the
 specification, and its section Earlier releases says where releases 1.3
 to 2.0 behaved differently.
 

@@ -13,7 +13,7 @@ The block is one flat level, ``ntc``, in ASAP7 with core_clk at 1.35 GHz.
 What is seen at the ports is in the interface page; this page gives the
 structure and the arithmetic, bit for bit, from which the reference
 model (``model/``) and the RTL are both written. The page describes
-release 2.3. The section Earlier releases says how the earlier releases
+release 2.4. The section Earlier releases says how the earlier releases
 were made and where releases 1.3 to 2.0 behaved differently.
 
 Sizing parameter
