@@ -1966,6 +1966,7 @@ CASE_LIST = {
     "transient": lambda: __import__("gen_transient_case").case_transient(),
     "pacing": lambda: __import__("gen_engine_cases").case_pacing(),
     "flush": lambda: __import__("gen_engine_cases").case_flush(),
+    "abandon": lambda: __import__("gen_engine_cases").case_abandon(),
     "disabled": lambda: __import__("gen_engine_cases").case_disabled(),
     "switchburst": lambda: __import__("gen_commit_cases").case_switchburst(),
     "coefburst": lambda: __import__("gen_engine_cases").case_coefburst(),

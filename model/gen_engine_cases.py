@@ -6,7 +6,7 @@ from gen_cases import (CASES, GAP_IDLE, LAGS, SPACED_IDLE, TERMS, WORKLOAD_COARS
                        all_words, channel_delays, check_workload, coef_packets, delay_commands, gap_after, ideal,
                        lockstep_flags, paced_reference, random_samples, receive, reference_packets, write_case)
 from ntc_model import Canceller, CoefficientUnit, split_word
-from timeline import CORE_PERIOD, CORNERS, CVT_PERIOD, simulate
+from timeline import CORE_PERIOD, CORNERS, CVT_PERIOD, reset_times, simulate
 
 # update interval limit of the workload checks and its resolution, one cvt_clk period
 UPDATE_LIMIT = 90 * LAGS + 100
@@ -124,10 +124,10 @@ FLUSH_CVT_PERIOD = 2.857
 FLUSH_IDLE = 1                # idle cvt_clk cycles between words, which keeps them within the lane's rate
 
 
-def flush_builder(reset=FLUSH_RESET):
+def flush_builder(reset=FLUSH_RESET, name="flush"):
     random = np.random.default_rng(FLUSH_SEED)
     channel = Channel(8192, channel_delays(FLUSH_COARSE, FLUSH_DELAYS), seed=FLUSH_SEED)
-    builder = Builder("flush", cvt_period=FLUSH_CVT_PERIOD)
+    builder = Builder(name, cvt_period=FLUSH_CVT_PERIOD)
     commands = [packets.coarse(FLUSH_COARSE)] + delay_commands(FLUSH_DELAYS)
     commands += [packets.forgetting(5), packets.floor(64), packets.enable(0xF, 0)]
     builder.send(packets.config(commands), at=0.0)
@@ -203,6 +203,114 @@ def check_flush(builder, results):
         misses.append("a completion of branch 3 ahead of sample 1")
     if misses:
         raise RuntimeError("flush: " + "; ".join(misses))
+
+
+# The abandon case: the flush case's first epoch and reset, then four configuration packets, the
+# first sent while cvt_rst_n is low, that turn adaptation off and rewrite set 0, the active set, of
+# every branch, so that the second epoch runs on known coefficients and every residual from its origin on
+# is compared. An update that had not offered its coefficient change by the flush is abandoned;
+# where it finished instead, a change offered after the rewrite of its branch would stand.
+ABANDON_SEND = 5.0            # ns from the fall of cvt_rst_n to the first packet's first beat
+ABANDON_SCALE = 0.75          # the rewrite's coefficients, as a share of the ideal ones
+ABANDON_ADAPT = 0             # ADAPT_EN of the second epoch
+
+
+class AbandonLog(Canceller):
+    """The model, logging the updates that each cvt reset abandons as (branch, done). Since the case
+    never turns adaptation on again once it is off, the matrix of a branch with ADAPT_EN 0 and no
+    update queued or in flight cannot reach a residual, and its residuals depend only on its
+    coefficients."""
+
+    def reset_core(self):
+        self.abandon_log = []
+        super().reset_core()
+
+    def adaptation_state(self, b, phi):
+        busy = any(snapshot.branch == b for snapshot, _ in self.engine_queue) or \
+            any(snapshot.branch == b for _, snapshot, _ in self.in_flight)
+        if self.adapt_enable >> b & 1 or busy:
+            return super().adaptation_state(b, phi)
+        if not self.branch_enable >> b & 1 or not any(i or q for i, q in phi):
+            return None
+        return hash(tuple(tuple(terms) for terms in self.coefficients[b]))
+
+    def flushed_updates(self, time):
+        kept = super().flushed_updates(time)
+        if time is not None:
+            self.abandon_log.append([(snapshot.branch, done) for done, snapshot, _ in self.in_flight
+                                     if all(snapshot is not other for _, other, _ in kept)])
+        return kept
+
+
+class AbandonStands(AbandonLog):
+    """A canceller that finishes the updates of the given branches that the flush abandons, so that
+    their changes stand."""
+
+    branches = ()
+
+    def flushed_updates(self, time):
+        kept = super().flushed_updates(time)
+        if time is not None:
+            for done, snapshot, result in self.in_flight:
+                if snapshot.branch in self.branches and all(snapshot is not other for _, other, _ in kept):
+                    snapshot.stale = True
+                    kept.append((done, snapshot, result))
+            kept.sort(key=lambda item: item[0])
+        return kept
+
+
+def case_abandon():
+    builder = flush_builder(name="abandon")
+    builder.canceller = AbandonLog
+    _, fall, _ = reset_times(builder.words, builder.cvt_period)[0]
+    values = ideal(ABANDON_SCALE)
+    builder.send(packets.config([packets.enable(0xF, ABANDON_ADAPT)] + packets.coef_set(0, 0, values[0])),
+                 at=fall + ABANDON_SEND)
+    for b in range(1, 4):
+        builder.send(packets.config(packets.coef_set(b, 0, values[b])))
+    builder.checks.append(check_abandon)
+    return write_case(builder)
+
+
+def check_abandon(builder, results):
+    misses = []
+    lines = (CASES / builder.name / "res.hex").read_text().split()
+    expected = [int(line, 16) for line in lines]
+    second = [k for k in range(builder.origin + 1, len(builder.words))]
+    if any(expected[k] >> 140 & 0xF != 0xF for k in second):
+        misses.append("residuals of the second epoch that are not compared on every branch")
+    shown = 0
+    for result in results:
+        kept = [b for b, _ in result.model.flush_log[0][1]]
+        abandoned = result.model.abandon_log[0]
+        fall = result.resets[0][0] / CORE_PERIOD
+        kept_done = [done - fall for _, done in result.model.flush_log[0][1]]
+        commits = [t / CORE_PERIOD - fall for t in result.config_times if t / CORE_PERIOD > fall]
+        print(f"  corner {result.name}: kept (branch, done after the fall) "
+              f"{[(b, round(d)) for b, d in zip(kept, kept_done)]}, abandoned (branch, offer after the fall) "
+              f"{[(b, round(done - result.model.engine.commit - fall)) for b, done in abandoned]}, "
+              f"rewrite committed {[round(c) for c in commits]} cycles after the fall")
+        if not abandoned:
+            misses.append(f"no update abandoned in corner {result.name}")
+        if len(commits) != 4 or min(commits) <= max(kept_done, default=-1.0):
+            misses.append(f"the rewrite not after the kept updates in corner {result.name}")
+        # each abandoned update finished alone: its change must show where it lands after the rewrite
+        # of its branch and must not where the rewrite comes later
+        corner = next(c for c in CORNERS if c.name == result.name)
+        for b, done in abandoned:
+            variant = type("Stands", (AbandonStands,), {"branches": (b,)})
+            stands = simulate(builder.words, builder.fronthaul(), builder.cvt_period, corner, canceller=variant)
+            differ = [k for k in second if (stands.residuals[k][0] ^ expected[k]) & ((1 << 128) - 1)]
+            after = len(commits) == 4 and done - fall > commits[b]
+            print(f"    with the abandoned update of branch {b} finished: {len(differ)} words of the second "
+                  f"epoch differ; its change lands {'after' if after else 'before'} the rewrite")
+            if bool(differ) != after:
+                misses.append(f"the abandoned update of branch {b} in corner {result.name}")
+            shown += result.name == "nominal" and after
+    if not shown:
+        misses.append("no abandoned update that lands after its rewrite in the nominal corner")
+    if misses:
+        raise RuntimeError("abandon: " + "; ".join(misses))
 
 
 DISABLED_SEED = 83

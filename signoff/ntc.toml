@@ -124,11 +124,15 @@ plusargs = ["+test=workload +case=pacing", "+test=reference +case=flush +cvt_ns=
             "+test=reference +case=pairs", "+test=lockstep +case=disabled"]
 
 # back-to-back COEF packets into stored sets, which must hold neither an adaptation update beyond
-# its interval limit (coefburst) nor the load of a set switch past its marker (switchburst)
+# its interval limit (coefburst) nor the load of a set switch past its marker (switchburst), and a
+# cvt reset with updates in the RLS engine that have not offered their coefficient change, after
+# which every coefficient is rewritten and adaptation is off, so that the change of an abandoned
+# update that finished would show in every residual of the second epoch (abandon)
 [[extra_bench]]
 top = "ntc_tb"
 files = ["tb/ntc_bench_pkg.sv", "tb/ntc_latency_pkg.sv", "tb/ntc_tb.sv"]
-plusargs = ["+test=workload +case=coefburst", "+test=sets +case=switchburst"]
+plusargs = ["+test=workload +case=coefburst", "+test=sets +case=switchburst",
+            "+test=reference +case=abandon +cvt_ns=2.857"]
 
 # size after the area recovery of release 1.2: the block at most 100,000 synthesized cells at
 # LAGS = 2 (the RLS engine's own limit of 20,000 is measured by make checks, since no figure of
