@@ -85,3 +85,4 @@ coefhold-01,0632f15,COEF packets back to back: release 2.3's unit holds updates 
 final-18,c221f6b,make signoff --record (release 2.4): SIGNOFF PASS 28 passed; 111.78 mW; every project check passes but rls-cells (34416 OPEN),22.6 (sign-off),0,4.8 (FF sign-off),not read,0,18135,99125
 handoff-12,c221f6b,hand-off views of final-18 (release 2.4) and their read-backs; damaged-view tests not repeated,n/a,n/a,n/a,n/a,n/a,18135,99125
 release-01,c221f6b,signoff run --release on the build of final-18 (release 2.4): SIGNOFF PASS 29 passed; record compared,n/a,n/a,n/a,n/a,n/a,18135,99125
+abandon-01,4517036,case abandon: RTL PASS (seeds 1 and 3 to 8; seed 2 fails one first-epoch flag as the flush case does); RTL with the committed bit set by any token of the branch FAIL 116 errors; function groups of the sign-off command pass,n/a,n/a,n/a,n/a,n/a,n/a,n/a
