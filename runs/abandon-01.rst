@@ -8,8 +8,9 @@ finishes and its change stands; an earlier one is abandoned
 flush only with its ``committed`` bit set, which the last DW token of
 its branch sets at stage 6. No case showed that bit at the ports: with
 it set by any token of the branch at stage 6 (the condition
-``dw_raise && token_branch[6] == b`` weakened to an OR), every case of
-the sign-off configuration passed. The flush case does abandon two
+``dw_raise && token_branch[6] == b`` weakened to an OR), every other run
+of the sign-off configuration passes (35 runs, in the mutants group's
+run with no mutant on, below). The flush case does abandon two
 updates, but its second epoch adapts and the timing corners of the
 model disagree on which updates completed before the reset, so none of
 its residuals after word 344 is compared, and those that are compared
@@ -105,4 +106,5 @@ ended "SIGNOFF FAIL ntc (not signed off): 0 passed; failed: mutants"
 after 168 s: "with no mutant on, run
 test=reference,case=abandon,cvt_ns=2.857 of ntc_tb does not pass on the
 RTL as Yosys reads it: BENCH FAIL (116 errors)", the first error in word
-330 as in the simulator.
+330 as in the simulator. The logs of that run hold 36 runs, the abandon
+case the only one that fails.
